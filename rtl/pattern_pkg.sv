@@ -1,0 +1,42 @@
+// Pattern core package
+
+package pattern_pkg;
+
+  // Ordering window size
+  parameter int WINDOW_ENTRIES = 12;
+
+  // Shot queue geometry
+  parameter int HALF_SHOTS = 1024;
+  parameter int BANK_WORDS = 512;
+
+  // Primitive types
+  parameter logic [3:0] PRIMITIVE_TRAPEZOID = 4'd0;
+  parameter logic [3:0] PRIMITIVE_OPEN_FIELD = 4'd1;
+  parameter logic [3:0] PRIMITIVE_CLOSE_FIELD = 4'd2;
+
+  // Shot word fields
+  parameter int SHOT_X_LSB = 0;
+  parameter int SHOT_Y_LSB = 16;
+  parameter int SHOT_SIZE_LSB = 32;
+  parameter int SHOT_DWELL_LSB = 40;
+  parameter int SHOT_FIELD_LSB = 48;
+  parameter int SHOT_FIELD_END_BIT = 56;
+
+  // Deflection word fields
+  parameter int DEFLECTION_DWELL_LSB = 0;
+  parameter int DEFLECTION_Y_LSB = 8;
+  parameter int DEFLECTION_X_LSB = 24;
+
+  // Register addresses
+  parameter logic [6:0] REGISTER_ID = 7'h00;
+  parameter logic [6:0] REGISTER_CONTROL = 7'h01;
+  parameter logic [6:0] REGISTER_STATUS = 7'h02;
+  parameter logic [6:0] REGISTER_SHOTS_LO = 7'h03;
+  parameter logic [6:0] REGISTER_SHOTS_HI = 7'h04;
+  parameter logic [6:0] REGISTER_COMMITTED = 7'h05;
+  parameter logic [6:0] REGISTER_COEFF_FIRST = 7'h10;
+  parameter logic [6:0] REGISTER_COEFF_LAST = 7'h1B;
+  parameter logic [6:0] REGISTER_COMMIT = 7'h1C;
+  parameter logic [15:0] CHIP_ID = 16'h5053;
+
+endpackage
