@@ -66,6 +66,10 @@ gates (``clock_gate`` with the enable ``advance | datapath_clear`` and the
 test enable on scan_en). The output port drops ``advance`` early enough that
 its skid buffer takes every word still in flight.
 
+``commit_request`` is a one-cycle pulse, given only while ``commit_busy`` is
+0. ``commit_set`` is sampled with it, and ``commit_coefficients`` holds until
+``commit_busy`` falls, at most 2 cycles later.
+
 ``commit_coefficients`` holds COEFF_0 in bits 15:0 up to COEFF_11 in bits
 191:176. The corrector writes coefficient memory 0 with COEFF_3..0, memory
 1 with COEFF_7..4 and memory 2 with COEFF_11..8 (lowest register in the
