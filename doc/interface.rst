@@ -72,6 +72,22 @@ reset until host_clk runs, and host_ready stays 0. The core side treats
 the host FIFO as empty until the host side has confirmed its own reset
 (see Datapath reset), so it never waits for host_clk.
 
+A reset of one domain alone acts as follows.
+
+============================  ==================================================
+Reset                         Effect
+============================  ==================================================
+Core side alone (rst_n while  Every clk register is reset. The flush request is
+host_clk is stopped)          raised, so the host side is flushed once host_clk
+                              runs, and the FIFO's contents are dropped.
+Host side alone (its reset    The host side clears its write pointer and beat
+synchroniser asserted while   counter and raises its flush answer. The core
+clk is stopped)               side clears its read pointer and its copy of the
+                              write pointer whenever it sees the answer, and
+                              drops a primitive it has partly read.
+datapath_reset                See Datapath reset.
+============================  ==================================================
+
 Datapath reset
 ~~~~~~~~~~~~~~
 
@@ -234,6 +250,14 @@ so the first shot of a field is sent only after its close field primitive
 (or its 1,025th shot) has been decomposed. The queue never reads a segment
 that is two ahead of the one being sent: it waits until the window has sent
 every shot of the current segment.
+
+Short segments cost cycles. When a segment is shorter than about half the
+window, the segment after the next one cannot be read early enough, and up
+to ``WINDOW_ENTRIES + 6`` cycles are lost at the change. A field of 1,025
+shots leaves a 1-shot segment in one half, so the next field can only be
+written into the other half once the window has read it out, and about
+1,000 cycles are lost for each such field. Neither case occurs in the peak
+workload, whose fields hold exactly 1,024 shots.
 
 Coefficients and correction
 ---------------------------

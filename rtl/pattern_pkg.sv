@@ -8,6 +8,8 @@ package pattern_pkg;
   // Shot queue geometry
   parameter int HALF_SHOTS = 1024;
   parameter int BANK_WORDS = 512;
+  parameter int HALF_INDEX_BITS = 10;
+  parameter int BANK_ADDRESS_BITS = 9;
 
   // Primitive types
   parameter logic [3:0] PRIMITIVE_TRAPEZOID = 4'd0;
