@@ -21,7 +21,13 @@ rst_n               in     Chip reset pad
 test_mode           in     Test mode pad
 datapath_reset      in     CONTROL bit 0, clk domain
 core_reset          out    Chip reset in the clk domain, stretched to 8 cycles
-divider_restart     out    1 in the first 2 cycles of each core reset
+register_reset      out    Chip reset in the clk domain, not stretched, for
+                           the SPI registers so that a frame may start 4
+                           cycles after release
+divider_restart     out    1 in the first 2 cycles of each core reset and
+                           again in the first 2 cycles after the synchroniser
+                           releases, since the start of a reset after
+                           power-up is not known
 datapath_clear      out    Registered core_reset or datapath_reset
 host_clock          out    host_clk, or clk in test mode (``clock_mux``)
 host_reset          out    Chip reset in the host_clock domain
@@ -55,6 +61,9 @@ spi_registers     commit_request, commit_set,    distortion_corrector
 distortion_corr.  commit_busy                    spi_registers
 output_port       word_sent, dac_stopped         spi_registers
 ================  =============================  ====================================
+
+A deflection word moves from the corrector to the output port at an edge
+at which ``deflection_valid`` and ``advance`` are both 1.
 
 ``queue_last`` marks the last word of its segment. ``queue_take`` takes the
 offered word. The queue offers words of ``current_segment`` and of the one

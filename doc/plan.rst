@@ -1,0 +1,222 @@
+Pipsissewa plan
+===============
+
+Pipsissewa is the trajectory chip of a laser direct-imaging PCB writer. It
+takes fill primitives from the host FPGA, cuts them into shots, orders the
+shots of each field to shorten beam travel, corrects each shot for the
+field's deflection distortion, and drives the DAC board at one shot every
+two core cycles, 58.8 Mshots/s at 117.6 MHz. It is built in IHP SG13G2 as one
+flat level, the chip ``pipsissewa``, with a 90-pad ring, 8 SRAM macros and
+about 31,000 standard-cell instances.
+
+This plan is the design's specification together with the interface
+specification, which gives everything seen at the pins and registers, and
+the unit description, which gives the internal handshakes.
+
+Data path
+---------
+
+=====================  ============  ==============================================
+Unit                   Clock         Function
+=====================  ============  ==============================================
+host_receiver          host_clk, clk Takes 16-bit beats, packs two into a 32-bit
+                                     word, writes the host FIFO (2P 512x32),
+                                     passes Gray pointers across, reads four
+                                     words per primitive on the core side
+fill_decomposer        clk           Steps each trapezoid's edges one stripe at a
+                                     time and tiles each stripe into shot words,
+                                     up to one a cycle
+shot_queue             clk           Two ping-pong halves of 1,024 shots in four
+                                     1P 512x64 banks, one segment per half
+ordering_engine        clk           Window of ``WINDOW_ENTRIES`` shots in flops,
+                                     kept oldest first; issues the shot nearest
+                                     to the beam every two cycles
+distortion_corrector   clk           Second-order map per axis in Horner form,
+                                     five shared 16x16 multipliers, coefficients
+                                     from three 1P 256x64 memories
+output_port            clk, dac_clk  Skid buffer, dac_ready synchroniser, output
+                                     registers on the divided clock, forwarded
+                                     dac_clk
+spi_registers          clk, spi_sclk SPI slave oversampled in the clk domain,
+                                     control and status, coefficient staging
+clock_reset            all           Reset synchronisers, reset stretch, test
+                                     clock multiplexers
+=====================  ============  ==============================================
+
+Throughput
+----------
+
+The output port takes one word every 17 ns, so the core must issue one shot
+every two cycles with no gap. The ordering loop issues one shot per
+two-cycle search for as long as the window holds a shot of the current
+segment. The queue keeps a word prefetched, so the slot freed by a search is
+refilled at the end of that same search and every search in steady state
+sees a full window. The next segment's words are loaded into slots that the
+current segment gives up once its own words have all been loaded, so when
+the last shot of a segment is issued the window is already full of the next
+one and the segment change costs no cycle.
+
+The host port moves 12.5 M primitives a second. At five shots a primitive
+the core needs 11.8 M, and the workload's primitives average 16 shots, so
+the host FIFO stays full. The decomposer makes up to one shot a cycle,
+twice the rate at which the window drains, so each half is closed long
+before the window needs it. The workload run of the testbench measures the
+rate at the pins over whole fields in steady state.
+
+Window order
+~~~~~~~~~~~~
+
+The plan first placed a loaded shot in the lowest empty slot, wherever that
+was, and gave ties to the lowest slot index. A shot's slot then depended on
+when it arrived, and ties in a dense grid of shots are common, so the order
+sent depended on the host port's timing. The window is now compacted: when
+a shot leaves, the younger slots shift down one place, and a loaded word
+enters just above the valid slots. The lowest slot index is then the oldest
+shot, and a search only starts with a full window or with the whole current
+segment loaded. The order is a pure function of the primitives and the
+window size, and the reference model computes it without any timing.
+
+Clocks and modes
+----------------
+
+==============  =========================  =======================  ================
+Clock           Source                     Period                   Registers
+==============  =========================  =======================  ================
+clk             pad clk                    8.5 ns (40 ns in test)   core
+host_clk        pad host_clk               10 ns, asynchronous      FIFO write side
+spi_sclk        pad spi_sclk               50 ns, asynchronous      MISO register
+dac_clk_data    divider on clk's rise      17 ns                    output registers
+dac_clk         register on clk's fall     17 ns, on the dac_clk    none (forwarded)
+                                           port
+==============  =========================  =======================  ================
+
+The modes are ``func`` (test_mode 0, scan_en 0), ``shift`` (test_mode 1,
+scan_en 1, rst_n 1, clk at 25 MHz) and ``capture`` (test_mode 1, scan_en 0,
+clk at 25 MHz). In test mode clock multiplexers put the host_clk, spi_sclk
+and dac_clk_data domains on clk, so every flop shifts and captures on clk.
+Capture is timed as a mode of its own because the crossings between those
+domains become same-clock paths there and need hold as well as setup.
+
+Crossings are bounded by ``set_max_delay`` of at most 8.5 ns, with hold
+checks removed, in ``func``:
+
+- host_clk to clk: Gray write pointer and the flush answer, through
+  ``sync_2ff``.
+- clk to host_clk: Gray read pointer and the flush request, through
+  ``sync_2ff``.
+- spi_sclk, spi_cs_n, spi_mosi and dac_ready into clk, through ``sync_2ff``
+  of equal depth.
+- The held MISO bit from clk to the spi_sclk output register. The core
+  changes it only in the clk cycles after it has seen a rising edge, about
+  25 to 35 ns before the next one. A testbench assertion shows this.
+- rst_n into both reset synchronisers.
+
+Resets
+------
+
+Every register takes a synchronous reset. rst_n passes a two-stage
+synchroniser into clk and another into host_clk. The core reset is
+stretched to 8 cycles after release. ``divider_restart`` is 1 in the first
+two cycles of each core reset and again in the first two cycles after the
+synchroniser releases, since after power-up the start of the reset is not
+known. In between the output dividers run, so the output registers, which
+sit on the divided clock, take their reset before the reset ends. dac_clk
+is held low throughout the core reset. The SPI registers take the
+unstretched reset, so a frame may start 4 cycles after release.
+
+Minimum rst_n length, with both clocks running:
+
+=====================================  ==============
+Step                                   clk cycles
+=====================================  ==============
+Synchroniser to assertion              3
+Divider restart                        2
+Output registers cleared on dac_clk    2
+Host side synchroniser to assertion    3 host_clk
+Margin for clock ratio and phase       rest
+Required length                        32 of each
+=====================================  ==============
+
+A datapath_reset lasts at least as long as an SPI frame (1.6 us), which is
+far longer than any pipeline it clears. The host side's flush handshake
+completes after the bit is cleared, at the host side's own pace. What a
+reset of each domain alone does is stated in the interface specification.
+
+Timing budgets
+--------------
+
+Ordering loop
+~~~~~~~~~~~~~
+
+The chosen shot is the origin of the next search, so the loop cannot be
+pipelined. Cycle A broadcasts the position register to every slot, and each
+slot's distance unit computes ``|dx| + |dy|`` (18 bits) into a register, with
+the candidate mask. Cycle B holds the all-pairs comparison (66 comparators
+at 12 entries), the one-hot winner, the new position register, the issue
+register and the window shift. A minimum tree would need four levels of an
+18-bit compare and select (about 1.75 ns each at the slow corner) plus the
+refill decode, and did not fit in one cycle.
+
+SRAM reads
+~~~~~~~~~~
+
+================  ========================  ==========================
+Memory            Clock-to-output at slow   Left for wire and setup
+================  ========================  ==========================
+2P 512x32 (FIFO)  6.56 to 6.70 ns           about 1.1 ns
+1P 512x64         6.42 to 6.56 ns           about 1.3 ns
+1P 256x64         5.15 to 5.29 ns           about 2.6 ns
+================  ========================  ==========================
+
+The figures are the Liberty tables at light load; 5% derate and 0.25 ns of
+uncertainty come off the margin. Read data goes straight into a register at
+the macro's pin edge, with no logic between.
+
+Multiplies
+~~~~~~~~~~
+
+One signed 16x16 multiply takes most of a period at the slow corner, so
+each multiply has its own stage with registered operands and product, and
+the sums and saturations take stages of their own. X and Y share the five
+multipliers on alternate cycles.
+
+Ports
+~~~~~
+
+=========================  =====================================================
+Port group                 Budget
+=========================  =====================================================
+host_data, host_valid      4.5 ns max, 0.8 ns min after host_clk at the pins
+host_ready                 2.0 ns before host_clk; about 6.3 ns of the 8 ns left
+                           is used by the clock pad, tree, flop and 10 pF pad
+spi_mosi, spi_cs_n         Oversampled in the clk domain; 20 ns after spi_sclk
+spi_miso                   Launched on spi_sclk's rise and sampled on the next
+                           rise; about 6 ns used of the 30 ns left after the
+                           host's 20 ns
+dac_x, dac_y, dac_dwell,   7.5 ns setup and 0 ns hold against dac_clk at its
+dac_valid                  pin
+=========================  =====================================================
+
+The output registers run on dac_clk_data, and dac_clk is loaded on the
+falling edge of clk with the inverse of dac_clk_data, so dac_clk rises
+12.75 ns after the words change and 4.25 ns before they change again. Both
+go through the same pad type into the same 10 pF load (about 4.3 ns at the
+slow corner), so the board sees about 12.75 ns of setup against 7.5 and
+4.25 ns of hold against 0, with about 4 ns on each side for pad variation,
+tree skew and wire mismatch. The timer checks this with no exception.
+
+Sizing
+------
+
+``WINDOW_ENTRIES`` (package ``pattern_pkg``) moves the size most. It is set
+at 12, the planned value, and may go from 8 to 16 to come nearest 31,000
+instances at the first synthesis.
+
+Verification
+------------
+
+The testbench is written from the interface specification and checks every
+deflection word at the pins against the reference model's. Its runs are
+listed in the testbench's own README. The reference model computes the
+decomposition, the segments, the window order and the corrector's
+arithmetic bit for bit.

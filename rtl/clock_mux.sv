@@ -1,0 +1,18 @@
+// Clock multiplexer
+
+module clock_mux (
+  input  logic clock_0,
+  input  logic clock_1,
+  input  logic select,
+  output logic clock_out
+);
+
+  // Keep a fixed cell so the tree builder sees a named mux
+  sg13g2_mux2_1 mux (
+    .A0 (clock_0),
+    .A1 (clock_1),
+    .S  (select),
+    .X  (clock_out)
+  );
+
+endmodule

@@ -1,0 +1,276 @@
+// Host port receiver
+
+module host_receiver (
+  input  logic         host_clock,
+  input  logic         host_reset,
+  input  logic         host_valid,
+  input  logic [15:0]  host_data,
+  output logic         host_ready,
+  input  logic         clk,
+  input  logic         clear,
+  output logic         primitive_valid,
+  output logic [127:0] primitive_data,
+  input  logic         primitive_ready,
+  output logic         host_flush,
+  output logic         fifo_empty
+);
+
+  localparam logic [9:0] READY_LIMIT = 10'd508;
+
+  function automatic logic [9:0] gray_of(input logic [9:0] binary);
+    gray_of = binary ^ (binary >> 1);
+  endfunction
+
+  function automatic logic [9:0] binary_of(input logic [9:0] gray);
+    for (int bit_index = 9; bit_index >= 0; bit_index--) begin
+      binary_of[bit_index] = ^(gray >> bit_index);
+    end
+  endfunction
+
+  // Host side state
+  logic        request_synced;
+  logic        flush_answer;
+  logic        host_hold;
+  logic        beat_valid;
+  logic [15:0] beat_data;
+  logic        second_beat;
+  logic [15:0] low_beat;
+  logic        word_valid;
+  logic [31:0] word_data;
+  logic [9:0]  write_pointer;
+  logic [9:0]  write_gray;
+  logic [9:0]  read_gray_host;
+  logic [9:0]  read_pointer_host;
+  logic [9:0]  occupancy;
+
+  // Core side state
+  logic         flush_request;
+  logic         answer_synced;
+  logic         flushing;
+  logic         read_hold;
+  logic [9:0]   write_gray_core;
+  logic [9:0]   write_pointer_core;
+  logic [9:0]   read_pointer;
+  logic [9:0]   read_gray;
+  logic         read_issue;
+  logic         read_pending;
+  logic [31:0]  read_data;
+  logic [31:0]  read_word;
+  logic         word_fresh;
+  logic [2:0]   issued_words;
+  logic [2:0]   landed_words;
+  logic [127:0] assembly;
+  logic         assembly_move;
+
+  // Flush request into the host domain
+  // The stages come out of reset at 1, so the host side answers as if
+  // flushed until it sees the core's request low.
+  sync_2ff #(
+    .RESET_VALUE (1'b1)
+  ) request_sync (
+    .clk      (host_clock),
+    .reset    (host_reset),
+    .data_in  (flush_request),
+    .data_out (request_synced)
+  );
+
+  // Answer the flush request
+  always_ff @(posedge host_clock) begin
+    if (host_reset) begin
+      flush_answer <= 1'b1;
+    end else begin
+      flush_answer <= request_synced;
+    end
+  end
+
+  assign host_hold = host_reset | request_synced;
+
+  // Capture beats at the pads
+  always_ff @(posedge host_clock) begin
+    if (host_hold) begin
+      beat_valid <= 1'b0;
+      beat_data <= 16'd0;
+    end else begin
+      beat_valid <= host_valid & host_ready;
+      beat_data <= host_data;
+    end
+  end
+
+  // Pack two beats into a word
+  always_ff @(posedge host_clock) begin
+    if (host_hold) begin
+      second_beat <= 1'b0;
+      low_beat <= 16'd0;
+      word_valid <= 1'b0;
+      word_data <= 32'd0;
+    end else begin
+      word_valid <= beat_valid & second_beat;
+      if (beat_valid) begin
+        second_beat <= ~second_beat;
+      end
+      if (beat_valid & ~second_beat) begin
+        low_beat <= beat_data;
+      end
+      if (beat_valid & second_beat) begin
+        word_data <= {beat_data, low_beat};
+      end
+    end
+  end
+
+  // Advance the write pointer behind each write
+  always_ff @(posedge host_clock) begin
+    if (host_hold) begin
+      write_pointer <= 10'd0;
+      write_gray <= 10'd0;
+    end else begin
+      write_pointer <= write_pointer + {9'd0, word_valid};
+      write_gray <= gray_of(write_pointer);
+    end
+  end
+
+  // Read pointer into the host domain
+  sync_2ff #(
+    .WIDTH (10)
+  ) read_pointer_sync (
+    .clk      (host_clock),
+    .reset    (host_hold),
+    .data_in  (read_gray),
+    .data_out (read_gray_host)
+  );
+
+  always_ff @(posedge host_clock) begin
+    if (host_hold) begin
+      read_pointer_host <= 10'd0;
+    end else begin
+      read_pointer_host <= binary_of(read_gray_host);
+    end
+  end
+
+  // Offer room for two more beats
+  // The limit leaves 4 words free: up to 3 words of beats can still be in
+  // the capture and packing registers, or on the pins, when ready falls.
+  assign occupancy = write_pointer - read_pointer_host;
+
+  always_ff @(posedge host_clock) begin
+    if (host_hold) begin
+      host_ready <= 1'b0;
+    end else begin
+      host_ready <= (occupancy <= READY_LIMIT);
+    end
+  end
+
+  // Host FIFO memory
+  sram_2p_512x32 host_fifo_ram (
+    .write_clk     (host_clock),
+    .write_enable  (word_valid),
+    .write_address (write_pointer[8:0]),
+    .write_data    (word_data),
+    .read_clk      (clk),
+    .read_enable   (read_issue),
+    .read_address  (read_pointer[8:0]),
+    .read_data     (read_data)
+  );
+
+  // Flush request, held until the host side answers
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      flush_request <= 1'b1;
+    end else if (answer_synced) begin
+      flush_request <= 1'b0;
+    end
+  end
+
+  // Flush answer into the core domain
+  // Clear holds the stages at 0 so that only an answer given after the
+  // request was raised ends the flush.
+  sync_2ff answer_sync (
+    .clk      (clk),
+    .reset    (clear),
+    .data_in  (flush_answer),
+    .data_out (answer_synced)
+  );
+
+  assign flushing = flush_request | answer_synced;
+  assign read_hold = clear | flushing;
+  assign host_flush = flushing;
+
+  // Write pointer into the core domain
+  sync_2ff #(
+    .WIDTH (10)
+  ) write_pointer_sync (
+    .clk      (clk),
+    .reset    (read_hold),
+    .data_in  (write_gray),
+    .data_out (write_gray_core)
+  );
+
+  always_ff @(posedge clk) begin
+    if (read_hold) begin
+      write_pointer_core <= 10'd0;
+    end else begin
+      write_pointer_core <= binary_of(write_gray_core);
+    end
+  end
+
+  assign fifo_empty = flushing | (write_pointer_core == read_pointer);
+
+  // Issue four reads per primitive
+  assign read_issue = ~read_hold & (write_pointer_core != read_pointer) & (issued_words != 3'd4);
+
+  always_ff @(posedge clk) begin
+    if (read_hold) begin
+      read_pointer <= 10'd0;
+      read_gray <= 10'd0;
+      read_pending <= 1'b0;
+    end else begin
+      read_pointer <= read_pointer + {9'd0, read_issue};
+      read_gray <= gray_of(read_pointer);
+      read_pending <= read_issue;
+    end
+  end
+
+  // Register the memory output at the macro
+  always_ff @(posedge clk) begin
+    if (read_hold) begin
+      read_word <= 32'd0;
+      word_fresh <= 1'b0;
+    end else begin
+      read_word <= read_data;
+      word_fresh <= read_pending;
+    end
+  end
+
+  // Assemble the primitive, word 0 lowest
+  assign assembly_move = (landed_words == 3'd4) & (~primitive_valid | primitive_ready);
+
+  always_ff @(posedge clk) begin
+    if (read_hold) begin
+      issued_words <= 3'd0;
+      landed_words <= 3'd0;
+      assembly <= 128'd0;
+    end else if (assembly_move) begin
+      issued_words <= 3'd0;
+      landed_words <= 3'd0;
+    end else begin
+      issued_words <= issued_words + {2'd0, read_issue};
+      if (word_fresh) begin
+        landed_words <= landed_words + 3'd1;
+        assembly <= {read_word, assembly[127:32]};
+      end
+    end
+  end
+
+  // Offer the primitive
+  always_ff @(posedge clk) begin
+    if (read_hold) begin
+      primitive_valid <= 1'b0;
+      primitive_data <= 128'd0;
+    end else if (assembly_move) begin
+      primitive_valid <= 1'b1;
+      primitive_data <= assembly;
+    end else if (primitive_ready) begin
+      primitive_valid <= 1'b0;
+    end
+  end
+
+endmodule
