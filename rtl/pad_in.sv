@@ -9,10 +9,6 @@ module pad_in (
   // Supplies join the ring by abutment
   (* keep *)
   sg13g2_IOPadIn io_cell (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (pad),
     .p2c   (core)
   );

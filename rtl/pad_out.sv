@@ -8,10 +8,6 @@ module pad_out (
   // Supplies join the ring by abutment
   (* keep *)
   sg13g2_IOPadOut16mA io_cell (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (pad),
     .c2p   (core)
   );

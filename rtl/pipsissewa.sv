@@ -149,148 +149,58 @@ module pipsissewa (
 
   // Supply pads
   (* keep *)
-  sg13g2_IOPadVdd pad_vdd_0 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadVdd pad_vdd_0 ();
 
   (* keep *)
-  sg13g2_IOPadVdd pad_vdd_1 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadVdd pad_vdd_1 ();
 
   (* keep *)
-  sg13g2_IOPadVdd pad_vdd_2 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadVdd pad_vdd_2 ();
 
   (* keep *)
-  sg13g2_IOPadVdd pad_vdd_3 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadVdd pad_vdd_3 ();
 
   (* keep *)
-  sg13g2_IOPadVdd pad_vdd_4 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadVdd pad_vdd_4 ();
 
   (* keep *)
-  sg13g2_IOPadVss pad_vss_0 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadVss pad_vss_0 ();
 
   (* keep *)
-  sg13g2_IOPadVss pad_vss_1 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadVss pad_vss_1 ();
 
   (* keep *)
-  sg13g2_IOPadVss pad_vss_2 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadVss pad_vss_2 ();
 
   (* keep *)
-  sg13g2_IOPadVss pad_vss_3 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadVss pad_vss_3 ();
 
   (* keep *)
-  sg13g2_IOPadVss pad_vss_4 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadVss pad_vss_4 ();
 
   (* keep *)
-  sg13g2_IOPadIOVdd pad_iovdd_0 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadIOVdd pad_iovdd_0 ();
 
   (* keep *)
-  sg13g2_IOPadIOVdd pad_iovdd_1 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadIOVdd pad_iovdd_1 ();
 
   (* keep *)
-  sg13g2_IOPadIOVdd pad_iovdd_2 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadIOVdd pad_iovdd_2 ();
 
   (* keep *)
-  sg13g2_IOPadIOVdd pad_iovdd_3 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadIOVdd pad_iovdd_3 ();
 
   (* keep *)
-  sg13g2_IOPadIOVss pad_iovss_0 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadIOVss pad_iovss_0 ();
 
   (* keep *)
-  sg13g2_IOPadIOVss pad_iovss_1 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadIOVss pad_iovss_1 ();
 
   (* keep *)
-  sg13g2_IOPadIOVss pad_iovss_2 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadIOVss pad_iovss_2 ();
 
   (* keep *)
-  sg13g2_IOPadIOVss pad_iovss_3 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadIOVss pad_iovss_3 ();
 
   pattern_core core (
     .clk        (clk_core),
