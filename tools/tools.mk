@@ -1,0 +1,74 @@
+# Team tools
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# Layout tool under its generic name
+PNR ?= $(LAYPNR)
+
+# Kit views at the slow corner
+LIB_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS := \
+    $(LIB_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(LIB_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $(LIB_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+    $(LIB_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+    $(LIB_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+
+# RTL in the order of design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+SYNTH_DIR ?= build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/pipsissewa.v
+
+# Rebuild only when the content of an input changes
+# The stamp is rewritten only when the hash differs, so its date moves only then.
+SYNTH_INPUTS := design.json $(RTL_FILES) constraints/func.sdc /opt/signoff/sdc.tcl tools/synthesis.tcl
+SYNTH_HASH = $(shell { echo $(LIB_REF); $(GATESYN) --version; cat $(SYNTH_INPUTS); } | sha256sum | cut -c1-64)
+
+.PHONY: synth eqcheck FORCE
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@echo '$(SYNTH_HASH)' | cmp -s - $@ || echo '$(SYNTH_HASH)' > $@
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@echo "synthesis: $(words $(RTL_FILES)) RTL files, log in $(SYNTH_DIR)/synthesis.log"
+	@rm -f $@
+	@$(GATESYN) tools/synthesis.tcl $(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synthesis.log | grep --line-buffered -E '^(synthesis:|ERROR|Note: \[FLOW-04[0-6]\])'
+	@test -s $@ || { echo "synthesis: failed, see $(SYNTH_DIR)/synthesis.log"; exit 1; }
+
+# Equivalence of the netlist with the RTL
+# eqcheck refuses paths through the build link and inputs in its working folder,
+# so it runs in the real folder with its inputs one level below.
+EQCHECK_DIR ?= $(shell realpath -m build)/eqcheck
+
+# Take scan_out off both sides, where the scan chain will end
+# Awk turns the port into a wire in the netlist and in each synthesis stage.
+EQCHECK_STRIP := /^ *(output|wire) scan_out;$$/ { if (seen++) next; sub(/output/, "wire") } { sub(/ scan_out,/, "") } 1
+
+eqcheck: $(EQCHECK_DIR)/equivalent
+
+$(EQCHECK_DIR)/equivalent: $(SYNTH_NETLIST) tools/eqcheck.yaml
+	@rm -rf $(EQCHECK_DIR)
+	@mkdir -p $(EQCHECK_DIR)/in/stages
+	@echo "eqcheck: writing the reference from $(words $(RTL_FILES)) RTL files"
+	@$(GATESYN) ref --top pipsissewa $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	    --findings $(EQCHECK_DIR)/in/reference.findings -o $(EQCHECK_DIR)/in/reference.v $(RTL_FILES) \
+	    > $(EQCHECK_DIR)/reference.log 2>&1
+	@awk '$(EQCHECK_STRIP)' $(SYNTH_NETLIST) > $(EQCHECK_DIR)/in/pipsissewa.v
+	@for stage in $(SYNTH_DIR)/stages/*; do \
+	    case $$stage in \
+	        *.v) awk '$(EQCHECK_STRIP)' $$stage > $(EQCHECK_DIR)/in/stages/$${stage##*/} ;; \
+	        *) cp $$stage $(EQCHECK_DIR)/in/stages/ ;; \
+	    esac; \
+	done
+	@sed 's|@LIB_REF@|$(LIB_REF)|g' tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
+	@echo "eqcheck: proving $(SYNTH_NETLIST) in $(EQCHECK_DIR)"
+	@cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep 'Verdict' run.log; exit $$status
+	@touch $@
