@@ -1,0 +1,129 @@
+# Functional mode
+
+# Core clock
+create_clock -name clk -period 8.5 [get_ports clk]
+
+# Host port clock
+create_clock -name host_clk -period 10.0 [get_ports host_clk]
+
+# SPI clock
+create_clock -name spi_sclk -period 50.0 [get_ports spi_sclk]
+
+# Output port clocks
+# dac_clk_data is defined on the clock mux behind the divider register, because
+# the tree builder fails on a clock defined on the divider's own output. It
+# rises with the first clk edge and falls with the third.
+create_generated_clock -name dac_clk_data -source [get_ports clk] -edges {1 3 5} \
+    [get_pins core.dac_port.data_clock_mux.mux/X]
+
+# dac_clk is forwarded from the falling-edge register, which loads the inverse of
+# dac_clk_data. It rises with the fourth clk edge, 12.75 ns after dac_clk_data,
+# so the output word changes 12.75 ns before and 4.25 ns after each rise.
+create_generated_clock -name dac_clk -source [get_ports clk] -edges {4 6 8} [get_ports dac_clk]
+
+# Clock margins
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    unset_clock_latency -source [get_clocks dac_clk]
+    set_propagated_clock [all_clocks]
+} else {
+    # Give the forwarded clock its register and pad delay until the tree is built.
+    # An ideal dac_clk would leave out the 5 ns of its own pad, which the data
+    # pads count, and show the output port short by that much.
+    set_clock_latency -source 5.0 [get_clocks dac_clk]
+}
+
+# Functional mode
+# Both test inputs are tied low on the board in normal operation.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Board
+# The kit's capacitance unit is 1 pF. Board drivers are taken to reach the
+# input pads with 1 ns edges, well inside the pads' tables (0.12 to 3.5 ns).
+set_load 10.0 [all_outputs]
+set_input_transition 1.0 [all_inputs]
+set_max_fanout 8 [current_design]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set host_clock [at_mean_arrival host_clk]
+set spi_clock [at_mean_arrival spi_sclk]
+
+# Host port
+set host_inputs [get_ports {host_data[*] host_valid}]
+set_input_delay {*}$host_clock -max 4.5 $host_inputs
+set_input_delay {*}$host_clock -min 0.8 $host_inputs
+set_output_delay {*}$host_clock -max 2.0 [get_ports host_ready]
+set_output_delay {*}$host_clock -min 0.0 [get_ports host_ready]
+
+# SPI port
+# spi_miso leaves its register at a rising edge of spi_sclk, and the host
+# samples it at the next rising edge.
+set_output_delay {*}$spi_clock -max 20.0 [get_ports spi_miso]
+set_output_delay {*}$spi_clock -min 0.0 [get_ports spi_miso]
+
+# Output port, against dac_clk at its pin
+set dac_outputs [get_ports {dac_x[*] dac_y[*] dac_dwell[*] dac_valid}]
+set_output_delay -clock dac_clk -max 7.5 $dac_outputs
+set_output_delay -clock dac_clk -min 0.0 $dac_outputs
+
+# Test ports and asynchronous inputs
+# rst_n and dac_ready take the same 20% of clk as the test ports, and the
+# bounds below count from there.
+set other_inputs [get_ports {scan_in scan_en test_mode rst_n dac_ready}]
+set_input_delay {*}$core_clock -max 1.7 $other_inputs
+set_input_delay {*}$core_clock -min 0.0 $other_inputs
+set_output_delay {*}$core_clock -max 1.7 [get_ports scan_out]
+set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out]
+
+# Host FIFO pointers and flush answer, host_clk to clk
+# Each bit enters a sync_2ff, and the write pointer is Gray-coded, so only the
+# wire to the first stage needs a bound.
+set_max_delay 8.5 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks host_clk] -to [get_clocks clk]
+
+# Host FIFO read pointer and flush request, clk to host_clk
+# Each bit enters a sync_2ff in the host domain, and the read pointer is
+# Gray-coded.
+set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks host_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks host_clk]
+
+# SPI pins, oversampled in clk
+# spi_sclk, spi_cs_n and spi_mosi enter sync_2ff stages of equal depth, and the
+# core takes spi_mosi at the clk edge that first shows spi_sclk high. spi_mosi
+# settles 5 ns before that rise at the pins, so the three pin-to-stage delays
+# are held to 4 ns, which keeps their difference under the 5 ns. The pins carry
+# no input delay for their 20 ns budget, because it would count against this
+# bound.
+set_max_delay 4.0 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
+set spi_inputs [get_ports {spi_cs_n spi_mosi}]
+set_max_delay 4.0 -ignore_clock_latency -from $spi_inputs -to [get_clocks clk]
+set_false_path -hold -from $spi_inputs -to [get_clocks clk]
+
+# Held MISO bit, clk to spi_sclk
+# The core changes the held bit only just after it has seen a rising edge of
+# spi_sclk, or outside a frame, so the bit is stable for tens of ns around the
+# next rising edge. Nothing in the timer shows this: it rests on the assertion
+# held_bit_stable in the SPI register unit, which every testbench run checks.
+set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
+
+# dac_ready, asynchronous from the board
+# It enters a sync_2ff in clk.
+set_max_delay 8.5 -ignore_clock_latency -from [get_ports dac_ready] -to [get_clocks clk]
+set_false_path -hold -from [get_ports dac_ready]
+
+# rst_n, asynchronous
+# It enters the reset synchronisers of clk and host_clk.
+set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks {clk host_clk}]
+set_false_path -hold -from [get_ports rst_n]
