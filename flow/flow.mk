@@ -1,0 +1,98 @@
+# Layout flow
+#
+# tools/tools.mk names the place-and-route tool in PNR and makes $(NETLIST).
+
+FLOW_THREADS ?= 4
+LAYOUT_DIR ?= build/layout
+NETLIST ?= build/synth/pipsissewa.v
+FUNC_SDC ?= constraints/func.sdc
+OPENROAD ?= openroad
+
+FLOW_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC)
+
+# Inputs of each stage
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/settings.tcl $(NETLIST)
+MACROS_INPUTS = flow/macros.tcl flow/settings.tcl $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_DIR)/floorplan.plan
+PDN_INPUTS = flow/pdn.tcl flow/settings.tcl $(LAYOUT_DIR)/macros.odb $(LAYOUT_DIR)/floorplan.plan
+PLACE_INPUTS = flow/place.tcl flow/settings.tcl $(LAYOUT_DIR)/pdn.odb $(FUNC_SDC)
+FLOW_CHECK_INPUTS = flow/flow_check.tcl flow/settings.tcl $(LAYOUT_DIR)/place.odb $(FUNC_SDC)
+FLOORPLAN_CHECK_INPUTS = scripts/check_floorplan.tcl flow/settings.tcl $(LAYOUT_DIR)/place.odb
+
+# Rewrite a stage's stamp only when the hash of its inputs changes, so that
+# a stage reruns on new content and not on a new date
+define update_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# Run one stage, keep its log and show its progress
+define run_stage
+	@echo "flow: $(1)"
+	@$(FLOW_ENV) $(PNR) -threads $(FLOW_THREADS) -exit $(2) > $(LAYOUT_DIR)/$(1).log 2>&1; \
+	status=$$?; \
+	grep -E '^($(1)|check_floorplan|flow_check): |^  [a-zA-Z]|^Warning|ERROR|^Error|^(wns|tns|worst slack) ' \
+	    $(LAYOUT_DIR)/$(1).log; \
+	exit $$status
+endef
+
+.PHONY: floorplan macros pdn place flow-check check-floorplan check-floorplan-notch picture
+.PHONY: FORCE
+FORCE:
+
+floorplan: $(LAYOUT_DIR)/floorplan.odb
+macros: $(LAYOUT_DIR)/macros.odb
+pdn: $(LAYOUT_DIR)/pdn.odb
+place: $(LAYOUT_DIR)/place.odb
+
+$(LAYOUT_DIR)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
+	$(call update_stamp,$(FLOORPLAN_INPUTS))
+
+$(LAYOUT_DIR)/floorplan.odb $(LAYOUT_DIR)/floorplan.plan &: $(LAYOUT_DIR)/floorplan.sha
+	$(call run_stage,floorplan,flow/floorplan.tcl)
+
+$(LAYOUT_DIR)/macros.sha: $(MACROS_INPUTS) FORCE
+	$(call update_stamp,$(MACROS_INPUTS))
+
+$(LAYOUT_DIR)/macros.odb: $(LAYOUT_DIR)/macros.sha
+	$(call run_stage,macros,flow/macros.tcl)
+
+$(LAYOUT_DIR)/pdn.sha: $(PDN_INPUTS) FORCE
+	$(call update_stamp,$(PDN_INPUTS))
+
+$(LAYOUT_DIR)/pdn.odb: $(LAYOUT_DIR)/pdn.sha
+	$(call run_stage,pdn,flow/pdn.tcl)
+
+$(LAYOUT_DIR)/place.sha: $(PLACE_INPUTS) FORCE
+	$(call update_stamp,$(PLACE_INPUTS))
+
+$(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def &: $(LAYOUT_DIR)/place.sha
+	$(call run_stage,place,flow/place.tcl)
+
+# Check constraints, legality and the supply nets of the placed design
+flow-check: $(FLOW_CHECK_INPUTS)
+	$(call run_stage,flow_check,flow/flow_check.tcl)
+
+# Hold the placed design to the floorplan targets
+check-floorplan: $(FLOORPLAN_CHECK_INPUTS)
+	$(call run_stage,check_floorplan,scripts/check_floorplan.tcl)
+
+# Show that the floorplan check fails on a cell moved into the notch
+check-floorplan-notch: $(FLOORPLAN_CHECK_INPUTS) tests/cases/notch_cell.tcl
+	$(call run_stage,notch_cell,tests/cases/notch_cell.tcl)
+	@if $(FLOW_ENV) CHECK_DESIGN=$(LAYOUT_DIR)/notch_cell.def $(PNR) -threads $(FLOW_THREADS) \
+	    -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/notch_cell_check.log 2>&1; then \
+	    echo "check-floorplan-notch: the check passed a cell in the notch"; exit 1; \
+	else \
+	    grep -E 'MISS|FAIL' $(LAYOUT_DIR)/notch_cell_check.log; \
+	    echo "check-floorplan-notch: the check failed as it should"; \
+	fi
+
+# Draw the placed design
+picture: $(LAYOUT_DIR)/place.png
+
+$(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.def flow/picture.tcl
+	@echo "flow: picture"
+	@$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -threads $(FLOW_THREADS) \
+	    -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -5 $(LAYOUT_DIR)/picture.log; exit 1)
+	@grep '^picture:' $(LAYOUT_DIR)/picture.log

@@ -1,0 +1,221 @@
+# Layout settings
+
+# Kit
+# The layout reads the LEF views that the flow's platform holds for the kit,
+# which sign-off also reads. The platform has no two-port SRAM, whose view
+# comes from the kit's own folder.
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set sram_masters {
+    RM_IHPSG13_2P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+set cell_lefs [list \
+    $platform_dir/lef/sg13g2_stdcell.lef \
+    $platform_dir/lef/sg13g2_io.lef \
+    $platform_dir/lef/bondpad_70x70.lef]
+foreach master $sram_masters {
+    if {[file exists $platform_dir/lef/$master.lef]} {
+        lappend cell_lefs $platform_dir/lef/$master.lef
+    } else {
+        lappend cell_lefs $kit_dir/sg13g2_sram/lef/$master.lef
+    }
+}
+set slow_libs [list \
+    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+foreach master $sram_masters {
+    lappend slow_libs $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+set core_site CoreSite
+
+# Design
+set top pipsissewa
+foreach {name variable fallback} {
+    layout_dir LAYOUT_DIR build/layout
+    netlist NETLIST build/synth/pipsissewa.v
+    func_sdc FUNC_SDC constraints/func.sdc
+} {
+    if {[info exists ::env($variable)]} {
+        set $name $::env($variable)
+    } else {
+        set $name $fallback
+    }
+}
+
+# Floorplan: core size
+# Scan flops replace the plain ones after the floorplan, so the core is sized
+# with their area. The allowance covers the clock tree, repair buffers and spares.
+set target_utilization 0.52
+set growth_allowance 0.15
+set core_aspect 1.0
+set notch_width_fraction 0.55
+set notch_height_fraction 0.30
+set arm_margin 20.0
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# Floorplan: pad ring
+# The bond pads stand outside the pad cells, and the seal ring outside them.
+set sealring_offset 70.0
+set bondpad_size 70.0
+set bondpad_master bondpad_70x70
+set pad_depth 180.0
+set pad_width 80.0
+set corner_size 180.0
+set core_margin 40.0
+set io_site sg13g2_ioSite
+set io_corner sg13g2_Corner
+set io_fillers {
+    sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+    sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+}
+set supply_pad_masters {
+    VDD sg13g2_IOPadVdd
+    VSS sg13g2_IOPadVss
+    IOVDD sg13g2_IOPadIOVdd
+    IOVSS sg13g2_IOPadIOVss
+}
+
+# Some supply pads break the kit's rules where they abut another pad, so each
+# one keeps a filler between itself and its neighbours.
+set supply_pad_gap 10.0
+
+# Ring segments in pad order (south and north from west to east, west and
+# east from south to north). Signal pads are named by their port. clk and
+# host_clk sit between supply pads, away from switching data pads.
+set ring_segments {
+    south {
+        dac_x[0] dac_x[1] dac_x[2] dac_x[3] dac_x[4] dac_x[5] dac_x[6]
+        VDD VSS
+        dac_x[7] dac_x[8] dac_x[9] dac_x[10] dac_x[11] dac_x[12] dac_x[13]
+        dac_x[14] dac_x[15]
+        IOVDD IOVSS
+        dac_y[0] dac_y[1] dac_y[2] dac_y[3] dac_y[4] dac_y[5] dac_y[6]
+        dac_y[7] dac_y[8] dac_y[9] dac_y[10]
+    }
+    east {
+        dac_y[11] dac_y[12] dac_y[13] dac_y[14] dac_y[15]
+        IOVDD IOVSS
+        dac_dwell[0] dac_dwell[1] dac_dwell[2] dac_dwell[3]
+        dac_dwell[4] dac_dwell[5] dac_dwell[6] dac_dwell[7]
+        VDD VSS
+        dac_valid dac_clk dac_ready
+    }
+    west {
+        spi_miso spi_mosi spi_cs_n spi_sclk
+        host_ready host_valid
+        host_data[0] host_data[1] host_data[2] host_data[3] host_data[4]
+        host_data[5] host_data[6]
+        VSS host_clk VDD
+        host_data[7] host_data[8] host_data[9] host_data[10] host_data[11]
+        host_data[12] host_data[13] host_data[14] host_data[15]
+    }
+    north {
+        scan_in scan_en test_mode
+        VDD VSS clk VDD VSS
+        rst_n scan_out
+    }
+    north_notch {
+        IOVDD IOVSS
+    }
+    east_notch {
+        IOVSS IOVDD
+    }
+}
+
+# Floorplan: routing tracks
+# Metal1 to Metal5 share the cells' grid of 0.48 um across and 0.42 um up.
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Macros
+# The SRAMs have every signal pin on one long edge, which faces south in R0
+# and north in MX. Each stack is listed from the top down, with the space
+# below each macro: a logic channel under a pin edge, or the small gap
+# between the backs of a pair.
+set west_stack {
+    *host_fifo_ram* R0 120.0
+    *shot_ram_0* MX 10.0
+    *shot_ram_1* R0 140.0
+    *shot_ram_2* MX 10.0
+    *shot_ram_3* R0 0.0
+}
+set east_stack {
+    *coeff_ram_0* R0 120.0
+    *coeff_ram_1* MX 10.0
+    *coeff_ram_2* R0 0.0
+}
+set macro_halo 10.0
+set pair_gap 10.0
+set mouth_depth 40.0
+
+# Power grid
+set ring_width 10.0
+set ring_spacing 5.0
+set ring_offset 5.0
+set followpin_width 0.44
+# Metal5 straps run midway between two rails, clear of the rails' via
+# stacks to TopMetal1, and each net's straps lie 10 rows apart.
+set metal5_width 2.0
+set metal5_pitch 75.6
+set metal5_offset 17.01
+set memory_metal5_pitch 40.0
+set top1_width 6.0
+set top1_pitch 100.0
+set top2_width 6.0
+set top2_pitch 100.0
+
+# A pad's supply tab lies this far behind its core edge: the VSS bus on
+# TopMetal1 and the VDD tab on TopMetal2. A VDD strap changes layer just
+# outside the pad, ahead of the ring.
+set pad_strap_width 40.0
+set vss_tab_depth 20.0
+set vdd_tab_depth 38.5
+set pad_via_depth 7.0
+
+# Routing layers
+# Signals and clocks stay below the grid's top layers. Metal1 holds the rails
+# and the cells' pins, so routes start on Metal2.
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+
+# Placement
+# The L holds its standard cells at about a quarter of its free area, so a
+# target density of 0.6 keeps related cells close and still leaves room for
+# the clock tree, repair buffers, spares and decap beside them. A site of
+# padding on each side of a cell eases pin access on Metal2.
+set placement_density 0.60
+set timing_nets_percentage 10
+set placement_padding 1
+set dont_use_cells {
+    sg13g2_IOPad* sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_dlygate4sd*
+    sg13g2_ebufn_* sg13g2_einvn_*
+}
+
+# Wire parasitics per layer, as the kit gives them for placement estimates
+# (kohm and pF per um)
+set layer_rc {
+    Metal1 8.54576e-03 1.0e-10
+    Metal2 2.53519e-03 1.69121e-04
+    Metal3 1.54329e-03 1.82832e-04
+    Metal4 6.31424e-04 1.66454e-04
+    Metal5 6.84051e-04 8.57431e-05
+}
+set via_resistance {
+    Via1 2.0e-3 Via2 2.0e-3 Via3 2.0e-3 Via4 2.0e-3
+    TopVia1 0.4e-3 TopVia2 0.22e-3
+}
+set signal_rc_layers {Metal2 Metal3}
+set clock_rc_layers {Metal4 Metal5}
+set timing_path_count 20
+
+# Picture
+set picture_width 1600
