@@ -159,7 +159,9 @@ set mouth_depth 40.0
 # Power grid
 set ring_width 10.0
 set ring_spacing 5.0
-set ring_offset 5.0
+# The ring stands 8 um off the core so that a TopMetal2 strap ending at the
+# core edge, up to half its width beyond it, keeps 5 um from the ring.
+set ring_offset 8.0
 set followpin_width 0.44
 # Metal5 straps run midway between two rails, clear of the rails' via
 # stacks to TopMetal1, and each net's straps lie 10 rows apart.

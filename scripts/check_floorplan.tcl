@@ -402,6 +402,7 @@ foreach a $wires {
         if {$wide && (($run_x > $top2_run && $gap_y > 0 && $gap_y < $top2_spacing) \
                 || ($run_y > $top2_run && $gap_x > 0 && $gap_x < $top2_spacing))} {
             incr close
+            puts "  too close: TopMetal2 ($ax0 $ay0) ($ax1 $ay1) and ($bx0 $by0) ($bx1 $by1)"
         }
     }
 }
