@@ -3,7 +3,7 @@
 package pattern_pkg;
 
   // Ordering window size
-  parameter int WINDOW_ENTRIES = 12;
+  parameter int WINDOW_ENTRIES = 16;
 
   // Shot queue geometry
   parameter int HALF_SHOTS = 1024;
