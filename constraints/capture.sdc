@@ -1,10 +1,10 @@
 # Scan capture mode
 
-# Core clock, at speed
+# Core clock, at the tester's 25 MHz
 # In test mode the clock muxes put every domain on clk, so the capture cycles
-# time every register against clk at the functional period, with no exception
-# between the functional domains.
-create_clock -name clk -period 8.5 [get_ports clk]
+# time every register against clk, with no exception between the functional
+# domains and with hold on every crossing that func bounds without it.
+create_clock -name clk -period 40.0 [get_ports clk]
 
 # Clock margins
 set_clock_uncertainty -setup 0.25 [all_clocks]
@@ -38,14 +38,14 @@ set core_clock [at_mean_arrival clk]
 
 # Every other port, against clk
 # rst_n is a plain input here, since in test mode it drives the domain resets.
-set_input_delay {*}$core_clock -max 1.7 [all_inputs -no_clocks]
+set_input_delay {*}$core_clock -max 8.0 [all_inputs -no_clocks]
 set_input_delay {*}$core_clock -min 0.0 [all_inputs -no_clocks]
 set data_outputs [get_ports {scan_out host_ready spi_miso dac_valid dac_x[*] dac_y[*] dac_dwell[*]}]
-set_output_delay {*}$core_clock -max 1.7 $data_outputs
+set_output_delay {*}$core_clock -max 8.0 $data_outputs
 set_output_delay {*}$core_clock -min 0.0 $data_outputs
 
 # dac_clk, against the falling edge
 # Its register runs on the falling edge of clk, so the tester strobes the pin
 # on that edge.
-set_output_delay {*}$core_clock -clock_fall -max 1.7 [get_ports dac_clk]
+set_output_delay {*}$core_clock -clock_fall -max 8.0 [get_ports dac_clk]
 set_output_delay {*}$core_clock -clock_fall -min 0.0 [get_ports dac_clk]

@@ -96,3 +96,12 @@ $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.def flow/picture.tcl
 	@$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -threads $(FLOW_THREADS) \
 	    -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -5 $(LAYOUT_DIR)/picture.log; exit 1)
 	@grep '^picture:' $(LAYOUT_DIR)/picture.log
+
+# Time the placed design in the test modes too
+.PHONY: place-modes
+place-modes: $(LAYOUT_DIR)/place.odb constraints/shift.sdc constraints/capture.sdc flow/place_modes.tcl
+	@for mode in shift capture; do \
+	    $(FLOW_ENV) MODE=$$mode $(PNR) -threads $(FLOW_THREADS) -exit flow/place_modes.tcl \
+	        > $(LAYOUT_DIR)/place_$$mode.log 2>&1 || { tail -5 $(LAYOUT_DIR)/place_$$mode.log; exit 1; }; \
+	    grep -E '^(place_modes:|wns|tns)' $(LAYOUT_DIR)/place_$$mode.log; \
+	done

@@ -48,3 +48,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out"]
 stage = "layout"
 reason = "scan flops and the chain are inserted after the floorplan; in RTL scan_out is tied low and scan_in is unread"
+
+# Capture runs at the tester's 25 MHz, as shift does
+[[timing.clock]]
+name = ["clk"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
