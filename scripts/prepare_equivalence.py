@@ -1,0 +1,57 @@
+#!/usr/bin/env python3
+# Placed netlist for the equivalence check
+
+import re
+import sys
+
+PHYSICAL = re.compile(r"^(bondpad_\w+|sg13g2_Corner|sg13g2_Filler\w+|sg13g2_fill_\w+|sg13g2_decap_\w+)$")
+SCAN_FLOP = re.compile(r"^sg13g2_sdf\w+$")
+SCAN_ENABLE = re.compile(r"\.SCE\(([^()]*)\)")
+
+
+def prepare(text):
+    kept = []
+    statement = []
+    master = None
+    removed = 0
+    held = 0
+    for line in text.splitlines(keepends=True):
+        words = line.split()
+        if master is None and len(words) >= 2 and (PHYSICAL.match(words[0]) or SCAN_FLOP.match(words[0])):
+            master = words[0]
+            statement = []
+        if master is None:
+            kept.append(line)
+            continue
+        statement.append(line)
+        if not line.rstrip().endswith(";"):
+            continue
+
+        # Drop physical cells, and hold each scan flop in functional mode
+        # The scan enable reaches the flops from its pad, which the check
+        # compares as a box, so its constant would not reach them.
+        if PHYSICAL.match(master):
+            removed += 1
+        else:
+            body, count = SCAN_ENABLE.subn(".SCE(1'b0)", "".join(statement))
+            if count != 1:
+                sys.exit(f"prepare_equivalence: a {master} without one SCE pin")
+            kept.append(body)
+            held += 1
+        master = None
+    return "".join(kept), removed, held
+
+
+def main():
+    source, target = sys.argv[1], sys.argv[2]
+    with open(source) as handle:
+        text, removed, held = prepare(handle.read())
+    with open(target, "w") as handle:
+        handle.write(text)
+    print(f"prepare_equivalence: {removed} physical cells removed, {held} scan flops held in functional mode")
+    if removed == 0 or held == 0:
+        sys.exit("prepare_equivalence: a placed chip has physical cells and scan flops, and this one has none")
+
+
+if __name__ == "__main__":
+    main()
