@@ -72,3 +72,25 @@ $(EQCHECK_DIR)/equivalent: $(SYNTH_NETLIST) tools/eqcheck.yaml
 	@cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep 'Verdict' run.log; exit $$status
 	@touch $@
+
+# Equivalence of the placed netlist with the RTL
+# The placed netlist has the scan flops, the repair buffers and the pad
+# ring's physical cells; prepare_equivalence.py drops the physical cells and
+# holds the scan flops in functional mode. No synthesis hints apply here.
+PLACED_NETLIST ?= build/layout/place.v
+EQCHECK_PLACED_DIR ?= $(shell realpath -m build)/eqcheck_placed
+
+.PHONY: eqcheck-placed
+eqcheck-placed: $(EQCHECK_PLACED_DIR)/equivalent
+
+$(EQCHECK_PLACED_DIR)/equivalent: $(PLACED_NETLIST) $(EQCHECK_DIR)/equivalent tools/eqcheck.yaml scripts/prepare_equivalence.py
+	@rm -rf $(EQCHECK_PLACED_DIR)
+	@mkdir -p $(EQCHECK_PLACED_DIR)/in
+	@cp $(EQCHECK_DIR)/in/reference.v $(EQCHECK_DIR)/in/reference.v.boxes $(EQCHECK_PLACED_DIR)/in/
+	@python3 scripts/prepare_equivalence.py $(PLACED_NETLIST) $(EQCHECK_PLACED_DIR)/prepared.v
+	@awk '$(EQCHECK_STRIP)' $(EQCHECK_PLACED_DIR)/prepared.v > $(EQCHECK_PLACED_DIR)/in/pipsissewa.v
+	@sed -e 's|@LIB_REF@|$(LIB_REF)|g' -e '/^hints:/d' tools/eqcheck.yaml > $(EQCHECK_PLACED_DIR)/job.yaml
+	@echo "eqcheck: proving $(PLACED_NETLIST) in $(EQCHECK_PLACED_DIR)"
+	@cd $(EQCHECK_PLACED_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep 'Verdict' run.log | cut -c1-200; exit $$status
+	@touch $@
