@@ -30,6 +30,7 @@ module host_receiver (
   // Host side state
   logic        request_synced;
   logic        flush_answer;
+  logic        request_seen;
   logic        host_hold;
   logic        beat_valid;
   logic [15:0] beat_data;
@@ -45,7 +46,9 @@ module host_receiver (
 
   // Core side state
   logic         flush_request;
+  logic         flush_release;
   logic         answer_synced;
+  logic         seen_synced;
   logic         flushing;
   logic         read_hold;
   logic [9:0]   write_gray_core;
@@ -63,11 +66,7 @@ module host_receiver (
   logic         assembly_move;
 
   // Flush request into the host domain
-  // The stages come out of reset at 1, so the host side answers as if
-  // flushed until it sees the core's request low.
-  sync_2ff #(
-    .RESET_VALUE (1'b1)
-  ) request_sync (
+  sync_2ff request_sync (
     .clk      (host_clock),
     .reset    (host_reset),
     .data_in  (flush_request),
@@ -75,15 +74,24 @@ module host_receiver (
   );
 
   // Answer the flush request
+  // The host side stays flushed from its own reset, or from the moment it
+  // sees the request, until it has seen a request rise and fall. A reset of
+  // the host side alone therefore waits until the core side has cleared its
+  // pointers too, even when clk was stopped through it.
   always_ff @(posedge host_clock) begin
     if (host_reset) begin
       flush_answer <= 1'b1;
-    end else begin
-      flush_answer <= request_synced;
+      request_seen <= 1'b0;
+    end else if (request_synced) begin
+      flush_answer <= 1'b1;
+      request_seen <= 1'b1;
+    end else if (request_seen) begin
+      flush_answer <= 1'b0;
+      request_seen <= 1'b0;
     end
   end
 
-  assign host_hold = host_reset | request_synced;
+  assign host_hold = host_reset | request_synced | flush_answer;
 
   // Capture beats at the pads
   always_ff @(posedge host_clock) begin
@@ -171,18 +179,32 @@ module host_receiver (
     .read_data     (read_data)
   );
 
-  // Flush request, held until the host side answers
+  // Flush handshake, core side
+  // A clear raises the request and holds it until the host side has seen
+  // it. An answer that the core did not ask for, after a reset of the host
+  // side alone, raises the request too, so that the host side waits for
+  // the core side. The flush ends once both answers have fallen.
   always_ff @(posedge clk) begin
     if (clear) begin
       flush_request <= 1'b1;
+      flush_release <= 1'b0;
+    end else if (flush_request) begin
+      if (seen_synced) begin
+        flush_request <= 1'b0;
+        flush_release <= 1'b1;
+      end
+    end else if (flush_release) begin
+      if (!answer_synced && !seen_synced) begin
+        flush_release <= 1'b0;
+      end
     end else if (answer_synced) begin
-      flush_request <= 1'b0;
+      flush_request <= 1'b1;
     end
   end
 
-  // Flush answer into the core domain
-  // Clear holds the stages at 0 so that only an answer given after the
-  // request was raised ends the flush.
+  // Host side answers into the core domain
+  // Clear holds the stages at 0, so that only answers given after the
+  // request was raised end the flush.
   sync_2ff answer_sync (
     .clk      (clk),
     .reset    (clear),
@@ -190,7 +212,14 @@ module host_receiver (
     .data_out (answer_synced)
   );
 
-  assign flushing = flush_request | answer_synced;
+  sync_2ff seen_sync (
+    .clk      (clk),
+    .reset    (clear),
+    .data_in  (request_seen),
+    .data_out (seen_synced)
+  );
+
+  assign flushing = flush_request | flush_release | answer_synced;
   assign read_hold = clear | flushing;
   assign host_flush = flushing;
 
