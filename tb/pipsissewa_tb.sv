@@ -1,0 +1,1560 @@
+// Pipsissewa testbench
+
+`timescale 1ns / 1ps
+
+module pipsissewa_tb;
+
+  // Register map
+  localparam logic [6:0] ADDRESS_ID = 7'h00;
+  localparam logic [6:0] ADDRESS_CONTROL = 7'h01;
+  localparam logic [6:0] ADDRESS_STATUS = 7'h02;
+  localparam logic [6:0] ADDRESS_SHOTS_LO = 7'h03;
+  localparam logic [6:0] ADDRESS_SHOTS_HI = 7'h04;
+  localparam logic [6:0] ADDRESS_COMMITTED = 7'h05;
+  localparam logic [6:0] ADDRESS_COEFF_0 = 7'h10;
+  localparam logic [6:0] ADDRESS_COEFF_11 = 7'h1B;
+  localparam logic [6:0] ADDRESS_COMMIT = 7'h1C;
+  localparam logic [15:0] CHIP_ID = 16'h5053;
+
+  // Status bits
+  localparam int STATUS_HOST_FLUSH = 0;
+  localparam int STATUS_FIFO_EMPTY = 1;
+  localparam int STATUS_IDLE = 2;
+  localparam int STATUS_COMMIT_BUSY = 3;
+  localparam int STATUS_DAC_STOPPED = 4;
+
+  // Case storage
+  localparam int MAX_SETS = 256;
+  localparam int MAX_PRIMITIVES = 8192;
+  localparam int MAX_WORDS = 32768;
+  localparam int MAX_SEGMENTS = 1024;
+
+  // Port timing
+  localparam real HOST_PERIOD_NS = 10.0;
+  localparam real HOST_OUTPUT_DELAY_NS = 1.0;
+  localparam real SPI_HALF_PERIOD_NS = 25.0;
+  localparam real SPI_SELECT_LEAD_NS = 25.0;
+  localparam real SPI_SELECT_GAP_NS = 50.0;
+  localparam real SPI_MISO_WINDOW_NS = 20.0;
+  localparam int RESET_CYCLES = 32;
+  localparam int WORDS_AFTER_STOP = 3;
+  localparam int RESUME_PERIODS = 4;
+
+  // Chip pins
+  logic clk;
+  logic rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic scan_in;
+  wire scan_out;
+  logic host_clk;
+  logic host_valid;
+  logic [15:0] host_data;
+  wire host_ready;
+  logic spi_sclk;
+  logic spi_cs_n;
+  logic spi_mosi;
+  wire spi_miso;
+  wire dac_clk;
+  wire dac_valid;
+  wire [15:0] dac_x;
+  wire [15:0] dac_y;
+  wire [7:0] dac_dwell;
+  logic dac_ready;
+
+  pipsissewa dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .host_clk   (host_clk),
+    .host_valid (host_valid),
+    .host_data  (host_data),
+    .host_ready (host_ready),
+    .spi_sclk   (spi_sclk),
+    .spi_cs_n   (spi_cs_n),
+    .spi_mosi   (spi_mosi),
+    .spi_miso   (spi_miso),
+    .dac_clk    (dac_clk),
+    .dac_valid  (dac_valid),
+    .dac_x      (dac_x),
+    .dac_y      (dac_y),
+    .dac_dwell  (dac_dwell),
+    .dac_ready  (dac_ready)
+  );
+
+  // Run control
+  string test_name;
+  int seed;
+  int error_count = 0;
+  realtime watchdog_ns;
+  logic [31:0] random_state;
+  int reset_count;
+
+  // Start every check disarmed, since a netlist run may fill the bench's variables at random
+  bit checks_armed = 1'b0;
+  bit out_of_reset = 1'b0;
+  bit in_reset = 1'b0;
+  realtime dac_last_rise;
+  realtime dac_last_change;
+  bit dac_rise_known;
+  int clk_edges_since_dac_rise;
+  realtime spi_last_rise;
+  bit spi_rise_since_reset = 1'b0;
+  bit host_ready_low_expected = 1'b0;
+
+  function automatic void fail(string message);
+    error_count = error_count + 1;
+    $display("BENCH FAIL at %0.1f ns: %s", $realtime, message);
+    if (error_count >= 10) begin
+      $display("BENCH FAIL: stopping after %0d errors", error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.1f ns] %s", $realtime, message);
+  endfunction
+
+  // Keep the generator in the bench so that every simulator draws the same numbers
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic string hex_word(logic [39:0] word);
+    return $sformatf("x=%04h y=%04h dwell=%02h", word[39:24], word[23:8], word[7:0]);
+  endfunction
+
+  // Clock control
+  real clk_period_ns;
+  bit clk_running;
+  bit host_clk_running;
+
+  // Stop each clock low so that a stop never makes a short pulse
+  initial begin : core_clock
+    clk = 1'b0;
+    clk_running = 1'b1;
+    clk_period_ns = 8.5;
+    if ($value$plusargs("period_ns=%f", clk_period_ns)) begin
+      if (clk_period_ns <= 0.0) clk_period_ns = 8.5;
+    end
+    forever begin
+      #(clk_period_ns / 2.0);
+      if (clk_running || clk) clk = ~clk;
+    end
+  end
+
+  initial begin : host_clock
+    host_clk = 1'b0;
+    host_clk_running = 1'b1;
+    #3.3;
+    forever begin
+      #(HOST_PERIOD_NS / 2.0);
+      if (host_clk_running || host_clk) host_clk = ~host_clk;
+    end
+  end
+
+  function automatic realtime reset_length_ns();
+    realtime core_length;
+    realtime host_length;
+    core_length = RESET_CYCLES * clk_period_ns;
+    host_length = RESET_CYCLES * HOST_PERIOD_NS;
+    return (core_length > host_length) ? core_length : host_length;
+  endfunction
+
+  task automatic wait_clk(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  // Test cases
+  int case_sets;
+  int case_primitives;
+  int case_words;
+  int case_segments;
+  int case_replacement_sets;
+  logic [31:0] case_size [4];
+  logic [199:0] case_coefficients [MAX_SETS];
+  logic [199:0] case_replacement [MAX_SETS];
+  logic [127:0] case_primitive [MAX_PRIMITIVES];
+  logic [39:0] case_expect [MAX_WORDS];
+  logic [39:0] case_expect_new [MAX_WORDS];
+  logic [31:0] case_segment_words [MAX_SEGMENTS];
+  int segment_first [MAX_SEGMENTS + 1];
+
+  // Count a case file's data lines
+  function automatic int count_lines(string path);
+    int descriptor;
+    int lines;
+    string text;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0) return -1;
+    lines = 0;
+    while (!$feof(descriptor)) begin
+      text = "";
+      if ($fgets(text, descriptor) == 0) break;
+      if (text.len() >= 2 && text.substr(0, 1) == "//") continue;
+      if (text.len() == 0 || text[0] == "\n" || text[0] == " ") continue;
+      lines = lines + 1;
+    end
+    $fclose(descriptor);
+    return lines;
+  endfunction
+
+  task automatic read_case_file(string name, string kind, int expected_lines, output bit ok);
+    string path;
+    int lines;
+    path = $sformatf("tests/cases/%s.%s.hex", name, kind);
+    lines = count_lines(path);
+    ok = 1'b0;
+    if (lines < 0) begin
+      fail($sformatf("case file %s is missing", path));
+    end else if (expected_lines >= 0 && lines != expected_lines) begin
+      fail($sformatf("case file %s has %0d lines, the size file says %0d", path, lines, expected_lines));
+    end else begin
+      ok = 1'b1;
+    end
+  endtask
+
+  task automatic load_case(string name);
+    bit ok;
+    int total;
+    int errors_before;
+    string base;
+    errors_before = error_count;
+    base = $sformatf("tests/cases/%s", name);
+
+    // Read the sizes first
+    read_case_file(name, "size", 4, ok);
+    if (!ok) begin
+      $display("BENCH FAIL: case %s cannot be read", name);
+      $finish;
+      return;
+    end
+    $readmemh({base, ".size.hex"}, case_size);
+    case_sets = int'(case_size[0]);
+    case_primitives = int'(case_size[1]);
+    case_words = int'(case_size[2]);
+    case_segments = int'(case_size[3]);
+    if (case_sets > MAX_SETS || case_primitives > MAX_PRIMITIVES || case_words > MAX_WORDS || case_segments > MAX_SEGMENTS) begin
+      $display("BENCH FAIL: case %s is larger than the bench's arrays", name);
+      $finish;
+      return;
+    end
+
+    // Read the stimulus and the expected words
+    read_case_file(name, "coeff", case_sets, ok);
+    if (ok) $readmemh({base, ".coeff.hex"}, case_coefficients);
+    read_case_file(name, "prim", case_primitives, ok);
+    if (ok) $readmemh({base, ".prim.hex"}, case_primitive);
+    read_case_file(name, "expect", case_words, ok);
+    if (ok) $readmemh({base, ".expect.hex"}, case_expect);
+    read_case_file(name, "segments", case_segments, ok);
+    if (ok) $readmemh({base, ".segments.hex"}, case_segment_words);
+    if (error_count != errors_before) begin
+      $display("BENCH FAIL: case %s cannot be read", name);
+      $finish;
+      return;
+    end
+
+    // Read the replacement set of the rewrite case
+    case_replacement_sets = 0;
+    if (name == "rewrite") begin
+      case_replacement_sets = count_lines({base, ".coeff2.hex"});
+      read_case_file(name, "coeff2", -1, ok);
+      if (ok) $readmemh({base, ".coeff2.hex"}, case_replacement);
+      read_case_file(name, "expect2", case_words, ok);
+      if (ok) $readmemh({base, ".expect2.hex"}, case_expect_new);
+    end
+
+    // Find where each segment starts
+    total = 0;
+    for (int index = 0; index < case_segments; index++) begin
+      segment_first[index] = total;
+      total = total + int'(case_segment_words[index]);
+    end
+    segment_first[case_segments] = total;
+    if (total != case_words) fail($sformatf("case %s: segments hold %0d words, the size file says %0d", name, total, case_words));
+    note($sformatf("case %s: %0d sets, %0d primitives, %0d words, %0d segments", name, case_sets, case_primitives, case_words, case_segments));
+  endtask
+
+  function automatic logic [3:0] primitive_type(int index);
+    return case_primitive[index][127:124];
+  endfunction
+
+  // SPI master
+  realtime spi_mosi_delay_ns;
+  bit spi_active;
+  bit spi_abort;
+  bit spi_previous_complete;
+  logic [15:0] staging_shadow [12];
+
+  // Send a frame of up to 32 bits
+  task automatic spi_frame(input logic [31:0] frame, input int edges, output logic [15:0] read_data);
+    int generation;
+    bit check_first_edge;
+    logic sampled;
+    if (spi_active) fail("two SPI frames at once in the bench");
+    spi_active = 1'b1;
+    generation = reset_count;
+    check_first_edge = spi_previous_complete;
+    read_data = 16'h0000;
+
+    // Select and present bit 31
+    spi_cs_n = 1'b0;
+    spi_mosi = frame[31];
+    #(SPI_SELECT_LEAD_NS);
+
+    // Shift, sampling spi_miso just ahead of each rising edge
+    for (int edge_index = 0; edge_index < edges && !spi_abort; edge_index++) begin
+      sampled = spi_miso;
+      if (edge_index >= 9 && edge_index <= 24) begin
+        read_data[24 - edge_index] = sampled;
+        if (sampled !== 1'b0 && sampled !== 1'b1 && reset_count == generation && rst_n === 1'b1) fail($sformatf("spi_miso is %b at rising edge %0d", sampled, edge_index));
+      end else if ((edge_index > 0 || check_first_edge) && reset_count == generation && rst_n === 1'b1 && sampled !== 1'b0) begin
+        fail($sformatf("spi_miso is %b at rising edge %0d, outside the data bits", sampled, edge_index));
+      end
+      spi_sclk = 1'b1;
+      #(SPI_HALF_PERIOD_NS);
+      spi_sclk = 1'b0;
+      if (edge_index < 31) begin
+        #(spi_mosi_delay_ns);
+        spi_mosi = frame[30 - edge_index];
+        #(SPI_HALF_PERIOD_NS - spi_mosi_delay_ns);
+      end else begin
+        #(SPI_HALF_PERIOD_NS);
+      end
+    end
+
+    // Deselect and keep the gap
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(SPI_SELECT_GAP_NS);
+    spi_previous_complete = (edges == 32) && !spi_abort && (reset_count == generation);
+    spi_active = 1'b0;
+  endtask
+
+  task automatic spi_write(logic [6:0] address, logic [15:0] data);
+    logic [15:0] ignored;
+    int generation;
+    generation = reset_count;
+    spi_frame({1'b0, address, data, 8'(random_word())}, 32, ignored);
+    if (address >= ADDRESS_COEFF_0 && address <= ADDRESS_COEFF_11 && reset_count == generation) staging_shadow[address - ADDRESS_COEFF_0] = data;
+  endtask
+
+  // Send random bits in the ignored fields of a read
+  task automatic spi_read(logic [6:0] address, output logic [15:0] data);
+    spi_frame({1'b1, address, 16'(random_word()), 8'(random_word())}, 32, data);
+  endtask
+
+  task automatic expect_register(logic [6:0] address, logic [15:0] expected, string what);
+    logic [15:0] value;
+    spi_read(address, value);
+    if (value !== expected) fail($sformatf("%s: register 0x%02h reads 0x%04h, expected 0x%04h", what, address, value, expected));
+  endtask
+
+  task automatic expect_status_bit(int bit_index, logic expected, string what);
+    logic [15:0] value;
+    spi_read(ADDRESS_STATUS, value);
+    if (value[bit_index] !== expected) fail($sformatf("%s: STATUS is 0x%04h, bit %0d should be %b", what, value, bit_index, expected));
+  endtask
+
+  task automatic read_shots(output int count);
+    logic [15:0] low;
+    logic [15:0] high;
+    spi_read(ADDRESS_SHOTS_LO, low);
+    spi_read(ADDRESS_SHOTS_HI, high);
+    count = int'({high, low});
+  endtask
+
+  // Coefficient sets
+  task automatic stage_set(logic [199:0] entry);
+    for (int index = 0; index < 12; index++) begin
+      if (entry[16 * index +: 16] !== staging_shadow[index]) spi_write(ADDRESS_COEFF_0 + 7'(index), entry[16 * index +: 16]);
+    end
+  endtask
+
+  task automatic commit_set(logic [7:0] set_number);
+    spi_write(ADDRESS_COMMIT, {8'h00, set_number});
+  endtask
+
+  task automatic commit_case_sets();
+    logic [15:0] status;
+    note($sformatf("committing %0d coefficient sets", case_sets));
+    for (int index = 0; index < case_sets; index++) begin
+      stage_set(case_coefficients[index]);
+      commit_set(case_coefficients[index][199:192]);
+    end
+    spi_read(ADDRESS_STATUS, status);
+    if (status[STATUS_COMMIT_BUSY] !== 1'b0) fail($sformatf("STATUS is 0x%04h after the last commit, commit_busy should be 0", status));
+    if (case_sets > 0) expect_register(ADDRESS_COMMITTED, {8'h00, case_coefficients[case_sets - 1][199:192]}, "COMMITTED after the case's sets");
+  endtask
+
+  // Host FPGA
+  int host_primitive;
+  int host_beat;
+  int host_end;
+  int host_limit;
+  int host_gap_percent;
+  bit host_hold;
+  bit host_wait_fall;
+  bit host_wait_rise;
+  bit host_eager;
+  logic host_ready_seen;
+
+  // Restart at beat 0 after host_ready falls and rises
+  function automatic void host_restart(int first, int last, bit eager);
+    host_hold = 1'b1;
+    host_primitive = first;
+    host_beat = 0;
+    host_end = last;
+    host_limit = last;
+    host_eager = eager;
+  endfunction
+
+  function automatic void host_send(int first, int last);
+    host_primitive = first;
+    host_beat = 0;
+    host_end = last;
+    host_limit = last;
+  endfunction
+
+  // Drive each beat 1 ns after the edge. host_ready read then is the value that the next edge takes.
+  initial begin : host_model
+    host_valid = 1'b0;
+    host_data = 16'h0000;
+    host_primitive = 0;
+    host_beat = 0;
+    host_end = 0;
+    host_limit = 0;
+    host_gap_percent = 0;
+    host_hold = 1'b0;
+    host_wait_fall = 1'b0;
+    host_wait_rise = 1'b0;
+    host_eager = 1'b0;
+    host_ready_seen = 1'b0;
+    forever begin
+      @(posedge host_clk);
+
+      // Count the beat taken at this edge
+      if (host_valid === 1'b1 && host_ready_seen === 1'b1 && !host_hold && !host_wait_fall && !host_wait_rise) begin
+        if (host_beat == 7) begin
+          host_beat = 0;
+          host_primitive = host_primitive + 1;
+        end else begin
+          host_beat = host_beat + 1;
+        end
+      end
+      #(HOST_OUTPUT_DELAY_NS);
+      host_ready_seen = host_ready;
+
+      // Follow the restart rule
+      if (host_hold) begin
+        host_hold = 1'b0;
+        host_wait_fall = 1'b1;
+      end
+      if (host_wait_fall && host_ready_seen === 1'b0) begin
+        host_wait_fall = 1'b0;
+        host_wait_rise = 1'b1;
+      end
+      if (host_wait_rise && host_ready_seen === 1'b1) host_wait_rise = 1'b0;
+
+      // Offer the next beat
+      if (host_wait_fall || (host_wait_rise && !host_eager)) begin
+        host_valid = 1'b0;
+        host_data = 16'(random_word());
+      end else if (host_primitive < host_end && host_primitive < host_limit && random_below(100) >= host_gap_percent) begin
+        host_valid = 1'b1;
+        host_data = case_primitive[host_primitive][16 * host_beat +: 16];
+      end else begin
+        host_valid = 1'b0;
+        host_data = 16'(random_word());
+      end
+    end
+  end
+
+  task automatic wait_host_sent(int count, realtime timeout);
+    realtime start;
+    start = $realtime;
+    while (host_primitive < count) begin
+      @(posedge host_clk);
+      if ($realtime - start > timeout) begin
+        fail($sformatf("host port took only %0d of %0d primitives in %0.0f ns", host_primitive, count, timeout));
+        return;
+      end
+    end
+  endtask
+
+  // DAC board
+  int board_words;
+  int board_index;
+  int board_segment;
+  int board_taken;
+  bit board_rewrite;
+  bit board_unordered;
+  int board_pending [logic [39:0]];
+  bit board_new_seen;
+  bit board_commit_started;
+  int board_new_from;
+  bit board_gap_check;
+  bit board_stopped;
+  int board_stop_words;
+  int board_ready_edges;
+  int board_resume_edges;
+  bit board_resume_check;
+  realtime board_word_time [MAX_SEGMENTS + 1];
+
+  function automatic void board_flush();
+    board_words = 0;
+    board_index = 0;
+    board_segment = 0;
+    board_taken = 0;
+    board_resume_check = 1'b0;
+  endfunction
+
+  function automatic void board_start();
+    board_words = case_words;
+    board_index = 0;
+    board_segment = 0;
+    board_new_seen = 1'b0;
+    board_commit_started = 1'b0;
+    board_new_from = case_words;
+    board_resume_check = 1'b0;
+  endfunction
+
+  function automatic void board_check(logic [39:0] got);
+    logic [39:0] expected;
+    logic [39:0] replaced;
+    int position;
+    expected = case_expect[board_index];
+    position = board_index - segment_first[board_segment];
+
+    // Without the start position the order is unknown, so take each segment as a set of words
+    if (board_unordered) begin
+      if (position == 0) begin
+        board_pending.delete();
+        for (int index = segment_first[board_segment]; index < segment_first[board_segment + 1]; index++) begin
+          if (board_pending.exists(case_expect[index])) board_pending[case_expect[index]] = board_pending[case_expect[index]] + 1;
+          else board_pending[case_expect[index]] = 1;
+        end
+      end
+      if (board_pending.exists(got) && board_pending[got] > 0) board_pending[got] = board_pending[got] - 1;
+      else fail($sformatf("word %0d (segment %0d, word %0d of it): %s is not a word of the segment, or came twice", board_index, board_segment, position, hex_word(got)));
+      return;
+    end
+
+    if (!board_rewrite) begin
+      if (got !== expected) fail($sformatf("word %0d (segment %0d, word %0d of it): expected %s, got %s", board_index, board_segment, position, hex_word(expected), hex_word(got)));
+      return;
+    end
+
+    // Accept the old or the new set, never old after new
+    replaced = case_expect_new[board_index];
+    if (expected === replaced) begin
+      if (got !== expected) fail($sformatf("word %0d (segment %0d): expected %s, got %s", board_index, board_segment, hex_word(expected), hex_word(got)));
+    end else if (got === replaced) begin
+      if (!board_commit_started) fail($sformatf("word %0d uses the new set before its commit: %s", board_index, hex_word(got)));
+      if (!board_new_seen) note($sformatf("word %0d is the first with the new set", board_index));
+      board_new_seen = 1'b1;
+    end else if (got === expected) begin
+      if (board_new_seen) fail($sformatf("word %0d uses the old set after a word with the new set: %s", board_index, hex_word(got)));
+      if (board_index >= board_new_from) fail($sformatf("word %0d of a field started after the commit uses the old set: %s", board_index, hex_word(got)));
+    end else begin
+      fail($sformatf("word %0d (segment %0d): expected %s (old set) or %s (new set), got %s", board_index, board_segment, hex_word(expected), hex_word(replaced), hex_word(got)));
+    end
+  endfunction
+
+  // Note a fall of dac_ready between two dac_clk edges
+  // The chip samples dac_ready on clk, so even a pulse shorter than a
+  // dac_clk period is a stop, and the board counts it as one.
+  bit board_ready_dropped;
+
+  always @(negedge dac_ready) begin
+    board_ready_dropped = 1'b1;
+  end
+
+  always @(posedge dac_clk) begin : board
+    logic ready;
+    logic valid;
+    logic [39:0] word;
+    bit in_segment;
+    ready = dac_ready;
+    if (board_ready_dropped) ready = 1'b0;
+    board_ready_dropped = 1'b0;
+    valid = dac_valid;
+    word = {dac_x, dac_y, dac_dwell};
+    if (checks_armed) begin
+
+      // Count words after a stop from the first edge that sees dac_ready low
+      if (ready === 1'b0) begin
+        if (!board_stopped) board_stop_words = 0;
+        board_stopped = 1'b1;
+        board_ready_edges = 0;
+        if (valid === 1'b1) begin
+          board_stop_words = board_stop_words + 1;
+          if (board_stop_words > WORDS_AFTER_STOP) fail($sformatf("%0d words after dac_ready fell, at most %0d allowed", board_stop_words, WORDS_AFTER_STOP));
+        end
+      end else begin
+        if (board_stopped) begin
+          board_resume_check = 1'b1;
+          board_resume_edges = 0;
+        end
+        board_stopped = 1'b0;
+        board_ready_edges = board_ready_edges + 1;
+      end
+
+      in_segment = (board_index < board_words) && (board_index > segment_first[board_segment]);
+
+      // Take and check a word
+      if (valid === 1'b1) begin
+        if (board_index >= board_words) begin
+          fail($sformatf("unexpected word %s after %0d of %0d words", hex_word(word), board_index, board_words));
+        end else begin
+          if (board_index == segment_first[board_segment]) board_word_time[board_segment] = $realtime;
+          board_check(word);
+          board_index = board_index + 1;
+          board_taken = board_taken + 1;
+          if (board_index == segment_first[board_segment + 1]) begin
+            if (case_segments <= 16) note($sformatf("segment %0d done, %0d words", board_segment, case_segment_words[board_segment]));
+            board_segment = board_segment + 1;
+          end
+        end
+        board_resume_check = 1'b0;
+      end else if (valid !== 1'b0) begin
+        fail($sformatf("dac_valid is %b", valid));
+      end else begin
+
+        // A closed segment streams without a gap while dac_ready is high
+        if (board_gap_check && in_segment && board_ready_edges > 2 * RESUME_PERIODS)
+          fail($sformatf("gap of one dac_clk period before word %0d, inside segment %0d, %0d periods after dac_ready rose", board_index, board_segment, board_ready_edges));
+
+        // After a stop the next word follows within four periods
+        if (board_resume_check && ready === 1'b1) begin
+          board_resume_edges = board_resume_edges + 1;
+          if (board_resume_edges > RESUME_PERIODS) begin
+            board_resume_check = 1'b0;
+            if (in_segment) fail($sformatf("no word within %0d dac_clk periods after dac_ready rose, inside segment %0d", RESUME_PERIODS, board_segment));
+          end
+        end
+      end
+    end
+  end
+
+  task automatic wait_board_done(realtime timeout);
+    realtime start;
+    int last_index;
+    start = $realtime;
+    last_index = board_index;
+    while (board_index < board_words) begin
+      #(1000.0);
+      if (board_index != last_index) begin
+        start = $realtime;
+        last_index = board_index;
+      end
+      if ($realtime - start > timeout) begin
+        fail($sformatf("no word for %0.0f ns; took %0d of %0d words", timeout, board_index, board_words));
+        return;
+      end
+    end
+  endtask
+
+  // Wait for a word count
+  task automatic wait_board_index(int count, realtime timeout);
+    realtime start;
+    start = $realtime;
+    while (board_index < count) begin
+      #(100.0);
+      if ($realtime - start > timeout) begin
+        fail($sformatf("took %0d of %0d words in %0.0f ns", board_index, count, timeout));
+        return;
+      end
+    end
+  endtask
+
+  // Pin checks
+  function automatic realtime output_hold_ns();
+    return clk_period_ns / 2.0 - 0.25;
+  endfunction
+
+  // Output word changes half a clk period after a rising edge of dac_clk
+  always @(dac_x or dac_y or dac_dwell or dac_valid) begin : output_timing
+    if (checks_armed && out_of_reset) begin
+      if (dac_clk !== 1'b1 || $realtime - dac_last_rise < output_hold_ns())
+        fail($sformatf("output word changed %0.2f ns after the rising edge of dac_clk, with dac_clk %b", $realtime - dac_last_rise, dac_clk));
+    end
+    dac_last_change = $realtime;
+  end
+
+  // dac_clk runs at clk / 2 and toggles on the falling edge of clk
+  always @(posedge dac_clk) begin : output_clock_rise
+    if (checks_armed && out_of_reset) begin
+      if ($realtime - dac_last_change < output_hold_ns())
+        fail($sformatf("output word changed %0.2f ns before a rising edge of dac_clk", $realtime - dac_last_change));
+      if (clk !== 1'b0) fail("dac_clk rose away from a falling edge of clk");
+      if (dac_rise_known && ($realtime - dac_last_rise > 2.0 * clk_period_ns + 0.01 || $realtime - dac_last_rise < 2.0 * clk_period_ns - 0.01))
+        fail($sformatf("dac_clk period is %0.2f ns", $realtime - dac_last_rise));
+    end
+    dac_rise_known = checks_armed && out_of_reset;
+    dac_last_rise = $realtime;
+    clk_edges_since_dac_rise = 0;
+  end
+
+  always @(negedge dac_clk) begin : output_clock_fall
+    if (checks_armed && out_of_reset && clk !== 1'b0) fail("dac_clk fell away from a falling edge of clk");
+  end
+
+  // Watch the control outputs in the core clock domain
+  always @(posedge clk) begin : core_monitor
+    clk_edges_since_dac_rise = clk_edges_since_dac_rise + 1;
+    if (checks_armed && out_of_reset) begin
+      if (clk_edges_since_dac_rise > 2) fail("dac_clk stopped out of reset");
+      if (dac_valid !== 1'b0 && dac_valid !== 1'b1) fail($sformatf("dac_valid is %b out of reset", dac_valid));
+    end
+    if (checks_armed && in_reset) begin
+      if (dac_clk !== 1'b0) fail("dac_clk is not low in reset");
+      if (dac_valid !== 1'b0) fail("dac_valid is not 0 in reset");
+    end
+  end
+
+  always @(posedge host_clk) begin : host_monitor
+    if (checks_armed && in_reset && host_ready !== 1'b0) fail("host_ready is not 0 in reset");
+    if (checks_armed && out_of_reset && host_ready !== 1'b0 && host_ready !== 1'b1) fail($sformatf("host_ready is %b out of reset", host_ready));
+    if (checks_armed && host_ready_low_expected && host_ready !== 1'b0) fail("host_ready is not 0 during datapath_reset");
+  end
+
+  // spi_miso changes only just after a rising edge of spi_sclk
+  always @(posedge spi_sclk) begin : spi_clock_rise
+    spi_last_rise = $realtime;
+    if (rst_n === 1'b1) spi_rise_since_reset = 1'b1;
+  end
+
+  always @(spi_miso) begin : miso_timing
+    if (checks_armed && spi_rise_since_reset) begin
+      if (spi_sclk !== 1'b1 || $realtime - spi_last_rise > SPI_MISO_WINDOW_NS)
+        fail($sformatf("spi_miso changed %0.2f ns after the last rising edge of spi_sclk, with spi_sclk %b", $realtime - spi_last_rise, spi_sclk));
+    end
+  end
+
+  // Resets
+  bit release_host_clk_stopped;
+
+  // Pulse rst_n and optionally restart the case
+  task automatic pulse_rst_n(realtime length, bit restart);
+    realtime settle;
+    int generation;
+    settle = 8 * clk_period_ns + 0.1;
+    note($sformatf("rst_n falls for %0.1f ns with %0d of %0d words taken, host at primitive %0d beat %0d", length, board_index, board_words, host_primitive, host_beat));
+    rst_n = 1'b0;
+    reset_count = reset_count + 1;
+    generation = reset_count;
+    out_of_reset = 1'b0;
+    spi_rise_since_reset = 1'b0;
+    spi_previous_complete = 1'b0;
+    host_ready_low_expected = 1'b0;
+    if (spi_active) spi_abort = 1'b1;
+    host_restart(0, restart ? case_primitives : 0, 1'b1);
+
+    // The board forgets its words once the reset has taken effect
+    #(settle);
+    board_flush();
+    in_reset = 1'b1;
+    for (int index = 0; index < 12; index++) staging_shadow[index] = 16'h0000;
+    #(length - settle);
+    if (release_host_clk_stopped) begin
+      host_clk_running = 1'b0;
+      #(2.0 * HOST_PERIOD_NS);
+    end
+    in_reset = 1'b0;
+    if (restart) board_start();
+    rst_n = 1'b1;
+    spi_abort = 1'b0;
+    fork
+      begin
+        wait_clk(16);
+        if (reset_count == generation) out_of_reset = 1'b1;
+      end
+    join_none
+  endtask
+
+  // Reset at the minimum length
+  task automatic reset_chip();
+    pulse_rst_n(reset_length_ns(), 1'b0);
+    checks_armed = 1'b1;
+    wait_clk(4);
+  endtask
+
+  // Set datapath_reset, optionally clear it and restart the case
+  task automatic datapath_reset(realtime hold, bit clear, bit restart);
+    int generation;
+    generation = reset_count;
+    note($sformatf("datapath_reset set with %0d of %0d words taken, host at primitive %0d beat %0d", board_index, board_words, host_primitive, host_beat));
+    host_restart(0, restart ? case_primitives : 0, 1'b0);
+    fork
+      begin
+        @(posedge spi_cs_n);
+        fork
+          begin
+            // dac_valid is 0 four clk cycles after the frame
+            #(4.0 * clk_period_ns + 0.1);
+            if (reset_count == generation) begin
+              board_flush();
+              if (restart) board_start();
+            end
+          end
+          begin
+            // host_ready is 0 three host_clk edges after the frame
+            if (host_clk_running) begin
+              repeat (3) @(posedge host_clk);
+              #(HOST_OUTPUT_DELAY_NS);
+              if (reset_count == generation && host_clk_running) begin
+                if (host_ready !== 1'b0) fail("host_ready is not 0 three host_clk edges after datapath_reset was set");
+                host_ready_low_expected = 1'b1;
+              end
+            end
+          end
+        join
+      end
+    join_none
+    spi_write(ADDRESS_CONTROL, 16'h0001);
+    #(hold);
+    if (clear) begin
+      wait_clk(6);
+      host_ready_low_expected = 1'b0;
+      spi_write(ADDRESS_CONTROL, 16'h0000);
+    end
+  endtask
+
+  // Stream the loaded case
+  task automatic stream_case(realtime timeout);
+    board_start();
+    host_send(0, case_primitives);
+    wait_board_done(timeout);
+  endtask
+
+  task automatic check_shots(string what);
+    int count;
+    read_shots(count);
+    if (count != board_taken) fail($sformatf("%s: SHOTS reads %0d, the board took %0d words", what, count, board_taken));
+  endtask
+
+  // Leave host_flush out during datapath_reset, since the handshake may still run
+  task automatic check_idle(string what, bit in_datapath_reset);
+    logic [15:0] status;
+    spi_read(ADDRESS_STATUS, status);
+    if (status[STATUS_IDLE] !== 1'b1 || status[STATUS_FIFO_EMPTY] !== 1'b1 || status[STATUS_COMMIT_BUSY] !== 1'b0 || status[STATUS_DAC_STOPPED] !== !dac_ready)
+      fail($sformatf("%s: STATUS is 0x%04h", what, status));
+    if (!in_datapath_reset && status[STATUS_HOST_FLUSH] !== 1'b0) fail($sformatf("%s: STATUS is 0x%04h, host_flush should be 0", what, status));
+  endtask
+
+  // Write and read back a register
+  task automatic first_transfer(logic [6:0] address, logic [15:0] value, string what);
+    spi_write(address, value);
+    expect_register(address, value, what);
+  endtask
+
+  // Expect host_ready low after a restart
+  task automatic expect_host_ready_drop(string what);
+    bit seen_low;
+    seen_low = 1'b0;
+    repeat (3) begin
+      @(posedge host_clk);
+      #(HOST_OUTPUT_DELAY_NS);
+      if (host_ready === 1'b0) seen_low = 1'b1;
+    end
+    if (!seen_low) fail($sformatf("host_ready stayed high for three host_clk edges %s", what));
+  endtask
+
+  // Peak workload and throughput
+  task automatic run_workload();
+    realtime start;
+    realtime finish;
+    int words;
+    reset_chip();
+    load_case("workload");
+    commit_case_sets();
+    board_gap_check = 1'b1;
+    note("sending the workload");
+    stream_case(20000.0);
+    if (case_segments < 6) begin
+      fail("the workload needs at least six fields");
+      return;
+    end
+    start = board_word_time[1];
+    finish = board_word_time[case_segments - 1];
+    words = segment_first[case_segments - 1] - segment_first[1];
+    note($sformatf("%0d words from the first word of field 2 to the first word of field %0d in %0.1f ns", words, case_segments, finish - start));
+    $display("FIGURE shot_rate_msps %0.3f", words * 1000.0 / (finish - start));
+    check_shots("after the workload");
+    check_idle("after the workload", 1'b0);
+  endtask
+
+  // Stream one case
+  task automatic run_stream(string name);
+    reset_chip();
+    load_case(name);
+    commit_case_sets();
+    board_gap_check = 1'b1;
+    note($sformatf("sending the %s case", name));
+    stream_case(20000.0);
+    check_shots($sformatf("after the %s case", name));
+    check_idle($sformatf("after the %s case", name), 1'b0);
+  endtask
+
+  // Random case with gaps and stops
+  bit stopper_running;
+  bit stopper_done;
+
+  task automatic run_random();
+    reset_chip();
+    load_case("random");
+    commit_case_sets();
+    board_gap_check = 1'b1;
+    host_gap_percent = 30;
+    note("sending the random case with host gaps and output stops");
+    stopper_running = 1'b1;
+    stopper_done = 1'b0;
+    fork
+      begin
+        while (stopper_running) begin
+          #(real'(random_below(3000)) + 0.37);
+          dac_ready = 1'b0;
+          #(real'(random_below(random_below(4) == 0 ? 3000 : 120)) + 0.71);
+          dac_ready = 1'b1;
+        end
+        stopper_done = 1'b1;
+      end
+    join_none
+    stream_case(40000.0);
+    stopper_running = 1'b0;
+    wait (stopper_done);
+    host_gap_percent = 0;
+    check_shots("after the random case");
+    check_idle("after the random case", 1'b0);
+  endtask
+
+  // Compare the case's segment sizes
+  function automatic bit segments_are(int count, int sizes [8]);
+    if (case_segments != count) return 1'b0;
+    for (int index = 0; index < count; index++) begin
+      if (int'(case_segment_words[index]) != sizes[index]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Segment rules
+  task automatic run_segments();
+    int sizes [8];
+    reset_chip();
+    load_case("segments");
+    sizes = '{1024, 5, 4, 1, 1024, 1024, 1, 0};
+    if (!segments_are(7, sizes)) fail("the segments case does not give segments of 1,024, 5, 4, 1, 1,024, 1,024 and 1 words");
+    commit_case_sets();
+    board_gap_check = 1'b1;
+    note("sending the segments case");
+    stream_case(20000.0);
+    check_shots("after the segments case");
+    check_idle("after the segments case", 1'b0);
+  endtask
+
+  // Coefficient rewrite while streaming
+  task automatic run_rewrite();
+    int sizes [8];
+    int commit_word;
+    logic [7:0] set_number;
+    reset_chip();
+    load_case("rewrite");
+    sizes = '{48, 1024, 1024, 552, 40, 64, 0, 0};
+    if (!segments_are(6, sizes)) fail("the rewrite case does not hold fields of 48, 2,600, 40 and 64 shots");
+    if (case_replacement_sets != 1) fail($sformatf("the rewrite case holds %0d replacement sets, the run takes one", case_replacement_sets));
+    commit_case_sets();
+
+    // Stage the replacement first, since twelve staging writes take longer than the field
+    set_number = case_replacement[0][199:192];
+    stage_set(case_replacement[0]);
+    board_rewrite = 1'b1;
+    board_gap_check = 1'b1;
+    note($sformatf("sending the rewrite case; set %0d is committed again inside the long field", set_number));
+    board_start();
+    host_send(0, case_primitives);
+
+    // Commit about a third of the way into the long field
+    commit_word = segment_first[1] + 900;
+    wait_board_index(commit_word, 100000.0);
+    board_commit_started = 1'b1;
+    note($sformatf("COMMIT of set %0d starts at word %0d", set_number, board_index));
+    commit_set(set_number);
+    note($sformatf("COMMIT frame ended at word %0d", board_index));
+
+    // The last field starts long after the commit and uses the new set throughout
+    board_new_from = segment_first[5];
+    wait_board_done(20000.0);
+    if (!board_new_seen) fail("no word used the new set");
+    expect_register(ADDRESS_COMMITTED, {8'h00, set_number}, "COMMITTED after the rewrite");
+    check_shots("after the rewrite case");
+    check_idle("after the rewrite case", 1'b0);
+    board_rewrite = 1'b0;
+  endtask
+
+  // Output stops
+  task automatic run_stalls();
+    int durations [8];
+    logic [15:0] status;
+    int phase;
+    int duration;
+    int target;
+    reset_chip();
+    load_case("workload");
+    commit_case_sets();
+
+    // Fill the chip while the board holds dac_ready low
+    note("filling the chip with dac_ready low");
+    dac_ready = 1'b0;
+    board_start();
+    host_send(0, case_primitives);
+    #(40000.0);
+    spi_read(ADDRESS_STATUS, status);
+    if (status[STATUS_DAC_STOPPED] !== 1'b1 || status[STATUS_IDLE] !== 1'b0 || status[STATUS_FIFO_EMPTY] !== 1'b0 || status[STATUS_HOST_FLUSH] !== 1'b0)
+      fail($sformatf("STATUS is 0x%04h with the chip full and stopped", status));
+    if (board_index != 0) fail($sformatf("%0d words sent while dac_ready was low from the start", board_index));
+    @(posedge dac_clk);
+    #(3.1);
+    dac_ready = 1'b1;
+
+    // Sweep the fall over 16 phases of a dac_clk period, for 8 stop lengths
+    board_gap_check = 1'b1;
+    durations = '{1, 2, 3, 4, 6, 11, 37, 150};
+    note("sweeping dac_ready stops over the issue pattern");
+    for (int stop = 0; stop < 128 && board_index + 64 < board_words; stop++) begin
+      phase = stop % 16;
+      duration = durations[stop / 16];
+      target = board_index + 12 + random_below(24);
+      while (board_index < target) @(posedge dac_clk);
+      #(0.3 + phase * 2.0 * clk_period_ns / 16.0);
+      dac_ready = 1'b0;
+      repeat (duration) @(posedge dac_clk);
+      #(0.3 + ((phase * 7) % 16) * 2.0 * clk_period_ns / 16.0);
+      dac_ready = 1'b1;
+      if (stop % 16 == 15) note($sformatf("stops of %0d periods done at word %0d", duration, board_index));
+    end
+    wait_board_done(20000.0);
+    check_shots("after the stall sweep");
+    check_idle("after the stall sweep", 1'b0);
+  endtask
+
+  // Register access
+  task automatic run_spi();
+    logic [15:0] value;
+    int count;
+
+    // First transfers after reset
+    reset_chip();
+    note("first transfers after the reset");
+    first_transfer(ADDRESS_COEFF_0 + 7'd5, 16'hA5C3, "first transfer after rst_n");
+
+    // Reset values
+    note("reset values");
+    expect_register(ADDRESS_ID, CHIP_ID, "ID");
+    expect_register(ADDRESS_CONTROL, 16'h0000, "CONTROL after reset");
+    expect_register(ADDRESS_SHOTS_LO, 16'h0000, "SHOTS_LO after reset");
+    expect_register(ADDRESS_SHOTS_HI, 16'h0000, "SHOTS_HI after reset");
+    expect_register(ADDRESS_COMMITTED, 16'h0000, "COMMITTED after reset");
+    for (int index = 0; index < 12; index++) begin
+      if (index != 5) expect_register(ADDRESS_COEFF_0 + 7'(index), 16'h0000, "COEFF after reset");
+    end
+    check_idle("after reset", 1'b0);
+
+    // Staging registers hold every bit
+    note("staging registers");
+    for (int index = 0; index < 12; index++) spi_write(ADDRESS_COEFF_0 + 7'(index), 16'(random_word()));
+    for (int index = 0; index < 12; index++) expect_register(ADDRESS_COEFF_0 + 7'(index), staging_shadow[index], "COEFF read back");
+    for (int index = 0; index < 16; index++) begin
+      spi_write(ADDRESS_COEFF_0 + 7'(index % 12), 16'(1 << index));
+      expect_register(ADDRESS_COEFF_0 + 7'(index % 12), 16'(1 << index), "COEFF walking one");
+      spi_write(ADDRESS_COEFF_0 + 7'(index % 12), ~16'(1 << index));
+      expect_register(ADDRESS_COEFF_0 + 7'(index % 12), ~16'(1 << index), "COEFF walking zero");
+    end
+
+    // Read-only and unused addresses drop writes
+    note("read-only and unused addresses");
+    spi_write(ADDRESS_ID, 16'h1234);
+    spi_write(ADDRESS_STATUS, 16'hFFFF);
+    spi_write(ADDRESS_SHOTS_LO, 16'h5555);
+    spi_write(ADDRESS_SHOTS_HI, 16'hAAAA);
+    spi_write(ADDRESS_COMMITTED, 16'h00FF);
+    for (int address = 6; address < 128; address++) begin
+      if (address < 16 || address > 28) spi_write(7'(address), 16'(random_word()));
+    end
+    expect_register(ADDRESS_ID, CHIP_ID, "ID after a write");
+    expect_register(ADDRESS_CONTROL, 16'h0000, "CONTROL after writes elsewhere");
+    expect_register(ADDRESS_SHOTS_LO, 16'h0000, "SHOTS_LO after a write");
+    expect_register(ADDRESS_SHOTS_HI, 16'h0000, "SHOTS_HI after a write");
+    expect_register(ADDRESS_COMMITTED, 16'h0000, "COMMITTED after a write");
+    for (int index = 0; index < 12; index++) expect_register(ADDRESS_COEFF_0 + 7'(index), staging_shadow[index], "COEFF after writes elsewhere");
+    check_idle("after writes to read-only addresses", 1'b0);
+    for (int address = 6; address < 128; address++) begin
+      if (address < 16 || address > 28) expect_register(7'(address), 16'h0000, "unused address");
+    end
+
+    // Frames cut short before and after bit 8
+    note("frames cut short");
+    spi_frame({1'b0, ADDRESS_COEFF_0 + 7'd3, 16'h7E81, 8'h00}, 23, value);
+    expect_register(ADDRESS_COEFF_0 + 7'd3, staging_shadow[3], "write cut before bit 8");
+    spi_frame({1'b0, ADDRESS_COEFF_0 + 7'd3, 16'h7E81, 8'h00}, 24, value);
+    staging_shadow[3] = 16'h7E81;
+    expect_register(ADDRESS_COEFF_0 + 7'd3, 16'h7E81, "write cut after bit 8");
+    spi_frame({1'b0, ADDRESS_COEFF_0 + 7'd4, 16'h1111, 8'h00}, 3, value);
+    spi_frame({1'b1, ADDRESS_ID, 16'h0000, 8'h00}, 17, value);
+    expect_register(ADDRESS_COEFF_0 + 7'd4, staging_shadow[4], "write cut after three bits");
+    expect_register(ADDRESS_ID, CHIP_ID, "read after a cut frame");
+
+    // spi_mosi settling late in the bit
+    note("spi_mosi changing 20 ns after each falling edge");
+    spi_mosi_delay_ns = 20.0;
+    spi_write(ADDRESS_COEFF_0 + 7'd7, 16'hC33C);
+    expect_register(ADDRESS_COEFF_0 + 7'd7, 16'hC33C, "write with late spi_mosi");
+    expect_register(ADDRESS_ID, CHIP_ID, "ID with late spi_mosi");
+    spi_mosi_delay_ns = 0.0;
+
+    // CONTROL and datapath_reset with no traffic
+    note("CONTROL");
+    spi_write(ADDRESS_CONTROL, 16'h0001);
+    expect_register(ADDRESS_CONTROL, 16'h0001, "CONTROL set");
+    check_idle("in datapath_reset", 1'b1);
+    spi_write(ADDRESS_CONTROL, 16'h0000);
+    expect_register(ADDRESS_CONTROL, 16'h0000, "CONTROL cleared");
+    for (int index = 0; index < 12; index++) expect_register(ADDRESS_COEFF_0 + 7'(index), staging_shadow[index], "COEFF kept through datapath_reset");
+
+    // Commits, COMMITTED and the word counter
+    note("commits and the word counter");
+    load_case("small");
+    commit_case_sets();
+    spi_write(ADDRESS_COMMIT, 16'h00C4);
+    spi_write(ADDRESS_COMMIT, {8'h00, case_coefficients[case_sets - 1][199:192]});
+    expect_register(ADDRESS_COMMITTED, {8'h00, case_coefficients[case_sets - 1][199:192]}, "COMMITTED after two commits");
+    stream_case(20000.0);
+    check_shots("after the small case");
+    spi_read(ADDRESS_SHOTS_HI, value);
+    if (value !== 16'h0000) fail($sformatf("SHOTS_HI reads 0x%04h", value));
+
+    // dac_stopped follows dac_ready
+    note("dac_stopped");
+    dac_ready = 1'b0;
+    wait_clk(8);
+    expect_status_bit(STATUS_DAC_STOPPED, 1'b1, "dac_ready low");
+    dac_ready = 1'b1;
+    wait_clk(8);
+    expect_status_bit(STATUS_DAC_STOPPED, 1'b0, "dac_ready high");
+
+    // Counter and first transfers after datapath_reset
+    note("datapath_reset with the case done");
+    datapath_reset(0.0, 1'b1, 1'b0);
+    first_transfer(ADDRESS_COEFF_0 + 7'd9, 16'h0FF0, "first transfer after datapath_reset");
+    expect_register(ADDRESS_SHOTS_LO, 16'h0000, "SHOTS_LO after datapath_reset");
+    expect_register(ADDRESS_COMMITTED, {8'h00, case_coefficients[case_sets - 1][199:192]}, "COMMITTED kept through datapath_reset");
+    stream_case(20000.0);
+    read_shots(count);
+    if (count != case_words) fail($sformatf("SHOTS reads %0d after the second stream, expected %0d", count, case_words));
+  endtask
+
+  // Resets in mid-traffic
+  task automatic run_resets();
+    int kind;
+    realtime offset;
+    logic [6:0] address;
+    int count;
+    reset_chip();
+    load_case("small");
+    commit_case_sets();
+    board_gap_check = 1'b1;
+    note("first stream");
+    stream_case(20000.0);
+
+    for (int iteration = 0; iteration < 24; iteration++) begin
+      kind = iteration % 3;
+      offset = 3.7 + iteration * 67.3;
+      address = ADDRESS_COEFF_0 + 7'(iteration % 12);
+
+      // Start the case from a clean datapath, sometimes with the output stopped until every stage is full
+      datapath_reset(0.0, 1'b1, 1'b1);
+      dac_ready = (iteration % 4 != 3);
+      host_gap_percent = (iteration % 2 == 1) ? 20 : 0;
+      #(97.0 * iteration);
+      if (!dac_ready) #(3000.0);
+      case (kind)
+        0: begin
+          note($sformatf("reset %0d: rst_n %0.1f ns into a write frame", iteration, offset));
+          fork
+            spi_write(address, 16'hBEEF);
+            begin
+              #(offset);
+              pulse_rst_n(reset_length_ns(), 1'b1);
+            end
+          join
+          wait_clk(4);
+        end
+        1: begin
+          @(posedge host_clk);
+          #(0.1 + real'((iteration * 137) % 1000) / 100.0);
+          note($sformatf("reset %0d: datapath_reset", iteration));
+          datapath_reset(0.0, 1'b1, 1'b1);
+        end
+        default: begin
+          note($sformatf("reset %0d: rst_n %0.1f ns into datapath_reset", iteration, offset));
+          datapath_reset(0.0, 1'b0, 1'b0);
+          #(offset);
+          pulse_rst_n(reset_length_ns(), 1'b1);
+          wait_clk(4);
+        end
+      endcase
+      dac_ready = 1'b1;
+      host_gap_percent = 0;
+
+      // Check first transfers and registers
+      first_transfer(ADDRESS_COEFF_0 + 7'((iteration + 6) % 12), 16'(16'h1357 * (iteration + 1)), "first transfer after a reset");
+      if (kind == 0) expect_register(address, 16'h0000, "COEFF written across rst_n");
+      expect_register(ADDRESS_CONTROL, 16'h0000, "CONTROL after a reset");
+
+      // Check the restarted case
+      wait_board_done(20000.0);
+      read_shots(count);
+      if (count != case_words) fail($sformatf("SHOTS reads %0d after reset %0d, expected %0d", count, iteration, case_words));
+    end
+
+    // A whole frame inside a long reset is dropped
+    note("write frame wholly inside rst_n");
+    fork
+      pulse_rst_n(4000.0, 1'b1);
+      begin
+        #(600.0);
+        spi_write(ADDRESS_COEFF_0, 16'h4321);
+      end
+    join
+    staging_shadow[0] = 16'h0000;
+    wait_clk(4);
+    expect_register(ADDRESS_COEFF_0, 16'h0000, "write during rst_n");
+    wait_board_done(20000.0);
+    check_shots("after the resets");
+    check_idle("after the resets", 1'b0);
+  endtask
+
+  // Clock stops and single-domain resets
+  task automatic run_clock_stops();
+    int stop_at;
+    reset_chip();
+    load_case("small");
+    commit_case_sets();
+    board_gap_check = 1'b1;
+
+    // Set and clear datapath_reset with host_clk stopped
+    note("datapath_reset set and cleared with host_clk stopped");
+    board_start();
+    host_send(0, case_primitives);
+    stop_at = 4 + random_below(3);
+    wait (host_primitive == stop_at && host_beat == 3);
+    host_clk_running = 1'b0;
+    datapath_reset(0.0, 1'b0, 1'b1);
+    expect_status_bit(STATUS_HOST_FLUSH, 1'b1, "datapath_reset with host_clk stopped");
+    expect_register(ADDRESS_CONTROL, 16'h0001, "CONTROL with host_clk stopped");
+    spi_write(ADDRESS_CONTROL, 16'h0000);
+    expect_status_bit(STATUS_HOST_FLUSH, 1'b1, "datapath_reset cleared with host_clk stopped");
+    expect_status_bit(STATUS_FIFO_EMPTY, 1'b1, "datapath_reset cleared with host_clk stopped");
+    #(2000.0);
+    if (board_index != 0) fail("words sent with the host side in its flush");
+    note("host_clk restarts");
+    host_clk_running = 1'b1;
+    expect_host_ready_drop("after the restart");
+    wait_board_done(20000.0);
+    check_idle("after the restart", 1'b0);
+    check_shots("after the restart");
+
+    // Set datapath_reset with host_clk stopped, restart, then clear
+    note("datapath_reset set with host_clk stopped and cleared after it restarts");
+    datapath_reset(0.0, 1'b1, 1'b0);
+    board_start();
+    host_send(0, case_primitives);
+    wait (host_primitive == 2 && host_beat == 6);
+    host_clk_running = 1'b0;
+    datapath_reset(0.0, 1'b0, 1'b1);
+    #(500.0);
+    host_clk_running = 1'b1;
+    expect_host_ready_drop("after the restart in datapath_reset");
+    host_ready_low_expected = 1'b1;
+    #(1000.0);
+    host_ready_low_expected = 1'b0;
+    spi_write(ADDRESS_CONTROL, 16'h0000);
+    wait_board_done(20000.0);
+    check_shots("after datapath_reset across a host_clk stop");
+
+    // Release rst_n with host_clk stopped
+    note("rst_n released with host_clk stopped");
+    datapath_reset(0.0, 1'b1, 1'b0);
+    board_start();
+    host_send(0, case_primitives);
+    wait_board_index(10, 20000.0);
+    release_host_clk_stopped = 1'b1;
+    pulse_rst_n(reset_length_ns(), 1'b1);
+    release_host_clk_stopped = 1'b0;
+    wait_clk(4);
+    first_transfer(ADDRESS_COEFF_0 + 7'd2, 16'h2468, "first transfer after rst_n with host_clk stopped");
+    expect_status_bit(STATUS_FIFO_EMPTY, 1'b1, "rst_n released with host_clk stopped");
+    expect_status_bit(STATUS_IDLE, 1'b1, "rst_n released with host_clk stopped");
+    if (host_ready !== 1'b0) fail("host_ready is not 0 with the host side in reset");
+    if (board_index != 0) fail("words sent with the host side in reset");
+    note("host_clk restarts");
+    host_clk_running = 1'b1;
+    wait_board_done(20000.0);
+    check_shots("after rst_n across a host_clk stop");
+    check_idle("after rst_n across a host_clk stop", 1'b0);
+
+    // Reset the core side alone
+    note("core side reset alone, host_clk stopped inside a primitive");
+    datapath_reset(0.0, 1'b1, 1'b0);
+    board_start();
+    host_send(0, case_primitives);
+    wait (host_primitive == 3 && host_beat == 5);
+    host_clk_running = 1'b0;
+    #(20.0);
+    rst_n = 1'b0;
+    reset_count = reset_count + 1;
+    out_of_reset = 1'b0;
+    spi_previous_complete = 1'b0;
+    spi_rise_since_reset = 1'b0;
+    host_restart(0, case_primitives, 1'b1);
+    #(8 * clk_period_ns + 0.1);
+    board_flush();
+    in_reset = 1'b1;
+    for (int index = 0; index < 12; index++) staging_shadow[index] = 16'h0000;
+    #((RESET_CYCLES - 8) * clk_period_ns);
+    in_reset = 1'b0;
+    board_start();
+    rst_n = 1'b1;
+    wait_clk(4);
+    first_transfer(ADDRESS_COEFF_0 + 7'd11, 16'h5AA5, "first transfer after a core side reset");
+    expect_register(ADDRESS_COMMITTED, 16'h0000, "COMMITTED after a core side reset");
+    expect_status_bit(STATUS_FIFO_EMPTY, 1'b1, "core side reset with host_clk stopped");
+    out_of_reset = 1'b1;
+    note("host_clk restarts");
+    host_clk_running = 1'b1;
+    wait_board_done(20000.0);
+    check_shots("after a core side reset");
+    check_idle("after a core side reset", 1'b0);
+
+    // Reset the host side alone
+    note("host side reset alone, clk stopped, half a primitive sent");
+    datapath_reset(0.0, 1'b1, 1'b0);
+    board_start();
+    host_send(0, case_primitives);
+    host_limit = 6;
+    wait (host_primitive == 5 && host_beat == 3);
+    host_limit = 5;
+    #(3000.0);
+    expect_status_bit(STATUS_FIFO_EMPTY, 1'b1, "half a primitive read");
+    out_of_reset = 1'b0;
+    clk_running = 1'b0;
+    #(20.0);
+    rst_n = 1'b0;
+    host_restart(5, case_primitives, 1'b1);
+    #(4.0 * HOST_PERIOD_NS);
+    in_reset = 1'b1;
+    #((RESET_CYCLES - 4) * HOST_PERIOD_NS);
+    in_reset = 1'b0;
+    rst_n = 1'b1;
+    #(1000.0);
+    note("clk restarts");
+    clk_running = 1'b1;
+    wait_clk(16);
+    out_of_reset = 1'b1;
+    wait_board_done(20000.0);
+    check_shots("after a host side reset");
+    check_idle("after a host side reset", 1'b0);
+  endtask
+
+  // Word counter carry
+  task automatic run_counters();
+    int taken_first;
+    int taken_last;
+    logic [15:0] low;
+    logic [15:0] high;
+    reset_chip();
+    load_case("workload");
+    commit_case_sets();
+    board_gap_check = 1'b1;
+    host_gap_percent = 30;
+    note("first pass, in order");
+    stream_case(20000.0);
+    check_shots("after the first pass");
+
+    // Later passes start from the last beam position, so their order is not known
+    board_unordered = 1'b1;
+    for (int pass = 2; pass <= 9; pass++) begin
+      note($sformatf("pass %0d, each segment as a set", pass));
+      board_start();
+      host_send(0, case_primitives);
+      if (board_taken < 65536 && board_taken + case_words > 65536) begin
+        while (board_taken < 65536 - 80) @(posedge dac_clk);
+
+        // Read the copy across the carry
+        taken_first = board_taken;
+        spi_read(ADDRESS_SHOTS_LO, low);
+        taken_last = board_taken;
+        spi_read(ADDRESS_SHOTS_HI, high);
+        note($sformatf("SHOTS read as 0x%04h%04h with %0d to %0d words taken, now %0d", high, low, taken_first, taken_last, board_taken));
+        if (int'({high, low}) < taken_first || int'({high, low}) > taken_last + 2) fail($sformatf("SHOTS reads %0d while the board took %0d to %0d words", int'({high, low}), taken_first, taken_last));
+        if (board_taken <= 65536 + 2) fail("the carry came before the SHOTS_HI read; the run needs a later read");
+        spi_read(ADDRESS_SHOTS_HI, high);
+        if (high !== 16'h0000) fail($sformatf("SHOTS_HI reads 0x%04h again after the carry, the copy taken with SHOTS_LO is 0", high));
+
+        // A new SHOTS_LO read takes the carry
+        taken_first = board_taken;
+        spi_read(ADDRESS_SHOTS_LO, low);
+        taken_last = board_taken;
+        spi_read(ADDRESS_SHOTS_HI, high);
+        if (int'({high, low}) < taken_first || int'({high, low}) > taken_last + 2) fail($sformatf("SHOTS reads %0d while the board took %0d to %0d words", int'({high, low}), taken_first, taken_last));
+      end
+      wait_board_done(20000.0);
+    end
+    board_unordered = 1'b0;
+    host_gap_percent = 0;
+    check_shots("after nine passes");
+    check_idle("after nine passes", 1'b0);
+  endtask
+
+  // Start-up and held field closes
+  task automatic run_startup();
+    int sizes [8];
+    int fields [7];
+    int closer [7];
+    int field;
+    int sent;
+    int early;
+    bit open;
+    reset_chip();
+    load_case("segments");
+    sizes = '{1024, 5, 4, 1, 1024, 1024, 1, 0};
+    if (!segments_are(7, sizes)) begin
+      fail("the segments case does not give segments of 1,024, 5, 4, 1, 1,024, 1,024 and 1 words");
+      return;
+    end
+    fields = '{1024, 5, 4, 1, 0, 1024, 1025};
+    commit_case_sets();
+
+    // Find the primitive that closes each field
+    field = 0;
+    open = 1'b0;
+    for (int index = 0; index < case_primitives && field < 7; index++) begin
+      if (open && (primitive_type(index) == 4'd1 || primitive_type(index) == 4'd2)) begin
+        closer[field] = index;
+        field = field + 1;
+        open = 1'b0;
+      end
+      if (primitive_type(index) == 4'd1) open = 1'b1;
+    end
+    if (field != 7) begin
+      fail("the segments case does not close seven fields");
+      return;
+    end
+
+    // Hold back each field's close until the window has emptied
+    board_gap_check = 1'b1;
+    board_start();
+    host_send(0, case_primitives);
+    sent = 0;
+    for (field = 0; field < 7; field++) begin
+      host_limit = closer[field];
+      wait_host_sent(closer[field], 40000.0);
+      wait_board_index(sent, 40000.0);
+      #(3000.0);
+
+      // A full first segment may leave before the close, but nothing of a segment still open
+      early = (fields[field] > 1024) ? 1024 : 0;
+      if (board_index < sent || board_index > sent + early) fail($sformatf("%0d words sent before field %0d closed, expected %0d to %0d", board_index, field + 1, sent, sent + early));
+      note($sformatf("field %0d held open with %0d words sent", field + 1, board_index));
+      sent = sent + fields[field];
+    end
+    host_limit = case_primitives;
+    wait_board_done(20000.0);
+    check_shots("after the start-up run");
+    check_idle("after the start-up run", 1'b0);
+  endtask
+
+  // Main sequence
+  initial begin : main
+    reset_count = 0;
+    release_host_clk_stopped = 1'b0;
+    dac_last_rise = 0.0;
+    dac_last_change = 0.0;
+    dac_rise_known = 1'b0;
+    clk_edges_since_dac_rise = 0;
+    spi_last_rise = 0.0;
+    spi_mosi_delay_ns = 0.0;
+    spi_active = 1'b0;
+    spi_abort = 1'b0;
+    spi_previous_complete = 1'b0;
+    board_rewrite = 1'b0;
+    board_unordered = 1'b0;
+    board_gap_check = 1'b0;
+    board_stopped = 1'b0;
+    board_stop_words = 0;
+    board_ready_edges = 0;
+    board_resume_edges = 0;
+    board_flush();
+    for (int index = 0; index < 12; index++) staging_shadow[index] = 16'h0000;
+
+    // Idle pins
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 1'b0;
+    spi_sclk = 1'b0;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    dac_ready = 1'b1;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
+    if (random_state == 32'h0) random_state = 32'h1;
+    watchdog_ns = 5000000.0;
+    #0.1;
+    $display("BENCH run %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
+
+    case (test_name)
+      "workload": run_workload();
+      "segments": run_segments();
+      "random": run_random();
+      "ties": run_stream("ties");
+      "small": run_stream("small");
+      "rewrite": run_rewrite();
+      "stalls": run_stalls();
+      "spi": run_spi();
+      "resets": run_resets();
+      "clock_stops": run_clock_stops();
+      "startup": run_startup();
+      "counters": run_counters();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Let stray words show before the verdict
+    #(2000.0);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  end
+
+  initial begin : watchdog
+    #(1.0);
+    while ($realtime < watchdog_ns) #(10000.0);
+    fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule

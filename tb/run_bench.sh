@@ -1,0 +1,91 @@
+#!/usr/bin/env bash
+# Testbench build and runs
+
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=${BENCH_BUILD:-$root/build/bench}
+jobs=${BENCH_JOBS:-3}
+kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
+
+runs=(
+  "+test=workload"
+  "+test=segments"
+  "+test=random +seed=2"
+  "+test=ties"
+  "+test=rewrite"
+  "+test=stalls"
+  "+test=spi"
+  "+test=resets"
+  "+test=clock_stops"
+  "+test=startup"
+  "+test=small +verilator+rand+reset+2 +verilator+seed+7"
+  "+test=counters +seed=3"
+)
+
+# Select runs by a pattern in their plusargs
+if [ $# -gt 0 ]; then
+  selected=()
+  for run in "${runs[@]}"; do
+    for pattern in "$@"; do
+      case "$run" in *"$pattern"*) selected+=("$run"); break ;; esac
+    done
+  done
+  runs=("${selected[@]}")
+fi
+
+# List the sources, package first
+sources=("$root/rtl/pattern_pkg.sv")
+for file in "$root"/rtl/*.sv; do
+  [ "$file" = "$root/rtl/pattern_pkg.sv" ] || sources+=("$file")
+done
+sources+=(
+  "$kit/sg13g2_io/verilog/sg13g2_io.v"
+  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  "$root/tb/pipsissewa_tb.sv"
+)
+
+# Build
+mkdir -p "$build"
+echo "building the bench in $build"
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-ASSIGNIN \
+    --x-initial unique -DFUNCTIONAL --top-module pipsissewa_tb \
+    -j "$jobs" --Mdir "$build/obj" -o pipsissewa_tb \
+    "${sources[@]}" > "$build/build.log" 2>&1; then
+  tail -n 30 "$build/build.log"
+  echo "build failed, see $build/build.log"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+
+# Run from the project root, with the clock period the sign-off adds
+cd "$root"
+passed=0
+failed=0
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g; s/[^A-Za-z0-9=,_.]/_/g')
+  log="$build/$name.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$build/obj/pipsissewa_tb" $run +period_ns=8.5 > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  figure=$(grep '^FIGURE' "$log" | tr '\n' ' ')
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
+    passed=$((passed + 1))
+    printf 'PASS  %-60s %6.1f s  %s\n' "$run" "$seconds" "$figure"
+  else
+    failed=$((failed + 1))
+    printf 'FAIL  %-60s %6.1f s  %s\n' "$run" "$seconds" "$figure"
+    grep -m 3 -e 'BENCH FAIL' -e '%Error' "$log" | sed 's/^/      /'
+  fi
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
