@@ -84,7 +84,9 @@ Host side alone (its reset    The host side clears its write pointer and beat
 synchroniser asserted while   counter and raises its flush answer. The core
 clk is stopped)               side clears its read pointer and its copy of the
                               write pointer whenever it sees the answer, and
-                              drops a primitive it has partly read.
+                              drops a primitive it has partly read. The host
+                              side keeps host_ready at 0 until the core side
+                              has answered, so it waits for clk.
 datapath_reset                See Datapath reset.
 ============================  ==================================================
 
@@ -113,7 +115,11 @@ datapath_reset until it has seen host_ready fall and rise again, and must
 then start with beat 0 of a new primitive. Beats taken between the SPI frame
 and the fall of host_ready are discarded, and so is every word that was in
 the FIFO. STATUS bit ``host_flush`` reads 1 while the handshake is under
-way.
+way: from the end of the SPI frame that sets datapath_reset until the
+handshake has completed after the bit is cleared.
+
+host_ready falls within 3 host_clk edges of the end of that frame, counted
+from the restart of host_clk if it was stopped.
 
 Host port
 ---------
@@ -243,11 +249,14 @@ Throughput
 The core sends one shot every two clk cycles (58.8 Mshots/s) as long as
 the shots are there: the current segment is closed in the queue, dac_ready
 is 1, and the next segment is closed before the current one runs out of
-queue words. A segment change then costs no cycle. A segment is closed when
-its half is full and the field goes on, or when the field's last shot has
-been written. The window takes no shot from a segment before it is closed,
-so the first shot of a field is sent only after its close field primitive
-(or its 1,025th shot) has been decomposed. The queue never reads a segment
+queue words. A segment change then costs no cycle. The decomposer holds
+each shot back until it has made the next one or the field has closed, so
+that it can mark the field's last shot. A segment is closed when its half
+is full and the next shot of the field has reached the queue, or when the
+field's last shot has been written. The window takes no shot from a segment
+before it is closed, so the first shot of a field is sent only after its
+close field primitive, or in a field of more than 1,024 shots its 1,026th
+shot, has been decomposed. The queue never reads a segment
 that is two ahead of the one being sent: it waits until the window has sent
 every shot of the current segment.
 
@@ -305,7 +314,8 @@ that is being sent at the moment of a commit get the new set is not
 specified beyond this: once a shot of the field has been sent with the new
 set, every later shot of that set is sent with it too. A new commit may be
 written once STATUS bit ``commit_busy`` reads 0; a COMMIT written while it
-is 1 is dropped. Staging registers may be rewritten at any time after the
+is 1 is dropped. Since a commit ends within 4 clk cycles and an SPI frame
+takes 1.6 us, no frame can reach that case. Staging registers may be rewritten at any time after the
 COMMIT frame has ended.
 
 Output port
@@ -368,8 +378,9 @@ spi_sclk after a reset, spi_miso is undefined.
 Registers
 ~~~~~~~~~
 
-All registers are 16 bits. Reads of an unused address return 0; writes to a
-read-only or unused address are dropped.
+All registers are 16 bits. Reads of an unused address, of COMMIT and of
+bits that the table does not list return 0; writes to a read-only or unused
+address are dropped.
 
 =========  ==========  ======  =======  ==============================
 Address    Name        Access  Reset    Content
