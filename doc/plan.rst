@@ -205,12 +205,122 @@ slow corner), so the board sees about 12.75 ns of setup against 7.5 and
 4.25 ns of hold against 0, with about 4 ns on each side for pad variation,
 tree skew and wire mismatch. The timer checks this with no exception.
 
+Floorplan
+---------
+
+The die is set by the pad ring and the core by 52% utilization of the L.
+The figures below are from run place-w16-b (see runs/).
+
+==========================  ==================================================
+Item                        Value
+==========================  ==================================================
+Die                         3180 x 2920 um
+Core rectangle              (360.00, 627.48) to (2289.60, 2559.06), 1929.6 x
+                            1931.6 um
+Notch (free of cells,       From (1228.32, 1980.72) to the core's northeast
+macros and grid)            corner, 1061.3 x 578.3 um, 55.0% by 29.9%, 16.5%
+                            of the core rectangle
+L area                      3.057 mm2
+Standard cells at placement 0.524 mm2, with scan flops and repair buffers
+SRAMs                       1.031 mm2
+Placed utilization of the   50.8% (53.4% with the 15% allowance for the tree,
+L                           repair and spares)
+==========================  ==================================================
+
+Die size
+~~~~~~~~
+
+Pad cells are 80 um wide and 180 um deep, corners 180 um square, and the
+bond pads and seal ring put the pad cells 140 um inside the die edge. A side
+therefore loses 320 um at each end. The south segment holds 31 pads, and
+each of its two core supply pads keeps a 10 um filler on either side,
+because some supply pads break the kit's rules where they abut another pad.
+The width is 2 x 320 + 31 x 80 + 6 x 10 = 3180 um, 60 um more than the first
+estimate, which left the fillers out. The east segment holds 20 pads and six
+fillers below the notch (1660 um). The core's top stands 360 um below the die
+edge, the notch is 578 um tall and its ring segment needs 320 um, so the
+height is 360 + 578 + 320 + 1660 = 2918 um, rounded up to 2920 um.
+
+Core size
+~~~~~~~~~
+
+The synthesized cell area, with every flop counted as its scan twin, is
+0.484 mm2. With 15% for the clock tree, repair and spare cells, plus 1.031
+mm2 of SRAM, at 52% utilization the L needs 3.052 mm2. A square core
+rectangle less a notch of 55% by 30% gives 1930 um a side. The core is
+placed flush with the ring's north and west margins, and the spare width
+and height of the pad-limited die become routing channels to the east and
+south pads.
+
+Pads
+~~~~
+
+==========================  ======================  =============  ===========
+Segment                     Signal pads             Core supply    IO supply
+==========================  ======================  =============  ===========
+West                        23 (host 19, SPI 4)     1 VDD, 1 VSS   none
+North, west of the notch    6 (clk, rst_n, test)    2 VDD, 2 VSS   none
+East, below the notch       16 (output port)        1 VDD, 1 VSS   1 and 1
+South                       27 (output port)        1 VDD, 1 VSS   1 and 1
+North and east, beside the  none                    none           2 and 2
+notch
+==========================  ======================  =============  ===========
+
+clk and host_clk sit between core supply pads, away from switching output
+pads. Only the ten core supply pads feed the grid, each with a strap to the
+core ring.
+
+Macros
+~~~~~~
+
+=================  ==================================  ===========
+Macro              Place                               Orientation
+=================  ==================================  ===========
+host_fifo_ram      Northwest corner, flush with the    R0
+                   north and west core edges
+shot_ram_0 to 3    West edge below the FIFO, two       MX, R0, MX,
+                   back-to-back pairs                  R0
+coeff_ram_0 to 2   East end of the south arm, under    R0, MX, R0
+                   the notch, pins toward the
+                   corrector
+=================  ==================================  ===========
+
+Every SRAM has its pins on one long edge, and every pin edge faces a
+channel of at least 122 um, with a soft blockage at its mouth.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 follow-pins, Metal5 horizontal straps (2 um on a 75.6 um pitch,
+which also cross the SRAMs' Metal4 supply pins), TopMetal1 vertical and
+TopMetal2 horizontal straps (6 um on a 100 um pitch), and a core ring of
+10 um TopMetal1 and TopMetal2 wires 8 um off the core, which follows the
+L. The grid is cut back out of the notch. TopMetal2 lines wider than 5 um
+keep 5 um apart wherever they run side by side for over 50 um, and the
+floorplan check measures this. Signals route on Metal2 to Metal5, since
+Metal1 carries the rails and the cells' pins.
+
 Sizing
 ------
 
-``WINDOW_ENTRIES`` (package ``pattern_pkg``) moves the size most. It is set
-at 12, the planned value, and may go from 8 to 16 to come nearest 31,000
-instances at the first synthesis.
+``WINDOW_ENTRIES`` (package ``pattern_pkg``) moves the size most. It could
+be set from 8 to 16 to come nearest 31,000 instances at the first synthesis.
+Logic cells are the synthesized standard cells, buffers and ties aside.
+
+==============  ============  ================================================
+Window entries  Logic cells   Run
+==============  ============  ================================================
+12              24,253        first synthesis (runs/place-w12)
+16              28,494        runs/place-w16
+==============  ============  ================================================
+
+The window is set at 16, the nearest, which leaves 2,506 cells (8%) below
+the estimate. At 16 entries the ordering engine holds 120 comparators and
+its second cycle still closes at placement. At the first synthesis the
+corrector came to 7,143 cells against a planning share of 9,000 and the
+decomposer to 2,287 against 4,000, while the smaller units were within
+about 100 cells of theirs. The gap lies in those two estimates, and no logic
+is added to close it.
 
 Verification
 ------------
