@@ -91,7 +91,7 @@ check-floorplan-notch: $(FLOORPLAN_CHECK_INPUTS) tests/cases/notch_cell.tcl
 # Draw the placed design
 picture: $(LAYOUT_DIR)/place.png
 
-$(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.def flow/picture.tcl
+$(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.def flow/picture.tcl flow/settings.tcl
 	@echo "flow: picture"
 	@$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -threads $(FLOW_THREADS) \
 	    -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -5 $(LAYOUT_DIR)/picture.log; exit 1)

@@ -220,4 +220,4 @@ set clock_rc_layers {Metal4 Metal5}
 set timing_path_count 20
 
 # Picture
-set picture_width 1600
+set picture_width 720
