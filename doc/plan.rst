@@ -311,10 +311,11 @@ Logic cells are the synthesized standard cells, buffers and ties aside.
 Window entries  Logic cells   Run
 ==============  ============  ================================================
 12              24,253        first synthesis (runs/place-w12)
-16              28,494        runs/place-w16
+16              28,494        runs/place-w16 (place-w16-a)
+16              27,487        runs/place-w16 (place-w16-c, current RTL)
 ==============  ============  ================================================
 
-The window is set at 16, the nearest, which leaves 2,506 cells (8%) below
+The window is set at 16, the nearest, which leaves 3,513 cells (11%) below
 the estimate. At 16 entries the ordering engine holds 120 comparators and
 its second cycle still closes at placement. At the first synthesis the
 corrector came to 7,143 cells against a planning share of 9,000 and the

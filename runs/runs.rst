@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is one run of the flow from the committed files at the commit
+named. Setup slack is at the slow corner (1.08 V, 125 C) with 5% derates and
+0.25 ns of uncertainty, in mode ``func`` unless a note says otherwise. Hold,
+global-route overflow and DRC are not measured before the clock tree and
+routing, so they read "not run".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - place-w12-norepair
+     - placement
+     - -2.79
+     - not kept
+     - not run
+     - not run
+     - not run
+     - not kept
+     - :doc:`place-w12`
+   * - place-w12
+     - placement
+     - 0.00
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 456,400
+     - :doc:`place-w12`
+   * - place-w16-a
+     - placement
+     - 0.00
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 522,021
+     - :doc:`place-w16`
+   * - place-w16-b
+     - placement
+     - -0.07
+     - -0.10
+     - not run
+     - not run
+     - not run
+     - 523,794
+     - :doc:`place-w16`
+   * - place-w16-c
+     - placement
+     - -0.12
+     - -0.99
+     - not run
+     - not run
+     - not run
+     - 527,647
+     - :doc:`place-w16`

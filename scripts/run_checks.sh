@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Landing checks
+
+set -u
+cd "$(dirname "$0")/.."
+
+log_dir=build/checks
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+# Run one check, keep its log and report its outcome
+check() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "check $name: $*"
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "check $name: PASS ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    tail -n 25 "$log_dir/$name.log"
+    echo "check $name: FAIL ($((SECONDS - start)) s), log in $log_dir/$name.log"
+  fi
+}
+
+# Start the layout early, since it takes longest
+make synth > "$log_dir/synth-start.log" 2>&1 &
+synthesis_job=$!
+
+check model python3 model/pipsissewa_model.py
+check cases python3 model/make_cases.py --check
+check signoff-function signoff run signoff/pipsissewa.toml --only lock,design,bench,mutants,coverage \
+  --out build/signoff/function
+
+wait $synthesis_job
+check synthesis make synth
+check equivalence make eqcheck
+check placement make place
+check flow-check make flow-check
+check placed-test-modes make place-modes
+check placed-equivalence make eqcheck-placed
+check floorplan make check-floorplan
+check floorplan-fails-on-notch-cell make check-floorplan-notch
+check signoff-early signoff run signoff/pipsissewa.toml --early build/layout/place.def \
+  --out build/signoff/early
+
+if [ $failed -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
