@@ -97,11 +97,23 @@ $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.def flow/picture.tcl flow/settings.
 	    -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -5 $(LAYOUT_DIR)/picture.log; exit 1)
 	@grep '^picture:' $(LAYOUT_DIR)/picture.log
 
-# Time the placed design in the test modes too
+# Time the placed design in every mode and hold it to the placement bounds
+# func may miss by 5% of its period at placement, since the clock tree and
+# its repair come later; the test modes must meet.
+PLACE_BOUNDS = func:-0.43 shift:0.00 capture:0.00
+
 .PHONY: place-modes
-place-modes: $(LAYOUT_DIR)/place.odb constraints/shift.sdc constraints/capture.sdc flow/place_modes.tcl
-	@for mode in shift capture; do \
+place-modes: $(LAYOUT_DIR)/place.odb constraints/func.sdc constraints/shift.sdc constraints/capture.sdc flow/place_modes.tcl
+	@for bound in $(PLACE_BOUNDS); do \
+	    mode=$${bound%%:*}; least=$${bound#*:}; \
 	    $(FLOW_ENV) MODE=$$mode $(PNR) -threads $(FLOW_THREADS) -exit flow/place_modes.tcl \
 	        > $(LAYOUT_DIR)/place_$$mode.log 2>&1 || { tail -5 $(LAYOUT_DIR)/place_$$mode.log; exit 1; }; \
-	    grep -E '^(place_modes:|wns|tns)' $(LAYOUT_DIR)/place_$$mode.log; \
+	    awk -v mode=$$mode -v least=$$least ' \
+	        /^wns max / { found = 1; wns = $$3 } \
+	        END { \
+	            if (!found) { print "place-modes: " mode ": no WNS in the report"; exit 1 } \
+	            verdict = (wns + 0 >= least + 0) ? "pass" : "FAIL"; \
+	            printf "place-modes: %s WNS %s ns, bound %s ns, %s\n", mode, wns, least, verdict; \
+	            exit verdict != "pass" \
+	        }' $(LAYOUT_DIR)/place_$$mode.log || exit 1; \
 	done
