@@ -21,6 +21,14 @@ create_generated_clock -name dac_clk_data -source [get_ports clk] -edges {1 3 5}
 # so the output word changes 12.75 ns before and 4.25 ns after each rise.
 create_generated_clock -name dac_clk -source [get_ports clk] -edges {4 6 8} [get_ports dac_clk]
 
+# Output register clock mux
+# Outside a core reset the output registers run on dac_clk_data. In reset
+# the mux gives them clk so that they clear, and no word leaves through them
+# then, so func times them on dac_clk_data alone: the mux's clk arc is cut.
+# A case value on the select instead left placement at -2.94 ns on
+# unrelated paths (shot queue to window), which this form does not.
+set_disable_timing -from A1 -to X [get_cells core.dac_port.data_clock_mux.mux]
+
 # Clock margins
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -84,6 +92,15 @@ set_input_delay {*}$core_clock -max 1.7 $other_inputs
 set_input_delay {*}$core_clock -min 0.0 $other_inputs
 set_output_delay {*}$core_clock -max 1.7 [get_ports scan_out]
 set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out]
+
+# Scan ports, unused in func
+# scan_in reaches only the scan data pins, which scan_en = 0 deselects, and
+# scan_out carries the chain's last flop, which the board ignores in normal
+# operation. The output pad alone takes about 6.6 ns at the slow corner, so
+# no chain order meets 20% of clk here. Both ports are timed in shift and
+# capture.
+set_false_path -from [get_ports scan_in]
+set_false_path -to [get_ports scan_out]
 
 # Host FIFO pointers and flush answer, host_clk to clk
 # Each bit enters a sync_2ff, and the write pointer is Gray-coded, so only the

@@ -56,9 +56,10 @@ of the output clock dividers, and the flush handshake of the host port.
 While the chip is in reset:
 
 - host_ready is 0.
-- dac_valid is 0 and dac_clk stays low. The output clock dividers restart
-  in the first cycles of each reset and the output registers are cleared
-  on the divided clock, so dac_valid is 0 before the reset ends.
+- dac_clk stays low, and dac_valid is 0 from at most 6 clk cycles after
+  the reset takes effect, whatever state the chip was in. The output
+  registers run on clk while the output clock divider stands still in
+  reset, so they clear even from an unknown state.
 - Every register takes its reset value at the next edge of its clock. The
   SRAMs keep their contents, which are undefined after power-up.
 

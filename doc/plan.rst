@@ -16,32 +16,32 @@ the unit description, which gives the internal handshakes.
 Data path
 ---------
 
-=====================  ============  ==============================================
-Unit                   Clock         Function
-=====================  ============  ==============================================
-host_receiver          host_clk, clk Takes 16-bit beats, packs two into a 32-bit
-                                     word, writes the host FIFO (2P 512x32),
-                                     passes Gray pointers across, reads four
-                                     words per primitive on the core side
-fill_decomposer        clk           Steps each trapezoid's edges one stripe at a
-                                     time and tiles each stripe into shot words,
-                                     up to one a cycle
-shot_queue             clk           Two ping-pong halves of 1,024 shots in four
-                                     1P 512x64 banks, one segment per half
-ordering_engine        clk           Window of ``WINDOW_ENTRIES`` shots in flops,
-                                     kept oldest first; issues the shot nearest
-                                     to the beam every two cycles
-distortion_corrector   clk           Second-order map per axis in Horner form,
-                                     five shared 16x16 multipliers, coefficients
-                                     from three 1P 256x64 memories
-output_port            clk, dac_clk  Skid buffer, dac_ready synchroniser, output
-                                     registers on the divided clock, forwarded
-                                     dac_clk
-spi_registers          clk, spi_sclk SPI slave oversampled in the clk domain,
-                                     control and status, coefficient staging
-clock_reset            all           Reset synchronisers, reset stretch, test
-                                     clock multiplexers
-=====================  ============  ==============================================
+=====================  ==============  ==============================================
+Unit                   Clock           Function
+=====================  ==============  ==============================================
+host_receiver          host_clk, clk   Takes 16-bit beats, packs two into a 32-bit
+                                       word, writes the host FIFO (2P 512x32),
+                                       passes Gray pointers across, reads four
+                                       words per primitive on the core side
+fill_decomposer        clk             Steps each trapezoid's edges one stripe at a
+                                       time and tiles each stripe into shot words,
+                                       up to one a cycle
+shot_queue             clk             Two ping-pong halves of 1,024 shots in four
+                                       1P 512x64 banks, one segment per half
+ordering_engine        clk             Window of ``WINDOW_ENTRIES`` shots in flops,
+                                       kept oldest first; issues the shot nearest
+                                       to the beam every two cycles
+distortion_corrector   clk             Second-order map per axis in Horner form,
+                                       five shared 16x16 multipliers, coefficients
+                                       from three 1P 256x64 memories
+output_port            clk, dac_clk    Skid buffer, dac_ready synchroniser, output
+                                       registers on the divided clock, forwarded
+                                       dac_clk
+spi_registers          clk, spi_sclk   SPI slave oversampled in the clk domain,
+                                       control and status, coefficient staging
+clock_reset            all             Reset synchronisers, reset stretch, test
+                                       clock multiplexers
+=====================  ==============  ==============================================
 
 Throughput
 ----------
@@ -116,12 +116,13 @@ Resets
 
 Every register takes a synchronous reset. rst_n passes a two-stage
 synchroniser into clk and another into host_clk. The core reset is
-stretched to 8 cycles after release. ``divider_restart`` is 1 in the first
-two cycles of each core reset and again in the first two cycles after the
-synchroniser releases, since after power-up the start of the reset is not
-known. In between the output dividers run, so the output registers, which
-sit on the divided clock, take their reset before the reset ends. dac_clk
-is held low throughout the core reset. The SPI registers take the
+stretched to 8 cycles after release. The output clock divider stands at 0
+through the core reset and restarts in the same phase after it. While it
+stands, the output registers, which sit on the divided clock, take clk
+through their clock multiplexer, so they clear in reset from any state. The
+select changes on clk's falling edge, while clk is low and the divider is
+at 0, so the switch makes no short pulse. dac_clk is held low throughout
+the core reset. The SPI registers take the
 unstretched reset, so a frame may start 4 cycles after release.
 
 Minimum rst_n length, with both clocks running:
@@ -130,8 +131,8 @@ Minimum rst_n length, with both clocks running:
 Step                                   clk cycles
 =====================================  ==============
 Synchroniser to assertion              3
-Divider restart                        2
-Output registers cleared on dac_clk    2
+Switch of the output registers to clk  1
+Output registers cleared               2
 Host side synchroniser to assertion    3 host_clk
 Margin for clock ratio and phase       rest
 Required length                        32 of each
@@ -209,7 +210,7 @@ Floorplan
 ---------
 
 The die is set by the pad ring and the core by 52% utilization of the L.
-The figures below are from run place-w16-b (see runs/).
+The figures below are from run place-w16-c (see runs/).
 
 ==========================  ==================================================
 Item                        Value
@@ -221,9 +222,9 @@ Notch (free of cells,       From (1228.32, 1980.72) to the core's northeast
 macros and grid)            corner, 1061.3 x 578.3 um, 55.0% by 29.9%, 16.5%
                             of the core rectangle
 L area                      3.057 mm2
-Standard cells at placement 0.524 mm2, with scan flops and repair buffers
+Cell area at placement      0.528 mm2, with scan flops and repair buffers
 SRAMs                       1.031 mm2
-Placed utilization of the   50.8% (53.4% with the 15% allowance for the tree,
+Placed utilization of the   51.0% (53.6% with the 15% allowance for the tree,
 L                           repair and spares)
 ==========================  ==================================================
 

@@ -24,10 +24,6 @@ core_reset          out    Chip reset in the clk domain, stretched to 8 cycles
 register_reset      out    Chip reset in the clk domain, not stretched, for
                            the SPI registers so that a frame may start 4
                            cycles after release
-divider_restart     out    1 in the first 2 cycles of each core reset and
-                           again in the first 2 cycles after the synchroniser
-                           releases, since the start of a reset after
-                           power-up is not known
 datapath_clear      out    Registered core_reset or datapath_reset
 host_clock          out    host_clk, or clk in test mode (``clock_mux``)
 host_reset          out    Chip reset in the host_clock domain
@@ -40,27 +36,27 @@ controls them and a shifted pattern never resets a domain.
 Data path
 ---------
 
-================  =============================  ====================================
-From              Signals                        To
-================  =============================  ====================================
-host_receiver     primitive_valid,               fill_decomposer
+================  ===============================  ====================================
+From              Signals                          To
+================  ===============================  ====================================
+host_receiver     primitive_valid,                 fill_decomposer
                   primitive_data[127:0],
                   primitive_ready (back)
-fill_decomposer   shot_valid, shot_word[63:0],   shot_queue
+fill_decomposer   shot_valid, shot_word[63:0],     shot_queue
                   shot_ready (back)
-shot_queue        queue_valid, queue_word[63:0], ordering_engine
+shot_queue        queue_valid, queue_word[63:0],   ordering_engine
                   queue_segment[1:0],
                   queue_last, queue_take (back)
-ordering_engine   current_segment[1:0]           shot_queue
-ordering_engine   issue_valid, issue_word[63:0]  distortion_corrector
-distortion_corr.  deflection_valid,              output_port
+ordering_engine   current_segment[1:0]             shot_queue
+ordering_engine   issue_valid, issue_word[63:0]    distortion_corrector
+distortion_corr.  deflection_valid,                output_port
                   deflection_word[39:0]
-output_port       advance                        ordering_engine, distortion_corrector
-spi_registers     commit_request, commit_set,    distortion_corrector
+output_port       advance                          ordering_engine, distortion_corrector
+spi_registers     commit_request, commit_set,      distortion_corrector
                   commit_coefficients[191:0]
-distortion_corr.  commit_busy                    spi_registers
-output_port       word_sent, dac_stopped         spi_registers
-================  =============================  ====================================
+distortion_corr.  commit_busy                      spi_registers
+output_port       word_sent, dac_stopped           spi_registers
+================  ===============================  ====================================
 
 A deflection word moves from the corrector to the output port at an edge
 at which ``deflection_valid`` and ``advance`` are both 1.

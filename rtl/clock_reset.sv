@@ -9,7 +9,6 @@ module clock_reset (
   input  logic datapath_reset,
   output logic core_reset,
   output logic register_reset,
-  output logic divider_restart,
   output logic datapath_clear,
   output logic host_clock,
   output logic host_reset,
@@ -20,8 +19,6 @@ module clock_reset (
   logic       host_released;
   logic       stretched_reset;
   logic [2:0] stretch_count;
-  logic       restart_follow;
-  logic       restart_window;
 
   // Test clock selection
   clock_mux host_clock_mux (
@@ -67,24 +64,9 @@ module clock_reset (
     end
   end
 
-  // Restart the output dividers at the start of each reset
-  // The dividers restart again in the first two cycles after release.
-  // After power-up the start of the reset is unknown, and this second
-  // restart gives them a defined phase 6 cycles before the reset ends.
-  always_ff @(posedge clk) begin
-    if (!core_released) begin
-      restart_window <= ~stretched_reset | restart_follow;
-      restart_follow <= ~stretched_reset;
-    end else begin
-      restart_window <= stretched_reset & (stretch_count < 3'd2);
-      restart_follow <= 1'b0;
-    end
-  end
-
   // Take the domain resets from the pin in test mode
   assign core_reset = test_mode ? ~rst_n : stretched_reset;
   assign register_reset = test_mode ? ~rst_n : ~core_released;
-  assign divider_restart = test_mode ? ~rst_n : restart_window;
   assign host_reset = test_mode ? ~rst_n : ~host_released;
 
   // Datapath clear

@@ -3,7 +3,6 @@
 module output_port (
   input  logic        clk,
   input  logic        core_reset,
-  input  logic        divider_restart,
   input  logic        clear,
   input  logic        test_mode,
   input  logic        deflection_valid,
@@ -26,6 +25,8 @@ module output_port (
 
   logic        dac_clk_data;
   logic        data_clock;
+  logic        reset_clocking;
+  logic        data_clock_select;
   logic        ready_synced;
   logic        load_edge;
   logic        take;
@@ -42,8 +43,10 @@ module output_port (
   logic [39:0] present_word;
 
   // Divide clk for the output registers
+  // The divider stands at 0 through the core reset, so it restarts in the
+  // same phase after every reset.
   always_ff @(posedge clk) begin
-    if (divider_restart) begin
+    if (core_reset) begin
       dac_clk_data <= 1'b0;
     end else begin
       dac_clk_data <= ~dac_clk_data;
@@ -64,11 +67,21 @@ module output_port (
     end
   end
 
-  // Shift the output registers on clk in test mode
+  // Clock the output registers from clk in reset and in test mode
+  // The divider stands still in reset, so the output registers take clk
+  // there and clear within a few cycles of the reset's start, from any
+  // state. The select changes on the falling edge of clk, while clk is low
+  // and the divider stands at 0, so the switch makes no short pulse.
+  always_ff @(negedge clk) begin
+    reset_clocking <= core_reset;
+  end
+
+  assign data_clock_select = test_mode | reset_clocking;
+
   clock_mux data_clock_mux (
     .clock_0   (dac_clk_data),
     .clock_1   (clk),
-    .select    (test_mode),
+    .select    (data_clock_select),
     .clock_out (data_clock)
   );
 
@@ -86,7 +99,7 @@ module output_port (
   assign dac_stopped = ~ready_synced;
 
   // Pick the clk edges on which dac_clk_data rises and falls
-  assign load_edge = ~dac_clk_data & ~divider_restart;
+  assign load_edge = ~dac_clk_data & ~core_reset;
   assign present_edge = dac_clk_data;
 
   // Take words while advance is high
@@ -124,17 +137,17 @@ module output_port (
   // Present the next word as dac_clk_data falls
   // The output registers sample these on the following rise, so they see
   // a whole clk period of setup and hold, also in zero-delay simulation.
+  // In a core reset they clear at once, since the output registers then
+  // run on clk; a datapath clear waits for the falling divider edge.
   always_ff @(posedge clk) begin
-    if (present_edge) begin
-      if (clear) begin
-        present_clear <= 1'b1;
-        present_valid <= 1'b0;
-        present_word <= 40'd0;
-      end else begin
-        present_clear <= 1'b0;
-        present_valid <= send;
-        present_word <= head_word;
-      end
+    if (core_reset | (present_edge & clear)) begin
+      present_clear <= 1'b1;
+      present_valid <= 1'b0;
+      present_word <= 40'd0;
+    end else if (present_edge) begin
+      present_clear <= 1'b0;
+      present_valid <= send;
+      present_word <= head_word;
     end
   end
 

@@ -24,7 +24,6 @@ module pattern_core (
   // Resets and clocks
   logic core_reset;
   logic register_reset;
-  logic divider_restart;
   logic datapath_clear;
   logic datapath_reset;
   logic host_clock;
@@ -75,7 +74,6 @@ module pattern_core (
     .datapath_reset  (datapath_reset),
     .core_reset      (core_reset),
     .register_reset  (register_reset),
-    .divider_restart (divider_restart),
     .datapath_clear  (datapath_clear),
     .host_clock      (host_clock),
     .host_reset      (host_reset),
@@ -159,7 +157,6 @@ module pattern_core (
   output_port dac_port (
     .clk              (clk),
     .core_reset       (core_reset),
-    .divider_restart  (divider_restart),
     .clear            (datapath_clear),
     .test_mode        (test_mode),
     .deflection_valid (deflection_valid),

@@ -35,5 +35,5 @@ The worst paths after repair were the ordering engine's distance unit
 SRAM reads into ``capture_word`` (+0.20 to +0.37 ns) and the host FIFO read
 into ``read_word`` (+0.26 to +0.39 ns).
 
-The window was then set to 16 entries (see :doc:`place-w16`) to come
+The window was then set to 16 entries (see place-w16) to come
 nearer the planned size.

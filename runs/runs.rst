@@ -27,7 +27,7 @@ routing, so they read "not run".
      - not run
      - not run
      - not kept
-     - :doc:`place-w12`
+     - place-w12
    * - place-w12
      - placement
      - 0.00
@@ -36,7 +36,7 @@ routing, so they read "not run".
      - not run
      - not run
      - 456,400
-     - :doc:`place-w12`
+     - place-w12
    * - place-w16-a
      - placement
      - 0.00
@@ -45,7 +45,7 @@ routing, so they read "not run".
      - not run
      - not run
      - 522,021
-     - :doc:`place-w16`
+     - place-w16
    * - place-w16-b
      - placement
      - -0.07
@@ -54,7 +54,7 @@ routing, so they read "not run".
      - not run
      - not run
      - 523,794
-     - :doc:`place-w16`
+     - place-w16
    * - place-w16-c
      - placement
      - -0.12
@@ -63,4 +63,4 @@ routing, so they read "not run".
      - not run
      - not run
      - 527,647
-     - :doc:`place-w16`
+     - place-w16
