@@ -94,3 +94,7 @@ $(EQCHECK_PLACED_DIR)/equivalent: $(PLACED_NETLIST) $(EQCHECK_DIR)/equivalent to
 	@cd $(EQCHECK_PLACED_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep 'Verdict' run.log | cut -c1-200; exit $$status
 	@touch $@
+
+# Four-state netlist simulation for the scan shift and reset checks
+# The kit's cell models carry specify blocks that the simulator need not run.
+NETLIST_SIMULATOR ?= $(POPPY) sim -nospecify
