@@ -1,0 +1,42 @@
+# Scan chain with a broken link
+
+source [file join [file dirname [info script]] .. .. flow settings.tcl]
+read_db $layout_dir/scan.odb
+set block [ord::get_db_block]
+
+# Pick flops halfway along the chain
+set positions {}
+set chain_file [open $layout_dir/scan.chain]
+while {[gets $chain_file line] >= 0} {
+    lappend positions [lindex [split $line] 2]
+}
+close $chain_file
+set middle [expr {[llength $positions] / 2}]
+set first [$block findInst [lindex $positions $middle]]
+set second [$block findInst [lindex $positions [expr {$middle + 100}]]]
+
+# Cut: the flop shifts its own output again, as before stitching
+# Swap: two flops trade their scan inputs, which closes a loop off the chain
+set mode cut
+if {[info exists ::env(SCAN_BREAK)]} {
+    set mode $::env(SCAN_BREAK)
+}
+set first_input [$first findITerm SCD]
+set second_input [$second findITerm SCD]
+if {$mode eq "swap"} {
+    set first_net [$first_input getNet]
+    set second_net [$second_input getNet]
+    $first_input disconnect
+    $second_input disconnect
+    $first_input connect $second_net
+    $second_input connect $first_net
+    puts "scan_cut_link: swapped the scan inputs of [$first getName] and [$second getName]"
+} else {
+    $first_input disconnect
+    $first_input connect [[$first findITerm Q] getNet]
+    puts "scan_cut_link: cut the link into [$first getName], flop $middle of [llength $positions]"
+}
+
+write_db $layout_dir/scan_cut.odb
+write_verilog $layout_dir/scan_cut.v
+puts "scan_cut_link: wrote $layout_dir/scan_cut.odb and $layout_dir/scan_cut.v"
