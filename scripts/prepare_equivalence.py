@@ -7,6 +7,8 @@ import sys
 PHYSICAL = re.compile(r"^(bondpad_\w+|sg13g2_Corner|sg13g2_Filler\w+|sg13g2_fill_\w+|sg13g2_decap_\w+)$")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf\w+$")
 SCAN_ENABLE = re.compile(r"\.SCE\(([^()]*)\)")
+OUTPUT_PAD = re.compile(r"^sg13g2_IOPadOut\w+$")
+PAD_INPUT = re.compile(r"\.c2p\(([^()]*)\)")
 
 
 def prepare(text):
@@ -15,9 +17,11 @@ def prepare(text):
     master = None
     removed = 0
     held = 0
+    unchained = 0
     for line in text.splitlines(keepends=True):
         words = line.split()
-        if master is None and len(words) >= 2 and (PHYSICAL.match(words[0]) or SCAN_FLOP.match(words[0])):
+        scan_pad = len(words) >= 2 and OUTPUT_PAD.match(words[0]) and "pad_scan_out" in words[1]
+        if master is None and len(words) >= 2 and (PHYSICAL.match(words[0]) or SCAN_FLOP.match(words[0]) or scan_pad):
             master = words[0]
             statement = []
         if master is None:
@@ -32,6 +36,13 @@ def prepare(text):
         # compares as a box, so its constant would not reach them.
         if PHYSICAL.match(master):
             removed += 1
+        elif OUTPUT_PAD.match(master):
+            # Take the chain off the scan_out pad, as the reference has no chain
+            body, count = PAD_INPUT.subn(".c2p(1'b0)", "".join(statement))
+            if count != 1:
+                sys.exit("prepare_equivalence: the scan_out pad without one c2p pin")
+            kept.append(body)
+            unchained += 1
         else:
             body, count = SCAN_ENABLE.subn(".SCE(1'b0)", "".join(statement))
             if count != 1:
@@ -39,6 +50,8 @@ def prepare(text):
             kept.append(body)
             held += 1
         master = None
+    if unchained != 1:
+        sys.exit(f"prepare_equivalence: found {unchained} scan_out pads, not one")
     return "".join(kept), removed, held
 
 
