@@ -73,11 +73,12 @@ $(EQCHECK_DIR)/equivalent: $(SYNTH_NETLIST) tools/eqcheck.yaml
 	    grep 'Verdict' run.log; exit $$status
 	@touch $@
 
-# Equivalence of the placed netlist with the RTL
-# The placed netlist has the scan flops, the repair buffers and the pad
-# ring's physical cells; prepare_equivalence.py drops the physical cells and
-# holds the scan flops in functional mode. No synthesis hints apply here.
-PLACED_NETLIST ?= build/layout/place.v
+# Equivalence of the placed and stitched netlist with the RTL
+# The netlist has the scan flops and chain, the repair buffers and the pad
+# ring's physical cells; prepare_equivalence.py drops the physical cells,
+# holds the scan flops in functional mode and takes the chain off the
+# scan_out pad. No synthesis hints apply here.
+PLACED_NETLIST ?= build/layout/scan.v
 EQCHECK_PLACED_DIR ?= $(shell realpath -m build)/eqcheck_placed
 
 .PHONY: eqcheck-placed
