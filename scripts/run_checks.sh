@@ -43,9 +43,15 @@ check placement make place
 check flow-check make flow-check
 check placed-test-modes make place-modes
 check placed-equivalence make eqcheck-placed
+check scan-chain make scan check-scan
+check scan-chain-fails-on-cut make check-scan-cut
+check scan-shift make scan-sim
+check scan-shift-fails-on-cut make scan-sim-cut
+check reset-xcheck make xcheck
+check reset-xcheck-fails-without-reset make xcheck-no-reset
 check floorplan make check-floorplan
 check floorplan-fails-on-notch-cell make check-floorplan-notch
-check signoff-early signoff run signoff/pipsissewa.toml --early build/layout/place.def \
+check signoff-early signoff run signoff/pipsissewa.toml --early build/layout/scan.def \
   --out build/signoff/early
 
 if [ $failed -gt 0 ]; then

@@ -49,6 +49,11 @@ ports = ["scan_out"]
 stage = "layout"
 reason = "scan flops and the chain are inserted after the floorplan; in RTL scan_out is tied low and scan_in is unread"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches of the scan chain where it changes clock tree; transparent only while the launching clock is low"
+
 # Capture runs at the tester's 25 MHz, as shift does
 [[timing.clock]]
 name = ["clk"]
