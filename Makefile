@@ -7,6 +7,7 @@ export PDK_ROOT ?= /opt/pdk
 include tools/tools.mk
 include flow/flow.mk
 include flow/scan.mk
+include scripts/checks.mk
 
 .PHONY: test model cases bench signoff-early
 
