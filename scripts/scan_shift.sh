@@ -25,13 +25,15 @@ echo "scan_shift: netlist $netlist"
 mkdir -p "$work"
 "$root/scripts/netlist_models.sh" "$work" || fail "cannot prepare the cell models"
 
-# Count the chain's rising-edge flops, which set its delay
-# Falling-edge flops and lock-up latches pass a bit on within the cycle.
+# Count the chain's flops, which set its delay
+# The falling-edge flops lead the chain. The last of them passes its bit on
+# within the cycle, as lock-up latches do, and every other flop takes one.
 counts=$(python3 "$root/scripts/count_scan_cells.py" "$netlist") || fail "cannot count the scan cells"
 read -r _ rising _ falling _ spares _ lockups <<< "$counts"
 echo "scan_shift: $rising rising-edge and $falling falling-edge scan flops, $lockups lock-up latches,\
  $spares spare flops"
 [ "$rising" -gt 0 ] || fail "no scan flops in the netlist"
+delay=$((rising + (falling > 0 ? falling - 1 : 0)))
 
 # Run
 {
@@ -41,7 +43,7 @@ echo "scan_shift: $rising rising-edge and $falling falling-edge scan flops, $loc
 } > "$work/files.f"
 echo "scan_shift: simulating in $work"
 start=$SECONDS
-timeout "$time_limit" $SIMULATOR -f "$work/files.f" --top scan_shift_tb "+delay=$rising" "+seed=$seed" \
+timeout "$time_limit" $SIMULATOR -f "$work/files.f" --top scan_shift_tb "+delay=$delay" "+seed=$seed" \
   > "$work/sim.log" 2>&1
 status=$?
 grep -E '^scan_shift: ' "$work/sim.log" | grep -v -E '^scan_shift: (PASS|FAIL)$'
