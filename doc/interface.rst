@@ -66,7 +66,8 @@ While the chip is in reset:
 After rst_n is released, the first SPI frame may start at once (its first
 spi_cs_n fall at least 4 clk cycles after the release), and the host may
 send its first beat at the first rising edge of host_clk at which it sees
-host_ready = 1.
+host_ready = 1. dac_clk first rises between 9.5 and 10.5 clk cycles after
+rst_n rises.
 
 If rst_n is released while host_clk is stopped, the host side stays in
 reset until host_clk runs, and host_ready stays 0. The core side treats
@@ -223,7 +224,7 @@ when they belong to the same field.
 Ordering
 ~~~~~~~~
 
-The ordering window holds ``WINDOW_ENTRIES`` shots (12 in this design). The
+The ordering window holds ``WINDOW_ENTRIES`` shots (16 in this design). The
 window is kept in the order in which shots came from the queue, oldest
 first. Within a segment the order of the shots sent is exactly that of this
 procedure:

@@ -292,6 +292,7 @@ module pipsissewa_tb;
 
   // SPI master
   realtime spi_mosi_delay_ns;
+  realtime spi_sample_time;
   bit spi_active;
   bit spi_abort;
   bit spi_previous_complete;
@@ -322,6 +323,7 @@ module pipsissewa_tb;
       end else if ((edge_index > 0 || check_first_edge) && reset_count == generation && rst_n === 1'b1 && sampled !== 1'b0) begin
         fail($sformatf("spi_miso is %b at rising edge %0d, outside the data bits", sampled, edge_index));
       end
+      if (edge_index == 7) spi_sample_time = $realtime;
       spi_sclk = 1'b1;
       #(SPI_HALF_PERIOD_NS);
       spi_sclk = 1'b0;
@@ -409,6 +411,7 @@ module pipsissewa_tb;
   bit host_wait_rise;
   bit host_eager;
   logic host_ready_seen;
+  realtime host_beat_time;
 
   // Restart at beat 0 after host_ready falls and rises
   function automatic void host_restart(int first, int last, bit eager);
@@ -441,11 +444,13 @@ module pipsissewa_tb;
     host_wait_rise = 1'b0;
     host_eager = 1'b0;
     host_ready_seen = 1'b0;
+    host_beat_time = 0.0;
     forever begin
       @(posedge host_clk);
 
       // Count the beat taken at this edge
       if (host_valid === 1'b1 && host_ready_seen === 1'b1 && !host_hold && !host_wait_fall && !host_wait_rise) begin
+        host_beat_time = $realtime;
         if (host_beat == 7) begin
           host_beat = 0;
           host_primitive = host_primitive + 1;
@@ -749,6 +754,7 @@ module pipsissewa_tb;
   // Pulse rst_n and optionally restart the case
   task automatic pulse_rst_n(realtime length, bit restart);
     realtime settle;
+    realtime released;
     int generation;
     settle = 8 * clk_period_ns + 0.1;
     note($sformatf("rst_n falls for %0.1f ns with %0d of %0d words taken, host at primitive %0d beat %0d", length, board_index, board_words, host_primitive, host_beat));
@@ -775,11 +781,18 @@ module pipsissewa_tb;
     in_reset = 1'b0;
     if (restart) board_start();
     rst_n = 1'b1;
+    released = $realtime;
     spi_abort = 1'b0;
     fork
       begin
         wait_clk(16);
         if (reset_count == generation) out_of_reset = 1'b1;
+      end
+      begin
+        // dac_clk starts 9.5 to 10.5 clk cycles after the release
+        @(posedge dac_clk);
+        if (reset_count == generation && ($realtime - released < 9.5 * clk_period_ns - 0.1 || $realtime - released > 10.5 * clk_period_ns + 0.1))
+          fail($sformatf("dac_clk first rose %0.2f ns after rst_n rose, expected %0.2f to %0.2f ns", $realtime - released, 9.5 * clk_period_ns, 10.5 * clk_period_ns));
       end
     join_none
   endtask
@@ -1005,11 +1018,13 @@ module pipsissewa_tb;
 
   // Output stops
   task automatic run_stalls();
+    localparam realtime LONG_STOP_NS = 8000.0;
     int durations [8];
     logic [15:0] status;
     int phase;
     int duration;
     int target;
+    int words_left;
     reset_chip();
     load_case("workload");
     commit_case_sets();
@@ -1047,6 +1062,27 @@ module pipsissewa_tb;
     wait_board_done(20000.0);
     check_shots("after the stall sweep");
     check_idle("after the stall sweep", 1'b0);
+
+    // Stop for long just before the end of each segment in the second half
+    // The queue then holds the segment's last word while the decomposer
+    // refills the half behind it. Which word it holds depends on the depth
+    // of the pipeline, so the nine stops leave 26 to 34 words, one apart.
+    note("long stops near the ends of segments 1, 3 and 5");
+    for (int pass = 0; pass < 3; pass++) begin
+      datapath_reset(0.0, 1'b1, 1'b1);
+      for (int segment = 1; segment + 1 < case_segments; segment += 2) begin
+        words_left = 26 + 3 * pass + segment / 2;
+        while (board_index < segment_first[segment + 1] - words_left) @(posedge dac_clk);
+        #(3.3);
+        dac_ready = 1'b0;
+        #(LONG_STOP_NS);
+        dac_ready = 1'b1;
+        note($sformatf("pass %0d: stopped for %0.0f ns with %0d words of segment %0d left", pass + 1, LONG_STOP_NS, words_left, segment));
+      end
+      wait_board_done(20000.0);
+      check_shots($sformatf("after long stops, pass %0d", pass + 1));
+    end
+    check_idle("after the long stops", 1'b0);
   endtask
 
   // Register access
@@ -1162,6 +1198,84 @@ module pipsissewa_tb;
     stream_case(20000.0);
     read_shots(count);
     if (count != case_words) fail($sformatf("SHOTS reads %0d after the second stream, expected %0d", count, case_words));
+
+    // STATUS idle while a single shot passes through
+    note("STATUS read as single shots pass");
+    check_idle_in_flight();
+    check_shots("after the single shots");
+    check_idle("after the single shots", 1'b0);
+  endtask
+
+  // Build fields of one shot each, corrected with the identity set
+  task automatic load_single_shots(int fields, logic [7:0] set_number);
+    logic [199:0] identity;
+    logic [15:0] x;
+    logic [15:0] y;
+    logic [7:0] dwell;
+    identity = '0;
+    identity[199:192] = set_number;
+    identity[16 +: 16] = 16'h4000;
+    identity[7 * 16 +: 16] = 16'h4000;
+    stage_set(identity);
+    commit_set(set_number);
+    case_primitives = 3 * fields;
+    case_words = fields;
+    case_segments = fields;
+    for (int field = 0; field < fields; field++) begin
+      x = 16'(12000 + 977 * field);
+      y = 16'(50000 - 1231 * field);
+      dwell = 8'(17 + field);
+      case_primitive[3 * field] = {4'd1, 116'd0, set_number};
+      case_primitive[3 * field + 1] = {4'd0, 12'd0, dwell, 8'd1, 16'd0, 16'd0, x + 16'd1, x, y + 16'd1, y};
+      case_primitive[3 * field + 2] = {4'd2, 124'd0};
+      case_expect[field] = {x, y, dwell};
+      case_segment_words[field] = 1;
+      segment_first[field] = field;
+    end
+    segment_first[fields] = fields;
+  endtask
+
+  // Read STATUS at a new point of a single shot's passage in each field
+  // From the close's last beat until its word leaves, the shot is in the
+  // decomposer, queue, window, corrector or output port, so idle reads 0
+  // once the FIFO is empty. The read's sample point moves 20 ns a field.
+  task automatic check_idle_in_flight();
+    localparam int FIELDS = 12;
+    localparam realtime SAMPLE_EDGE_NS = SPI_SELECT_LEAD_NS + 7 * 2.0 * SPI_HALF_PERIOD_NS;
+    localparam realtime PRIMITIVES_NS = 3 * 8 * HOST_PERIOD_NS;
+    logic [15:0] status;
+    realtime offset;
+    realtime close_time;
+    realtime word_time;
+    int judged;
+    load_single_shots(FIELDS, 8'hE7);
+    board_start();
+    judged = 0;
+    for (int field = 0; field < FIELDS; field++) begin
+      offset = 40.0 + 20.0 * field;
+      fork
+        begin
+          if (offset < SAMPLE_EDGE_NS - PRIMITIVES_NS) #(SAMPLE_EDGE_NS - PRIMITIVES_NS - offset);
+          host_send(3 * field, 3 * field + 3);
+        end
+        begin
+          if (offset > SAMPLE_EDGE_NS - PRIMITIVES_NS) #(offset - SAMPLE_EDGE_NS + PRIMITIVES_NS);
+          spi_read(ADDRESS_STATUS, status);
+        end
+      join
+      wait_board_index(field + 1, 5000.0);
+      close_time = host_beat_time;
+      word_time = board_word_time[field];
+
+      // Judge only reads that sampled between the close and the word
+      if (spi_sample_time >= close_time && spi_sample_time <= word_time - 4.0 * clk_period_ns) begin
+        judged = judged + 1;
+        if (status[STATUS_FIFO_EMPTY] === 1'b1 && status[STATUS_IDLE] !== 1'b0)
+          fail($sformatf("STATUS is 0x%04h %0.1f ns after the close and %0.1f ns before the word of field %0d", status, spi_sample_time - close_time, word_time - spi_sample_time, field));
+      end
+    end
+    note($sformatf("%0d of %0d STATUS reads sampled with a shot inside", judged, FIELDS));
+    if (judged < FIELDS / 2) fail("too few STATUS reads sampled with a shot inside; the sweep misses the pipeline");
   endtask
 
   // Resets in mid-traffic
@@ -1498,6 +1612,7 @@ module pipsissewa_tb;
     spi_active = 1'b0;
     spi_abort = 1'b0;
     spi_previous_complete = 1'b0;
+    spi_sample_time = 0.0;
     board_rewrite = 1'b0;
     board_unordered = 1'b0;
     board_gap_check = 1'b0;
