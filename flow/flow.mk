@@ -7,14 +7,21 @@ LAYOUT_DIR ?= build/layout
 NETLIST ?= build/synth/pipsissewa.v
 FUNC_SDC ?= constraints/func.sdc
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 
-FLOW_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC)
+# The clock tree starts from the stitched scan chain once that stage exists
+CTS_INPUT ?= $(LAYOUT_DIR)/$(if $(wildcard flow/scan.tcl),scan,place).odb
+
+FLOW_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) CTS_INPUT=$(CTS_INPUT)
 
 # Inputs of each stage
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/settings.tcl $(NETLIST)
 MACROS_INPUTS = flow/macros.tcl flow/settings.tcl $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_DIR)/floorplan.plan
 PDN_INPUTS = flow/pdn.tcl flow/settings.tcl $(LAYOUT_DIR)/macros.odb $(LAYOUT_DIR)/floorplan.plan
 PLACE_INPUTS = flow/place.tcl flow/settings.tcl $(LAYOUT_DIR)/pdn.odb $(FUNC_SDC)
+CTS_INPUTS = flow/cts.tcl flow/settings.tcl $(CTS_INPUT) $(FUNC_SDC)
+ROUTE_INPUTS = flow/route.tcl flow/settings.tcl $(LAYOUT_DIR)/cts.odb $(FUNC_SDC)
+FINISH_INPUTS = scripts/finish.py $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/floorplan.plan
 FLOW_CHECK_INPUTS = flow/flow_check.tcl flow/settings.tcl $(LAYOUT_DIR)/place.odb $(FUNC_SDC)
 FLOORPLAN_CHECK_INPUTS = scripts/check_floorplan.tcl flow/settings.tcl $(LAYOUT_DIR)/place.odb
 
@@ -36,7 +43,7 @@ define run_stage
 	exit $$status
 endef
 
-.PHONY: floorplan macros pdn place flow-check check-floorplan check-floorplan-notch picture
+.PHONY: floorplan macros pdn place cts route layout picture-final flow-check check-floorplan check-floorplan-notch picture
 .PHONY: FORCE
 FORCE:
 
@@ -44,6 +51,9 @@ floorplan: $(LAYOUT_DIR)/floorplan.odb
 macros: $(LAYOUT_DIR)/macros.odb
 pdn: $(LAYOUT_DIR)/pdn.odb
 place: $(LAYOUT_DIR)/place.odb
+cts: $(LAYOUT_DIR)/cts.odb
+route: $(LAYOUT_DIR)/route.odb
+layout: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/signoff.odb
 
 $(LAYOUT_DIR)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
 	$(call update_stamp,$(FLOORPLAN_INPUTS))
@@ -68,6 +78,34 @@ $(LAYOUT_DIR)/place.sha: $(PLACE_INPUTS) FORCE
 
 $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def &: $(LAYOUT_DIR)/place.sha
 	$(call run_stage,place,flow/place.tcl)
+
+$(LAYOUT_DIR)/cts.sha: $(CTS_INPUTS) FORCE
+	$(call update_stamp,$(CTS_INPUTS))
+
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.sha
+	$(call run_stage,cts,flow/cts.tcl)
+
+$(LAYOUT_DIR)/route.sha: $(ROUTE_INPUTS) FORCE
+	$(call update_stamp,$(ROUTE_INPUTS))
+
+$(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/route.sha
+	$(call run_stage,route,flow/route.tcl)
+
+# Stream the chip: cells, memories, pads, fill and seal ring
+$(LAYOUT_DIR)/finish.sha: $(FINISH_INPUTS) FORCE
+	$(call update_stamp,$(FINISH_INPUTS))
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/finish.sha
+	@echo "flow: finish"
+	@LAYOUT_DIR=$(LAYOUT_DIR) $(PYTHON_EXE) scripts/finish.py > $(LAYOUT_DIR)/finish.log 2>&1; \
+	status=$$?; grep -E '^finish: |Error' $(LAYOUT_DIR)/finish.log; exit $$status
+
+# Write the sign-off database from the routed DEF and every view
+$(LAYOUT_DIR)/signoff.odb: $(LAYOUT_DIR)/final.def flow/export.tcl flow/settings.tcl
+	@echo "flow: export"
+	@$(FLOW_ENV) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/export.tcl \
+	    > $(LAYOUT_DIR)/export.log 2>&1 || (tail -5 $(LAYOUT_DIR)/export.log; exit 1)
+	@grep '^export:' $(LAYOUT_DIR)/export.log
 
 # Check constraints, legality and the supply nets of the placed design
 flow-check: $(FLOW_CHECK_INPUTS)
@@ -96,6 +134,15 @@ $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.def flow/picture.tcl flow/settings.
 	@$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -threads $(FLOW_THREADS) \
 	    -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -5 $(LAYOUT_DIR)/picture.log; exit 1)
 	@grep '^picture:' $(LAYOUT_DIR)/picture.log
+
+# Draw the routed design
+picture-final: $(LAYOUT_DIR)/final.png
+
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def flow/picture.tcl flow/settings.tcl
+	@echo "flow: picture-final"
+	@$(FLOW_ENV) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -threads $(FLOW_THREADS) \
+	    -exit flow/picture.tcl > $(LAYOUT_DIR)/picture_final.log 2>&1 || (tail -5 $(LAYOUT_DIR)/picture_final.log; exit 1)
+	@grep '^picture:' $(LAYOUT_DIR)/picture_final.log
 
 # Time the placed design in every mode and hold it to the placement bounds
 # func may miss by 5% of its period at placement, since the clock tree and

@@ -1,15 +1,20 @@
 # Layout picture
 
 source [file join [file dirname [info script]] settings.tcl]
-puts "picture: drawing $layout_dir/place.def"
+if {[info exists ::env(PICTURE_STAGE)]} {
+    set stage $::env(PICTURE_STAGE)
+} else {
+    set stage place
+}
+puts "picture: drawing $layout_dir/$stage.def"
 
-# Read the kit and the placed design
+# Read the kit and the design
 read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
 }
-read_def $layout_dir/place.def
+read_def $layout_dir/$stage.def
 
 # Draw the whole die
-save_image -width $picture_width $layout_dir/place.png
-puts "picture: wrote $layout_dir/place.png"
+save_image -width $picture_width $layout_dir/$stage.png
+puts "picture: wrote $layout_dir/$stage.png"

@@ -221,3 +221,71 @@ set timing_path_count 20
 
 # Picture
 set picture_width 720
+
+# Fast corner views, for hold repair
+set fast_libs [list \
+    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach master $sram_masters {
+    lappend fast_libs $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# Clock trees
+# The Liberty fanout limit of 8 binds clock nets too, so leaf clusters hold
+# eight sinks at most. No buffer spacing is given: a spacing of 150 um gave
+# chains of 44 levels and 5 ns of latency. A slew aim of 0.2 ns at the slow
+# corner keeps the clock pins under 0.15 ns at the typical one.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_leaf_size 8
+set clock_max_slew 0.2
+set clock_max_skew 0.15
+set clock_max_fanout 8
+
+# The memories' clk pins hang on their own branch, this much ahead of the
+# median register arrival, to buy setup time on the read paths. A branch is
+# accepted within the window around that lead.
+set memory_clock_pins {A_CLK B_CLK}
+set memory_clock_lead 0.5
+set memory_lead_window {0.35 0.65}
+set memory_branch_buffer sg13g2_buf_8
+
+# Timing repair
+# Hold into the memories needed a margin of 0.1 ns at the fast corner.
+set setup_margin 0.0
+set hold_margin 0.1
+
+# Spare-cell groups
+# Each group holds a scan flop, a mux, gates and drivers for metal-only
+# changes, with its inputs on tie cells of at most eight loads. The groups
+# stand on a grid over the core rectangle, and a point that falls on a macro
+# or in the notch moves to the nearest free place, so that every cell lies
+# within 150 um of a group.
+set spare_masters {
+    sg13g2_sdfrbpq_1 sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nor2_1
+    sg13g2_inv_1 sg13g2_inv_4 sg13g2_buf_1 sg13g2_buf_4
+}
+set spare_tie_master sg13g2_tielo
+set spare_tie_loads 8
+set spare_pitch 200.0
+set spare_gap 0.96
+set spare_clearance 8.0
+
+# Global routing
+# Capacity cuts per layer: a crowded Metal2 slows detailed routing most.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Antennas
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+
+# Decap and fill
+# Decap goes in before detailed routing, where the router keeps its Metal1
+# clear of the cells' pins (rule M1.b). The fill cells that follow are plain
+# ones. Each decap cell is counted by its area, so the target is an area.
+set decap_share 0.046
+set decap_cells {sg13g2_decap_8 12.7008 sg13g2_decap_4 7.2576}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Extraction
+set extraction_rules $platform_dir/rcx_patterns.rules

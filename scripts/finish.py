@@ -1,0 +1,246 @@
+# Chip GDS
+
+import os
+import pathlib
+import re
+import subprocess
+import sys
+import time
+
+import klayout.db as kdb
+
+LAYOUT_DIR = pathlib.Path(os.environ.get("LAYOUT_DIR", "build/layout"))
+KIT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2"
+PLATFORM = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
+TOP = "pipsissewa"
+SRAMS = [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+]
+
+# Seal ring band and fill keep-outs, in microns
+# Metal5 and the top metals may be filled over a memory, clear of its own
+# shapes there, since the memories draw nothing above Metal4 but their
+# supply pins and the grid's straps.
+SEALRING_BAND = 70.0
+MACRO_CLEARANCE = 2.0
+OVER_MEMORY = ("Metal5", "TopMetal1", "TopMetal2")
+
+# Fill squares per layer: GDS layer, size, pitch, clearance to drawn shapes,
+# and the size and pitch of smaller squares for the gaps that remain
+# Metal squares keep 0.5 um from wires (the rules ask 0.42) and 0.8 um from
+# each other. Between the wires of the core only the small squares fit, and
+# the 800 um windows there need them to reach 25%. TopMetal squares keep
+# 3 um from each other and 4.9 um from wires.
+METAL_FILL = {
+    "Metal1": (8, 3.0, 3.8, 0.5, 1.0, 1.8),
+    "Metal2": (10, 3.0, 3.8, 0.5, 1.0, 1.8),
+    "Metal3": (30, 3.0, 3.8, 0.5, 1.0, 1.8),
+    "Metal4": (50, 3.0, 3.8, 0.5, 1.0, 1.8),
+    "Metal5": (67, 3.0, 3.8, 0.5, 1.0, 1.8),
+    "TopMetal1": (126, 5.0, 8.0, 4.9, None, None),
+    "TopMetal2": (134, 5.0, 8.0, 4.9, None, None),
+}
+FILL_SPACING = 0.8
+FILL_DATATYPE = 22
+
+# Activ and GatPoly squares share one lattice, GatPoly on every fourth site,
+# so that each keeps 1.4 um from the other (the rules ask 1.1). Both stay
+# out of every cell's outline, since no device layer may cover a cell.
+ACTIV_LAYER = 1
+GATPOLY_LAYER = 5
+DEVICE_FILL_SIZE = 4.0
+DEVICE_FILL_PITCH = 5.1
+DEVICE_CLEARANCE = 1.1
+
+
+def log(message):
+    print(f"finish: {message}", flush=True)
+
+
+def view(name, kind):
+    """Return the platform's view of a cell, or the kit's where the platform has none."""
+    folder = {"lef": "lef", "gds": "gds"}[kind]
+    platform_file = PLATFORM / folder / f"{name}.{kind}"
+    if platform_file.exists():
+        return platform_file
+    return KIT / "libs.ref" / "sg13g2_sram" / folder / f"{name}.{kind}"
+
+
+def read_plan():
+    plan = {}
+    for line in (LAYOUT_DIR / "floorplan.plan").read_text().splitlines():
+        name, value = line.split()
+        plan[name] = float(value)
+    return plan
+
+
+def make_sealring(width, height):
+    """Draw the kit's seal ring for the die with its own script."""
+    output = LAYOUT_DIR / "sealring.gds"
+    environment = dict(os.environ)
+    environment["PDK"] = "ihp-sg13g2"
+    environment["KLAYOUT_PATH"] = str(KIT / "libs.tech" / "klayout")
+    command = [
+        "klayout", "-n", "sg13g2", "-zz",
+        "-r", str(KIT / "libs.tech" / "klayout" / "tech" / "scripts" / "sealring.py"),
+        "-rd", f"width={width}", "-rd", f"height={height}", "-rd", f"output={output}",
+    ]
+    result = subprocess.run(command, env=environment, capture_output=True, text=True)
+    if result.returncode != 0 or not output.exists():
+        sys.stdout.write(result.stdout + result.stderr)
+        raise SystemExit("finish: the seal ring script failed")
+    return output
+
+
+def lattice(box, size, pitch, skip=None):
+    """Return squares on a lattice over a box, leaving out the sites that skip names."""
+    region = kdb.Region()
+    columns = int(box.width() // pitch)
+    rows = int(box.height() // pitch)
+    for column in range(columns):
+        for row in range(rows):
+            if skip is not None and not skip(column, row):
+                continue
+            x = box.left + column * pitch
+            y = box.bottom + row * pitch
+            region.insert(kdb.Box(x, y, x + size, y + size))
+    return region
+
+
+def main():
+    start = time.time()
+    plan = read_plan()
+
+    # Read the routed design with the kit's LEF views
+    options = kdb.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.dbu = 0.001
+    config.map_file = str(PLATFORM / "sg13g2.map")
+    config.read_lef_with_def = False
+    config.lef_files = [
+        str(PLATFORM / "lef" / "sg13g2_tech.lef"),
+        str(PLATFORM / "lef" / "sg13g2_stdcell.lef"),
+        str(PLATFORM / "lef" / "sg13g2_io.lef"),
+        str(PLATFORM / "lef" / "bondpad_70x70.lef"),
+    ] + [str(view(name, "lef")) for name in SRAMS]
+    config.macro_resolution_mode = 2
+    config.produce_cell_outlines = False
+    layout = kdb.Layout()
+    layout.read(str(LAYOUT_DIR / "final.def"), options)
+    top = layout.cell(TOP)
+    if top is None:
+        raise SystemExit(f"finish: no cell {TOP} in final.def")
+    log(f"read final.def, {top.child_instances()} instances")
+
+    # Merge the layouts of the cells, memories, pads and bond pads
+    cell_gds = [
+        PLATFORM / "gds" / "sg13g2_stdcell.gds",
+        PLATFORM / "gds" / "sg13g2_io.gds",
+        PLATFORM / "gds" / "bondpad_70x70.gds",
+    ] + [view(name, "gds") for name in SRAMS]
+    for path in cell_gds:
+        layout.read(str(path))
+        log(f"merged {path.name}")
+
+    # Check that every placed cell has a layout
+    used = {layout.cell(index).name for index in top.each_child_cell()}
+    empty = sorted(name for name in used if layout.cell(name).is_empty() and not name.startswith("VIA"))
+    if empty:
+        raise SystemExit(f"finish: cells without a layout: {' '.join(empty)}")
+    extra_tops = [cell.name for cell in layout.top_cells() if cell.name != TOP]
+    for name in extra_tops:
+        layout.delete_cell_rec(layout.cell(name).cell_index())
+    log(f"{len(used)} cell types have layouts, {len(extra_tops)} unused top cells dropped")
+
+    # List the keep-outs
+    # Keep-outs stay unmerged, so that each fill square is tested against a
+    # few small shapes and not against one polygon with thousands of holes.
+    dbu = layout.dbu
+    die = kdb.Box(0, 0, round(plan["die_width"] / dbu), round(plan["die_height"] / dbu))
+    inside_ring = die.enlarged(-round(SEALRING_BAND / dbu), -round(SEALRING_BAND / dbu))
+    outlines = kdb.Region()
+    hard_blocks = kdb.Region()
+    pad_blocks = kdb.Region()
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if name.startswith("VIA"):
+            continue
+        box = instance.bbox()
+        outlines.insert(box)
+        if re.match(r"RM_IHPSG13_|sg13g2_(IOPad|Corner|Filler)|bondpad_", name):
+            hard_blocks.insert(box)
+        if re.match(r"sg13g2_(IOPad|Corner|Filler)|bondpad_", name):
+            pad_blocks.insert(box)
+    hard_blocks = hard_blocks.sized(round(MACRO_CLEARANCE / dbu))
+    pad_blocks = pad_blocks.sized(round(MACRO_CLEARANCE / dbu))
+    log(f"keep-outs ready at {time.time() - start:.0f} s")
+
+    # Fill each metal layer in squares clear of its wires and the cells' shapes
+    lattices = {}
+    for name, (gds_layer, size, pitch, clearance, small_size, small_pitch) in METAL_FILL.items():
+        drawn = kdb.Region()
+        drawn.merged_semantics = False
+        for datatype in (0, 2):
+            index = layout.find_layer(gds_layer, datatype)
+            if index is None:
+                continue
+            shapes = top.begin_shapes_rec(index)
+            if name not in OVER_MEMORY:
+                shapes.unselect_cells("RM_IHPSG13_*")
+            shapes.unselect_cells("sg13g2_IOPad*")
+            shapes.unselect_cells("bondpad_*")
+            drawn.insert(shapes)
+        blocks = pad_blocks if name in OVER_MEMORY else hard_blocks
+        keepout = drawn.sized(round(clearance / dbu)) + blocks
+        keepout.merged_semantics = False
+        squares = kdb.Region()
+        for square, step in ((size, pitch), (small_size, small_pitch)):
+            if square is None:
+                continue
+            if (square, step) not in lattices:
+                lattices[(square, step)] = lattice(inside_ring, round(square / dbu), round(step / dbu))
+            placed = lattices[(square, step)].not_interacting(keepout)
+            squares += placed
+            keepout += placed.sized(round(FILL_SPACING / dbu))
+            keepout.merged_semantics = False
+        top.shapes(layout.layer(gds_layer, FILL_DATATYPE)).insert(squares)
+        log(f"{name}: {squares.count()} fill squares at {time.time() - start:.0f} s")
+
+    # Fill Activ and GatPoly outside every cell
+    keepout = outlines.sized(round(DEVICE_CLEARANCE / dbu)) + hard_blocks
+    keepout.merged_semantics = False
+    size = round(DEVICE_FILL_SIZE / dbu)
+    pitch = round(DEVICE_FILL_PITCH / dbu)
+    activ = lattice(inside_ring, size, pitch, lambda column, row: column % 2 == 0 or row % 2 == 0)
+    gatpoly = lattice(inside_ring, size, pitch, lambda column, row: column % 2 == 1 and row % 2 == 1)
+    activ = activ.not_interacting(keepout)
+    gatpoly = gatpoly.not_interacting(keepout)
+    top.shapes(layout.layer(ACTIV_LAYER, FILL_DATATYPE)).insert(activ)
+    top.shapes(layout.layer(GATPOLY_LAYER, FILL_DATATYPE)).insert(gatpoly)
+    log(f"Activ: {activ.count()} fill squares, GatPoly: {gatpoly.count()} fill squares")
+
+    # Add the seal ring as shapes of the top cell
+    # The seal ring script takes the die's height as its width.
+    sealring = make_sealring(plan["die_height"], plan["die_width"])
+    before = set(cell.cell_index() for cell in layout.each_cell())
+    layout.read(str(sealring))
+    for cell in list(layout.top_cells()):
+        if cell.name == TOP:
+            continue
+        instance = top.insert(kdb.CellInstArray(cell.cell_index(), kdb.Trans()))
+        instance.flatten()
+        layout.delete_cell_rec(cell.cell_index())
+    log(f"seal ring added from {sealring.name}, {len(before)} cells before it")
+
+    # Write the chip
+    output = LAYOUT_DIR / "final.gds"
+    save = kdb.SaveLayoutOptions()
+    save.write_context_info = False
+    layout.write(str(output), save)
+    log(f"wrote {output} in {time.time() - start:.0f} s")
+
+
+if __name__ == "__main__":
+    main()
