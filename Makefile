@@ -9,7 +9,7 @@ include flow/flow.mk
 include flow/scan.mk
 include scripts/checks.mk
 
-.PHONY: test model cases bench signoff-early
+.PHONY: test model cases bench signoff-early signoff
 
 # Check the reference model and the committed cases
 model:
@@ -29,3 +29,17 @@ signoff-early: $(LAYOUT_DIR)/place.def
 # Landing checks
 test:
 	scripts/run_checks.sh
+
+# Rebuild the chip to its GDS and sign it off
+# The sign-off command runs first, since the IR drop and port checks read
+# its parasitics and currents. Every step runs, and the target fails at the
+# end if any failed.
+signoff: layout
+	@failed=""; \
+	signoff run signoff/pipsissewa.toml || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(LAYOUT_DIR)/final.v || failed="$$failed xcheck"; \
+	CHECK_DESIGN=$(LAYOUT_DIR)/final.def $(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"

@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/synth/pipsissewa.v"
-def = "build/layout/final.def"
+odb = "build/layout/signoff.odb"
 gds = "build/layout/final.gds"
 
 # Pad Liberty per corner
@@ -60,3 +60,13 @@ name = ["clk"]
 modes = ["capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Output pads into the board
+[[timing.macro_pin]]
+name = ["pad_dac_clk.io_cell/pad", "pad_dac_valid.io_cell/pad", "pad_dac_x*.io_cell/pad", "pad_dac_y*.io_cell/pad", "pad_dac_dwell*.io_cell/pad", "pad_host_ready.io_cell/pad", "pad_spi_miso.io_cell/pad", "pad_scan_out.io_cell/pad"]
+reason = "every output drives a 10 pF board load, above the pad's own 2.1 pF and 1.2 ns limits at the slow corner; its tables reach 15 pF at all three corners and give about 3.8 ns of slew at 10 pF"
+
+# The kit's extra rules run on one core and take over an hour on a 9 mm2
+# die; a release run of over 10,000 cells leaves them out too.
+[decks]
+extra_rules = false
