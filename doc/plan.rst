@@ -301,6 +301,41 @@ keep 5 um apart wherever they run side by side for over 50 um, and the
 floorplan check measures this. Signals route on Metal2 to Metal5, since
 Metal1 carries the rails and the cells' pins.
 
+Scan
+~~~~
+
+Every flop is swapped for its scan twin after the floorplan and placed.
+One chain then runs from scan_in to scan_out through all of them, ordered
+by clock domain and by location within each: the falling-edge registers
+first (dac_clk and the output clock select), then host_clk, spi_sclk, clk
+and its two gated branches, and dac_clk_data last. A lock-up latch
+(sg13g2_dllrq_1) sits wherever the chain changes clock tree, clocked by the
+launching tree. The chain ends on a plain register, never on a
+synchroniser's first stage. scan_en reaches every flop through its own
+buffer tree, and the clock gates take it as their test enable.
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock gets its own tree, with leaves of at most 8 sinks, since the
+kit's Liberty limits fanout to 8. The eight SRAM clock pins hang on an early
+branch and see their edge 0.36 to 0.60 ns ahead of the flops, which buys
+that much of the SRAM read paths' setup. After the tree the constraints are
+read again with the clock tree built, so the port budgets count from the
+mean clock arrival at the port registers, and setup and hold are repaired
+at the slow and fast corners together.
+
+Decap, spares and fill
+~~~~~~~~~~~~~~~~~~~~~~
+
+Decap cells of at least 4% of the standard-cell area go in before detailed
+routing, where the rule that plain fill cells keep Metal1 clear cannot be
+broken. Spare-cell groups of eight cells (a scan flop, a mux, NAND, NOR,
+inverter and buffer, with their inputs tied) are placed before the clock
+tree on a grid that leaves no point of the cell area more than 150 um from
+a group. Metal fill is added in tiles after routing, on every layer up to
+TopMetal2 and over the memories, and the seal ring is added in the GDS.
+
 Sizing
 ------
 

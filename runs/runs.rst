@@ -64,3 +64,30 @@ routing, so they read "not run".
      - not run
      - 527,647
      - place-w16
+   * - route-c
+     - GDS
+     - +0.637 (sign-off)
+     - 0.00
+     - +0.054
+     - not kept
+     - not run
+     - not kept
+     - route-first
+   * - route-d
+     - GDS
+     - +0.741 (sign-off)
+     - 0.00
+     - +0.033
+     - not kept
+     - 0 router, deck not run
+     - not kept
+     - route-first
+   * - route-e
+     - GDS
+     - +0.803 (sign-off)
+     - 0.00
+     - +0.055
+     - none
+     - 0 router, deck not run
+     - 567,985
+     - route-first
