@@ -33,8 +33,9 @@ set_load 10.0 [all_outputs]
 set_input_transition 1.0 [all_inputs]
 set_max_fanout 8 [current_design]
 
-source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
+# Port budgets count from each clock's edge at its pin, where the board's
+# budgets are given.
+set core_clock [list -clock clk]
 
 # Every other port, against clk
 # rst_n is a plain input here, since in test mode it drives the domain resets.

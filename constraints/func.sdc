@@ -61,10 +61,11 @@ set_load 10.0 [all_outputs]
 set_input_transition 1.0 [all_inputs]
 set_max_fanout 8 [current_design]
 
-source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
-set host_clock [at_mean_arrival host_clk]
-set spi_clock [at_mean_arrival spi_sclk]
+# Port budgets count from each clock's edge at its pin, where the board's
+# budgets are given.
+set core_clock [list -clock clk]
+set host_clock [list -clock host_clk]
+set spi_clock [list -clock spi_sclk]
 
 # Host port
 set host_inputs [get_ports {host_data[*] host_valid}]

@@ -146,12 +146,12 @@ foreach inst $chain {
             incr lockups
             set latch [add_cell $lockup_master scan_lockup_$lockups $launch]
             set tie [add_cell $tie_high_master scan_lockup_tie_$lockups $launch]
-            set tie_net [odb::dbNet_create $block scan_lockup_tie_$lockups]
+            set tie_net [odb::dbNet_create $block scan_lockup_tie_net_$lockups]
             [$tie findITerm L_HI] connect $tie_net
             [$latch findITerm RESET_B] connect $tie_net
             [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
             [$latch findITerm D] connect $link_net
-            set link_net [odb::dbNet_create $block scan_lockup_$lockups]
+            set link_net [odb::dbNet_create $block scan_lockup_net_$lockups]
             [$latch findITerm Q] connect $link_net
             puts "scan: lock-up latch $lockups from [lindex $launch_tree 0] to [lindex $capture_tree 0]"
         }

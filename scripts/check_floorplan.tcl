@@ -230,9 +230,17 @@ puts [format "  %-28s %.0f um2" "standard cells" $cell_area]
 puts [format "  %-28s %.0f um2" "macros" $macro_area]
 judge "placed utilization" [expr {$placed <= $utilization_target + $utilization_tolerance}] \
     [format "%.1f%%" $placed]
-judge "planned utilization" [expr {abs($planned - $utilization_target) <= $utilization_tolerance}] \
-    [format "%.1f%% with %.0f%% growth, target %.0f%%" $planned [expr {100 * $growth_allowance}] \
-        $utilization_target]
+# Allow for the tree, repair and spares until the design holds them
+# A routed design already has them, so its own utilization is judged.
+set routed [string match *final* [file tail $design]]
+if {$routed} {
+    judge "final utilization" [expr {abs($placed - $utilization_target) <= $utilization_tolerance}] \
+        [format "%.1f%%, target %.0f%%" $placed $utilization_target]
+} else {
+    judge "planned utilization" [expr {abs($planned - $utilization_target) <= $utilization_tolerance}] \
+        [format "%.1f%% with %.0f%% growth, target %.0f%%" $planned [expr {100 * $growth_allowance}] \
+            $utilization_target]
+}
 judge "utilization setting" [expr {abs(100.0 * $target_utilization - $utilization_target) < 0.01}] \
     [format "%.2f" $target_utilization]
 

@@ -42,10 +42,13 @@ def main():
             constants.update(pins.values())
 
     # Count flops by the edge that reaches their clock pin
-    # Spare flops have their clock tied to a constant.
+    # Spare flops are named spare_*, or have their clock tied to a constant,
+    # and stay off the chain.
     rising = falling = spares = lockups = 0
-    for master, _, pins in instances:
-        if "SCD" in pins and "CLK" in pins:
+    for master, name, pins in instances:
+        if "SCD" in pins and "CLK" in pins and name.lstrip("\\").startswith("spare_"):
+            spares += 1
+        elif "SCD" in pins and "CLK" in pins:
             net, inverted, steps = pins["CLK"], False, 0
             while net in passes and steps < 1000:
                 net, inverts = passes[net]

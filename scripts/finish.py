@@ -149,10 +149,16 @@ def main():
     empty = sorted(name for name in used if layout.cell(name).is_empty() and not name.startswith("VIA"))
     if empty:
         raise SystemExit(f"finish: cells without a layout: {' '.join(empty)}")
+    # Prune the unused top cells of the libraries
+    # Pruning keeps a child cell that the chip still uses, where a recursive
+    # delete would take the pad cells out from under their instances.
     extra_tops = [cell.name for cell in layout.top_cells() if cell.name != TOP]
     for name in extra_tops:
-        layout.delete_cell_rec(layout.cell(name).cell_index())
+        layout.prune_cell(layout.cell(name).cell_index(), -1)
     log(f"{len(used)} cell types have layouts, {len(extra_tops)} unused top cells dropped")
+    kept = {layout.cell(index).name for index in top.each_child_cell()}
+    if kept != used:
+        raise SystemExit(f"finish: cells lost while pruning: {' '.join(sorted(used - kept))}")
 
     # List the keep-outs
     # Keep-outs stay unmerged, so that each fill square is tested against a
@@ -231,7 +237,7 @@ def main():
             continue
         instance = top.insert(kdb.CellInstArray(cell.cell_index(), kdb.Trans()))
         instance.flatten()
-        layout.delete_cell_rec(cell.cell_index())
+        layout.prune_cell(cell.cell_index(), -1)
     log(f"seal ring added from {sealring.name}, {len(before)} cells before it")
 
     # Write the chip
