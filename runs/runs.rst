@@ -91,3 +91,12 @@ routing, so they read "not run".
      - 0 router, deck not run
      - 567,985
      - route-first
+   * - signoff-1
+     - whole sign-off
+     - +0.803 (sign-off)
+     - 0.00
+     - +0.055
+     - none
+     - 0 router, 31,424 deck markers (GDS without pads)
+     - 567,985
+     - signoff-1
