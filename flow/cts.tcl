@@ -384,5 +384,5 @@ foreach entry $scan_en_tree {
 }
 puts "cts: scan_en tree of [llength $scan_en_tree] nets, largest fanout $widest"
 
-write_db $layout_dir/cts.odb
+write_db $layout_dir/cts_func.odb
 puts "cts: done"

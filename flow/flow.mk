@@ -82,8 +82,15 @@ $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def &: $(LAYOUT_DIR)/place.sha
 $(LAYOUT_DIR)/cts.sha: $(CTS_INPUTS) FORCE
 	$(call update_stamp,$(CTS_INPUTS))
 
-$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.sha
+$(LAYOUT_DIR)/cts_func.odb: $(LAYOUT_DIR)/cts.sha
 	$(call run_stage,cts,flow/cts.tcl)
+
+# Repair hold in the test modes, whose inputs func leaves untimed
+$(LAYOUT_DIR)/hold_test.sha: $(LAYOUT_DIR)/cts_func.odb flow/hold_test.tcl flow/settings.tcl constraints/capture.sdc FORCE
+	$(call update_stamp,$(LAYOUT_DIR)/cts_func.odb flow/hold_test.tcl flow/settings.tcl constraints/capture.sdc)
+
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/hold_test.sha
+	$(call run_stage,hold_test,flow/hold_test.tcl)
 
 $(LAYOUT_DIR)/route.sha: $(ROUTE_INPUTS) FORCE
 	$(call update_stamp,$(ROUTE_INPUTS))

@@ -70,3 +70,63 @@ reason = "every output drives a 10 pF board load, above the pad's own 2.1 pF and
 # die; a release run of over 10,000 cells leaves them out too.
 [decks]
 extra_rules = false
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_sclk", "spi_mosi", "spi_cs_n"]
+to = ["core.registers.sclk_sync.first_stage", "core.registers.mosi_sync.first_stage", "core.registers.cs_n_sync.first_stage"]
+reason = "SPI pins, oversampled in clk through synchronisers of equal depth"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["dac_ready"]
+to = ["core.dac_port.ready_sync.first_stage"]
+gated_by = ["core.resets.stretched_reset"]
+reason = "the DAC board's ready, asynchronous to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core.receiver.write_gray"]
+to = ["core.receiver.write_pointer_sync.first_stage"]
+gated_by = ["core.receiver.flush_request", "core.receiver.flush_release", "core.receiver.answer_sync.data_out", "core.resets.datapath_clear"]
+reason = "Gray-coded host FIFO write pointer; the stages clear while the FIFO is flushed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core.receiver.read_gray"]
+to = ["core.receiver.read_pointer_sync.first_stage"]
+gated_by = ["core.receiver.request_sync.data_out", "core.receiver.flush_answer", "core.resets.host_reset_sync.data_out"]
+reason = "Gray-coded host FIFO read pointer; the stages clear while the host side is flushed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core.receiver.flush_request", "core.receiver.flush_answer", "core.receiver.request_seen"]
+to = ["core.receiver.request_sync.first_stage", "core.receiver.answer_sync.first_stage", "core.receiver.seen_sync.first_stage"]
+gated_by = ["core.resets.datapath_clear", "core.resets.host_reset_sync.data_out"]
+reason = "flush handshake of the host FIFO, one level signal each way"
+
+[[crossing]]
+scheme = "other"
+from = ["core.registers.held_bit", "core.resets.core_reset_sync.data_out"]
+to = ["core.registers.spi_miso"]
+reason = "the core changes the held MISO bit only in the clk cycles after it has seen a rising edge of spi_sclk, tens of ns before the next one; the testbench assertion held_bit_stable checks it in every run"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["core.resets.core_reset_sync.first_stage", "core.resets.host_reset_sync.first_stage"]
+modes = ["func"]
+reason = "chip reset pin into the reset synchronisers of clk and host_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n reaches the SPI registers' reset only through the test-mode reset multiplexer, whose select test_mode is held at 0 in func; the path is the tester's reset bypass"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the domain resets come from rst_n directly, so that the tester controls them; rst_n is 1 in shift"
