@@ -33,10 +33,12 @@ test:
 # Rebuild the chip to its GDS and sign it off
 # The sign-off command runs first, since the IR drop and port checks read
 # its parasitics and currents. Every step runs, and the target fails at the
-# end if any failed.
+# end if any failed. SIGNOFF_ARGS=--record writes runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: layout
 	@failed=""; \
-	signoff run signoff/pipsissewa.toml || failed="$$failed signoff"; \
+	signoff run signoff/pipsissewa.toml $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(LAYOUT_DIR)/final.v || failed="$$failed xcheck"; \
 	CHECK_DESIGN=$(LAYOUT_DIR)/final.def $(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \

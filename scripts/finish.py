@@ -45,9 +45,12 @@ METAL_FILL = {
 FILL_SPACING = 0.8
 FILL_DATATYPE = 22
 
-# Activ and GatPoly squares share one lattice, GatPoly on every fourth site,
-# so that each keeps 1.4 um from the other (the rules ask 1.1). Both stay
-# out of every cell's outline, since no device layer may cover a cell.
+# Activ and GatPoly squares share one lattice, GatPoly on three sites in
+# eight, so that each keeps 1.1 um from the other, as the rules ask. Both
+# stay out of every cell's outline, since no device layer may cover a cell.
+# With the pads in the chip, GatPoly on one site in four left the die at
+# 13.4% against the 15% that GFil.g asks; three in eight gives about 15.9%
+# and leaves Activ at about 35.5% against its 35%.
 ACTIV_LAYER = 1
 GATPOLY_LAYER = 5
 DEVICE_FILL_SIZE = 4.0
@@ -219,8 +222,11 @@ def main():
     keepout.merged_semantics = False
     size = round(DEVICE_FILL_SIZE / dbu)
     pitch = round(DEVICE_FILL_PITCH / dbu)
-    activ = lattice(inside_ring, size, pitch, lambda column, row: column % 2 == 0 or row % 2 == 0)
-    gatpoly = lattice(inside_ring, size, pitch, lambda column, row: column % 2 == 1 and row % 2 == 1)
+    def gatpoly_site(column, row):
+        return row % 2 == 1 and (column % 2 == 1 or column % 4 == 0)
+
+    activ = lattice(inside_ring, size, pitch, lambda column, row: not gatpoly_site(column, row))
+    gatpoly = lattice(inside_ring, size, pitch, gatpoly_site)
     activ = activ.not_interacting(keepout)
     gatpoly = gatpoly.not_interacting(keepout)
     top.shapes(layout.layer(ACTIV_LAYER, FILL_DATATYPE)).insert(activ)
