@@ -100,3 +100,12 @@ routing, so they read "not run".
      - 0 router, 31,424 deck markers (GDS without pads)
      - 567,985
      - signoff-1
+   * - signoff-2
+     - whole sign-off
+     - +0.718 (sign-off)
+     - 0.00
+     - -1.289 (test modes)
+     - none
+     - 0 router, 1 deck rule (GFil.g)
+     - 567,780
+     - signoff-2
