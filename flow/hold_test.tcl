@@ -33,7 +33,7 @@ estimate_parasitics -placement
 report_worst_slack -min
 
 # Repair hold only, and leave setup to the repairs of func
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $test_hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

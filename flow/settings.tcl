@@ -254,6 +254,9 @@ set memory_branch_buffer sg13g2_buf_8
 # Hold into the memories needed a margin of 0.1 ns at the fast corner.
 set setup_margin 0.0
 set hold_margin 0.1
+# The test modes' repair runs on placement estimates, and routing took 0.15
+# ns of it at the fast corner, so it keeps a wider margin.
+set test_hold_margin 0.25
 
 # Spare-cell groups
 # Each group holds a scan flop, a mux, gates and drivers for metal-only
