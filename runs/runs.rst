@@ -109,3 +109,12 @@ routing, so they read "not run".
      - 0 router, 1 deck rule (GFil.g)
      - 567,780
      - signoff-2
+   * - signoff-3
+     - whole sign-off, stopped before DRC
+     - -0.678 (SPI bound, func)
+     - -0.678
+     - -0.045 (test modes)
+     - none
+     - not run
+     - not kept
+     - signoff-3
