@@ -118,3 +118,12 @@ routing, so they read "not run".
      - not run
      - not kept
      - signoff-3
+   * - signoff-4
+     - whole sign-off
+     - +0.752 (sign-off)
+     - 0.00
+     - -0.539 (test modes), +0.146 (func)
+     - none
+     - 0 router, 0 deck markers
+     - 606,053
+     - signoff-4
