@@ -144,8 +144,9 @@ Findings of the second review
      - medium
      - A third mode, ``capture``, times those paths on clk at 40 ns with no
        crossing exceptions, setup and hold, at every corner.
-     - Sign-off timing in mode capture at 40 ns (early check in CI;
-       placed setup met in place-w16-b; hold after the clock tree).
+     - Sign-off timing in mode capture at 40 ns: setup met at every
+       corner; hold still misses by up to 0.539 ns on the SPI and rst_n
+       inputs (signoff-4, listed as open). Early check in CI.
 
 Findings during design
 ----------------------
