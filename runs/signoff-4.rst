@@ -55,3 +55,16 @@ both, which is the next pass's work. The item stands in the pending list.
 
 make signoff also ran the scan shift simulation, the four-state reset
 check, the floorplan check and the own measurements on the final layout.
+
+Own measurements on the final layout:
+
+=====================  ==========================================  ======
+Check                  Figure                                      Result
+=====================  ==========================================  ======
+Scan shift             3,546-cycle chain, 7,220 bits, no mismatch  pass
+Reset, four-state      no control output unknown                   pass
+Floorplan              pads, notch, macros, TopMetal2 spacing      pass
+Decap                  4.40% of cell area                          pass
+Spare cells            1.81%, 80 groups, farthest point 135.7 um   pass
+Fill density           Activ 35.5%, GatPoly 15.8%, metals met      pass
+=====================  ==========================================  ======
