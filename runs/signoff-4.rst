@@ -68,3 +68,10 @@ Decap                  4.40% of cell area                          pass
 Spare cells            1.81%, 80 groups, farthest point 135.7 um   pass
 Fill density           Activ 35.5%, GatPoly 15.8%, metals met      pass
 =====================  ==========================================  ======
+
+The IR drop and current check, at 1.25 times the workload's power, read a
+worst drop of 6.58 mV (0.55%) on VSS and 4.14 mV (0.35%) on VDD, and a worst
+current of 21.8% of the LEF's DC limit on a Metal1 rail. The output port
+check left 3.87 ns of setup and 2.52 ns of hold margin at the pins at the
+slow corner, and the clock slew check passed in every mode and corner. All
+own measurements passed; make signoff failed only on the sign-off's slack.
