@@ -28,7 +28,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/pipsissewa.v
 SYNTH_INPUTS := design.json $(RTL_FILES) constraints/func.sdc /opt/signoff/sdc.tcl tools/synthesis.tcl
 SYNTH_HASH = $(shell { echo $(LIB_REF); $(GATESYN) --version; cat $(SYNTH_INPUTS); } | sha256sum | cut -c1-64)
 
-.PHONY: synth eqcheck FORCE
+.PHONY: synth equivalence check-tools FORCE
 
 synth: $(SYNTH_NETLIST)
 
@@ -51,7 +51,7 @@ EQCHECK_DIR ?= $(shell realpath -m build)/eqcheck
 # Awk turns the port into a wire in the netlist and in each synthesis stage.
 EQCHECK_STRIP := /^ *(output|wire) scan_out;$$/ { if (seen++) next; sub(/output/, "wire") } { sub(/ scan_out,/, "") } 1
 
-eqcheck: $(EQCHECK_DIR)/equivalent
+equivalence: $(EQCHECK_DIR)/equivalent
 
 $(EQCHECK_DIR)/equivalent: $(SYNTH_NETLIST) tools/eqcheck.yaml
 	@rm -rf $(EQCHECK_DIR)
@@ -81,8 +81,8 @@ $(EQCHECK_DIR)/equivalent: $(SYNTH_NETLIST) tools/eqcheck.yaml
 PLACED_NETLIST ?= build/layout/scan.v
 EQCHECK_PLACED_DIR ?= $(shell realpath -m build)/eqcheck_placed
 
-.PHONY: eqcheck-placed
-eqcheck-placed: $(EQCHECK_PLACED_DIR)/equivalent
+.PHONY: equivalence-placed
+equivalence-placed: $(EQCHECK_PLACED_DIR)/equivalent
 
 $(EQCHECK_PLACED_DIR)/equivalent: $(PLACED_NETLIST) $(EQCHECK_DIR)/equivalent tools/eqcheck.yaml scripts/prepare_equivalence.py
 	@rm -rf $(EQCHECK_PLACED_DIR)
@@ -99,3 +99,10 @@ $(EQCHECK_PLACED_DIR)/equivalent: $(PLACED_NETLIST) $(EQCHECK_DIR)/equivalent to
 # Four-state netlist simulation for the scan shift and reset checks
 # The kit's cell models carry specify blocks that the simulator need not run.
 NETLIST_SIMULATOR ?= $(POPPY) sim -nospecify
+
+# Stop at once if a team tool is missing
+check-tools:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
+	    command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools: all four team tools found"
