@@ -38,11 +38,11 @@ check signoff-function signoff run signoff/pipsissewa.toml --only lock,design,be
 
 wait $synthesis_job
 check synthesis make synth
-check equivalence make eqcheck
+check equivalence make equivalence
 check placement make place
 check flow-check make flow-check
 check placed-test-modes make place-modes
-check placed-equivalence make eqcheck-placed
+check placed-equivalence make equivalence-placed
 check scan-chain make scan check-scan
 check scan-chain-fails-on-cut make check-scan-cut
 check scan-shift make scan-sim
