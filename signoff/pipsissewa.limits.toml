@@ -103,3 +103,8 @@ density = true
 [[goal]]
 figure = "bench_shot_rate_msps"
 min = 58.8
+
+# Outline at RTL freeze: the pad-limited die of the 90-pad ring
+[[goal]]
+figure = "die_area_um2"
+max = 9290000
