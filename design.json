@@ -5,6 +5,7 @@
     "rtl/sync_2ff.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/reset_mux.sv",
     "rtl/pad_in.sv",
     "rtl/pad_out.sv",
     "rtl/sram_2p_512x32.sv",

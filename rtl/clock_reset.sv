@@ -65,9 +65,26 @@ module clock_reset (
   end
 
   // Take the domain resets from the pin in test mode
-  assign core_reset = test_mode ? ~rst_n : stretched_reset;
-  assign register_reset = test_mode ? ~rst_n : ~core_released;
-  assign host_reset = test_mode ? ~rst_n : ~host_released;
+  reset_mux core_reset_mux (
+    .reset_0   (stretched_reset),
+    .reset_1   (~rst_n),
+    .select    (test_mode),
+    .reset_out (core_reset)
+  );
+
+  reset_mux register_reset_mux (
+    .reset_0   (~core_released),
+    .reset_1   (~rst_n),
+    .select    (test_mode),
+    .reset_out (register_reset)
+  );
+
+  reset_mux host_reset_mux (
+    .reset_0   (~host_released),
+    .reset_1   (~rst_n),
+    .select    (test_mode),
+    .reset_out (host_reset)
+  );
 
   // Datapath clear
   always_ff @(posedge clk) begin
