@@ -55,9 +55,10 @@ read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # Keep the clock cells
-# An always-enabled gate would otherwise be removed, and the constraints name the mux outputs.
+# An always-enabled gate would otherwise be removed, the constraints name the
+# clock mux outputs, and the reset muxes keep test_mode's case analysis.
 set clock_cells [get_cells -filter {ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_mux2_1} *]
-puts "synthesis: [llength $clock_cells] clock gates and clock muxes kept"
+puts "synthesis: [llength $clock_cells] clock gates and clock and reset muxes kept"
 set_dont_touch $clock_cells
 
 # Build, with stages for the equivalence check
