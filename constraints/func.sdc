@@ -118,17 +118,22 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks host_clk]
 # SPI pins, oversampled in clk
 # spi_sclk, spi_cs_n and spi_mosi enter sync_2ff stages of equal depth, and the
 # core takes spi_mosi at the clk edge that first shows spi_sclk high. spi_mosi
-# settles 5 ns before that rise at the pins, so spi_mosi may reach its stage
-# at most 5 ns later than spi_sclk reaches its own; holding every pin-to-stage
-# delay to 5 ns ensures that. The test modes' hold repair adds delay to these
-# paths, which a 4 ns bound could not take. The pins carry no input delay for
-# their 20 ns budget, because it would count against this bound.
-set_max_delay 5.0 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
+# settles 5 ns before that rise at the pins, so its path to its first stage
+# may be at most 5 ns, less the stage's sampling window (0.35 ns) and the clk
+# skew between the stages (0.3 ns), longer than the spi_sclk path. The
+# spi_sclk path is held to at least 1.0 ns and the others to at most 5.35 ns,
+# which bounds that difference at every corner. The test modes need this much
+# delay on all three paths for hold anyway. The pins carry no input delay for
+# their 20 ns budget, because it would count against these bounds. The scan
+# lock-up latch that hands the chain from the spi_sclk registers to clk falls
+# under the same minimum, which shift needs there too.
+set spi_sclk_min_delay 1.0
+set spi_data_max_delay [expr {$spi_sclk_min_delay + 5.0 - 0.35 - 0.3}]
+set_max_delay 8.5 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk]
+set_min_delay $spi_sclk_min_delay -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk]
 set spi_inputs [get_ports {spi_cs_n spi_mosi}]
-set_max_delay 5.0 -ignore_clock_latency -from $spi_inputs -to [get_clocks clk]
+set_max_delay $spi_data_max_delay -ignore_clock_latency -from $spi_inputs -to [get_clocks clk]
 set_false_path -hold -from $spi_inputs -to [get_clocks clk]
-
 # Held MISO bit, clk to spi_sclk
 # The core changes the held bit only just after it has seen a rising edge of
 # spi_sclk, or outside a frame, so the bit is stable for tens of ns around the
