@@ -20,7 +20,8 @@ MACROS_INPUTS = flow/macros.tcl flow/settings.tcl $(LAYOUT_DIR)/floorplan.odb $(
 PDN_INPUTS = flow/pdn.tcl flow/settings.tcl $(LAYOUT_DIR)/macros.odb $(LAYOUT_DIR)/floorplan.plan
 PLACE_INPUTS = flow/place.tcl flow/settings.tcl $(LAYOUT_DIR)/pdn.odb $(FUNC_SDC)
 CTS_INPUTS = flow/cts.tcl flow/settings.tcl $(CTS_INPUT) $(FUNC_SDC)
-ROUTE_INPUTS = flow/route.tcl flow/settings.tcl $(LAYOUT_DIR)/cts.odb $(FUNC_SDC)
+ROUTE_INPUTS = flow/route.tcl flow/modes.tcl flow/settings.tcl $(LAYOUT_DIR)/cts.odb $(FUNC_SDC) \
+    constraints/shift.sdc constraints/capture.sdc
 FINISH_INPUTS = scripts/finish.py $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/floorplan.plan
 FLOW_CHECK_INPUTS = flow/flow_check.tcl flow/settings.tcl $(LAYOUT_DIR)/place.odb $(FUNC_SDC)
 FLOORPLAN_CHECK_INPUTS = scripts/check_floorplan.tcl flow/settings.tcl $(LAYOUT_DIR)/place.odb
@@ -43,7 +44,7 @@ define run_stage
 	exit $$status
 endef
 
-.PHONY: floorplan macros pdn place cts route layout picture-final flow-check check-floorplan check-floorplan-notch picture
+.PHONY: floorplan macros pdn place cts route eco layout picture-final flow-check check-floorplan check-floorplan-notch picture
 .PHONY: FORCE
 FORCE:
 
@@ -53,6 +54,7 @@ pdn: $(LAYOUT_DIR)/pdn.odb
 place: $(LAYOUT_DIR)/place.odb
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
+eco: $(LAYOUT_DIR)/eco.odb
 layout: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/signoff.odb
 
 $(LAYOUT_DIR)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
@@ -85,18 +87,31 @@ $(LAYOUT_DIR)/cts.sha: $(CTS_INPUTS) FORCE
 $(LAYOUT_DIR)/cts_func.odb: $(LAYOUT_DIR)/cts.sha
 	$(call run_stage,cts,flow/cts.tcl)
 
-# Repair hold in the test modes, whose inputs func leaves untimed
-$(LAYOUT_DIR)/hold_test.sha: $(LAYOUT_DIR)/cts_func.odb flow/hold_test.tcl flow/settings.tcl constraints/capture.sdc FORCE
-	$(call update_stamp,$(LAYOUT_DIR)/cts_func.odb flow/hold_test.tcl flow/settings.tcl constraints/capture.sdc)
+# Repair every mode together, since func leaves the tester's inputs untimed
+REPAIR_MODES_INPUTS = flow/repair_modes.tcl flow/modes.tcl flow/settings.tcl $(LAYOUT_DIR)/cts_func.odb \
+    $(FUNC_SDC) constraints/shift.sdc constraints/capture.sdc
 
-$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/hold_test.sha
-	$(call run_stage,hold_test,flow/hold_test.tcl)
+$(LAYOUT_DIR)/repair_modes.sha: $(REPAIR_MODES_INPUTS) FORCE
+	$(call update_stamp,$(REPAIR_MODES_INPUTS))
+
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/repair_modes.sha
+	$(call run_stage,repair_modes,flow/repair_modes.tcl)
 
 $(LAYOUT_DIR)/route.sha: $(ROUTE_INPUTS) FORCE
 	$(call update_stamp,$(ROUTE_INPUTS))
 
-$(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/route.sha
+$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/route.sha
 	$(call run_stage,route,flow/route.tcl)
+
+# Repair what the extracted routes miss, from the routed checkpoint
+ECO_INPUTS = flow/eco.tcl flow/modes.tcl flow/settings.tcl $(LAYOUT_DIR)/route.odb \
+    $(FUNC_SDC) constraints/shift.sdc constraints/capture.sdc
+
+$(LAYOUT_DIR)/eco.sha: $(ECO_INPUTS) FORCE
+	$(call update_stamp,$(ECO_INPUTS))
+
+$(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/eco.sha
+	$(call run_stage,eco,flow/eco.tcl)
 
 # Stream the chip: cells, memories, pads, fill and seal ring
 $(LAYOUT_DIR)/finish.sha: $(FINISH_INPUTS) FORCE

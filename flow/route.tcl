@@ -1,6 +1,7 @@
 # Routing
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] modes.tcl]
 
 # Read both corners and the built tree
 define_corners slow fast
@@ -13,8 +14,7 @@ foreach lib $fast_libs {
 read_db $layout_dir/cts.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $func_sdc
+read_modes $func_sdc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -75,8 +75,9 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_report_file $layout_dir/route_congestion.rpt
 estimate_parasitics -global_routing
 report_slacks "global route"
+report_scenes "route: global route"
 
-# Repair timing on the global routes at both corners
+# Repair timing on the global routes in every mode at both corners
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -85,6 +86,7 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_slacks "global route repaired"
+report_scenes "route: global route repaired"
 
 # Repair antennas
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
@@ -129,14 +131,13 @@ check_antennas
 
 # Write the routed design before extraction, which drops the router's patches
 write_db $layout_dir/route.odb
-write_def $layout_dir/final.def
-write_verilog $layout_dir/final.v
 
 # Time the extracted design
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $layout_dir/final.spef
-read_spef $layout_dir/final.spef
+write_spef $layout_dir/route.spef
+read_spef $layout_dir/route.spef
 report_slacks "detailed route, extracted"
+report_scenes "route: detailed route, extracted"
 report_checks -path_delay max -group_path_count $timing_path_count -format summary \
     > $layout_dir/route_summary.rpt
 report_checks -path_delay min -group_path_count $timing_path_count -format summary \

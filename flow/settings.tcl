@@ -292,3 +292,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Extraction
 set extraction_rules $platform_dir/rcx_patterns.rules
+
+# Timing ECO on the routed design
+# The ECO repairs on extracted wires, which the sign-off's own extraction
+# follows closely, so it keeps the hold margin of the tree's repair.
+set eco_rounds 3
+set eco_setup_margin 0.0
+set eco_hold_margin 0.1

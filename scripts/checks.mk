@@ -1,7 +1,7 @@
 # Own measurements of the final layout
 
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-FINAL_DB ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.odb) $(LAYOUT_DIR)/route.odb)
+FINAL_DB ?= $(LAYOUT_DIR)/eco.odb
 FINAL_DEF ?= $(LAYOUT_DIR)/final.def
 FINAL_GDS ?= $(LAYOUT_DIR)/final.gds
 SIGNOFF_OUT ?= build/signoff/pipsissewa

@@ -1,0 +1,94 @@
+# Timing ECO on the routed design
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] modes.tcl]
+
+# Read both corners, the routed design and every mode
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+read_db $layout_dir/route.odb
+set block [ord::get_db_block]
+read_modes $func_sdc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer resistance capacitance} $layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+foreach {via resistance} $via_resistance {
+    set_layer_rc -via $via -resistance $resistance
+}
+set_wire_rc -signal -layers $signal_rc_layers
+set_wire_rc -clock -layers $clock_rc_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Extract the routed wires and time them in every scene
+proc extract_wires {spef} {
+    global extraction_rules
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $spef
+    read_spef $spef
+}
+extract_wires $layout_dir/eco.spef
+report_scenes "eco: routed"
+
+# Find the scenes that miss
+proc worst_slacks {} {
+    set worst {}
+    foreach side {max min} {
+        lappend worst [worst_slack -$side]
+    }
+    return $worst
+}
+lassign [worst_slacks] setup_slack hold_slack
+puts [format "eco: routed, worst setup %.3f ns, worst hold %.3f ns" $setup_slack $hold_slack]
+
+# Repair what misses, then route the changed nets again
+# Each round takes the fillers out, repairs on the extracted wires, legalizes
+# the new cells and routes only the nets that the round touched. Antennas
+# are checked on the new wires before the rows are filled again.
+set round 0
+while {($setup_slack < 0.0 || $hold_slack < 0.0) && $round < $eco_rounds} {
+    incr round
+    set cells_before [llength [$block getInsts]]
+    remove_fillers
+    global_route -start_incremental
+    if {$setup_slack < 0.0} {
+        repair_timing -setup -setup_margin $eco_setup_margin
+    }
+    repair_timing -hold -hold_margin $eco_hold_margin
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $layout_dir/eco_drc.rpt -verbose 1
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    check_antennas
+    global_connect
+    extract_wires $layout_dir/eco.spef
+    lassign [worst_slacks] setup_slack hold_slack
+    puts [format "eco: round %d, %d cells added, worst setup %.3f ns, worst hold %.3f ns" \
+        $round [expr {[llength [$block getInsts]] - $cells_before}] $setup_slack $hold_slack]
+}
+report_scenes "eco: final"
+check_placement
+
+# Write the final design before a last extraction, which drops the router's patches
+write_db $layout_dir/eco.odb
+write_def $layout_dir/final.def
+write_verilog $layout_dir/final.v
+
+extract_wires $layout_dir/final.spef
+report_checks -path_delay max -group_path_count $timing_path_count -format summary \
+    > $layout_dir/eco_summary.rpt
+report_checks -path_delay min -group_path_count $timing_path_count -format summary \
+    > $layout_dir/eco_hold_summary.rpt
+report_check_types -max_fanout -max_slew -max_capacitance -violators > $layout_dir/eco_limits.rpt
+puts "eco: done"
