@@ -125,6 +125,11 @@ at 0, so the switch makes no short pulse. dac_clk is held low throughout
 the core reset. The SPI registers take the
 unstretched reset, so a frame may start 4 cycles after release.
 
+In test mode the three domain resets come straight from rst_n, through a
+kept mux cell each. With a plain select, synthesis merged the select into
+the reset logic, and the timer could no longer see in func that
+test_mode = 0 cuts rst_n off from the registers.
+
 Minimum rst_n length, with both clocks running:
 
 =====================================  ==============
@@ -190,7 +195,8 @@ Port group                 Budget
 host_data, host_valid      4.5 ns max, 0.8 ns min after host_clk at the pins
 host_ready                 2.0 ns before host_clk; about 6.3 ns of the 8 ns left
                            is used by the clock pad, tree, flop and 10 pF pad
-spi_mosi, spi_cs_n         Oversampled in the clk domain; 20 ns after spi_sclk
+spi_mosi, spi_cs_n         Oversampled in the clk domain; settled 5 ns before
+                           spi_sclk rises (see SPI sampling)
 spi_miso                   Launched on spi_sclk's rise and sampled on the next
                            rise; about 6 ns used of the 30 ns left after the
                            host's 20 ns
@@ -205,6 +211,47 @@ go through the same pad type into the same 10 pF load (about 4.3 ns at the
 slow corner), so the board sees about 12.75 ns of setup against 7.5 and
 4.25 ns of hold against 0, with about 4 ns on each side for pad variation,
 tree skew and wire mismatch. The timer checks this with no exception.
+
+SPI sampling
+~~~~~~~~~~~~
+
+The host changes spi_mosi at most 20 ns after a falling edge of spi_sclk,
+and the low time is at least 25 ns, so spi_mosi is settled 5 ns before each
+rising edge at the pins. The three SPI pins each enter a two-stage
+synchroniser in clk, and the core takes spi_mosi from its synchroniser at
+the clk edge at which spi_sclk's synchroniser first shows 1. The earliest
+such edge samples spi_sclk's rise within the first stage's hold time, so
+spi_mosi must reach its own first stage one sampling window (setup plus hold,
+0.35 ns at the slow corner) and the clk skew between the two stages ahead of
+that edge. With d_sclk and d_mosi the delays from each pin to its first
+stage, sampling is correct when
+
+    d_mosi - d_sclk <= 5.0 - 0.35 - skew
+
+A resolution one clk cycle late only moves the sample later into the 25 ns
+for which spi_mosi stays stable. spi_cs_n has 25 ns on each side of the
+frame and far more room, and it takes the same bound.
+
+The constraints hold the spi_sclk path to at least 1.0 ns and the
+spi_mosi and spi_cs_n paths to at most 5.35 ns, which allows 0.3 ns of skew.
+Since every path is slower at the slow corner than at the fast one, the
+difference stays within 4.35 ns at every corner. The test modes need about
+1.7 ns on all three paths at the slow corner anyway (clk's insertion delay
+at the first stages against pins with no minimum input delay), and the
+bounds leave that room. Measured on the sign-off parasitics of run
+modes-1 by scripts/report_spi_paths.tcl:
+
+================  =========  =========  =========  ======  ================
+Corner            spi_sclk   spi_mosi   spi_cs_n   Skew    spi_mosi lead at
+                  min (ns)   max (ns)   max (ns)   (ns)    its stage (ns)
+================  =========  =========  =========  ======  ================
+slow_1p08V_125C   3.070      4.109      4.076      0.005   3.955
+typ_1p20V_25C     1.899      2.824      2.828      0.004   4.070
+fast_1p32V_m40C   1.256      2.090      2.105      0.004   4.162
+================  =========  =========  =========  ======  ================
+
+The lead is what is left of the 5 ns once the path difference and the skew
+are taken off, against the 0.35 ns that the first stage needs.
 
 Floorplan
 ---------
@@ -323,7 +370,20 @@ branch and see their edge 0.36 to 0.60 ns ahead of the flops, which buys
 that much of the SRAM read paths' setup. After the tree the constraints are
 read again with the clock tree built, so the port budgets count from the
 mean clock arrival at the port registers, and setup and hold are repaired
-at the slow and fast corners together.
+at the slow and fast corners together. A second repair then times func,
+shift and capture as scenes of one session, at both corners, and the
+repair at global route does the same, so that the delay which the test
+modes need at the tester's inputs is never taken out again by func.
+
+Timing ECO
+~~~~~~~~~~
+
+The ECO stage starts from the routed checkpoint. It extracts the wires,
+times every mode at both corners and, where a scene misses, repairs on the
+extracted wires, legalizes the new cells, routes the nets that changed,
+repairs antennas and fills the rows again, for up to three rounds. It
+writes the final database, DEF and netlist, which the GDS and the sign-off
+database are made from.
 
 Decap, spares and fill
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -127,3 +127,12 @@ routing, so they read "not run".
      - 0 router, 0 deck markers
      - 606,053
      - signoff-4
+   * - modes-1
+     - ECO stage, timing checks only
+     - +0.728 (sign-off)
+     - 0.00
+     - +0.175 (every mode)
+     - none (354 gcell edges over the adjusted capacity, within the real one)
+     - 0 router, deck not run
+     - 610,678
+     - modes-1

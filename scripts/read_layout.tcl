@@ -10,13 +10,10 @@ proc setting {variable fallback} {
     return $fallback
 }
 
-# Find the final database, or else the routed one
+# Find the final database, written by the ECO stage
 proc final_database {} {
     global layout_dir
-    if {[file exists $layout_dir/final.odb]} {
-        return $layout_dir/final.odb
-    }
-    return $layout_dir/route.odb
+    return $layout_dir/eco.odb
 }
 
 # Read a database, or a DEF with the kit's LEF views
