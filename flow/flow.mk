@@ -2,7 +2,7 @@
 #
 # tools/tools.mk names the place-and-route tool in PNR and makes $(NETLIST).
 
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 LAYOUT_DIR ?= build/layout
 NETLIST ?= build/synth/pipsissewa.v
 FUNC_SDC ?= constraints/func.sdc
@@ -20,7 +20,7 @@ MACROS_INPUTS = flow/macros.tcl flow/settings.tcl $(LAYOUT_DIR)/floorplan.odb $(
 PDN_INPUTS = flow/pdn.tcl flow/settings.tcl $(LAYOUT_DIR)/macros.odb $(LAYOUT_DIR)/floorplan.plan
 PLACE_INPUTS = flow/place.tcl flow/settings.tcl $(LAYOUT_DIR)/pdn.odb $(FUNC_SDC)
 CTS_INPUTS = flow/cts.tcl flow/settings.tcl $(CTS_INPUT) $(FUNC_SDC)
-ROUTE_INPUTS = flow/route.tcl flow/modes.tcl flow/settings.tcl $(LAYOUT_DIR)/cts.odb $(FUNC_SDC) \
+ROUTE_INPUTS = flow/route.tcl flow/modes.tcl flow/settings.tcl $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/floorplan.plan $(FUNC_SDC) \
     constraints/shift.sdc constraints/capture.sdc
 FINISH_INPUTS = scripts/finish.py $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/floorplan.plan
 FLOW_CHECK_INPUTS = flow/flow_check.tcl flow/settings.tcl $(LAYOUT_DIR)/place.odb $(FUNC_SDC)

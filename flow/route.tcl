@@ -68,6 +68,21 @@ foreach bterm [$block getBTerms] {
 }
 puts "route: $moved_ports ports moved to Metal5"
 
+# Keep signal wires out of the notch
+# The notch is kept for the laser-power monitor ADC of the next revision,
+# so no wire of this chip crosses it either.
+set plan [open $layout_dir/floorplan.plan]
+while {[gets $plan line] >= 0} {
+    set [lindex $line 0] [lindex $line 1]
+}
+close $plan
+foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
+        [ord::microns_to_dbu $notch_x] [ord::microns_to_dbu $notch_y] \
+        [ord::microns_to_dbu $core_x1] [ord::microns_to_dbu $core_y1]
+}
+puts "route: notch closed to wires on Metal1 to Metal5"
+
 # Route globally
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
