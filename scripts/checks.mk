@@ -1,13 +1,20 @@
 # Own measurements of the final layout
 
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-FINAL_DB ?= $(LAYOUT_DIR)/eco.odb
+FINAL_DB ?= $(LAYOUT_DIR)/final.def
 FINAL_DEF ?= $(LAYOUT_DIR)/final.def
 FINAL_GDS ?= $(LAYOUT_DIR)/final.gds
 SIGNOFF_OUT ?= build/signoff/pipsissewa
 OWN_CHECK_DIR ?= $(LAYOUT_DIR)/own_checks
 CHECK_MODES ?= func shift capture
 CHECK_THREADS ?= 2
+
+# Pin list, from the sign-off database that openroad writes
+PIN_LIST_LAYOUT ?= $(LAYOUT_DIR)
+PIN_LIST_DB ?= $(PIN_LIST_LAYOUT)/signoff.odb
+PIN_LIST_DOC ?= doc/pin_list.rst
+PIN_LIST_BUILD ?= build/pin_list
+PIN_LIST = $(OPENROAD) -no_init -no_splash -threads 1 -python -exit scripts/pin_list.py --database $(PIN_LIST_DB)
 
 # Run one check, keep its log, show its figures and note a failure
 define own_check
@@ -34,6 +41,7 @@ own-checks:
 	$(foreach mode,$(CHECK_MODES),$(call own_check,clock_slew_$(mode),env CHECK_DESIGN=$(FINAL_DB) \
 	    SPEF_DIR=$(SIGNOFF_OUT)/parasitics MODE=$(mode) REPORT_DIR=$(OWN_CHECK_DIR) \
 	    $(PNR) -threads $(CHECK_THREADS) -exit scripts/check_clock_slew.tcl)) \
+	$(call own_check,pin_list,$(PIN_LIST) --output $(OWN_CHECK_DIR)/pin_list.rst --compare $(PIN_LIST_DOC)) \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks: PASS"
 
@@ -63,6 +71,7 @@ own-checks-bad:
 	python3 tests/cases/overload_grid.py tests/cases/grid $$bad/grid; \
 	python3 tests/cases/load_nets.py $(SIGNOFF_OUT)/parasitics $$bad/port_parasitics --net 'core.dac_port.dac_x?0?'; \
 	python3 tests/cases/load_nets.py $(SIGNOFF_OUT)/parasitics $$bad/clock_parasitics --net '*'; \
+	python3 tests/cases/swap_pads.py $(PIN_LIST_DOC) $$bad/pin_list_swapped.rst; \
 	$(call expect_failure,decap,env CHECK_DESIGN=$$bad/no_decap.def $(PNR) -exit scripts/check_decap.tcl) \
 	$(call expect_failure,spares,env CHECK_DESIGN=$$bad/no_west_spares.def $(PNR) -exit scripts/check_spares.tcl) \
 	$(call expect_failure,fill,$(KLAYOUT_PYTHON) scripts/check_fill.py --gds $$bad/no_metal3_fill.gds \
@@ -73,5 +82,16 @@ own-checks-bad:
 	    $(PNR) -threads $(CHECK_THREADS) -exit scripts/check_port_skew.tcl) \
 	$(call expect_failure,clock_slew,env CHECK_DESIGN=$(FINAL_DB) SPEF_DIR=$$bad/clock_parasitics MODE=func \
 	    REPORT_DIR=$$bad $(PNR) -threads $(CHECK_THREADS) -exit scripts/check_clock_slew.tcl) \
+	$(call expect_failure,pin_list,$(PIN_LIST) --output $$bad/pin_list.rst --compare $$bad/pin_list_swapped.rst) \
 	if [ -n "$$passed" ]; then echo "own-checks-bad: FAIL, passed bad inputs:$$passed"; exit 1; fi; \
 	echo "own-checks-bad: every check failed as it should"
+
+# Write the pin list from the sign-off database
+.PHONY: pin-list check-pin-list
+pin-list:
+	@$(PIN_LIST) --output $(PIN_LIST_DOC)
+
+# Regenerate the pin list and fail where the committed one differs
+check-pin-list:
+	@mkdir -p $(PIN_LIST_BUILD)
+	@$(PIN_LIST) --output $(PIN_LIST_BUILD)/pin_list.rst --compare $(PIN_LIST_DOC)

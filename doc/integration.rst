@@ -1,0 +1,295 @@
+Pipsissewa integration
+======================
+
+Pipsissewa takes trapezoid fill primitives from the host FPGA on a 16-bit
+port, is set up by an SPI master, and drives the deflection DAC board with
+one 40-bit word every 17 ns on a clock that it forwards with the data. It
+runs from a 1.2 V core supply and a 3.3 V I/O supply in a ring of 90 pads
+on a 3180 x 2920 um die. Each pad, with its bond pad position, its state
+in reset and in scan test, and its budget, is listed in the
+`Pipsissewa pin list <pin_list.rst>`_, which is generated from the sign-off
+database. The protocols behind the rules here are given in the interface
+specification.
+
+Every signal pad is a 3.3 V pad. Inputs use ``sg13g2_IOPadIn`` and outputs
+``sg13g2_IOPadOut16mA``. All the timing below is at the chip's pins and
+assumes 10 pF on every output and 1 ns edges on every input. A heavier load
+or a slower edge is outside what the sign-off checked.
+
+Supplies and power
+------------------
+
+==========  ============  =======  ============  ==============================
+Supply      Nets          Level    Pads          Feeds
+==========  ============  =======  ============  ==============================
+Core        VDD, VSS      1.2 V    5 and 5       The core grid, each pad with a
+                                                 strap to the core ring
+I/O         IOVDD, IOVSS  3.3 V    4 and 4       The drivers and receivers of
+                                                 the signal pads
+==========  ============  =======  ============  ==============================
+
+Connect every supply pad. The pin list gives each pad's place, and the
+four I/O supply pads beside the notch (two on the north side and two on the
+east side) belong to the same IOVDD and IOVSS nets as the others. The
+design documents set no order in which the two supplies must come up.
+
+The power at the peak workload is 41.07 mW, from the sign-off's power
+report of run signoff-4. It was computed at the typical corner (1.20 V,
+3.3 V, 25 C) in mode func, with the activity of the testbench's workload
+run, which sends eight fields of 1,024 shots at the full rate of
+58.8 Mshots/s.
+
+======================================  ==========
+Share                                   Power (mW)
+======================================  ==========
+Sequential cells                        16.87
+Clock network                           7.36
+Combinational cells                     4.23
+SRAMs                                   1.29
+Pad cells, with their 10 pF loads       11.31
+Total                                   41.07
+======================================  ==========
+
+Leakage is 0.012 mW of the total. The activity comes from a simulation
+without cell delays, so glitch power is left out. The report does not
+split the pad cells' share between VDD and IOVDD. The other 29.76 mW is
+drawn from VDD, which is about 24.8 mA at 1.2 V.
+
+Clocks
+------
+
+==========  =====  ====================  =========================================
+Clock       Dir    Frequency             Source and relation
+==========  =====  ====================  =========================================
+clk         in     117.6 MHz (8.5 ns)    Your board, or the tester at 25 MHz
+host_clk    in     100 MHz (10 ns)       Host FPGA, asynchronous to clk
+spi_sclk    in     At most 20 MHz        SPI master, asynchronous to clk
+dac_clk     out    58.8 MHz (17 ns)      The chip, clk / 2, to the DAC board
+==========  =====  ====================  =========================================
+
+rst_n, dac_ready, spi_sclk, spi_cs_n and spi_mosi enter synchronisers in
+the clk domain, so they have no setup or hold against a clock at the pins.
+The SPI rules below take the place of one.
+
+Host FPGA
+---------
+
+The host port moves one 16-bit beat at each rising edge of host_clk at
+which host_valid and host_ready are both 1. When the host sees host_ready
+at 1 at an edge, it may send a beat at that edge and at the next one.
+Eight beats make one primitive, and framing is by count from the first
+beat after reset, so you must always send whole primitives.
+
+=====================  =====  =======================================================
+Pin                    Dir    Timing against the rising edge of host_clk at the pin
+=====================  =====  =======================================================
+host_data[15:0],       in     Change no earlier than 0.8 ns and settle no later
+host_valid                    than 4.5 ns after each edge
+host_ready             out    Settles at least 2.0 ns before the next edge and holds
+                              until it (0 ns hold)
+=====================  =====  =======================================================
+
+The host's clock-to-output time plus the board's flight time must
+therefore lie between 0.8 and 4.5 ns. The FPGA's input setup time and the flight
+time of host_ready must fit in 2.0 ns, and its hold time must be 0 ns or
+less.
+
+SPI master
+----------
+
+The SPI port is a slave of clock polarity 0 at up to 20 MHz. You change
+spi_mosi on the falling edge of spi_sclk, and the chip samples it on the
+rising edge. spi_miso changes just after a rising edge, and you sample it
+at the next rising edge. A frame is 32 bits long (1.6 us at 20 MHz). The
+chip oversamples spi_sclk, spi_cs_n and spi_mosi with clk, which sets the
+rules below.
+
+=======================================  =====================================
+Rule                                     Value
+=======================================  =====================================
+spi_sclk high time and low time          25 ns or more each
+spi_cs_n fall to first spi_sclk rise     25 ns or more
+Last spi_sclk fall to spi_cs_n rise      25 ns or more
+spi_cs_n high between frames             50 ns or more
+spi_mosi                                 Stable from 20 ns after a fall of
+                                         spi_sclk until the next fall
+spi_miso                                 Settles at least 20 ns before the
+                                         next rise of spi_sclk at the pin,
+                                         0 ns hold
+First frame after reset                  spi_cs_n falls at least 4 clk cycles
+                                         after rst_n rises
+=======================================  =====================================
+
+spi_miso is undefined before the first rising edge of spi_sclk after a
+reset.
+
+DAC board
+---------
+
+The output port sends one word (dac_x, dac_y, dac_dwell) with dac_valid at
+each rising edge of dac_clk. dac_clk runs whenever the chip is out of
+reset, whether or not words are sent, and your board takes a word at each
+rising edge at which dac_valid is 1.
+
+=====================  =====  =======================================================
+Pin                    Dir    Timing
+=====================  =====  =======================================================
+dac_clk                out    17 ns, low in reset, first rise 9.5 to 10.5 clk cycles
+                              after rst_n rises
+dac_x[15:0],           out    7.5 ns setup and 0 ns hold against the rise of dac_clk
+dac_y[15:0],                  at the pin. The word changes about 12.75 ns before and
+dac_dwell[7:0],               4.25 ns after each rise.
+dac_valid
+dac_ready              in     Asynchronous. After it falls, at most 3 more words with
+                              dac_valid = 1 arrive, counted from the first rise of
+                              dac_clk at which dac_ready is 0 at the pin.
+=====================  =====  =======================================================
+
+At the slow corner the chip leaves 3.87 ns of setup and 2.52 ns of hold
+beyond that budget at its pins (own measurement of run signoff-4). Your
+board's own setup and hold, together with any difference in flight time
+between dac_clk and a data line, must fit within the 7.5 ns and 0 ns. Your
+board must take the words that follow a fall of dac_ready. No word is lost
+or repeated across a stop, and when dac_ready rises again the next word
+follows within 4 dac_clk periods.
+
+Reset
+-----
+
+rst_n resets the whole chip. Each clock domain samples it through a
+two-stage synchroniser, so its assertion and its release take effect two
+to three edges of each clock later.
+
+=====================  =========================================================
+Step                   What you must do, and what the chip does
+=====================  =========================================================
+Before reset           Hold test_mode and scan_en at 0 and run clk and host_clk.
+Reset                  Hold rst_n low for at least 32 clk cycles and 32 host_clk
+                       cycles (320 ns at the nominal clocks).
+In reset               host_ready is 0 and dac_clk low. dac_valid is 0 from at
+                       most 6 clk cycles after the reset takes effect, whatever
+                       state the chip was in.
+After release          Start the first SPI frame at least 4 clk cycles after
+                       rst_n rises. The host sends its first beat at the first
+                       rising edge of host_clk at which it sees host_ready at 1.
+=====================  =========================================================
+
+The 32 cycles cover the synchronisers, the 8-cycle stretch of the core
+reset, the switch of the output registers onto clk and their clearing, and
+the flush handshake of the host port. If you release rst_n while host_clk
+is stopped, the host side stays in reset, with host_ready at 0, until
+host_clk runs.
+
+The coefficient memories are not reset and hold undefined data after
+power-up. Commit every coefficient set that a field uses before you send
+the field.
+
+Datapath reset
+--------------
+
+Bit ``datapath_reset`` of the CONTROL register clears the data path and the
+host FIFO while the registers and the coefficient memories keep their
+contents. It acts for as long as the bit is 1, and since it takes one SPI
+frame to set and another to clear, it lasts at least one frame (1.6 us).
+dac_clk keeps running, and dac_valid is 0 from at most 4 clk cycles after
+the frame that sets the bit ends.
+
+The host side of the FIFO is cleared by a handshake on host_clk, so the
+host must follow this order to restart:
+
+#. Write CONTROL = 0x0001 over SPI, and hold host_valid low from this frame
+   on.
+#. Wait until host_ready falls, within 3 host_clk edges of the end of the
+   frame.
+#. Write CONTROL = 0x0000.
+#. Wait until host_ready rises again. STATUS bit ``host_flush`` reads 1
+   until the handshake has completed.
+#. Send beat 0 of a new primitive.
+
+Beats taken between the SPI frame and the fall of host_ready are
+discarded, and so is every word that was in the FIFO. If host_clk is
+stopped, the handshake completes once it runs again. The beam position
+starts again from (0, 0).
+
+Scan test
+---------
+
+The tester drives the chip in two modes besides normal operation (func).
+In both, clock multiplexers put the host_clk, spi_sclk and dac_clk_data
+domains on clk, so every flop shifts and captures on clk. rst_n then
+drives the domain resets directly, without the synchronisers and the
+stretch.
+
+==========  ==================  ==================  ==================
+Pin         Normal operation    Shift               Capture
+==========  ==================  ==================  ==================
+test_mode   0                   1                   1
+scan_en     0                   1                   0
+rst_n       Reset sequence      1                   Pattern value
+clk         117.6 MHz           25 MHz              25 MHz
+scan_in     Unused              Chain in            Any
+scan_out    Ignored             Chain out           Response
+host_clk    100 MHz             Unused              Unused
+==========  ==================  ==================  ==================
+
+Hold rst_n at 1 in capture unless the pattern tests a reset. In both modes
+every input is timed to change no earlier than 0 ns and settle no later
+than 8.0 ns after clk rises at the pin. Every output except dac_clk settles
+at least 8.0 ns before the next rise of clk with 0 ns of hold, and dac_clk,
+whose register runs on the falling edge of clk, is strobed against the
+falling edge in the same way.
+
+One chain runs from scan_in to scan_out. It was counted on the sign-off
+database of run signoff-4 by walking it back from scan_out and by counting
+the scan cells of the final netlist.
+
+======================================  ===============================
+Figure                                  Value
+======================================  ===============================
+Scan flops on the chain                 3,547 (2 on the falling edge)
+Lock-up latches on the chain            5
+Spare flops, off the chain              82
+Shift cycles from scan_in to scan_out   3,546
+Shift clock                             25 MHz (40 ns)
+Time for one full shift                 141.84 us
+======================================  ===============================
+
+The two falling-edge flops at the head of the chain pass their bit on
+within the cycle, so the chain takes one cycle fewer than it has flops. The
+scan shift simulation of run signoff-4 measured the same 3,546 cycles on
+the final netlist.
+
+The chip is not signed off, because in shift and capture hold misses by up
+to 0.539 ns at the slow corner on the paths from spi_mosi, spi_cs_n and
+rst_n to their first synchroniser stages (run signoff-4, an open item). The
+constraints let these inputs change right at the clk edge. Changing them at
+least 1 ns after clk rises at the pins covers the miss by arithmetic, but
+no run has timed that setting.
+
+Region kept free for the monitor ADC
+------------------------------------
+
+The core is an L, and the notch in its northeast corner is kept free for
+the laser-power monitor ADC of the next revision. The figures below were
+measured by the pin list's generator on the sign-off database of run
+signoff-4, in um from the die's lower left corner.
+
+=========================  ===================================================
+Item                       Value
+=========================  ===================================================
+Core rectangle             (360.00, 627.48) to (2288.16, 2559.06)
+Notch                      (1227.84, 1980.72) to (2288.16, 2559.06),
+                           1060.32 x 578.34 um
+Cells, macros and rows     None inside
+Power grid shapes          None inside
+Signal wires and vias      73 shapes of 23 nets on Metal3 to Metal5, none
+                           east of x = 1453.59 um
+=========================  ===================================================
+
+No standard cell, macro, row or power grid shape lies inside the notch.
+Signal routing is not kept out of it, and 23 nets cross its western
+225.75 um. The fill is drawn into the GDS, not into the database, so the
+generator does not count it. The GDS of run signoff-4 carries fill over the
+notch on every layer from Activ to TopMetal2, and the next revision must
+draw it again around the ADC. The pin list's check fails when any of the
+counts in the table changes.
