@@ -396,6 +396,112 @@ tree on a grid that leaves no point of the cell area more than 150 um from
 a group. Metal fill is added in tiles after routing, on every layer up to
 TopMetal2 and over the memories, and the seal ring is added in the GDS.
 
+Peak workload
+~~~~~~~~~~~~~
+
+The power grid is judged at 1.25 times the power of the peak workload, a
+dense fill of minimum-size shots at full rate with every SRAM active. The
+testbench's workload run is that case. Its eight fields hold 1,024 shots of
+size 1 each, every field a 32 by 32 fill without gaps made of trapezoids of
+16 shots on average, and it streams at 58.824 Mshots/s with dac_ready held
+high. Every shot is written to the shot queue once, read from it once and
+reads all three coefficient memories, and every primitive moves four words
+through the host FIFO.
+
+The run commits its eight coefficient sets over SPI before it sends the
+primitives, which takes 178 us with every SRAM idle, and the host port sends
+its last primitive about three fields before the stream ends. Power is
+therefore counted over fields 2 and 3 alone, from the first word of field 2
+to the first word of field 4 (204.6 to 239.4 us, 4,096 clk cycles), which the
+run prints as ``FIGURE power_from_ns`` and ``power_to_ns``. Over two fields
+every bank of both queue halves takes the same writes and reads.
+
+The accesses in that window, counted in the simulation of the signoff-4
+netlist, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Role
+     - Accesses per shot
+     - Accesses per cycle
+     - Power from accesses (mW)
+   * - host_fifo_ram
+     - Host FIFO
+     - 0.258 writes, 0.258 reads
+     - 0.152 writes (host_clk), 0.129 reads (clk)
+     - 1.19
+   * - shot_ram_0 to 3
+     - Shot queue, two banks a half
+     - 0.25 writes and 0.25 reads each
+     - 0.125 writes and 0.125 reads each
+     - 2.19 each
+   * - coeff_ram_0 to 2
+     - Coefficients (c0 to c3, c4 to d1, d2 to d5)
+     - 1 read each
+     - 0.5 reads each
+     - 2.92 each
+   * - Total
+     -
+     -
+     -
+     - 18.71
+
+The power from accesses is the typical corner's Liberty energy of one read or
+write at the memory's clock pin, times the access rate. Note that the
+sign-off's power analysis takes each memory's enable pins as independent, so
+it counts that energy at the product of the enables' duties and gives 6.90
+mW for the eight memories in the same window. The sign-off configuration
+therefore adds the difference to each instance (0.99 mW to the FIFO, 1.62 mW
+to each shot queue bank and 1.44 mW to each coefficient memory), so that
+its power, IR drop and the current density check are taken with the
+memories at their access rates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - signoff-4, whole run (mW)
+     - Fields 2 and 3, estimate (mW)
+   * - SRAM, as the sign-off counts it
+     - 1.29
+     - 6.90
+   * - SRAM, from accesses
+     - 7.81
+     - 18.71
+   * - Core logic
+     - 21.11
+     - 26.7 to 30.1
+   * - Clock tree
+     - 7.35
+     - 7.35
+   * - Pads
+     - 11.31
+     - 17.0
+   * - Total, SRAM as the sign-off counts it
+     - 41.07
+     - 58.0 to 61.4
+   * - Total, SRAM from accesses
+     - 47.59
+     - 69.8 to 73.2
+
+The signoff-4 figures average the whole 333.9 us run, so its 41.07 mW is
+not the peak. The estimate repeats the sign-off's power analysis on the
+signoff-4 netlist with the activity counted over fields 2 and 3. It is not
+a sign-off run, and the core logic is a range because about a quarter of
+the logic pins could not be tied to one net of the simulation. The pads
+draw from the IO supply, so the core grid carries 29.75 mW in signoff-4 and
+about 53 to 56 mW at the peak.
+
+Smaller primitives would raise the host FIFO's share. At five shots a
+primitive, which still keeps the core busy, its accesses would take 3.7 mW
+instead of 1.2 mW.
+
+You can print the access and group tables of any sign-off run with
+``python3 scripts/power_breakdown.py RUN``, where RUN is the run's folder
+(build/signoff/pipsissewa by default).
+
 Sizing
 ------
 

@@ -30,6 +30,20 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# Power over fields 2 and 3 of the workload, where every SRAM is in steady use
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+# The power analysis counts a memory access at the product of the enable
+# pins' duties, well under the access rate. Each instance gets the rest of
+# its access energy at the window's rates: the typical corner's read and
+# write energy times the accesses counted in fields 2 and 3, less what the
+# analysis already gives (the plan, Peak workload).
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 0.99
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 1.62
+macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 1.44
+
 # Modes
 [[mode]]
 name = "func"

@@ -905,6 +905,14 @@ module pipsissewa_tb;
     words = segment_first[case_segments - 1] - segment_first[1];
     note($sformatf("%0d words from the first word of field 2 to the first word of field %0d in %0.1f ns", words, case_segments, finish - start));
     $display("FIGURE shot_rate_msps %0.3f", words * 1000.0 / (finish - start));
+
+    // Bound the power window to fields 2 and 3
+    // Every SRAM idles while the sets are committed, and the host port
+    // sends its last primitive about three fields before the end, so only
+    // whole fields in the middle of the stream are the peak case. Two
+    // fields give each bank of both queue halves the same accesses.
+    $display("FIGURE power_from_ns %0.1f", board_word_time[1]);
+    $display("FIGURE power_to_ns %0.1f", board_word_time[3]);
     check_shots("after the workload");
     check_idle("after the workload", 1'b0);
   endtask
