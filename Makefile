@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/scan.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 .PHONY: test model cases bench signoff-early signoff
 

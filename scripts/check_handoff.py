@@ -1,0 +1,365 @@
+#!/usr/bin/env python3
+# Hand-off views
+
+import argparse
+import hashlib
+import os
+import re
+import sys
+
+# Ports that the func model times through no arc
+# scan_in and scan_out are false paths in func, and test_mode and scan_en
+# are held by case analysis. The model writer relates a clocked output only
+# to a clock defined on a port, so the output port's data, which leaves on
+# dac_clk_data (generated on the clock mux), carries no arc.
+UNTIMED = {"scan_in", "scan_out", "test_mode", "scan_en", "dac_valid"}
+UNTIMED_BUSES = ("dac_x[", "dac_y[", "dac_dwell[")
+CLOCK_PORTS = ("clk", "host_clk", "spi_sclk")
+SUPPLY_USES = ("POWER", "GROUND")
+ROLES = ("slow", "typ", "fast")
+
+
+class CheckError(Exception):
+    pass
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description="Check the hand-off views of the chip")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF the views come from")
+    parser.add_argument("--gds", required=True, help="chip GDS the hand-off copies")
+    parser.add_argument("--constraints", required=True, help="folder of the committed SDC files")
+    parser.add_argument("views", nargs="+", help="view files")
+    return parser.parse_args()
+
+
+def read_text(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"missing {path}")
+    if os.path.getsize(path) == 0:
+        raise CheckError(f"{path} is empty")
+    with open(path, errors="replace") as stream:
+        return stream.read()
+
+
+def read_def(path):
+    """Die size in um and each pin's direction, use and shapes from the PINS section."""
+    if not os.path.isfile(path):
+        raise CheckError(f"missing {path}")
+    units, die, pins, statement, inside = None, None, {}, [], False
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not inside:
+                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    units = float(words[3])
+                elif words[:1] == ["DIEAREA"]:
+                    die = [float(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                elif words[:1] == ["PINS"]:
+                    inside = True
+                continue
+            if words[:2] == ["END", "PINS"]:
+                break
+            statement += words
+            if statement and statement[-1] == ";":
+                name, pin = parse_pin(statement, units)
+                pins[name] = pin
+                statement = []
+    if units is None or die is None or len(die) != 4 or not pins:
+        raise CheckError(f"no units, die area or pins in {path}")
+    return ((die[2] - die[0]) / units, (die[3] - die[1]) / units), pins
+
+
+def parse_pin(words, units):
+    if words[0] != "-":
+        raise CheckError(f"unparsed pin statement: {' '.join(words[:6])}")
+    pin = {"direction": None, "use": "SIGNAL", "shapes": []}
+    shape = None
+    for at, word in enumerate(words):
+        if word == "DIRECTION":
+            pin["direction"] = words[at + 1]
+        elif word == "USE":
+            pin["use"] = words[at + 1]
+        elif word == "LAYER":
+            numbers = [float(value) for value in words[at + 2:at + 10] if re.fullmatch(r"-?\d+", value)]
+            shape = (words[at + 1], numbers[:4])
+        elif word in ("FIXED", "PLACED", "COVER") and shape:
+            x, y, orient = float(words[at + 2]), float(words[at + 3]), words[at + 5]
+            if orient != "N":
+                raise CheckError(f"pin {words[1]} is placed {orient}, which this check does not turn")
+            x1, y1, x2, y2 = shape[1]
+            pin["shapes"].append((shape[0], tuple(round(value / units, 3) for value in
+                                                  (x + x1, y + y1, x + x2, y + y2))))
+            shape = None
+    if not pin["direction"] or not pin["shapes"]:
+        raise CheckError(f"pin {words[1]} has no direction or no placed shape")
+    return words[1], pin
+
+
+def signal_pins(pins):
+    return {name for name, pin in pins.items() if pin["use"] not in SUPPLY_USES}
+
+
+def role_of(path):
+    found = [role for role in ROLES if f"_{role}_" in os.path.basename(path)]
+    if len(found) != 1:
+        raise CheckError(f"cannot tell the corner of {path}")
+    return found[0]
+
+
+def compare(kind, found, wanted):
+    """Text naming what is missing and what is extra, or None."""
+    missing, extra = sorted(wanted - found), sorted(found - wanted)
+    if not missing and not extra:
+        return None
+    parts = [f"{len(missing)} missing ({' '.join(missing[:4])})" if missing else "",
+             f"{len(extra)} extra ({' '.join(extra[:4])})" if extra else ""]
+    return f"{kind}: " + ", ".join(part for part in parts if part)
+
+
+def check_gds(path, source):
+    with open(path, "rb") as stream:
+        head = stream.read(4)
+    if head != b"\x00\x06\x00\x02":
+        raise CheckError(f"{path} does not start with a GDS header record")
+    digests = []
+    for name in (path, source):
+        digest = hashlib.sha256()
+        with open(name, "rb") as stream:
+            for block in iter(lambda: stream.read(1 << 20), b""):
+                digest.update(block)
+        digests.append(digest.hexdigest())
+    problems = [] if digests[0] == digests[1] else [f"differs from {source}"]
+    return f"{os.path.getsize(path)} bytes, same as the layout's", problems
+
+
+def check_netlist(path, pins):
+    text = read_text(path)
+    with_supplies = path.endswith(".pg.v")
+    head = re.search(r"^module pipsissewa \((.*?)\);", text, re.M | re.S)
+    if not head:
+        raise CheckError(f"no module pipsissewa in {path}")
+    ports = set()
+    for direction, width, names in re.findall(r"^ (input|output|inout) (\[\d+:\d+\] )?([^;]+);", text, re.M):
+        for name in names.split(","):
+            name = name.strip()
+            if width:
+                high, low = map(int, re.findall(r"\d+", width))
+                ports |= {f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1)}
+            else:
+                ports.add(name)
+    wanted = set(pins) if with_supplies else signal_pins(pins)
+    instances = re.findall(r"^ (?!wire |input |output |inout |assign )\w+ (\\\S+ |\S+) ?\(", text, re.M)
+    problems = [problem for problem in [compare("ports", ports, wanted)] if problem]
+    if not instances or "endmodule" not in text[-200:]:
+        problems.append("no instances or no endmodule")
+    return f"{len(ports)} ports, {len(instances)} instances", problems
+
+
+def check_sdc(path, constraints):
+    text = read_text(path)
+    name = os.path.basename(path)
+    if name.endswith("_effective.sdc"):
+        clocks = re.findall(r"^create(?:_generated)?_clock -name (\S+)", text, re.M)
+        problems = [] if "clk" in clocks else ["no create_clock for clk"]
+        if "set_propagated_clock" not in text:
+            problems.append("no propagated clock")
+        return f"clocks {' '.join(clocks)}, {text.count(chr(10))} lines", problems
+    committed = read_text(os.path.join(constraints, name))
+    return f"{text.count(chr(10))} lines", [] if text == committed else [f"differs from {constraints}/{name}"]
+
+
+def check_spef(path, pins):
+    problems, ports, header, nets, total, in_ports = [], set(), {}, 0, 0.0, False
+    with open(path, errors="replace") as stream:
+        for line in stream:
+            if line.startswith("*D_NET"):
+                nets += 1
+                total += float(line.split()[2])
+            elif in_ports and line.strip() and not line.startswith("*"):
+                ports.add(line.split()[0].replace("\\", ""))
+            elif nets == 0:
+                in_ports = line.startswith("*PORTS")
+                words = line.split(None, 1)
+                if words and words[0] in ("*DESIGN", "*C_UNIT", "*R_UNIT"):
+                    header[words[0]] = words[1].strip()
+    if nets == 0:
+        raise CheckError(f"no *D_NET in {path}")
+    for key, wanted in (("*DESIGN", '"pipsissewa"'), ("*C_UNIT", "1 PF"), ("*R_UNIT", "1 OHM")):
+        if header.get(key) != wanted:
+            problems.append(f"{key} is {header.get(key)}, not {wanted}")
+    problems += [problem for problem in [compare("ports", ports, signal_pins(pins))] if problem]
+    return f"{nets} nets, {total:.2f} pF of wire", problems, (nets, total)
+
+
+def check_lef(path, pins, die):
+    text = read_text(path)
+    problems = []
+    macro = re.search(r"^MACRO pipsissewa\n(.*?)^END pipsissewa", text, re.M | re.S)
+    if not macro:
+        raise CheckError(f"no MACRO pipsissewa in {path}")
+    body = macro.group(1)
+    size = re.search(r"SIZE (\S+) BY (\S+) ;", body)
+    if not size or (float(size.group(1)), float(size.group(2))) != die:
+        problems.append(f"size {size and size.groups()} is not the die's {die}")
+    found = {}
+    for name, pin_body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", body, re.M | re.S):
+        shapes, layer = [], None
+        for line in pin_body.splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                shapes.append((layer, tuple(round(float(value), 3) for value in words[1:5])))
+        found[name] = sorted(shapes)
+    problems += [problem for problem in [compare("pins", set(found), set(pins))] if problem]
+    moved = [name for name in set(found) & set(pins) if found[name] != sorted(pins[name]["shapes"])]
+    if moved:
+        problems.append(f"{len(moved)} pins differ from the database's shapes ({' '.join(sorted(moved)[:4])})")
+    layers = {layer for name in found for layer, _ in found[name] if name in signal_pins(pins)}
+    if layers != {"Metal5"}:
+        problems.append(f"signal pins on {' '.join(sorted(layers))}, not on Metal5 alone")
+    obstruction = re.search(r"^  OBS\n(.*?)^  END$", body, re.M | re.S)
+    if not obstruction or "RECT" not in obstruction.group(1):
+        problems.append("no obstruction")
+    blocked = len(re.findall(r"LAYER", obstruction.group(1))) if obstruction else 0
+    supplies = len(set(found) - signal_pins(pins))
+    return f"{len(found)} pins ({supplies} supply), {blocked} layers blocked", problems
+
+
+def parse_liberty(text):
+    """Nested groups as (name, argument, attributes, children)."""
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S).replace("\\\n", " ")
+    tokens = re.findall(r'"[^"]*"|[A-Za-z_][\w.\[\]]*|-?[\d.]+(?:[eE][-+]?\d+)?|[{}();:,]', text)
+    root = ("root", None, {}, [])
+    stack, at = [root], 0
+    while at < len(tokens):
+        token = tokens[at]
+        if token == "}":
+            stack.pop()
+            if not stack:
+                raise CheckError("unbalanced braces in the Liberty file")
+            at += 1
+            continue
+        if at + 1 < len(tokens) and tokens[at + 1] == ":":
+            end = tokens.index(";", at)
+            stack[-1][2][token] = " ".join(tokens[at + 2:end]).strip('"')
+            at = end + 1
+            continue
+        if at + 1 < len(tokens) and tokens[at + 1] == "(":
+            close = tokens.index(")", at)
+            argument = " ".join(tokens[at + 2:close]).strip('"')
+            if close + 1 < len(tokens) and tokens[close + 1] == "{":
+                group = (token, argument, {}, [])
+                stack[-1][3].append(group)
+                stack.append(group)
+                at = close + 2
+            else:
+                stack[-1][2][token] = argument
+                at = close + 2 if close + 1 < len(tokens) and tokens[close + 1] == ";" else close + 1
+            continue
+        raise CheckError(f"unparsed Liberty text near {' '.join(tokens[at:at + 5])}")
+    if len(stack) != 1:
+        raise CheckError("unbalanced braces in the Liberty file")
+    return root
+
+
+def check_liberty(path, pins):
+    root = parse_liberty(read_text(path))
+    cells = [group for library in root[3] if library[0] == "library"
+             for group in library[3] if group[0] == "cell"]
+    if [cell[1] for cell in cells] != ["pipsissewa"]:
+        raise CheckError(f"{path} holds cells {[cell[1] for cell in cells]}, not pipsissewa alone")
+    model = {}
+    for group in cells[0][3]:
+        members = [group] if group[0] == "pin" else [child for child in group[3] if child[0] == "pin"] \
+            if group[0] == "bus" else []
+        for pin in members:
+            model[pin[1]] = (pin[2].get("direction"), [child[2] for child in pin[3] if child[0] == "timing"])
+    problems = [problem for problem in [compare("pins", set(model), set(pins))] if problem]
+    inputs = {name for name, pin in pins.items() if pin["direction"] == "INPUT"}
+    for name in sorted(signal_pins(pins) & set(model)):
+        direction, arcs = model[name]
+        if direction != pins[name]["direction"].lower():
+            problems.append(f"{name} is {direction} in the model, {pins[name]['direction']} in the layout")
+        untimed = name in UNTIMED or name.startswith(UNTIMED_BUSES)
+        if not arcs and not untimed:
+            problems.append(f"{name} has no timing arc")
+        strangers = [arc.get("related_pin") for arc in arcs
+                     if arc.get("related_pin") and arc["related_pin"] not in inputs]
+        if strangers:
+            problems.append(f"{name} has arcs related to {' '.join(strangers)}, which is no input")
+    latency = {}
+    for name in CLOCK_PORTS:
+        found = [arc for arc in model.get(name, (None, []))[1] if arc.get("timing_type") == "max_clock_tree_path"]
+        if not found:
+            problems.append(f"clock {name} has no clock tree path")
+    tree = [child for group in cells[0][3] if group[0] == "pin" and group[1] == "clk"
+            for child in group[3] if child[0] == "timing" and child[2].get("timing_type") == "max_clock_tree_path"]
+    for arc in tree:
+        for table in arc[3]:
+            numbers = re.findall(r"-?[\d.]+", table[2].get("values", ""))
+            latency[table[0]] = float(numbers[0]) if numbers else None
+    timed = sum(1 for name in signal_pins(pins) & set(model) if model[name][1])
+    return f"{len(model)} pins, {timed} with arcs, clk latency {latency.get('cell_rise')} ns", problems, latency.get("cell_rise")
+
+
+def check_corners(kind, figures, unit):
+    """Slow must exceed typical, and typical fast, once every corner is given."""
+    if set(figures) != set(ROLES):
+        return []
+    text = ", ".join(f"{role} {figures[role]:.4g} {unit}" for role in ROLES)
+    print(f"check_handoff: {kind} across corners: {text}")
+    if None in figures.values() or not figures["slow"] > figures["typ"] > figures["fast"]:
+        return [f"{kind}: slow, typical and fast are not in falling order ({text})"]
+    return []
+
+
+def main():
+    arguments = parse_arguments()
+    failures = []
+    try:
+        die, pins = read_def(arguments.def_file)
+        print(f"check_handoff: {arguments.def_file}: {len(pins)} pins, {len(signal_pins(pins))} signals, "
+              f"die {die[0]:g} x {die[1]:g} um")
+        capacitance, latency, nets = {}, {}, {}
+        for path in arguments.views:
+            if not os.path.isfile(path) or os.path.getsize(path) == 0:
+                failures.append(f"{path}: missing or empty")
+                continue
+            if path.endswith(".gds"):
+                summary, problems = check_gds(path, arguments.gds)
+            elif path.endswith(".v"):
+                summary, problems = check_netlist(path, pins)
+            elif path.endswith(".sdc"):
+                summary, problems = check_sdc(path, arguments.constraints)
+            elif path.endswith(".spef"):
+                summary, problems, (count, total) = check_spef(path, pins)
+                capacitance[role_of(path)], nets[role_of(path)] = total, count
+            elif path.endswith(".lef"):
+                summary, problems = check_lef(path, pins, die)
+            elif path.endswith(".lib"):
+                summary, problems, latency[role_of(path)] = check_liberty(path, pins)
+            else:
+                raise CheckError(f"no check for {path}")
+            print(f"check_handoff: {path}: {summary}{'' if problems else ', pass'}")
+            for problem in problems:
+                print(f"  FAIL {problem}")
+            failures += [f"{path}: {problem}" for problem in problems]
+        if len(set(nets.values())) > 1:
+            failures.append(f"spef: the corners hold different nets ({nets})")
+        failures += check_corners("spef wire capacitance", capacitance, "pF")
+        failures += check_corners("lib clk latency", latency, "ns")
+    except (CheckError, OSError, ValueError, IndexError) as error:
+        print(f"check_handoff: FAIL, cannot run: {error}")
+        return 1
+    if failures:
+        print(f"check_handoff: FAIL, {len(failures)} problem{'s' * (len(failures) != 1)}")
+        for failure in failures:
+            print(f"  {failure}")
+        return 1
+    print(f"check_handoff: PASS, {len(arguments.views)} of {len(arguments.views)} files")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
