@@ -117,13 +117,13 @@ $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_
 $(LAYOUT_DIR)/finish.sha: $(FINISH_INPUTS) FORCE
 	$(call update_stamp,$(FINISH_INPUTS))
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/finish.sha
+$(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/metal_fill.txt &: $(LAYOUT_DIR)/finish.sha
 	@echo "flow: finish"
 	@LAYOUT_DIR=$(LAYOUT_DIR) $(PYTHON_EXE) scripts/finish.py > $(LAYOUT_DIR)/finish.log 2>&1; \
 	status=$$?; grep -E '^finish: |Error' $(LAYOUT_DIR)/finish.log; exit $$status
 
-# Write the sign-off database from the routed DEF and every view
-$(LAYOUT_DIR)/signoff.odb: $(LAYOUT_DIR)/final.def flow/export.tcl flow/settings.tcl
+# Write the sign-off database from the routed DEF, every view and the GDS's metal fill
+$(LAYOUT_DIR)/signoff.odb: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/metal_fill.txt flow/export.tcl flow/settings.tcl
 	@echo "flow: export"
 	@$(FLOW_ENV) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/export.tcl \
 	    > $(LAYOUT_DIR)/export.log 2>&1 || (tail -5 $(LAYOUT_DIR)/export.log; exit 1)

@@ -42,6 +42,8 @@ own-checks:
 	    SPEF_DIR=$(SIGNOFF_OUT)/parasitics MODE=$(mode) REPORT_DIR=$(OWN_CHECK_DIR) \
 	    $(PNR) -threads $(CHECK_THREADS) -exit scripts/check_clock_slew.tcl)) \
 	$(call own_check,pin_list,$(PIN_LIST) --output $(OWN_CHECK_DIR)/pin_list.rst --compare $(PIN_LIST_DOC)) \
+	$(call own_check,fill_timing,python3 scripts/check_fill_timing.py --odb $(LAYOUT_DIR)/signoff.odb \
+	    --work $(OWN_CHECK_DIR)/fill_timing --threads $(CHECK_THREADS) --openroad $(OPENROAD)) \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks: PASS"
 
@@ -83,6 +85,9 @@ own-checks-bad:
 	$(call expect_failure,clock_slew,env CHECK_DESIGN=$(FINAL_DB) SPEF_DIR=$$bad/clock_parasitics MODE=func \
 	    REPORT_DIR=$$bad $(PNR) -threads $(CHECK_THREADS) -exit scripts/check_clock_slew.tcl) \
 	$(call expect_failure,pin_list,$(PIN_LIST) --output $$bad/pin_list.rst --compare $$bad/pin_list_swapped.rst) \
+	$(call expect_failure,fill_timing,python3 scripts/check_fill_timing.py --odb $(LAYOUT_DIR)/signoff.odb \
+	    --work $$bad/fill_timing --threads $(CHECK_THREADS) --openroad $(OPENROAD) \
+	    --mode func=tests/cases/extra_uncertainty.sdc --corner slow_1p08V_125C) \
 	if [ -n "$$passed" ]; then echo "own-checks-bad: FAIL, passed bad inputs:$$passed"; exit 1; fi; \
 	echo "own-checks-bad: every check failed as it should"
 

@@ -45,6 +45,10 @@ METAL_FILL = {
 FILL_SPACING = 0.8
 FILL_DATATYPE = 22
 
+# Metal fill list for the sign-off database, one square a line in database
+# units, ended by a count so that a cut-off file can be told
+FILL_LIST = "metal_fill.txt"
+
 # Activ and GatPoly squares share one lattice, GatPoly on three sites in
 # eight, so that each keeps 1.1 um from the other, as the rules ask. Both
 # stay out of every cell's outline, since no device layer may cover a cell.
@@ -115,6 +119,10 @@ def lattice(box, size, pitch, skip=None):
 def main():
     start = time.time()
     plan = read_plan()
+
+    # Drop the fill list of an earlier run, so that export never reads it with a new GDS
+    fill_list = LAYOUT_DIR / FILL_LIST
+    fill_list.unlink(missing_ok=True)
 
     # Read the routed design with the kit's LEF views
     options = kdb.LoadLayoutOptions()
@@ -188,6 +196,7 @@ def main():
 
     # Fill each metal layer in squares clear of its wires and the cells' shapes
     lattices = {}
+    fill_lines = []
     for name, (gds_layer, size, pitch, clearance, small_size, small_pitch) in METAL_FILL.items():
         drawn = kdb.Region()
         drawn.merged_semantics = False
@@ -215,7 +224,20 @@ def main():
             keepout += placed.sized(round(FILL_SPACING / dbu))
             keepout.merged_semantics = False
         top.shapes(layout.layer(gds_layer, FILL_DATATYPE)).insert(squares)
+        for square in squares.each():
+            if not square.is_box():
+                raise SystemExit(f"finish: a {name} fill shape is not a rectangle: {square}")
+            box = square.bbox()
+            fill_lines.append(f"{name} {box.left} {box.bottom} {box.right} {box.top}\n")
         log(f"{name}: {squares.count()} fill squares at {time.time() - start:.0f} s")
+
+    # Write the metal fill list, the same squares as the GDS
+    with open(fill_list, "w") as stream:
+        stream.write(f"# Metal fill of {TOP}, written by scripts/finish.py with final.gds\n")
+        stream.write(f"UNITS {round(1 / dbu)}\n")
+        stream.writelines(fill_lines)
+        stream.write(f"END {len(fill_lines)}\n")
+    log(f"wrote {fill_list}, {len(fill_lines)} metal fill squares")
 
     # Fill Activ and GatPoly outside every cell
     keepout = outlines.sized(round(DEVICE_CLEARANCE / dbu)) + hard_blocks
