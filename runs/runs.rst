@@ -136,3 +136,12 @@ routing, so they read "not run".
      - 0 router, deck not run
      - 610,678
      - modes-1
+   * - signoff-5
+     - whole sign-off
+     - +0.671 (sign-off)
+     - 0.00
+     - +0.176 (every mode)
+     - none
+     - 0 router, 0 deck markers
+     - 608,648
+     - signoff-5

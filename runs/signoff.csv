@@ -1,15 +1,17 @@
 name,figure,value
+pipsissewa,bench_power_from_ns,204595
+pipsissewa,bench_power_to_ns,239411
 pipsissewa,bench_shot_rate_msps,58.824
-pipsissewa,cell_area_um2,606053
+pipsissewa,cell_area_um2,608648
 pipsissewa,core_area_um2,3.7244e+06
 pipsissewa,die_area_um2,9.2856e+06
-pipsissewa,excepted_endpoints,691
+pipsissewa,excepted_endpoints,68
 pipsissewa,exceptions,24
-pipsissewa,hold_slack_ns,-0.539009
-pipsissewa,max_delays_ns,13.5
+pipsissewa,hold_slack_ns,0.175528
+pipsissewa,max_delays_ns,13.85
 pipsissewa,period_ns,8.5
-pipsissewa,power_mw,41.0679
-pipsissewa,setup_slack_ns,0.75158
-pipsissewa,synth_cells,30152
+pipsissewa,power_mw,72.3286
+pipsissewa,setup_slack_ns,0.670853
+pipsissewa,synth_cells,30187
 pipsissewa,timed_endpoints,23097
-pipsissewa,wire_length_um,2.61417e+06
+pipsissewa,wire_length_um,2.59512e+06

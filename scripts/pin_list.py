@@ -448,9 +448,9 @@ def write_document(block, pads, constraints, core, notch, found):
              f" {microns(found['reach'], block):.2f} um" if found["wires"] else "0")
     lines += ["", "Notch", "-----", ""]
     lines += textwrap.wrap(
-        "The notch is the core's northeast corner. The floorplan keeps rows, cells, macros and the"
-        " power grid out of it, but not signal wires. The table counts what overlaps the notch in"
-        " the database.", 76) + [""]
+        "The notch is the core's northeast corner. The floorplan keeps rows, cells, macros, the"
+        " power grid and signal wires out of it, and only metal fill covers it, for the density"
+        " rules. The table counts what overlaps the notch in the database.", 76) + [""]
     lines += simple_table(["Item", "Value"], [
         ["Core rectangle", f"{corner(core.xMin(), core.yMin())} to {corner(core.xMax(), core.yMax())}"],
         ["Notch", f"{corner(notch.xMin(), notch.yMin())} to {corner(notch.xMax(), notch.yMax())},"

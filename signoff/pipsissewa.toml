@@ -136,11 +136,5 @@ reason = "chip reset pin into the reset synchronisers of clk and host_clk"
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["func"]
-reason = "rst_n reaches the SPI registers' reset only through the test-mode reset multiplexer, whose select test_mode is held at 0 in func; the path is the tester's reset bypass"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "in test mode the domain resets come from rst_n directly, so that the tester controls them; rst_n is 1 in shift"
