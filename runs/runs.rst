@@ -145,3 +145,12 @@ routing, so they read "not run".
      - 0 router, 0 deck markers
      - 608,648
      - signoff-5
+   * - signoff-6
+     - whole sign-off from a clean checkout, SIGNOFF PASS
+     - +0.671 (sign-off)
+     - 0.00
+     - +0.176 (every mode)
+     - none
+     - 0 router, 0 deck markers
+     - 608,648
+     - signoff-6

@@ -358,7 +358,10 @@ def write_sheet(arguments, checks_dir):
     gds = report.input_path(".gds")[0]
     need(local(gds).startswith(LAYOUT_DIR + os.sep), f"the run's GDS {gds} is outside {LAYOUT_DIR}")
     finish = flow_logs[1]
-    wrote = finish.match("finish: wrote", r"finish: wrote (\S+)").group(1)
+    written = [match.group(1) for match in finish.matches("finish: wrote", r"finish: wrote ([^\s,]+)")]
+    streams = [name for name in written if name.endswith(".gds")]
+    need(streams, f"no GDS written in {finish.path}")
+    wrote = streams[0]
     merged = [match.group(1) for match in finish.matches("finish: merged", r"finish: merged (\S+)\.gds")]
     filled = {match.group(1) for line in finish.lines for match in re.finditer(r"(\w+): \d+ fill squares", line)}
     parts = []
