@@ -5,7 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each finding below is
 a case that they worked through and showed to fail. The table gives the
 fix now in the plan and the test or run that covers it. Bench runs are
-named by their ``+test`` argument.
+named by their ``+test`` argument. Every bench run passed in run signoff-6,
+on the RTL and, in the sign-off's gate-level check, on the synthesized and
+the final netlist from four start states. Own checks are named by their
+make target.
 
 Findings on the first plan
 --------------------------
@@ -26,8 +29,11 @@ Findings on the first plan
      - high
      - Every register has a synchronous reset, test mode takes the domain
        resets from rst_n (1 in shift), and spi_cs_n clears no register.
-     - Scan shift simulation through the whole chain (not yet built; the
-       chain is inserted with the first full layout pass).
+     - Scan shift simulation (``make scan-sim``) of the final netlist with
+       rst_n at 1 and spi_cs_n high: 0011 and random bits through the
+       3,546-cycle chain, 7,220 bits with no mismatch (signoff-6). The
+       landing checks run it on the stitched netlist and show that it fails
+       on a cut link.
    * - R2
      - Two later fields in the queue both carry the "next" tag and are
        issued interleaved.
@@ -48,33 +54,40 @@ Findings on the first plan
      - An 18-bit minimum tree over 12 entries needs 8.84 ns against 8.25.
      - medium
      - All-pairs comparison and one-hot winner in the second cycle.
-     - Placed timing of the ordering loop at the slow corner (runs/).
+     - Sign-off setup in func at the slow corner with extracted parasitics:
+       the loop's second cycle (slot_distance to slot_word) is the chip's
+       worst path and meets with +0.671 ns (signoff-6).
    * - R5
      - Output words launched on clk edges leave 0.28 ns of setup or fail
        hold by 0.55 to 0.70 ns at the DAC.
      - high
      - Output registers on dac_clk_data; dac_clk on the falling edge of clk,
        rising 12.75 ns after the word changes.
-     - Port slack of dac_* in both modes at every corner; bench assertion
-       on the pin phase in every run.
+     - Sign-off output slack of dac_* in func, shift and capture at every
+       corner, and the output port check (``make own-checks``) at the pins:
+       3.973 ns of setup and 2.536 ns of hold margin left at the slow
+       corner (signoff-6). Bench check of the pin phase in every run.
    * - R6
      - MISO changed on the falling edge leaves -1.35 ns at the slow corner.
      - high
      - MISO changes after a rising edge and is sampled on the next.
-     - Slack of spi_miso; bench assertion on MISO's change edge in every
-       run.
+     - Sign-off output slack of spi_miso against the host's 20 ns in func:
+       +22.42 ns at the slow corner, met at every corner (signoff-6). Bench
+       check of MISO's change edge in every run.
    * - R7
      - Refilling only the slot that issued leaves the window empty after
        reset, so nothing ever issues.
      - medium
      - Any empty slot is loaded whenever a queue word is ready.
-     - ``startup``: start-up and a host pause that empties the window.
+     - ``startup``: start-up after reset, and each field's close held back
+       until the window has emptied.
    * - R8
      - A field of exactly 1,024 shots opens an empty half and the window
        idles about 1,000 cycles a field.
      - medium
      - A half is opened only when the field's next shot exists.
-     - ``workload``: fields of 1,024 shots, FIGURE shot_rate_msps.
+     - ``workload``: fields of 1,024 shots at 58.824 Mshots/s, against the
+       sign-off's goal of 58.8 (signoff-6).
    * - R9
      - Five or six words follow dac_ready's fall and a four-word skid
        buffer loses one.
@@ -82,7 +95,8 @@ Findings on the first plan
      - The window and corrector stall through their clock gates; the skid
        buffer holds every word in flight; at most 3 words follow at the
        pins.
-     - ``stalls``: dac_ready falling at each phase of the issue pattern.
+     - ``stalls``: dac_ready falling at 16 phases of a dac_clk period, with
+       the board model counting at most 3 words after each stop.
    * - R10
      - datapath_reset with host_clk stopped never completes, or restarts
        against a stale write pointer.
@@ -103,7 +117,9 @@ Findings on the first plan
      - medium
      - Die at least 3.12 mm wide and 2.87 mm tall (now 3.18 by 2.92,
        see D4).
-     - Floorplan check script: every pad on its planned segment.
+     - Floorplan check (``make check-floorplan``): every pad on its planned
+       segment, on the final DEF with a die of 3180 x 2920 um in signoff-6
+       and on the placed design in the landing checks.
 
 Findings of the second review
 -----------------------------
@@ -122,11 +138,15 @@ Findings of the second review
        take their reset and a stale word is shown valid when dac_clk
        restarts.
      - high
-     - The dividers restart only in the first cycles of each reset, then
-       run, so the output registers clear before it ends. dac_clk is held
-       low in reset and starts in its fixed phase.
+     - The output clock divider stands at 0 through the core reset, and the
+       output registers take clk through their clock mux meanwhile, so they
+       clear from any state. dac_clk is held low in reset and restarts in
+       its fixed phase.
      - ``resets``: rst_n in mid-traffic; dac_valid is 0 in reset and no
-       word is taken that the model does not expect.
+       word is taken that the model does not expect. Four-state reset
+       simulation (``make xcheck``) of the final netlist from an unknown
+       state: host_ready, dac_valid and dac_clk known and 0 in reset, 795
+       checks with no fault (signoff-6).
    * - S2
      - host_ready stays 1 around a datapath_reset while the request crosses
        into host_clk, so beats are taken and lost and every later primitive
@@ -144,9 +164,10 @@ Findings of the second review
      - medium
      - A third mode, ``capture``, times those paths on clk at 40 ns with no
        crossing exceptions, setup and hold, at every corner.
-     - Sign-off timing in mode capture at 40 ns: setup met at every
-       corner; hold still misses by up to 0.539 ns on the SPI and rst_n
-       inputs (signoff-4, listed as open). Early check in CI.
+     - Sign-off timing in mode capture at 40 ns: setup and hold met at
+       every corner, setup with +8.48 ns at the slow corner and hold with
+       the margins that F1 gives (signoff-6). Early check in the landing
+       checks.
 
 Findings during design
 ----------------------
@@ -186,10 +207,75 @@ testbench were written, and were reviewed the same way.
        8-cycle stretch of the core reset and was lost.
      - medium
      - The SPI registers take the unstretched reset.
-     - ``spi``: first frame 4 cycles after each reset.
+     - ``spi``: first frame 4 cycles after each reset; ``clock_stops``: the
+       same after rst_n with host_clk stopped and after a core side reset.
    * - D4
      - The die estimate left out the fillers that the kit needs beside
        supply pads, so the south segment needs 3180 um, not 3120.
      - low
      - Die 3180 x 2920 um.
-     - Floorplan check script: every pad on its planned segment.
+     - Floorplan check (``make check-floorplan``): every pad on its planned
+       segment, on the final DEF with a die of 3180 x 2920 um in signoff-6
+       and on the placed design in the landing checks.
+
+Findings at sign-off
+--------------------
+
+These concern the sign-off of the routed chip, and were found by reading the
+reports of runs signoff-4 and modes-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - In shift and capture, hold misses by up to 0.539 ns at the SPI and
+       rst_n inputs (signoff-4). Their first synchroniser stages see clk
+       after about 1.87 ns of insertion at the slow corner, while the
+       tester's inputs have no minimum input delay. The func bound of 5 ns
+       from each SPI pin to its stage, and func's bound on false rst_n
+       paths through the test-mode reset select, made the repairs of the
+       modes work against each other.
+     - high
+     - The test-mode reset selects are kept mux cells, so func no longer
+       times rst_n into the registers. The func constraint bounds the skew
+       between the spi_sclk path and the spi_mosi and spi_cs_n paths, with
+       a 1.0 ns minimum on the spi_sclk path and a 5.35 ns maximum on the
+       other two (the plan, SPI sampling). The repair after the tree and
+       the repair at global route see func, shift and capture together.
+     - Sign-off hold in shift and capture at every corner, +0.472 /
+       +0.291 / +0.176 ns at slow / typical / fast (signoff-6); the SPI
+       paths' delays and margins at every corner by
+       scripts/report_spi_paths.tcl (modes-1).
+   * - F2
+     - Metal fill is drawn only into the GDS, so the parasitics that the
+       sign-off extracts and times leave it out.
+     - medium
+     - The fill goes into the database before the sign-off export. The
+       sign-off's extraction does not see fill in the database, so that
+       item stays open with a reason of the tool, and an own check
+       extracts the database with its fill as grounded wires and times
+       every mode at every corner.
+     - Own fill timing check (``make own-checks``): setup +0.563 ns and
+       hold +0.176 ns with fill over every mode and corner, against +0.671
+       and +0.176 ns without (signoff-6).
+   * - F3
+     - IR drop and current density are judged at 1.25 times the power of
+       the workload run, which is the peak only if it exercises every SRAM,
+       as the specification defines peak. The power was averaged over the
+       whole run, half of which commits coefficients with every SRAM idle,
+       and the power analysis counted each memory access at the product of
+       the enables' duties.
+     - medium
+     - The power is taken over fields 2 and 3 of the workload, where every
+       SRAM is in steady use, and each memory instance gets the rest of
+       its access energy (the plan, Peak workload).
+     - Sign-off power 72.33 mW and IR drop 0.76%, and the own IR and
+       current density check at 1.25 times: 0.95% drop and at most 41.6% of
+       the LEF limit, on a TopVia1 cut of VSS (signoff-6).
+       scripts/power_breakdown.py gives the accesses of each SRAM.

@@ -33,27 +33,29 @@ four I/O supply pads beside the notch (two on the north side and two on the
 east side) belong to the same IOVDD and IOVSS nets as the others. The
 design documents set no order in which the two supplies must come up.
 
-The power at the peak workload is 41.07 mW, from the sign-off's power
-report of run signoff-4. It was computed at the typical corner (1.20 V,
+The power at the peak workload is 72.33 mW, from the sign-off's power
+report of run signoff-6. It was computed at the typical corner (1.20 V,
 3.3 V, 25 C) in mode func, with the activity of the testbench's workload
 run, which sends eight fields of 1,024 shots at the full rate of
-58.8 Mshots/s.
+58.8 Mshots/s. The activity is taken over fields 2 and 3 of the run, where
+every SRAM is in steady use, and each memory is counted at its access rates
+(the plan, Peak workload).
 
 ======================================  ==========
 Share                                   Power (mW)
 ======================================  ==========
-Sequential cells                        16.87
-Clock network                           7.36
-Combinational cells                     4.23
-SRAMs                                   1.29
-Pad cells, with their 10 pF loads       11.31
-Total                                   41.07
+Sequential cells                        18.76
+Clock network                           7.98
+Combinational cells                     9.88
+SRAMs, at their access rates            18.70
+Pad cells, with their 10 pF loads       17.01
+Total                                   72.33
 ======================================  ==========
 
 Leakage is 0.012 mW of the total. The activity comes from a simulation
 without cell delays, so glitch power is left out. The report does not
-split the pad cells' share between VDD and IOVDD. The other 29.76 mW is
-drawn from VDD, which is about 24.8 mA at 1.2 V.
+split the pad cells' share between VDD and IOVDD. The other 55.32 mW is
+drawn from VDD, which is about 46.1 mA at 1.2 V.
 
 Clocks
 ------
@@ -145,13 +147,18 @@ dac_ready              in     Asynchronous. After it falls, at most 3 more words
                               dac_clk at which dac_ready is 0 at the pin.
 =====================  =====  =======================================================
 
-At the slow corner the chip leaves 3.87 ns of setup and 2.52 ns of hold
-beyond that budget at its pins (own measurement of run signoff-4). Your
-board's own setup and hold, together with any difference in flight time
-between dac_clk and a data line, must fit within the 7.5 ns and 0 ns. Your
-board must take the words that follow a fall of dac_ready. No word is lost
-or repeated across a stop, and when dac_ready rises again the next word
-follows within 4 dac_clk periods.
+At the slow corner the chip leaves 3.973 ns of setup (at dac_valid) and
+2.536 ns of hold (at dac_y[2]) beyond that budget at its pins (own
+measurement of run signoff-6). Your board's own setup and hold, together
+with any difference in flight time between dac_clk and a data line, must
+fit within the 7.5 ns and 0 ns. Your board must take the words that follow
+a fall of dac_ready. No word is lost or repeated across a stop, and when
+dac_ready rises again the next word follows within 4 dac_clk periods.
+
+The Liberty models of the hand-off views carry no timing arcs for dac_x,
+dac_y, dac_dwell and dac_valid, because these pins leave on a clock that is
+generated inside the chip. Take the board timing of these pins from the
+functional SDC of the hand-off and from this section.
 
 Reset
 -----
@@ -239,9 +246,9 @@ at least 8.0 ns before the next rise of clk with 0 ns of hold, and dac_clk,
 whose register runs on the falling edge of clk, is strobed against the
 falling edge in the same way.
 
-One chain runs from scan_in to scan_out. It was counted on the sign-off
-database of run signoff-4 by walking it back from scan_out and by counting
-the scan cells of the final netlist.
+One chain runs from scan_in to scan_out. In run signoff-6 the chain check
+after stitching found every scan flop and lock-up latch on it, and the scan
+shift simulation counted the same cells in the final netlist.
 
 ======================================  ===============================
 Figure                                  Value
@@ -256,23 +263,20 @@ Time for one full shift                 141.84 us
 
 The two falling-edge flops at the head of the chain pass their bit on
 within the cycle, so the chain takes one cycle fewer than it has flops. The
-scan shift simulation of run signoff-4 measured the same 3,546 cycles on
-the final netlist.
+scan shift simulation of run signoff-6 measured the same 3,546 cycles on
+the final netlist and compared 7,220 bits with no mismatch.
 
-The chip is not signed off, because in shift and capture hold misses by up
-to 0.539 ns at the slow corner on the paths from spi_mosi, spi_cs_n and
-rst_n to their first synchroniser stages (run signoff-4, an open item). The
-constraints let these inputs change right at the clk edge. Changing them at
-least 1 ns after clk rises at the pins covers the miss by arithmetic, but
-no run has timed that setting.
+With these budgets, run signoff-6 met setup and hold in shift and capture
+at every corner. Setup has at least 8.48 ns of slack, and hold has
++0.472 / +0.291 / +0.176 ns at the slow / typical / fast corner.
 
 Region kept free for the monitor ADC
 ------------------------------------
 
 The core is an L, and the notch in its northeast corner is kept free for
 the laser-power monitor ADC of the next revision. The figures below were
-measured by the pin list's generator on the sign-off database of run
-signoff-4, in um from the die's lower left corner.
+counted by the pin list's generator on the sign-off database of run
+signoff-6, in um from the die's lower left corner.
 
 =========================  ===================================================
 Item                       Value
@@ -282,14 +286,14 @@ Notch                      (1227.84, 1980.72) to (2288.16, 2559.06),
                            1060.32 x 578.34 um
 Cells, macros and rows     None inside
 Power grid shapes          None inside
-Signal wires and vias      73 shapes of 23 nets on Metal3 to Metal5, none
-                           east of x = 1453.59 um
+Signal wires and vias      None inside
+Metal fill                 233,242 squares, Metal1 to TopMetal2
 =========================  ===================================================
 
-No standard cell, macro, row or power grid shape lies inside the notch.
-Signal routing is not kept out of it, and 23 nets cross its western
-225.75 um. The fill is drawn into the GDS, not into the database, so the
-generator does not count it. The GDS of run signoff-4 carries fill over the
-notch on every layer from Activ to TopMetal2, and the next revision must
-draw it again around the ADC. The pin list's check fails when any of the
+Routing obstructions on Metal1 to Metal5 over the notch keep the signal
+wires out of it, so only metal fill lies inside. The metal fill is carried
+in the database as well as in the GDS, which is why the generator counts
+it. Activ and GatPoly fill are drawn into the GDS alone, and the GDS of run
+signoff-6 carries them over the notch too. The next revision must draw the
+fill again around the ADC. The pin list's check fails when any of the
 counts in the table changes.

@@ -416,8 +416,8 @@ to the first word of field 4 (204.6 to 239.4 us, 4,096 clk cycles), which the
 run prints as ``FIGURE power_from_ns`` and ``power_to_ns``. Over two fields
 every bank of both queue halves takes the same writes and reads.
 
-The accesses in that window, counted in the simulation of the signoff-4
-netlist, are:
+The accesses in that window, counted from the activity of run signoff-6,
+are:
 
 .. list-table::
    :header-rows: 1
@@ -427,72 +427,78 @@ netlist, are:
      - Accesses per shot
      - Accesses per cycle
      - Power from accesses (mW)
+     - Sign-off power (mW)
    * - host_fifo_ram
      - Host FIFO
      - 0.258 writes, 0.258 reads
      - 0.152 writes (host_clk), 0.129 reads (clk)
+     - 1.19
      - 1.19
    * - shot_ram_0 to 3
      - Shot queue, two banks a half
      - 0.25 writes and 0.25 reads each
      - 0.125 writes and 0.125 reads each
      - 2.19 each
+     - 2.19 each
    * - coeff_ram_0 to 2
      - Coefficients (c0 to c3, c4 to d1, d2 to d5)
      - 1 read each
      - 0.5 reads each
+     - 2.92 each
      - 2.92 each
    * - Total
      -
      -
      -
      - 18.71
+     - 18.70
 
 The power from accesses is the typical corner's Liberty energy of one read or
 write at the memory's clock pin, times the access rate. Note that the
 sign-off's power analysis takes each memory's enable pins as independent, so
-it counts that energy at the product of the enables' duties and gives 6.90
-mW for the eight memories in the same window. The sign-off configuration
+it counts that energy at the product of the enables' duties and gives only
+6.90 mW for the eight memories in the same window. The sign-off configuration
 therefore adds the difference to each instance (0.99 mW to the FIFO, 1.62 mW
 to each shot queue bank and 1.44 mW to each coefficient memory), so that
 its power, IR drop and the current density check are taken with the
-memories at their access rates.
+memories at their access rates. The last column is the sign-off's figure
+with that addition.
+
+The power of run signoff-6 over fields 2 and 3, by group of instances:
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - signoff-4, whole run (mW)
-     - Fields 2 and 3, estimate (mW)
-   * - SRAM, as the sign-off counts it
-     - 1.29
-     - 6.90
-   * - SRAM, from accesses
-     - 7.81
-     - 18.71
+     - Instances
+     - Power (mW)
+     - Share
+   * - SRAM, at the access rates
+     - 8
+     - 18.70
+     - 25.8%
    * - Core logic
-     - 21.11
-     - 26.7 to 30.1
+     - 164,473
+     - 28.65
+     - 39.6%
    * - Clock tree
-     - 7.35
-     - 7.35
+     - 672
+     - 7.97
+     - 11.0%
    * - Pads
-     - 11.31
-     - 17.0
-   * - Total, SRAM as the sign-off counts it
-     - 41.07
-     - 58.0 to 61.4
-   * - Total, SRAM from accesses
-     - 47.59
-     - 69.8 to 73.2
+     - 262
+     - 17.01
+     - 23.5%
+   * - Total
+     - 165,415
+     - 72.33
+     - 100.0%
 
-The signoff-4 figures average the whole 333.9 us run, so its 41.07 mW is
-not the peak. The estimate repeats the sign-off's power analysis on the
-signoff-4 netlist with the activity counted over fields 2 and 3. It is not
-a sign-off run, and the core logic is a range because about a quarter of
-the logic pins could not be tied to one net of the simulation. The pads
-draw from the IO supply, so the core grid carries 29.75 mW in signoff-4 and
-about 53 to 56 mW at the peak.
+The 41.07 mW of run signoff-4 was not the peak, because it averaged the
+whole 333.9 us run and counted the memories by their enables' duties. The
+report does not split the pads' share between the supplies, and the IR drop
+analysis leaves the pads' own current out. Without that share the core grid
+carries 55.32 mW at the peak.
 
 Smaller primitives would raise the host FIFO's share. At five shots a
 primitive, which still keeps the core busy, its accesses would take 3.7 mW

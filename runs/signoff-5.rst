@@ -52,7 +52,7 @@ wire shapes); regenerated from this database, it matched.
      - 0.76%, 0.95% (VSS)
    * - Current density at 1.25 times, worst (own)
      - 21.8% (Metal1)
-     - 21.6% (TopVia1), Metal1 20.5%
+     - 41.6% (a TopVia1 cut of VSS), VDD 21.6%
    * - Synthesized cells, logic cells, placed cells
      - 30,152, 27,356, 45,228
      - 30,187, 28,047, 45,197

@@ -36,13 +36,15 @@ now passes. The own checks measured on this run's database:
    * - Decap
      - 27,993 um2 in 2,255 cells, 4.40% of the standard-cell area
    * - Spares
-     - 820 cells in 82 groups, 1.81% of instances, farthest point 135.7 um
+     - 820 cells, 80 groups as the check counts them, 1.81% of instances,
+       farthest point 135.7 um
    * - Fill density
      - every rule met; Metal2 38.5% over the die, windows 27.3% to 58.2%
    * - IR drop at 1.25 times
      - VDD 7.21 mV (0.60%), VSS 11.44 mV (0.95%)
    * - Current density at 1.25 times
-     - worst TopVia1 21.6%, Metal1 20.5% of the LEF limit
+     - worst 41.6% of the LEF limit (a TopVia1 cut of VSS), VDD at most
+       21.6%
    * - Output port at the pins, slow corner
      - 3.973 ns of setup and 2.536 ns of hold margin
    * - Clock slew, every mode and corner

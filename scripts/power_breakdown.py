@@ -6,6 +6,7 @@ import csv
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 # Roles of the memories, by instance
@@ -169,7 +170,17 @@ def port_accesses(activity, instance, port):
     return clock_hz, read, write
 
 
-def breakdown(folder):
+def added_power(config):
+    """Return the power that the configuration adds to each instance of a macro, in W."""
+    try:
+        with open(config, "rb") as stream:
+            settings = tomllib.load(stream)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise BreakdownError(f"cannot read {config}: {error}")
+    return {cell: milliwatts * 1e-3 for cell, milliwatts in settings.get("power", {}).get("macro_mw", {}).items()}
+
+
+def breakdown(folder, config):
     report, total_text, notes = read_report(folder)
     progress(f"run {folder}: {total_text}")
     pins = check_log(folder)
@@ -194,6 +205,13 @@ def breakdown(folder):
     if names != sorted(ROLES):
         raise BreakdownError(f"memories {names} are not the eight of the design")
     energies = read_energies(folder, {row[1] for row in memories})
+
+    # Add the access energy that the configuration gives each memory beside the analysis
+    added = added_power(config)
+    progress(f"{config}: {len(added)} memory types with added power")
+    rows = [(name, cell, internal, switching, leakage, total + added.get(cell, 0.0))
+            for name, cell, internal, switching, leakage, total in rows]
+    memories = [row for row in rows if row[1].startswith("RM_IHPSG13")]
 
     # Memory rows
     memory_rows = []
@@ -268,10 +286,12 @@ def render(folder, result):
 def main():
     parser = argparse.ArgumentParser(description="Print the SRAM accesses and the power by group of a sign-off run.")
     parser.add_argument("run", nargs="?", default="build/signoff/pipsissewa", help="the run folder")
+    parser.add_argument("--config", default="signoff/pipsissewa.toml",
+                        help="the sign-off configuration of the run, for the power it adds to each memory")
     arguments = parser.parse_args()
     folder = Path(arguments.run)
     try:
-        result = breakdown(folder)
+        result = breakdown(folder, arguments.config)
     except BreakdownError as error:
         print(f"power_breakdown: error: {error}", file=sys.stderr)
         return 1
