@@ -154,3 +154,12 @@ routing, so they read "not run".
      - 0 router, 0 deck markers
      - 608,648
      - signoff-6
+   * - release-1
+     - release sign-off on signoff-6's database, SIGNOFF PASS
+     - +0.671 (sign-off)
+     - 0.00
+     - +0.176 (every mode)
+     - none
+     - 0 router, 0 deck markers
+     - 608,648
+     - release-1
