@@ -253,6 +253,14 @@ fast_1p32V_m40C   1.256      2.090      2.105      0.004   4.162
 The lead is what is left of the 5 ns once the path difference and the skew
 are taken off, against the 0.35 ns that the first stage needs.
 
+An early clk branch at the three first stages would cut the delay that the
+test modes need, but it would set their clock apart from the rest of the
+tree, against which the synchronisers' second stages and the core are
+timed. Since the joint repair fits the delay inside the bounds above, the
+stages stay on the common tree. rst_n is treated alike: in func it is
+bounded only into the two reset synchronisers, and the test modes' delay on
+its paths stays in place because every repair sees all three modes.
+
 Floorplan
 ---------
 
