@@ -168,7 +168,8 @@ if {$inversions % 2} {
 }
 
 # Every clocked scan flop on the chain exactly once
-# Spare flops have their clock tied to a constant and stay off the chain.
+# Spare flops stay off the chain. The tree stage names them spare_ and hangs
+# them on the clk tree, and a flop with a constant clock counts as a spare too.
 set design_flops 0
 set spare_flops 0
 set missing {}
@@ -176,10 +177,10 @@ foreach inst [$block getInsts] {
     if {![is_scan_flop $inst]} {
         continue
     }
-    if {[lindex [clock_tree [$inst findITerm CLK]] 1] eq "none"} {
+    if {[string match spare_* [$inst getName]] || [lindex [clock_tree [$inst findITerm CLK]] 1] eq "none"} {
         incr spare_flops
         if {[info exists visited([$inst getName])]} {
-            fault "spare flop [$inst getName] with a constant clock is on the chain"
+            fault "spare flop [$inst getName] is on the chain"
         }
         continue
     }
