@@ -400,7 +400,14 @@ Address    Name        Access  Reset    Content
 STATUS bits: 0 ``host_flush`` (datapath_reset handshake under way),
 1 ``fifo_empty`` (the core side sees the host FIFO empty), 2 ``idle``
 (decomposer, queue, window, corrector and output port hold no shot),
-3 ``commit_busy``, 4 ``dac_stopped`` (the synchronised dac_ready is 0).
+3 ``commit_busy``, 4 ``dac_stopped`` (the synchronised dac_ready is 0),
+5 ``dropped`` (the decomposer has dropped a primitive).
+``dropped`` reads 1 from the clk cycle after the decomposer drops a
+primitive, in each case that Primitive format calls dropped: a type other
+than 0, 1 and 2, a trapezoid outside an open field or with size 0, and a
+close field with no open field. It stays 1 until the next core reset or
+datapath_reset. A read does not clear it, and it is 0 after reset.
+
 SHOTS_LO and SHOTS_HI count the words sent with dac_valid = 1 since the
 last reset or datapath_reset; reading SHOTS_LO takes a copy of SHOTS_HI, and
 a read of SHOTS_HI returns that copy, so a pair of reads is consistent.

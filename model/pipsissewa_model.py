@@ -157,6 +157,37 @@ def decompose(primitives):
     return shots
 
 
+def dropped_primitives(primitives):
+    # Give the index of each primitive that the decomposer drops
+    dropped = []
+    field_open = False
+    for index, primitive in enumerate(primitives):
+        kind = bits(primitive, 124, 4)
+        if kind == TYPE_OPEN_FIELD:
+            field_open = True
+        elif kind == TYPE_CLOSE_FIELD:
+            if not field_open:
+                dropped.append(index)
+            field_open = False
+        elif kind == TYPE_TRAPEZOID:
+            if not field_open or bits(primitive, 96, 8) == 0:
+                dropped.append(index)
+        else:
+            dropped.append(index)
+    return dropped
+
+
+def status_dropped(primitives):
+    # Give STATUS bit dropped after each primitive, from a reset
+    dropped = set(dropped_primitives(primitives))
+    flags = []
+    flag = False
+    for index in range(len(primitives)):
+        flag = flag or index in dropped
+        flags.append(flag)
+    return flags
+
+
 # Shot queue segments
 
 def segment(shots):
@@ -313,6 +344,10 @@ def self_test():
         Shot(5, 5, 1, 5, 9, 1),
     ]
     assert shot_word(Shot(5, 5, 1, 5, 9, 1)) == 0x0109050100050005
+    assert dropped_primitives(primitives) == [0, 1, 4, 5]
+    assert status_dropped(primitives[2:4]) == [False, False]
+    assert status_dropped(primitives[2:6]) == [False, False, True, True]
+    assert dropped_primitives([open_field(1), open_field(2), close_field(), close_field()]) == [3]
 
     print("self-test: segments")
     for count, expected in ((1025, [1024, 1]), (1024, [1024]), (2048, [1024, 1024]), (0, [])):
