@@ -11,7 +11,8 @@ module fill_decomposer
   output logic         shot_valid,
   output logic [63:0]  shot_word,
   input  logic         shot_ready,
-  output logic         idle
+  output logic         idle,
+  output logic         dropped
 );
 
   // Clamp an edge in 1/256 units to a grid coordinate
@@ -120,6 +121,20 @@ module fill_decomposer
   assign start_trapezoid = primitive_take & (primitive_type == PRIMITIVE_TRAPEZOID) & field_open & (primitive_size != 8'd0);
   assign close_field = primitive_take & control_primitive & field_open;
   assign flush_held = close_field & held_valid;
+
+  // Flag a dropped primitive
+  // A read does not clear the flag, so only a clear takes it down.
+  logic primitive_dropped;
+
+  assign primitive_dropped = primitive_take & (primitive_type != PRIMITIVE_OPEN_FIELD) & ~start_trapezoid & ~close_field;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      dropped <= 1'b0;
+    end else if (primitive_dropped) begin
+      dropped <= 1'b1;
+    end
+  end
 
   // First stripe of a new trapezoid
   logic        first_pending;

@@ -59,6 +59,7 @@ module pattern_core (
   logic         host_flush;
   logic         fifo_empty;
   logic         decomposer_idle;
+  logic         primitive_dropped;
   logic         queue_idle;
   logic         ordering_idle;
   logic         corrector_idle;
@@ -104,7 +105,8 @@ module pattern_core (
     .shot_valid      (shot_valid),
     .shot_word       (shot_word),
     .shot_ready      (shot_ready),
-    .idle            (decomposer_idle)
+    .idle            (decomposer_idle),
+    .dropped         (primitive_dropped)
   );
 
   shot_queue queue (
@@ -192,6 +194,7 @@ module pattern_core (
     .commit_busy         (commit_busy),
     .word_sent           (word_sent),
     .dac_stopped         (dac_stopped),
+    .dropped             (primitive_dropped),
     .host_flush          (host_flush),
     .fifo_empty          (fifo_empty),
     .idle                (idle)

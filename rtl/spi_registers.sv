@@ -16,6 +16,7 @@ module spi_registers (
   input  logic         commit_busy,
   input  logic         word_sent,
   input  logic         dac_stopped,
+  input  logic         dropped,
   input  logic         host_flush,
   input  logic         fifo_empty,
   input  logic         idle
@@ -114,7 +115,7 @@ module spi_registers (
   assign read_strobe = sclk_rise & (edge_count == EDGE_ADDRESS_DONE) & frame_bits[6];
 
   // Status bits
-  assign status_value = {11'd0, dac_stopped, commit_busy, idle, fifo_empty, host_flush};
+  assign status_value = {10'd0, dropped, dac_stopped, commit_busy, idle, fifo_empty, host_flush};
 
   // Select the register being read
   // At edge 7 the address is the six bits already shifted in and the bit
