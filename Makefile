@@ -5,6 +5,7 @@ export PDK_ROOT ?= /opt/pdk
 .DEFAULT_GOAL := test
 
 include tools/tools.mk
+include flow/base.mk
 include flow/flow.mk
 include flow/scan.mk
 include scripts/checks.mk
@@ -32,6 +33,8 @@ test:
 	scripts/run_checks.sh
 
 # Rebuild the chip to its GDS and sign it off
+# The layout is release 1.0, rebuilt from its commit, with the metal-only
+# change of 1.1.
 # The sign-off command runs first, since the IR drop and port checks read
 # its parasitics and currents. Every step runs, and the target fails at the
 # end if any failed. SIGNOFF_ARGS=--record writes runs/signoff.csv.
@@ -44,5 +47,6 @@ signoff: layout
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(LAYOUT_DIR)/final.v || failed="$$failed xcheck"; \
 	CHECK_DESIGN=$(LAYOUT_DIR)/final.def $(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory check-base || failed="$$failed check-base"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
