@@ -82,10 +82,10 @@ check_placement
 
 # Write the final design before a last extraction, which drops the router's patches
 write_db $layout_dir/eco.odb
-write_def $layout_dir/final.def
-write_verilog $layout_dir/final.v
+write_def $layout_dir/eco.def
+write_verilog $layout_dir/eco.v
 
-extract_wires $layout_dir/final.spef
+extract_wires $layout_dir/eco_final.spef
 report_checks -path_delay max -group_path_count $timing_path_count -format summary \
     > $layout_dir/eco_summary.rpt
 report_checks -path_delay min -group_path_count $timing_path_count -format summary \

@@ -11,7 +11,48 @@ set design [setting CHECK_DESIGN [final_database]]
 puts "check_spares: reading $design"
 set block [read_layout $design]
 
-# Count the standard-cell instances and collect the spares
+# Tell a spare in use from a free one
+# A free spare has every input but its clock on a tie cell's net, and a tie
+# cell counts as free while it drives only free spares.
+proc tie_net {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc spare_in_use {inst} {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal] && [spare_in_use [$load getInst]]} {
+                    return 1
+                }
+            }
+        }
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
+            continue
+        }
+        if {![tie_net [$iterm getNet]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Count the standard-cell instances and collect the free spares
+set used 0
 set instances 0
 set spares {}
 foreach inst [$block getInsts] {
@@ -29,6 +70,10 @@ foreach inst [$block getInsts] {
         continue
     }
     incr instances
+    if {[string match $spare_pattern [$inst getName]] && [spare_in_use $inst]} {
+        incr used
+        continue
+    }
     if {[string match $spare_pattern [$inst getName]]} {
         set box [$inst getBBox]
         lappend spares [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
@@ -63,8 +108,9 @@ foreach box $spares {
 set share [expr {$instances > 0 ? 100.0 * [llength $spares] / $instances : 0.0}]
 set sizes [lsort -integer [lmap group $groups {lindex $group 4}]]
 puts [format "  %-28s %d" "standard-cell instances" $instances]
-puts [format "  %-28s %d, %.2f%% of instances, at least %.1f%%" "spares ($spare_pattern)" \
+puts [format "  %-28s %d, %.2f%% of instances, at least %.1f%%" "free spares ($spare_pattern)" \
     [llength $spares] $share $min_share]
+puts [format "  %-28s %d, left out of the groups" "spares in use" $used]
 if {[llength $groups] > 0} {
     puts [format "  %-28s %d, %d to %d cells each" "groups" [llength $groups] \
         [lindex $sizes 0] [lindex $sizes end]]

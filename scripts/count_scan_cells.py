@@ -42,11 +42,13 @@ def main():
             constants.update(pins.values())
 
     # Count flops by the edge that reaches their clock pin
-    # Spare flops are named spare_*, or have their clock tied to a constant,
-    # and stay off the chain.
+    # Spare flops are named spare_* with their scan enable on a tie cell, or
+    # have their clock tied to a constant, and stay off the chain. A spare
+    # that a metal-only change has put to use is on the chain.
     rising = falling = spares = lockups = 0
     for master, name, pins in instances:
-        if "SCD" in pins and "CLK" in pins and name.lstrip("\\").startswith("spare_"):
+        if "SCD" in pins and "CLK" in pins and name.lstrip("\\").startswith("spare_") \
+                and pins.get("SCE") in constants:
             spares += 1
         elif "SCD" in pins and "CLK" in pins:
             net, inverted, steps = pins["CLK"], False, 0

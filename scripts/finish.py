@@ -10,6 +10,7 @@ import time
 import klayout.db as kdb
 
 LAYOUT_DIR = pathlib.Path(os.environ.get("LAYOUT_DIR", "build/layout"))
+PLAN = pathlib.Path(os.environ.get("FLOORPLAN_PLAN", LAYOUT_DIR / "floorplan.plan"))
 KIT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2"
 PLATFORM = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
 TOP = "pipsissewa"
@@ -77,7 +78,7 @@ def view(name, kind):
 
 def read_plan():
     plan = {}
-    for line in (LAYOUT_DIR / "floorplan.plan").read_text().splitlines():
+    for line in PLAN.read_text().splitlines():
         name, value = line.split()
         plan[name] = float(value)
     return plan

@@ -7,6 +7,17 @@ synth = "build/synth/pipsissewa.v"
 odb = "build/layout/signoff.odb"
 gds = "build/layout/final.gds"
 
+# Release 1.1 is a metal-only change on release 1.0
+# The start is the sign-off database of 1.0, rebuilt from its release
+# commit with its metal fill. Cells, places, pins, outline and the clock
+# tree stay, and so do TopMetal1, TopMetal2 and their vias, since the new
+# wires keep to Metal1 to Metal5.
+[frozen]
+start = "build/base/build/layout/signoff.odb"
+keep = ["base_layers", "placement", "clock_tree", "pins", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "STATUS bit dropped is added on spare cells of release 1.0 by a change of metal and via layers only"
+
 # Pad Liberty per corner
 [[corner]]
 name = "slow_1p08V_125C"
