@@ -155,10 +155,30 @@ fit within the 7.5 ns and 0 ns. Your board must take the words that follow
 a fall of dac_ready. No word is lost or repeated across a stop, and when
 dac_ready rises again the next word follows within 4 dac_clk periods.
 
-The Liberty models of the hand-off views carry no timing arcs for dac_x,
-dac_y, dac_dwell and dac_valid, because these pins leave on a clock that is
-generated inside the chip. Take the board timing of these pins from the
-functional SDC of the hand-off and from this section.
+The Liberty models of the hand-off views give dac_x, dac_y, dac_dwell and
+dac_valid an arc from the rising edge of clk. The divided clock that
+launches these pins is generated inside the chip, so each arc holds the
+whole delay from clk at its pin, through the divider and the tree of the
+divided clock, to the output pin, as a table over the load. Like every arc
+of the models, it is the late delay without on-chip variation derates.
+
+==========  ====================  ====================
+Corner      clk to dac_valid      clk to dac_y[2]
+==========  ====================  ====================
+Slow        9.183 ns (9.642 ns)   8.453 ns (8.876 ns)
+Typical     5.593 ns (5.873 ns)   5.170 ns (5.429 ns)
+Fast        3.731 ns (3.917 ns)   3.482 ns (3.656 ns)
+==========  ====================  ====================
+
+The table gives the models' delays into 10 pF for the layout of release
+1.0, and in parentheses the same delays with the functional SDC's 5% late
+derate, which are the clock-to-output times that the functional timing of
+the chip reports at each corner. dac_valid is the latest of the 41 pins
+and dac_y[2] the earliest. Time the models with a propagated clock at clk,
+because with an ideal clock OpenSTA takes the clock tree delay of clk off
+every clocked arc of the models. The models hold no early delays, so take
+the hold side of these pins from the functional SDC of the hand-off and
+from this section.
 
 Reset
 -----

@@ -9,12 +9,15 @@ import sys
 
 # Ports that the func model times through no arc
 # scan_in and scan_out are false paths in func, and test_mode and scan_en
-# are held by case analysis. The model writer relates a clocked output only
-# to a clock defined on a port, so the output port's data, which leaves on
-# dac_clk_data (generated on the clock mux), carries no arc.
-UNTIMED = {"scan_in", "scan_out", "test_mode", "scan_en", "dac_valid"}
-UNTIMED_BUSES = ("dac_x[", "dac_y[", "dac_dwell[")
+# are held by case analysis.
+UNTIMED = {"scan_in", "scan_out", "test_mode", "scan_en"}
 CLOCK_PORTS = ("clk", "host_clk", "spi_sclk")
+
+# Output port pins and the port of their clock
+# They leave on dac_clk_data, which is generated from clk on the clock mux,
+# so each must carry a rising_edge arc from clk.
+DAC_OUTPUTS = ("dac_x[", "dac_y[", "dac_dwell[", "dac_valid")
+DAC_CLOCK_PORT = "clk"
 SUPPLY_USES = ("POWER", "GROUND")
 ROLES = ("slow", "typ", "fast")
 
@@ -263,6 +266,11 @@ def parse_liberty(text):
     return root
 
 
+def first_value(table):
+    numbers = re.findall(r"-?[\d.]+(?:[eE][-+]?\d+)?", table[2].get("values", ""))
+    return float(numbers[0]) if numbers else None
+
+
 def check_liberty(path, pins):
     root = parse_liberty(read_text(path))
     cells = [group for library in root[3] if library[0] == "library"
@@ -274,40 +282,60 @@ def check_liberty(path, pins):
         members = [group] if group[0] == "pin" else [child for child in group[3] if child[0] == "pin"] \
             if group[0] == "bus" else []
         for pin in members:
-            model[pin[1]] = (pin[2].get("direction"), [child[2] for child in pin[3] if child[0] == "timing"])
+            model[pin[1]] = (pin[2].get("direction"), [child for child in pin[3] if child[0] == "timing"])
     problems = [problem for problem in [compare("pins", set(model), set(pins))] if problem]
     inputs = {name for name, pin in pins.items() if pin["direction"] == "INPUT"}
     for name in sorted(signal_pins(pins) & set(model)):
         direction, arcs = model[name]
         if direction != pins[name]["direction"].lower():
             problems.append(f"{name} is {direction} in the model, {pins[name]['direction']} in the layout")
-        untimed = name in UNTIMED or name.startswith(UNTIMED_BUSES)
-        if not arcs and not untimed:
+        if not arcs and name not in UNTIMED and not name.startswith(DAC_OUTPUTS):
             problems.append(f"{name} has no timing arc")
-        strangers = [arc.get("related_pin") for arc in arcs
-                     if arc.get("related_pin") and arc["related_pin"] not in inputs]
+        strangers = [arc[2].get("related_pin") for arc in arcs
+                     if arc[2].get("related_pin") and arc[2]["related_pin"] not in inputs]
         if strangers:
             problems.append(f"{name} has arcs related to {' '.join(strangers)}, which is no input")
+
+    # Output port arcs from clk, and the latest delay at the lightest load
+    dac_pins = sorted(name for name in signal_pins(pins) if name.startswith(DAC_OUTPUTS))
+    if not dac_pins:
+        raise CheckError("the layout has no output port pins")
+    delays, unclocked = [], []
+    for name in dac_pins:
+        arcs = [arc for arc in model.get(name, (None, []))[1]
+                if arc[2].get("related_pin") == DAC_CLOCK_PORT and arc[2].get("timing_type") == "rising_edge"]
+        tables = {table[0]: first_value(table) for arc in arcs for table in arc[3]}
+        if tables.get("cell_rise") is None or tables.get("cell_fall") is None:
+            unclocked.append(name)
+        else:
+            delays.append(max(tables["cell_rise"], tables["cell_fall"]))
+    if unclocked:
+        problems.append(f"{len(unclocked)} of {len(dac_pins)} output port pins have no rising_edge arc from "
+                        f"{DAC_CLOCK_PORT} with rise and fall delays ({' '.join(unclocked[:4])})")
+
     latency = {}
     for name in CLOCK_PORTS:
-        found = [arc for arc in model.get(name, (None, []))[1] if arc.get("timing_type") == "max_clock_tree_path"]
+        found = [arc for arc in model.get(name, (None, []))[1] if arc[2].get("timing_type") == "max_clock_tree_path"]
         if not found:
             problems.append(f"clock {name} has no clock tree path")
-    tree = [child for group in cells[0][3] if group[0] == "pin" and group[1] == "clk"
-            for child in group[3] if child[0] == "timing" and child[2].get("timing_type") == "max_clock_tree_path"]
+    tree = [arc for arc in model.get("clk", (None, []))[1] if arc[2].get("timing_type") == "max_clock_tree_path"]
     for arc in tree:
         for table in arc[3]:
-            numbers = re.findall(r"-?[\d.]+", table[2].get("values", ""))
-            latency[table[0]] = float(numbers[0]) if numbers else None
+            latency[table[0]] = first_value(table)
     timed = sum(1 for name in signal_pins(pins) & set(model) if model[name][1])
-    return f"{len(model)} pins, {timed} with arcs, clk latency {latency.get('cell_rise')} ns", problems, latency.get("cell_rise")
+    port_delay = None if unclocked else max(delays)
+    summary = (f"{len(model)} pins, {timed} with arcs, clk latency {latency.get('cell_rise')} ns, "
+               + (f"clk to output port {port_delay} ns at the lightest load" if port_delay is not None
+                  else "no clk arcs at the output port"))
+    return summary, problems, (latency.get("cell_rise"), port_delay)
 
 
 def check_corners(kind, figures, unit):
     """Slow must exceed typical, and typical fast, once every corner is given."""
     if set(figures) != set(ROLES):
         return []
-    text = ", ".join(f"{role} {figures[role]:.4g} {unit}" for role in ROLES)
+    text = ", ".join(f"{role} {figures[role]:.4g} {unit}" if figures[role] is not None else f"{role} none"
+                     for role in ROLES)
     print(f"check_handoff: {kind} across corners: {text}")
     if None in figures.values() or not figures["slow"] > figures["typ"] > figures["fast"]:
         return [f"{kind}: slow, typical and fast are not in falling order ({text})"]
@@ -321,7 +349,7 @@ def main():
         die, pins = read_def(arguments.def_file)
         print(f"check_handoff: {arguments.def_file}: {len(pins)} pins, {len(signal_pins(pins))} signals, "
               f"die {die[0]:g} x {die[1]:g} um")
-        capacitance, latency, nets = {}, {}, {}
+        capacitance, latency, port_delay, nets = {}, {}, {}, {}
         for path in arguments.views:
             if not os.path.isfile(path) or os.path.getsize(path) == 0:
                 failures.append(f"{path}: missing or empty")
@@ -338,7 +366,7 @@ def main():
             elif path.endswith(".lef"):
                 summary, problems = check_lef(path, pins, die)
             elif path.endswith(".lib"):
-                summary, problems, latency[role_of(path)] = check_liberty(path, pins)
+                summary, problems, (latency[role_of(path)], port_delay[role_of(path)]) = check_liberty(path, pins)
             else:
                 raise CheckError(f"no check for {path}")
             print(f"check_handoff: {path}: {summary}{'' if problems else ', pass'}")
@@ -349,6 +377,7 @@ def main():
             failures.append(f"spef: the corners hold different nets ({nets})")
         failures += check_corners("spef wire capacitance", capacitance, "pF")
         failures += check_corners("lib clk latency", latency, "ns")
+        failures += check_corners("lib clk to output port", port_delay, "ns")
     except (CheckError, OSError, ValueError, IndexError) as error:
         print(f"check_handoff: FAIL, cannot run: {error}")
         return 1

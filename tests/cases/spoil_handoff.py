@@ -39,6 +39,11 @@ def without_timing(text, pin):
     return text[:start] + body + text[end:]
 
 
+def replaced_in_pin(text, pin, old, new):
+    start, end = group_span(text, f'pin("{pin}")')
+    return text[:start] + text[start:end].replace(old, new) + text[end:]
+
+
 def without_group(text, head):
     start, end = group_span(text, head)
     return text[:start] + text[end:]
@@ -56,6 +61,9 @@ def main():
     cases = {
         "missing_pin": {slow: without_group(read(slow), 'pin("host_valid")')},
         "untimed_rst_n": {slow: without_timing(read(slow), "rst_n")},
+        "untimed_dac_x": {typ: without_timing(read(typ), "dac_x[7]")},
+        "dac_valid_on_falling_edge": {fast: replaced_in_pin(read(fast), "dac_valid", "timing_type : rising_edge;",
+                                                            "timing_type : falling_edge;")},
         "fast_as_slow": {slow: read(slow), typ: read(typ),
                          fast: read(slow).replace("pipsissewa_slow_1p08V_125C", "pipsissewa_fast_1p32V_m40C")},
         "pin_on_top_metal": {"lef/pipsissewa.lef": re.sub(r"(  PIN clk\n(?:.*\n)*?      LAYER )Metal5", r"\1TopMetal2",
