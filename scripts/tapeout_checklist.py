@@ -280,6 +280,52 @@ def database_note(path, databases):
     return f"read from {local(path)}, which is not the signed-off database", False
 
 
+def rtl_points(report, signoff_dir):
+    """How the RTL check settled its compare points: proved, and compared in random runs"""
+    proved = total = 0
+    for entry in report.items("rtl"):
+        if "proved equal" in entry.get("text", ""):
+            match = report.item_match("rtl", entry.get("name"), r"^(\d+) of (\d+) .* proved equal to the RTL$")
+            proved += int(match.group(1))
+            total += int(match.group(2))
+    need(total > 0, f"check 'rtl' of {report.path} gives no proved compare points")
+    partial = [re.search(r"not a full proof: (\d+) of (\d+) compare points rest on (\d+) random cycles", text)
+               for text in report.notes("rtl")]
+    partial = [match for match in partial if match]
+    if not partial:
+        need(proved == total, f"check 'rtl' of {report.path} proves {proved} of {total} compare points, and no note"
+             " says how the others were compared")
+        return f"rtl proved all {total:,} compare points"
+    undecided, noted_total, noted_cycles = (int(value) for value in partial[0].groups())
+    need(noted_total == total and undecided == total - proved,
+         f"check 'rtl' of {report.path} proves {proved} of {total} compare points, but its note leaves {undecided}"
+         f" of {noted_total} to random cycles")
+    random_runs = report.item_match("rtl", "random", r"^(\d+) differences from the RTL in (\d+) random runs"
+                                    r" of (\d+) cycles$")
+    differences, runs, cycles = (int(value) for value in random_runs.groups())
+    need(cycles == noted_cycles, f"check 'rtl' of {report.path} notes {noted_cycles} random cycles but ran {cycles}")
+
+    # Name the undecided registers from the check's own list
+    points = os.path.join(signoff_dir, "rtl", "points.txt")
+    need(os.path.isfile(points), f"no list of undecided compare points at {points}")
+    registers = {}
+    with open(points) as stream:
+        for line in stream:
+            if not line.strip():
+                continue
+            match = re.match(r"^undecided registers (\S+)\.([^.\s\[]+)(\[\d+\])?$", line.strip())
+            need(match, f"unparsed line in {points}: {line.strip()}")
+            registers.setdefault(match.group(1), {}).setdefault(match.group(2), 0)
+            registers[match.group(1)][match.group(2)] += 1
+    bits = sum(sum(names.values()) for names in registers.values())
+    need(bits == undecided, f"{points} lists {bits} register bits, the report {undecided} undecided compare points")
+    where = "; ".join(f"{module} registers {', '.join(sorted(names)[:-1])} and {sorted(names)[-1]}"
+                      if len(names) > 1 else f"{module} register {next(iter(names))}"
+                      for module, names in sorted(registers.items()))
+    return (f"rtl proved {proved:,} of {total:,} compare points and compared the other {undecided:,} ({where})"
+            f" in {runs} random runs of {cycles:,} cycles, {differences} differences")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the tapeout checklist from a sign-off run and the own checks.")
     parser.add_argument("--run", required=True, help="run name, as in the table of runs")
@@ -492,11 +538,8 @@ def write_sheet(arguments, checks_dir):
     netlist = os.path.join(arguments.signoff_dir, "layout", "final.v")
     need(os.path.isfile(netlist), f"no netlist of the signed-off database at {netlist}")
     proofs = [name for name in ("equiv", "rtl") if report.status(name) == "pass"]
-    partial = [re.search(r"not a full proof: (\d+) of (\d+) compare points", text) for text in report.notes("rtl")]
-    partial = [match for match in partial if match]
-    measured = f"{local(netlist)}, passing {' and '.join(proofs) or 'no'} equivalence checks"
-    if partial:
-        measured += f" ({partial[0].group(1)} of {int(partial[0].group(2)):,} RTL compare points by random simulation)"
+    measured = (f"{local(netlist)}, passing {' and '.join(proofs) or 'no'} equivalence checks; "
+                f"{rtl_points(report, arguments.signoff_dir)}")
     add("Netlist", "the routed netlist, proved equal to the RTL", measured, proofs == ["equiv", "rtl"])
     constraints = sorted(report.input_path(".sdc"))
     edited = [path for path in constraints if not os.path.isfile(path)
