@@ -39,8 +39,15 @@ dac_dwell         out    8      Dwell
 dac_ready         in     1      DAC board can take words, asynchronous
 ================  =====  =====  ==========================================
 
-test_mode and scan_en are 0 in every case on this page. Scan is described
-in the plan.
+test_mode and scan_en are 0 in every case on this page but one. Scan is
+described in the plan.
+
+With test_mode at 1 and scan_en at 0, rst_n resets the registers directly,
+without the synchronisers. Hold it low for at least 32 clk cycles. If
+test_mode then returns to 0 with rst_n high and no further reset, the chip
+is in its state after reset: every register reads its reset value, the
+host FIFO and the data path are empty, host_ready rises within 2 us, and
+dac_clk runs at clk / 2 again within 16 clk cycles.
 
 Resets
 ------
@@ -261,6 +268,12 @@ close field primitive, or in a field of more than 1,024 shots its 1,026th
 shot, has been decomposed. The queue never reads a segment
 that is two ahead of the one being sent: it waits until the window has sent
 every shot of the current segment.
+
+With the window empty, dac_ready at 1 and every shot before a field's close
+field primitive decomposed, the board takes the first word of a field of
+at most 1,024 shots at most 50 clk cycles (425 ns at 8.5 ns) after the
+rising edge of host_clk that takes the last beat of that close field
+primitive. A field of fewer shots than the window holds starts sooner.
 
 Short segments cost cycles. When a segment is shorter than about half the
 window, the segment after the next one cannot be read early enough, and up
