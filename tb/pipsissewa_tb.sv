@@ -22,6 +22,7 @@ module pipsissewa_tb;
   localparam int STATUS_IDLE = 2;
   localparam int STATUS_COMMIT_BUSY = 3;
   localparam int STATUS_DAC_STOPPED = 4;
+  localparam int STATUS_DROPPED = 5;
 
   // Case storage
   localparam int MAX_SETS = 256;
@@ -39,6 +40,12 @@ module pipsissewa_tb;
   localparam int RESET_CYCLES = 32;
   localparam int WORDS_AFTER_STOP = 3;
   localparam int RESUME_PERIODS = 4;
+  localparam int WINDOW_ENTRIES = 16;
+  localparam real TEST_CLK_PERIOD_NS = 40.0;
+
+  // Close of a field to its first word at the pins, with the window empty
+  // (interface specification, section Throughput)
+  localparam real CLOSE_TO_WORD_MAX_CYCLES = 50.0;
 
   // Chip pins
   logic clk;
@@ -290,6 +297,27 @@ module pipsissewa_tb;
     return case_primitive[index][127:124];
   endfunction
 
+  // Decomposer state as the primitives taken at the host port leave it
+  bit shadow_field_open;
+  bit shadow_dropped;
+
+  function automatic void shadow_clear();
+    shadow_field_open = 1'b0;
+    shadow_dropped = 1'b0;
+  endfunction
+
+  function automatic void shadow_take(logic [127:0] entry);
+    case (entry[127:124])
+      4'd0: if (!shadow_field_open || entry[103:96] == 8'd0) shadow_dropped = 1'b1;
+      4'd1: shadow_field_open = 1'b1;
+      4'd2: begin
+        if (!shadow_field_open) shadow_dropped = 1'b1;
+        shadow_field_open = 1'b0;
+      end
+      default: shadow_dropped = 1'b1;
+    endcase
+  endfunction
+
   // SPI master
   realtime spi_mosi_delay_ns;
   realtime spi_sample_time;
@@ -412,6 +440,8 @@ module pipsissewa_tb;
   bit host_eager;
   logic host_ready_seen;
   realtime host_beat_time;
+  realtime primitive_time [MAX_PRIMITIVES];
+  int host_edges;
 
   // Restart at beat 0 after host_ready falls and rises
   function automatic void host_restart(int first, int last, bit eager);
@@ -445,13 +475,17 @@ module pipsissewa_tb;
     host_eager = 1'b0;
     host_ready_seen = 1'b0;
     host_beat_time = 0.0;
+    host_edges = 0;
     forever begin
       @(posedge host_clk);
+      host_edges = host_edges + 1;
 
       // Count the beat taken at this edge
       if (host_valid === 1'b1 && host_ready_seen === 1'b1 && !host_hold && !host_wait_fall && !host_wait_rise) begin
         host_beat_time = $realtime;
         if (host_beat == 7) begin
+          shadow_take(case_primitive[host_primitive]);
+          primitive_time[host_primitive] = $realtime;
           host_beat = 0;
           host_primitive = host_primitive + 1;
         end else begin
@@ -771,6 +805,7 @@ module pipsissewa_tb;
     // The board forgets its words once the reset has taken effect
     #(settle);
     board_flush();
+    shadow_clear();
     in_reset = 1'b1;
     for (int index = 0; index < 12; index++) staging_shadow[index] = 16'h0000;
     #(length - settle);
@@ -819,6 +854,7 @@ module pipsissewa_tb;
             #(4.0 * clk_period_ns + 0.1);
             if (reset_count == generation) begin
               board_flush();
+              shadow_clear();
               if (restart) board_start();
             end
           end
@@ -864,6 +900,8 @@ module pipsissewa_tb;
     spi_read(ADDRESS_STATUS, status);
     if (status[STATUS_IDLE] !== 1'b1 || status[STATUS_FIFO_EMPTY] !== 1'b1 || status[STATUS_COMMIT_BUSY] !== 1'b0 || status[STATUS_DAC_STOPPED] !== !dac_ready)
       fail($sformatf("%s: STATUS is 0x%04h", what, status));
+    if (status[STATUS_DROPPED] !== shadow_dropped)
+      fail($sformatf("%s: STATUS is 0x%04h, dropped should be %b after the primitives sent", what, status, shadow_dropped));
     if (!in_datapath_reset && status[STATUS_HOST_FLUSH] !== 1'b0) fail($sformatf("%s: STATUS is 0x%04h, host_flush should be 0", what, status));
   endtask
 
@@ -1044,7 +1082,7 @@ module pipsissewa_tb;
     host_send(0, case_primitives);
     #(40000.0);
     spi_read(ADDRESS_STATUS, status);
-    if (status[STATUS_DAC_STOPPED] !== 1'b1 || status[STATUS_IDLE] !== 1'b0 || status[STATUS_FIFO_EMPTY] !== 1'b0 || status[STATUS_HOST_FLUSH] !== 1'b0)
+    if (status[STATUS_DAC_STOPPED] !== 1'b1 || status[STATUS_IDLE] !== 1'b0 || status[STATUS_FIFO_EMPTY] !== 1'b0 || status[STATUS_HOST_FLUSH] !== 1'b0 || status[STATUS_DROPPED] !== 1'b0)
       fail($sformatf("STATUS is 0x%04h with the chip full and stopped", status));
     if (board_index != 0) fail($sformatf("%0d words sent while dac_ready was low from the start", board_index));
     @(posedge dac_clk);
@@ -1113,6 +1151,7 @@ module pipsissewa_tb;
     for (int index = 0; index < 12; index++) begin
       if (index != 5) expect_register(ADDRESS_COEFF_0 + 7'(index), 16'h0000, "COEFF after reset");
     end
+    expect_status_bit(STATUS_DROPPED, 1'b0, "dropped after reset");
     check_idle("after reset", 1'b0);
 
     // Staging registers hold every bit
@@ -1214,18 +1253,178 @@ module pipsissewa_tb;
     check_idle("after the single shots", 1'b0);
   endtask
 
-  // Build fields of one shot each, corrected with the identity set
-  task automatic load_single_shots(int fields, logic [7:0] set_number);
+  // Commit the identity map, under which each word is the shot's own x, y and dwell
+  task automatic commit_identity(logic [7:0] set_number);
     logic [199:0] identity;
-    logic [15:0] x;
-    logic [15:0] y;
-    logic [7:0] dwell;
     identity = '0;
     identity[199:192] = set_number;
     identity[16 +: 16] = 16'h4000;
     identity[7 * 16 +: 16] = 16'h4000;
     stage_set(identity);
     commit_set(set_number);
+  endtask
+
+  // Cases built in the bench
+  // Only the identity map and trapezoids without slope are used, so the
+  // expected words follow from the decomposition and the window order in
+  // the specification. The beam position starts at (0, 0), so a built
+  // case must be sent after a reset or a datapath_reset.
+  bit build_field_open;
+  int build_drops;
+  int build_beam_x;
+  int build_beam_y;
+  int build_x [$];
+  int build_y [$];
+  logic [7:0] build_dwell [$];
+  int build_words_at [MAX_PRIMITIVES];
+
+  function automatic logic [127:0] random_bits();
+    return {random_word(), random_word(), random_word(), random_word()};
+  endfunction
+
+  function automatic logic [127:0] open_field(logic [7:0] set_number);
+    logic [127:0] entry;
+    entry = random_bits();
+    entry[127:124] = 4'd1;
+    entry[7:0] = set_number;
+    return entry;
+  endfunction
+
+  function automatic logic [127:0] close_field();
+    logic [127:0] entry;
+    entry = random_bits();
+    entry[127:124] = 4'd2;
+    return entry;
+  endfunction
+
+  function automatic logic [127:0] other_type(logic [3:0] kind);
+    logic [127:0] entry;
+    entry = random_bits();
+    entry[127:124] = kind;
+    return entry;
+  endfunction
+
+  function automatic logic [127:0] trapezoid(int y_bottom, int y_top, int x_left, int x_right, int size, logic [7:0] dwell);
+    return {4'd0, 12'd0, dwell, 8'(size), 16'd0, 16'd0, 16'(x_right), 16'(x_left), 16'(y_top), 16'(y_bottom)};
+  endfunction
+
+  function automatic void build_start();
+    case_sets = 0;
+    case_primitives = 0;
+    case_words = 0;
+    case_segments = 0;
+    segment_first[0] = 0;
+    build_field_open = 1'b0;
+    build_drops = 0;
+    build_beam_x = 0;
+    build_beam_y = 0;
+    build_x.delete();
+    build_y.delete();
+    build_dwell.delete();
+  endfunction
+
+  // Order the open field's shots as the window does and append their words
+  function automatic void build_close();
+    int window [$];
+    int next;
+    int best;
+    int distance;
+    int best_distance;
+    int shot;
+    build_field_open = 1'b0;
+    if (build_x.size() == 0) return;
+    if (build_x.size() > 1024 || case_words + build_x.size() > MAX_WORDS || case_segments >= MAX_SEGMENTS) begin
+      fail("bench: a built field is longer than one segment or overflows the case arrays");
+      return;
+    end
+    next = 0;
+    while (window.size() < WINDOW_ENTRIES && next < build_x.size()) begin
+      window.push_back(next);
+      next = next + 1;
+    end
+    while (window.size() > 0) begin
+      best = 0;
+      best_distance = 0;
+      for (int slot = 0; slot < window.size(); slot++) begin
+        distance = (build_x[window[slot]] > build_beam_x ? build_x[window[slot]] - build_beam_x : build_beam_x - build_x[window[slot]])
+                 + (build_y[window[slot]] > build_beam_y ? build_y[window[slot]] - build_beam_y : build_beam_y - build_y[window[slot]]);
+        if (slot == 0 || distance < best_distance) begin
+          best = slot;
+          best_distance = distance;
+        end
+      end
+      shot = window[best];
+      window.delete(best);
+      case_expect[case_words] = {16'(build_x[shot]), 16'(build_y[shot]), build_dwell[shot]};
+      case_words = case_words + 1;
+      build_beam_x = build_x[shot];
+      build_beam_y = build_y[shot];
+      if (next < build_x.size()) begin
+        window.push_back(next);
+        next = next + 1;
+      end
+    end
+    case_segment_words[case_segments] = build_x.size();
+    case_segments = case_segments + 1;
+    segment_first[case_segments] = case_words;
+    build_x.delete();
+    build_y.delete();
+    build_dwell.delete();
+  endfunction
+
+  // Append a primitive and follow the rules of the primitive format
+  function automatic void build_primitive(logic [127:0] entry);
+    int size;
+    if (case_primitives >= MAX_PRIMITIVES) begin
+      fail("bench: a built case overflows the primitive array");
+      return;
+    end
+    case_primitive[case_primitives] = entry;
+    case (entry[127:124])
+      4'd0: begin
+        size = int'(entry[103:96]);
+        if (!build_field_open || size == 0) begin
+          build_drops = build_drops + 1;
+        end else if (entry[95:64] != 32'd0) begin
+          fail("bench: built trapezoids have no slope");
+        end else begin
+          for (int y = int'(entry[15:0]); y < int'(entry[31:16]); y += size) begin
+            for (int x = int'(entry[47:32]); x < int'(entry[63:48]); x += size) begin
+              build_x.push_back(x);
+              build_y.push_back(y);
+              build_dwell.push_back(entry[111:104]);
+            end
+          end
+        end
+      end
+      4'd1: begin
+        if (build_field_open) build_close();
+        build_field_open = 1'b1;
+      end
+      4'd2: begin
+        if (build_field_open) build_close();
+        else build_drops = build_drops + 1;
+      end
+      default: build_drops = build_drops + 1;
+    endcase
+    build_words_at[case_primitives] = case_words;
+    case_primitives = case_primitives + 1;
+  endfunction
+
+  // Send the built case up to a primitive and wait for the words of the fields closed by then
+  task automatic send_through(int last);
+    host_limit = last;
+    wait_host_sent(last, 20000.0);
+    if (last > 0) wait_board_index(build_words_at[last - 1], 20000.0);
+    #(500.0);
+  endtask
+
+  // Build fields of one shot each, corrected with the identity set
+  task automatic load_single_shots(int fields, logic [7:0] set_number);
+    logic [15:0] x;
+    logic [15:0] y;
+    logic [7:0] dwell;
+    commit_identity(set_number);
     case_primitives = 3 * fields;
     case_words = fields;
     case_segments = fields;
@@ -1452,6 +1651,7 @@ module pipsissewa_tb;
     host_restart(0, case_primitives, 1'b1);
     #(8 * clk_period_ns + 0.1);
     board_flush();
+    shadow_clear();
     in_reset = 1'b1;
     for (int index = 0; index < 12; index++) staging_shadow[index] = 16'h0000;
     #((RESET_CYCLES - 8) * clk_period_ns);
@@ -1549,6 +1749,28 @@ module pipsissewa_tb;
     check_idle("after nine passes", 1'b0);
   endtask
 
+  // Latency from a field's close to its first word with the window empty
+  realtime latency_min_ns;
+  realtime latency_max_ns;
+  int latency_count;
+
+  function automatic void check_latency(realtime close_time, realtime word_time, string what);
+    realtime latency;
+    latency = word_time - close_time;
+    if (latency_count == 0 || latency < latency_min_ns) latency_min_ns = latency;
+    if (latency_count == 0 || latency > latency_max_ns) latency_max_ns = latency;
+    latency_count = latency_count + 1;
+    note($sformatf("%s: first word %0.2f ns (%0.2f clk cycles) after the close", what, latency, latency / clk_period_ns));
+    if (latency > CLOSE_TO_WORD_MAX_CYCLES * clk_period_ns)
+      fail($sformatf("%s: first word %0.2f ns after the close's last beat, at most %0.1f clk cycles (%0.2f ns) allowed", what, latency, CLOSE_TO_WORD_MAX_CYCLES, CLOSE_TO_WORD_MAX_CYCLES * clk_period_ns));
+  endfunction
+
+  function automatic void report_latency();
+    $display("FIGURE close_to_word_min_ns %0.2f", latency_min_ns);
+    $display("FIGURE close_to_word_max_ns %0.2f", latency_max_ns);
+    note($sformatf("%0d fields: first word %0.2f to %0.2f clk cycles after the close", latency_count, latency_min_ns / clk_period_ns, latency_max_ns / clk_period_ns));
+  endfunction
+
   // Start-up and held field closes
   task automatic run_startup();
     int sizes [8];
@@ -1557,6 +1779,7 @@ module pipsissewa_tb;
     int field;
     int sent;
     int early;
+    int segment;
     bit open;
     reset_chip();
     load_case("segments");
@@ -1585,6 +1808,9 @@ module pipsissewa_tb;
     end
 
     // Hold back each field's close until the window has emptied
+    // The hold also gives the decomposer a cycle for each of the field's
+    // shots, so that the close meets an idle decomposer and its latency
+    // can be judged.
     board_gap_check = 1'b1;
     board_start();
     host_send(0, case_primitives);
@@ -1593,7 +1819,7 @@ module pipsissewa_tb;
       host_limit = closer[field];
       wait_host_sent(closer[field], 40000.0);
       wait_board_index(sent, 40000.0);
-      #(3000.0);
+      #(3000.0 + fields[field] * clk_period_ns);
 
       // A full first segment may leave before the close, but nothing of a segment still open
       early = (fields[field] > 1024) ? 1024 : 0;
@@ -1603,8 +1829,373 @@ module pipsissewa_tb;
     end
     host_limit = case_primitives;
     wait_board_done(20000.0);
+
+    // Each close came with the window empty; a field of 1,025 shots starts before its close
+    latency_count = 0;
+    segment = 0;
+    for (field = 0; field < 7; field++) begin
+      if (fields[field] > 0 && fields[field] <= 1024) check_latency(primitive_time[closer[field]], board_word_time[segment], $sformatf("field %0d of %0d shots", field + 1, fields[field]));
+      segment = segment + (fields[field] + 1023) / 1024;
+    end
+    report_latency();
     check_shots("after the start-up run");
     check_idle("after the start-up run", 1'b0);
+  endtask
+
+  // Dropped primitives and STATUS bit dropped
+  task automatic expect_dropped(logic expected, string what);
+    logic [15:0] status;
+    if (shadow_dropped !== expected) fail($sformatf("bench: %s expects dropped %b, the primitives sent give %b", what, expected, shadow_dropped));
+    spi_read(ADDRESS_STATUS, status);
+    if (status[STATUS_DROPPED] !== expected) fail($sformatf("%s: STATUS is 0x%04h, dropped should be %b", what, status, expected));
+  endtask
+
+  // Clear the datapath and see dropped at 0 while CONTROL holds it and after
+  task automatic clear_dropped_by_datapath_reset(string what);
+    datapath_reset(0.0, 1'b0, 1'b0);
+    expect_dropped(1'b0, $sformatf("datapath_reset set %s", what));
+    host_ready_low_expected = 1'b0;
+    spi_write(ADDRESS_CONTROL, 16'h0000);
+    expect_dropped(1'b0, $sformatf("datapath_reset cleared %s", what));
+  endtask
+
+  task automatic run_dropped();
+    localparam logic [7:0] SET_A = 8'h5D;
+    localparam logic [7:0] SET_B = 8'hA2;
+    int marks [4];
+    int drop_index;
+    int drop_end;
+    int kind;
+    string what;
+    reset_chip();
+    expect_dropped(1'b0, "after reset");
+    expect_dropped(1'b0, "after reset, read again");
+    commit_identity(SET_A);
+    commit_identity(SET_B);
+    board_gap_check = 1'b1;
+
+    // Build fields in which nothing is dropped
+    note("fields with nothing dropped");
+    build_start();
+    build_primitive(open_field(SET_A));
+    build_primitive(trapezoid(1000, 1004, 2000, 2012, 2, 8'h31));
+    build_primitive(trapezoid(1010, 1011, 1990, 2000, 1, 8'h32));
+    build_primitive(close_field());
+    marks[0] = case_primitives;
+    build_primitive(open_field(SET_B));
+    build_primitive(trapezoid(3000, 3003, 3000, 3009, 3, 8'h33));
+    build_primitive(open_field(SET_A));
+    build_primitive(trapezoid(3100, 3102, 2900, 2960, 2, 8'h34));
+    build_primitive(close_field());
+    marks[1] = case_primitives;
+    build_primitive(open_field(SET_B));
+    build_primitive(trapezoid(4000, 4004, 4100, 4100, 1, 8'h35));
+    build_primitive(trapezoid(4000, 4000, 4100, 4110, 1, 8'h36));
+    build_primitive(trapezoid(4000, 4010, 4110, 4100, 1, 8'h37));
+    build_primitive(close_field());
+    build_primitive(open_field(SET_A));
+    build_primitive(close_field());
+    marks[2] = case_primitives;
+    build_primitive(open_field(SET_B));
+    build_primitive(trapezoid(5000, 5005, 5000, 5008, 1, 8'h38));
+    build_primitive(close_field());
+    marks[3] = case_primitives;
+    if (build_drops != 0) fail("bench: the fields without drops drop a primitive");
+
+    // Send them in four parts and read STATUS after each
+    board_start();
+    host_send(0, case_primitives);
+    send_through(marks[0]);
+    expect_dropped(1'b0, "after a field of two trapezoids");
+    send_through(marks[1]);
+    expect_dropped(1'b0, "after an open field while a field was open");
+    send_through(marks[2]);
+    expect_dropped(1'b0, "after trapezoids without shots and an empty field");
+    send_through(marks[3]);
+    expect_dropped(1'b0, "after a field longer than the window");
+    expect_dropped(1'b0, "read again");
+    check_shots("after the fields with nothing dropped");
+
+    // Each kind of dropped primitive from a clean datapath
+    // Kinds 0 to 12 are types 3 to 15, every other one inside an open
+    // field; the field must go on around it.
+    for (kind = 0; kind < 18; kind++) begin
+      clear_dropped_by_datapath_reset($sformatf("before drop %0d", kind));
+      build_start();
+      if (kind < 13) begin
+        what = $sformatf("type %0d outside a field", kind + 3);
+        if (kind % 2 == 1) what = $sformatf("type %0d inside a field", kind + 3);
+        if (kind % 2 == 1) begin
+          build_primitive(open_field(SET_A));
+          build_primitive(trapezoid(200 + kind, 210 + kind, 300, 306, 2, 8'(kind)));
+        end
+        drop_index = case_primitives;
+        build_primitive(other_type(4'(kind + 3)));
+      end else begin
+        case (kind)
+          13: begin
+            what = "trapezoid with no field open";
+            drop_index = case_primitives;
+            build_primitive(trapezoid(700, 702, 700, 704, 1, 8'h71));
+          end
+          14: begin
+            what = "trapezoid after a close";
+            build_primitive(open_field(SET_B));
+            build_primitive(trapezoid(800, 801, 800, 803, 1, 8'h81));
+            build_primitive(close_field());
+            drop_index = case_primitives;
+            build_primitive(trapezoid(802, 804, 800, 804, 1, 8'h82));
+          end
+          15: begin
+            what = "trapezoid of size 0 inside a field";
+            build_primitive(open_field(SET_A));
+            build_primitive(trapezoid(900, 902, 900, 902, 1, 8'h91));
+            drop_index = case_primitives;
+            build_primitive(trapezoid(904, 908, 900, 908, 0, 8'h92));
+          end
+          16: begin
+            what = "close with no field open";
+            drop_index = case_primitives;
+            build_primitive(close_field());
+          end
+          default: begin
+            what = "close after a close";
+            build_primitive(open_field(SET_B));
+            build_primitive(trapezoid(1100, 1101, 1100, 1102, 1, 8'hA1));
+            build_primitive(close_field());
+            drop_index = case_primitives;
+            build_primitive(close_field());
+          end
+        endcase
+      end
+      drop_end = case_primitives;
+      if (build_drops != 1) fail($sformatf("bench: drop %0d (%s) builds %0d dropped primitives", kind, what, build_drops));
+
+      // Finish an open field, then send one more field
+      if (build_field_open) begin
+        build_primitive(trapezoid(240 + kind, 244 + kind, 296, 310, 2, 8'(kind + 64)));
+        build_primitive(close_field());
+      end
+      build_primitive(open_field(SET_B));
+      build_primitive(trapezoid(1200 + kind, 1203 + kind, 1200, 1220, 1, 8'(kind + 128)));
+      build_primitive(close_field());
+
+      note($sformatf("drop %0d: %s", kind, what));
+      board_start();
+      host_send(0, case_primitives);
+      if (drop_index > 0) begin
+        send_through(drop_index);
+        expect_dropped(1'b0, $sformatf("before the %s", what));
+      end
+      send_through(drop_end);
+      expect_dropped(1'b1, $sformatf("after the %s", what));
+      expect_dropped(1'b1, $sformatf("after the %s, read again", what));
+      send_through(case_primitives);
+      wait_board_done(20000.0);
+      expect_dropped(1'b1, $sformatf("after the %s and a field", what));
+      check_shots($sformatf("after the %s", what));
+    end
+
+    // rst_n clears dropped
+    note("rst_n with dropped set");
+    reset_chip();
+    expect_dropped(1'b0, "after rst_n");
+    expect_dropped(1'b0, "after rst_n, read again");
+    build_start();
+    build_primitive(open_field(SET_A));
+    build_primitive(trapezoid(60000, 60003, 100, 130, 3, 8'hEE));
+    build_primitive(close_field());
+    stream_case(20000.0);
+    check_shots("after the last field");
+    check_idle("after the last field", 1'b0);
+  endtask
+
+  // Reset in test mode
+  // In test mode rst_n drives every domain reset directly and every domain
+  // runs on clk, so the pin rules of normal operation are off from the
+  // moment test_mode rises until it has fallen again. The bench relies on
+  // the chip being in its reset state once rst_n has been low in test mode
+  // and test_mode has fallen, with no reset after it.
+  task automatic test_mode_reset(string what);
+    realtime period;
+    period = clk_period_ns;
+
+    // Stop the host and the pin checks
+    host_restart(0, 0, 1'b1);
+    repeat (2) @(posedge host_clk);
+    checks_armed = 1'b0;
+    out_of_reset = 1'b0;
+
+    // Enter test mode, then slow clk to the tester's period
+    note($sformatf("%s: test_mode rises", what));
+    @(negedge clk);
+    test_mode = 1'b1;
+    wait_clk(4);
+    clk_period_ns = TEST_CLK_PERIOD_NS;
+    wait_clk(4);
+
+    // Pulse rst_n
+    rst_n = 1'b0;
+    reset_count = reset_count + 1;
+    spi_rise_since_reset = 1'b0;
+    spi_previous_complete = 1'b0;
+    host_ready_low_expected = 1'b0;
+    wait_clk(RESET_CYCLES);
+    if (host_ready !== 1'b0) fail($sformatf("%s: host_ready is %b with rst_n low in test mode", what, host_ready));
+    if (dac_valid !== 1'b0) fail($sformatf("%s: dac_valid is %b with rst_n low in test mode", what, dac_valid));
+    board_flush();
+    shadow_clear();
+    for (int index = 0; index < 12; index++) staging_shadow[index] = 16'h0000;
+    rst_n = 1'b1;
+    dac_ready = 1'b1;
+    wait_clk(8);
+
+    // Leave test mode at the bench's period, with no further reset
+    clk_period_ns = period;
+    wait_clk(8);
+    @(negedge clk);
+    test_mode = 1'b0;
+    note($sformatf("%s: test_mode falls", what));
+    wait_clk(16);
+    checks_armed = 1'b1;
+    out_of_reset = 1'b1;
+  endtask
+
+  // Expect the reset values at the pins and in the registers
+  task automatic check_reset_state(string what);
+    realtime start;
+    start = $realtime;
+    while (host_ready !== 1'b1) begin
+      @(posedge host_clk);
+      if ($realtime - start > 2000.0) begin
+        fail($sformatf("%s: host_ready is %b 2 us after test_mode fell", what, host_ready));
+        break;
+      end
+    end
+    if (dac_valid !== 1'b0) fail($sformatf("%s: dac_valid is %b", what, dac_valid));
+    expect_register(ADDRESS_ID, CHIP_ID, $sformatf("ID %s", what));
+    expect_register(ADDRESS_CONTROL, 16'h0000, $sformatf("CONTROL %s", what));
+    expect_register(ADDRESS_SHOTS_LO, 16'h0000, $sformatf("SHOTS_LO %s", what));
+    expect_register(ADDRESS_SHOTS_HI, 16'h0000, $sformatf("SHOTS_HI %s", what));
+    expect_register(ADDRESS_COMMITTED, 16'h0000, $sformatf("COMMITTED %s", what));
+    for (int index = 0; index < 12; index++) expect_register(ADDRESS_COEFF_0 + 7'(index), 16'h0000, $sformatf("COEFF_%0d %s", index, what));
+    check_idle(what, 1'b0);
+    if (board_index != 0) fail($sformatf("%s: %0d words left the chip", what, board_index));
+  endtask
+
+  task automatic run_test_mode();
+    logic [15:0] status;
+    int count;
+    int taken;
+    reset_chip();
+    load_case("small");
+    commit_case_sets();
+    commit_identity(8'h6E);
+    board_gap_check = 1'b1;
+    note("traffic before test mode");
+    stream_case(20000.0);
+    check_shots("before test mode");
+
+    // Leave CONTROL set, the staging registers written and a set committed
+    note("pass 1: datapath_reset set, staging registers written, set 0xC9 committed");
+    for (int index = 0; index < 12; index++) spi_write(ADDRESS_COEFF_0 + 7'(index), 16'(random_word()) | 16'(1 << index));
+    commit_set(8'hC9);
+    datapath_reset(0.0, 1'b0, 1'b0);
+    expect_register(ADDRESS_CONTROL, 16'h0001, "CONTROL before test mode");
+    expect_register(ADDRESS_COMMITTED, 16'h00C9, "COMMITTED before test mode");
+    for (int index = 0; index < 12; index++) expect_register(ADDRESS_COEFF_0 + 7'(index), staging_shadow[index], "COEFF before test mode");
+    test_mode_reset("pass 1");
+    check_reset_state("after rst_n in test mode, pass 1");
+    note("pass 1: the small case after test mode");
+    load_case("small");
+    stream_case(20000.0);
+    check_shots("after pass 1");
+    check_idle("after pass 1", 1'b0);
+
+    // Leave words in every stage, the host FIFO full and dropped set
+    note("pass 2: a dropped primitive, set 0x3A committed, the chip filled with dac_ready low");
+    build_start();
+    build_primitive(other_type(4'd9));
+    for (int field = 0; field < 4; field++) begin
+      build_primitive(open_field(8'h6E));
+      build_primitive(trapezoid(40000 + 40 * field, 40032 + 40 * field, 20000, 20032, 1, 8'(field)));
+      build_primitive(close_field());
+    end
+    for (int field = 0; field < 200; field++) begin
+      build_primitive(open_field(8'h6E));
+      build_primitive(trapezoid(100 + field, 101 + field, 300 + field, 301 + field, 1, 8'(field)));
+      build_primitive(close_field());
+    end
+    for (int index = 0; index < 12; index++) spi_write(ADDRESS_COEFF_0 + 7'(index), 16'(random_word()) | 16'(1 << index));
+    commit_set(8'h3A);
+    dac_ready = 1'b0;
+    taken = board_taken;
+    board_flush();
+    host_send(0, case_primitives);
+    #(30000.0);
+    spi_read(ADDRESS_STATUS, status);
+    if (status[STATUS_DAC_STOPPED] !== 1'b1 || status[STATUS_IDLE] !== 1'b0 || status[STATUS_FIFO_EMPTY] !== 1'b0 || status[STATUS_DROPPED] !== 1'b1)
+      fail($sformatf("STATUS is 0x%04h with the chip full and stopped before test mode", status));
+    if (host_ready !== 1'b0) fail("host_ready is not 0 with the host FIFO full before test mode");
+    expect_register(ADDRESS_COMMITTED, 16'h003A, "COMMITTED before test mode");
+    read_shots(count);
+    if (count != taken) fail($sformatf("SHOTS reads %0d before test mode, the board took %0d words", count, taken));
+    test_mode_reset("pass 2");
+    check_reset_state("after rst_n in test mode, pass 2");
+    note("pass 2: the small case after test mode");
+    load_case("small");
+    stream_case(20000.0);
+    check_shots("after pass 2");
+    check_idle("after pass 2", 1'b0);
+  endtask
+
+  // Close fields on 17 successive host_clk edges
+  // At the 8.5 ns clk period 17 host_clk periods make exactly 10 dac_clk
+  // periods, so the closes meet clk and dac_clk at every phase they can.
+  task automatic run_latency();
+    localparam int PHASES = 17;
+    int sizes [3];
+    int closer [3 * PHASES];
+    int field;
+    int count;
+    int columns;
+    int rows;
+    reset_chip();
+    commit_identity(8'h4B);
+    board_gap_check = 1'b1;
+    latency_count = 0;
+
+    // One field of 1, 16 and 40 shots at each phase
+    sizes = '{1, 16, 40};
+    build_start();
+    for (field = 0; field < 3 * PHASES; field++) begin
+      count = sizes[field % 3];
+      columns = (count < 8) ? count : 8;
+      rows = (count + columns - 1) / columns;
+      build_primitive(open_field(8'h4B));
+      build_primitive(trapezoid(3000 + 20 * field, 3000 + 20 * field + 2 * rows, 6000 + 30 * field, 6000 + 30 * field + 2 * columns, 2, 8'(field)));
+      closer[field] = case_primitives;
+      build_primitive(close_field());
+      if (case_segment_words[field] != sizes[field % 3]) fail($sformatf("bench: field %0d holds %0d shots, not %0d", field, case_segment_words[field], sizes[field % 3]));
+    end
+
+    note("closing each field with the window empty");
+    board_start();
+    host_send(0, case_primitives);
+    for (field = 0; field < 3 * PHASES; field++) begin
+      host_limit = closer[field];
+      wait_host_sent(closer[field], 20000.0);
+      wait_board_index(segment_first[field], 20000.0);
+      #(1000.0);
+      while (host_edges % PHASES != (field / 3) % PHASES) @(posedge host_clk);
+      host_limit = closer[field] + 1;
+      wait_board_index(segment_first[field] + 1, 20000.0);
+      check_latency(primitive_time[closer[field]], board_word_time[field], $sformatf("field %0d of %0d shots, host_clk edge %0d of %0d", field, sizes[field % 3], (field / 3) % PHASES, PHASES));
+    end
+    wait_board_done(20000.0);
+    report_latency();
+    check_shots("after the latency sweep");
+    check_idle("after the latency sweep", 1'b0);
   endtask
 
   // Main sequence
@@ -1629,6 +2220,7 @@ module pipsissewa_tb;
     board_ready_edges = 0;
     board_resume_edges = 0;
     board_flush();
+    shadow_clear();
     for (int index = 0; index < 12; index++) staging_shadow[index] = 16'h0000;
 
     // Idle pins
@@ -1662,6 +2254,9 @@ module pipsissewa_tb;
       "clock_stops": run_clock_stops();
       "startup": run_startup();
       "counters": run_counters();
+      "dropped": run_dropped();
+      "test_mode": run_test_mode();
+      "latency": run_latency();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
