@@ -65,7 +65,7 @@ set base_nets {
     net5046                     rebuffer5046 Y                          "the decomposer takes a primitive"
     _08614_                     _35175_ Y                               "no trapezoid starts"
     _10075_                     _36636_ Y                               "no open field is taken"
-    net10940                    fanout10940 X                           "datapath clear"
+    net6162                     rebuffer6162 X                          "datapath clear"
     net21228                    hold21853 X                             "scan data into core.decomposer.stripe_limit\[4\]"
     net208                      rebuffer208 X                           "scan enable"
     net1465                     rebuffer1465 X                          "tie-high of the decomposer's reset pins"
@@ -109,7 +109,7 @@ set edits {
     spare_44_436 A  new:core.decomposer.dropped
     spare_44_436 B  core.decomposer.primitive_dropped
     spare_44_436 Y  new:core.decomposer.dropped_kept_n
-    spare_43_426 A  net10940
+    spare_43_426 A  net6162
     spare_43_426 B  core.decomposer.dropped_kept_n
     spare_43_426 Y  new:core.decomposer.dropped_next
     spare_43_421 D  core.decomposer.dropped_next
@@ -164,6 +164,19 @@ foreach {inst_name pin net_name} $edits {
     set net [[[$block findInst $inst_name] findITerm $pin] getNet]
     if {[string match spare_low_* [$net getName]]} {
         error "patch: $inst_name/$pin is still on [$net getName]"
+    }
+}
+
+# Hold every touched net to the fanout limit of the constraints
+foreach net_name [dict keys $touched] {
+    set loads 0
+    foreach iterm [[$block findNet $net_name] getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads > $clock_max_fanout} {
+        error "patch: $net_name has $loads loads, over the limit of $clock_max_fanout"
     }
 }
 
