@@ -1,0 +1,51 @@
+# Mask checks of the metal-only change
+
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KLAYOUT ?= klayout
+MASK_CHECK_DIR ?= build/mask_checks
+MASK_CHECK_THREADS ?= 4
+
+# Antenna deck, made strict, on the whole GDS
+ANTENNA_GDS ?= $(LAYOUT_DIR)/final.gds
+ANTENNA_DIR ?= $(MASK_CHECK_DIR)/antenna
+ANTENNA = $(KLAYOUT_PYTHON) scripts/check_antenna.py --klayout $(KLAYOUT) --threads $(MASK_CHECK_THREADS)
+
+# Layers below Metal1, against release 1.0
+BASE_GDS ?= $(BASE_LAYOUT)/final.gds
+NEW_GDS ?= $(LAYOUT_DIR)/final.gds
+COMPARE_BASE = $(KLAYOUT_PYTHON) scripts/compare_base_layers.py --threads $(MASK_CHECK_THREADS)
+
+.PHONY: antenna-deck base-layers mask-checks-bad
+
+antenna-deck:
+	@$(ANTENNA) --gds $(ANTENNA_GDS) --work $(ANTENNA_DIR)
+
+base-layers:
+	@$(COMPARE_BASE) $(BASE_GDS) $(NEW_GDS)
+
+# Expect a mask check to fail on a bad input, for the reason given
+define expect_mask_failure
+	echo "mask-checks-bad: $(1)"; \
+	if $(3) > $(MASK_CHECK_DIR)/bad_$(1).log 2>&1; then \
+	    echo "mask-checks-bad: $(1) passed a bad input"; passed="$$passed $(1)"; \
+	elif grep -qE '$(2)' $(MASK_CHECK_DIR)/bad_$(1).log; then \
+	    grep -E 'FAIL|DIFFERENT|worst ratio' $(MASK_CHECK_DIR)/bad_$(1).log | head -8; \
+	else \
+	    echo "mask-checks-bad: $(1) failed, but not on the bad input"; tail -3 $(MASK_CHECK_DIR)/bad_$(1).log; \
+	    passed="$$passed $(1)"; \
+	fi;
+endef
+
+# Show that both checks fail on a bad input
+# The antenna input is drawn from scratch. The base-layer input is a copy of
+# NEW_GDS with one NAND2 moved by 2.4 um, compared with NEW_GDS itself.
+mask-checks-bad:
+	@mkdir -p $(MASK_CHECK_DIR)/bad; \
+	bad=$(MASK_CHECK_DIR)/bad; \
+	passed=""; \
+	$(KLAYOUT_PYTHON) tests/cases/antenna_gds.py $$bad/antenna_bad.gds || exit 1; \
+	$(KLAYOUT_PYTHON) tests/cases/move_cell_gds.py $(NEW_GDS) $$bad/moved_cell.gds || exit 1; \
+	$(call expect_mask_failure,antenna,antenna marker,$(ANTENNA) --gds $$bad/antenna_bad.gds --work $$bad/antenna) \
+	$(call expect_mask_failure,base_layers,DIFFERENT,$(COMPARE_BASE) $(NEW_GDS) $$bad/moved_cell.gds) \
+	if [ -n "$$passed" ]; then echo "mask-checks-bad: FAIL, passed bad inputs:$$passed"; exit 1; fi; \
+	echo "mask-checks-bad: every check failed as it should"
