@@ -10,6 +10,7 @@ include flow/flow.mk
 include flow/scan.mk
 include scripts/checks.mk
 include flow/handoff.mk
+-include scripts/mask_checks.mk
 
 .PHONY: test model cases bench signoff-early signoff
 
@@ -34,7 +35,9 @@ test:
 
 # Rebuild the chip to its GDS and sign it off
 # The layout is release 1.0, rebuilt from its commit, with the metal-only
-# change of 1.1.
+# change of 1.1. After the sign-off come the checks that it leaves to the
+# project, among them the comparison of every layer below Metal1 with 1.0's
+# GDS and the kit's antenna deck on the whole GDS.
 # The sign-off command runs first, since the IR drop and port checks read
 # its parasitics and currents. Every step runs, and the target fails at the
 # end if any failed. SIGNOFF_ARGS=--record writes runs/signoff.csv.
@@ -48,5 +51,7 @@ signoff: layout
 	CHECK_DESIGN=$(LAYOUT_DIR)/final.def $(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory check-base || failed="$$failed check-base"; \
+	$(MAKE) --no-print-directory base-layers || failed="$$failed base-layers"; \
+	$(MAKE) --no-print-directory antenna-deck || failed="$$failed antenna-deck"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
