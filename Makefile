@@ -10,7 +10,7 @@ include flow/flow.mk
 include flow/scan.mk
 include scripts/checks.mk
 include flow/handoff.mk
--include scripts/mask_checks.mk
+include scripts/mask_checks.mk
 
 .PHONY: test model cases bench signoff-early signoff
 
