@@ -38,12 +38,13 @@ test:
 # change of 1.1. After the sign-off come the checks that it leaves to the
 # project, among them the comparison of every layer below Metal1 with 1.0's
 # GDS and the kit's antenna deck on the whole GDS.
-# The sign-off command runs first, since the IR drop and port checks read
+# The synthesized netlist is the sign-off's reference for the equivalence
+# of the patched netlist. The sign-off command runs first, since the IR drop and port checks read
 # its parasitics and currents. Every step runs, and the target fails at the
 # end if any failed. SIGNOFF_ARGS=--record writes runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: layout
+signoff: layout $(SYNTH_NETLIST)
 	@failed=""; \
 	signoff run signoff/pipsissewa.toml $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v || failed="$$failed scan-sim"; \
