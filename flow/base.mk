@@ -37,8 +37,11 @@ $(BASE_LAYOUT)/signoff.odb: $(BASE_DIR)/commit
 
 # Compare the rebuilt final DEF with release 1.0's
 # flow/base.sha256 holds the hash of the DEF that runs signoff-6 and
-# release-1 signed off.
+# release-1 signed off. The output goes to $(BASE_DIR)/check.log as well,
+# and bash runs the recipe, so that pipefail keeps the exit status.
+check-base: SHELL := /bin/bash
 check-base: $(BASE_LAYOUT)/signoff.odb $(BASE_DEF_SHA256)
-	@cd $(BASE_LAYOUT) && sha256sum --check --strict $(abspath $(BASE_DEF_SHA256)) \
-	    || { echo "check-base: the rebuilt DEF differs from release 1.0's"; exit 1; }
-	@echo "check-base: the final DEF equals release 1.0's"
+	@set -o pipefail; \
+	{ cd $(BASE_LAYOUT) && sha256sum --check --strict $(abspath $(BASE_DEF_SHA256)) \
+	    || { echo "check-base: the rebuilt DEF differs from release 1.0's"; exit 1; }; \
+	  echo "check-base: the final DEF equals release 1.0's"; } 2>&1 | tee $(BASE_DIR)/check.log

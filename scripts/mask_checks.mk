@@ -17,11 +17,18 @@ COMPARE_BASE = $(KLAYOUT_PYTHON) scripts/compare_base_layers.py --threads $(MASK
 
 .PHONY: antenna-deck base-layers mask-checks-bad
 
+# Keep each check's output in a log beside its results
+# bash runs these recipes, since the exit status must survive tee and the
+# system shell may lack pipefail.
+antenna-deck base-layers: SHELL := /bin/bash
+
 antenna-deck:
-	@$(ANTENNA) --gds $(ANTENNA_GDS) --work $(ANTENNA_DIR)
+	@mkdir -p $(ANTENNA_DIR); set -o pipefail; \
+	$(ANTENNA) --gds $(ANTENNA_GDS) --work $(ANTENNA_DIR) 2>&1 | tee $(ANTENNA_DIR)/check.log
 
 base-layers:
-	@$(COMPARE_BASE) $(BASE_GDS) $(NEW_GDS)
+	@mkdir -p $(MASK_CHECK_DIR); set -o pipefail; \
+	$(COMPARE_BASE) $(BASE_GDS) $(NEW_GDS) 2>&1 | tee $(MASK_CHECK_DIR)/base_layers.log
 
 # Expect a mask check to fail on a bad input, for the reason given
 define expect_mask_failure

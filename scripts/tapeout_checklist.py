@@ -9,12 +9,20 @@ import re
 import subprocess
 import sys
 import textwrap
+import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SHEET = "doc/tapeout_checklist.rst"
 PIN_LIST = "doc/pin_list.rst"
 LAYOUT_DIR = "build/layout"
 SIGNOFF_DIR = "build/signoff/pipsissewa"
+SIGNOFF_CONFIG = "signoff/pipsissewa.toml"
+BASE_DIR = "build/base"
+MASK_CHECK_DIR = "build/mask_checks"
+
+# Files of the patch stage, which writes the chip's DEF and netlist from the
+# routed database of the base release
+PATCH_OUTPUTS = ("patch.odb", "final.def", "final.v")
 
 # Targets and exit criteria of the specification
 CLOCK_PERIOD_NS = 8.5
@@ -163,9 +171,10 @@ class Log:
         return self.matches(key, pattern)[0]
 
     def passed(self, name):
-        verdicts = [line for line in self.lines if re.match(rf"^{name}: (PASS|FAIL|pass|fail)\s*$", line)]
+        verdicts = [match for line in self.lines
+                    for match in [re.match(rf"^{name}: (PASS|FAIL|pass|fail)([:,].*)?\s*$", line)] if match]
         need(verdicts, f"{self.path} has no PASS or FAIL line of {name}")
-        return verdicts[-1].split()[1].upper() == "PASS"
+        return verdicts[-1].group(1).upper() == "PASS"
 
 
 class Timing:
@@ -257,21 +266,49 @@ def check_commit(report, commit):
     return full
 
 
-def sign_off_databases(report, layout_dir):
+def committed_config(full_commit):
+    """The sign-off configuration at the run's commit, with its frozen section"""
+    shown = subprocess.run(["git", "-C", ROOT, "show", f"{full_commit}:{SIGNOFF_CONFIG}"], capture_output=True)
+    need(shown.returncode == 0, f"{SIGNOFF_CONFIG} is not in commit {full_commit[:12]}")
+    try:
+        config = tomllib.loads(shown.stdout.decode())
+    except (UnicodeDecodeError, tomllib.TOMLDecodeError) as error:
+        raise Missing(f"{SIGNOFF_CONFIG} of commit {full_commit[:12]} is not TOML ({error})")
+    frozen = config.get("frozen", {})
+    for key in ("start", "keep", "layers"):
+        need(frozen.get(key), f"{SIGNOFF_CONFIG} of commit {full_commit[:12]} has no frozen {key}")
+    return config
+
+
+def sign_off_databases(report, layout_dir, frozen_start):
     """The sign-off's layout inputs and the files they were made from"""
-    databases = {local(path) for path in report.data["inputs"] if path.endswith((".gds", ".odb", ".def"))}
+    # The frozen check's start is the base release, not the chip signed off
+    databases = {local(path) for path in report.data["inputs"]
+                 if path.endswith((".gds", ".odb", ".def")) and local(path) != local(frozen_start)}
+    sources = set()
     export = Log(os.path.join(layout_dir, "export.log"))
     written = export.match("export: wrote", r"export: wrote (\S+)").group(1)
     if local(written) in databases:
-        databases.add(local(export.match("[INFO ODB-0127]", r"Reading DEF file: (\S+)").group(1)))
+        sources.add(local(export.match("[INFO ODB-0127]", r"Reading DEF file: (\S+)").group(1)))
     finish = Log(os.path.join(layout_dir, "finish.log"))
     written = finish.match("finish: wrote", r"finish: wrote (\S+)").group(1)
     if local(written) in databases:
         source = finish.match("finish: read", r"finish: read ([^\s,]+)").group(1)
         if os.sep not in source:
             source = os.path.join(os.path.dirname(written), source)
-        databases.add(local(source))
-    return databases, [export, finish]
+        sources.add(local(source))
+    need(sources, f"neither {export.path} nor {finish.path} wrote a database that {report.path} names")
+
+    # Take the DEF that export and finish read as the patch stage's
+    patch = Log(os.path.join(layout_dir, "patch.log"))
+    patch.match("patch: done", r"^patch: done$")
+    patch_def = local(os.path.join(LAYOUT_DIR, "final.def"))
+    others = sorted(source for source in sources if source != patch_def)
+    need(not others,
+         f"the signed-off layout was made from {', '.join(others)}, not from {patch_def} of the patch stage")
+    databases |= sources
+    databases |= {local(os.path.join(LAYOUT_DIR, name)) for name in PATCH_OUTPUTS}
+    return databases, [patch, export, finish]
 
 
 def database_note(path, databases):
@@ -330,9 +367,12 @@ def main():
     parser = argparse.ArgumentParser(description="Write the tapeout checklist from a sign-off run and the own checks.")
     parser.add_argument("--run", required=True, help="run name, as in the table of runs")
     parser.add_argument("--commit", required=True, help="commit the run was made from")
+    parser.add_argument("--release", required=True, help="release the run signs off, such as 1.1")
     parser.add_argument("--signoff-dir", default=SIGNOFF_DIR)
     parser.add_argument("--layout-dir", default=LAYOUT_DIR)
     parser.add_argument("--checks-dir", default=None, help="own checks' logs (default LAYOUT_DIR/own_checks)")
+    parser.add_argument("--base-dir", default=BASE_DIR, help="folder of the log of check-base")
+    parser.add_argument("--mask-checks-dir", default=MASK_CHECK_DIR, help="logs of base-layers and antenna-deck")
     parser.add_argument("--pin-list", default=PIN_LIST, help="pin list delivered with the GDS")
     parser.add_argument("--out", default=SHEET)
     arguments = parser.parse_args()
@@ -353,7 +393,8 @@ def write_sheet(arguments, checks_dir):
     progress(f"reading {arguments.signoff_dir}/report.json")
     report = Report(arguments.signoff_dir)
     full_commit = check_commit(report, arguments.commit)
-    databases, flow_logs = sign_off_databases(report, arguments.layout_dir)
+    frozen = committed_config(full_commit)["frozen"]
+    databases, flow_logs = sign_off_databases(report, arguments.layout_dir, frozen["start"])
     progress(f"signed-off databases: {', '.join(sorted(databases))}")
 
     # Hold the logs to the run: the flow's come before its report, the checks' after it
@@ -403,7 +444,7 @@ def write_sheet(arguments, checks_dir):
     verdict = report.data["verdict"]
     gds = report.input_path(".gds")[0]
     need(local(gds).startswith(LAYOUT_DIR + os.sep), f"the run's GDS {gds} is outside {LAYOUT_DIR}")
-    finish = flow_logs[1]
+    patch, _, finish = flow_logs
     written = [match.group(1) for match in finish.matches("finish: wrote", r"finish: wrote ([^\s,]+)")]
     streams = [name for name in written if name.endswith(".gds")]
     need(streams, f"no GDS written in {finish.path}")
@@ -431,6 +472,78 @@ def write_sheet(arguments, checks_dir):
         measured += f", but the merge wrote {local(wrote)}"
     add("Sign-off", "SIGNOFF PASS on the chip GDS with pads, seal ring, SRAMs and fill merged", measured,
         verdict == "PASS" and not failed and not lacking and same_gds)
+
+    # Frozen parts of the base
+    progress("metal-only change")
+    start = local(frozen["start"])
+    frozen_items = list(frozen["keep"]) + [f"layer/{layer}" for layer in frozen["layers"]]
+    changes = {}
+    for name in frozen_items:
+        count = int(report.item_match("frozen", name, r"^(\d+) changes?$").group(1))
+        changes[name] = (count, report.item("frozen", name).get("status"))
+    cells = {kind: report.figure("frozen", f"cells_{kind}") for kind in ("added", "removed", "resized", "moved")}
+    rerouted = report.figure("frozen", "nets_rerouted")
+    frozen_status = report.status("frozen")
+    changed_parts = [f"{name} ({count} changes, {status})" for name, (count, status) in changes.items()
+                     if count or status != "pass"]
+    kept = ", ".join(frozen["keep"])
+    layers = ", ".join(frozen["layers"])
+    measured = f"frozen {frozen_status} against {start}: "
+    if changed_parts:
+        measured += f"changed {', '.join(changed_parts)}"
+    else:
+        measured += f"0 changes to {kept} and the layers {layers}"
+    measured += (f"; cells {cells['added']} added, {cells['removed']} removed, {cells['resized']} resized,"
+                 f" {cells['moved']} moved; {rerouted} nets rerouted")
+    add("Metal-only change", f"no change to {kept} or {layers}; no cell added, removed, resized or moved",
+        measured, frozen_status == "pass" and not changed_parts and not any(cells.values()))
+
+    # Base release, rebuilt from its commit
+    base_layout = os.path.dirname(start)
+    base_check = after_run(Log(os.path.join(arguments.base_dir, "check.log")))
+    verdicts = base_check.matches("check-base: ", r"^check-base: the (final|rebuilt) DEF (equals|differs from)"
+                                  r" release ([\d.]+)'s$")
+    hashes = base_check.matches("final.def: ", r"^final\.def: (OK|FAILED)$")
+    base_release = verdicts[-1].group(3)
+    equal = verdicts[-1].group(2) == "equals" and all(match.group(1) == "OK" for match in hashes)
+    measured = (f"the final DEF rebuilt in {base_layout} {'equals' if equal else 'differs from'} release"
+                f" {base_release}'s, by its SHA-256")
+    add("Base", f"release {base_release} rebuilt from its commit, with the final DEF it signed off", measured, equal)
+
+    # Layers below Metal1, against the base's GDS
+    base_layers = after_run(Log(os.path.join(arguments.mask_checks_dir, "base_layers.log")))
+    reads = base_layers.matches("compare_base_layers: reading", r"^compare_base_layers: reading (\S+)$")
+    need(len(reads) == 2, f"{base_layers.path} reads {len(reads)} GDS files, not 2")
+    base_gds, new_gds = (local(match.group(1)) for match in reads)
+    tops = base_layers.match("compare_base_layers: top cell", r"top cell (\S+) / (\S+)$")
+    boxes = base_layers.match("compare_base_layers: die box", r"die box (\S+) / (\S+)$")
+    named = base_layers.match("compare_base_layers: layers compared:", r"layers compared: (.+)$").group(1).split(", ")
+    xor_count = int(base_layers.match("compare_base_layers: XOR of", r"XOR of (\d+) layers").group(1))
+    table = []
+    for line in base_layers.lines:
+        if not re.match(r"^  \S", line) or line.split()[:2] == ["layer", "GDS"]:
+            continue
+        match = re.match(r"^  (\S+)\s+\d+/\d+\s+\d+\s+\d+\s+(\d+)\s+[\d.]+\s+(\d+)\s+(same|DIFFERENT)$", line)
+        need(match, f"unparsed line in {base_layers.path}: {line.strip()}")
+        table.append((match.group(1), int(match.group(2)) + int(match.group(3)), match.group(4)))
+    need(len(table) == xor_count == len(named),
+         f"{base_layers.path} names {len(named)} layers, XORs {xor_count} and lists {len(table)}")
+    differences = sum(count for _, count, _ in table)
+    different = [name for name, count, result in table if count or result != "same"]
+    same_frame = tops.group(1) == tops.group(2) and boxes.group(1) == boxes.group(2)
+    layers_passed = base_layers.passed("compare_base_layers")
+    measured = (f"{'PASS' if layers_passed else 'FAIL'}, {xor_count} layers compared, {differences} differences"
+                + (f" on {', '.join(different)}" if different else "")
+                + ("" if same_frame else ", top cell or die box differ")
+                + f"; {new_gds} against {base_gds}")
+    expected_base = local(os.path.join(base_layout, "final.gds"))
+    if new_gds != local(gds):
+        measured += f", not the signed-off {local(gds)}"
+    if base_gds != expected_base:
+        measured += f", not the base's {expected_base}"
+    add("Layers below Metal1", f"every layer below Metal1 equal to release {base_release}'s", measured,
+        layers_passed and differences == 0 and not different and same_frame and new_gds == local(gds)
+        and base_gds == expected_base)
 
     # Decap share
     progress("own checks")
@@ -639,11 +752,19 @@ def write_sheet(arguments, checks_dir):
     registers = report.figure("size", "registers")
     instances = os.path.join(arguments.signoff_dir, "power", "instances.tsv")
     need(os.path.isfile(instances), f"no instance table at {instances}")
+
+    # Count the spare cells that the patch wired in as logic
+    used_spares = set()
+    for line in patch.lines:
+        if line.startswith("patch: used "):
+            match = re.match(r"^patch: used (\S+) +(\S+) +at ", line)
+            need(match, f"unparsed line in {patch.path}: {line.strip()}")
+            used_spares.add(match.group(1))
     counts = {"scan": 0, "other": 0, "lockup": 0, "gate": 0}
     with open(instances) as stream:
         for line in stream:
             fields = line.split("\t")
-            if len(fields) < 2 or fields[0].startswith(SPARE_PREFIX):
+            if len(fields) < 2 or (fields[0].startswith(SPARE_PREFIX) and fields[0] not in used_spares):
                 continue
             if SCAN_FLOP_CELL.match(fields[1]):
                 counts["scan"] += 1
@@ -696,6 +817,41 @@ def write_sheet(arguments, checks_dir):
     compared_top = re.search(r"compared (\d+) instances", top[0].get("text", ""))
     need(compared_top, f"unparsed item '{top[0]['name']}' of check 'lvs' in {report.path}")
     antenna = int(report.item_match("antenna", "nets", r"(\d+) nets break an antenna rule").group(1))
+    unchecked = []
+    for text in report.notes("antenna"):
+        if "not checked" in text:
+            match = re.match(r"^not checked, for want of ANTENNAGATEAREA in the LEF: (.+)$", text)
+            need(match, f"unparsed note of check 'antenna' in {report.path}: {text}")
+            unchecked.append(match.group(1))
+
+    # Strict antenna deck on the chip GDS
+    antenna_deck = after_run(Log(os.path.join(arguments.mask_checks_dir, "antenna", "check.log")))
+    deck_gds = antenna_deck.match(", top cell ", r"^check_antenna: (\S+), top cell \S+, \d+ thread").group(1)
+    deck_gds = local(deck_gds)
+    antenna_deck.match("check_antenna: deck ran", r"deck ran \d+ s$")
+    total = antenna_deck.match("marker(s) over", r"^check_antenna: (\d+) marker\(s\) over (\d+) rules$")
+    rule_rows = [re.match(r"^  (Ant\.\S+)\s+(\d+)", line)
+                 for line in antenna_deck.lines if line.startswith("  Ant.")]
+    need(all(rule_rows), f"unparsed rule line in {antenna_deck.path}")
+    deck_markers, deck_rules = int(total.group(1)), int(total.group(2))
+    need(len(rule_rows) == deck_rules and sum(int(match.group(2)) for match in rule_rows) == deck_markers,
+         f"{antenna_deck.path} lists {len(rule_rows)} rules, not the {deck_rules} with {deck_markers} markers"
+         " it counts")
+    watched = antenna_deck.match("at a quarter of the", r"^check_antenna: (\d+) gate\(s\) at a quarter")
+    watched = int(watched.group(1))
+    deck_passed = antenna_deck.passed("check_antenna")
+    deck_measured = (f"{'PASS' if deck_passed else 'FAIL'}, {deck_markers} markers over {deck_rules} rules"
+                     f" on {deck_gds}")
+    if watched:
+        worst_metal = antenna_deck.match("worst cumulative metal ratio", r"worst cumulative metal ratio ([\d.]+)$")
+        worst_metal = float(worst_metal.group(1))
+        deck_measured += (f"; worst cumulative metal ratio {worst_metal:g}, {watched:,} gates at a quarter of the"
+                          " Ant.b or Ant.d limit or more")
+    else:
+        deck_measured += "; no gate at a quarter of the Ant.b or Ant.d limit"
+    if deck_gds != local(gds):
+        deck_measured += f", not the signed-off {local(gds)}"
+    deck_met = deck_passed and deck_markers == 0 and deck_gds == local(gds)
     measured = f"DRC {markers} markers ({deck.group(1)} rules{' with density' if deck.group(3) else ''}"
     if any("extra rules were not run" in text for text in drc_notes):
         measured += ", the kit's extra rules not run"
@@ -703,9 +859,15 @@ def write_sheet(arguments, checks_dir):
         measured += f", {int(uncounted[0].group(1)):,} markers inside black boxes not counted"
     measured += (f"); LVS {lvs_passed} of {len(lvs_items)} items, {int(compared_top.group(1)):,} instances compared;"
                  f" antenna {antenna} nets")
+    if unchecked:
+        measured += (f", with {' and '.join(unchecked)} not checked for want of ANTENNAGATEAREA in the LEF, for"
+                     " which the antenna deck row stands in")
     add("DRC, LVS, antenna", "zero violations on the final GDS", measured,
         markers == 0 and antenna == 0 and lvs_passed == len(lvs_items)
-        and all(report.status(name) == "pass" for name in ("drc", "lvs", "antenna")))
+        and all(report.status(name) == "pass" for name in ("drc", "lvs", "antenna"))
+        and (deck_met or not unchecked))
+    add("Antenna on the GDS", "the kit's antenna deck, made strict, without markers on the signed-off GDS",
+        deck_measured, deck_met)
 
     # Size and throughput
     logic = report.figure("size", "logic_cells")
@@ -739,16 +901,18 @@ def write_sheet(arguments, checks_dir):
     if not changed and not not_kept:
         provenance += " Its layout files are those on disk."
     paragraphs = [
-        f"The chip pipsissewa is held here to each exit criterion and target of its specification, as run"
-        f" {arguments.run} at commit {full_commit} measured them. The figures come from the sign-off report in"
-        f" {local(arguments.signoff_dir)}, the own checks' logs in {local(checks_dir)} and the flow's logs in"
-        f" {local(arguments.layout_dir)}.",
+        f"Release {arguments.release} of the chip pipsissewa is held here to each exit criterion and target of its"
+        f" specification, as run {arguments.run} at commit {full_commit} measured them. It is a metal-only change"
+        f" of release {base_release}, whose rebuilt layout is in {base_layout}. The figures come from"
+        f" the sign-off report in {local(arguments.signoff_dir)}, the own checks' logs in {local(checks_dir)}, the"
+        f" flow's logs in {local(arguments.layout_dir)}, the mask checks' logs in"
+        f" {local(arguments.mask_checks_dir)} and the log of the base check in {local(arguments.base_dir)}.",
         provenance,
         summary,
     ]
     lines = [
-        f".. Generated by scripts/tapeout_checklist.py from run {arguments.run}; rerun it",
-        ".. rather than edit this file.",
+        f".. Generated by scripts/tapeout_checklist.py from run {arguments.run} of release {arguments.release};",
+        ".. rerun it rather than edit this file.",
         "",
         "Tapeout checklist",
         "=================",
