@@ -67,10 +67,7 @@
       "+test=clock_stops",
       "+test=startup",
       "+test=small +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=counters +seed=3",
-      "+test=dropped",
-      "+test=test_mode",
-      "+test=latency"
+      "+test=counters +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

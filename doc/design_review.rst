@@ -279,3 +279,71 @@ reports of runs signoff-4 and modes-1.
        current density check at 1.25 times: 0.95% drop and at most 41.6% of
        the LEF limit, on a TopVia1 cut of VSS (signoff-6).
        scripts/power_breakdown.py gives the accesses of each SRAM.
+
+Findings on release 1.0
+-----------------------
+
+These were found by building and reading release 1.0 from a clean
+checkout, and are closed in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F4
+     - The sign-off's antenna check reads the routed wires and leaves the
+       inputs of the output pads and bond pads unchecked, since the LEF
+       gives them no gate area. The nets into the 45 output pads cross the
+       channels for up to about 600 um and were never held to the antenna
+       rule, which the specification applies to the final GDS.
+     - high
+     - The kit's antenna deck, in its stricter form, runs on the whole GDS
+       in make signoff, and signoff/pending lists the gap with a reason of
+       the tool.
+     - Antenna deck (``make antenna-deck``): 0 markers on release 1.0's
+       GDS, worst ratio 199.7 against 200 in the core, none in a pad
+       (antenna-1), and 0 markers on release 1.1's GDS (signoff-8).
+   * - F5
+     - A mutant with rst_n stuck off at the test-mode input of the
+       register reset's mux survives: no run resets in test mode and then
+       reads the registers in func.
+     - medium
+     - The interface specification gives the state after a reset in test
+       mode, and the resets run resets twice in test mode after
+       traffic and reads every register back.
+     - Mutant check: the resets run catches it (signoff-8).
+   * - F6
+     - A shot queue that counts its skid register as always full delays a
+       field's first word by about 14 clk cycles, and the specification
+       gave no latency for the bench to hold.
+     - medium
+     - The interface specification bounds the latency from a field's close
+       to its first word at 50 clk cycles with the window empty, and the
+       startup run holds every field to it.
+     - Bench: 44.1 to 46.0 cycles for fields of 16 to 1,024 shots at
+       8.5 ns; the startup run catches the mutant
+       (signoff-8).
+   * - F7
+     - The hand-off Liberty models have no arcs for dac_x, dac_y,
+       dac_dwell and dac_valid, which leave on a clock generated inside
+       the chip.
+     - medium
+     - The liberty session writes a second model with that clock also
+       defined at the clk port and copies its arcs of those pins into the
+       model, after comparing them with the session's clock-to-output.
+     - Hand-off check (``make handoff``): every DAC output has its rising
+       arc from clk at each corner, within 5 ps of the session (release-2).
+   * - F8
+     - The tapeout checklist said that 90 of 12,979 compare points were
+       checked by random simulation, where the sign-off proved 12,889 and
+       compared the other 90 over random runs.
+     - low
+     - The checklist takes the proved count, the random runs and the
+       registers from the sign-off's rtl check.
+     - doc/tapeout_checklist.rst, generated from release-2.
+

@@ -1837,7 +1837,6 @@ module pipsissewa_tb;
       if (fields[field] > 0 && fields[field] <= 1024) check_latency(primitive_time[closer[field]], board_word_time[segment], $sformatf("field %0d of %0d shots", field + 1, fields[field]));
       segment = segment + (fields[field] + 1023) / 1024;
     end
-    report_latency();
     check_shots("after the start-up run");
     check_idle("after the start-up run", 1'b0);
   endtask
@@ -2249,14 +2248,20 @@ module pipsissewa_tb;
       "small": run_stream("small");
       "rewrite": run_rewrite();
       "stalls": run_stalls();
-      "spi": run_spi();
-      "resets": run_resets();
+      "spi": begin
+        run_spi();
+        run_dropped();
+      end
+      "resets": begin
+        run_resets();
+        run_test_mode();
+      end
       "clock_stops": run_clock_stops();
-      "startup": run_startup();
+      "startup": begin
+        run_startup();
+        run_latency();
+      end
       "counters": run_counters();
-      "dropped": run_dropped();
-      "test_mode": run_test_mode();
-      "latency": run_latency();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

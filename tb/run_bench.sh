@@ -21,9 +21,6 @@ runs=(
   "+test=startup"
   "+test=small +verilator+rand+reset+2 +verilator+seed+7"
   "+test=counters +seed=3"
-  "+test=dropped"
-  "+test=test_mode"
-  "+test=latency"
 )
 
 # Select runs by a pattern in their plusargs
