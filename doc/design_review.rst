@@ -5,9 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each finding below is
 a case that they worked through and showed to fail. The table gives the
 fix now in the plan and the test or run that covers it. Bench runs are
-named by their ``+test`` argument. Every bench run passed in run signoff-6,
+named by their ``+test`` argument. Every bench run passed in run signoff-8,
 on the RTL and, in the sign-off's gate-level check, on the synthesized and
-the final netlist from four start states. Own checks are named by their
+the final netlist of release 1.1 from four start states. Figures of rows
+R1 to F3 are from signoff-6, on release 1.0. Own checks are named by their
 make target.
 
 Findings on the first plan

@@ -404,6 +404,76 @@ tree on a grid that leaves no point of the cell area more than 150 um from
 a group. Metal fill is added in tiles after routing, on every layer up to
 TopMetal2 and over the memories, and the seal ring is added in the GDS.
 
+Metal-only change of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds STATUS bit ``dropped`` without new masks below Metal1.
+Its layout starts from the routed database of release 1.0, which
+``make base`` rebuilds from the release commit with that commit's own
+makefile, and whose final DEF must hash to the released one
+(``make check-base``). The patch stage then rewires spare cells and routes
+the touched nets again. It adds, removes, moves and resizes no cell.
+
+The new logic is the flag register and its next state, and one term of
+the SPI read value::
+
+    dropped_next = ~clear & (dropped | primitive_dropped)
+    primitive_dropped = take & ~(field_open & control) & ~start & ~open_take
+    read value bit 5 = (SHOTS bit 5 terms) | (address is STATUS & dropped)
+
+Each term on the right is a net of release 1.0. The nets were found by
+simulating the 1.0 netlist and the resynthesized 1.1 netlist on the same
+random register states and matching the nets of the new register's cone,
+and the sign-off's equivalence check proves the result against the 1.1
+netlist. The patch script checks each base net by its driver, so a
+different base stops it. A mux whose A0 stays on its tie cell serves as an
+AND gate.
+
+=============  ==================  ==========================================
+Spare group    Cells used          Function
+=============  ==================  ==========================================
+43             scan flop           ``dropped``
+43             NAND2, mux, NOR2    field open and control, take and not
+                                   closing, next state
+44             mux, NAND2, inv,    not started and no open field, the drop
+               NOR2                itself, flag or drop
+68             NAND2, mux          STATUS read of bit 5
+=============  ==================  ==========================================
+
+The flag register is the spare flop of group 43, which stands on clock
+leaf ``clknet_leaf_159`` with its scan-chain neighbours, so the clock tree
+is unchanged. It joins the scan chain between
+``core.decomposer.next_left[15]`` and ``core.decomposer.stripe_limit[4]``,
+which lengthens the chain to 3,546 rising-edge flops. Its reset pin goes
+to the decomposer's tie-high net, as every register's does. Group 68 lies
+about 600 um from group 43, so ``dropped`` is the longest new net.
+
+The router reroutes the 27 touched nets on Metal2 to Metal5. Metal fill
+is drawn again by the same lattice, so it changes only where the new
+wires' keep-out falls: 326 of 1,848,672 squares go and 240 come, all
+between x = 1105 and 1831 um and y = 1659 and 1887 um, on Metal2 to
+Metal5.
+
+The change needs no buffer for timing. The patch times every mode at both
+corners before and after it, on the flow's own extraction, and no scene's
+worst slack moves by more than 1 ps:
+
+==============  ==============  ==============  ==============
+Scene           Setup before    Setup after     Hold, both
+==============  ==============  ==============  ==============
+func, slow      +0.609 ns       +0.609 ns       +0.449 ns
+func, fast      +2.574 ns       +2.574 ns       +0.175 ns
+shift, slow     +12.093 ns      +12.093 ns      +0.441 ns
+shift, fast     +11.854 ns      +11.854 ns      +0.175 ns
+capture, slow   +8.483 ns       +8.482 ns       +0.440 ns
+capture, fast   +10.386 ns      +10.386 ns      +0.175 ns
+==============  ==============  ==============  ==============
+
+The new paths are far from these. The flag's scan link into
+``core.decomposer.stripe_limit[4]`` holds by 0.35 ns in shift, and the
+path from the flag through the STATUS read into ``read_shift[5]`` has
+5.65 ns of setup slack in func at the slow corner.
+
 Peak workload
 ~~~~~~~~~~~~~
 

@@ -163,3 +163,48 @@ routing, so they read "not run".
      - 0 router, 0 deck markers
      - 608,648
      - release-1
+   * - base-1
+     - release 1.0 rebuilt from commit a241ff7, final DEF equal to the release's
+     - +0.671 (release-1)
+     - 0.00
+     - +0.176 (every mode)
+     - none
+     - 0 router
+     - 608,648
+     - base-1
+   * - antenna-1
+     - the kit's antenna deck, strict, on release 1.0's GDS: 0 markers
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 antenna markers
+     - 608,648
+     - antenna-1
+   * - signoff-7
+     - first sign-off of release 1.1, failed electrical (a fanout of 9) and record
+     - +0.671 (sign-off)
+     - 0.00
+     - +0.176 (every mode)
+     - none
+     - 0 router, 0 deck markers
+     - 608,648
+     - signoff-7
+   * - signoff-8
+     - release 1.1 from a clean checkout, SIGNOFF PASS, every step of make signoff passed
+     - +0.671 (sign-off)
+     - 0.00
+     - +0.176 (every mode)
+     - none
+     - 0 router, 0 deck markers, 0 antenna markers
+     - 608,648
+     - signoff-8
+   * - release-2
+     - release sign-off of 1.1 on signoff-8's database, lock applied, SIGNOFF PASS
+     - +0.671 (sign-off)
+     - 0.00
+     - +0.176 (every mode)
+     - none
+     - 0 router, 0 deck markers
+     - 608,648
+     - release-2

@@ -1,4 +1,6 @@
 name,figure,value
+pipsissewa,bench_close_to_word_max_ns,391.2
+pipsissewa,bench_close_to_word_min_ns,247.2
 pipsissewa,bench_power_from_ns,204595
 pipsissewa,bench_power_to_ns,239411
 pipsissewa,bench_shot_rate_msps,58.824
@@ -10,8 +12,8 @@ pipsissewa,exceptions,24
 pipsissewa,hold_slack_ns,0.175528
 pipsissewa,max_delays_ns,13.85
 pipsissewa,period_ns,8.5
-pipsissewa,power_mw,72.3286
+pipsissewa,power_mw,72.3302
 pipsissewa,setup_slack_ns,0.670853
-pipsissewa,synth_cells,30187
-pipsissewa,timed_endpoints,23097
-pipsissewa,wire_length_um,2.59512e+06
+pipsissewa,synth_cells,30205
+pipsissewa,timed_endpoints,23103
+pipsissewa,wire_length_um,2.59721e+06

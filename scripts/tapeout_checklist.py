@@ -562,12 +562,14 @@ def write_sheet(arguments, checks_dir):
     read = spares.match("check_spares: reading", r"check_spares: reading (\S+)").group(1)
     spare_match = spares.match("spares (", r"\)\s+(\d+), ([\d.]+)% of instances")
     spare_share = float(spare_match.group(2))
-    groups = int(spares.match("groups", r"groups\s+(\d+)").group(1))
+    in_use = int(spares.match("spares in use", r"spares in use\s+(\d+)").group(1))
+    groups = int(spares.match("cells each", r"groups\s+(\d+)").group(1))
     farthest = float(spares.match("farthest point", r"farthest point\s+([\d.]+) um").group(1))
     note, on_database = database_note(read, databases)
     add("Spare cells",
         f"{SPARE_PCT:g}% of instances, every point within {SPARE_REACH_UM:g} um of a group, on the signed-off database",
-        f"{spare_share:.2f}% ({int(spare_match.group(1)):,} cells), {groups} groups, farthest point {farthest:g} um, {note}",
+        f"{spare_share:.2f}% ({int(spare_match.group(1)):,} free cells, {in_use} in use left out), {groups} groups,"
+        f" farthest point {farthest:g} um, {note}",
         spare_share >= SPARE_PCT and farthest <= SPARE_REACH_UM and on_database and spares.passed("check_spares"))
 
     # Fill density, rule by rule
