@@ -1,5 +1,5 @@
 antenna-1: the kit's antenna deck on release 1.0's GDS
-=====================================================
+======================================================
 
 The sign-off's antenna check reads the routed wires only, and notes that
 it does not check the inputs of sg13g2_IOPadOut16mA and the bond pads,

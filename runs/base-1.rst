@@ -1,5 +1,5 @@
 base-1: release 1.0 rebuilt as the base of 1.1
-=============================================
+==============================================
 
 ``make base`` at commit 314453b unpacked release 1.0's commit a241ff7
 into build/base and ran ``make layout`` there with that commit's own
