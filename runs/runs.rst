@@ -190,6 +190,15 @@ routing, so they read "not run".
      - 0 router, 0 deck markers
      - 608,648
      - signoff-7
+   * - patch-1
+     - metal-only change of 1.1 on 1.0's routed database, 10 spares rewired, 27 nets routed
+     - +0.609 (flow)
+     - 0.00
+     - +0.175 (every mode)
+     - none
+     - 0 router
+     - 608,648
+     - patch-1
    * - signoff-8
      - release 1.1 from a clean checkout, SIGNOFF PASS, every step of make signoff passed
      - +0.671 (sign-off)
