@@ -356,6 +356,18 @@ keep 5 um apart wherever they run side by side for over 50 um, and the
 floorplan check measures this. Signals route on Metal2 to Metal5, since
 Metal1 carries the rails and the cells' pins.
 
+The grid is judged at 1.25 times the power of the peak workload, with every
+memory at the highest access rate that the design allows, so that it is
+never judged at less than the chip can draw. In release 2.0 the workload
+reads the coefficient memories about once a field, while a stream of
+fields that alternate between sets could read them once a shot. ``make
+grid-basis`` therefore writes a copy of the sign-off configuration in which
+each coefficient memory gets the access power of one read per shot at the
+workload's shot rate (2.92 mW each) in place of its measured addition, and
+runs the sign-off's IR drop analysis on that copy alone. The own grid check
+scales its drops and currents by 1.25 and holds them to the limits. The
+sign-off's power figure keeps the measured rates.
+
 Scan
 ~~~~
 
@@ -585,6 +597,150 @@ instead of 1.2 mW.
 You can print the access and group tables of any sign-off run with
 ``python3 scripts/power_breakdown.py RUN``, where RUN is the run's folder
 (build/signoff/pipsissewa by default).
+
+Power of release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 must draw at most 61.5 mW at the peak workload, 15% under the
+72.33 mW of release 1.1 (run signoff-8), with the same die, pads, pins,
+function, registers, rates and margins. The table gives release 1.1's power
+over fields 2 and 3 by unit. Named cells go to their unit by name, clock
+buffers, gates and muxes to the tree of the clock they carry, and unnamed
+logic and buffers to the unit whose registers and pins they feed. You can
+print it for any sign-off run with ``python3 scripts/power_breakdown.py RUN
+--units NETLIST``, which also prints the rules in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Part
+     - Power (mW)
+   * - Host receiver
+     - FIFO SRAM
+     - 1.19
+   * -
+     - logic and registers
+     - 2.30
+   * - Decomposer
+     -
+     - 1.59
+   * - Shot queue
+     - four SRAMs
+     - 8.75
+   * -
+     - logic and registers
+     - 1.69
+   * - Ordering window
+     - slot registers (words, segments, valid bits, distances)
+     - 5.16
+   * -
+     - distance units
+     - 0.51
+   * -
+     - minimum tree (comparators, winner select)
+     - 0.54
+   * -
+     - window update, shift and control
+     - 3.15
+   * - Corrector
+     - coefficient reads (three SRAMs)
+     - 8.81
+   * -
+     - multipliers
+     - 3.34
+   * -
+     - pipeline registers and other logic
+     - 6.84
+   * - Output port
+     -
+     - 1.42
+   * - SPI registers
+     -
+     - 1.57
+   * - Resets, scan, spare cells
+     -
+     - 0.47
+   * - Clock tree of clk
+     - 623 buffers, 2 gates
+     - 7.53
+   * - Clock trees of host_clk, spi_sclk, dac_clk
+     -
+     - 0.45
+   * - Pads
+     - 262 pad cells
+     - 17.01
+   * - Total
+     -
+     - 72.33
+
+Three things stand out. The pads' 17.0 mW are set by the pad cells and the
+board's load, and the shot queue and the FIFO do one write and one read per
+shot and primitive word, so those stay. The coefficient memories give three
+64-bit reads for every shot (8.8 mW), although a field's set changes only on
+a commit. And the 3,548 flops draw 18.7 mW, most of it clock energy: a flop
+that holds its value still draws about 5 uW at 117.6 MHz, as the 192 SPI
+staging registers show (0.97 mW while nothing is written). Every slot word
+of the window is clocked in every cycle, yet a search moves only the slots
+above the winner and refills one.
+
+The measures were weighed on these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Estimated saving
+     - Taken
+   * - Hold the set of the field in use in the corrector's coefficient
+       register, and read the memories only for a shot of another set or
+       after a commit to the held set
+     - 8.8 mW of memory access and 0.8 mW of the coefficient register,
+       which then loads about once a field
+     - yes
+   * - Clock gates on the registers that have an enable, one gate for each
+       enable, inferred in synthesis (2,164 such flops drew 10.0 mW)
+     - about 5 mW on the flops, less the gates' own clock power, and some
+       of the clock tree's leaf load
+     - yes
+   * - Load the slot distance registers only when a search starts, every
+       other cycle, so that they get a gate too (288 flops, 1.47 mW)
+     - 0.7 mW
+     - yes
+   * - Operand isolation in the multipliers
+     - none at the peak, where the multipliers work in every cycle
+     - no
+   * - Separate X and Y multipliers, so that each keeps its coefficients
+       still for a field
+     - 1 to 1.5 mW of the 3.3 mW, for five more 16 by 16 multipliers
+     - no, not needed for the target
+   * - Operand isolation in the distance units
+     - under 0.5 mW: their inputs change only when slots shift or the beam
+       moves
+     - no
+   * - Glitches in the multipliers and adders
+     - not seen: the power analysis takes its activity from a run without
+       cell delays
+     - no
+   * - Clock tree structure
+     - the gates sit at the leaves, so gated flops no longer load the tree
+       in every cycle; its trunk keeps running
+     - with the gates
+
+None of the measures changes what the pins show. The held set follows the
+rule of the interface specification, section Staging and commit: a commit
+to the set in use drops the held copy, so every shot that the corrector
+takes after the commit's write uses the new set, shots taken before it use
+the old one, and the next field of that set starts on the new one. A
+commit still writes at the first clk edge without a read. That write
+may fall between a read and the capture of its data, since a write leaves
+the read data at the memory pins (the read enable is low). In shift mode scan_en opens every
+clock gate, so the chain shifts through all flops as before.
+
+The grid keeps its basis. The IR drop and current density checks take
+every memory at the highest rate that the design allows, the coefficient
+memories at one read per shot (2.92 mW each at 58.82 Mshots/s), although
+the workload reads them once a field. See Power grid.
 
 Sizing
 ------

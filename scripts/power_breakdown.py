@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# Power breakdown of a sign-off run
+# Power breakdown of a sign-off run: SRAM accesses, groups, units, and the
+# check of the memory access power that the sign-off configuration adds
 
 import argparse
 import csv
@@ -7,7 +8,10 @@ import json
 import re
 import sys
 import tomllib
+from collections import Counter
 from pathlib import Path
+
+import power_units
 
 # Roles of the memories, by instance
 ROLES = {
@@ -24,6 +28,7 @@ ROLES = {
 PAD_CELLS = re.compile(r"^(sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler\d|bondpad)")
 CLOCK_NAMES = re.compile(r"^(clkbuf|clkload|cts|memory_clock_branch)|clock_(mux|gate)\.")
 CLOCK_CELLS = re.compile(r"^sg13g2_slgcp")
+COEFFICIENT_MEMORY = re.compile(r"^core\.corrector\.coeff_ram_\d+\.memory$")
 READ_WHEN = "{port}_MEN&!{port}_WEN&{port}_REN"
 WRITE_WHEN = "{port}_MEN&{port}_WEN&!{port}_REN"
 
@@ -110,11 +115,7 @@ def read_activity(folder):
 
 # Liberty energy of a read and a write at the clock pin, in pJ
 def read_energies(folder, masters):
-    tcl = folder / "power" / "power.tcl"
-    listed = re.search(r"^set ::so::libs \[list (.*)\]$", read_text(tcl), re.M)
-    if not listed:
-        raise BreakdownError(f"{tcl} names no Liberty files")
-    libraries = re.findall(r'"([^"]+)"', listed.group(1))
+    libraries = run_libraries(folder)
     energies = {}
     for library in libraries:
         text = read_text(Path(library))
@@ -128,7 +129,7 @@ def read_energies(folder, masters):
             energies[master] = clock_energies(text[start:], library)
     missing = sorted(set(masters) - set(energies))
     if missing:
-        raise BreakdownError(f"no Liberty file of {tcl} holds {', '.join(missing)}")
+        raise BreakdownError(f"no Liberty file of {folder / 'power' / 'power.tcl'} holds {', '.join(missing)}")
     return energies
 
 
@@ -170,17 +171,46 @@ def port_accesses(activity, instance, port):
     return clock_hz, read, write
 
 
-def added_power(config):
-    """Return the power that the configuration adds to each instance of a macro, in W."""
+def read_config(config):
     try:
         with open(config, "rb") as stream:
-            settings = tomllib.load(stream)
+            return tomllib.load(stream)
     except (OSError, tomllib.TOMLDecodeError) as error:
         raise BreakdownError(f"cannot read {config}: {error}")
-    return {cell: milliwatts * 1e-3 for cell, milliwatts in settings.get("power", {}).get("macro_mw", {}).items()}
 
 
-def breakdown(folder, config):
+def added_power(config):
+    """Return the power that the configuration adds to each instance of a macro, in W."""
+    entries = read_config(config).get("power", {}).get("macro_mw", {})
+    added = {}
+    for cell, milliwatts in entries.items():
+        if isinstance(milliwatts, bool) or not isinstance(milliwatts, (int, float)):
+            raise BreakdownError(f"{config}: power.macro_mw.{cell} is not a number")
+        added[cell] = milliwatts * 1e-3
+    return added
+
+
+def analysis_basis(rows, recorded_mw):
+    """Tell whether the power table already holds the power that the run's configuration added.
+
+    The report's power_mw holds it, so the table sums either to power_mw or
+    to power_mw less the addition. Return True for the first case, or False
+    and the added power for the second.
+    """
+    table_mw = sum(row[5] for row in rows) * 1e3
+    gap_mw = recorded_mw - table_mw
+    if abs(gap_mw) <= 1e-3 * recorded_mw:
+        progress(f"instances.tsv sums to report.json's {recorded_mw:.3f} mW, so it holds the added SRAM power")
+        return True, 0.0
+    if gap_mw < 0:
+        raise BreakdownError(f"instances.tsv sums to {table_mw:.3f} mW, over report.json's {recorded_mw:.3f} mW")
+    progress(f"instances.tsv sums to {table_mw:.3f} mW, report.json gives {recorded_mw:.3f} mW: "
+             f"the run added {gap_mw:.3f} mW of SRAM power beside the table")
+    return False, gap_mw
+
+
+def load_run(folder, config):
+    """Read a run folder; return the run with the table's rows at the configuration's access power."""
     report, total_text, notes = read_report(folder)
     progress(f"run {folder}: {total_text}")
     pins = check_log(folder)
@@ -206,20 +236,44 @@ def breakdown(folder, config):
         raise BreakdownError(f"memories {names} are not the eight of the design")
     energies = read_energies(folder, {row[1] for row in memories})
 
-    # Add the access energy that the configuration gives each memory beside the analysis
+    # The analysis's own power of each instance, and the power with the configuration's addition
     added = added_power(config)
     progress(f"{config}: {len(added)} memory types with added power")
-    rows = [(name, cell, internal, switching, leakage, total + added.get(cell, 0.0))
-            for name, cell, internal, switching, leakage, total in rows]
-    memories = [row for row in rows if row[1].startswith("RM_IHPSG13")]
+    unknown = sorted(set(added) - {row[1] for row in memories})
+    if unknown:
+        raise BreakdownError(f"{config} adds power to {', '.join(unknown)}, which the design does not have")
+    includes, gap_mw = analysis_basis(rows, report["figures"]["power_mw"])
+    added_mw = sum(added.get(row[1], 0.0) for row in rows) * 1e3
+    mismatch = None
+    if not includes and abs(gap_mw - added_mw) > 1e-3 * report["figures"]["power_mw"]:
+        mismatch = (f"{config} adds {added_mw:.3f} mW and the run added {gap_mw:.3f} mW, "
+                    "so it is not the run's configuration (give that with --config)")
+        progress(mismatch)
 
-    # Memory rows
-    memory_rows = []
-    for name, cell, _, _, _, total in sorted(memories, key=lambda row: list(ROLES).index(row[0])):
+    # Without the addition in the table, the analysis's own power is the table's,
+    # whatever the configuration; with it, the run's configuration is subtracted.
+    analysis = {}
+    full = []
+    for name, cell, internal, switching, leakage, total in rows:
+        extra = added.get(cell, 0.0)
+        analysis[name] = total - extra if includes else total
+        full.append((name, cell, internal, switching, leakage, total if includes else total + extra))
+    return {"folder": folder, "report": report, "total_text": total_text, "notes": notes, "rows": full,
+            "analysis": analysis, "activity": activity, "shots_hz": shots_hz, "energies": energies, "added": added,
+            "mismatch": mismatch}
+
+
+def memory_accesses(run):
+    """Return, per memory instance, its master, access rates and power at those rates."""
+    accesses = {}
+    for name, cell, _, _, _, _ in run["rows"]:
+        if not cell.startswith("RM_IHPSG13"):
+            continue
         writes_hz = reads_hz = access_w = 0.0
         per_cycle = []
-        for port, (read_pj, write_pj) in sorted(energies[cell].items()):
-            clock_hz, read, write = port_accesses(activity, name, port)
+        ports = sorted(run["energies"][cell].items())
+        for port, (read_pj, write_pj) in ports:
+            clock_hz, read, write = port_accesses(run["activity"], name, port)
             writes_hz += write * clock_hz
             reads_hz += read * clock_hz
             access_w += (read * read_pj + write * write_pj) * clock_hz * 1e-12
@@ -227,9 +281,26 @@ def breakdown(folder, config):
                 per_cycle.append(f"W {write:.4f}")
             if read:
                 per_cycle.append(f"R {read:.4f}")
-        per_shot = f"W {writes_hz / shots_hz:.3f}, R {reads_hz / shots_hz:.3f}"
-        memory_rows.append((name.removesuffix(".memory"), ROLES[name], ", ".join(per_cycle) or "none", per_shot,
-                            total * 1e3, access_w * 1e3))
+        accesses[name] = {"cell": cell, "reads_hz": reads_hz, "writes_hz": writes_hz, "access_w": access_w,
+                          "per_cycle": per_cycle, "energies": ports}
+    return accesses
+
+
+def breakdown(run):
+    if run["mismatch"]:
+        raise BreakdownError(run["mismatch"])
+    rows = run["rows"]
+    accesses = memory_accesses(run)
+    shots_hz = run["shots_hz"]
+
+    # Memory rows
+    memory_rows = []
+    for name in ROLES:
+        row = next(row for row in rows if row[0] == name)
+        access = accesses[name]
+        per_shot = f"W {access['writes_hz'] / shots_hz:.3f}, R {access['reads_hz'] / shots_hz:.3f}"
+        memory_rows.append((name.removesuffix(".memory"), ROLES[name], ", ".join(access["per_cycle"]) or "none",
+                            per_shot, row[5] * 1e3, access["access_w"] * 1e3))
 
     # Groups of instances
     groups = {"SRAM": [0, 0.0], "Core logic": [0, 0.0], "Clock tree": [0, 0.0], "Pads": [0, 0.0]}
@@ -245,10 +316,107 @@ def breakdown(folder, config):
         groups[group][0] += 1
         groups[group][1] += total * 1e3
     total_mw = sum(power for _, power in groups.values())
-    recorded = report["figures"]["power_mw"]
+    recorded = run["report"]["figures"]["power_mw"]
     if abs(total_mw - recorded) > 1e-3 * recorded:
         raise BreakdownError(f"instances add up to {total_mw:.3f} mW, report.json gives {recorded:.3f} mW")
-    return report, total_text, notes, shots_hz, memory_rows, groups, total_mw
+    return run["report"], run["total_text"], run["notes"], shots_hz, memory_rows, groups, total_mw
+
+
+# Added power per SRAM master, as the plan's section Peak workload derives it
+def master_additions(run, grid=False):
+    """Return {master: (instances, access mW, analysis mW, addition mW, lowest and highest addition mW)}.
+
+    The addition of an instance is its access energy at the counted rates,
+    less the power that the analysis gave it. With grid, the coefficient
+    memories are taken at one read per shot at the run's shot rate, the most
+    that the design allows, or at the counted rate if that is higher.
+    """
+    accesses = memory_accesses(run)
+    coefficient_masters = {accesses[name]["cell"] for name in accesses if COEFFICIENT_MEMORY.match(name)}
+    if not coefficient_masters:
+        raise BreakdownError("the design has no coefficient memory core.corrector.coeff_ram_*")
+    others = {accesses[name]["cell"] for name in accesses if not COEFFICIENT_MEMORY.match(name)}
+    if coefficient_masters & others:
+        raise BreakdownError(f"{', '.join(sorted(coefficient_masters & others))} also serves other memories")
+    by_master = {}
+    for name, access in accesses.items():
+        access_w = access["access_w"]
+        if grid and access["cell"] in coefficient_masters:
+            if len(access["energies"]) != 1:
+                raise BreakdownError(f"{name} is not a single-port memory")
+            _, (read_pj, write_pj) = access["energies"][0]
+            reads_hz = max(access["reads_hz"], run["shots_hz"])
+            access_w = (reads_hz * read_pj + access["writes_hz"] * write_pj) * 1e-12
+        addition = access_w - run["analysis"][name]
+        by_master.setdefault(access["cell"], []).append((name, access_w, run["analysis"][name], addition))
+    result = {}
+    for master, entries in sorted(by_master.items()):
+        additions = [entry[3] * 1e3 for entry in entries]
+        if max(additions) - min(additions) > 0.01:
+            listed = ", ".join(f"{entry[0]} {entry[3] * 1e3:.3f}" for entry in entries)
+            raise BreakdownError(f"the instances of {master} differ by more than 0.01 mW: {listed}")
+        count = len(entries)
+        result[master] = (count, sum(entry[1] for entry in entries) * 1e3 / count,
+                          sum(entry[2] for entry in entries) * 1e3 / count, sum(additions) / count,
+                          min(additions), max(additions))
+    return result
+
+
+def check_config(run, config):
+    """Compare the macro_mw entries of a configuration with the additions that the run gives."""
+    derived = master_additions(run)
+    entries = {cell: watts * 1e3 for cell, watts in added_power(config).items()}
+    rows = []
+    failures = []
+    for master, (count, access, analysis, addition, lowest, highest) in derived.items():
+        value = round(addition, 2) + 0.0
+        entry = entries.get(master)
+        if entry is None:
+            verdict = "MISSING"
+            failures.append(f"{config} has no power.macro_mw entry for {master}")
+        elif abs(entry - value) > 0.01 + 1e-9:
+            verdict = "FAIL"
+            failures.append(f"{master}: {config} adds {entry:.2f} mW, the run gives {value:.2f} mW")
+        else:
+            verdict = "pass"
+        rows.append((master, str(count), f"{access:.3f}", f"{analysis:.3f}", f"{lowest:.3f} to {highest:.3f}",
+                     f"{value:.2f}", "none" if entry is None else f"{entry:.2f}", verdict))
+    for master in sorted(set(entries) - set(derived)):
+        failures.append(f"{config} has an entry for {master}, which the design does not have")
+        rows.append((master, "0", "", "", "", "", f"{entries[master]:.2f}", "FAIL"))
+    return rows, failures
+
+
+def grid_lines(run):
+    lines = []
+    for master, (_, _, _, addition, _, _) in master_additions(run, grid=True).items():
+        lines.append(f"macro_mw.{master} = {round(addition, 2) + 0.0:.2f}")
+    return lines
+
+
+# Write a copy of the configuration with every memory at its highest rate
+def write_grid_config(run, config, output):
+    text = read_text(Path(config))
+    values = dict(line.split(" = ") for line in grid_lines(run))
+    replaced = set()
+
+    def replace(match):
+        key = match.group(1)
+        if key not in values:
+            raise BreakdownError(f"{config} sets {key}, which the run has no memory for")
+        replaced.add(key)
+        return f"{key} = {values[key]}"
+
+    text = re.sub(r"^(macro_mw\.\S+) = .*$", replace, text, flags=re.M)
+    missing = sorted(set(values) - replaced)
+    if missing:
+        raise BreakdownError(f"{config} has no line for {', '.join(missing)}")
+    header = (f"# Generated by scripts/power_breakdown.py from {config} and run {run['folder']}:\n"
+              "# every memory at the highest access rate that the design allows, for the\n"
+              "# IR drop and current density checks (the plan, Power grid). Do not edit.\n")
+    Path(output).write_text(header + text)
+    for key in sorted(values):
+        progress(f"{output}: {key} = {values[key]}")
 
 
 def table(header, rows):
@@ -283,19 +451,119 @@ def render(folder, result):
     return "\n".join(lines)
 
 
+def render_grid(run):
+    lines = ["Grid basis: the power to add to each SRAM instance with every master at the highest access",
+             f"rate that the design allows (coefficient memories at one read per shot, {run['shots_hz'] / 1e6:.2f} "
+             "Mshots/s; the others as counted), for a configuration's [power] table:"]
+    return "\n".join(lines + [f"  {line}" for line in grid_lines(run)])
+
+
+def render_units(run, netlist):
+    units, cases, counts, powers = unit_powers(run, netlist)
+    case_counts = Counter()
+    case_powers = Counter()
+    for name, _, _, _, _, total in run["rows"]:
+        case_counts[cases[name]] += 1
+        case_powers[cases[name]] += total * 1e3
+    total_mw = sum(powers.values())
+    recorded = run["report"]["figures"]["power_mw"]
+    if abs(total_mw - recorded) > 1e-3 * recorded:
+        raise BreakdownError(f"the units add up to {total_mw:.3f} mW, report.json gives {recorded:.3f} mW")
+    body = []
+    for unit, parts in power_units.UNITS.items():
+        unit_count = sum(counts.get((unit, part), 0) for part in parts)
+        unit_mw = sum(powers.get((unit, part), 0.0) for part in parts)
+        body.append((unit, "", str(unit_count), f"{unit_mw:.3f}", f"{100 * unit_mw / total_mw:.1f}%"))
+        if len(parts) > 1:
+            for part in parts:
+                power = powers.get((unit, part), 0.0)
+                body.append(("", part, str(counts.get((unit, part), 0)), f"{power:.3f}",
+                             f"{100 * power / total_mw:.1f}%"))
+    body.append(("Total", "", str(sum(counts.values())), f"{total_mw:.3f}", "100.0%"))
+    case_rows = [(case, str(count), f"{case_powers[case]:.3f}") for case, count in case_counts.most_common()]
+    lines = [f"Power by unit of run {run['report'].get('name', '?')} in {run['folder']}, attributed over the netlist "
+             f"{netlist}. The SRAM parts include the access power that the configuration adds.",
+             table(["Unit", "Part", "Instances", "Power (mW)", "Share"], body), "",
+             power_units.RULE, "",
+             table(["Placed by", "Instances", "Power (mW)"], case_rows)]
+    return "\n".join(lines)
+
+
+def unit_powers(run, netlist):
+    if run["mismatch"]:
+        raise BreakdownError(run["mismatch"])
+    libraries = run_libraries(run["folder"])
+    try:
+        design = power_units.Design(netlist, libraries)
+        progress(f"{netlist}: {len(design.instances)} instances")
+        units, cases = power_units.attribute(design)
+    except power_units.UnitError as error:
+        raise BreakdownError(str(error))
+    names = {row[0] for row in run["rows"]}
+    missing = sorted(names - set(units))
+    extra = sorted(set(units) - names)
+    if missing:
+        raise BreakdownError(f"{len(missing)} instances of the power table are not in {netlist}, e.g. {missing[:5]}")
+    if extra:
+        raise BreakdownError(f"{len(extra)} instances of {netlist} are not in the power table, e.g. {extra[:5]}")
+    counts = Counter()
+    powers = Counter()
+    for name, cell, _, _, _, total in run["rows"]:
+        if design.cell(name) != cell:
+            raise BreakdownError(f"{name} is a {cell} in the power table and a {design.cell(name)} in {netlist}")
+        counts[units[name]] += 1
+        powers[units[name]] += total * 1e3
+    return units, cases, counts, powers
+
+
+def run_libraries(folder):
+    tcl = folder / "power" / "power.tcl"
+    listed = re.search(r"^set ::so::libs \[list (.*)\]$", read_text(tcl), re.M)
+    if not listed:
+        raise BreakdownError(f"{tcl} names no Liberty files")
+    return re.findall(r'"([^"]+)"', listed.group(1))
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Print the SRAM accesses and the power by group of a sign-off run.")
+    parser = argparse.ArgumentParser(description="Print the SRAM accesses and the power by group of a sign-off run, "
+                                     "by unit with --units, or check a configuration's added SRAM power.")
     parser.add_argument("run", nargs="?", default="build/signoff/pipsissewa", help="the run folder")
     parser.add_argument("--config", default="signoff/pipsissewa.toml",
                         help="the sign-off configuration of the run, for the power it adds to each memory")
+    parser.add_argument("--units", metavar="NETLIST",
+                        help="also print the power by unit, attributed over this routed netlist (the run's frozen/final.v)")
+    parser.add_argument("--check-config", metavar="TOML",
+                        help="only check that the power.macro_mw entries of TOML are the additions that the run gives")
+    parser.add_argument("--grid-config", metavar="TOML",
+                        help="only write a copy of --config with every memory at its highest access rate")
     arguments = parser.parse_args()
     folder = Path(arguments.run)
     try:
-        result = breakdown(folder, arguments.config)
+        run = load_run(folder, arguments.config)
+        if arguments.grid_config:
+            write_grid_config(run, arguments.config, arguments.grid_config)
+            return 0
+        if arguments.check_config:
+            rows, failures = check_config(run, arguments.check_config)
+            print(f"Added SRAM access power of {arguments.check_config} against run {run['report'].get('name', '?')} "
+                  f"in {folder}: access energy at the counted rates less the analysis's power, per instance, "
+                  "rounded to 0.01 mW; a difference over 0.01 mW fails.")
+            print(table(["Master", "Instances", "Access (mW)", "Analysis (mW)", "Addition (mW)", "Rounded (mW)",
+                         "Configured (mW)", "Verdict"], rows))
+            for failure in failures:
+                print(f"check_macro_power: FAIL: {failure}")
+            if failures:
+                return 1
+            print("check_macro_power: PASS")
+            return 0
+        result = breakdown(run)
+        output = [render(folder, result), "", render_grid(run)]
+        if arguments.units:
+            output += ["", render_units(run, arguments.units)]
     except BreakdownError as error:
         print(f"power_breakdown: error: {error}", file=sys.stderr)
         return 1
-    print(render(folder, result))
+    print("\n".join(output))
     return 0
 
 
