@@ -80,5 +80,17 @@ its skid buffer takes every word still in flight.
 1 with COEFF_7..4 and memory 2 with COEFF_11..8 (lowest register in the
 lowest bits), all at address ``commit_set``.
 
+The corrector keeps the set of the field in use in its coefficient
+register. It reads the three memories only for a shot whose field index
+differs from the held set, for the first shot after a datapath clear, and
+for the first shot after a commit whose address is the held set. The read
+data is captured at the next edge of the pipeline clock, as before, and
+the register holds it until the next read.
+
+The ordering engine loads the slot distances only in the cycle in which a
+search starts, since only the select cycle after it compares them.
+Synthesis puts a clock gate on each group of registers that share an
+enable, with scan_en on its test enable.
+
 Status signals for the STATUS register: ``host_flush`` and ``fifo_empty``
 from the host receiver, and ``idle`` from each unit of the data path.

@@ -40,6 +40,10 @@ module distortion_corrector
   );
 
   // Coefficient memory access
+  // The set of the field in use stays in the coefficient register, so the
+  // memories are read once a field rather than once a shot. A shot of
+  // another set, or the first shot after a commit to the held set, reads
+  // the memories again.
   logic         coefficient_read;
   logic         commit_write;
   logic         memory_enable;
@@ -49,14 +53,21 @@ module distortion_corrector
   logic [63:0]  read_data_2;
   logic         commit_pending;
   logic [7:0]   commit_address;
+  logic [7:0]   field_set;
+  logic         set_held;
+  logic [7:0]   held_set;
+  logic         fetch_pending;
 
-  // Read only on an edge that also advances the pipeline, so the
-  // read data is still held at the memory pins when the next enabled
-  // edge captures it. A commit takes the first edge without a read.
-  assign coefficient_read = issue_valid & advance & ~clear;
+  assign field_set = issue_word[SHOT_FIELD_LSB +: 8];
+
+  // Read only on an edge that also advances the pipeline, so the read data
+  // is still held at the memory pins when the next enabled edge captures it.
+  // A commit takes the first edge without a read. It writes with the read
+  // enable low, which leaves the read data at the pins.
+  assign coefficient_read = issue_valid & advance & ~clear & (~set_held | (field_set != held_set));
   assign commit_write = commit_pending & ~coefficient_read;
   assign memory_enable = coefficient_read | commit_write;
-  assign memory_address = commit_write ? commit_address : issue_word[SHOT_FIELD_LSB +: 8];
+  assign memory_address = commit_write ? commit_address : field_set;
 
   sram_1p_256x64 coeff_ram_0 (
     .clk        (clk),
@@ -85,7 +96,38 @@ module distortion_corrector
     .read_data  (read_data_2)
   );
 
-  // Accept a commit and write it at the first edge without a read
+  // Track the held set
+  // A commit to the held set drops it, so the next shot of that set reads
+  // the new one.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      set_held <= 1'b0;
+    end else if (coefficient_read) begin
+      set_held <= 1'b1;
+    end else if (commit_write && commit_address == held_set) begin
+      set_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      held_set <= '0;
+    end else if (coefficient_read) begin
+      held_set <= field_set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      fetch_pending <= 1'b0;
+    end else if (coefficient_read) begin
+      fetch_pending <= 1'b1;
+    end else if (advance) begin
+      fetch_pending <= 1'b0;
+    end
+  end
+
+  // Accept a commit and write it at the first free edge
   // A request during clear is still taken, and a pending commit is
   // written at the clear edge itself, because datapath_reset keeps the
   // coefficient memories.
@@ -140,9 +182,15 @@ module distortion_corrector
   always_ff @(posedge pipeline_clk) begin
     if (clear) begin
       fetched_valid <= 1'b0;
-      coefficient <= '0;
     end else begin
       fetched_valid <= accepted_valid;
+    end
+  end
+
+  always_ff @(posedge pipeline_clk) begin
+    if (clear) begin
+      coefficient <= '0;
+    end else if (fetch_pending) begin
       coefficient <= {read_data_2, read_data_1, read_data_0};
     end
   end

@@ -89,6 +89,7 @@ module ordering_engine
   assign start_search = ~select_cycle & holds_current & (window_full | current_complete);
 
   // Measure distances in the first cycle
+  // Only the select cycle reads them, so they load only when a search starts.
   logic [17:0] distance [ENTRIES];
 
   for (genvar i = 0; i < ENTRIES; i++) begin : distance_unit
@@ -232,7 +233,9 @@ module ordering_engine
       end else begin
         slot_segment[i] <= next_segment[i];
         slot_word[i] <= next_word[i];
-        slot_distance[i] <= distance[i];
+        if (start_search) begin
+          slot_distance[i] <= distance[i];
+        end
       end
     end
   end
