@@ -28,12 +28,13 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
 set_thread_count 8
 
-# Bar pads, clock gates, latches, scan flops, delay and three-state cells
-# Pads, clock gates and clock muxes stand only where the RTL instantiates them.
-# Scan flops come in after the floorplan, and delay cells only through hold repair.
+# Bar pads, latches, scan flops, delay and three-state cells
+# Pads and clock muxes stand only where the RTL instantiates them, and clock
+# gates come from the RTL or from the gating below. Scan flops come in after
+# the floorplan, and delay cells only through hold repair.
 set_dont_use {
     sg13g2_IOPad*
-    sg13g2_lgcp_1 sg13g2_slgcp_1
+    sg13g2_lgcp_1
     sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
     sg13g2_sdf*
     sg13g2_dlygate4sd*
@@ -60,6 +61,11 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 set clock_cells [get_cells -filter {ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_mux2_1} *]
 puts "synthesis: [llength $clock_cells] clock gates and clock and reset muxes kept"
 set_dont_touch $clock_cells
+
+# Gate the clock of registers that hold
+# Every inferred gate is the scan-enabled cell with its test pin tied low;
+# the scan stage of the layout joins that pin to scan_en.
+set_clock_gating -cells sg13g2_slgcp_1
 
 # Build, with stages for the equivalence check
 synthesize -stages $out_dir/stages
