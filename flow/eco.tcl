@@ -77,13 +77,26 @@ while {($setup_slack < 0.0 || $hold_slack < 0.0) && $round < $eco_rounds} {
     puts [format "eco: round %d, %d cells added, worst setup %.3f ns, worst hold %.3f ns" \
         $round [expr {[llength [$block getInsts]] - $cells_before}] $setup_slack $hold_slack]
 }
+
+# Repair antennas with a margin
+# The router cures antennas only up to each limit, so its last cure leaves
+# gates just under it. The repair keeps every ratio a margin below the
+# limit, and the router then mends the changed nets.
+remove_fillers
+repair_antennas $antenna_diode -ratio_margin $antenna_final_margin
+detailed_placement
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $layout_dir/eco_drc.rpt -verbose 1
+check_antennas -verbose -report_file $layout_dir/eco_antenna.rpt
+
 report_scenes "eco: final"
 check_placement
 
 # Write the final design before a last extraction, which drops the router's patches
 write_db $layout_dir/eco.odb
-write_def $layout_dir/eco.def
-write_verilog $layout_dir/eco.v
+write_def $layout_dir/final.def
+write_verilog $layout_dir/final.v
 
 extract_wires $layout_dir/eco_final.spef
 report_checks -path_delay max -group_path_count $timing_path_count -format summary \

@@ -61,4 +61,5 @@ dict for {name count} $counts {
 }
 
 write_db $layout_dir/signoff.odb
+write_verilog $layout_dir/signoff.v
 puts "export: wrote $layout_dir/signoff.odb with $total fill squares"

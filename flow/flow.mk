@@ -12,8 +12,7 @@ PYTHON_EXE ?= python3
 # The clock tree starts from the stitched scan chain once that stage exists
 CTS_INPUT ?= $(LAYOUT_DIR)/$(if $(wildcard flow/scan.tcl),scan,place).odb
 
-FLOW_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) CTS_INPUT=$(CTS_INPUT) \
-    BASE_LAYOUT=$(BASE_LAYOUT)
+FLOW_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) CTS_INPUT=$(CTS_INPUT)
 
 # Inputs of each stage
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/settings.tcl $(NETLIST)
@@ -23,9 +22,10 @@ PLACE_INPUTS = flow/place.tcl flow/settings.tcl $(LAYOUT_DIR)/pdn.odb $(FUNC_SDC
 CTS_INPUTS = flow/cts.tcl flow/settings.tcl $(CTS_INPUT) $(FUNC_SDC)
 ROUTE_INPUTS = flow/route.tcl flow/modes.tcl flow/settings.tcl $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/floorplan.plan $(FUNC_SDC) \
     constraints/shift.sdc constraints/capture.sdc
-FINISH_INPUTS = scripts/finish.py $(LAYOUT_DIR)/final.def $(BASE_LAYOUT)/floorplan.plan
+FINISH_INPUTS = scripts/finish.py $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/floorplan.plan
 FLOW_CHECK_INPUTS = flow/flow_check.tcl flow/settings.tcl $(LAYOUT_DIR)/place.odb $(FUNC_SDC)
-FLOORPLAN_CHECK_INPUTS = scripts/check_floorplan.tcl flow/settings.tcl $(LAYOUT_DIR)/place.odb
+# The floorplan check reads CHECK_DESIGN where given, else the placed design
+FLOORPLAN_CHECK_INPUTS = scripts/check_floorplan.tcl flow/settings.tcl $(or $(CHECK_DESIGN),$(LAYOUT_DIR)/place.odb)
 
 # Rewrite a stage's stamp only when the hash of its inputs changes, so that
 # a stage reruns on new content and not on a new date
@@ -45,7 +45,7 @@ define run_stage
 	exit $$status
 endef
 
-.PHONY: floorplan macros pdn place cts route eco patch layout picture-final flow-check check-floorplan check-floorplan-notch picture
+.PHONY: floorplan macros pdn place cts route eco layout picture-final flow-check check-floorplan check-floorplan-notch picture
 .PHONY: FORCE
 FORCE:
 
@@ -56,7 +56,6 @@ place: $(LAYOUT_DIR)/place.odb
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
 eco: $(LAYOUT_DIR)/eco.odb
-patch: $(LAYOUT_DIR)/patch.odb
 layout: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/signoff.odb
 
 $(LAYOUT_DIR)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
@@ -112,22 +111,8 @@ ECO_INPUTS = flow/eco.tcl flow/modes.tcl flow/settings.tcl $(LAYOUT_DIR)/route.o
 $(LAYOUT_DIR)/eco.sha: $(ECO_INPUTS) FORCE
 	$(call update_stamp,$(ECO_INPUTS))
 
-$(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/eco.def $(LAYOUT_DIR)/eco.v &: $(LAYOUT_DIR)/eco.sha
+$(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/eco.sha
 	$(call run_stage,eco,flow/eco.tcl)
-
-# Release 1.1: the metal-only change on the routed database of release 1.0
-# The stages above lay out the present netlist afresh; the chip itself is
-# the base with its spare cells rewired.
-PATCH_INPUTS = flow/patch.tcl flow/modes.tcl flow/settings.tcl $(BASE_LAYOUT)/eco.odb \
-    $(FUNC_SDC) constraints/shift.sdc constraints/capture.sdc
-
-$(BASE_LAYOUT)/eco.odb $(BASE_LAYOUT)/floorplan.plan: $(BASE_LAYOUT)/signoff.odb
-
-$(LAYOUT_DIR)/patch.sha: $(PATCH_INPUTS) FORCE
-	$(call update_stamp,$(PATCH_INPUTS))
-
-$(LAYOUT_DIR)/patch.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/patch.sha
-	$(call run_stage,patch,flow/patch.tcl)
 
 # Stream the chip: cells, memories, pads, fill and seal ring
 $(LAYOUT_DIR)/finish.sha: $(FINISH_INPUTS) FORCE
@@ -135,7 +120,7 @@ $(LAYOUT_DIR)/finish.sha: $(FINISH_INPUTS) FORCE
 
 $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/metal_fill.txt &: $(LAYOUT_DIR)/finish.sha
 	@echo "flow: finish"
-	@LAYOUT_DIR=$(LAYOUT_DIR) FLOORPLAN_PLAN=$(BASE_LAYOUT)/floorplan.plan $(PYTHON_EXE) scripts/finish.py \
+	@LAYOUT_DIR=$(LAYOUT_DIR) FLOORPLAN_PLAN=$(LAYOUT_DIR)/floorplan.plan $(PYTHON_EXE) scripts/finish.py \
 	    > $(LAYOUT_DIR)/finish.log 2>&1; \
 	status=$$?; grep -E '^finish: |Error' $(LAYOUT_DIR)/finish.log; exit $$status
 

@@ -68,8 +68,26 @@ foreach inst [$block getInsts] {
     [$twin findITerm SCD] connect [[$twin findITerm Q] getNet]
     incr swapped
 }
-global_connect
 puts "place: $swapped flops swapped for scan flops"
+
+# Open the clock gates of synthesis in shift
+# Synthesis ties their test pin low. On scan_en the gates pass the clock,
+# so every flop behind them shifts.
+set opened 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set test_pin [$inst findITerm SCE]
+    if {[$test_pin getNet] eq $scan_en_net} {
+        continue
+    }
+    $test_pin disconnect
+    $test_pin connect $scan_en_net
+    incr opened
+}
+global_connect
+puts "place: $opened clock gates opened by scan_en"
 
 # Place the cells
 # Timing-driven placement weights the nets of the worst paths, such as the

@@ -29,7 +29,7 @@ define scan_script
 	exit $$status
 endef
 
-.PHONY: scan check-scan check-scan-cut scan-sim scan-sim-cut xcheck xcheck-no-reset
+.PHONY: check-scan-gate scan check-scan check-scan-cut scan-sim scan-sim-cut xcheck xcheck-no-reset
 
 scan: $(LAYOUT_DIR)/scan.odb
 
@@ -52,6 +52,22 @@ check-scan-cut: $(LAYOUT_DIR)/scan.odb tests/cases/scan_cut_link.tcl scripts/che
 	else \
 	    grep -E 'FAIL' $(LAYOUT_DIR)/scan_cut_check.log; \
 	    echo "check-scan-cut: the check failed as it should"; \
+	fi
+
+# Show that the chain check fails on a clock gate that scan_en does not open
+check-scan-gate: $(LAYOUT_DIR)/scan.odb tests/cases/scan_cut_link.tcl scripts/check_scan_chain.tcl
+	@$(FLOW_ENV) SCAN_BREAK=gate $(PNR) -threads $(FLOW_THREADS) -exit tests/cases/scan_cut_link.tcl \
+	    > $(LAYOUT_DIR)/scan_gate.log 2>&1 || { tail -5 $(LAYOUT_DIR)/scan_gate.log; exit 1; }
+	@grep '^scan_cut_link: tied' $(LAYOUT_DIR)/scan_gate.log
+	@if $(FLOW_ENV) CHECK_DESIGN=$(LAYOUT_DIR)/scan_cut.odb $(PNR) -threads $(FLOW_THREADS) \
+	    -exit scripts/check_scan_chain.tcl > $(LAYOUT_DIR)/scan_gate_check.log 2>&1; then \
+	    echo "check-scan-gate: the check passed a gate that scan_en does not open"; exit 1; \
+	elif grep -q 'test enable of clock gate' $(LAYOUT_DIR)/scan_gate_check.log; then \
+	    grep -E 'FAIL' $(LAYOUT_DIR)/scan_gate_check.log; \
+	    echo "check-scan-gate: the check failed as it should"; \
+	else \
+	    tail -5 $(LAYOUT_DIR)/scan_gate_check.log; \
+	    echo "check-scan-gate: the check failed, but not on the gate"; exit 1; \
 	fi
 
 # Shift 0011 and a random pattern through the chain

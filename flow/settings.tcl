@@ -279,8 +279,12 @@ set spare_clearance 8.0
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Antennas
+# The margin at global route leaves room for the detailed routes. The final
+# margin of 15% keeps every ratio within 90% of its limit in the kit's deck,
+# which measures the GDS with a little more metal than the router sees.
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
+set antenna_final_margin 15
 
 # Decap and fill
 # Decap goes in before detailed routing, where the router keeps its Metal1

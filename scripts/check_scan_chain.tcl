@@ -149,6 +149,20 @@ foreach inst $elements {
     }
 }
 
+# Check that scan_en opens every clock gate
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCE] eq "NULL" || [is_scan_flop $inst]} {
+        continue
+    }
+    set gate_inversions 0
+    set gate_enable [trace_driver [[$inst findITerm SCE] getNet] gate_inversions]
+    if {$gate_enable eq "NULL" || [$gate_enable getInst] ne $scan_en_pad || $gate_inversions % 2} {
+        fault "test enable of clock gate [$inst getName] does not come from the scan_en pad"
+    }
+    incr gates
+}
+
 # Check the ends
 if {!$reached_scan_in} {
     fault "chain does not reach the scan_in pad"
@@ -200,6 +214,7 @@ dict for {tree count} $domains {
 puts "check_scan_chain: $flops of $design_flops scan flops on the chain, $lockups lock-up latches,\
     $spare_flops spare flops off it"
 puts "check_scan_chain: $rising_flops rising-edge flops set the shift delay, $inversions inversions on the path"
+puts "check_scan_chain: $gates clock gates opened by scan_en"
 if {$faults > 0} {
     puts "check_scan_chain: FAIL ($faults faults)"
     exit 1

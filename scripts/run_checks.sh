@@ -45,6 +45,7 @@ check placed-test-modes make place-modes
 check placed-equivalence make equivalence-placed
 check scan-chain make scan check-scan
 check scan-chain-fails-on-cut make check-scan-cut
+check scan-chain-fails-on-closed-gate make check-scan-gate
 check scan-shift make scan-sim
 check scan-shift-fails-on-cut make scan-sim-cut
 check reset-xcheck make xcheck

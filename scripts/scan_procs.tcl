@@ -46,10 +46,14 @@ proc master_matches {master patterns} {
     return 0
 }
 
+# Instance names of the clock gates that synthesis adds
+set ::inferred_clock_gate clockgate\$*
+
 # Return the root and the active edge of the clock at a pin
-# The trace passes buffers and inverters and stops at the first other cell,
-# a pad, clock multiplexer or clock gate, which names the tree. A pin tied
-# to a constant, as on a spare flop, has no edge.
+# The trace passes buffers, inverters and the clock gates that synthesis
+# adds, and stops at the first other cell, a pad, clock multiplexer or a
+# clock gate of the RTL, which names the tree. A pin tied to a constant, as
+# on a spare flop, has no edge.
 proc clock_tree {iterm} {
     set net [$iterm getNet]
     set inverted 0
@@ -68,6 +72,9 @@ proc clock_tree {iterm} {
             set inverted [expr {!$inverted}]
         } elseif {[string match sg13g2_tie* $master]} {
             return [list [$inst getName] none]
+        } elseif {[string match $::inferred_clock_gate [$inst getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+            continue
         } elseif {![master_matches $master $::scan_buffer_masters]} {
             set root [$inst getName]
             break

@@ -17,13 +17,32 @@ set second [$block findInst [lindex $positions [expr {$middle + 100}]]]
 
 # Cut: the flop shifts its own output again, as before stitching
 # Swap: two flops trade their scan inputs, which closes a loop off the chain
+# Gate: a clock gate of synthesis gets its test pin tied low again
 set mode cut
 if {[info exists ::env(SCAN_BREAK)]} {
     set mode $::env(SCAN_BREAK)
 }
 set first_input [$first findITerm SCD]
 set second_input [$second findITerm SCD]
-if {$mode eq "swap"} {
+if {$mode eq "gate"} {
+    set gate ""
+    foreach inst [$block getInsts] {
+        if {[string match {clockgate$*} [$inst getName]]} {
+            set gate $inst
+            break
+        }
+    }
+    if {$gate eq ""} {
+        error "scan_cut_link: no clock gate of synthesis in the design"
+    }
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] scan_break_tie]
+    set tie_net [odb::dbNet_create $block scan_break_tie_net]
+    [$tie findITerm L_LO] connect $tie_net
+    set test_pin [$gate findITerm SCE]
+    $test_pin disconnect
+    $test_pin connect $tie_net
+    puts "scan_cut_link: tied the test pin of [$gate getName] low"
+} elseif {$mode eq "swap"} {
     set first_net [$first_input getNet]
     set second_net [$second_input getNet]
     $first_input disconnect
