@@ -42,12 +42,20 @@ def fail(message):
     sys.exit(1)
 
 
-def write_strict_deck(kit_deck, strict_deck):
+# Ratio limits that the share scales; Ant.g is a least diode area and stays
+SCALED_LIMITS = ["Ant_a", "Ant_b", "Ant_c", "Ant_d", "Ant_e", "Ant_f"]
+
+
+def write_strict_deck(kit_deck, strict_deck, share):
     deck_dir = os.path.dirname(os.path.realpath(kit_deck))
     rules = SUBSTITUTIONS + [
         ("rule values read from the kit", r"^ *script_dir = .*", f"  script_dir = '{deck_dir}'"),
         ("watch list added", r"^ar_all_layers\.forget$", lambda match: WATCH + "\n" + match.group(0)),
     ]
+    # Mark every ratio above the share of its limit
+    if share != 1.0:
+        rules += [(f"{name} limit times {share}", rf"drc_rules\['{name}'\]\.to_f", rf"\g<0> * {share}")
+                  for name in SCALED_LIMITS]
     with open(kit_deck) as handle:
         lines = handle.read().split("\n")
 
@@ -173,11 +181,12 @@ def run_strict_deck(args, report_path):
 
     # Write the strict deck
     strict_deck = os.path.join(args.work, "antenna_strict.drc")
-    write_strict_deck(kit_deck, strict_deck)
+    write_strict_deck(kit_deck, strict_deck, args.limit_share)
 
     # Run it in batch mode
     top = args.top or read_top_cell(args.gds)
-    print(f"check_antenna: {args.gds}, top cell {top}, {args.threads} thread(s)", flush=True)
+    print(f"check_antenna: {args.gds}, top cell {top}, {args.threads} thread(s),"
+          f" ratios marked above {100 * args.limit_share:.0f}% of each limit", flush=True)
     if os.path.exists(report_path):
         os.remove(report_path)
     command = [args.klayout, "-b", "-r", strict_deck,
@@ -201,6 +210,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=7200, help="seconds")
     parser.add_argument("--klayout", default="klayout")
     parser.add_argument("--list", type=int, default=50, help="markers to print per rule")
+    parser.add_argument("--limit-share", type=float, default=1.0,
+                        help="share of each ratio limit above which a gate is marked")
     parser.add_argument("--read-only", action="store_true", help="read the report of an earlier run in --work")
     args = parser.parse_args()
     if not args.gds and not args.read_only:
@@ -246,7 +257,10 @@ def main():
     for key, rule in (("sum_m1_tm2", "metal"), ("sum_v1_tv2", "via")):
         ranked = sorted(watch, key=lambda marker: -marker["properties"].get(key, 0.0))
         if ranked:
-            print(f"check_antenna: worst cumulative {rule} ratio {ranked[0]['properties'].get(key, 0.0):.1f}")
+            limit = 200.0 if rule == "metal" else 20.0
+            peak = ranked[0]['properties'].get(key, 0.0)
+            print(f"check_antenna: worst cumulative {rule} ratio {peak:.1f}, {100 * peak / limit:.1f}% of"
+                  f" the limit of {limit:.0f} without a diode")
         for marker in ranked[:args.list if key == "sum_m1_tm2" else 3]:
             print(f"    {rule} {marker['properties'].get(key, 0.0):8.1f}  {describe(marker)}")
     print(f"check_antenna: whole check {time.time() - start:.0f} s")

@@ -1,4 +1,4 @@
-# Mask checks of the metal-only change
+# Mask checks on the chip GDS
 
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KLAYOUT ?= klayout
@@ -8,27 +8,20 @@ MASK_CHECK_THREADS ?= 4
 # Antenna deck, made strict, on the whole GDS
 ANTENNA_GDS ?= $(LAYOUT_DIR)/final.gds
 ANTENNA_DIR ?= $(MASK_CHECK_DIR)/antenna
-ANTENNA = $(KLAYOUT_PYTHON) scripts/check_antenna.py --klayout $(KLAYOUT) --threads $(MASK_CHECK_THREADS)
+ANTENNA_LIMIT_SHARE ?= 0.9
+ANTENNA = $(KLAYOUT_PYTHON) scripts/check_antenna.py --klayout $(KLAYOUT) --threads $(MASK_CHECK_THREADS) \
+    --limit-share $(ANTENNA_LIMIT_SHARE)
 
-# Layers below Metal1, against release 1.0
-BASE_GDS ?= $(BASE_LAYOUT)/final.gds
-NEW_GDS ?= $(LAYOUT_DIR)/final.gds
-COMPARE_BASE = $(KLAYOUT_PYTHON) scripts/compare_base_layers.py --threads $(MASK_CHECK_THREADS)
-
-.PHONY: antenna-deck base-layers mask-checks-bad
+.PHONY: antenna-deck mask-checks-bad
 
 # Keep each check's output in a log beside its results
 # bash runs these recipes, since the exit status must survive tee and the
 # system shell may lack pipefail.
-antenna-deck base-layers: SHELL := /bin/bash
+antenna-deck: SHELL := /bin/bash
 
 antenna-deck:
 	@mkdir -p $(ANTENNA_DIR); set -o pipefail; \
 	$(ANTENNA) --gds $(ANTENNA_GDS) --work $(ANTENNA_DIR) 2>&1 | tee $(ANTENNA_DIR)/check.log
-
-base-layers:
-	@mkdir -p $(MASK_CHECK_DIR); set -o pipefail; \
-	$(COMPARE_BASE) $(BASE_GDS) $(NEW_GDS) 2>&1 | tee $(MASK_CHECK_DIR)/base_layers.log
 
 # Expect a mask check to fail on a bad input, for the reason given
 define expect_mask_failure
@@ -43,16 +36,16 @@ define expect_mask_failure
 	fi;
 endef
 
-# Show that both checks fail on a bad input
-# The antenna input is drawn from scratch. The base-layer input is a copy of
-# NEW_GDS with one NAND2 moved by 2.4 um, compared with NEW_GDS itself.
+# Show that the antenna check fails on a bad input
+# Two gates on 600 um of bare Metal2 break every limit. Two on 62 um stay
+# under the kit's limit of 200 but above 90% of it, which the check marks.
 mask-checks-bad:
 	@mkdir -p $(MASK_CHECK_DIR)/bad; \
 	bad=$(MASK_CHECK_DIR)/bad; \
 	passed=""; \
 	$(KLAYOUT_PYTHON) tests/cases/antenna_gds.py $$bad/antenna_bad.gds || exit 1; \
-	$(KLAYOUT_PYTHON) tests/cases/move_cell_gds.py $(NEW_GDS) $$bad/moved_cell.gds || exit 1; \
+	$(KLAYOUT_PYTHON) tests/cases/antenna_gds.py --length 62 $$bad/antenna_near.gds || exit 1; \
 	$(call expect_mask_failure,antenna,antenna marker,$(ANTENNA) --gds $$bad/antenna_bad.gds --work $$bad/antenna) \
-	$(call expect_mask_failure,base_layers,DIFFERENT,$(COMPARE_BASE) $(NEW_GDS) $$bad/moved_cell.gds) \
+	$(call expect_mask_failure,antenna_near,antenna marker,$(ANTENNA) --gds $$bad/antenna_near.gds --work $$bad/antenna_near) \
 	if [ -n "$$passed" ]; then echo "mask-checks-bad: FAIL, passed bad inputs:$$passed"; exit 1; fi; \
 	echo "mask-checks-bad: every check failed as it should"
