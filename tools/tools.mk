@@ -100,6 +100,9 @@ $(EQCHECK_PLACED_DIR)/equivalent: $(PLACED_NETLIST) $(EQCHECK_DIR)/equivalent to
 # The kit's cell models carry specify blocks that the simulator need not run.
 NETLIST_SIMULATOR ?= $(POPPY) sim -nospecify
 
+# Four-state RTL simulator for directed own tests, on one thread
+RTL_SIMULATOR ?= $(POPPY) sim -nospecify --threads 1
+
 # Stop at once if a team tool is missing
 check-tools:
 	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
