@@ -327,7 +327,9 @@ the SPI frame. Every shot is corrected with the whole set as it stood before
 the commit or the whole set after it, never a mix. Which shots of a field
 that is being sent at the moment of a commit get the new set is not
 specified beyond this: once a shot of the field has been sent with the new
-set, every later shot of that set is sent with it too. A new commit may be
+set, every later shot of that set is sent with it too. A field whose first
+primitive is sent after the COMMIT frame has ended uses the new set for
+every shot. A new commit may be
 written once STATUS bit ``commit_busy`` reads 0; a COMMIT written while it
 is 1 is dropped. Since a commit ends within 4 clk cycles and an SPI frame
 takes 1.6 us, no frame can reach that case. Staging registers may be rewritten at any time after the

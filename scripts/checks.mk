@@ -35,7 +35,7 @@ own-checks:
 	$(call own_check,decap,env CHECK_DESIGN=$(FINAL_DB) $(PNR) -exit scripts/check_decap.tcl) \
 	$(call own_check,spares,env CHECK_DESIGN=$(FINAL_DB) $(PNR) -exit scripts/check_spares.tcl) \
 	$(call own_check,fill,$(KLAYOUT_PYTHON) scripts/check_fill.py --gds $(FINAL_GDS) --threads $(CHECK_THREADS)) \
-	$(call own_check,power_grid,$(KLAYOUT_PYTHON) scripts/check_power_grid.py --ir-dir $(SIGNOFF_OUT)/ir --def $(FINAL_DEF)) \
+	$(call own_check,power_grid,$(KLAYOUT_PYTHON) scripts/check_power_grid.py --ir-dir $(GRID_OUT)/ir --def $(FINAL_DEF)) \
 	$(call own_check,port_skew,env CHECK_DESIGN=$(FINAL_DB) SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
 	    $(PNR) -threads $(CHECK_THREADS) -exit scripts/check_port_skew.tcl) \
 	$(foreach mode,$(CHECK_MODES),$(call own_check,clock_slew_$(mode),env CHECK_DESIGN=$(FINAL_DB) \
@@ -100,3 +100,112 @@ pin-list:
 check-pin-list:
 	@mkdir -p $(PIN_LIST_BUILD)
 	@$(PIN_LIST) --output $(PIN_LIST_BUILD)/pin_list.rst --compare $(PIN_LIST_DOC)
+
+# STATUS bit dropped from the clk cycle after a drop
+# A directed test on the RTL in the simulator. It probes the decomposer's
+# primitive handshake and the STATUS value of the register block by
+# hierarchical name, for each kind of dropped primitive, and sweeps SPI reads
+# at the pins across the cycle of a drop.
+DROPPED_TIMING_DIR ?= build/dropped_timing
+DROPPED_TIMING_MODELS = \
+    $(LIB_REF)/sg13g2_io/verilog/sg13g2_io.v \
+    $(LIB_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(LIB_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(LIB_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+    $(LIB_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+    $(LIB_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+    $(LIB_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(LIB_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+DROPPED_TIMING_SIM = $(RTL_SIMULATOR) -DFUNCTIONAL --top dropped_timing_tb \
+    $(RTL_FILES) $(DROPPED_TIMING_MODELS) tests/dropped_timing_tb.sv
+
+.PHONY: dropped-timing dropped-timing-bad
+dropped-timing:
+	@mkdir -p $(DROPPED_TIMING_DIR)
+	@$(DROPPED_TIMING_SIM) > $(DROPPED_TIMING_DIR)/sim.log 2>&1; status=$$?; \
+	grep '^dropped_timing: ' $(DROPPED_TIMING_DIR)/sim.log | grep -v -E '^dropped_timing: (PASS|FAIL)$$' | head -40; \
+	echo "dropped-timing: log in $(DROPPED_TIMING_DIR)/sim.log"; \
+	if [ $$status -eq 0 ] && [ "$$(grep '^dropped_timing: ' $(DROPPED_TIMING_DIR)/sim.log | tail -n 1)" = "dropped_timing: PASS" ] \
+	    && ! grep -q -E '^dropped_timing: MISS|^(ERROR|FATAL)' $(DROPPED_TIMING_DIR)/sim.log; then \
+	    echo "dropped-timing: PASS"; \
+	else \
+	    echo "dropped-timing: FAIL (exit $$status)"; exit 1; \
+	fi
+
+# Show that the test fails when it expects the bit one cycle early or one cycle late
+dropped-timing-bad:
+	@mkdir -p $(DROPPED_TIMING_DIR)
+	@passed=""; \
+	for offset in 0 2; do \
+	    log=$(DROPPED_TIMING_DIR)/bad_offset_$$offset.log; \
+	    $(DROPPED_TIMING_SIM) +expect_offset=$$offset > $$log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ] && grep -q "^dropped_timing: start, expecting dropped from $$offset cycles" $$log \
+	        && grep -q '^dropped_timing: MISS' $$log; then \
+	        echo "dropped-timing-bad: offset $$offset failed as it should, $$(grep -c '^dropped_timing: MISS' $$log) misses, log in $$log"; \
+	        grep -m 2 '^dropped_timing: MISS' $$log; \
+	    else \
+	        echo "dropped-timing-bad: offset $$offset did not fail on a miss (exit $$status), log in $$log"; \
+	        passed="$$passed $$offset"; \
+	    fi; \
+	done; \
+	if [ -n "$$passed" ]; then echo "dropped-timing-bad: FAIL, not failed as it should:$$passed"; exit 1; fi; \
+	echo "dropped-timing-bad: the test failed on both bad expectations"
+
+# Added SRAM access power: the power.macro_mw entries of the configuration
+# against the access power that the run's activity and the Liberty energies give
+MACRO_POWER_CONFIG ?= signoff/pipsissewa.toml
+MACRO_POWER_BAD ?= build/macro_power_bad
+MACRO_POWER = python3 scripts/power_breakdown.py $(SIGNOFF_OUT) --config $(MACRO_POWER_CONFIG)
+
+# Power grid with every memory at its highest rate
+# The coefficient memories are read once a field in the workload, but the
+# grid is judged with them at one read per shot. The sign-off's IR drop
+# check runs again on a generated copy of the configuration that adds that
+# power, and the own grid check reads its currents.
+GRID_CONFIG ?= build/grid/grid.toml
+GRID_OUT ?= build/signoff/grid
+
+.PHONY: grid-basis
+grid-basis:
+	@mkdir -p $(dir $(GRID_CONFIG))
+	@$(MACRO_POWER) --grid-config $(GRID_CONFIG)
+	@signoff run $(GRID_CONFIG) --only ir --out $(GRID_OUT) > $(dir $(GRID_CONFIG))ir.log 2>&1; \
+	status=$$?; grep -E 'ir |^figures|SIGNOFF' $(dir $(GRID_CONFIG))ir.log; \
+	test -s $(GRID_OUT)/ir/VDD.current.csv || { echo "grid-basis: no currents in $(GRID_OUT)/ir"; exit 1; }; \
+	exit $$status
+
+.PHONY: check-macro-power check-macro-power-bad
+check-macro-power:
+	@$(MACRO_POWER) --check-config $(MACRO_POWER_CONFIG)
+
+# Show that the check fails on copies of the configuration with a wrong
+# entry, a missing one, one for a memory that the design does not have and
+# release 1.1's entry for the coefficient memories.
+# Each copy must differ from the configuration, and each run must end in
+# the check's own FAIL, not in an error.
+check-macro-power-bad:
+	@mkdir -p $(MACRO_POWER_BAD); \
+	bad=$(MACRO_POWER_BAD); \
+	passed=""; \
+	sed 's/^\(macro_mw\.RM_IHPSG13_1P_512x64_c2_bm_bist = \).*/\11.72/' $(MACRO_POWER_CONFIG) > $$bad/wrong.toml; \
+	grep -v '^macro_mw\.RM_IHPSG13_2P_512x32_c2_bm_bist = ' $(MACRO_POWER_CONFIG) > $$bad/missing.toml; \
+	sed 's/^\(macro_mw\.RM_IHPSG13_1P_512x64_c2_bm_bist = .*\)$$/\1\nmacro_mw.RM_IHPSG13_1P_1024x16_c2_bm_bist = 0.50/' \
+	    $(MACRO_POWER_CONFIG) > $$bad/unknown.toml; \
+	sed 's/^\(macro_mw\.RM_IHPSG13_1P_512x64_c2_bm_bist = .*\)$$/\1\nmacro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 1.44/' \
+	    $(MACRO_POWER_CONFIG) > $$bad/read_every_shot.toml; \
+	for copy in wrong missing unknown read_every_shot; do \
+	    echo "check-macro-power-bad: $$copy"; \
+	    if cmp -s $$bad/$$copy.toml $(MACRO_POWER_CONFIG); then \
+	        echo "check-macro-power-bad: the $$copy copy equals $(MACRO_POWER_CONFIG)"; exit 1; \
+	    fi; \
+	    if $(MACRO_POWER) --check-config $$bad/$$copy.toml > $$bad/$$copy.log 2>&1; then \
+	        echo "check-macro-power-bad: $$copy passed"; passed="$$passed $$copy"; \
+	    elif grep '^check_macro_power: FAIL' $$bad/$$copy.log; then \
+	        :; \
+	    else \
+	        tail -3 $$bad/$$copy.log; echo "check-macro-power-bad: $$copy failed without the check's verdict"; \
+	        passed="$$passed $$copy"; \
+	    fi; \
+	done; \
+	if [ -n "$$passed" ]; then echo "check-macro-power-bad: FAIL, not caught:$$passed"; exit 1; fi; \
+	echo "check-macro-power-bad: every bad copy failed as it should"
