@@ -6,6 +6,7 @@ export PDK_ROOT ?= /opt/pdk
 
 include tools/tools.mk
 include flow/base.mk
+include flow/releases.mk
 include flow/flow.mk
 include flow/scan.mk
 include scripts/checks.mk
