@@ -481,6 +481,26 @@ def clock_network(design):
     return trees
 
 
+def gated_unit(design, name):
+    """Return the (unit, part) of the first named register behind a clock gate, or None."""
+    queue = deque(design.outputs(name))
+    seen = set()
+    while queue:
+        net = queue.popleft()
+        for sink, _ in sorted(design.sinks.get(net, [])):
+            if sink in seen:
+                continue
+            seen.add(sink)
+            kind = design.kind(sink)
+            if kind == "sequential":
+                owner = named_unit(sink, design.cell(sink))
+                if owner is not None:
+                    return owner
+            elif kind in ("buffer", "inverter", "clock_gate"):
+                queue.extend(design.outputs(sink))
+    return None
+
+
 def clock_path_pin(design, name, pin):
     kind = design.kind(name)
     if kind in ("buffer", "inverter"):
@@ -510,8 +530,9 @@ def endpoint_of(design, name, pin, named):
             raise UnitError(f"output pad {name} drives {port}, which is not in the port table")
         return unit, UNITS[unit][0]
     if name in named and named[name][0].startswith("Clock tree") and not clock_path_pin(design, name, pin):
-        # The select of a clock mux and the enable of a gate belong to the unit that owns the cell
-        owner = named_unit(name, cell)
+        # The select of a clock mux and the enable of a gate belong to the unit that owns the cell,
+        # and the enable of a gate that synthesis added to the unit of the registers it clocks
+        owner = named_unit(name, cell) or gated_unit(design, name)
         if owner is None:
             raise UnitError(f"clock cell {name} takes the data pin {pin} and has no unit by name")
         return owner
