@@ -47,9 +47,11 @@ foreach {name variable fallback} {
 
 # Floorplan: core size
 # Scan flops replace the plain ones after the floorplan, so the core is sized
-# with their area. The allowance covers the clock tree, repair buffers and spares.
+# with their area. The allowance covers the clock tree and its gates, repair
+# buffers, spares and decap: release 2.0's cells grew by 30% from the scan
+# netlist to the routed design (run signoff-9).
 set target_utilization 0.52
-set growth_allowance 0.15
+set growth_allowance 0.30
 set core_aspect 1.0
 set notch_width_fraction 0.55
 set notch_height_fraction 0.30
