@@ -38,6 +38,17 @@ proc extract_wires {spef} {
 extract_wires $layout_dir/eco.spef
 report_scenes "eco: routed"
 
+# Take out the plain fill cells and leave the decap in place
+# remove_fillers would also take the decap, which counts as fill.
+proc remove_fill_cells {} {
+    global fill_cells
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $fill_cells} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+
 # Find the scenes that miss
 proc worst_slacks {} {
     set worst {}
@@ -57,7 +68,7 @@ set round 0
 while {($setup_slack < 0.0 || $hold_slack < 0.0) && $round < $eco_rounds} {
     incr round
     set cells_before [llength [$block getInsts]]
-    remove_fillers
+    remove_fill_cells
     global_route -start_incremental
     if {$setup_slack < 0.0} {
         repair_timing -setup -setup_margin $eco_setup_margin
@@ -82,7 +93,7 @@ while {($setup_slack < 0.0 || $hold_slack < 0.0) && $round < $eco_rounds} {
 # The router cures antennas only up to each limit, so its last cure leaves
 # gates just under it. The repair keeps every ratio a margin below the
 # limit, and the router then mends the changed nets.
-remove_fillers
+remove_fill_cells
 repair_antennas $antenna_diode -ratio_margin $antenna_final_margin
 detailed_placement
 filler_placement $fill_cells

@@ -157,16 +157,24 @@ dict for {supply names} $supply_pads {
     dict set supply_pads $supply [lsort -dictionary $names]
 }
 
+# Take the pads' frame from the released pin list
+# The pads keep the places of release 1.1, so they face that release's core
+# and notch, whatever the present netlist makes of the core.
+lassign $pad_frame_core pad_x0 pad_y0 pad_x1 pad_y1
+lassign $pad_frame_notch pad_notch_x pad_notch_y
+set pad_inner_x [expr {$pad_notch_x - $band_x}]
+set pad_inner_y [expr {$pad_notch_y - $band_y}]
+
 # Map each segment to its pad row and to the stretch that it should face
 set segment_rows [dict create \
-    south [list IO_SOUTH $core_x0 $core_x1 $pad_row_start [expr {$die_width - $pad_row_start}]] \
-    north [list IO_NORTH $core_x0 $inner_x $pad_row_start $notch_x] \
-    north_notch [list IO_NORTH $notch_x [expr {$die_width - $pad_row_start}] \
-        $notch_x [expr {$die_width - $pad_row_start}]] \
-    west [list IO_WEST $core_y0 $core_y1 $pad_row_start [expr {$die_height - $pad_row_start}]] \
-    east [list IO_EAST $core_y0 $inner_y $pad_row_start $notch_y] \
-    east_notch [list IO_EAST $notch_y [expr {$die_height - $pad_row_start}] \
-        $notch_y [expr {$die_height - $pad_row_start}]]]
+    south [list IO_SOUTH $pad_x0 $pad_x1 $pad_row_start [expr {$die_width - $pad_row_start}]] \
+    north [list IO_NORTH $pad_x0 $pad_inner_x $pad_row_start $pad_notch_x] \
+    north_notch [list IO_NORTH $pad_notch_x [expr {$die_width - $pad_row_start}] \
+        $pad_notch_x [expr {$die_width - $pad_row_start}]] \
+    west [list IO_WEST $pad_y0 $pad_y1 $pad_row_start [expr {$die_height - $pad_row_start}]] \
+    east [list IO_EAST $pad_y0 $pad_inner_y $pad_row_start $pad_notch_y] \
+    east_notch [list IO_EAST $pad_notch_y [expr {$die_height - $pad_row_start}] \
+        $pad_notch_y [expr {$die_height - $pad_row_start}]]]
 
 # Place each segment's pads in order, centred on what they face
 set placed 0
