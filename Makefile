@@ -35,14 +35,15 @@ test:
 	scripts/run_checks.sh
 
 # Rebuild the chip to its GDS and sign it off
-# The layout is release 1.0, rebuilt from its commit, with the metal-only
-# change of 1.1. After the sign-off come the checks that it leaves to the
-# project, among them the comparison of every layer below Metal1 with 1.0's
-# GDS and the kit's antenna deck on the whole GDS.
-# The synthesized netlist is the sign-off's reference for the equivalence
-# of the patched netlist. The sign-off command runs first, since the IR drop and port checks read
-# its parasitics and currents. Every step runs, and the target fails at the
-# end if any failed. SIGNOFF_ARGS=--record writes runs/signoff.csv.
+# After the sign-off come the checks that it leaves to the project: the scan
+# shift and reset simulations, the floorplan, the cycle of STATUS bit
+# dropped, the memories' access power, the
+# power grid with every memory at its highest rate, the own measurements and
+# the kit's antenna deck on the whole GDS. The sign-off command runs first,
+# since the IR drop and port checks read its parasitics and currents. Each
+# step reads the layout that the flow built once. Every step runs, and the
+# target fails at the end if any failed. SIGNOFF_ARGS=--record writes
+# runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff: layout $(SYNTH_NETLIST)
@@ -51,9 +52,10 @@ signoff: layout $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(LAYOUT_DIR)/final.v || failed="$$failed xcheck"; \
 	CHECK_DESIGN=$(LAYOUT_DIR)/final.def $(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory dropped-timing || failed="$$failed dropped-timing"; \
+	$(MAKE) --no-print-directory check-macro-power || failed="$$failed check-macro-power"; \
+	$(MAKE) --no-print-directory grid-basis || failed="$$failed grid-basis"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory check-base || failed="$$failed check-base"; \
-	$(MAKE) --no-print-directory base-layers || failed="$$failed base-layers"; \
 	$(MAKE) --no-print-directory antenna-deck || failed="$$failed antenna-deck"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"

@@ -175,8 +175,14 @@ grid-basis:
 	exit $$status
 
 .PHONY: check-macro-power check-macro-power-bad
+# The output also goes to a log, which the tapeout checklist reads; the
+# target keeps the check's exit status.
+MACRO_POWER_LOG ?= build/macro_power/check.log
+
 check-macro-power:
-	@$(MACRO_POWER) --check-config $(MACRO_POWER_CONFIG)
+	@mkdir -p $(dir $(MACRO_POWER_LOG))
+	@$(MACRO_POWER) --check-config $(MACRO_POWER_CONFIG) > $(MACRO_POWER_LOG) 2>&1; \
+	status=$$?; cat $(MACRO_POWER_LOG); exit $$status
 
 # Show that the check fails on copies of the configuration with a wrong
 # entry, a missing one, one for a memory that the design does not have and

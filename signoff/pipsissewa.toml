@@ -7,17 +7,6 @@ synth = "build/synth/pipsissewa.v"
 odb = "build/layout/signoff.odb"
 gds = "build/layout/final.gds"
 
-# Release 1.1 is a metal-only change on release 1.0
-# The start is the sign-off database of 1.0, rebuilt from its release
-# commit with its metal fill. Cells, places, pins, outline and the clock
-# tree stay, and so do TopMetal1, TopMetal2 and their vias, since the new
-# wires keep to Metal1 to Metal5.
-[frozen]
-start = "build/base/build/layout/signoff.odb"
-keep = ["base_layers", "placement", "clock_tree", "pins", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "STATUS bit dropped is added on spare cells of release 1.0 by a change of metal and via layers only"
-
 # Pad Liberty per corner
 [[corner]]
 name = "slow_1p08V_125C"
@@ -41,7 +30,16 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# Power over fields 2 and 3 of the workload, where every SRAM is in steady use
+# Coefficient commits against fields in use, sets that alternate, and
+# commits during stalls, from the interface specification's Staging and
+# commit
+[[extra_bench]]
+top = "coefficient_tb"
+files = ["tb/coefficient_tb.sv"]
+plusargs = ["+test=commit +seed=1", "+test=sets +seed=2", "+test=stalls +seed=3"]
+
+# Power over fields 2 and 3 of the workload, where the FIFO and the shot
+# queue are in steady use
 [power]
 workload = "test=workload"
 from_ns = "power_from_ns"
@@ -50,10 +48,12 @@ to_ns = "power_to_ns"
 # pins' duties, well under the access rate. Each instance gets the rest of
 # its access energy at the window's rates: the typical corner's read and
 # write energy times the accesses counted in fields 2 and 3, less what the
-# analysis already gives (the plan, Peak workload).
+# analysis already gives (the plan, Peak workload). The coefficient
+# memories are read once a field, which adds under 0.005 mW, so they get
+# no entry. scripts/power_breakdown.py --check-config holds these entries
+# to a run.
 macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 0.99
 macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 1.62
-macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 1.44
 
 # Modes
 [[mode]]
