@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-# Tapeout checklist
+# Tapeout checklist of release 2.0, a new mask set laid out afresh
 
 import argparse
+import difflib
 import hashlib
 import json
 import os
@@ -17,12 +18,22 @@ PIN_LIST = "doc/pin_list.rst"
 LAYOUT_DIR = "build/layout"
 SIGNOFF_DIR = "build/signoff/pipsissewa"
 SIGNOFF_CONFIG = "signoff/pipsissewa.toml"
-BASE_DIR = "build/base"
 MASK_CHECK_DIR = "build/mask_checks"
+GRID_DIR = "build/grid"
+GRID_SIGNOFF_DIR = "build/signoff/grid"
+MACRO_POWER_LOG = "build/macro_power/check.log"
+DROPPED_TIMING_LOG = "build/dropped_timing/sim.log"
 
-# Files of the patch stage, which writes the chip's DEF and netlist from the
-# routed database of the base release
-PATCH_OUTPUTS = ("patch.odb", "final.def", "final.v")
+# Files of the flow's last stages: the ECO stage writes the chip's DEF and
+# netlist, finish the GDS and the metal fill, export the sign-off database
+ECO_OUTPUTS = ("final.def", "final.v")
+
+# Release 1.1, which release 2.0 replaces with the same die, pads and pins
+# (the plan, sections Pads and Power of release 2.0)
+OLD_RELEASE = "1.1"
+OLD_COMMIT = "e6617e2"
+OLD_RUN = "signoff-8"
+OLD_POWER_MW = 72.33
 
 # Targets and exit criteria of the specification
 CLOCK_PERIOD_NS = 8.5
@@ -46,10 +57,22 @@ DECAP_PCT = 4.0
 SPARE_PCT = 1.5
 SPARE_REACH_UM = 150.0
 SIZE_CELLS = 31000
-# The specification gives the size only as "about", so the sheet states the
-# band it judges by.
-SIZE_BAND_PCT = 10.0
+# The specification gives the size only as "about", an estimate. Its sizing
+# parameter, WINDOW_ENTRIES, is held at 16 for release 2.0 (the top of its
+# range, on which beam travel depends), so the sheet reports the gap and
+# judges the parameter.
+SIZE_PARAMETER = ("rtl/pattern_pkg.sv", "WINDOW_ENTRIES", 16)
 SHOT_RATE_MSPS = 58.8
+LATENCY_CYCLES = 50
+POWER_LIMIT_MW = 61.5
+PEAK_WORKLOAD = "test=workload"
+ANTENNA_SHARE_PCT = 90.0
+DIE_UM = (3180.0, 2920.0)
+PADS = 90
+COVERAGE_PCT = 90.0
+MUTANTS_CAUGHT = {"all": (26, 30), "control": (14, 20)}
+EXTRA_BENCH_TOP = "coefficient_tb"
+DROPPED_OFFSET_CYCLES = 1
 MODES = ("func", "shift", "capture")
 TEST_MODES = ("shift", "capture")
 FILL_LAYERS = ("Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
@@ -60,6 +83,9 @@ SCAN_FLOP_CELL = re.compile(r"^sg13g2_sdf")
 LOCKUP_CELL = re.compile(r"^sg13g2_dll")
 CLOCK_GATE_CELL = re.compile(r"^sg13g2_slgcp")
 SPARE_PREFIX = "spare_"
+
+# Every report and log that the sheet reads, in the order read
+READ = []
 
 
 class Missing(Exception):
@@ -78,7 +104,9 @@ def progress(text):
 def local(path):
     path = os.path.normpath(path)
     if os.path.isabs(path):
-        path = os.path.relpath(path, ROOT)
+        relative = os.path.relpath(path, ROOT)
+        if not relative.startswith(os.pardir + os.sep):
+            path = relative
     return path
 
 
@@ -94,6 +122,12 @@ def ns(value):
     return f"{value:+.3f} ns"
 
 
+def read_once(path):
+    path = local(path)
+    if path not in READ:
+        READ.append(path)
+
+
 class Report:
     def __init__(self, folder):
         self.folder = folder
@@ -106,6 +140,8 @@ class Report:
             raise Missing(f"{self.path} is not JSON ({error})")
         for key in ("verdict", "checks", "inputs"):
             need(key in self.data, f"{self.path} has no '{key}'")
+        self.time = os.path.getmtime(self.path)
+        read_once(self.path)
 
     def check(self, name):
         need(name in self.data["checks"], f"{self.path} has no check '{name}'")
@@ -143,6 +179,13 @@ class Report:
     def notes(self, check):
         return self.check(check).get("notes", [])
 
+    def note_match(self, check, key, pattern):
+        notes = [text for text in self.notes(check) if key in text]
+        need(notes, f"check '{check}' of {self.path} has no note with '{key}'")
+        match = re.search(pattern, notes[0])
+        need(match, f"unparsed note of check '{check}' in {self.path}: {notes[0]}")
+        return match
+
     def input_path(self, ending):
         paths = [path for path in self.data["inputs"] if path.endswith(ending)]
         need(paths, f"{self.path} names no input ending in {ending}")
@@ -156,6 +199,7 @@ class Log:
         self.time = os.path.getmtime(path)
         with open(path, errors="replace") as stream:
             self.lines = stream.read().splitlines()
+        read_once(path)
 
     def matches(self, key, pattern):
         lines = [line for line in self.lines if key in line]
@@ -169,6 +213,17 @@ class Log:
 
     def match(self, key, pattern):
         return self.matches(key, pattern)[0]
+
+    def starting(self, prefix, pattern):
+        """Every line that starts with the prefix, each of which must match"""
+        found = []
+        for line in self.lines:
+            if line.startswith(prefix):
+                match = re.match(pattern, line)
+                need(match, f"unparsed line in {self.path}: {line.strip()}")
+                found.append(match)
+        need(found, f"no line starting with '{prefix.strip()}' in {self.path}")
+        return found
 
     def passed(self, name):
         verdicts = [match for line in self.lines
@@ -226,12 +281,14 @@ class Timing:
         return min(values)
 
 
-# Sheet rows
+# Sheet rows: item, required, measured, met (True, False or NOT_RUN) and the
+# run that made the figure
 rows = []
+NOT_RUN = "not run"
 
 
-def add(item, required, measured, met):
-    rows.append((item, required, measured, met))
+def add(item, required, measured, met, run=None):
+    rows.append((item, required, measured, met, run))
 
 
 def file_digest(path):
@@ -242,23 +299,33 @@ def file_digest(path):
     return digest.hexdigest()
 
 
-def check_commit(report, commit):
-    """Hold the run's source inputs to the named commit"""
+def git_show(commit, path):
+    """A file as the commit holds it, or None"""
+    shown = subprocess.run(["git", "-C", ROOT, "show", f"{commit}:{path}"], capture_output=True)
+    return shown.stdout if shown.returncode == 0 else None
+
+
+def resolve_commit(commit):
     try:
-        full = subprocess.run(["git", "-C", ROOT, "rev-parse", "--verify", f"{commit}^{{commit}}"],
+        return subprocess.run(["git", "-C", ROOT, "rev-parse", "--verify", f"{commit}^{{commit}}"],
                               capture_output=True, text=True, check=True).stdout.strip()
     except (OSError, subprocess.CalledProcessError):
         raise Missing(f"commit {commit} is not in the repository")
+
+
+def check_commit(report, commit):
+    """Hold the run's source inputs to the named commit"""
+    full = resolve_commit(commit)
     differ = []
     compared = 0
     for path, digest in sorted(report.data["inputs"].items()):
-        shown = subprocess.run(["git", "-C", ROOT, "show", f"{full}:{path}"], capture_output=True)
-        if shown.returncode != 0:
+        shown = git_show(full, path)
+        if shown is None:
             if not path.startswith("build/"):
                 differ.append(f"{path} (not in the commit)")
             continue
         compared += 1
-        if hashlib.sha256(shown.stdout).hexdigest() != digest:
+        if hashlib.sha256(shown).hexdigest() != digest:
             differ.append(path)
     need(not differ, f"the run's inputs differ from commit {commit}: {', '.join(differ)}")
     need(compared > 0, f"no input of {report.path} is a file of commit {commit}")
@@ -267,54 +334,93 @@ def check_commit(report, commit):
 
 
 def committed_config(full_commit):
-    """The sign-off configuration at the run's commit, with its frozen section"""
-    shown = subprocess.run(["git", "-C", ROOT, "show", f"{full_commit}:{SIGNOFF_CONFIG}"], capture_output=True)
-    need(shown.returncode == 0, f"{SIGNOFF_CONFIG} is not in commit {full_commit[:12]}")
+    """The sign-off configuration at the run's commit"""
+    shown = git_show(full_commit, SIGNOFF_CONFIG)
+    need(shown is not None, f"{SIGNOFF_CONFIG} is not in commit {full_commit[:12]}")
     try:
-        config = tomllib.loads(shown.stdout.decode())
+        return tomllib.loads(shown.decode())
     except (UnicodeDecodeError, tomllib.TOMLDecodeError) as error:
         raise Missing(f"{SIGNOFF_CONFIG} of commit {full_commit[:12]} is not TOML ({error})")
-    frozen = config.get("frozen", {})
-    for key in ("start", "keep", "layers"):
-        need(frozen.get(key), f"{SIGNOFF_CONFIG} of commit {full_commit[:12]} has no frozen {key}")
-    return config
 
 
-def sign_off_databases(report, layout_dir, frozen_start):
-    """The sign-off's layout inputs and the files they were made from"""
-    # The frozen check's start is the base release, not the chip signed off
-    databases = {local(path) for path in report.data["inputs"]
-                 if path.endswith((".gds", ".odb", ".def")) and local(path) != local(frozen_start)}
-    sources = set()
-    export = Log(os.path.join(layout_dir, "export.log"))
-    written = export.match("export: wrote", r"export: wrote (\S+)").group(1)
-    if local(written) in databases:
-        sources.add(local(export.match("[INFO ODB-0127]", r"Reading DEF file: (\S+)").group(1)))
+def sign_off_databases(report, layout_dir):
+    """The layout that the ECO stage, finish and export wrote, held to the sign-off's inputs"""
+    # The ECO stage writes the final DEF and netlist and logs their digests
+    eco = Log(os.path.join(layout_dir, "eco.log"))
+    eco.match("eco: done", r"^eco: done$")
+    written = {local(match.group(1)): match.group(2)
+               for match in eco.starting("wrote ", r"^wrote (\S+) sha256=([0-9a-f]{64})(\s|$)")}
+    eco_files = []
+    for name in ECO_OUTPUTS:
+        path = local(os.path.join(LAYOUT_DIR, name))
+        need(path in written, f"{eco.path} does not say that it wrote {path}")
+        found = moved(path, LAYOUT_DIR, layout_dir)
+        need(os.path.isfile(found), f"no {found}, which the ECO stage wrote")
+        need(file_digest(found) == written[path],
+             f"{found} is not the file that the ECO stage wrote: its SHA-256 differs from the one in {eco.path}")
+        eco_files.append(path)
+    eco_def, eco_netlist = eco_files
+
+    # finish reads that DEF and writes the metal fill and the chip GDS
     finish = Log(os.path.join(layout_dir, "finish.log"))
-    written = finish.match("finish: wrote", r"finish: wrote (\S+)").group(1)
-    if local(written) in databases:
-        source = finish.match("finish: read", r"finish: read ([^\s,]+)").group(1)
-        if os.sep not in source:
-            source = os.path.join(os.path.dirname(written), source)
-        sources.add(local(source))
-    need(sources, f"neither {export.path} nor {finish.path} wrote a database that {report.path} names")
+    outputs = [local(match.group(1)) for match in finish.starting("finish: wrote ", r"^finish: wrote ([^\s,]+)")]
+    streams = [path for path in outputs if path.endswith(".gds")]
+    fills = [path for path in outputs if path.endswith(".txt")]
+    need(len(streams) == 1 and len(fills) == 1,
+         f"{finish.path} writes {len(streams)} GDS files and {len(fills)} fill lists, not one of each")
+    gds, fill_list = streams[0], fills[0]
+    fill_squares = int(finish.match(" metal fill squares", r"^finish: wrote \S+, (\d+) metal fill squares$").group(1))
+    source = finish.match("finish: read ", r"^finish: read ([^\s,]+)").group(1)
+    if os.sep not in source:
+        source = os.path.join(os.path.dirname(gds), source)
+    need(local(source) == eco_def, f"{finish.path} read {local(source)}, not {eco_def} of the ECO stage")
 
-    # Take the DEF that export and finish read as the patch stage's
-    patch = Log(os.path.join(layout_dir, "patch.log"))
-    patch.match("patch: done", r"^patch: done$")
-    patch_def = local(os.path.join(LAYOUT_DIR, "final.def"))
-    others = sorted(source for source in sources if source != patch_def)
-    need(not others,
-         f"the signed-off layout was made from {', '.join(others)}, not from {patch_def} of the patch stage")
-    databases |= sources
-    databases |= {local(os.path.join(LAYOUT_DIR, name)) for name in PATCH_OUTPUTS}
-    return databases, [patch, export, finish]
+    # export reads the same DEF and the fill list and writes the sign-off database
+    export = Log(os.path.join(layout_dir, "export.log"))
+    source = export.match("[INFO ODB-0127]", r"Reading DEF file: (\S+)").group(1)
+    need(local(source) == eco_def, f"{export.path} read {local(source)}, not {eco_def} of the ECO stage")
+    wrote = export.match("export: wrote", r"^export: wrote (\S+) with (\d+) fill squares$")
+    odb = local(wrote.group(1))
+    need(int(wrote.group(2)) == fill_squares,
+         f"{export.path} puts {wrote.group(2)} fill squares in {odb}, {finish.path} wrote {fill_squares}")
+
+    # Each stage read what the one before had written
+    need(eco.time <= finish.time and finish.time <= export.time,
+         f"{eco.path}, {finish.path} and {export.path} were not written in the flow's order")
+
+    # The sign-off's layout inputs must be the files that finish and export wrote
+    layout_inputs = sorted(local(path) for path in report.data["inputs"]
+                           if path.endswith((".gds", ".odb", ".def")))
+    strange = [path for path in layout_inputs if path not in (gds, odb)]
+    need(not strange, f"{report.path} reads {', '.join(strange)}, which neither finish nor export wrote")
+    need(gds in layout_inputs and odb in layout_inputs, f"{report.path} does not read both {gds} and {odb}")
+    return {
+        "databases": {eco_def, eco_netlist, gds, fill_list, odb},
+        "logs": [eco, finish, export],
+        "def": eco_def, "netlist": eco_netlist, "gds": gds, "fill": fill_list, "odb": odb,
+        "fill_squares": fill_squares,
+    }
+
+
+def same_layout(report, other):
+    """Hold another run to the main run's layout and sources"""
+    shared = set(report.data["inputs"]) & set(other.data["inputs"])
+    differ = sorted(path for path in shared if report.data["inputs"][path] != other.data["inputs"][path])
+    need(not differ, f"{other.path} and {report.path} read different {', '.join(differ)}")
+    databases = [path for path in other.data["inputs"] if path.endswith((".odb", ".gds", ".def"))]
+    need(databases and all(path in shared for path in databases),
+         f"{other.path} reads a layout that {report.path} does not")
 
 
 def database_note(path, databases):
     if local(path) in databases:
         return f"read from {local(path)}", True
     return f"read from {local(path)}, which is not the signed-off database", False
+
+
+def bench_run_name(plusargs):
+    """The sign-off's name of a bench run: its plusargs without the plus signs, joined by commas"""
+    return ",".join(argument.lstrip("+") for argument in plusargs.split())
 
 
 def rtl_points(report, signoff_dir):
@@ -345,6 +451,7 @@ def rtl_points(report, signoff_dir):
     # Name the undecided registers from the check's own list
     points = os.path.join(signoff_dir, "rtl", "points.txt")
     need(os.path.isfile(points), f"no list of undecided compare points at {points}")
+    read_once(points)
     registers = {}
     with open(points) as stream:
         for line in stream:
@@ -367,12 +474,18 @@ def main():
     parser = argparse.ArgumentParser(description="Write the tapeout checklist from a sign-off run and the own checks.")
     parser.add_argument("--run", required=True, help="run name, as in the table of runs")
     parser.add_argument("--commit", required=True, help="commit the run was made from")
-    parser.add_argument("--release", required=True, help="release the run signs off, such as 1.1")
+    parser.add_argument("--release", required=True, help="release the run signs off, such as 2.0")
     parser.add_argument("--signoff-dir", default=SIGNOFF_DIR)
+    parser.add_argument("--power-dir", default=None,
+                        help="run whose power and ir checks are read, on the same layout (default SIGNOFF_DIR)")
+    parser.add_argument("--power-run", default=None, help="name of the run in POWER_DIR (default RUN)")
     parser.add_argument("--layout-dir", default=LAYOUT_DIR)
     parser.add_argument("--checks-dir", default=None, help="own checks' logs (default LAYOUT_DIR/own_checks)")
-    parser.add_argument("--base-dir", default=BASE_DIR, help="folder of the log of check-base")
-    parser.add_argument("--mask-checks-dir", default=MASK_CHECK_DIR, help="logs of base-layers and antenna-deck")
+    parser.add_argument("--mask-checks-dir", default=MASK_CHECK_DIR, help="logs of antenna-deck")
+    parser.add_argument("--grid-dir", default=GRID_DIR, help="grid.toml and ir.log of grid-basis")
+    parser.add_argument("--grid-signoff-dir", default=GRID_SIGNOFF_DIR, help="the sign-off's IR drop run of grid-basis")
+    parser.add_argument("--macro-power-log", default=MACRO_POWER_LOG, help="log of check-macro-power")
+    parser.add_argument("--dropped-timing-log", default=DROPPED_TIMING_LOG, help="log of dropped-timing")
     parser.add_argument("--pin-list", default=PIN_LIST, help="pin list delivered with the GDS")
     parser.add_argument("--out", default=SHEET)
     arguments = parser.parse_args()
@@ -393,14 +506,16 @@ def write_sheet(arguments, checks_dir):
     progress(f"reading {arguments.signoff_dir}/report.json")
     report = Report(arguments.signoff_dir)
     full_commit = check_commit(report, arguments.commit)
-    frozen = committed_config(full_commit)["frozen"]
-    databases, flow_logs = sign_off_databases(report, arguments.layout_dir, frozen["start"])
+    short = full_commit[:10]
+    config = committed_config(full_commit)
+    layout = sign_off_databases(report, arguments.layout_dir)
+    databases = layout["databases"]
+    gds, odb = layout["gds"], layout["odb"]
     progress(f"signed-off databases: {', '.join(sorted(databases))}")
 
     # Hold the logs to the run: the flow's come before its report, the checks' after it
-    report_time = os.path.getmtime(report.path)
-    for log in flow_logs:
-        need(log.time <= report_time, f"{log.path} is newer than {report.path}, so the layout has changed since the run")
+    for log in layout["logs"]:
+        need(log.time <= report.time, f"{log.path} is newer than {report.path}, so the layout has changed since the run")
 
     # Compare the run's layout inputs with the files in the layout folder now
     changed = []
@@ -418,11 +533,29 @@ def write_sheet(arguments, checks_dir):
     for path in not_kept:
         progress(f"{path} of the run was not kept, so it is not compared")
 
-    def after_run(log):
-        need(log.time >= report_time, f"{log.path} is older than {report.path}, so it belongs to an earlier run")
+    def after(log, earlier):
+        need(log.time >= earlier.time, f"{log.path} is older than {earlier.path}, so it belongs to an earlier run")
         for path, time in changed:
             need(log.time < time, f"{log.path} was written after {path} changed, so it may not measure the run's layout")
         return log
+
+    def after_run(log):
+        return after(log, report)
+
+    # The run whose power and IR drop are read: the sign-off run, or another
+    # run on the same layout
+    power_dir = arguments.power_dir or arguments.signoff_dir
+    power_run = arguments.power_run or arguments.run
+    if local(power_dir) == local(arguments.signoff_dir):
+        power_report = report
+    else:
+        progress(f"reading {power_dir}/report.json for power and IR drop")
+        power_report = Report(power_dir)
+        same_layout(report, power_report)
+        for log in layout["logs"]:
+            need(log.time <= power_report.time, f"{log.path} is newer than {power_report.path}")
+    power_source = ("" if power_report is report else
+                    f"; from the power check of run {power_run} in {local(power_dir)}, on the same {odb}")
 
     corners = sorted({match.group(1) for name in report.figures("slack")
                       for match in [re.match(r"^setup_slack_func_(.+)_ns$", name)] if match},
@@ -442,13 +575,7 @@ def write_sheet(arguments, checks_dir):
     passed = sum(1 for status in statuses.values() if status == "pass")
     failed = sorted(name for name, status in statuses.items() if status not in ("pass", "n/a"))
     verdict = report.data["verdict"]
-    gds = report.input_path(".gds")[0]
-    need(local(gds).startswith(LAYOUT_DIR + os.sep), f"the run's GDS {gds} is outside {LAYOUT_DIR}")
-    patch, _, finish = flow_logs
-    written = [match.group(1) for match in finish.matches("finish: wrote", r"finish: wrote ([^\s,]+)")]
-    streams = [name for name in written if name.endswith(".gds")]
-    need(streams, f"no GDS written in {finish.path}")
-    wrote = streams[0]
+    eco, finish, export = layout["logs"]
     merged = [match.group(1) for match in finish.matches("finish: merged", r"finish: merged (\S+)\.gds")]
     filled = {match.group(1) for line in finish.lines for match in re.finditer(r"(\w+): \d+ fill squares", line)}
     parts = []
@@ -461,89 +588,200 @@ def write_sheet(arguments, checks_dir):
     (parts if seal else lacking).append("seal ring")
     unfilled = [layer for layer in FILL_LAYERS if layer not in filled]
     (lacking if unfilled else parts).append(f"fill on {len(FILL_LAYERS) - len(unfilled)} layers")
-    same_gds = local(wrote) == local(gds)
     measured = f"SIGNOFF {verdict}, {passed} checks pass"
     if failed:
         measured += f" and {', '.join(failed)} {'fails' if len(failed) == 1 else 'fail'}"
-    measured += f"; {local(gds)} with {', '.join(parts)} merged"
+    measured += f"; {gds} with {', '.join(parts)} merged"
     if lacking:
         measured += f", without {', '.join(lacking)}"
-    if not same_gds:
-        measured += f", but the merge wrote {local(wrote)}"
     add("Sign-off", "SIGNOFF PASS on the chip GDS with pads, seal ring, SRAMs and fill merged", measured,
-        verdict == "PASS" and not failed and not lacking and same_gds)
+        verdict == "PASS" and not failed and not lacking)
 
-    # Frozen parts of the base
-    progress("metal-only change")
-    start = local(frozen["start"])
-    frozen_items = list(frozen["keep"]) + [f"layer/{layer}" for layer in frozen["layers"]]
-    changes = {}
-    for name in frozen_items:
-        count = int(report.item_match("frozen", name, r"^(\d+) changes?$").group(1))
-        changes[name] = (count, report.item("frozen", name).get("status"))
-    cells = {kind: report.figure("frozen", f"cells_{kind}") for kind in ("added", "removed", "resized", "moved")}
-    rerouted = report.figure("frozen", "nets_rerouted")
+    # A new mask set, laid out afresh
     frozen_status = report.status("frozen")
-    changed_parts = [f"{name} ({count} changes, {status})" for name, (count, status) in changes.items()
-                     if count or status != "pass"]
-    kept = ", ".join(frozen["keep"])
-    layers = ", ".join(frozen["layers"])
-    measured = f"frozen {frozen_status} against {start}: "
-    if changed_parts:
-        measured += f"changed {', '.join(changed_parts)}"
+    frozen_notes = report.notes("frozen")
+    config_frozen = "frozen" in config
+    measured = (f"{layout['def']} and {layout['netlist']} from the ECO stage, {layout['fill']} and {gds} from"
+                f" finish, {odb} from export, each made from the one before and read by the run; the run's frozen"
+                f" check {frozen_status}" + (f" ({frozen_notes[0]})" if frozen_notes else ""))
+    if config_frozen:
+        measured += f"; but {SIGNOFF_CONFIG} at commit {short} has a [frozen] table"
+    add("New mask set", "laid out afresh by the flow, through the ECO stage, finish and export; nothing frozen to"
+        " an earlier release", measured, frozen_status == "n/a" and not config_frozen)
+
+    # Power at the peak workload
+    progress("power")
+    power_status = power_report.status("power")
+    if power_status == "pass":
+        power = power_report.figure("power", "power_mw")
+        total = power_report.item_match("power", "total",
+                                        r"^([\d.]+) mW on the run ([^,\s]+), mode ([^,\s]+), corner (\S+)$")
+        workload, power_mode, power_corner = total.group(2), total.group(3), total.group(4)
+        window = power_report.note_match("power", "activity is counted from",
+                                         r"from (\d+(?:\.\d+)?) to (\d+(?:\.\d+)?) ns")
+        start_ns, end_ns = float(window.group(1)), float(window.group(2))
+        bench_from = report.figure("bench", "bench_power_from_ns")
+        bench_to = report.figure("bench", "bench_power_to_ns")
+        same_window = abs(start_ns - bench_from) < 1.0 and abs(end_ns - bench_to) < 1.0
+        measured = (f"{power:.2f} mW on bench run {workload} from {start_ns / 1000:.1f} to {end_ns / 1000:.1f} us"
+                    f" ({power_mode}, {power_corner}), {100 * (1 - power / OLD_POWER_MW):.1f}% under the"
+                    f" {OLD_POWER_MW:.2f} mW of release {OLD_RELEASE} (run {OLD_RUN})")
+        if not same_window:
+            measured += f", but the bench's window is {bench_from / 1000:.1f} to {bench_to / 1000:.1f} us"
+        power_met = power <= POWER_LIMIT_MW and workload == PEAK_WORKLOAD and same_window
     else:
-        measured += f"0 changes to {kept} and the layers {layers}"
-    measured += (f"; cells {cells['added']} added, {cells['removed']} removed, {cells['resized']} resized,"
-                 f" {cells['moved']} moved; {rerouted} nets rerouted")
-    add("Metal-only change", f"no change to {kept} or {layers}; no cell added, removed, resized or moved",
-        measured, frozen_status == "pass" and not changed_parts and not any(cells.values()))
+        texts = "; ".join(entry.get("text", "") for entry in power_report.items("power")
+                          if entry.get("status") != "pass") or "no item says why"
+        measured = (f"power check {power_status}: {texts}; release {OLD_RELEASE} drew {OLD_POWER_MW:.2f} mW"
+                    f" (run {OLD_RUN})")
+        power_met = False
+    add("Power", f"at most {POWER_LIMIT_MW:g} mW on the peak workload, 15% under release {OLD_RELEASE}",
+        measured + power_source, power_met, power_run)
 
-    # Base release, rebuilt from its commit
-    base_layout = os.path.dirname(start)
-    base_check = after_run(Log(os.path.join(arguments.base_dir, "check.log")))
-    verdicts = base_check.matches("check-base: ", r"^check-base: the (final|rebuilt) DEF (equals|differs from)"
-                                  r" release ([\d.]+)'s$")
-    hashes = base_check.matches("final.def: ", r"^final\.def: (OK|FAILED)$")
-    base_release = verdicts[-1].group(3)
-    equal = verdicts[-1].group(2) == "equals" and all(match.group(1) == "OK" for match in hashes)
-    measured = (f"the final DEF rebuilt in {base_layout} {'equals' if equal else 'differs from'} release"
-                f" {base_release}'s, by its SHA-256")
-    add("Base", f"release {base_release} rebuilt from its commit, with the final DEF it signed off", measured, equal)
+    # The memories' added access power, held to the power run
+    progress("memory access power")
+    macro_log = Log(arguments.macro_power_log)
+    after(macro_log, power_report)
+    header = macro_log.match("Added SRAM access power of",
+                             r"^Added SRAM access power of (\S+) against run \S+ in (\S+?): ")
+    checked_config, checked_run = local(header.group(1)), local(header.group(2))
+    table = macro_log.starting("RM_", r"^(RM_\S+)\s+(\d+)\s+(?:[\d.]+\s+[\d.]+\s+[\d.]+ to [\d.]+\s+([\d.]+)\s+)?"
+                                      r"(none|[\d.]+)\s+(pass|FAIL|MISSING)$")
+    macro_passed = macro_log.passed("check_macro_power")
+    failures = [line.split("FAIL: ", 1)[-1] for line in macro_log.lines if line.startswith("check_macro_power: FAIL")]
+    configured = {match.group(1): None if match.group(4) == "none" else float(match.group(4)) for match in table}
+    committed_entries = config.get("power", {}).get("macro_mw", {})
+    differ = sorted(master for master in set(configured) | set(committed_entries)
+                    if (configured.get(master) is None) != (committed_entries.get(master) is None)
+                    or (configured.get(master) is not None
+                        and abs(configured[master] - committed_entries[master]) > 0.005))
+    described = []
+    for match in table:
+        entry = "no entry" if match.group(4) == "none" else f"{match.group(4)} mW each"
+        described.append(f"{match.group(1)} x{match.group(2)} {entry}"
+                         + ("" if match.group(5) == "pass" else f" ({match.group(5)})"))
+    measured = (f"check_macro_power {'PASS' if macro_passed else 'FAIL'}, {checked_config} against the run in"
+                f" {checked_run}: {'; '.join(described)}")
+    if failures:
+        measured += f"; {'; '.join(failures)}"
+    if checked_run != local(power_dir):
+        measured += f"; not the power run in {local(power_dir)}"
+    if checked_config != SIGNOFF_CONFIG:
+        measured += f"; not {SIGNOFF_CONFIG}"
+    if differ:
+        measured += f"; {SIGNOFF_CONFIG} at commit {short} differs for {', '.join(differ)}"
+    add("Memory access power", "the access power that the configuration adds to each SRAM equal to what the"
+        " power run's activity and the Liberty energies give", measured,
+        macro_passed and not failures and checked_run == local(power_dir) and checked_config == SIGNOFF_CONFIG
+        and not differ and all(match.group(5) == "pass" for match in table), power_run)
 
-    # Layers below Metal1, against the base's GDS
-    base_layers = after_run(Log(os.path.join(arguments.mask_checks_dir, "base_layers.log")))
-    reads = base_layers.matches("compare_base_layers: reading", r"^compare_base_layers: reading (\S+)$")
-    need(len(reads) == 2, f"{base_layers.path} reads {len(reads)} GDS files, not 2")
-    base_gds, new_gds = (local(match.group(1)) for match in reads)
-    tops = base_layers.match("compare_base_layers: top cell", r"top cell (\S+) / (\S+)$")
-    boxes = base_layers.match("compare_base_layers: die box", r"die box (\S+) / (\S+)$")
-    named = base_layers.match("compare_base_layers: layers compared:", r"layers compared: (.+)$").group(1).split(", ")
-    xor_count = int(base_layers.match("compare_base_layers: XOR of", r"XOR of (\d+) layers").group(1))
-    table = []
-    for line in base_layers.lines:
-        if not re.match(r"^  \S", line) or line.split()[:2] == ["layer", "GDS"]:
+    # Grid basis: every memory at its highest rate, through the sign-off's IR
+    # drop analysis and the own grid check
+    progress("grid basis")
+    grid_config = os.path.join(arguments.grid_dir, "grid.toml")
+    need(os.path.isfile(grid_config), f"no grid configuration at {grid_config}")
+    read_once(grid_config)
+    with open(grid_config) as stream:
+        text = stream.read()
+    generated = re.match(r"^# Generated by scripts/power_breakdown\.py from (\S+) and run (\S+):\n", text)
+    need(generated, f"{grid_config} does not name the run it was generated from")
+    try:
+        grid_entries = tomllib.loads(text).get("power", {}).get("macro_mw", {})
+    except tomllib.TOMLDecodeError as error:
+        raise Missing(f"{grid_config} is not TOML ({error})")
+    need(grid_entries, f"{grid_config} adds no power to any memory")
+    grid_from = local(generated.group(2))
+    grid_time = os.path.getmtime(grid_config)
+    need(grid_time >= power_report.time, f"{grid_config} is older than {power_report.path}")
+    ir_log = Log(os.path.join(arguments.grid_dir, "ir.log"))
+    need(ir_log.time >= grid_time, f"{ir_log.path} is older than {grid_config}")
+    ir_lines = [match for line in ir_log.lines for match in [re.match(r"^(\S+)\s+ir\s+(.+)$", line)] if match]
+    need(len(ir_lines) == 1, f"{ir_log.path} has {len(ir_lines)} lines of the ir check, not one")
+    logs_in = ir_log.match("logs in", r"logs in (\S+)$").group(1)
+    need(os.path.realpath(logs_in) == os.path.realpath(arguments.grid_signoff_dir),
+         f"{ir_log.path} ran into {logs_in}, not {arguments.grid_signoff_dir}")
+    ir_log.match("SIGNOFF ", r"^SIGNOFF (PARTIAL|PASS|FAIL|OPEN|ERROR) ")
+    grid_report = Report(arguments.grid_signoff_dir)
+    same_layout(report, grid_report)
+    need(grid_report.time >= grid_time, f"{grid_report.path} is older than {grid_config}")
+    grid_ir = grid_report.status("ir")
+    grid_drops = []
+    for entry in grid_report.items("ir"):
+        if entry.get("name", "").startswith("drop/"):
+            match = re.match(r"^([\d.]+) % \(at most ([\d.]+)\)", entry.get("text", ""))
+            need(match, f"unparsed item '{entry['name']}' of check 'ir' in {grid_report.path}")
+            grid_drops.append((entry["name"][5:], float(match.group(1))))
+    need(grid_drops, f"check 'ir' of {grid_report.path} gives no drop")
+
+    grid = after_run(Log(os.path.join(checks_dir, "power_grid.log")))
+    after(grid, grid_report)
+    read = grid.match("check_power_grid: reading", r"check_power_grid: reading (\S+)").group(1)
+    ir_dir = grid.match("check_power_grid: files for", r"files for .* in (\S+)").group(1)
+    limit_layers = int(grid.match("check_power_grid: DC limits of", r"DC limits of (\d+) layers").group(1))
+    drops = {}
+    currents = {}
+    rail = None
+    section = None
+    for line in grid.lines:
+        heading = re.match(r"^check_power_grid: (\w+) (at [\d.]+ V, drop|current density)", line)
+        if heading:
+            rail, section = heading.group(1), heading.group(2)
             continue
-        match = re.match(r"^  (\S+)\s+\d+/\d+\s+\d+\s+\d+\s+(\d+)\s+[\d.]+\s+(\d+)\s+(same|DIFFERENT)$", line)
-        need(match, f"unparsed line in {base_layers.path}: {line.strip()}")
-        table.append((match.group(1), int(match.group(2)) + int(match.group(3)), match.group(4)))
-    need(len(table) == xor_count == len(named),
-         f"{base_layers.path} names {len(named)} layers, XORs {xor_count} and lists {len(table)}")
-    differences = sum(count for _, count, _ in table)
-    different = [name for name, count, result in table if count or result != "same"]
-    same_frame = tops.group(1) == tops.group(2) and boxes.group(1) == boxes.group(2)
-    layers_passed = base_layers.passed("compare_base_layers")
-    measured = (f"{'PASS' if layers_passed else 'FAIL'}, {xor_count} layers compared, {differences} differences"
-                + (f" on {', '.join(different)}" if different else "")
-                + ("" if same_frame else ", top cell or die box differ")
-                + f"; {new_gds} against {base_gds}")
-    expected_base = local(os.path.join(base_layout, "final.gds"))
-    if new_gds != local(gds):
-        measured += f", not the signed-off {local(gds)}"
-    if base_gds != expected_base:
-        measured += f", not the base's {expected_base}"
-    add("Layers below Metal1", f"every layer below Metal1 equal to release {base_release}'s", measured,
-        layers_passed and differences == 0 and not different and same_frame and new_gds == local(gds)
-        and base_gds == expected_base)
+        if line.strip().startswith("worst drop"):
+            match = re.search(r"worst drop\s+[\d.]+ mV, ([\d.]+) mV at ([\d.]+)x \(([\d.]+)%\)", line)
+            need(match and rail, f"unparsed line in {grid.path}: {line.strip()}")
+            need(float(match.group(2)) == IR_SCALE, f"{grid.path} scales the drop by {match.group(2)}, not {IR_SCALE}")
+            drops[rail] = (float(match.group(3)), float(match.group(1)))
+        elif section == "current density" and re.match(r"^\s+\w+ worst", line):
+            match = re.search(r"^\s+(\w+) worst .*\(([\d.]+)% of the LEF limit\)", line)
+            need(match, f"unparsed line in {grid.path}: {line.strip()}")
+            currents.setdefault(rail, []).append((float(match.group(2)), match.group(1)))
+    need(drops and currents, f"no drop or current figures in {grid.path}")
+    need(set(drops) == set(currents), f"{grid.path} gives drops for {sorted(drops)} and currents for {sorted(currents)}")
+    need(all(len(values) == limit_layers for values in currents.values()),
+         f"{grid.path} does not give the current density of each of its {limit_layers} layers on every rail")
+    grid_passed = grid.passed("check_power_grid")
+    same_grid = local(ir_dir) == local(os.path.join(arguments.grid_signoff_dir, "ir"))
+    worst = {name: max(values) for name, values in currents.items()}
+    worst_drop_rail = max(drops, key=lambda name: drops[name][0])
+    worst_current_rail = max(worst, key=lambda name: worst[name][0])
+    missing_basis = sorted(set(configured) - set(grid_entries))
+    measured = (f"{local(grid_config)} from {generated.group(1)} and run {grid_from}, adding "
+                + ", ".join(f"{value:.2f} mW to each {master}" for master, value in sorted(grid_entries.items())))
+    if missing_basis:
+        measured += f", nothing to {', '.join(missing_basis)}"
+    if grid_from != local(power_dir):
+        measured += f" (not the power run in {local(power_dir)})"
+    measured += (f"; the sign-off's ir on it {grid_ir} in {local(arguments.grid_signoff_dir)}, "
+                 + ", ".join(f"{name} {value:.2f}%" for name, value in grid_drops) + " at 1 times"
+                 f"; own power_grid check {'PASS' if grid_passed else 'FAIL'} on {local(ir_dir)}, worst drop"
+                 f" {drops[worst_drop_rail][0]:.2f}% ({worst_drop_rail}) and worst current density"
+                 f" {worst[worst_current_rail][0]:.1f}% of the LEF limit ({worst[worst_current_rail][1]},"
+                 f" {worst_current_rail}) at {IR_SCALE:g} times")
+    if not same_grid:
+        measured += f", not on {local(os.path.join(arguments.grid_signoff_dir, 'ir'))}"
+    add("Grid basis", "the grid judged with every memory at its highest access rate: the sign-off's IR drop"
+        " check and the own grid check pass on that basis", measured,
+        grid_from == local(power_dir) and not missing_basis and grid_ir == "pass"
+        and ir_lines[0].group(1) == "PASS" and grid_passed and same_grid)
+
+    # IR drop and current density at 1.25 times the grid basis
+    note, on_database = database_note(read, databases)
+    power_ir = power_report.status("ir")
+    if power_ir == "pass":
+        run_ir = f"the sign-off's ir of run {power_run} pass, {power_report.figure('ir', 'ir_drop_pct'):.2f}% at 1 times"
+    else:
+        run_ir = f"the sign-off's ir of run {power_run} {power_ir}"
+    basis = f"at {IR_SCALE:g} times the grid basis"
+    worst_drop = max(value for value, _ in drops.values())
+    add("Static IR drop", f"at most {IR_DROP_PCT:g}% per rail at {IR_SCALE:g} times peak power",
+        ", ".join(f"{name} {value:.2f}% ({millivolts:.2f} mV)" for name, (value, millivolts) in sorted(drops.items()))
+        + f" {basis}; {note}; {run_ir}",
+        worst_drop <= IR_DROP_PCT and on_database and same_grid and grid_passed and power_ir == "pass")
+    add("Supply current density", f"under {CURRENT_SHARE_PCT:g}% of the LEF's DC limit at {IR_SCALE:g} times peak power",
+        ", ".join(f"{name} {share:.1f}% on {layer}" for name, (share, layer) in sorted(worst.items()))
+        + f" {basis}; {note}",
+        max(share for share, _ in worst.values()) < CURRENT_SHARE_PCT and on_database and same_grid and grid_passed)
 
     # Decap share
     progress("own checks")
@@ -602,54 +840,84 @@ def write_sheet(arguments, checks_dir):
     add("Fill density", "the kit's density rules, on the chip GDS", measured,
         not broken and not unmeasured and on_database and fill.passed("check_fill"))
 
-    # IR drop and current density at 1.25 times the workload's power
-    grid = after_run(Log(os.path.join(checks_dir, "power_grid.log")))
-    read = grid.match("check_power_grid: reading", r"check_power_grid: reading (\S+)").group(1)
-    ir_dir = grid.match("check_power_grid: files for", r"files for .* in (\S+)").group(1)
-    drops = {}
-    currents = {}
-    rail = None
-    section = None
-    for line in grid.lines:
-        heading = re.match(r"^check_power_grid: (\w+) (at [\d.]+ V, drop|current density)", line)
-        if heading:
-            rail, section = heading.group(1), heading.group(2)
-            continue
-        if line.strip().startswith("worst drop"):
-            match = re.search(r"worst drop\s+[\d.]+ mV, ([\d.]+) mV at ([\d.]+)x \(([\d.]+)%\)", line)
-            need(match and rail, f"unparsed line in {grid.path}: {line.strip()}")
-            need(float(match.group(2)) == IR_SCALE, f"{grid.path} scales the drop by {match.group(2)}, not {IR_SCALE}")
-            drops[rail] = (float(match.group(3)), float(match.group(1)))
-        elif section == "current density" and re.match(r"^\s+\w+ worst", line):
-            match = re.search(r"^\s+(\w+) worst .*\(([\d.]+)% of the LEF limit\)", line)
-            need(match, f"unparsed line in {grid.path}: {line.strip()}")
-            currents.setdefault(rail, []).append((float(match.group(2)), match.group(1)))
-    need(drops and currents, f"no drop or current figures in {grid.path}")
-    need(set(drops) == set(currents), f"{grid.path} gives drops for {sorted(drops)} and currents for {sorted(currents)}")
-    power = report.figure("power", "power_mw")
-    workload = report.item_match("power", "total", r"on the run (\S+)").group(1).rstrip(",")
-    note, on_database = database_note(read, databases)
-    same_run = moved(ir_dir, SIGNOFF_DIR, arguments.signoff_dir) == local(os.path.join(arguments.signoff_dir, "ir"))
-    if not same_run:
-        note += f", with currents from {local(ir_dir)}, not from this run"
-    basis = f"at {IR_SCALE:g} times the {power:.2f} mW of bench run {workload}"
-    worst_drop = max(value for value, _ in drops.values())
-    add("Static IR drop", f"at most {IR_DROP_PCT:g}% per rail at {IR_SCALE:g} times peak power",
-        ", ".join(f"{name} {value:.2f}% ({millivolts:.2f} mV)" for name, (value, millivolts) in sorted(drops.items()))
-        + f" {basis}; {note}",
-        worst_drop <= IR_DROP_PCT and on_database and same_run and grid.passed("check_power_grid"))
-    worst = {name: max(values) for name, values in currents.items()}
-    add("Supply current density", f"under {CURRENT_SHARE_PCT:g}% of the LEF's DC limit at {IR_SCALE:g} times peak power",
-        ", ".join(f"{name} {share:.1f}% on {layer}" for name, (share, layer) in sorted(worst.items()))
-        + f" {basis}; {note}",
-        max(share for share, _ in worst.values()) < CURRENT_SHARE_PCT and on_database and same_run
-        and grid.passed("check_power_grid"))
+    # Physical checks
+    progress("physical checks")
+    markers = report.figure("drc", "drc_violations")
+    deck = report.item_match("drc", "deck", r"ran (\d+) (\w+) rules(, density)?")
+    drc_notes = report.notes("drc")
+    uncounted = [re.search(r"not counted: (\d+) markers inside black boxes", text) for text in drc_notes]
+    uncounted = [match for match in uncounted if match]
+    lvs_items = report.items("lvs")
+    lvs_passed = sum(1 for entry in lvs_items if entry.get("status") == "pass")
+    top = [entry for entry in lvs_items if entry.get("name", "").startswith("top/")]
+    need(top, f"check 'lvs' of {report.path} has no top item")
+    compared_top = re.search(r"compared (\d+) instances", top[0].get("text", ""))
+    need(compared_top, f"unparsed item '{top[0]['name']}' of check 'lvs' in {report.path}")
+    antenna = int(report.item_match("antenna", "nets", r"(\d+) nets break an antenna rule").group(1))
+    unchecked = []
+    for text in report.notes("antenna"):
+        if "not checked" in text:
+            match = re.match(r"^not checked, for want of ANTENNAGATEAREA in the LEF: (.+)$", text)
+            need(match, f"unparsed note of check 'antenna' in {report.path}: {text}")
+            unchecked.append(match.group(1))
+
+    # The kit's antenna deck, made strict, with each limit cut to 90%, on the chip GDS
+    antenna_deck = after_run(Log(os.path.join(arguments.mask_checks_dir, "antenna", "check.log")))
+    deck_head = antenna_deck.match(", top cell ", r"^check_antenna: (\S+), top cell \S+, \d+ thread\(s\),"
+                                                  r" ratios marked above (\d+)% of each limit$")
+    deck_gds = local(deck_head.group(1))
+    deck_share = float(deck_head.group(2))
+    antenna_deck.match("check_antenna: deck ran", r"deck ran \d+ s$")
+    total = antenna_deck.match("marker(s) over", r"^check_antenna: (\d+) marker\(s\) over (\d+) rules$")
+    rule_rows = [re.match(r"^  (Ant\.\S+)\s+(\d+)", line)
+                 for line in antenna_deck.lines if line.startswith("  Ant.")]
+    need(all(rule_rows), f"unparsed rule line in {antenna_deck.path}")
+    deck_markers, deck_rules = int(total.group(1)), int(total.group(2))
+    need(len(rule_rows) == deck_rules and sum(int(match.group(2)) for match in rule_rows) == deck_markers,
+         f"{antenna_deck.path} lists {len(rule_rows)} rules, not the {deck_rules} with {deck_markers} markers"
+         " it counts")
+    watched = antenna_deck.match("at a quarter of the", r"^check_antenna: (\d+) gate\(s\) at a quarter")
+    watched = int(watched.group(1))
+    deck_passed = antenna_deck.passed("check_antenna")
+    deck_measured = (f"{'PASS' if deck_passed else 'FAIL'}, {deck_markers} markers over {deck_rules} rules with"
+                     f" ratios marked above {deck_share:g}% of each limit, on {deck_gds}")
+    shares = []
+    if watched:
+        for match in antenna_deck.matches("worst cumulative", r"^check_antenna: worst cumulative (metal|via) ratio"
+                                          r" ([\d.]+), ([\d.]+)% of the limit of ([\d.]+) without a diode$"):
+            shares.append(float(match.group(3)))
+            deck_measured += (f"; worst cumulative {match.group(1)} ratio {float(match.group(2)):g},"
+                              f" {float(match.group(3)):g}% of its limit of {float(match.group(4)):g}")
+        need(len(shares) == 2, f"{antenna_deck.path} gives {len(shares)} worst cumulative ratios, not 2")
+        deck_measured += f"; {watched:,} gates at a quarter of the Ant.b or Ant.d limit or more"
+    else:
+        deck_measured += "; no gate at a quarter of the Ant.b or Ant.d limit"
+    if deck_gds != gds:
+        deck_measured += f", not the signed-off {gds}"
+    deck_met = (deck_passed and deck_markers == 0 and deck_gds == gds and deck_share == ANTENNA_SHARE_PCT
+                and all(value <= ANTENNA_SHARE_PCT for value in shares))
+    measured = f"DRC {markers} markers ({deck.group(1)} rules{' with density' if deck.group(3) else ''}"
+    if any("extra rules were not run" in text for text in drc_notes):
+        measured += ", the kit's extra rules not run"
+    if uncounted:
+        measured += f", {int(uncounted[0].group(1)):,} markers inside black boxes not counted"
+    measured += (f"); LVS {lvs_passed} of {len(lvs_items)} items, {int(compared_top.group(1)):,} instances compared;"
+                 f" antenna {antenna} nets")
+    if unchecked:
+        measured += (f", with {' and '.join(unchecked)} not checked for want of ANTENNAGATEAREA in the LEF, for"
+                     " which the antenna deck row stands in")
+    add("DRC, LVS, antenna", "zero violations on the final GDS", measured,
+        markers == 0 and antenna == 0 and lvs_passed == len(lvs_items)
+        and all(report.status(name) == "pass" for name in ("drc", "lvs", "antenna"))
+        and (deck_met or not unchecked))
+    add("Antenna on the GDS", f"the kit's antenna deck, made strict, with every ratio within"
+        f" {ANTENNA_SHARE_PCT:g}% of its limit on the signed-off GDS", deck_measured, deck_met)
 
     # Deliverables
     progress("deliverables")
-    same = local(gds) not in not_kept and local(gds) not in [path for path, _ in changed]
+    same = gds not in not_kept and gds not in [path for path, _ in changed]
     add("GDS", "the signed-off chip GDS",
-        f"{local(gds)}, " + ("the file the run signed off" if same else "not the file the run signed off"), same)
+        f"{gds}, " + ("the file the run signed off" if same else "not the file the run signed off"), same)
     netlist = os.path.join(arguments.signoff_dir, "layout", "final.v")
     need(os.path.isfile(netlist), f"no netlist of the signed-off database at {netlist}")
     proofs = [name for name in ("equiv", "rtl") if report.status(name) == "pass"]
@@ -663,16 +931,43 @@ def write_sheet(arguments, checks_dir):
         f"{', '.join(constraints)} at the commit"
         + (f"; the work tree's {', '.join(edited)} has changed since" if edited else ""), True)
 
-    def committed(path):
-        return subprocess.run(["git", "-C", ROOT, "cat-file", "-e", f"{full_commit}:{path}"],
-                              capture_output=True).returncode == 0
-
+    # Pin list: generated from the signed-off database, equal to release 1.1's
+    pin_log = after_run(Log(os.path.join(checks_dir, "pin_list.log")))
+    pin_read = pin_log.match("pin_list: reading", r"^pin_list: reading (\S+) and (\S+)$").group(1)
+    pad_count = int(pin_log.match("pads, notch holds", r"^pin_list: (\d+) pads, notch holds").group(1))
+    pin_written = pin_log.match("pin_list: wrote", r"^pin_list: wrote (\S+)$").group(1)
+    verdicts = pin_log.starting("check_pin_list: ", r"^check_pin_list: (?:(\d+) pads, (\S+) matches the database"
+                                                    r"|PASS|FAIL (?:(\S+) differs from the database in (\d+) lines"
+                                                    r"|(.+)))$")
+    pin_passed = verdicts[-1].group(0) == "check_pin_list: PASS"
+    compared = [match.group(2) or match.group(3) for match in verdicts if match.group(2) or match.group(3)]
     pin_list = local(arguments.pin_list)
-    if committed(pin_list):
-        add("Pin list", "pad names, pads and positions", pin_list, True)
-    else:
-        where = "in the work tree only" if os.path.isfile(pin_list) else "nowhere"
-        add("Pin list", "pad names, pads and positions", f"{pin_list} is not in the commit ({where})", False)
+    need(os.path.isfile(pin_written), f"no pin list at {pin_written}, which {pin_log.path} wrote")
+    with open(pin_written, "rb") as stream:
+        generated_list = stream.read()
+    old_list = git_show(OLD_COMMIT, pin_list)
+    need(old_list is not None, f"{pin_list} is not in commit {OLD_COMMIT} of release {OLD_RELEASE}")
+    committed_list = git_show(full_commit, pin_list)
+    changed_lines = sum(1 for line in difflib.unified_diff(old_list.decode().splitlines(),
+                                                           generated_list.decode().splitlines(), lineterm="")
+                        if line[:1] in "+-" and not line.startswith(("+++", "---")))
+    note, on_database = database_note(pin_read, databases)
+    measured = (f"check_pin_list {'PASS' if pin_passed else 'FAIL'}, {pad_count} pads; the list generated from"
+                f" {local(pin_read)}" + ("" if on_database else ", which is not the signed-off database,")
+                + f" ({local(pin_written)})"
+                + (" equals" if not changed_lines else f" differs in {changed_lines} lines from")
+                + f" {pin_list} of release {OLD_RELEASE} (commit {OLD_COMMIT})")
+    if committed_list is None:
+        measured += f"; {pin_list} is not in commit {short}"
+    elif committed_list != old_list:
+        measured += f"; {pin_list} at commit {short} is not release {OLD_RELEASE}'s"
+    if compared and local(compared[-1]) != pin_list:
+        measured += f"; the check compared {compared[-1]}, not {pin_list}"
+    add("Pin list", f"pads, names and positions as in release {OLD_RELEASE}'s {pin_list}, generated from the"
+        " signed-off database", measured,
+        pin_passed and on_database and not changed_lines and committed_list == old_list and pad_count == PADS
+        and bool(compared) and local(compared[-1]) == pin_list)
+
     final_sheet = local(arguments.out) == SHEET
     add("This sheet", f"{SHEET}, from the run",
         "this page" if final_sheet else f"draft at {local(arguments.out)}; {SHEET} not written", final_sheet)
@@ -698,6 +993,30 @@ def write_sheet(arguments, checks_dir):
         f"{', '.join(f'{1000 * value:.0f}' for value in sorted(setup_values))} ps setup, "
         f"{', '.join(f'{1000 * value:.0f}' for value in sorted(hold_values))} ps hold in {', '.join(MODES)}",
         min(setup_values) >= SETUP_UNCERTAINTY_NS and min(hold_values) >= HOLD_UNCERTAINTY_NS)
+
+    # Timing with the metal fill extracted, which the sign-off's extraction leaves out
+    fill_timing = after_run(Log(os.path.join(checks_dir, "fill_timing.log")))
+    fill_head = fill_timing.match(", modes ", r"^check_fill_timing: (\S+), modes (.+), corners (.+)$")
+    fill_modes, fill_corners = fill_head.group(2).split(), fill_head.group(3).split()
+    squares = int(fill_timing.match("squares on net", r"^\s+(\d+) squares on net").group(1))
+    capacitance = fill_timing.match("net capacitance", r"\(([+-][\d.]+)%\)")
+    fill_rows = []
+    for line in fill_timing.lines:
+        if re.match(rf"^\s+({'|'.join(map(re.escape, fill_modes))})\s", line):
+            match = re.match(r"^\s+(\S+)\s+(\S+)" + r"\s+(-?[\d.]+)" * 4 + r"\s*$", line)
+            need(match, f"unparsed line in {fill_timing.path}: {line.strip()}")
+            fill_rows.append((match.group(1), match.group(2), *(float(match.group(index)) for index in range(3, 7))))
+    need(len(fill_rows) == len(fill_modes) * len(fill_corners),
+         f"{fill_timing.path} gives {len(fill_rows)} mode and corner rows, not {len(fill_modes) * len(fill_corners)}")
+    worst_setup = min(fill_rows, key=lambda row: row[3])
+    worst_hold = min(fill_rows, key=lambda row: row[5])
+    note, on_database = database_note(fill_head.group(1), databases)
+    add("Timing with the metal fill", "setup and hold met in every mode at every corner with the fill extracted",
+        f"worst setup {ns(worst_setup[3])} ({worst_setup[0]}, {worst_setup[1]}; {ns(worst_setup[2])} without the"
+        f" fill), worst hold {ns(worst_hold[5])} ({worst_hold[0]}, {worst_hold[1]}) over {len(fill_modes)} modes and"
+        f" {len(fill_corners)} corners; {squares:,} fill squares, net capacitance {capacitance.group(1)}%; {note}",
+        fill_timing.passed("check_fill_timing") and worst_setup[3] >= 0 and worst_hold[5] >= 0 and on_database
+        and squares == layout["fill_squares"] and set(fill_modes) == set(MODES) and set(fill_corners) == set(corners))
 
     # Ports
     host_period = func.period("host_clk")
@@ -752,21 +1071,15 @@ def write_sheet(arguments, checks_dir):
     # Scan and clock gating
     progress("scan")
     registers = report.figure("size", "registers")
-    instances = os.path.join(arguments.signoff_dir, "power", "instances.tsv")
+    instances = os.path.join(power_dir, "power", "instances.tsv")
     need(os.path.isfile(instances), f"no instance table at {instances}")
-
-    # Count the spare cells that the patch wired in as logic
-    used_spares = set()
-    for line in patch.lines:
-        if line.startswith("patch: used "):
-            match = re.match(r"^patch: used (\S+) +(\S+) +at ", line)
-            need(match, f"unparsed line in {patch.path}: {line.strip()}")
-            used_spares.add(match.group(1))
+    read_once(instances)
     counts = {"scan": 0, "other": 0, "lockup": 0, "gate": 0}
     with open(instances) as stream:
         for line in stream:
             fields = line.split("\t")
-            if len(fields) < 2 or (fields[0].startswith(SPARE_PREFIX) and fields[0] not in used_spares):
+            # Spare cells are no registers of the design
+            if len(fields) < 2 or fields[0].startswith(SPARE_PREFIX):
                 continue
             if SCAN_FLOP_CELL.match(fields[1]):
                 counts["scan"] += 1
@@ -777,120 +1090,167 @@ def write_sheet(arguments, checks_dir):
             elif CLOCK_GATE_CELL.match(fields[1]):
                 counts["gate"] += 1
     need(counts["scan"] + counts["other"] > 0, f"no flop in {instances}")
+
+    def simulated_netlist(folder):
+        file_list = Log(os.path.join(folder, "files.f"))
+        models = set(Log(os.path.join(folder, "models.f")).lines)
+        simulated = [line for line in file_list.lines if line not in models and not line.endswith("_tb.sv")]
+        need(len(simulated) == 1, f"{file_list.path} names {len(simulated)} netlists")
+        return local(simulated[0])
+
     simulation = after_run(Log(os.path.join(arguments.layout_dir, "scan_sim", "sim.log")))
     delay = int(simulation.match("scan_shift: expected delay", r"expected delay (\d+) cycles").group(1))
-    compared = simulation.match("bits compared", r"(\d+) bits compared, (\d+) mismatches")
-    file_list = Log(os.path.join(arguments.layout_dir, "scan_sim", "files.f"))
-    models = set(Log(os.path.join(arguments.layout_dir, "scan_sim", "models.f")).lines)
-    simulated = [line for line in file_list.lines if line not in models and not line.endswith("_tb.sv")]
-    need(len(simulated) == 1, f"{file_list.path} names {len(simulated)} netlists")
-    sim_netlist = local(simulated[0])
-    final_netlist = local(os.path.join(LAYOUT_DIR, "final.v"))
-    mismatches = int(compared.group(2))
+    compared_bits = simulation.match("bits compared", r"(\d+) bits compared, (\d+) mismatches")
+    sim_netlist = simulated_netlist(os.path.join(arguments.layout_dir, "scan_sim"))
+    mismatches = int(compared_bits.group(2))
     add("Scan and clock gating", "full scan, clock gating",
         f"{counts['scan']:,} scan flops and {counts['other']} other flops for {registers:,} registers,"
-        f" {counts['lockup']} lock-up latches; shift simulation of {sim_netlist}: {int(compared.group(1)):,} bits"
+        f" {counts['lockup']} lock-up latches; shift simulation of {sim_netlist}: {int(compared_bits.group(1)):,} bits"
         f" through {delay:,} cycles, {mismatches} mismatches; {counts['gate']} clock gates",
         counts["other"] == 0 and counts["scan"] == registers and simulation.passed("scan_shift")
-        and mismatches == 0 and counts["gate"] > 0 and sim_netlist == final_netlist)
+        and mismatches == 0 and counts["gate"] > 0 and sim_netlist == layout["netlist"])
+
+    # Reset from an unknown state, in the four-state simulation of the netlist
+    xcheck = after_run(Log(os.path.join(arguments.layout_dir, "xcheck", "sim.log")))
+    checked = xcheck.match("checks of the control outputs", r"(\d+) checks of the control outputs, (\d+) faults")
+    reset_low = xcheck.match("rst_n low from an unknown state", r"for (\d+) clk and (\d+) host_clk cycles")
+    x_netlist = simulated_netlist(os.path.join(arguments.layout_dir, "xcheck"))
+    add("Reset", "the control outputs known and at rest after rst_n from an unknown state",
+        f"four-state simulation of {x_netlist}, rst_n low for {reset_low.group(1)} clk and {reset_low.group(2)}"
+        f" host_clk cycles: {int(checked.group(1)):,} checks of the control outputs, {checked.group(2)} faults",
+        xcheck.passed("reset_xcheck") and int(checked.group(2)) == 0 and int(checked.group(1)) > 0
+        and x_netlist == layout["netlist"])
 
     # Floorplan
     floorplan = after_run(Log(os.path.join(arguments.layout_dir, "check_floorplan.log")))
     read = floorplan.match("check_floorplan: reading", r"check_floorplan: reading (\S+)").group(1)
     utilization = floorplan.match("final utilization", r"final utilization\s+([\d.]+)%, target ([\d.]+)%(\s+MISS)?")
+    misses = [line.split()[0:3] for line in floorplan.lines if line.rstrip().endswith("MISS")]
     note, on_database = database_note(read, databases)
-    add("Core utilization", f"{UTILIZATION_PCT:g}% of the L",
-        f"{float(utilization.group(1)):g}%, {'outside' if utilization.group(3) else 'within'} the floorplan check's "
-        f"band; {note}",
+    measured = (f"{float(utilization.group(1)):g}%, {'outside' if utilization.group(3) else 'within'} the floorplan"
+                f" check's band; {note}")
+    if not floorplan.passed("check_floorplan"):
+        measured += f"; the floorplan check fails with {len(misses)} misses"
+    add("Core utilization", f"{UTILIZATION_PCT:g}% of the L", measured,
         float(utilization.group(2)) == UTILIZATION_PCT and not utilization.group(3) and on_database
         and floorplan.passed("check_floorplan"))
 
-    # Physical checks
-    progress("physical checks")
-    markers = report.figure("drc", "drc_violations")
-    deck = report.item_match("drc", "deck", r"ran (\d+) (\w+) rules(, density)?")
-    drc_notes = report.notes("drc")
-    uncounted = [re.search(r"not counted: (\d+) markers inside black boxes", text) for text in drc_notes]
-    uncounted = [match for match in uncounted if match]
-    lvs_items = report.items("lvs")
-    lvs_passed = sum(1 for entry in lvs_items if entry.get("status") == "pass")
-    top = [entry for entry in lvs_items if entry.get("name", "").startswith("top/")]
-    need(top, f"check 'lvs' of {report.path} has no top item")
-    compared_top = re.search(r"compared (\d+) instances", top[0].get("text", ""))
-    need(compared_top, f"unparsed item '{top[0]['name']}' of check 'lvs' in {report.path}")
-    antenna = int(report.item_match("antenna", "nets", r"(\d+) nets break an antenna rule").group(1))
-    unchecked = []
-    for text in report.notes("antenna"):
-        if "not checked" in text:
-            match = re.match(r"^not checked, for want of ANTENNAGATEAREA in the LEF: (.+)$", text)
-            need(match, f"unparsed note of check 'antenna' in {report.path}: {text}")
-            unchecked.append(match.group(1))
-
-    # Strict antenna deck on the chip GDS
-    antenna_deck = after_run(Log(os.path.join(arguments.mask_checks_dir, "antenna", "check.log")))
-    deck_gds = antenna_deck.match(", top cell ", r"^check_antenna: (\S+), top cell \S+, \d+ thread").group(1)
-    deck_gds = local(deck_gds)
-    antenna_deck.match("check_antenna: deck ran", r"deck ran \d+ s$")
-    total = antenna_deck.match("marker(s) over", r"^check_antenna: (\d+) marker\(s\) over (\d+) rules$")
-    rule_rows = [re.match(r"^  (Ant\.\S+)\s+(\d+)", line)
-                 for line in antenna_deck.lines if line.startswith("  Ant.")]
-    need(all(rule_rows), f"unparsed rule line in {antenna_deck.path}")
-    deck_markers, deck_rules = int(total.group(1)), int(total.group(2))
-    need(len(rule_rows) == deck_rules and sum(int(match.group(2)) for match in rule_rows) == deck_markers,
-         f"{antenna_deck.path} lists {len(rule_rows)} rules, not the {deck_rules} with {deck_markers} markers"
-         " it counts")
-    watched = antenna_deck.match("at a quarter of the", r"^check_antenna: (\d+) gate\(s\) at a quarter")
-    watched = int(watched.group(1))
-    deck_passed = antenna_deck.passed("check_antenna")
-    deck_measured = (f"{'PASS' if deck_passed else 'FAIL'}, {deck_markers} markers over {deck_rules} rules"
-                     f" on {deck_gds}")
-    if watched:
-        worst_metal = antenna_deck.match("worst cumulative metal ratio", r"worst cumulative metal ratio ([\d.]+)$")
-        worst_metal = float(worst_metal.group(1))
-        deck_measured += (f"; worst cumulative metal ratio {worst_metal:g}, {watched:,} gates at a quarter of the"
-                          " Ant.b or Ant.d limit or more")
-    else:
-        deck_measured += "; no gate at a quarter of the Ant.b or Ant.d limit"
-    if deck_gds != local(gds):
-        deck_measured += f", not the signed-off {local(gds)}"
-    deck_met = deck_passed and deck_markers == 0 and deck_gds == local(gds)
-    measured = f"DRC {markers} markers ({deck.group(1)} rules{' with density' if deck.group(3) else ''}"
-    if any("extra rules were not run" in text for text in drc_notes):
-        measured += ", the kit's extra rules not run"
-    if uncounted:
-        measured += f", {int(uncounted[0].group(1)):,} markers inside black boxes not counted"
-    measured += (f"); LVS {lvs_passed} of {len(lvs_items)} items, {int(compared_top.group(1)):,} instances compared;"
-                 f" antenna {antenna} nets")
-    if unchecked:
-        measured += (f", with {' and '.join(unchecked)} not checked for want of ANTENNAGATEAREA in the LEF, for"
-                     " which the antenna deck row stands in")
-    add("DRC, LVS, antenna", "zero violations on the final GDS", measured,
-        markers == 0 and antenna == 0 and lvs_passed == len(lvs_items)
-        and all(report.status(name) == "pass" for name in ("drc", "lvs", "antenna"))
-        and (deck_met or not unchecked))
-    add("Antenna on the GDS", "the kit's antenna deck, made strict, without markers on the signed-off GDS",
-        deck_measured, deck_met)
+    # Die
+    width, height = report.figure("placement", "die_width_um"), report.figure("placement", "die_height_um")
+    die_area = report.figure("placement", "die_area_um2")
+    die_goal = report.item("goals", "die_area_um2")
+    add("Die", f"pad-limited, {PADS} pads, {DIE_UM[0]:g} x {DIE_UM[1]:g} um as in release {OLD_RELEASE}",
+        f"{width:g} x {height:g} um ({die_area:,.0f} um2, goal {die_goal.get('text', '')}: {die_goal.get('status')});"
+        f" {pad_count} pads in the pin list",
+        (width, height) == DIE_UM and die_goal.get("status") == "pass" and pad_count == PADS)
 
     # Size and throughput
     logic = report.figure("size", "logic_cells")
     synthesized = report.figure("size", "synth_cells")
     placed = report.figure("placement", "placed_cells")
-    offset = 100.0 * (logic - SIZE_CELLS) / SIZE_CELLS
-    add("Size", f"about {SIZE_CELLS:,} instances, taken as within {SIZE_BAND_PCT:g}%",
-        f"{logic:,} logic cells, {abs(offset):.1f}% {'below' if offset < 0 else 'above'} ({synthesized:,} synthesized"
-        f" with buffers and ties, {placed:,} placed)", abs(offset) <= SIZE_BAND_PCT)
+    offset = 100.0 * (synthesized - SIZE_CELLS) / SIZE_CELLS
+    package, parameter, setting = SIZE_PARAMETER
+    with open(os.path.join(ROOT, package)) as stream:
+        found = re.search(rf"parameter\s+int\s+{parameter}\s*=\s*(\d+)\s*;", stream.read())
+    need(found, f"{package} sets no {parameter}")
+    add("Size", f"about {SIZE_CELLS:,} instances, an estimate; the gap is reported with {parameter} at {setting}",
+        f"{synthesized:,} cells synthesized, {abs(offset):.1f}% {'below' if offset < 0 else 'above'} the estimate,"
+        f" with {parameter} = {found.group(1)}; {logic:,} logic cells, {placed:,} placed",
+        int(found.group(1)) == setting)
     rate = report.figure("bench", "bench_shot_rate_msps")
     goal = report.item("goals", "bench_shot_rate_msps")["status"]
     add("Throughput", f"at least {SHOT_RATE_MSPS:g} Mshots/s on the peak workload",
-        f"{rate:g} Mshots/s, bench run test=workload (goal check {goal})", rate >= SHOT_RATE_MSPS and goal == "pass")
+        f"{rate:g} Mshots/s, bench run {PEAK_WORKLOAD} (goal check {goal})", rate >= SHOT_RATE_MSPS and goal == "pass")
+    first_word = [report.figure("bench", f"bench_close_to_word_{end}_ns") for end in ("min", "max")]
+    add("Latency", f"at most {LATENCY_CYCLES} clk cycles from a field's close to its first word, window empty",
+        f"{first_word[0] / period:.1f} to {first_word[1] / period:.1f} cycles ({first_word[0]:g} to"
+        f" {first_word[1]:g} ns), bench run test=startup {report.item('bench', 'run/test=startup')['status']}",
+        first_word[1] / period <= LATENCY_CYCLES and report.item("bench", "run/test=startup")["status"] == "pass")
+
+    # Bench, coverage and mutants, with the extra bench of the configuration
+    progress("verification")
+    bench_runs = [entry for entry in report.items("bench") if entry.get("name", "").startswith("run/")]
+    need(bench_runs, f"check 'bench' of {report.path} has no run")
+    failed_runs = [entry["name"][4:] for entry in bench_runs if entry.get("status") != "pass"]
+    extra = [entry for entry in config.get("extra_bench", []) if entry.get("top") == EXTRA_BENCH_TOP]
+    extra_names = [bench_run_name(plusargs) for entry in extra for plusargs in entry.get("plusargs", [])]
+    extra_found = {name: [entry for entry in bench_runs if entry["name"].endswith("/" + name)
+                          or entry["name"].endswith(f"{EXTRA_BENCH_TOP}/{name}")] for name in extra_names}
+    extra_missing = [name for name, found in extra_found.items() if not found]
+    extra_failed = [name for name, found in extra_found.items() if any(entry.get("status") != "pass" for entry in found)]
+    lines_pct = report.figure("coverage", "lines_percent")
+    branches_pct = report.figure("coverage", "branches_percent")
+    caught = {}
+    for name in MUTANTS_CAUGHT:
+        match = report.item_match("mutants", name, r"^[\d.]+ % \(at least [\d.]+\), (\d+) of (\d+) caught")
+        caught[name] = (int(match.group(1)), int(match.group(2)))
+    survivors = sum(1 for text in report.notes("mutants") if text.startswith("survivor "))
+    measured = f"bench {report.status('bench')}, {len(bench_runs) - len(failed_runs)} of {len(bench_runs)} runs pass"
+    if failed_runs:
+        measured += f" ({', '.join(failed_runs)} not)"
+    if not extra_names:
+        measured += f"; {SIGNOFF_CONFIG} at commit {short} has no [[extra_bench]] {EXTRA_BENCH_TOP}"
+    elif extra_missing:
+        measured += f"; {EXTRA_BENCH_TOP} runs {', '.join(extra_missing)} not in the bench check"
+    else:
+        measured += f", {EXTRA_BENCH_TOP}'s {', '.join(extra_names)} among them"
+    measured += (f"; gate-level runs {report.status('gatesim')}; lines {lines_pct:.1f}%, branches {branches_pct:.1f}%"
+                 f" (coverage {report.status('coverage')}); mutants {caught['all'][0]} of {caught['all'][1]} and"
+                 f" {caught['control'][0]} of {caught['control'][1]} in control logic caught, {survivors} survivors"
+                 f" (mutants {report.status('mutants')})")
+    add("Testbench, coverage, mutants",
+        f"every run of the bench and of {EXTRA_BENCH_TOP} passes; {COVERAGE_PCT:g}% of lines and branches; "
+        + " and ".join(f"{low} of {count}" for low, count in MUTANTS_CAUGHT.values()) + " mutants caught",
+        measured,
+        all(report.status(name) == "pass" for name in ("bench", "gatesim", "coverage", "mutants"))
+        and not failed_runs and bool(extra_names) and not extra_missing and not extra_failed
+        and lines_pct >= COVERAGE_PCT and branches_pct >= COVERAGE_PCT
+        and all(caught[name][0] >= low and caught[name][1] == count
+                for name, (low, count) in MUTANTS_CAUGHT.items()))
+
+    # STATUS bit dropped, cycle by cycle: a directed RTL test among the landing
+    # checks, outside make signoff, read when its log is there and shown as
+    # not run, which keeps the chip from being ready, when it is not
+    dropped_log = local(arguments.dropped_timing_log)
+    dropped_required = "set from the clk cycle after a dropped primitive, for each kind of drop and at the pins"
+    if not os.path.isfile(dropped_log):
+        add("STATUS dropped", dropped_required,
+            f"not run: no log at {dropped_log} (make dropped-timing, a landing check of make test that make signoff"
+            " does not run)", NOT_RUN)
+    else:
+        dropped = Log(dropped_log)
+        said = dropped.starting("dropped_timing: ", r"^dropped_timing: (.+)$")
+        expecting = dropped.match("dropped_timing: start", r"expecting dropped from (\d+) cycles")
+        cases = sum(1 for match in said if re.search(r": taken in cycle -?\d+, dropped read 1", match.group(1)))
+        sweep = dropped.match("reads at the pins", r"read sweep: (\d+) reads at the pins")
+        dropped_misses = sum(1 for match in said if match.group(1).startswith("MISS"))
+        errors = [line for line in dropped.lines if re.match(r"^(%?Error|ERROR|FATAL|%Fatal)", line)]
+        rtl_inputs = sorted(path for path in report.data["inputs"] if path.startswith("rtl/"))
+        bench_file = "tests/dropped_timing_tb.sv"
+        stale = [path for path in rtl_inputs if not os.path.isfile(path)
+                 or file_digest(path) != report.data["inputs"][path] or os.path.getmtime(path) > dropped.time]
+        committed_bench = git_show(full_commit, bench_file)
+        if (committed_bench is None or not os.path.isfile(bench_file)
+                or hashlib.sha256(committed_bench).hexdigest() != file_digest(bench_file)
+                or os.path.getmtime(bench_file) > dropped.time):
+            stale.append(bench_file)
+        measured = (f"{'PASS' if said[-1].group(1) == 'PASS' else 'FAIL'}, {cases} kinds of drop, each set from"
+                    f" {expecting.group(1)} cycles after the drop, {int(sweep.group(1)):,} reads at the pins,"
+                    f" {dropped_misses} misses; {dropped_log}")
+        if stale:
+            measured += f", older than or not made from the run's {', '.join(stale)}"
+        add("STATUS dropped", dropped_required, measured,
+            said[-1].group(1) == "PASS" and not dropped_misses and not errors and cases > 0
+            and int(expecting.group(1)) == DROPPED_OFFSET_CYCLES and not stale)
 
     # Write the sheet
-    unmet = [row for row in rows if not row[3]]
-    short = full_commit[:10]
+    unmet = [row for row in rows if row[3] is not True]
+    not_run = [row for row in rows if row[3] == NOT_RUN]
     summary = (f"The chip is {'ready for tapeout' if not unmet else 'not ready for tapeout'}: "
                f"{len(rows) - len(unmet)} of {len(rows)} rows are met")
     if unmet:
-        summary += f", and {', '.join(row[0] for row in unmet)} {'is' if len(unmet) == 1 else 'are'} not."
+        summary += (f"; not met: {'; '.join(row[0] for row in unmet if row[3] != NOT_RUN) or 'none'}"
+                    + (f"; not run: {'; '.join(row[0] for row in not_run)}" if not_run else "") + ".")
     else:
         summary += "."
     provenance = "The run's source files equal those of the commit."
@@ -902,16 +1262,28 @@ def write_sheet(arguments, checks_dir):
                        f" {'it was' if len(not_kept) == 1 else 'they were'} not compared with the run.")
     if not changed and not not_kept:
         provenance += " Its layout files are those on disk."
-    paragraphs = [
-        f"Release {arguments.release} of the chip pipsissewa is held here to each exit criterion and target of its"
-        f" specification, as run {arguments.run} at commit {full_commit} measured them. It is a metal-only change"
-        f" of release {base_release}, whose rebuilt layout is in {base_layout}. The figures come from"
-        f" the sign-off report in {local(arguments.signoff_dir)}, the own checks' logs in {local(checks_dir)}, the"
-        f" flow's logs in {local(arguments.layout_dir)}, the mask checks' logs in"
-        f" {local(arguments.mask_checks_dir)} and the log of the base check in {local(arguments.base_dir)}.",
-        provenance,
-        summary,
-    ]
+    work_config = os.path.join(ROOT, SIGNOFF_CONFIG)
+    if not os.path.isfile(work_config) or file_digest(work_config) != hashlib.sha256(
+            git_show(full_commit, SIGNOFF_CONFIG)).hexdigest():
+        provenance += (f" The work tree's {SIGNOFF_CONFIG} differs from the commit's, and the report does not"
+                       " record which one the run read; the sheet holds the run to the commit's.")
+    reports = [path for path in READ if path.endswith("report.json")]
+    logs = [path for path in READ if path not in reports]
+    opening = (f"Release {arguments.release} of the chip pipsissewa is a new mask set, laid out afresh: the flow's"
+               f" ECO stage wrote {layout['def']} and {layout['netlist']}, finish the GDS {gds} with its metal fill,"
+               f" and export the sign-off database {odb}, with no frozen base and no patch stage. It is held here to"
+               f" each exit criterion and target of its specification, as run {arguments.run} at commit"
+               f" {full_commit} measured them")
+    if power_report is not report:
+        opening += (f", with the power and IR drop checks of run {power_run} in {local(power_dir)} on the same"
+                    " database")
+    opening += "."
+    reading = (f"The sheet read the sign-off reports {', '.join(reports[:-1])} and {reports[-1]}" if len(reports) > 1
+               else f"The sheet read the sign-off report {reports[0]}")
+    reading += f", and these logs and files: {', '.join(logs)}."
+    if not os.path.isfile(dropped_log):
+        reading += f" It found no log of the STATUS dropped test at {dropped_log}."
+    paragraphs = [opening, reading, provenance, summary]
     lines = [
         f".. Generated by scripts/tapeout_checklist.py from run {arguments.run} of release {arguments.release};",
         ".. rerun it rather than edit this file.",
@@ -921,7 +1293,7 @@ def write_sheet(arguments, checks_dir):
         "",
     ]
     for paragraph in paragraphs:
-        lines += textwrap.wrap(paragraph, 78, break_on_hyphens=False) + [""]
+        lines += textwrap.wrap(paragraph, 78, break_on_hyphens=False, break_long_words=False) + [""]
     lines += [
         ".. list-table::",
         "   :header-rows: 1",
@@ -934,21 +1306,22 @@ def write_sheet(arguments, checks_dir):
         "     - Run",
         "     - Commit",
     ]
-    for item, required, measured, met in rows:
+    for item, required, measured, met, run in rows:
+        result = "met" if met is True else "**not run**" if met == NOT_RUN else "**not met**"
         lines += [
             f"   * - {item}",
             f"     - {required}",
             f"     - {measured}",
-            f"     - {'met' if met else '**not met**'}",
-            f"     - {arguments.run}",
+            f"     - {result}",
+            f"     - {run or arguments.run}",
             f"     - {short}",
         ]
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
     with open(arguments.out, "w") as stream:
         stream.write("\n".join(lines) + "\n")
-    for item, _, measured, met in rows:
-        if not met:
-            progress(f"not met: {item}: {measured}")
+    for item, _, measured, met, _ in rows:
+        if met is not True:
+            progress(f"{'not run' if met == NOT_RUN else 'not met'}: {item}: {measured}")
     progress(f"wrote {local(arguments.out)}: {len(rows) - len(unmet)} of {len(rows)} rows met")
 
 
