@@ -20,9 +20,9 @@ ROLES = {
     "core.queue.shot_ram_1.memory": "Shot queue half 0, shots 512 to 1023",
     "core.queue.shot_ram_2.memory": "Shot queue half 1, shots 0 to 511",
     "core.queue.shot_ram_3.memory": "Shot queue half 1, shots 512 to 1023",
-    "core.corrector.coeff_ram_0.memory": "Coefficients c0 to c3, read for every shot",
-    "core.corrector.coeff_ram_1.memory": "Coefficients c4, c5, d0 and d1, read for every shot",
-    "core.corrector.coeff_ram_2.memory": "Coefficients d2 to d5, read for every shot",
+    "core.corrector.coeff_ram_0.memory": "Coefficients c0 to c3, read for a new set",
+    "core.corrector.coeff_ram_1.memory": "Coefficients c4, c5, d0 and d1, read for a new set",
+    "core.corrector.coeff_ram_2.memory": "Coefficients d2 to d5, read for a new set",
 }
 
 PAD_CELLS = re.compile(r"^(sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler\d|bondpad)")
