@@ -67,6 +67,19 @@ if {$arm_width < $widest_macro + $arm_margin} {
 }
 set notch_height [expr {round($notch_height_fraction * $core_height / $row_height) * $row_height}]
 
+# Keep the outline of an earlier release where one is given
+# The sizes above then only tell what the netlist would need.
+if {[info exists fixed_core_size]} {
+    puts [format "floorplan: the netlist would need %.2f x %.2f um, notch %.2f x %.2f um" \
+        $core_width $core_height $notch_width $notch_height]
+    lassign $fixed_core_size core_width core_height
+    lassign $fixed_notch_size notch_width notch_height
+    set arm_width [expr {$core_width - $notch_width - $band_x}]
+    if {$arm_width < $widest_macro + $arm_margin} {
+        error "floorplan: the west arm of the kept outline is too narrow for the widest macro"
+    }
+}
+
 # Measure each ring segment
 set pad_row_start [expr {$sealring_offset + $bondpad_size + $corner_size}]
 set core_start [expr {$sealring_offset + $bondpad_size + $pad_depth + $core_margin}]

@@ -49,15 +49,20 @@ foreach {name variable fallback} {
 # Scan flops replace the plain ones after the floorplan, so the core is sized
 # with their area. The allowance covers the clock tree and its gates, repair
 # buffers, spares and decap. Release 2.0's cells grow by about 30% from the
-# scan netlist to the routed design, but an allowance above 20% makes the
-# notch taller and pushes the die past its frozen 2920 um. At 20% the routed
-# L lands near 53%, within the target's 2 points.
+# scan netlist to the routed design, and with the kept outline below the
+# routed L lands near 53.7%, within the target's 2 points.
 set target_utilization 0.52
 set growth_allowance 0.20
 
+# Floorplan: the outline of releases 1.0 and 1.1
+# Release 2.0 keeps their core, free notch and pads (doc/pin_list.rst). The
+# allowance above then only sets the planned utilization that the floorplan
+# check holds the placed design to.
+set fixed_core_size {1928.16 1931.58}
+set fixed_notch_size {1060.32 578.34}
+
 # Floorplan: the frame that the pads face
-# Releases 1.0 and 1.1 centred each pad segment on this core and notch
-# (doc/pin_list.rst), and release 2.0 keeps their pads in place.
+# Releases 1.0 and 1.1 centred each pad segment on this core and notch.
 set pad_frame_core {360.00 627.48 2288.16 2559.06}
 set pad_frame_notch {1227.84 1980.72}
 set core_aspect 1.0
