@@ -450,7 +450,7 @@ def write_document(block, pads, constraints, core, notch, found):
     lines += textwrap.wrap(
         "The notch is the core's northeast corner. The floorplan keeps rows, cells, macros, the"
         " power grid and signal wires out of it, and only metal fill covers it, for the density"
-        " rules. The table counts what overlaps the notch in the database.", 76) + [""]
+        " rules. The table counts what else overlaps the notch in the database.", 76) + [""]
     lines += simple_table(["Item", "Value"], [
         ["Core rectangle", f"{corner(core.xMin(), core.yMin())} to {corner(core.xMax(), core.yMax())}"],
         ["Notch", f"{corner(notch.xMin(), notch.yMin())} to {corner(notch.xMax(), notch.yMax())},"
@@ -460,7 +460,8 @@ def write_document(block, pads, constraints, core, notch, found):
         ["Rows", str(found["rows"])],
         ["Power grid shapes", str(found["grid"])],
         ["Signal wires and vias", wires],
-        ["Metal fill squares", "none in the database" if found["fill"] is None else str(found["fill"])],
+        # The fill's count follows the wires beside the notch, so the list says only whether it is there
+        ["Metal fill", "none in the database" if found["fill"] is None else ("present" if found["fill"] else "none")],
     ])
     return "\n".join(lines) + "\n"
 
