@@ -3,6 +3,7 @@
 
 import argparse
 import difflib
+import glob
 import hashlib
 import json
 import os
@@ -948,24 +949,37 @@ def write_sheet(arguments, checks_dir):
     old_list = git_show(OLD_COMMIT, pin_list)
     need(old_list is not None, f"{pin_list} is not in commit {OLD_COMMIT} of release {OLD_RELEASE}")
     committed_list = git_show(full_commit, pin_list)
-    changed_lines = sum(1 for line in difflib.unified_diff(old_list.decode().splitlines(),
-                                                           generated_list.decode().splitlines(), lineterm="")
-                        if line[:1] in "+-" and not line.startswith(("+++", "---")))
+    # Since commit 6fb8523 the list says whether fill covers the notch, not how many squares, so
+    # release 1.1's committed list differs from it there alone; every pad line and every other
+    # line of the notch's table must be equal.
+    def kept_lines(text):
+        return [line for line in text.decode().splitlines()
+                if not line.startswith(("Metal fill", "covers it, for the density rules", "notch in the database",
+                                        "in the database.", "The notch is the core's"))]
+
+    old_changed = sum(1 for line in difflib.unified_diff(kept_lines(old_list), kept_lines(generated_list),
+                                                         lineterm="")
+                      if line[:1] in "+-" and not line.startswith(("+++", "---")))
+    committed_changed = None if committed_list is None else sum(
+        1 for line in difflib.unified_diff(committed_list.decode().splitlines(),
+                                           generated_list.decode().splitlines(), lineterm="")
+        if line[:1] in "+-" and not line.startswith(("+++", "---")))
     note, on_database = database_note(pin_read, databases)
     measured = (f"check_pin_list {'PASS' if pin_passed else 'FAIL'}, {pad_count} pads; the list generated from"
                 f" {local(pin_read)}" + ("" if on_database else ", which is not the signed-off database,")
                 + f" ({local(pin_written)})"
-                + (" equals" if not changed_lines else f" differs in {changed_lines} lines from")
-                + f" {pin_list} of release {OLD_RELEASE} (commit {OLD_COMMIT})")
+                + (" equals" if committed_changed == 0 else f" differs in {committed_changed} lines from")
+                + f" {pin_list} at commit {short}, and"
+                + (" equals" if not old_changed else f" differs in {old_changed} lines from")
+                + f" release {OLD_RELEASE}'s (commit {OLD_COMMIT}) in every pad and in the notch's outline,"
+                  " cells, rows, grid and wires")
     if committed_list is None:
         measured += f"; {pin_list} is not in commit {short}"
-    elif committed_list != old_list:
-        measured += f"; {pin_list} at commit {short} is not release {OLD_RELEASE}'s"
     if compared and local(compared[-1]) != pin_list:
         measured += f"; the check compared {compared[-1]}, not {pin_list}"
-    add("Pin list", f"pads, names and positions as in release {OLD_RELEASE}'s {pin_list}, generated from the"
+    add("Pin list", f"pads, names and positions as in release {OLD_RELEASE}, generated from the"
         " signed-off database", measured,
-        pin_passed and on_database and not changed_lines and committed_list == old_list and pad_count == PADS
+        pin_passed and on_database and not old_changed and committed_changed == 0 and pad_count == PADS
         and bool(compared) and local(compared[-1]) == pin_list)
 
     final_sheet = local(arguments.out) == SHEET
@@ -1174,10 +1188,19 @@ def write_sheet(arguments, checks_dir):
     failed_runs = [entry["name"][4:] for entry in bench_runs if entry.get("status") != "pass"]
     extra = [entry for entry in config.get("extra_bench", []) if entry.get("top") == EXTRA_BENCH_TOP]
     extra_names = [bench_run_name(plusargs) for entry in extra for plusargs in entry.get("plusargs", [])]
-    extra_found = {name: [entry for entry in bench_runs if entry["name"].endswith("/" + name)
-                          or entry["name"].endswith(f"{EXTRA_BENCH_TOP}/{name}")] for name in extra_names}
+    # The sign-off runs an extra bench in its mutant and coverage checks, not in its bench check,
+    # so each run's log without mutants is read there
+    extra_found = {}
+    for name in extra_names:
+        logs = sorted(glob.glob(os.path.join(arguments.signoff_dir, "mutants", "bench*", f"{name}.log")))
+        verdicts = []
+        for path in logs:
+            with open(path, errors="replace") as stream:
+                verdicts += [line.strip() for line in stream if line.startswith(("BENCH PASS", "BENCH FAIL"))]
+        extra_found[name] = verdicts
     extra_missing = [name for name, found in extra_found.items() if not found]
-    extra_failed = [name for name, found in extra_found.items() if any(entry.get("status") != "pass" for entry in found)]
+    extra_failed = [name for name, found in extra_found.items()
+                    if found and (found[-1] != "BENCH PASS" or any(v.startswith("BENCH FAIL") for v in found))]
     lines_pct = report.figure("coverage", "lines_percent")
     branches_pct = report.figure("coverage", "branches_percent")
     caught = {}
@@ -1191,9 +1214,12 @@ def write_sheet(arguments, checks_dir):
     if not extra_names:
         measured += f"; {SIGNOFF_CONFIG} at commit {short} has no [[extra_bench]] {EXTRA_BENCH_TOP}"
     elif extra_missing:
-        measured += f"; {EXTRA_BENCH_TOP} runs {', '.join(extra_missing)} not in the bench check"
+        measured += f"; no log of {EXTRA_BENCH_TOP}'s {', '.join(extra_missing)} in the mutant check"
+    elif extra_failed:
+        measured += f"; {EXTRA_BENCH_TOP}'s {', '.join(extra_failed)} do not end in BENCH PASS"
     else:
-        measured += f", {EXTRA_BENCH_TOP}'s {', '.join(extra_names)} among them"
+        measured += (f"; {EXTRA_BENCH_TOP}'s {', '.join(extra_names)} end in BENCH PASS without mutants"
+                     " (mutant check)")
     measured += (f"; gate-level runs {report.status('gatesim')}; lines {lines_pct:.1f}%, branches {branches_pct:.1f}%"
                  f" (coverage {report.status('coverage')}); mutants {caught['all'][0]} of {caught['all'][1]} and"
                  f" {caught['control'][0]} of {caught['control'][1]} in control logic caught, {survivors} survivors"
