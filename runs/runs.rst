@@ -217,3 +217,75 @@ routing, so they read "not run".
      - 0 router, 0 deck markers
      - 608,648
      - release-2
+   * - rebuild-1.1
+     - release 1.1 rebuilt from commit e6617e2 up to the patch stage, final DEF equal to the release's
+     - +0.609 (flow)
+     - 0.00
+     - +0.175 (every mode)
+     - not reported
+     - 0 router
+     - 608,648 (signoff-8)
+     - rebuild-1.1
+   * - est-A
+     - ECO stage, power only: held coefficient set, no inferred gates
+     - +0.934 (flow)
+     - 0.00
+     - +0.157 (flow)
+     - not reported
+     - 0 router
+     - not kept
+     - power-1
+   * - est-B
+     - ECO stage, power only: held set and inferred clock gates
+     - +0.652 (flow)
+     - 0.00
+     - +0.081 (flow)
+     - not reported
+     - 0 router
+     - not kept
+     - power-1
+   * - signoff-9
+     - first sign-off of release 2.0; power and ir not run (configuration), decap, pads and utilization missed
+     - +0.884
+     - 0.00
+     - +0.100
+     - none
+     - 0 router, 0 DRC, 0 deck markers
+     - 601,980
+     - signoff-9
+   * - signoff-10
+     - sign-off PASS at commit 22a09c4; the pin list's notch lines missed
+     - +0.913
+     - 0.00
+     - +0.138
+     - none
+     - 0 router, 0 DRC, 0 deck markers
+     - 607,700
+     - signoff-10
+   * - signoff-11
+     - sign-off PASS at commit 477870b in release 1.1's outline; the pin list's fill count in the notch missed
+     - +0.617
+     - 0.00
+     - +0.133
+     - none
+     - 0 router, 0 DRC, 0 deck markers
+     - 599,090
+     - signoff-11
+   * - signoff-12
+     - release 2.0 signed off at commit 6fb8523; every step of make signoff passed
+     - +0.617
+     - 0.00
+     - +0.133
+     - none
+     - 0 router, 0 DRC, 0 deck markers
+     - 599,091
+     - signoff-12
+   * - release-3
+     - release sign-off of signoff-12's database, lock applied to limits and bench
+     - +0.617
+     - 0.00
+     - +0.133
+     - none
+     - 0 DRC
+     - 599,091
+     - release-3
