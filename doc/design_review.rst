@@ -5,9 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each finding below is
 a case that they worked through and showed to fail. The table gives the
 fix now in the plan and the test or run that covers it. Bench runs are
-named by their ``+test`` argument. Every bench run passed in run signoff-8,
-on the RTL and, in the sign-off's gate-level check, on the synthesized and
-the final netlist of release 1.1 from four start states. Figures of rows
+named by their ``+test`` argument. Every bench run passed in run
+signoff-12, on the RTL and, in the sign-off's gate-level check, on the
+synthesized and the final netlist of release 2.0 from four start states. Figures of rows
 R1 to F3 are from signoff-6, on release 1.0. Own checks are named by their
 make target.
 
@@ -348,3 +348,108 @@ checkout, and are closed in release 1.1.
        registers from the sign-off's rtl check.
      - doc/tapeout_checklist.rst, generated from release-2.
 
+
+Findings on release 1.1
+-----------------------
+
+These were found by reading release 1.1's runs, and are closed or stand
+open in release 2.0 as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F9
+     - The frozen check counted 29 nets rerouted by the metal-only change,
+       and the patch routed 27. Nets that the router moves without being
+       asked are not reported, so a change can touch more wires than its
+       list says.
+     - low
+     - scripts/compare_routes.py compares the nets of two DEFs. Release 1.0
+       and 1.1 differ in 28 nets: the 27 routed and net9756, a tie net that
+       the router moved to clear a short beside a rewired spare. The 29th
+       net was not found in either DEF or database; it stays open.
+     - runs/patch-1 (section Nets rerouted beyond the patch).
+   * - F10
+     - The antenna deck's worst ratio was 199.7 against the limit of 200 on
+       releases 1.0 and 1.1, because the router cures antennas only up to
+       the limit. Any later reroute can tip such a net over.
+     - medium
+     - After the last detailed route the ECO stage repairs antennas with a
+       15% margin, and make antenna-deck marks every ratio above 90% of
+       its limit.
+     - Antenna deck on release 2.0's GDS (signoff-12); the check fails on
+       two gates at 95.5% of the limit (``make mask-checks-bad``).
+   * - F11
+     - The bench reads STATUS bit ``dropped`` about 875 ns after a drop, so
+       the specification's "from the clk cycle after" is not checked.
+     - low
+     - A directed test probes the STATUS value in every clk cycle around
+       each kind of drop and sweeps SPI reads across it.
+     - ``make dropped-timing`` in the landing checks; it fails when it
+       expects the bit a cycle early or late (``make dropped-timing-bad``).
+   * - F12
+     - make signoff's floorplan check built a placement of the 1.1 netlist
+       that nothing else read.
+     - low
+     - Release 2.0 is laid out afresh, and the floorplan check depends on
+       the design it reads (the final DEF in make signoff). Every step of
+       make signoff reads the layout that the flow built once.
+     - make signoff (signoff-12).
+
+Findings on the power plan of release 2.0
+-----------------------------------------
+
+These were found while the power measures were written and run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A first draft of the held coefficient set made a commit wait while
+       read data was on its way to the coefficient register. With
+       dac_ready low that can last any number of cycles, against the
+       specification's 4 clk cycles from the end of the COMMIT frame.
+     - high
+     - A commit writes at the first edge without a read, as before. The
+       write has the read enable low, which leaves the read data at the
+       memory pins, so the capture is not disturbed.
+     - Coefficient bench, commit run (a commit with dac_ready low at a
+       field boundary) and stalls run (commits during long stops).
+   * - P2
+     - The held set must be dropped when its own set is committed. A
+       mutant that never drops it survived the main bench alone
+       (survivor 93 of signoff-9).
+     - high
+     - The coefficient bench commits to the set in use mid-field and
+       between two fields of one set, and requires the new set where the
+       specification leaves no doubt.
+     - Coefficient bench, commit run; mutant check (signoff-12).
+   * - P3
+     - The sign-off takes a memory's added access power only above zero,
+       so release 1.1's entry for the coefficient memories could not be
+       set to the 0.003 mW that the new reads earn.
+     - low
+     - The coefficient memories have no entry, and the check of the
+       entries requires none where the addition rounds to zero.
+     - ``make check-macro-power`` in make signoff; ``make
+       check-macro-power-bad`` fails on four wrong copies.
+   * - P4
+     - With the coefficient memories read once a field in the workload,
+       the grid would be judged at less than the chip can draw.
+     - medium
+     - ``make grid-basis`` reruns the IR drop analysis on a generated copy
+       of the configuration with the coefficient memories at one read per
+       shot, and the own grid check judges that at 1.25 times.
+     - Own grid check (signoff-12).

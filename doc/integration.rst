@@ -33,29 +33,31 @@ four I/O supply pads beside the notch (two on the north side and two on the
 east side) belong to the same IOVDD and IOVSS nets as the others. The
 design documents set no order in which the two supplies must come up.
 
-The power at the peak workload is 72.33 mW, from the sign-off's power
-report of run signoff-6. It was computed at the typical corner (1.20 V,
-3.3 V, 25 C) in mode func, with the activity of the testbench's workload
+The power at the peak workload is 56.28 mW, from the sign-off's power check
+of run signoff-12 (release 2.0). It was computed at the typical corner (1.20
+V, 3.3 V, 25 C) in mode func, with the activity of the testbench's workload
 run, which sends eight fields of 1,024 shots at the full rate of
-58.8 Mshots/s. The activity is taken over fields 2 and 3 of the run, where
-every SRAM is in steady use, and each memory is counted at its access rates
-(the plan, Peak workload).
+58.8 Mshots/s. The activity is taken over fields 2 and 3 of the run, and
+each memory is counted at its access rates (the plan, Peak workload).
+Release 1.1 drew 72.33 mW at the same workload.
 
 ======================================  ==========
 Share                                   Power (mW)
 ======================================  ==========
-Sequential cells                        18.76
-Clock network                           7.98
-Combinational cells                     9.88
-SRAMs, at their access rates            18.70
-Pad cells, with their 10 pF loads       17.01
-Total                                   72.33
+SRAMs, at their access rates            9.94
+Core logic                              19.21
+Clock trees, with 454 clock gates       9.91
+Pad cells, with their 10 pF loads       17.24
+Total                                   56.28
 ======================================  ==========
 
-Leakage is 0.012 mW of the total. The activity comes from a simulation
-without cell delays, so glitch power is left out. The report does not
-split the pad cells' share between VDD and IOVDD. The other 55.32 mW is
-drawn from VDD, which is about 46.1 mA at 1.2 V.
+The activity comes from a simulation without cell delays, so glitch power
+is left out. The report does not split the pad cells' share between VDD
+and IOVDD. The other 39.05 mW is drawn from VDD, which is about 32.5 mA at
+1.2 V. The workload reads the coefficient memories about once a field. A
+stream that changes set from shot to shot, such as fields of one shot
+each on alternating sets, reads them up to once a shot, which adds up to
+8.8 mW; the power grid is judged with that included.
 
 Clocks
 ------

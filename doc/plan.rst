@@ -308,6 +308,14 @@ placed flush with the ring's north and west margins, and the spare width
 and height of the pad-limited die become routing channels to the east and
 south pads.
 
+Release 2.0 keeps that outline: the core rectangle of 1928.16 by 1931.58 um
+and the notch of 1060.32 by 578.34 um of releases 1.0 and 1.1. Its scan
+netlist holds 0.464 mm2 of cells, which at 20% growth would need a core of
+1930.08 um, and its routed L sits at 53.3% of the kept one, within the
+target's 2 points. Its cells grow by about 30% from the scan netlist,
+with 454 clock gates and 4.6% of decap, more than the 15% planned for
+release 1.0.
+
 Pads
 ~~~~
 
@@ -325,6 +333,13 @@ notch
 clk and host_clk sit between core supply pads, away from switching output
 pads. Only the ten core supply pads feed the grid, each with a strap to the
 core ring.
+
+Each segment is centred on the stretch of core that it faces. From release
+2.0 on, that stretch is a fixed frame, the core rectangle (360.00, 627.48)
+to (2288.16, 2559.06) and the notch corner (1227.84, 1980.72) of releases
+1.0 and 1.1, so that a core sized for another netlist leaves every pad and
+bond pad where release 1.1 put it. The pin list generated from the
+database must equal the released one.
 
 Macros
 ~~~~~~
@@ -379,13 +394,18 @@ and its two gated branches, and dac_clk_data last. A lock-up latch
 (sg13g2_dllrq_1) sits wherever the chain changes clock tree, clocked by the
 launching tree. The chain ends on a plain register, never on a
 synchroniser's first stage. scan_en reaches every flop through its own
-buffer tree, and the clock gates take it as their test enable.
+buffer tree, and the clock gates take it as their test enable. The flops
+behind a gate that synthesis added belong to the domain of the tree above
+that gate, since scan_en holds the gate open in shift.
 
 Clock trees
 ~~~~~~~~~~~
 
 Each clock gets its own tree, with leaves of at most 8 sinks, since the
-kit's Liberty limits fanout to 8. The eight SRAM clock pins hang on an early
+kit's Liberty limits fanout to 8. From release 2.0 on, synthesis puts a
+clock gate (sg13g2_slgcp_1) on each group of registers that share an
+enable, 452 of them, and the tree drives the gates as leaves. Their test
+pins are joined to scan_en at placement. The eight SRAM clock pins hang on an early
 branch and see their edge 0.36 to 0.60 ns ahead of the flops, which buys
 that much of the SRAM read paths' setup. After the tree the constraints are
 read again with the clock tree built, so the port budgets count from the
@@ -402,6 +422,10 @@ The ECO stage starts from the routed checkpoint. It extracts the wires,
 times every mode at both corners and, where a scene misses, repairs on the
 extracted wires, legalizes the new cells, routes the nets that changed,
 repairs antennas and fills the rows again, for up to three rounds. It
+Last, it repairs antennas with a margin of 15% below each limit, since the
+router cures them only up to the limit, and routes the changed nets again,
+so that the kit's deck finds every ratio on the GDS within 90% of its
+limit. Its repairs take out only the plain fill cells, never the decap. It
 writes the final database, DEF and netlist, which the GDS and the sign-off
 database are made from.
 
@@ -418,6 +442,9 @@ TopMetal2 and over the memories, and the seal ring is added in the GDS.
 
 Metal-only change of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This section describes release 1.1. Release 2.0 is a new mask set, laid
+out afresh, and ``make release-1.1`` rebuilds 1.1 from its own commit.
 
 Release 1.1 adds STATUS bit ``dropped`` without new masks below Metal1.
 Its layout starts from the routed database of release 1.0, which
@@ -741,6 +768,29 @@ The grid keeps its basis. The IR drop and current density checks take
 every memory at the highest rate that the design allows, the coefficient
 memories at one read per shot (2.92 mW each at 58.82 Mshots/s), although
 the workload reads them once a field. See Power grid.
+
+Both measures were judged on routed layouts before any full run (runs/power-1):
+the held set alone took the workload from 72.33 to 63.07 mW, and the clock
+gates took it to 54.88 mW. The signed-off chip draws 56.28 mW (run
+signoff-12):
+
+======================  ================  ================
+Group                   1.1 (signoff-8)   2.0 (signoff-12)
+======================  ================  ================
+SRAM, at access rates   18.70 mW          9.94 mW
+Core logic              28.65 mW          19.21 mW
+Clock trees             7.97 mW           9.91 mW
+Pads                    17.01 mW          17.24 mW
+Total                   72.33 mW          56.28 mW
+======================  ================  ================
+
+The coefficient reads fell from 8.81 to 0.00 mW, the slot registers from
+5.16 to 2.86 mW, the SPI registers from 1.57 to 0.44 mW and the output
+port from 1.42 to 0.66 mW. The clock tree of clk grew from 7.53 to 9.45
+mW, 2.46 mW of it in the 454 gates, which clock in every cycle. The
+estimate of about 5 mW for the gates fell short: they saved about 9 mW,
+since at the peak most enables are off, and the hold multiplexers went
+with them.
 
 Sizing
 ------
