@@ -142,3 +142,10 @@ In the same clone, ``make handoff`` then wrote and checked all 16
 hand-off views in 1.4 minutes, and scripts/tapeout_checklist.py wrote
 doc/tapeout_checklist.rst from this run: 34 of 34 rows met. Run release-3
 gives the release sign-off.
+
+Afterwards, in the same clone and on the same database, ``make
+own-checks-bad`` (6 minutes), ``make mask-checks-bad`` and ``make
+check-macro-power-bad`` each showed every check failing on its bad input:
+among them the antenna deck on two gates at 95.5% of the limit, and the
+access power check on four wrong copies of the configuration, one of them
+with release 1.1's 1.44 mW for the coefficient memories.
