@@ -26,8 +26,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.5,
-      "target_ns": 8.5
+      "period_ns": 7.5,
+      "target_ns": 7.5
     },
     {
       "port": "host_clk",
@@ -56,18 +56,18 @@
     ],
     "seconds": 10,
     "plusargs": [
-      "+test=workload",
-      "+test=segments",
-      "+test=random +seed=2",
-      "+test=ties",
-      "+test=rewrite",
-      "+test=stalls",
-      "+test=spi",
-      "+test=resets",
-      "+test=clock_stops",
-      "+test=startup",
-      "+test=small +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=counters +seed=3"
+      "+test=workload +period_ns=7.5",
+      "+test=segments +period_ns=7.5",
+      "+test=random +seed=2 +period_ns=7.5",
+      "+test=ties +period_ns=7.5",
+      "+test=rewrite +period_ns=7.5",
+      "+test=stalls +period_ns=7.5",
+      "+test=spi +period_ns=7.5",
+      "+test=resets +period_ns=7.5",
+      "+test=clock_stops +period_ns=7.5",
+      "+test=startup +period_ns=7.5",
+      "+test=small +verilator+rand+reset+2 +verilator+seed+7 +period_ns=7.5",
+      "+test=counters +seed=3 +period_ns=7.5"
     ],
     "timescale": "1ns/1ps"
   },

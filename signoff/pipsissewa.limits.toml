@@ -18,12 +18,13 @@ role = "fast"
 ir_drop_pct = 1.6
 
 [timing]
-max_delay_ns = 8.5
+max_delay_ns = 7.5
 
+# Speed grade of release 3.0: 133.3 MHz core clock, 66.7 Mshots/s
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 8.5
+period_ns = 7.5
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
@@ -44,10 +45,11 @@ modes = ["func"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.25]
 
+# Forwarded output clock at clk/2
 [[timing.clock]]
 name = ["dac_clk*"]
 modes = ["func"]
-period_ns = 17.0
+period_ns = 15.0
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
@@ -100,9 +102,16 @@ top_supply_layer = "TopMetal2"
 [decks]
 density = true
 
+# One shot every two clk cycles at 7.5 ns
 [[goal]]
 figure = "bench_shot_rate_msps"
-min = 58.8
+min = 66.6
+
+# Peak-workload power: release 2.0's bound of 61.5 mW at 58.8 Mshots/s,
+# kept per shot at 66.7 Mshots/s
+[[goal]]
+figure = "power_mw"
+max = 69.7
 
 # Outline at RTL freeze: the pad-limited die of the 90-pad ring
 [[goal]]
