@@ -1,60 +1,61 @@
-# Releases 1.0 and 1.1, each rebuilt from its own commit
-#
-# release-1.0 is make base (flow/base.mk). release-1.1 clones this
-# repository at release 1.1's commit into build/release-1.1 and runs that
-# commit's own make patch there: it rebuilds release 1.0 from its commit in
-# the clone's build/base, rewires the spare cells and routes the touched nets,
-# up to the final DEF. No GDS and no sign-off are made for 1.1; the 1.0 base
-# inside it is built to its GDS and sign-off database, since release 1.1's
-# makefile asks for them. The clone is a git checkout, since release 1.1's
-# makefile unpacks 1.0 with git archive; it shares this repository's objects
-# (git clone --shared), so this repository must keep them.
+# Releases rebuilt from their own commits
 
 RELEASE_11_COMMIT = e6617e2775c62b50a285bd4187cb1ca2da27953e
 RELEASE_11_DIR ?= build/release-1.1
 RELEASE_11_LAYOUT = $(RELEASE_11_DIR)/build/layout
-RELEASE_11_LOG = $(RELEASE_11_DIR)/build/release.log
 RELEASE_11_SHA256 = flow/release-1.1.sha256
 
-.PHONY: release-1.0 check-release-1.0 release-1.1 release-1.1-tree check-release-1.1 check-release-1.1-bad
+RELEASE_20_COMMIT = 6fb8523efc16ed80ec9e19f7c6d965169844d916
+RELEASE_20_DIR ?= build/release-2.0
+RELEASE_20_LAYOUT = $(RELEASE_20_DIR)/build/layout
+RELEASE_20_SHA256 = flow/release-2.0.sha256
+RELEASE_20_THREADS = 8
 
-release-1.0: base
-check-release-1.0: check-base
+.PHONY: release-1.0 check-release-1.0
+.PHONY: release-1.1-tree release-1.1 check-release-1.1 check-release-1.1-bad
+.PHONY: release-2.0-tree release-2.0 check-release-2.0 check-release-2.0-bad
 
-# Check out release 1.1's commit, or show that the clone is still at it
-# A clone at another commit or with local changes stops the build; it is not
-# replaced, since it may hold a build.
-release-1.1-tree:
-	@git cat-file -e $(RELEASE_11_COMMIT)^{commit} 2> /dev/null || \
-	    { echo "release-1.1: commit $(RELEASE_11_COMMIT) is not in this clone's history"; exit 1; }
-	@if [ ! -e $(RELEASE_11_DIR)/.git ]; then \
-	    if [ -e $(RELEASE_11_DIR) ] && [ -n "$$(ls -A $(RELEASE_11_DIR))" ]; then \
-	        echo "release-1.1: $(RELEASE_11_DIR) exists and is not a git checkout"; exit 1; \
+# Check out a release's commit, or show that its clone is still at it
+# $(1) is the release, $(2) its commit and $(3) the clone. The clone is a git
+# checkout, since release 1.1's makefile unpacks 1.0 with git archive. It
+# shares this repository's objects (git clone --shared), so this repository
+# must keep them. A clone at another commit or with local changes stops the
+# build and is not replaced, since it may hold a build.
+define release_tree
+	@git cat-file -e $(2)^{commit} 2> /dev/null || \
+	    { echo "release-$(1): commit $(2) is not in this clone's history"; exit 1; }
+	@if [ ! -e $(3)/.git ]; then \
+	    if [ -e $(3) ] && [ -n "$$(ls -A $(3))" ]; then \
+	        echo "release-$(1): $(3) exists and is not a git checkout"; exit 1; \
 	    fi; \
-	    echo "release-1.1: checking out $(RELEASE_11_COMMIT) into $(RELEASE_11_DIR)"; \
-	    mkdir -p $(dir $(RELEASE_11_DIR)) && \
-	    git clone --quiet --shared --no-checkout . $(RELEASE_11_DIR) && \
-	    git -C $(RELEASE_11_DIR) -c advice.detachedHead=false checkout --quiet --detach $(RELEASE_11_COMMIT) || exit 1; \
+	    echo "release-$(1): checking out $(2) into $(3)"; \
+	    mkdir -p $(dir $(3)) && \
+	    git clone --quiet --shared --no-checkout . $(3) && \
+	    git -C $(3) -c advice.detachedHead=false checkout --quiet --detach $(2) || exit 1; \
 	fi
-	@head=$$(git -C $(RELEASE_11_DIR) rev-parse HEAD) || exit 1; \
-	if [ "$$head" != "$(RELEASE_11_COMMIT)" ]; then \
-	    echo "release-1.1: $(RELEASE_11_DIR) is at $$head, not at $(RELEASE_11_COMMIT)"; exit 1; \
+	@head=$$(git -C $(3) rev-parse HEAD) || exit 1; \
+	if [ "$$head" != "$(2)" ]; then \
+	    echo "release-$(1): $(3) is at $$head, not at $(2)"; exit 1; \
 	fi
-	@changes=$$(git -C $(RELEASE_11_DIR) status --porcelain) || exit 1; \
+	@changes=$$(git -C $(3) status --porcelain) || exit 1; \
 	if [ -n "$$changes" ]; then \
-	    echo "release-1.1: $(RELEASE_11_DIR) differs from its commit:"; echo "$$changes"; exit 1; \
+	    echo "release-$(1): $(3) differs from its commit:"; echo "$$changes"; exit 1; \
 	fi
-	@mkdir -p $(RELEASE_11_DIR)/build
+	@mkdir -p $(3)/build
+endef
 
-# Build release 1.1 with its own makefile up to the patch stage
-# The inner make runs every time; its stages rerun only on new content, so a
-# second call is quick. It starts from a clean environment, so that no
-# variable of this make reaches the release.
-release-1.1: release-1.1-tree
-	@echo "release-1.1: building release 1.1 in $(RELEASE_11_DIR), log in $(RELEASE_11_LOG)"
-	@env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_11_DIR) patch $(if $(FLOW_THREADS),FLOW_THREADS=$(FLOW_THREADS)) \
-	    > $(RELEASE_11_LOG) 2>&1 || { tail -20 $(RELEASE_11_LOG); exit 1; }
-	@grep -E '^(base|flow|patch): ' $(RELEASE_11_LOG) || true
+# Run a release's own make in its clone
+# $(1) is the release, $(2) the clone, $(3) the target with its variables and
+# $(4) the prefixes of the log lines to show. The inner make runs every time,
+# and its stages rerun only on new content, so a second call is quick.
+# MAKEFLAGS and MAKELEVEL are dropped, so that no variable given to this make
+# reaches the release.
+define release_build
+	@echo "release-$(1): building release $(1) in $(2), log in $(2)/build/release.log"
+	@env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(2) $(3) \
+	    > $(2)/build/release.log 2>&1 || { tail -20 $(2)/build/release.log; exit 1; }
+	@grep -E '^($(4)): ' $(2)/build/release.log || true
+endef
 
 # Compare a final DEF with a file of sha256 sums
 # $(1) is the folder of the DEF, $(2) the sum file, $(3) the log. A missing
@@ -66,30 +67,76 @@ define check_release_def
 	  cd $(1) && sha256sum --check --strict $(abspath $(2)); } 2>&1 | tee $(3)
 endef
 
-# Compare the rebuilt final DEF with release 1.1's
-# flow/release-1.1.sha256 holds the hash of the DEF that run signoff-8
-# signed off. bash runs the recipe, so that pipefail keeps the exit status.
-check-release-1.1: SHELL := /bin/bash
-check-release-1.1: release-1.1
-	@$(call check_release_def,$(RELEASE_11_LAYOUT),$(RELEASE_11_SHA256),$(RELEASE_11_DIR)/build/check.log) \
-	    || { echo "check-release-1.1: the rebuilt DEF differs from release 1.1's" | tee -a $(RELEASE_11_DIR)/build/check.log; exit 1; }
-	@echo "check-release-1.1: the final DEF equals release 1.1's" | tee -a $(RELEASE_11_DIR)/build/check.log
+# Compare a rebuilt final DEF with its release's
+# $(1) is the release, $(2) the folder of the DEF, $(3) the sum file and $(4)
+# the clone. The target must set SHELL to bash, so that pipefail keeps the
+# exit status.
+define check_release
+	@$(call check_release_def,$(2),$(3),$(4)/build/check.log) \
+	    || { echo "check-release-$(1): the rebuilt DEF differs from release $(1)'s" | tee -a $(4)/build/check.log; exit 1; }
+	@echo "check-release-$(1): the final DEF equals release $(1)'s" | tee -a $(4)/build/check.log
+endef
 
 # Show that the comparison fails on a wrong sum and on a missing DEF
-# The wrong sum is the committed one with its first digit changed, in a
-# scratch file; the missing DEF is an empty folder. Each must fail.
-RELEASE_11_BAD = $(RELEASE_11_DIR)/build/bad
+# $(1) is the release, $(2) the folder of the DEF, $(3) the sum file and $(4)
+# a scratch folder. The wrong sum is the committed one with its first digit
+# changed, and the missing DEF is an empty folder. Each must fail.
+define check_release_bad
+	@rm -rf $(4) && mkdir -p $(4)/empty
+	@awk '!/^#/ && !done { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2); done = 1 } 1' \
+	    $(3) > $(4)/wrong.sha256
+	@if cmp -s $(3) $(4)/wrong.sha256; then \
+	    echo "check-release-$(1)-bad: the scratch sum file equals the committed one"; exit 1; fi
+	@if $(call check_release_def,$(2),$(4)/wrong.sha256,$(4)/wrong.log); then \
+	    echo "check-release-$(1)-bad: the comparison passed a wrong sum"; exit 1; \
+	else echo "check-release-$(1)-bad: a wrong sum fails as it should"; fi
+	@if $(call check_release_def,$(4)/empty,$(3),$(4)/missing.log); then \
+	    echo "check-release-$(1)-bad: the comparison passed a missing DEF"; exit 1; \
+	else echo "check-release-$(1)-bad: a missing DEF fails as it should"; fi
+endef
+
+# Release 1.0
+release-1.0: base
+check-release-1.0: check-base
+
+# Release 1.1 up to its patch stage
+# Release 1.1's makefile rebuilds release 1.0 from its commit in the clone's
+# build/base, to the GDS and sign-off database that it asks for, then rewires
+# the spare cells and routes the touched nets up to the final DEF. No GDS and
+# no sign-off are made for 1.1.
+release-1.1-tree:
+	$(call release_tree,1.1,$(RELEASE_11_COMMIT),$(RELEASE_11_DIR))
+
+release-1.1: release-1.1-tree
+	$(call release_build,1.1,$(RELEASE_11_DIR),patch $(if $(FLOW_THREADS),FLOW_THREADS=$(FLOW_THREADS)),base|flow|patch)
+
+# flow/release-1.1.sha256 holds the hash of the DEF that run signoff-8 signed off
+check-release-1.1: SHELL := /bin/bash
+check-release-1.1: release-1.1
+	$(call check_release,1.1,$(RELEASE_11_LAYOUT),$(RELEASE_11_SHA256),$(RELEASE_11_DIR))
 
 check-release-1.1-bad: SHELL := /bin/bash
 check-release-1.1-bad: release-1.1
-	@rm -rf $(RELEASE_11_BAD) && mkdir -p $(RELEASE_11_BAD)/empty
-	@awk '!/^#/ && !done { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2); done = 1 } 1' \
-	    $(RELEASE_11_SHA256) > $(RELEASE_11_BAD)/wrong.sha256
-	@if cmp -s $(RELEASE_11_SHA256) $(RELEASE_11_BAD)/wrong.sha256; then \
-	    echo "check-release-1.1-bad: the scratch sum file equals the committed one"; exit 1; fi
-	@if $(call check_release_def,$(RELEASE_11_LAYOUT),$(RELEASE_11_BAD)/wrong.sha256,$(RELEASE_11_BAD)/wrong.log); then \
-	    echo "check-release-1.1-bad: the comparison passed a wrong sum"; exit 1; \
-	else echo "check-release-1.1-bad: a wrong sum fails as it should"; fi
-	@if $(call check_release_def,$(RELEASE_11_BAD)/empty,$(RELEASE_11_SHA256),$(RELEASE_11_BAD)/missing.log); then \
-	    echo "check-release-1.1-bad: the comparison passed a missing DEF"; exit 1; \
-	else echo "check-release-1.1-bad: a missing DEF fails as it should"; fi
+	$(call check_release_bad,1.1,$(RELEASE_11_LAYOUT),$(RELEASE_11_SHA256),$(RELEASE_11_DIR)/build/bad)
+
+# Release 2.0 up to its final DEF
+# Release 2.0 is a new mask set. At its commit, make eco runs synthesis and
+# every layout stage up to the ECO stage, which writes the final DEF. No GDS
+# and no sign-off are made. The flow repeats exactly only at the thread count
+# that built the release, so the build runs on 8 threads whatever
+# FLOW_THREADS says.
+release-2.0-tree:
+	$(call release_tree,2.0,$(RELEASE_20_COMMIT),$(RELEASE_20_DIR))
+
+release-2.0: release-2.0-tree
+	$(if $(filter-out $(RELEASE_20_THREADS),$(FLOW_THREADS)),@echo "release-2.0: building on $(RELEASE_20_THREADS) threads and not on FLOW_THREADS=$(FLOW_THREADS)")
+	$(call release_build,2.0,$(RELEASE_20_DIR),eco FLOW_THREADS=$(RELEASE_20_THREADS),synthesis|flow|eco)
+
+# flow/release-2.0.sha256 holds the hash of the DEF that run signoff-12 signed off
+check-release-2.0: SHELL := /bin/bash
+check-release-2.0: release-2.0
+	$(call check_release,2.0,$(RELEASE_20_LAYOUT),$(RELEASE_20_SHA256),$(RELEASE_20_DIR))
+
+check-release-2.0-bad: SHELL := /bin/bash
+check-release-2.0-bad: release-2.0
+	$(call check_release_bad,2.0,$(RELEASE_20_LAYOUT),$(RELEASE_20_SHA256),$(RELEASE_20_DIR)/build/bad)

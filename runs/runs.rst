@@ -289,3 +289,12 @@ routing, so they read "not run".
      - 0 DRC
      - 599,091
      - release-3
+   * - rebuild-2.0
+     - release 2.0 rebuilt from commit 6fb8523 up to the ECO stage, final DEF equal to the release's
+     - +0.65 (flow)
+     - 0.00
+     - +0.12 (every mode)
+     - not reported
+     - 0 router
+     - 599,091 (signoff-12)
+     - rebuild-2.0
