@@ -792,6 +792,202 @@ estimate of about 5 mW for the gates fell short: they saved about 9 mW,
 since at the peak most enables are off, and the hold multiplexers went
 with them.
 
+Speed grade of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 is a new mask set that closes clk at 7.5 ns (133.3 MHz). The
+output port follows at clk / 2, 15 ns, so the chip issues one shot every
+two cycles, 66.7 Mshots/s. The same masks run at 8.5 ns as the 117.6 MHz
+grade of the specification. Die, pads, pin list, notch, function,
+registers, ``WINDOW_ENTRIES``, the latency bounds in clk cycles and every
+other clock, budget and margin stay as in release 2.0. The power bound of
+69.7 mW is release 2.0's 61.5 mW kept per shot at the new rate.
+
+Release 2.0 at 7.5 ns
+^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.0's sign-off database, timed at 7.5 ns and 15 ns with the sign-off
+parasitics at the slow corner, 5% OCV and 0.25 ns of setup uncertainty
+(run speed-1), misses by 0.246 ns, with 178 failing endpoints and a TNS of
+-13.17 ns. ``scripts/path_classes.tcl`` writes the worst path to each
+failing endpoint and ``scripts/path_classes.py`` sorts them by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - WNS (ns)
+     - TNS (ns)
+     - Worst path: stages, logic depth, cell and wire delay
+   * - Ordering loop, cycle A: position broadcast and distance units
+       (``issue_word`` to ``slot_distance``)
+     - 61
+     - -0.236
+     - -5.40
+     - 38 stages, depth 34, 6.93 ns in cells, 0.04 ns in wires
+   * - Ordering loop, cycle B: minimum tree, winner select and slot update
+       (``slot_distance`` to ``slot_word``, ``issue_word``,
+       ``slot_segment``)
+     - 63
+     - -0.246
+     - -3.91
+     - 34 stages, depth 27, 6.98 ns in cells, 0.05 ns in wires
+   * - Clock-gate enables, from the search's comparisons
+     - 11
+     - -0.134
+     - -0.57
+     - 31 stages, depth 25, 6.65 ns in cells, 0.05 ns in wires
+   * - SRAM reads into the shot queue's capture registers and the FIFO's
+       read word
+     - 38
+     - -0.189
+     - -2.92
+     - 4 stages, 6.82 ns of it the memory's clock-to-output, 0.02 ns in
+       wires
+   * - Corrector multipliers
+     - 2
+     - -0.046
+     - -0.06
+     - 35 stages, depth 32, 6.86 ns in cells, 0.04 ns in wires
+   * - Other (shot queue count to the decomposer's stripe state)
+     - 3
+     - -0.213
+     - -0.32
+     - 31 stages, depth 23, 6.90 ns in cells, 0.07 ns in wires
+
+Wire delay here is the RC delay from pin to pin. The load of each wire
+shows in its driver's delay, which counts as cell delay. The other classes
+pass at 7.5 ns: the DAC port by 2.04 ns of setup and 2.42 ns of hold at the
+pins, the host inputs by 0.81 ns, host_ready by 1.28 ns, the clk to
+host_clk bound by 0.26 ns (rst_n through the test modes' hold buffers), the
+other crossings by more than 2.5 ns, the coefficient reads by 0.06 ns and
+the SRAM inputs by 0.53 ns (``shot_ram_0``'s enable).
+
+Every logic class misses by under 0.25 ns with cells sized for 8.5 ns, and
+its path is almost all cell delay. The SRAM reads are different: their
+path is the memory's clock-to-output and one inverter pair, and the memory
+clock pins of 2.0 see their edge only 0.36 to 0.60 ns ahead of the median
+register (``shot_ram_2`` 0.05 ns after its own capture registers).
+
+Measures
+^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Measure
+     - Estimated gain
+     - Taken
+   * - Every logic class
+     - Synthesis and every repair at 7.5 ns. Synthesis estimated a miss of
+       0.08 ns at 7.5 ns, against 0.25 ns on 2.0's cells.
+     - 0.15 to 0.2 ns
+     - yes
+   * - SRAM reads
+     - Memory clock branches 0.62 to 0.78 ns ahead of the median register
+       (from 0.35 to 0.65), aiming at 0.7. The SRAM inputs lose as much,
+       and had 0.53 ns or more.
+     - 0.2 ns on the reads
+     - yes
+   * - Every class
+     - Repair to a setup margin of 0.2 ns up to detailed routing and of
+       0.1 ns in the ECO stage, from none. The layout's own timing read
+       0.03 ns better than the sign-off's in release 2.0 (signoff-12), and
+       the margin keeps that and the fill's effect inside the slack.
+     - keeps 0.1 ns at sign-off
+     - yes
+   * - Every logic class
+     - Synthesis at high effort for speed
+     - none: synthesis rated that build 0.3% slower and kept the balanced
+       one
+     - no
+   * - Ordering loop, cycle A
+     - Distance units as sums of three operands: the four sums
+       ``±dx ± dy`` in carry-save form, chosen by the signs of dx and dy,
+       in place of a subtraction, a select and an addition
+     - about 0.8 ns, one 17-bit carry chain, for about 48 more adders
+       (some 1,500 cells and 1 mW)
+     - no, not needed
+   * - Ordering loop, cycle A
+     - A copy of the beam position register for each group of four slots
+     - 0.1 ns of buffering on a 16-way fan-out, which the repair adds anyway
+     - no
+   * - Ordering loop, cycle B
+     - A tree of compare-and-select stages in place of the all-pairs
+       comparison
+     - a loss: four 18-bit compare-and-select levels (about 1.75 ns each)
+       against one comparison and a 15-input AND (see Ordering loop)
+     - no
+   * - Ordering loop, both cycles
+     - The window placed as one compact region
+     - at most the 0.04 to 0.05 ns of wire delay on these paths, while a
+       fence moves the repair's buffers out of it
+     - no
+   * - Corrector multipliers
+     - Another pipeline stage
+     - 1.5 ns, for one more cycle of latency within the bounds
+     - no: the class closes with the logic classes
+   * - SRAM reads
+     - Macros or pins nearer their capture registers
+     - none: 0.02 ns of wire after the memory pin
+     - no
+
+The ordering loop stays two cycles and nothing pipelines it. No RTL change
+is needed for the speed grade, so the RTL stays as release 2.0's.
+
+Judged at placement and clock tree
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each measure was judged on a layout built from synthesis at 7.5 ns with the
+sign-off's timing setup (slow corner, OCV, uncertainty, propagated clocks
+after the tree). The table gives the layout's own worst setup slack at each
+stage (runs/speed-2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Placement
+     - Clock tree, repaired
+     - Global route
+     - Detailed route
+     - ECO
+   * - Synthesis and repair at 7.5 ns
+     - -0.39
+     - -0.14
+     - -0.06
+     - -0.04
+     - -0.006
+   * - With the memory lead at 0.5 to 0.7 ns and a margin of 0.1 ns
+     - -0.39
+     - -0.09
+     - +0.03
+     - +0.05
+     - +0.046
+   * - The same with synthesis at high effort for speed
+     - -0.39
+     - -0.09
+     - +0.03
+     - +0.05
+     - +0.046
+   * - With the memory lead at 0.62 to 0.78 ns and a margin of 0.1 ns
+     - -0.39
+     - +0.04
+     - +0.26
+     - +0.30
+     - +0.303
+   * - With the memory lead at 0.62 to 0.78 ns and a margin of 0.2 ns
+     - -0.39
+     - +0.07
+     - +0.27
+     - +0.34
+     - +0.343
+
+Placement comes before the memory branches and the repair margins, so it
+reads the same in every row. The last row is the flow of release 3.0.
+
 Sizing
 ------
 

@@ -298,3 +298,57 @@ routing, so they read "not run".
      - 0 router
      - 599,091 (signoff-12)
      - rebuild-2.0
+   * - speed-1
+     - release 2.0's sign-off database timed at 7.5 ns (slow corner)
+     - -0.246
+     - -13.17
+     - not run
+     - not run
+     - not run
+     - 599,091 (signoff-12)
+     - speed-1
+   * - speed-2a
+     - ECO stage (flow's timing), synthesis and repair at 7.5 ns
+     - -0.006
+     - 0.00 (ECO), -0.08 (detailed route)
+     - +0.168
+     - not reported
+     - 0 router
+     - 596,948
+     - speed-2
+   * - speed-2b
+     - ECO stage (flow's timing), memory lead 0.6, setup margin 0.1
+     - +0.046
+     - 0.00
+     - +0.165
+     - not reported
+     - 0 router
+     - 597,304
+     - speed-2
+   * - speed-2c
+     - ECO stage (flow's timing), b with synthesis at high effort for speed
+     - +0.046
+     - 0.00
+     - +0.165
+     - not reported
+     - 0 router
+     - 597,304
+     - speed-2
+   * - speed-2d
+     - ECO stage (flow's timing), memory lead 0.7, setup margin 0.1
+     - +0.303
+     - 0.00
+     - +0.165
+     - not reported
+     - 0 router
+     - 601,316
+     - speed-2
+   * - speed-2e
+     - ECO stage (flow's timing), memory lead 0.7, setup margin 0.2
+     - +0.343
+     - 0.00
+     - +0.167
+     - not reported
+     - 0 router
+     - 600,612
+     - speed-2
