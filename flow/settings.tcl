@@ -259,15 +259,18 @@ set clock_max_fanout 8
 
 # The memories' clk pins hang on their own branch, this much ahead of the
 # median register arrival, to buy setup time on the read paths. A branch is
-# accepted within the window around that lead.
+# accepted within the window around that lead. At 7.5 ns the reads need about
+# 0.65 ns, and the memories' inputs keep 0.2 ns or more.
 set memory_clock_pins {A_CLK B_CLK}
-set memory_clock_lead 0.5
-set memory_lead_window {0.35 0.65}
+set memory_clock_lead 0.7
+set memory_lead_window {0.62 0.78}
 set memory_branch_buffer sg13g2_buf_8
 
 # Timing repair
-# Hold into the memories needed a margin of 0.1 ns at the fast corner.
-set setup_margin 0.0
+# The setup margin covers what detailed routing, the sign-off's extraction
+# and the metal fill take. Hold into the memories needed a margin of 0.1 ns
+# at the fast corner.
+set setup_margin 0.2
 set hold_margin 0.1
 # The test modes' repair runs on placement estimates, and routing took 0.15
 # ns of it at the fast corner, so it keeps a wider margin.
@@ -314,7 +317,8 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 
 # Timing ECO on the routed design
 # The ECO repairs on extracted wires, which the sign-off's own extraction
-# follows closely, so it keeps the hold margin of the tree's repair.
+# follows closely, so it keeps the hold margin of the tree's repair and half
+# the setup margin.
 set eco_rounds 3
-set eco_setup_margin 0.0
+set eco_setup_margin 0.1
 set eco_hold_margin 0.1
