@@ -17,7 +17,8 @@ Every signal port has its own pad. Inputs use ``sg13g2_IOPadIn`` and outputs
 ================  =====  =====  ==========================================
 Port              Dir    Width  Function
 ================  =====  =====  ==========================================
-clk               in     1      Core clock, 117.6 MHz (8.5 ns)
+clk               in     1      Core clock, 133.3 MHz (7.5 ns), or 117.6 MHz
+                                (8.5 ns)
 rst_n             in     1      Chip reset, active low, asynchronous
 test_mode         in     1      1 selects scan test; 0 in normal operation
 scan_en           in     1      Scan shift enable; 0 in normal operation
@@ -255,7 +256,8 @@ position left by the previous segment.
 Throughput
 ~~~~~~~~~~
 
-The core sends one shot every two clk cycles (58.8 Mshots/s) as long as
+The core sends one shot every two clk cycles (66.7 Mshots/s at 7.5 ns,
+58.8 Mshots/s at 8.5 ns) as long as
 the shots are there: the current segment is closed in the queue, dac_ready
 is 1, and the next segment is closed before the current one runs out of
 queue words. A segment change then costs no cycle. The decomposer holds
@@ -271,7 +273,7 @@ every shot of the current segment.
 
 With the window empty, dac_ready at 1 and every shot before a field's close
 field primitive decomposed, the board takes the first word of a field of
-at most 1,024 shots at most 50 clk cycles (425 ns at 8.5 ns) after the
+at most 1,024 shots at most 50 clk cycles (375 ns at 7.5 ns) after the
 rising edge of host_clk that takes the last beat of that close field
 primitive. A field of fewer shots than the window holds starts sooner.
 
@@ -340,10 +342,12 @@ Output port
 
 The output port sends one 40-bit deflection word (dac_x, dac_y, dac_dwell)
 with dac_valid at each rising edge of dac_clk. dac_clk runs at clk / 2
-(17 ns) whenever the chip is out of reset, whether or not words are sent.
+(15 ns at a clk of 7.5 ns) whenever the chip is out of reset, whether or
+not words are sent.
 The DAC board takes a word at each rising edge of dac_clk at which dac_valid
-is 1. The word at the pins changes about 12.75 ns before and 4.25 ns after
-each rising edge of dac_clk at its pin, which meets the board's 7.5 ns of
+is 1. The word at the pins changes about 1.5 clk periods before and half a
+clk period after each rising edge of dac_clk at its pin (11.25 ns and
+3.75 ns at 7.5 ns), which meets the board's 7.5 ns of
 setup and 0 ns of hold with room for pad and board skew.
 
 dac_ready is asynchronous. While it is 1 the chip sends words as they come.

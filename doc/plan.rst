@@ -46,8 +46,8 @@ clock_reset            all             Reset synchronisers, reset stretch, test
 Throughput
 ----------
 
-The output port takes one word every 17 ns, so the core must issue one shot
-every two cycles with no gap. The ordering loop issues one shot per
+The output port takes one word every two clk cycles (15 ns at 7.5 ns), so
+the core must issue one shot every two cycles with no gap. The ordering loop issues one shot per
 two-cycle search for as long as the window holds a shot of the current
 segment. The queue keeps a word prefetched, so the slot freed by a search is
 refilled at the end of that same search and every search in steady state
@@ -56,8 +56,10 @@ current segment gives up once its own words have all been loaded, so when
 the last shot of a segment is issued the window is already full of the next
 one and the segment change costs no cycle.
 
-The host port moves 12.5 M primitives a second. At five shots a primitive
-the core needs 11.8 M, and the workload's primitives average 16 shots, so
+The host port moves 12.5 M primitives a second. At 66.7 Mshots/s and five
+shots a primitive the core would need 13.3 M, so primitives of under 5.3
+shots on average leave the core waiting for the host at 7.5 ns (at 8.5 ns
+the bound is 4.7 shots). The workload's primitives average 16 shots, so
 the host FIFO stays full. The decomposer makes up to one shot a cycle,
 twice the rate at which the window drains, so each half is closed long
 before the window needs it. The workload run of the testbench measures the
@@ -82,11 +84,11 @@ Clocks and modes
 ==============  =========================  =======================  ================
 Clock           Source                     Period                   Registers
 ==============  =========================  =======================  ================
-clk             pad clk                    8.5 ns (40 ns in test)   core
+clk             pad clk                    7.5 ns (40 ns in test)   core
 host_clk        pad host_clk               10 ns, asynchronous      FIFO write side
 spi_sclk        pad spi_sclk               50 ns, asynchronous      MISO register
-dac_clk_data    divider on clk's rise      17 ns                    output registers
-dac_clk         register on clk's fall     17 ns, on the dac_clk    none (forwarded)
+dac_clk_data    divider on clk's rise      15 ns                    output registers
+dac_clk         register on clk's fall     15 ns, on the dac_clk    none (forwarded)
                                            port
 ==============  =========================  =======================  ================
 
@@ -97,7 +99,7 @@ and dac_clk_data domains on clk, so every flop shifts and captures on clk.
 Capture is timed as a mode of its own because the crossings between those
 domains become same-clock paths there and need hold as well as setup.
 
-Crossings are bounded by ``set_max_delay`` of at most 8.5 ns, with hold
+Crossings are bounded by ``set_max_delay`` of at most 7.5 ns, with hold
 checks removed, in ``func``:
 
 - host_clk to clk: Gray write pointer and the flush answer, through
@@ -168,15 +170,18 @@ SRAM reads
 
 ================  ========================  ==========================
 Memory            Clock-to-output at slow   Left for wire and setup
+                                            at 7.5 ns
 ================  ========================  ==========================
-2P 512x32 (FIFO)  6.56 to 6.70 ns           about 1.1 ns
-1P 512x64         6.42 to 6.56 ns           about 1.3 ns
-1P 256x64         5.15 to 5.29 ns           about 2.6 ns
+2P 512x32 (FIFO)  6.56 to 6.70 ns           about 0.1 ns
+1P 512x64         6.42 to 6.56 ns           about 0.3 ns
+1P 256x64         5.15 to 5.29 ns           about 1.6 ns
 ================  ========================  ==========================
 
 The figures are the Liberty tables at light load; 5% derate and 0.25 ns of
 uncertainty come off the margin. Read data goes straight into a register at
-the macro's pin edge, with no logic between.
+the macro's pin edge, with no logic between. The memory clock pins see
+their edge about 0.7 ns ahead of the registers (see Clock trees), which
+adds that much to the margin and takes it from the memories' inputs.
 
 Multiplies
 ~~~~~~~~~~
@@ -205,12 +210,14 @@ dac_valid                  pin
 =========================  =====================================================
 
 The output registers run on dac_clk_data, and dac_clk is loaded on the
-falling edge of clk with the inverse of dac_clk_data, so dac_clk rises
-12.75 ns after the words change and 4.25 ns before they change again. Both
-go through the same pad type into the same 10 pF load (about 4.3 ns at the
-slow corner), so the board sees about 12.75 ns of setup against 7.5 and
-4.25 ns of hold against 0, with about 4 ns on each side for pad variation,
-tree skew and wire mismatch. The timer checks this with no exception.
+falling edge of clk with the inverse of dac_clk_data, so dac_clk rises 1.5
+clk periods after the words change and half a period before they change
+again: 11.25 ns and 3.75 ns at 7.5 ns. Both go through the same pad type
+into the same 10 pF load (about 4.3 ns at the slow corner), so the board
+sees about 11.25 ns of setup against 7.5 and 3.75 ns of hold against 0,
+with about 3.5 ns on each side for pad variation, tree skew and wire
+mismatch. At 8.5 ns the figures are 12.75 and 4.25 ns. The timer checks
+this with no exception.
 
 SPI sampling
 ~~~~~~~~~~~~

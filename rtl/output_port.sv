@@ -55,10 +55,10 @@ module output_port (
 
   // Forward dac_clk from the falling edge
   // dac_clk is loaded with the inverse of dac_clk_data half a clk period
-  // late, so it rises 12.75 ns after the output registers change and
-  // 4.25 ns before they change again. Both cross the same pad type, so
-  // the board sees 12.75 ns of setup and 4.25 ns of hold without any
-  // timing exception.
+  // late, so it rises 1.5 clk periods after the output registers change
+  // and half a period before they change again. Both cross the same pad
+  // type, so at 7.5 ns the board sees 11.25 ns of setup and 3.75 ns of
+  // hold without any timing exception.
   always_ff @(negedge clk) begin
     if (core_reset) begin
       dac_clk <= 1'b0;
@@ -88,7 +88,8 @@ module output_port (
   // Synchronise dac_ready
   // The two stages and the present register let at most 3 words with
   // dac_valid follow a fall of dac_ready at the pin, as long as the pad
-  // and tree delays of dac_clk and dac_ready add up to under 12.75 ns.
+  // and tree delays of dac_clk and dac_ready add up to under 1.5 clk
+  // periods (11.25 ns at 7.5 ns).
   sync_2ff ready_sync (
     .clk      (clk),
     .reset    (core_reset),
