@@ -41,7 +41,7 @@ plusargs = ["+test=commit +seed=1", "+test=sets +seed=2", "+test=stalls +seed=3"
 # Power over fields 2 and 3 of the workload, where the FIFO and the shot
 # queue are in steady use
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=7.5"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 # The power analysis counts a memory access at the product of the enable
