@@ -13,7 +13,7 @@ include scripts/checks.mk
 include flow/handoff.mk
 include scripts/mask_checks.mk
 
-.PHONY: test model cases bench signoff-early signoff
+.PHONY: test model cases bench bench-117 signoff-early signoff
 
 # Check the reference model and the committed cases
 model:
@@ -23,8 +23,17 @@ cases:
 	python3 model/make_cases.py --check
 
 # Build the testbench and run every run
+# The runner gives each run clk at 8.5 ns, the 117.6 MHz grade, where the run
+# names no period of its own. The sign-off runs them at 7.5 ns from
+# design.json.
 bench:
 	tb/run_bench.sh
+
+# Run the workload and startup runs at 8.5 ns, the 117.6 MHz grade
+BENCH_117_BUILD ?= build/bench_117
+
+bench-117:
+	BENCH_BUILD=$(BENCH_117_BUILD) tb/run_bench.sh workload startup
 
 # Hold the placed design's constraints to the limits
 signoff-early: $(LAYOUT_DIR)/place.def
@@ -37,7 +46,8 @@ test:
 # Rebuild the chip to its GDS and sign it off
 # After the sign-off come the checks that it leaves to the project: the scan
 # shift and reset simulations, the floorplan, the cycle of STATUS bit
-# dropped, the memories' access power, the
+# dropped, the workload and startup runs at 8.5 ns, the memories' access
+# power, the power at 8.5 ns, the
 # power grid with every memory at its highest rate, the own measurements and
 # the kit's antenna deck on the whole GDS. The sign-off command runs first,
 # since the IR drop and port checks read its parasitics and currents. Each
@@ -53,8 +63,10 @@ signoff: layout $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(LAYOUT_DIR)/final.v || failed="$$failed xcheck"; \
 	CHECK_DESIGN=$(LAYOUT_DIR)/final.def $(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory dropped-timing || failed="$$failed dropped-timing"; \
+	$(MAKE) --no-print-directory bench-117 || failed="$$failed bench-117"; \
 	$(MAKE) --no-print-directory check-macro-power || failed="$$failed check-macro-power"; \
 	$(MAKE) --no-print-directory grid-basis || failed="$$failed grid-basis"; \
+	$(MAKE) --no-print-directory grade-power || failed="$$failed grade-power"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory antenna-deck || failed="$$failed antenna-deck"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

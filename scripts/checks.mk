@@ -215,3 +215,59 @@ check-macro-power-bad:
 	done; \
 	if [ -n "$$passed" ]; then echo "check-macro-power-bad: FAIL, not caught:$$passed"; exit 1; fi; \
 	echo "check-macro-power-bad: every bad copy failed as it should"
+
+# Power at the 117.6 MHz grade
+# The same masks at clk 8.5 ns, measured by the sign-off's power check on a
+# generated copy of the configuration. The copy reads a design description
+# whose bench runs carry +period_ns=8.5 and a func.sdc with clk at 8.5 ns,
+# because the check runs the workload at the SDC's period.
+GRADE_PERIOD_NS ?= 8.5
+GRADE_POWER_MAX_MW ?= 61.5
+GRADE_POWER_DIR ?= build/grade_power
+GRADE_POWER_OUT ?= build/signoff/grade_power
+GRADE_POWER_BAD ?= $(GRADE_POWER_DIR)/bad
+GRADE_POWER_BAD_MAX_MW ?= 50
+GRADE_POWER_THREADS ?= 4
+GRADE_POWER = python3 scripts/grade_power.py
+
+.PHONY: grade-power grade-power-bad
+grade-power:
+	@mkdir -p $(GRADE_POWER_DIR)
+	@$(GRADE_POWER) config --period-ns $(GRADE_PERIOD_NS) --out-dir $(GRADE_POWER_DIR) \
+	    --synth $(SYNTH_DIR)/pipsissewa.v --odb $(LAYOUT_DIR)/signoff.odb --gds $(LAYOUT_DIR)/final.gds
+	@echo "grade-power: power at $(GRADE_PERIOD_NS) ns, log in $(GRADE_POWER_DIR)/power.log"
+	@rm -f $(GRADE_POWER_OUT)/report.json; \
+	start=$$(date +%s); \
+	signoff run $(GRADE_POWER_DIR)/grade_power.toml --only power -j $(GRADE_POWER_THREADS) --out $(GRADE_POWER_OUT) \
+	    > $(GRADE_POWER_DIR)/power.log 2>&1; \
+	status=$$?; \
+	grep -E 'power |^SIGNOFF' $(GRADE_POWER_DIR)/power.log || tail -5 $(GRADE_POWER_DIR)/power.log; \
+	echo "grade-power: the sign-off took $$(( $$(date +%s) - start )) s and exited $$status"; \
+	$(GRADE_POWER) judge $(GRADE_POWER_OUT)/report.json --period-ns $(GRADE_PERIOD_NS) --max-mw $(GRADE_POWER_MAX_MW) \
+	    || exit 1; \
+	exit $$status
+
+# Judge a bad record and expect the bound's FAIL for the reason given
+define grade_power_bad
+	echo "grade-power-bad: $(1)"; \
+	if $(GRADE_POWER) judge $(2) --period-ns $(GRADE_PERIOD_NS) --max-mw $(3) > $$bad/$(1).log 2>&1; then \
+	    cat $$bad/$(1).log; echo "grade-power-bad: $(1) passed"; passed="$$passed $(1)"; \
+	elif grep -q -F '$(4)' $$bad/$(1).log && tail -n 1 $$bad/$(1).log | grep -q ', FAIL$$'; then \
+	    cat $$bad/$(1).log; \
+	else \
+	    cat $$bad/$(1).log; echo "grade-power-bad: $(1) failed without '$(4)'"; passed="$$passed $(1)"; \
+	fi;
+endef
+
+# Show that the bound fails on records without the figure, at another
+# period, and under a bound below the figure
+grade-power-bad:
+	@mkdir -p $(GRADE_POWER_BAD)
+	@python3 tests/cases/spoil_power.py $(GRADE_POWER_OUT)/report.json $(GRADE_POWER_BAD) || exit 1; \
+	bad=$(GRADE_POWER_BAD); \
+	passed=""; \
+	$(call grade_power_bad,no_figure,$$bad/no_figure.json,$(GRADE_POWER_MAX_MW),gives no power_mw figure) \
+	$(call grade_power_bad,wrong_period,$$bad/wrong_period.json,$(GRADE_POWER_MAX_MW),not $(GRADE_PERIOD_NS) ns) \
+	$(call grade_power_bad,low_bound,$(GRADE_POWER_OUT)/report.json,$(GRADE_POWER_BAD_MAX_MW),bound $(GRADE_POWER_BAD_MAX_MW)) \
+	if [ -n "$$passed" ]; then echo "grade-power-bad: FAIL, not caught:$$passed"; exit 1; fi; \
+	echo "grade-power-bad: every bad record failed as it should"

@@ -36,6 +36,7 @@ check cases python3 model/make_cases.py --check
 check dropped-timing make dropped-timing
 check dropped-timing-fails-off-cycle make dropped-timing-bad
 check coefficient-bench-fails-on-faults env BENCH_BUILD=build/extra_bad tb/run_extra.sh --bad
+check bench-117mhz make bench-117
 check signoff-function signoff run signoff/pipsissewa.toml --only lock,design,bench,mutants,coverage \
   --out build/signoff/function
 
