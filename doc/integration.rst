@@ -178,9 +178,17 @@ derate, which are the clock-to-output times that the functional timing of
 the chip reports at each corner. dac_valid is the latest of the 41 pins
 and dac_y[2] the earliest. Time the models with a propagated clock at clk,
 because with an ideal clock OpenSTA takes the clock tree delay of clk off
-every clocked arc of the models. The models hold no early delays, so take
-the hold side of these pins from the functional SDC of the hand-off and
-from this section.
+every clocked arc of the models.
+
+Each clocked output arc of a model comes twice, as a late arc (mode late
+of the mode group delay) and an early arc (mode early) that holds the
+earliest arrival at the pin at that corner. OpenSTA uses both without a
+mode being set, taking the early arc for hold and the late arc for setup.
+Time the hold of your DAC board from the model of the fast corner: each
+data pin's early arc against the late arc of dac_clk, which comes from
+the falling edge of clk. Apply the functional SDC's derates (0.95 early,
+1.05 late) to the model's cell delays if your timing should match the
+chip's own.
 
 Reset
 -----

@@ -39,10 +39,11 @@ HANDOFF_CHECK = $(PYTHON_EXE) scripts/check_handoff.py --def $(HANDOFF_LAYOUT_DI
 
 # Run one view's session, show its progress and check what it wrote
 # A session or check that fails removes the files, so that none is left
-# half written or unchecked.
+# half written or unchecked. With a fourth argument the session reads the
+# files instead of writing them.
 define run_handoff
 	@mkdir -p $(HANDOFF_LOG_DIR) $(sort $(dir $(3)))
-	@rm -f $(3)
+	$(if $(4),,@rm -f $(3))
 	@{ $(HANDOFF_ENV) $(2) $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/handoff.tcl 2>&1; \
 	    echo "openroad exit $$?"; } | tee $(HANDOFF_LOG_DIR)/$(1).log \
 	    | grep --line-buffered -E '^(handoff:|worst slack|\[(ERROR|WARNING)|Error)' || true
@@ -106,11 +107,13 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(mode))))
 # Parasitics and timing model of each corner
 # Each model is written in a session that loads its corner alone. With the
 # slow corner loaded beside it, the fast model took the slow corner's
-# clock-to-output delays and its 125 C and 1.08 V.
+# clock-to-output delays and its 125 C and 1.08 V. A second session reads
+# the model back into a small top around the LEF abstract and compares its
+# early and late arrivals with the flat design's.
 define handoff_corner
 HANDOFF_SPEF_INPUTS_$(1) = $(HANDOFF_SCRIPTS) $(HANDOFF_DB) $(HANDOFF_RULES)
 HANDOFF_MODEL_INPUTS_$(1) = $(HANDOFF_SCRIPTS) $(HANDOFF_DB) $(HANDOFF_DIR)/spef/pipsissewa_$(1).spef \
-    constraints/func.sdc $(HANDOFF_LIBS_$(1))
+    $(HANDOFF_LEF) constraints/func.sdc $(HANDOFF_LIBS_$(1))
 
 $(HANDOFF_LOG_DIR)/spef_$(1).sha: $$(HANDOFF_SPEF_INPUTS_$(1)) FORCE
 	$$(call update_stamp,$$(HANDOFF_SPEF_INPUTS_$(1)))
@@ -123,7 +126,15 @@ $(HANDOFF_LOG_DIR)/lib_$(1).sha: $$(HANDOFF_MODEL_INPUTS_$(1)) FORCE
 
 $(HANDOFF_DIR)/lib/pipsissewa_$(1).lib: $(HANDOFF_LOG_DIR)/lib_$(1).sha
 	$$(call run_handoff,lib_$(1),HANDOFF_VIEW=liberty HANDOFF_CORNER=$(1) HANDOFF_SDC=constraints/func.sdc \
-	    HANDOFF_LIBS="$(HANDOFF_LIBS_$(1))",$$@)
+	    HANDOFF_LIBS="$(HANDOFF_LIBS_$(1))" HANDOFF_FIGURES=$(HANDOFF_LOG_DIR)/lib_$(1)_flat.tcl,$$@)
+	$$(call run_handoff,readback_$(1),HANDOFF_VIEW=readback HANDOFF_CORNER=$(1) \
+	    HANDOFF_FIGURES=$(HANDOFF_LOG_DIR)/lib_$(1)_flat.tcl,$$@,read)
 endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
+
+# Show that the hand-off check fails on spoiled copies of the views
+.PHONY: check-handoff-bad
+check-handoff-bad:
+	@$(PYTHON_EXE) tests/cases/spoil_handoff.py --handoff $(HANDOFF_DIR) --out $(HANDOFF_LOG_DIR)/bad \
+	    --layout $(HANDOFF_LAYOUT_DIR)

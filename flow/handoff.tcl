@@ -17,9 +17,11 @@ if {$view in {sdc liberty}} {
 }
 
 # Read the sign-off database
-puts "handoff: $label: reading $layout_dir/signoff.odb"
-read_db $layout_dir/signoff.odb
-set block [ord::get_db_block]
+if {$view ne "readback"} {
+    puts "handoff: $label: reading $layout_dir/signoff.odb"
+    read_db $layout_dir/signoff.odb
+    set block [ord::get_db_block]
+}
 
 # Load the constraints as the sign-off does, with the clock tree built
 proc read_constraints {sdc} {
@@ -36,8 +38,8 @@ proc read_constraints {sdc} {
 }
 
 # First and last index of the Liberty group that opens with head
-proc group_span {text head} {
-    set first [string first $head $text]
+proc group_span {text head {start 0}} {
+    set first [string first $head $text $start]
     if {$first < 0} {
         error "no $head in the model"
     }
@@ -53,16 +55,114 @@ proc group_span {text head} {
     error "unbalanced braces after $head"
 }
 
-# Value of a one-axis table at x, straight between or beyond its points
-proc interpolate {xs ys x} {
-    set last [expr {[llength $xs] - 1}]
-    set at 0
-    while {$at < $last - 1 && $x > [lindex $xs $at+1]} {
-        incr at
+# Clocks with the named port among their sources
+proc port_clocks {name} {
+    set clocks {}
+    foreach clock [all_clocks] {
+        if {$name in [lmap source [get_property $clock sources] {get_full_name $source}]} {
+            lappend clocks $clock
+        }
     }
-    lassign [lrange $xs $at $at+1] x0 x1
-    lassign [lrange $ys $at $at+1] y0 y1
-    return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+    return $clocks
+}
+
+# Delay from a clock edge to the port, as the path's arrival less the edge
+proc edge_delay {clock edge rf port min_max} {
+    set path_end [find_timing_paths -unconstrained -path_delay $min_max -${edge}_from $clock -${rf}_to $port]
+    if {$path_end eq ""} {
+        return {}
+    }
+    set launch [lindex [$clock waveform] [expr {$edge eq "rise" ? 0 : 1}]]
+    return [sta::time_sta_ui [expr {[[$path_end path] arrival] - $launch}]]
+}
+
+# Add an early arc beside each clocked arc of the ports
+# Each early table holds the earliest arrival at the pin from the edge of
+# the related pin's clock, with the port loaded by each of the late
+# table's loads in turn, and the driver's early slew. The two arcs carry
+# the modes early and late of the mode group delay, because OpenSTA keeps
+# only one of two arcs that differ in nothing else. Returns the new model
+# and a list of port, related pin, edge and clock of each early arc.
+proc add_early_arcs {model ports} {
+    set arcs {}
+    foreach port $ports {
+        set name [get_full_name $port]
+        lassign [group_span $model "pin(\"$name\")"] at last
+        while {[set at [string first "timing()" $model $at]] >= 0 && $at < $last} {
+            lassign [group_span $model "timing()" $at] first at
+            set group [string range $model $first $at]
+            if {[regexp {related_pin : "([^"]+)";} $group -> related]
+                && [regexp {timing_type : (rising|falling)_edge;} $group -> type]} {
+                lappend arcs [list $port $related [expr {$type eq "rising" ? "rise" : "fall"}] $first $at]
+            }
+        }
+    }
+
+    set records {}
+    foreach arc [lsort -integer -decreasing -index 3 $arcs] {
+        lassign $arc port related edge first last
+        set name [get_full_name $port]
+        set late [string range $model $first $last]
+        set driver {}
+        foreach iterm [[[[ord::get_db_block] findBTerm $name] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend driver [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        set clocks [port_clocks $related]
+        if {[llength $driver] != 1 || $clocks eq {}} {
+            error "$name has no single driver or $related no clock"
+        }
+        set board_load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
+
+        # Time the pin at each load of the late table
+        regexp {index_1\("([^"]*)"\)} $late -> axis
+        set tables [dict create]
+        set earliest_clock {}
+        foreach load [split [string map {" " ""} $axis] ,] {
+            set_load $load $port
+            foreach rf {rise fall} {
+                set delay {}
+                foreach clock $clocks {
+                    set found [edge_delay $clock $edge $rf $port min]
+                    if {$found ne {} && ($delay eq {} || $found < $delay)} {
+                        set delay $found
+                        set earliest_clock [get_full_name $clock]
+                    }
+                }
+                if {$delay eq {}} {
+                    error "no path to $name from the $edge of $related"
+                }
+                dict lappend tables cell_$rf [format %.5f $delay]
+                dict lappend tables ${rf}_transition [format %.5f [get_property $driver slew_min_$rf]]
+            }
+        }
+        set_load $board_load $port
+
+        # Copy the late arc with the early tables, and check their order
+        set early $late
+        foreach table {cell_rise rise_transition cell_fall fall_transition} {
+            set pattern "$table\\(\[^)\]*\\) \{\\s*index_1\\(\"\[^\"\]*\"\\);\\s*values\\(\"(\[^\"\]*)\"\\)"
+            if {![regexp -indices $pattern $early -> span] || ![regexp $pattern $late -> late_values]} {
+                error "no $table table at $name"
+            }
+            set values [dict get $tables $table]
+            if {$table in {cell_rise cell_fall}} {
+                foreach value $values late_value [split $late_values ,] {
+                    if {$value > $late_value} {
+                        error "early $table $value ns above late $late_value ns at $name"
+                    }
+                }
+            }
+            set early [string replace $early {*}$span [join $values ,]]
+        }
+        set mode_line "\\1\n        mode(delay, \"%s\");"
+        regsub {(timing_type : [a-z_]+;)} $late [format $mode_line late] late
+        regsub {(timing_type : [a-z_]+;)} $early [format $mode_line early] early
+        set model [string replace $model $first $last "$late\n      $early"]
+        lappend records [list $name $related $edge $earliest_clock]
+    }
+    return [list $model $records]
 }
 
 switch $view {
@@ -161,29 +261,6 @@ switch $view {
         report_worst_slack -max -digits 4
         report_worst_slack -min -digits 4
 
-        # Measure clk to each output port pin, with the derates and without
-        # The launching edge is the rise of dac_clk_data. The model writer
-        # sets the derates aside, so the model's arcs are compared with the
-        # second figure, and removing them here changes nothing in the model.
-        set dac_ports [get_ports {dac_x[*] dac_y[*] dac_dwell[*] dac_valid}]
-        foreach timing {derated underated} {
-            if {$timing eq "underated"} {
-                unset_timing_derate
-            }
-            foreach port $dac_ports {
-                set latest {}
-                foreach edge {rise fall} {
-                    set path_end [find_timing_paths -${edge}_to $port -path_delay max]
-                    set launch [lindex [[get_property $path_end startpoint_clock] waveform] 0]
-                    set delay [sta::time_sta_ui [expr {[$path_end data_arrival_time] - $launch}]]
-                    if {$latest eq {} || $delay > $latest} {
-                        set latest $delay
-                    }
-                }
-                dict set clock_to_output [get_full_name $port] $timing $latest
-            }
-        }
-
         # Drop the forwarded clock before the model is written
         # dac_clk is generated on its own output port, which the model then
         # relates to itself with negative delays. Without it the port is
@@ -191,9 +268,64 @@ switch $view {
         # delay aside, so the output delays that name dac_clk are not missed.
         delete_generated_clock [get_clocks dac_clk]
 
-        # Write the model
+        # Measure each output from its clock, with the derates and without
+        # The model writer sets the derates aside, so the model's arcs are
+        # compared with the second figures, and removing them here changes
+        # nothing in the model.
+        set outputs [get_ports -filter "direction == output" *]
+        set flat {}
+        foreach timing {derated underated} {
+            if {$timing eq "underated"} {
+                unset_timing_derate
+            }
+            foreach port $outputs {
+                set path_end [find_timing_paths -unconstrained -path_delay max -to $port]
+                if {$path_end eq "" || [set clock [get_property $path_end startpoint_clock]] eq ""} {
+                    continue
+                }
+                foreach edge {rise fall} {
+                    foreach min_max {min max} {
+                        foreach rf {rise fall} {
+                            set delay [edge_delay $clock $edge $rf $port $min_max]
+                            if {$delay ne {}} {
+                                dict set flat [get_full_name $port] [get_full_name $clock] $edge $timing $min_max $rf $delay
+                            }
+                        }
+                    }
+                }
+            }
+        }
+
+        # Keep what the check of the model needs from the flat design
+        set widths {}
+        set loads {}
+        set port_clocks {}
+        foreach port [get_ports *] {
+            set name [get_full_name $port]
+            if {[regexp {^(.+)\[(\d+)\]$} $name -> base bit]} {
+                set width [expr {[dict exists $widths $base] ? [dict get $widths $base] : 0}]
+                dict set widths $base [expr {max($bit + 1, $width)}]
+            }
+            if {[get_property $port direction] ne "input"} {
+                dict set loads $name [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
+            }
+        }
+        foreach clock [all_clocks] {
+            foreach source [get_property $clock sources] {
+                if {[get_ports -quiet [get_full_name $source]] ne ""} {
+                    dict set port_clocks [get_full_name $source] [lmap time [list [$clock period] {*}[$clock waveform]] {
+                        sta::time_sta_ui $time}]
+                }
+            }
+        }
+
+        # Write the model, with early arcs beside the late ones
         set model_file $handoff_dir/lib/pipsissewa_$corner.lib
         write_timing_model -library_name pipsissewa_$corner -cell_name pipsissewa $model_file
+        set channel [open $model_file]
+        set model [read $channel]
+        close $channel
+        lassign [add_early_arcs $model $outputs] model early_arcs
 
         # Write a second model for the output port's arcs
         # The model writer relates a clocked output only to a clock defined
@@ -203,6 +335,7 @@ switch $view {
         # pins, and the arcs of those pins are then copied into the first
         # model. The second model is not kept, because with two clocks on clk
         # it has no clock tree path for clk and a second set of clk's arcs.
+        set dac_ports [get_ports {dac_x[*] dac_y[*] dac_dwell[*] dac_valid}]
         set data_clock [get_clocks dac_clk_data]
         set data_waveform [list [$data_clock period] [$data_clock waveform]]
         set data_pins [get_property $data_clock sources]
@@ -217,12 +350,12 @@ switch $view {
             file delete $port_model_file
             error "dac_clk_data of $::env(HANDOFF_SDC) is not the clk / 2 that the second model assumes"
         }
-        foreach {name file} [list model $model_file port_model $port_model_file] {
-            set channel [open $file]
-            set $name [read $channel]
-            close $channel
-        }
+        set channel [open $port_model_file]
+        set port_model [read $channel]
+        close $channel
         file delete $port_model_file
+        lassign [add_early_arcs $port_model $dac_ports] port_model port_arcs
+        lappend early_arcs {*}$port_arcs
 
         # Copy each output port pin's arcs
         # Each must be a rising_edge arc of clk, and the pin must have none
@@ -253,45 +386,100 @@ switch $view {
                 }
             }
         }
+
+        # Declare the two modes of the clocked arcs
+        if {![regsub {(\n *cell ?\("pipsissewa"\) \{\n)} $model \
+                  "\\1    mode_definition(delay) {\n      mode_value(early) { }\n      mode_value(late) { }\n    }\n" model]} {
+            error "no cell pipsissewa in the model"
+        }
         set channel [open $model_file w]
         puts -nonewline $channel $model
         close $channel
-        puts "handoff: $label: wrote lib/pipsissewa_$corner.lib, clk arcs at [llength $dac_ports] output port pins"
+        puts "handoff: $label: wrote lib/pipsissewa_$corner.lib, early and late arcs at [llength $early_arcs] output pins"
 
-        # Compare the arcs with the session at the board load
-        # Reading a table between its loads is off by far less than the
-        # 5 ps allowed.
-        set worst 0.0
-        foreach port $dac_ports {
-            set name [get_full_name $port]
-            set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
-            set body [string range $model {*}[group_span $model "pin(\"$name\")"]]
-            set latest {}
-            foreach table {cell_rise cell_fall} {
-                if {![regexp "$table\\(\[^)\]*\\) \{\\s*index_1\\(\"(\[^\"\]*)\"\\);\\s*values\\(\"(\[^\"\]*)\"\\)" \
-                          $body -> loads values]} {
-                    error "no $table table at $name"
-                }
-                set delay [interpolate [split [string map {" " ""} $loads] ,] [split $values ,] $load]
-                if {$latest eq {} || $delay > $latest} {
-                    set latest $delay
-                }
+        # Keep the flat figures for the session that reads the model back
+        set channel [open $::env(HANDOFF_FIGURES) w]
+        foreach name {flat early_arcs widths loads port_clocks} {
+            puts $channel [list set $name [set $name]]
+        }
+        close $channel
+    }
+
+    readback {
+        # Time the model in a top of its own
+        # The model is timed at the board's loads with the clocks of func at
+        # its ports, propagated from the ports, so each arc from clk holds
+        # the whole clock tree.
+        source $::env(HANDOFF_FIGURES)
+        read_lef $tech_lef
+        read_lef $handoff_dir/lef/pipsissewa.lef
+        set model_file $handoff_dir/lib/pipsissewa_$corner.lib
+        read_liberty $model_file
+        set connected [lsort -unique [concat [lmap arc $early_arcs {lindex $arc 0}] [lmap arc $early_arcs {lindex $arc 1}]]]
+        set top_ports [lsort -unique [lmap name $connected {regsub {\[\d+\]$} $name ""}]]
+        set top [list "module pipsissewa_board ([join $top_ports {, }]);"]
+        foreach base $top_ports {
+            set range [expr {[dict exists $widths $base] ? "\[[expr {[dict get $widths $base] - 1}]:0\] " : ""}]
+            set direction [expr {[dict exists $port_clocks $base] ? "input" : "output"}]
+            lappend top "  $direction $range$base;"
+        }
+        lappend top "  pipsissewa chip ([join [lmap base $top_ports {format .%s(%s) $base $base}] {, }]);" endmodule
+        set channel [file tempfile top_file board.v]
+        puts $channel [join $top \n]
+        close $channel
+        read_verilog $top_file
+        file delete $top_file
+        link_design pipsissewa_board
+        dict for {name clock} $port_clocks {
+            if {$name in $top_ports} {
+                create_clock -name $name -period [lindex $clock 0] -waveform [lrange $clock 1 end] [get_ports $name]
             }
-            dict set clock_to_output $name arc $latest
-            dict set clock_to_output $name load $load
-            set worst [expr {max($worst, abs($latest - [dict get $clock_to_output $name underated]))}]
         }
-        set order [lsort -real -stride 2 -index 1 [concat {*}[lmap name [dict keys $clock_to_output] {
-            list $name [dict get $clock_to_output $name underated]}]]]
-        foreach name [list [lindex $order end-1] [lindex $order 0]] {
-            set figures [dict get $clock_to_output $name]
-            puts [format "handoff: %s: clk to %s %.4f ns in func, %.4f ns without derates, model %.4f ns at %g pF" \
-                $label $name {*}[lmap key {derated underated arc load} {dict get $figures $key}]]
+        set_propagated_clock [all_clocks]
+        foreach name $connected {
+            if {[dict exists $loads $name]} {
+                set_load [dict get $loads $name] [get_ports $name]
+            }
         }
-        puts [format "handoff: %s: model within %.4f ns of func without derates at %d pins" \
-            $label $worst [dict size $clock_to_output]]
+
+        # Compare each arc with the flat design's earliest and latest arrival
+        set worst 0.0
+        foreach arc $early_arcs {
+            lassign $arc name related edge clock
+            set port [get_ports $name]
+            foreach min_max {min max} {
+                set model_delays {}
+                set flat_delays {}
+                foreach rf {rise fall} {
+                    if {![dict exists $flat $name $clock $edge underated $min_max $rf]} {
+                        error "no $min_max $rf path to $name from the $edge of $clock in func"
+                    }
+                    set flat_value [dict get $flat $name $clock $edge underated $min_max $rf]
+                    set model_value [edge_delay [get_clocks $related] $edge $rf $port $min_max]
+                    if {$model_value eq {}} {
+                        error "the model times no $min_max $rf path to $name"
+                    }
+                    set worst [expr {max($worst, abs($model_value - $flat_value))}]
+                    lappend model_delays $model_value
+                    lappend flat_delays $flat_value
+                }
+                set order [expr {$min_max eq "min" ? "-increasing" : "-decreasing"}]
+                dict set figures $name $min_max [list [lindex [lsort -real $order $flat_delays] 0] \
+                    [lindex [lsort -real $order $model_delays] 0]]
+            }
+        }
+        set dac_pins [lsearch -all -inline -regexp [dict keys $figures] {^dac_(x|y|dwell|valid)}]
+        set order [lsort -real -index 1 [lmap name $dac_pins {list $name [lindex [dict get $figures $name min] 0]}]]
+        foreach name [list [lindex $order 0 0] [lindex $order end 0] dac_clk] {
+            lassign [dict get $figures $name min] flat_min model_min
+            lassign [dict get $figures $name max] flat_max model_max
+            puts [format "handoff: %s: %s early %.4f late %.4f ns in func without derates, model %.4f and %.4f ns" \
+                $label $name $flat_min $flat_max $model_min $model_max]
+        }
+        puts [format "handoff: %s: model read back within %.4f ns of func without derates, early and late, at %d pins" \
+            $label $worst [dict size $figures]]
         if {$worst > 0.005} {
-            error "the model's clk arcs differ from func without derates by up to $worst ns"
+            error "the model's arcs differ from func without derates by up to $worst ns"
         }
     }
 

@@ -266,9 +266,42 @@ def parse_liberty(text):
     return root
 
 
+def numbers(table, attribute="values"):
+    return [float(value) for value in re.findall(r"-?[\d.]+(?:[eE][-+]?\d+)?", table[2].get(attribute, ""))]
+
+
 def first_value(table):
-    numbers = re.findall(r"-?[\d.]+(?:[eE][-+]?\d+)?", table[2].get("values", ""))
-    return float(numbers[0]) if numbers else None
+    values = numbers(table)
+    return values[0] if values else None
+
+
+def arc_mode(arc):
+    """early or late, from the arc's mode in the mode group delay; late without one."""
+    words = re.findall(r"\w+", arc[2].get("mode", ""))
+    return words[-1] if words else "late"
+
+
+def check_early_arcs(model):
+    """Pins whose clocked arcs lack an early partner, and early delays above the late ones."""
+    missing, above = [], []
+    for name, (_, arcs) in sorted(model.items()):
+        clocked = {}
+        for arc in arcs:
+            if arc[2].get("timing_type") in ("rising_edge", "falling_edge"):
+                key = (arc[2].get("related_pin"), arc[2]["timing_type"])
+                clocked.setdefault(key, {}).setdefault(arc_mode(arc), []).append(arc)
+        for key, modes in clocked.items():
+            if sorted(modes) != ["early", "late"] or any(len(group) != 1 for group in modes.values()):
+                missing.append(name)
+                continue
+            late, early = ({table[0]: table for table in modes[mode][0][3]} for mode in ("late", "early"))
+            for kind in ("cell_rise", "cell_fall"):
+                if kind not in late or kind not in early:
+                    missing.append(name)
+                elif numbers(late[kind], "index_1") != numbers(early[kind], "index_1") or any(
+                        first > second for first, second in zip(numbers(early[kind]), numbers(late[kind]))):
+                    above.append(f"{name} {kind}")
+    return sorted(set(missing)), above
 
 
 def check_liberty(path, pins):
@@ -300,18 +333,28 @@ def check_liberty(path, pins):
     dac_pins = sorted(name for name in signal_pins(pins) if name.startswith(DAC_OUTPUTS))
     if not dac_pins:
         raise CheckError("the layout has no output port pins")
-    delays, unclocked = [], []
+    delays, early_delays, unclocked = [], [], []
     for name in dac_pins:
         arcs = [arc for arc in model.get(name, (None, []))[1]
                 if arc[2].get("related_pin") == DAC_CLOCK_PORT and arc[2].get("timing_type") == "rising_edge"]
-        tables = {table[0]: first_value(table) for arc in arcs for table in arc[3]}
-        if tables.get("cell_rise") is None or tables.get("cell_fall") is None:
+        tables = {(arc_mode(arc), table[0]): first_value(table) for arc in arcs for table in arc[3]}
+        if None in [tables.get((mode, kind)) for mode in ("late", "early") for kind in ("cell_rise", "cell_fall")]:
             unclocked.append(name)
         else:
-            delays.append(max(tables["cell_rise"], tables["cell_fall"]))
+            delays.append(max(tables["late", "cell_rise"], tables["late", "cell_fall"]))
+            early_delays.append(min(tables["early", "cell_rise"], tables["early", "cell_fall"]))
     if unclocked:
-        problems.append(f"{len(unclocked)} of {len(dac_pins)} output port pins have no rising_edge arc from "
-                        f"{DAC_CLOCK_PORT} with rise and fall delays ({' '.join(unclocked[:4])})")
+        problems.append(f"{len(unclocked)} of {len(dac_pins)} output port pins have no early and late rising_edge "
+                        f"arcs from {DAC_CLOCK_PORT} with rise and fall delays ({' '.join(unclocked[:4])})")
+
+    # Early arcs beside every clocked arc, never later than their late arcs
+    missing, above = check_early_arcs(model)
+    if missing:
+        problems.append(f"{len(missing)} output pins have clocked arcs without exactly one early and one late arc "
+                        f"of the same clock edge ({' '.join(missing[:4])})")
+    if above:
+        problems.append(f"{len(above)} early tables exceed their late tables or use other loads "
+                        f"({', '.join(above[:4])})")
 
     latency = {}
     for name in CLOCK_PORTS:
@@ -324,10 +367,11 @@ def check_liberty(path, pins):
             latency[table[0]] = first_value(table)
     timed = sum(1 for name in signal_pins(pins) & set(model) if model[name][1])
     port_delay = None if unclocked else max(delays)
+    early_delay = None if unclocked else min(early_delays)
     summary = (f"{len(model)} pins, {timed} with arcs, clk latency {latency.get('cell_rise')} ns, "
-               + (f"clk to output port {port_delay} ns at the lightest load" if port_delay is not None
-                  else "no clk arcs at the output port"))
-    return summary, problems, (latency.get("cell_rise"), port_delay)
+               + (f"clk to output port {early_delay} ns early and {port_delay} ns late at the lightest load"
+                  if port_delay is not None else "no clk arcs at the output port"))
+    return summary, problems, (latency.get("cell_rise"), port_delay, early_delay)
 
 
 def check_corners(kind, figures, unit):
@@ -349,7 +393,7 @@ def main():
         die, pins = read_def(arguments.def_file)
         print(f"check_handoff: {arguments.def_file}: {len(pins)} pins, {len(signal_pins(pins))} signals, "
               f"die {die[0]:g} x {die[1]:g} um")
-        capacitance, latency, port_delay, nets = {}, {}, {}, {}
+        capacitance, latency, port_delay, early_delay, nets = {}, {}, {}, {}, {}
         for path in arguments.views:
             if not os.path.isfile(path) or os.path.getsize(path) == 0:
                 failures.append(f"{path}: missing or empty")
@@ -366,7 +410,8 @@ def main():
             elif path.endswith(".lef"):
                 summary, problems = check_lef(path, pins, die)
             elif path.endswith(".lib"):
-                summary, problems, (latency[role_of(path)], port_delay[role_of(path)]) = check_liberty(path, pins)
+                role = role_of(path)
+                summary, problems, (latency[role], port_delay[role], early_delay[role]) = check_liberty(path, pins)
             else:
                 raise CheckError(f"no check for {path}")
             print(f"check_handoff: {path}: {summary}{'' if problems else ', pass'}")
@@ -378,6 +423,7 @@ def main():
         failures += check_corners("spef wire capacitance", capacitance, "pF")
         failures += check_corners("lib clk latency", latency, "ns")
         failures += check_corners("lib clk to output port", port_delay, "ns")
+        failures += check_corners("lib early clk to output port", early_delay, "ns")
     except (CheckError, OSError, ValueError, IndexError) as error:
         print(f"check_handoff: FAIL, cannot run: {error}")
         return 1

@@ -39,6 +39,25 @@ def without_timing(text, pin):
     return text[:start] + body + text[end:]
 
 
+def without_early(text, pin):
+    start, end = group_span(text, f'pin("{pin}")')
+    body, at = text[start:end], 0
+    while "timing()" in body[at:]:
+        first, last = group_span(body[at:], "timing()")
+        if 'mode(delay, "early");' in body[at + first:at + last]:
+            body = body[:at + first] + body[at + last:]
+        else:
+            at += last
+    return text[:start] + body + text[end:]
+
+
+def swapped_modes(text, pin):
+    start, end = group_span(text, f'pin("{pin}")')
+    body = re.sub(r'mode\(delay, "(early|late)"\)',
+                  lambda match: f'mode(delay, "{"late" if match.group(1) == "early" else "early"}")', text[start:end])
+    return text[:start] + body + text[end:]
+
+
 def replaced_in_pin(text, pin, old, new):
     start, end = group_span(text, f'pin("{pin}")')
     return text[:start] + text[start:end].replace(old, new) + text[end:]
@@ -64,6 +83,9 @@ def main():
         "untimed_dac_x": {typ: without_timing(read(typ), "dac_x[7]")},
         "dac_valid_on_falling_edge": {fast: replaced_in_pin(read(fast), "dac_valid", "timing_type : rising_edge;",
                                                             "timing_type : falling_edge;")},
+        "dac_x_without_early": {typ: without_early(read(typ), "dac_x[3]")},
+        "early_after_late": {slow: swapped_modes(read(slow), "dac_valid")},
+        "truncated_model": {fast: read(fast)[:len(read(fast)) // 2]},
         "fast_as_slow": {slow: read(slow), typ: read(typ),
                          fast: read(slow).replace("pipsissewa_slow_1p08V_125C", "pipsissewa_fast_1p32V_m40C")},
         "pin_on_top_metal": {"lef/pipsissewa.lef": re.sub(r"(  PIN clk\n(?:.*\n)*?      LAYER )Metal5", r"\1TopMetal2",
