@@ -47,7 +47,7 @@ test:
 # After the sign-off come the checks that it leaves to the project: the scan
 # shift and reset simulations, the floorplan, the cycle of STATUS bit
 # dropped, the workload and startup runs at 8.5 ns, the memories' access
-# power, the power at 8.5 ns, the
+# power, the power at 8.5 ns, the clock tree report of clk, the
 # power grid with every memory at its highest rate, the own measurements and
 # the kit's antenna deck on the whole GDS. The sign-off command runs first,
 # since the IR drop and port checks read its parasitics and currents. Each
@@ -68,6 +68,8 @@ signoff: layout $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory grid-basis || failed="$$failed grid-basis"; \
 	$(MAKE) --no-print-directory grade-power || failed="$$failed grade-power"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory clock-tree-report || failed="$$failed clock-tree-report"; \
+	$(MAKE) --no-print-directory clock-tree-report-bad || failed="$$failed clock-tree-report-bad"; \
 	$(MAKE) --no-print-directory antenna-deck || failed="$$failed antenna-deck"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"

@@ -271,3 +271,53 @@ grade-power-bad:
 	$(call grade_power_bad,low_bound,$(GRADE_POWER_OUT)/report.json,$(GRADE_POWER_BAD_MAX_MW),bound $(GRADE_POWER_BAD_MAX_MW)) \
 	if [ -n "$$passed" ]; then echo "grade-power-bad: FAIL, not caught:$$passed"; exit 1; fi; \
 	echo "grade-power-bad: every bad record failed as it should"
+
+# Clock tree of clk at each sign-off corner
+# Cells by type, levels, gate placement and insertion delay, from the
+# sign-off database and the sign-off's extracted parasitics.
+CLOCK_TREE_DIR ?= build/clock_tree
+CLOCK_TREE_DB ?= $(LAYOUT_DIR)/signoff.odb
+CLOCK_TREE_SPEF ?= $(SIGNOFF_OUT)/parasitics
+CLOCK_TREE_BAD ?= $(CLOCK_TREE_DIR)/bad
+CLOCK_TREE_THREADS ?= $(CHECK_THREADS)
+CLOCK_TREE_REPORT = python3 scripts/clock_tree_report.py --openroad $(OPENROAD) --threads $(CLOCK_TREE_THREADS)
+
+.PHONY: clock-tree-report clock-tree-report-bad
+clock-tree-report: SHELL := /bin/bash
+clock-tree-report:
+	@mkdir -p $(CLOCK_TREE_DIR)
+	@set -o pipefail; \
+	$(CLOCK_TREE_REPORT) --database $(CLOCK_TREE_DB) --spef-dir $(CLOCK_TREE_SPEF) --output $(CLOCK_TREE_DIR) 2>&1 \
+	    | tee $(CLOCK_TREE_DIR)/report.log
+
+# Expect the report to fail on a bad input, for the reason given
+define clock_tree_bad
+	echo "clock-tree-report-bad: $(1)"; \
+	if $(CLOCK_TREE_REPORT) --corners slow_1p08V_125C --output $$bad/$(1) $(2) > $$bad/$(1).log 2>&1; then \
+	    echo "clock-tree-report-bad: $(1) passed"; passed="$$passed $(1)"; \
+	elif grep -q -F '$(3)' $$bad/$(1).log; then \
+	    grep 'FAIL' $$bad/$(1).log | head -3; \
+	else \
+	    tail -3 $$bad/$(1).log; echo "clock-tree-report-bad: $(1) failed without '$(3)'"; passed="$$passed $(1)"; \
+	fi;
+endef
+
+# Show that the report fails on a leaf buffer cut off its registers, on a
+# tree with every buffer bypassed, on parasitics that hold one net only and
+# on a missing database
+clock-tree-report-bad:
+	@mkdir -p $(CLOCK_TREE_BAD)/spef; \
+	bad=$(CLOCK_TREE_BAD); \
+	passed=""; \
+	for cut in leaf buffers; do \
+	    CUT=$$cut CHECK_DESIGN=$(CLOCK_TREE_DB) BAD_DESIGN=$$bad/cut_$$cut.odb $(OPENROAD) -no_init -no_splash -threads 1 \
+	        -exit tests/cases/cut_clock_leaf.tcl > $$bad/cut_$$cut.log 2>&1 || { tail -3 $$bad/cut_$$cut.log; exit 1; }; \
+	    grep '^cut_clock_leaf:' $$bad/cut_$$cut.log | head -3; \
+	done; \
+	awk '/^\*D_NET/ && ++nets > 1 {exit} 1' $(CLOCK_TREE_SPEF)/slow_1p08V_125C.spef > $$bad/spef/slow_1p08V_125C.spef; \
+	$(call clock_tree_bad,cut_leaf,--database $$bad/cut_leaf.odb --spef-dir $(CLOCK_TREE_SPEF),register clock pins hang off the clk tree) \
+	$(call clock_tree_bad,no_buffers,--database $$bad/cut_buffers.odb --spef-dir $(CLOCK_TREE_SPEF),the clk tree has no buffer) \
+	$(call clock_tree_bad,one_net_spef,--database $(CLOCK_TREE_DB) --spef-dir $$bad/spef,tree nets have no parasitics) \
+	$(call clock_tree_bad,no_database,--database $$bad/missing.odb --spef-dir $(CLOCK_TREE_SPEF),no database at) \
+	if [ -n "$$passed" ]; then echo "clock-tree-report-bad: FAIL, not caught:$$passed"; exit 1; fi; \
+	echo "clock-tree-report-bad: every bad input failed as it should"
