@@ -36,7 +36,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[extra_bench]]
 top = "coefficient_tb"
 files = ["tb/coefficient_tb.sv"]
-plusargs = ["+test=commit +seed=1", "+test=sets +seed=2", "+test=stalls +seed=3"]
+plusargs = ["+test=commit +seed=1 +period_ns=7.5", "+test=sets +seed=2 +period_ns=7.5", "+test=stalls +seed=3 +period_ns=7.5"]
 
 # Power over fields 2 and 3 of the workload, where the FIFO and the shot
 # queue are in steady use
@@ -52,8 +52,8 @@ to_ns = "power_to_ns"
 # memories are read once a field, which adds under 0.005 mW, so they get
 # no entry. scripts/power_breakdown.py --check-config holds these entries
 # to a run.
-macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 0.99
-macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 1.62
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 1.11
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 1.84
 
 # Modes
 [[mode]]
