@@ -5,9 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each finding below is
 a case that they worked through and showed to fail. The table gives the
 fix now in the plan and the test or run that covers it. Bench runs are
-named by their ``+test`` argument. Every bench run passed in run
-signoff-12, on the RTL and, in the sign-off's gate-level check, on the
-synthesized and the final netlist of release 2.0 from four start states. Figures of rows
+named by their ``+test`` argument. Every bench run passed at 7.5 ns in run
+signoff-14, on the RTL and, in the sign-off's gate-level check, on the
+synthesized and the final netlist of release 3.0 from four start states. Figures of rows
 R1 to F3 are from signoff-6, on release 1.0. Own checks are named by their
 make target.
 
@@ -453,3 +453,99 @@ These were found while the power measures were written and run.
        of the configuration with the coefficient memories at one read per
        shot, and the own grid check judges that at 1.25 times.
      - Own grid check (signoff-12).
+
+Findings of the release 2.0 review
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F13
+     - The clk tree had 537 buffers in signoff-10 and 658 in signoff-11,
+       for a core 1.92 um wider, at a cost of 1.2 mW. No run reported the
+       tree's skew or insertion delay.
+     - medium
+     - ``make clock-tree-report`` records the tree's cells, levels,
+       insertion delay and skew at each corner in every sign-off run. The
+       plan's section Clock trees explains the count: the trunk and the
+       two RTL gates' trees vary little, and a small gate gets a buffer
+       where its registers spread wide. At seven core widths within 3.84
+       um the count stayed within 455 to 515.
+     - ``make clock-tree-report`` and ``clock-tree-report-bad`` in make
+       signoff (signoff-14); runs/clock-tree-1.
+   * - F14
+     - ``test_mode`` stuck at 1 in the output registers' clock select
+       survived release 1.1's bench and had no test.
+     - low
+     - No sequence at the pins tells the mutant apart. tb/README.rst, section
+       Mutants, writes down why, and the planted mutant passed every run
+       of both benches at 7.5 and 8.5 ns.
+     - The written argument; the bench runs of the planted mutant.
+   * - F15
+     - The hand-off Liberty held late delays only, so the board's hold at
+       the DAC port could not be timed from the model.
+     - medium
+     - Each clocked output arc has an early and a late arc at each
+       corner, written in a session of its own a corner and read back
+       against the flat design's arrivals.
+     - ``make handoff`` (the read-back at 44 pins, every corner); ``make
+       check-handoff-bad``.
+   * - F16
+     - Release 2.0 could be rebuilt only by hand.
+     - low
+     - ``make release-2.0`` and ``make check-release-2.0``, in the way of
+       release 1.1's.
+     - Run rebuild-2.0: the final DEF equals signoff-12's.
+
+Findings on the speed grade of release 3.0
+------------------------------------------
+
+These were found while the speed grade was planned and first signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The memory clock branches of release 2.0 arrive 0.36 to 0.60 ns
+       ahead of the registers, and at 7.5 ns the SRAM reads miss by
+       0.19 ns.
+     - high
+     - The branches aim at 0.7 ns ahead, within 0.62 to 0.78 ns. The
+       SRAM inputs, which lose as much, had 0.53 ns or more.
+     - Sign-off slack check (signoff-14); runs/speed-2.
+   * - S2
+     - At 66.7 Mshots/s a field of primitives of five shots needs 13.3 M
+       primitives a second, more than the host port's 12.5 M.
+     - low
+     - The plan's section Throughput states the bound: primitives of under
+       5.3 shots on average leave the core waiting at 7.5 ns. The
+       workload's primitives average 16 shots.
+     - Workload run at 7.5 ns (66.667 Mshots/s) and at 8.5 ns (58.824).
+   * - S3
+     - The memories' added access power of release 2.0 was derived at
+       8.5 ns, and at 7.5 ns the FIFO and the shot queue are read and
+       written more often.
+     - medium
+     - The entries are derived again from the 7.5 ns run (1.11 and
+       1.84 mW), and the copy of the configuration at 8.5 ns keeps those
+       of 8.5 ns.
+     - ``make check-macro-power`` (signoff-14) and on the 8.5 ns run.
+   * - S4
+     - The sign-off names a bench run by all its plusargs, so the power
+       workload test=workload matched no run once the runs carried
+       +period_ns=7.5.
+     - low
+     - The workload is named test=workload,period_ns=7.5.
+     - Sign-off power check (signoff-14).

@@ -412,15 +412,57 @@ Each clock gets its own tree, with leaves of at most 8 sinks, since the
 kit's Liberty limits fanout to 8. From release 2.0 on, synthesis puts a
 clock gate (sg13g2_slgcp_1) on each group of registers that share an
 enable, 452 of them, and the tree drives the gates as leaves. Their test
-pins are joined to scan_en at placement. The eight SRAM clock pins hang on an early
-branch and see their edge 0.36 to 0.60 ns ahead of the flops, which buys
-that much of the SRAM read paths' setup. After the tree the constraints are
+pins are joined to scan_en at placement. The eight SRAM clock pins hang on
+an early branch, aimed at 0.7 ns ahead of the median register (0.62 to
+0.78 ns at the tree's estimate), which buys that much of the SRAM read
+paths' setup. After the tree the constraints are
 read again with the clock tree built, so the port budgets count from the
 mean clock arrival at the port registers, and setup and hold are repaired
 at the slow and fast corners together. A second repair then times func,
 shift and capture as scenes of one session, at both corners, and the
 repair at global route does the same, so that the delay which the test
 modes need at the tester's inputs is never taken out again by func.
+
+The clk tree of release 3.0 has these parts (first sign-off database,
+signoff-13, from ``make clock-tree-report``):
+
+=========================  ==================================================
+Part                       Cells and sinks
+=========================  ==================================================
+Trunk, above the gates     about 160 buffers, sg13g2_buf_16 near the root
+Inferred clock gates       452, each inside the box of its 4 to 7 registers
+                           (median 8.4 um from their centroid)
+RTL clock gates            window_clock_gate and pipeline_gate, with trees
+                           of their own of about 50 and 80 buffers
+Under the inferred gates   0, 1 or 2 buffers a gate, by the spread of its
+                           registers
+Memory branches            8 sg13g2_buf_8, one a memory clock pin
+Sinks                      3,475 rising-edge and 2 falling-edge clk registers,
+                           41 output registers behind the divider's mux, 8
+                           memory clock pins
+=========================  ==================================================
+
+A sink is at most 8 cells from the clk pad. The tree builder aims at a
+skew of 0.15 ns, and does not reach it: with placement estimates the
+register arrivals spread over 0.22 to 0.38 ns in the runs of
+clock-tree-1. The timing repair that follows works with the propagated
+tree, so the skew costs slack and hold cells but no exception. With the
+sign-off's parasitics the
+register arrivals spread over 0.42 ns at the slow corner (1.80 to 2.22 ns
+from the clk port), 0.25 ns at the typical and 0.17 ns at the fast corner,
+and the spare flops, which the tree leaves for last, arrive first. The
+memory pins arrive 0.75 ns ahead of the median register at the slow
+corner.
+
+The buffer count is set by the trunk, the two RTL gates' trees and the
+buffers under the inferred gates. A gate drives its registers directly
+where they lie close together (a half-perimeter of 43 um at the median)
+and through a buffer where they spread wider (128 um). Placement decides
+that, so the count moves a little with the floorplan: at seven core widths
+within 3.84 um of the fixed one it stayed within 455 to 515 buffers, and
+the trunk within 154 to 182 (runs/clock-tree-1). The signed-off tree keeps
+the count of the tree stage, since no later repair adds clock buffers.
+Every sign-off run records the tree at each corner.
 
 Timing ECO
 ~~~~~~~~~~

@@ -352,3 +352,21 @@ routing, so they read "not run".
      - 0 router
      - 600,612
      - speed-2
+   * - signoff-13
+     - first sign-off of release 3.0's layout (speed-2e); every check passed but the record, which held 2.0's figures
+     - +0.311
+     - 0.00
+     - +0.175
+     - none
+     - 0 router, 0 DRC
+     - 600,617
+     - signoff-13
+   * - clock-tree-1
+     - clock tree stage at seven core widths within 3.84 um; 455 to 515 clk tree buffers
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not run
+     - not kept
+     - clock-tree-1
