@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-# Failing setup endpoints by path class
+# Setup endpoints by path class
 #
 # Reads the JSON path report that scripts/path_classes.tcl writes (one worst
-# path per endpoint with negative slack) and sorts the endpoints into the
-# classes of the plan's section "Speed grade of release 3.0". For each class
+# path per endpoint under a slack, 0 ns for the failing ones) and sorts
+# the endpoints into the classes of the plan's section "Speed grade of release 3.0". For each class
 # it prints the count, WNS and TNS, and the worst path with its stages, its
 # logic depth and its share of wire and cell delay.
 
@@ -26,6 +26,7 @@ CLASSES = (
     ("corrector", "corrector multipliers and sums"),
     ("other", "other units"),
 )
+SETUP_TYPES = ("check", "path_delay", "output_delay")
 MEMORY = re.compile(r"^RM_IHPSG13_")
 GATE = re.compile(r"^sg13g2_(s?lgcp)_\d+$")
 
@@ -51,7 +52,7 @@ def classify(check):
         return "port"
     if start["cell"].startswith("sg13g2_IOPad") or end["cell"].startswith("sg13g2_IOPad"):
         return "port"
-    if check.get("source_clock") != check.get("target_clock"):
+    if check.get("type") == "path_delay" or check.get("source_clock") != check.get("target_clock"):
         return "crossing"
     if GATE.match(end["cell"]):
         return "gate_enable"
@@ -75,7 +76,7 @@ def classify(check):
 def anatomy(check):
     # The launching register's clock pin ends the clock path, so its
     # clock-to-output counts as the first cell arc
-    points = check["source_clock_path"][-1:] + check["source_path"]
+    points = check.get("source_clock_path", [])[-1:] + check["source_path"]
     cell = wire = 0.0
     stages = 0
     depth = 0
@@ -100,6 +101,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", type=Path, help="JSON report of the failing endpoints")
     parser.add_argument("--period", type=float, required=True, help="clk period of the report, in ns")
+    parser.add_argument("--slack-max", type=float, default=0.0,
+                        help="slack in ns under which the report lists endpoints (SLACK_MAX of the Tcl step)")
     arguments = parser.parse_args()
     try:
         text = arguments.report.read_text()
@@ -113,18 +116,20 @@ def main():
             raise ReportError("'checks' is not a list")
         classes = {key: [] for key, _ in CLASSES}
         for check in checks:
-            if check.get("type") != "check" or check.get("path_type") != "max":
+            if check.get("type") not in SETUP_TYPES or check.get("path_type") != "max":
                 raise ReportError(f"entry to {check.get('endpoint')} is not a setup check")
             slack = float(check["slack"])
-            if slack >= 0:
-                raise ReportError(f"endpoint {check['endpoint']} has slack {ns(slack):+.3f} ns, not a failing one")
+            if ns(slack) >= arguments.slack_max:
+                raise ReportError(f"endpoint {check['endpoint']} has slack {ns(slack):+.3f} ns,"
+                                  f" not under {arguments.slack_max:+.3f} ns")
             classes[classify(check)].append(check)
     except (ValueError, KeyError, TypeError, ReportError) as error:
         print(f"path_classes: FAIL, {arguments.report}: {error}")
         return 1
 
     total = sum(len(found) for found in classes.values())
-    print(f"path_classes: {total} failing endpoints at clk {arguments.period} ns, slow corner")
+    print(f"path_classes: {total} endpoints under {arguments.slack_max:+.3f} ns at clk {arguments.period} ns,"
+          f" slow corner")
     print(f"{'class':<64} {'count':>5} {'WNS ns':>8} {'TNS ns':>9}")
     for key, title in CLASSES:
         found = classes[key]
@@ -132,7 +137,7 @@ def main():
             print(f"{title:<64} {0:>5} {'-':>8} {'-':>9}")
             continue
         wns = min(float(check["slack"]) for check in found)
-        tns = sum(float(check["slack"]) for check in found)
+        tns = sum(min(float(check["slack"]), 0.0) for check in found)
         print(f"{title:<64} {len(found):>5} {ns(wns):>+8.3f} {ns(tns):>+9.3f}")
     for key, title in CLASSES:
         found = classes[key]

@@ -5,6 +5,7 @@ set design [setting CHECK_DESIGN $layout_dir/signoff.odb]
 set spef [setting SPEF build/signoff/pipsissewa/parasitics/slow_1p08V_125C.spef]
 set sdc [setting SDC constraints/func.sdc]
 set report [setting REPORT build/path_classes/paths.json]
+set slack_max [setting SLACK_MAX 0]
 
 # Read the slow corner as the sign-off does
 foreach library [list \
@@ -28,10 +29,10 @@ set_operating_conditions -analysis_type on_chip_variation
 # Read the parasitics again after the constraints, so that set_load reaches every net
 read_spef $spef
 
-# Write one worst path for each failing endpoint
+# Write one worst path for each endpoint under the slack given
 file mkdir [file dirname $report]
 puts [format "path_classes: %s with %s, worst slack %.3f ns, TNS %.3f ns" $design $sdc \
     [worst_slack -max] [total_negative_slack -max]]
-report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 \
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_max \
     -format json > $report
 puts "path_classes: wrote $report"
