@@ -30,10 +30,14 @@ bench:
 	tb/run_bench.sh
 
 # Run the workload and startup runs at 8.5 ns, the 117.6 MHz grade
+# The output also goes to a log, which the tapeout checklist reads.
 BENCH_117_BUILD ?= build/bench_117
+BENCH_117_LOG ?= $(BENCH_117_BUILD)/bench.log
 
+bench-117: SHELL := /bin/bash
 bench-117:
-	BENCH_BUILD=$(BENCH_117_BUILD) tb/run_bench.sh workload startup
+	@mkdir -p $(BENCH_117_BUILD)
+	set -o pipefail; BENCH_BUILD=$(BENCH_117_BUILD) tb/run_bench.sh workload startup 2>&1 | tee $(BENCH_117_LOG)
 
 # Hold the placed design's constraints to the limits
 signoff-early: $(LAYOUT_DIR)/place.def
@@ -47,13 +51,14 @@ test:
 # After the sign-off come the checks that it leaves to the project: the scan
 # shift and reset simulations, the floorplan, the cycle of STATUS bit
 # dropped, the workload and startup runs at 8.5 ns, the memories' access
-# power, the power at 8.5 ns, the clock tree report of clk, the
-# power grid with every memory at its highest rate, the own measurements and
-# the kit's antenna deck on the whole GDS. The sign-off command runs first,
-# since the IR drop and port checks read its parasitics and currents. Each
-# step reads the layout that the flow built once. Every step runs, and the
-# target fails at the end if any failed. SIGNOFF_ARGS=--record writes
-# runs/signoff.csv.
+# power, the power grid with every memory at its highest rate, the power and
+# timing at 8.5 ns, the proof that test_mode stuck at 1 in the output clock
+# select leaves the pins alone, the own measurements, the clock tree report
+# of clk and the kit's antenna deck on the whole GDS. The sign-off command
+# runs first, since the IR drop and port checks read its parasitics and
+# currents. Each step reads the layout that the flow built once. Every step
+# runs, and the target fails at the end if any failed. SIGNOFF_ARGS=--record
+# writes runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff: layout $(SYNTH_NETLIST)
@@ -67,6 +72,9 @@ signoff: layout $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory check-macro-power || failed="$$failed check-macro-power"; \
 	$(MAKE) --no-print-directory grid-basis || failed="$$failed grid-basis"; \
 	$(MAKE) --no-print-directory grade-power || failed="$$failed grade-power"; \
+	$(MAKE) --no-print-directory grade-timing || failed="$$failed grade-timing"; \
+	$(MAKE) --no-print-directory test-mode-proof || failed="$$failed test-mode-proof"; \
+	$(MAKE) --no-print-directory test-mode-proof-bad || failed="$$failed test-mode-proof-bad"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory clock-tree-report || failed="$$failed clock-tree-report"; \
 	$(MAKE) --no-print-directory clock-tree-report-bad || failed="$$failed clock-tree-report-bad"; \

@@ -79,6 +79,7 @@ if {$step eq "time"} {
         if {![get_property $clock is_virtual]} {
             set_propagated_clock $clock
         }
+        puts [format "check_fill_timing: clock %s period %.3f" [get_property $clock name] [get_property $clock period]]
     }
     set_operating_conditions -analysis_type on_chip_variation
     set sta_recovery_removal_checks_enabled 1

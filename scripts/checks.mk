@@ -220,7 +220,8 @@ check-macro-power-bad:
 # The same masks at clk 8.5 ns, measured by the sign-off's power check on a
 # generated copy of the configuration. The copy reads a design description
 # whose bench runs carry +period_ns=8.5 and a func.sdc with clk at 8.5 ns,
-# because the check runs the workload at the SDC's period.
+# because the check runs the workload at the SDC's period. The bound's
+# verdict also goes to a log, which the tapeout checklist reads.
 GRADE_PERIOD_NS ?= 8.5
 GRADE_POWER_MAX_MW ?= 61.5
 GRADE_POWER_DIR ?= build/grade_power
@@ -228,13 +229,19 @@ GRADE_POWER_OUT ?= build/signoff/grade_power
 GRADE_POWER_BAD ?= $(GRADE_POWER_DIR)/bad
 GRADE_POWER_BAD_MAX_MW ?= 50
 GRADE_POWER_THREADS ?= 4
+GRADE_POWER_LOG ?= $(GRADE_POWER_DIR)/check.log
 GRADE_POWER = python3 scripts/grade_power.py
+
+# The memories' added access power at 8.5 ns, from release 2.0's run
+# (signoff-12). The check of the entries holds them to the grade's run.
+GRADE_MACRO_MW ?= RM_IHPSG13_2P_512x32_c2_bm_bist=0.99 RM_IHPSG13_1P_512x64_c2_bm_bist=1.62
 
 .PHONY: grade-power grade-power-bad
 grade-power:
 	@mkdir -p $(GRADE_POWER_DIR)
 	@$(GRADE_POWER) config --period-ns $(GRADE_PERIOD_NS) --out-dir $(GRADE_POWER_DIR) \
-	    --synth $(SYNTH_DIR)/pipsissewa.v --odb $(LAYOUT_DIR)/signoff.odb --gds $(LAYOUT_DIR)/final.gds
+	    --synth $(SYNTH_DIR)/pipsissewa.v --odb $(LAYOUT_DIR)/signoff.odb --gds $(LAYOUT_DIR)/final.gds \
+	    $(foreach entry,$(GRADE_MACRO_MW),--macro-mw $(entry))
 	@echo "grade-power: power at $(GRADE_PERIOD_NS) ns, log in $(GRADE_POWER_DIR)/power.log"
 	@rm -f $(GRADE_POWER_OUT)/report.json; \
 	start=$$(date +%s); \
@@ -244,7 +251,12 @@ grade-power:
 	grep -E 'power |^SIGNOFF' $(GRADE_POWER_DIR)/power.log || tail -5 $(GRADE_POWER_DIR)/power.log; \
 	echo "grade-power: the sign-off took $$(( $$(date +%s) - start )) s and exited $$status"; \
 	$(GRADE_POWER) judge $(GRADE_POWER_OUT)/report.json --period-ns $(GRADE_PERIOD_NS) --max-mw $(GRADE_POWER_MAX_MW) \
-	    || exit 1; \
+	    > $(GRADE_POWER_LOG) 2>&1; \
+	judged=$$?; \
+	python3 scripts/power_breakdown.py $(GRADE_POWER_OUT) --config $(GRADE_POWER_DIR)/grade_power.toml \
+	    --check-config $(GRADE_POWER_DIR)/grade_power.toml >> $(GRADE_POWER_LOG) 2>&1; \
+	entries=$$?; cat $(GRADE_POWER_LOG); \
+	[ $$judged -eq 0 ] && [ $$entries -eq 0 ] || exit 1; \
 	exit $$status
 
 # Judge a bad record and expect the bound's FAIL for the reason given
@@ -271,6 +283,62 @@ grade-power-bad:
 	$(call grade_power_bad,low_bound,$(GRADE_POWER_OUT)/report.json,$(GRADE_POWER_BAD_MAX_MW),bound $(GRADE_POWER_BAD_MAX_MW)) \
 	if [ -n "$$passed" ]; then echo "grade-power-bad: FAIL, not caught:$$passed"; exit 1; fi; \
 	echo "grade-power-bad: every bad record failed as it should"
+
+# Timing at the 117.6 MHz grade
+# Mode func of the sign-off database with the sign-off's parasitics, at clk
+# GRADE_PERIOD_NS: setup at the slow corner, hold at every corner. The
+# committed constraints are timed beside it and must give the sign-off's
+# own slacks. The copy at the grade keeps the 7.5 ns bounds of the clock
+# crossings and the 1.5 ns port budgets, which are tighter than the grade
+# needs. The log is read by the tapeout checklist.
+GRADE_TIMING_DIR ?= build/grade_timing
+GRADE_TIMING_LOG ?= $(GRADE_TIMING_DIR)/check.log
+GRADE_TIMING_BAD ?= $(GRADE_TIMING_DIR)/bad
+GRADE_TIMING_THREADS ?= 4
+GRADE_TIMING_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+GRADE_TIMING = python3 scripts/grade_timing.py --odb $(LAYOUT_DIR)/signoff.odb --openroad $(OPENROAD) \
+    --threads $(GRADE_TIMING_THREADS)
+grade_timing_libs = $(foreach corner,$(1),--liberty "$(corner)=$(strip $(HANDOFF_LIBS_$(corner)))")
+
+.PHONY: grade-timing grade-timing-bad
+grade-timing: SHELL := /bin/bash
+grade-timing:
+	@mkdir -p $(GRADE_TIMING_DIR)
+	@set -o pipefail; \
+	{ $(GRADE_POWER) sdc --period-ns $(GRADE_PERIOD_NS) --output $(GRADE_TIMING_DIR)/func.sdc \
+	    && $(GRADE_TIMING) --sdc $(GRADE_TIMING_DIR)/func.sdc --period-ns $(GRADE_PERIOD_NS) \
+	    --spef-dir $(SIGNOFF_OUT)/parasitics $(call grade_timing_libs,$(GRADE_TIMING_CORNERS)) \
+	    --reference-sdc constraints/func.sdc --signoff-report $(SIGNOFF_OUT)/report.json \
+	    --work $(GRADE_TIMING_DIR)/sessions; } 2>&1 | tee $(GRADE_TIMING_LOG)
+
+# Expect the timing to fail on a bad input, for the reason given
+define grade_timing_bad
+	echo "grade-timing-bad: $(1)"; \
+	if $(GRADE_TIMING) --work $$bad/$(1) $(2) > $$bad/$(1).log 2>&1; then \
+	    tail -3 $$bad/$(1).log; echo "grade-timing-bad: $(1) passed"; passed="$$passed $(1)"; \
+	elif grep -q -F '$(3)' $$bad/$(1).log && tail -n 1 $$bad/$(1).log | grep -q ', FAIL$$'; then \
+	    grep -F '$(3)' $$bad/$(1).log | head -2; tail -n 1 $$bad/$(1).log; \
+	else \
+	    tail -3 $$bad/$(1).log; echo "grade-timing-bad: $(1) failed without '$(3)'"; passed="$$passed $(1)"; \
+	fi;
+endef
+
+# Show that the timing fails with clk at 4 ns, with the committed
+# constraints judged as the grade's, and without the fast corner's parasitics
+grade-timing-bad:
+	@mkdir -p $(GRADE_TIMING_BAD)
+	@bad=$(GRADE_TIMING_BAD); \
+	$(GRADE_POWER) sdc --period-ns $(GRADE_PERIOD_NS) --output $$bad/func.sdc || exit 1; \
+	python3 tests/cases/spoil_grade_timing.py $$bad/func.sdc $(SIGNOFF_OUT)/parasitics $$bad || exit 1; \
+	passed=""; \
+	$(call grade_timing_bad,short_clock,--sdc $$bad/short_clock.sdc --period-ns 4.0 \
+	    --spef-dir $(SIGNOFF_OUT)/parasitics $(call grade_timing_libs,slow_1p08V_125C),FAIL: setup -) \
+	$(call grade_timing_bad,wrong_period,--sdc constraints/func.sdc --period-ns $(GRADE_PERIOD_NS) \
+	    --spef-dir $(SIGNOFF_OUT)/parasitics $(call grade_timing_libs,slow_1p08V_125C),not $(GRADE_PERIOD_NS) ns) \
+	$(call grade_timing_bad,no_fast_parasitics,--sdc $$bad/func.sdc --period-ns $(GRADE_PERIOD_NS) \
+	    --spef-dir $$bad/no_fast_parasitics $(call grade_timing_libs,$(GRADE_TIMING_CORNERS)),no parasitics at) \
+	if [ -n "$$passed" ]; then echo "grade-timing-bad: FAIL, not caught:$$passed"; exit 1; fi; \
+	echo "grade-timing-bad: every bad input failed as it should"
 
 # Clock tree of clk at each sign-off corner
 # Cells by type, levels, gate placement and insertion delay, from the
@@ -321,3 +389,47 @@ clock-tree-report-bad:
 	$(call clock_tree_bad,no_database,--database $$bad/missing.odb --spef-dir $(CLOCK_TREE_SPEF),no database at) \
 	if [ -n "$$passed" ]; then echo "clock-tree-report-bad: FAIL, not caught:$$passed"; exit 1; fi; \
 	echo "clock-tree-report-bad: every bad input failed as it should"
+
+# Proof that test_mode stuck at 1 in the output clock select leaves the pins alone
+# The mutant is planted in a copy of the output port, and the proof holds
+# every output of the two copies equal with test_mode at 0, from any state
+# after a reset. The bad case removes the reset's clock select instead, which
+# the pins do show, and the proof must fail on it.
+TEST_MODE_PROOF_DIR ?= build/test_mode_proof
+TEST_MODE_PROOF_LOG ?= $(TEST_MODE_PROOF_DIR)/check.log
+TEST_MODE_PROOF_FILES = rtl/pattern_pkg.sv rtl/output_port.sv rtl/sync_2ff.sv rtl/clock_mux.sv \
+    tests/mux2_model.sv tests/test_mode_miter.sv tests/test_mode_proof.sby
+TEST_MODE_SELECT = assign data_clock_select = test_mode | reset_clocking;
+
+# Copy the port with its select replaced and run the proof
+# $(1) is the folder, $(2) the mutant's select. The copy must differ from the
+# port in exactly its name and its select.
+define test_mode_proof
+	rm -rf $(1) && mkdir -p $(1) && cp $(TEST_MODE_PROOF_FILES) $(1)/ && \
+	sed -e 's/^module output_port (/module output_port_mutant (/' \
+	    -e "s/^  $(TEST_MODE_SELECT)$$/  assign data_clock_select = $(2);/" \
+	    rtl/output_port.sv > $(1)/output_port_mutant.sv && \
+	changed=$$(diff rtl/output_port.sv $(1)/output_port_mutant.sv | grep -c '^>'); \
+	if [ "$$changed" != 2 ]; then echo "test-mode-proof: the copy differs in $$changed lines, not 2"; exit 1; fi; \
+	echo "test-mode-proof: select '$(2)' in $(1)/output_port_mutant.sv"; \
+	(cd $(1) && timeout 1800 sby -f test_mode_proof.sby > proof.log 2>&1); \
+	echo "test-mode-proof: $$(grep -E 'DONE \(' $(1)/proof.log | tail -1 | sed 's/^.*DONE/DONE/')"
+endef
+
+.PHONY: test-mode-proof test-mode-proof-bad
+test-mode-proof: SHELL := /bin/bash
+test-mode-proof:
+	@set -o pipefail; { $(call test_mode_proof,$(TEST_MODE_PROOF_DIR)/mutant,1'b1 | reset_clocking); } \
+	    | tee $(TEST_MODE_PROOF_LOG)
+	@if grep -q '^test-mode-proof: DONE (PASS' $(TEST_MODE_PROOF_LOG); then \
+	    echo "test-mode-proof: PASS, every output equal with test_mode at 0" | tee -a $(TEST_MODE_PROOF_LOG); \
+	else echo "test-mode-proof: FAIL, see $(TEST_MODE_PROOF_DIR)/mutant/proof.log" | tee -a $(TEST_MODE_PROOF_LOG); exit 1; fi
+
+test-mode-proof-bad: SHELL := /bin/bash
+test-mode-proof-bad:
+	@mkdir -p $(TEST_MODE_PROOF_DIR)
+	@set -o pipefail; { $(call test_mode_proof,$(TEST_MODE_PROOF_DIR)/bad,test_mode); } \
+	    | tee $(TEST_MODE_PROOF_DIR)/bad.log
+	@if grep -q '^test-mode-proof: DONE (FAIL' $(TEST_MODE_PROOF_DIR)/bad.log; then \
+	    echo "test-mode-proof-bad: the proof failed on a select without the reset, as it should"; \
+	else echo "test-mode-proof-bad: FAIL, the proof did not fail on a select without the reset"; exit 1; fi

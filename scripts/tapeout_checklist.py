@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Tapeout checklist of release 2.0, a new mask set laid out afresh
+# Tapeout checklist of release 3.0, a new mask set laid out afresh
 
 import argparse
 import difflib
@@ -24,26 +24,33 @@ GRID_DIR = "build/grid"
 GRID_SIGNOFF_DIR = "build/signoff/grid"
 MACRO_POWER_LOG = "build/macro_power/check.log"
 DROPPED_TIMING_LOG = "build/dropped_timing/sim.log"
+GRADE_TIMING_LOG = "build/grade_timing/check.log"
+GRADE_POWER_LOG = "build/grade_power/check.log"
+BENCH_117_LOG = "build/bench_117/bench.log"
+CLOCK_TREE_REPORT = "build/clock_tree/report.txt"
+HANDOFF_LOG_DIR = "build/handoff_logs"
+RELEASE_CHECK_LOG = "build/release-2.0/build/check.log"
+TEST_MODE_MUTANT_LOG = "build/test_mode_proof/check.log"
 
 # Files of the flow's last stages: the ECO stage writes the chip's DEF and
 # netlist, finish the GDS and the metal fill, export the sign-off database
 ECO_OUTPUTS = ("final.def", "final.v")
 
-# Release 1.1, which release 2.0 replaces with the same die, pads and pins
-# (the plan, sections Pads and Power of release 2.0)
-OLD_RELEASE = "1.1"
-OLD_COMMIT = "e6617e2"
-OLD_RUN = "signoff-8"
-OLD_POWER_MW = 72.33
+# Release 2.0, which release 3.0 replaces with the same die, pads and pins
+# (the plan, section Speed grade of release 3.0)
+OLD_RELEASE = "2.0"
+OLD_COMMIT = "6fb8523"
+OLD_RUN = "signoff-12"
+OLD_POWER_MW = 56.28
 
 # Targets and exit criteria of the specification
-CLOCK_PERIOD_NS = 8.5
+CLOCK_PERIOD_NS = 7.5
 SETUP_UNCERTAINTY_NS = 0.25
 HOLD_UNCERTAINTY_NS = 0.05
 HOST_PERIOD_NS = 10.0
 HOST_INPUT_MAX_NS = 4.5
 HOST_INPUT_MIN_NS = 0.8
-DAC_PERIOD_NS = 17.0
+DAC_PERIOD_NS = 15.0
 DAC_SETUP_NS = 7.5
 DAC_HOLD_NS = 0.0
 BOARD_LOAD_PF = 10.0
@@ -59,14 +66,14 @@ SPARE_PCT = 1.5
 SPARE_REACH_UM = 150.0
 SIZE_CELLS = 31000
 # The specification gives the size only as "about", an estimate. Its sizing
-# parameter, WINDOW_ENTRIES, is held at 16 for release 2.0 (the top of its
+# parameter, WINDOW_ENTRIES, is held at 16 from release 2.0 on (the top of its
 # range, on which beam travel depends), so the sheet reports the gap and
 # judges the parameter.
 SIZE_PARAMETER = ("rtl/pattern_pkg.sv", "WINDOW_ENTRIES", 16)
-SHOT_RATE_MSPS = 58.8
+SHOT_RATE_MSPS = 66.6
 LATENCY_CYCLES = 50
-POWER_LIMIT_MW = 61.5
-PEAK_WORKLOAD = "test=workload"
+POWER_LIMIT_MW = 69.7
+PEAK_WORKLOAD = "test=workload,period_ns=7.5"
 ANTENNA_SHARE_PCT = 90.0
 DIE_UM = (3180.0, 2920.0)
 PADS = 90
@@ -77,6 +84,14 @@ DROPPED_OFFSET_CYCLES = 1
 MODES = ("func", "shift", "capture")
 TEST_MODES = ("shift", "capture")
 FILL_LAYERS = ("Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
+
+# The 117.6 MHz grade of the same masks
+GRADE_PERIOD_NS = 8.5
+GRADE_SHOT_RATE_MSPS = 58.8
+GRADE_POWER_LIMIT_MW = 61.5
+
+# Read-back tolerance of the hand-off timing models
+HANDOFF_TOLERANCE_NS = 0.005
 
 # Kit cells and instance names of the scan and gating check
 FLOP_CELL = re.compile(r"^sg13g2_s?df")
@@ -91,6 +106,10 @@ READ = []
 
 class Missing(Exception):
     pass
+
+
+class Absent(Missing):
+    """A report or log that was never written"""
 
 
 def need(condition, message):
@@ -133,7 +152,8 @@ class Report:
     def __init__(self, folder):
         self.folder = folder
         self.path = os.path.join(folder, "report.json")
-        need(os.path.isfile(self.path), f"no sign-off report at {self.path}")
+        if not os.path.isfile(self.path):
+            raise Absent(f"no sign-off report at {self.path}")
         try:
             with open(self.path) as stream:
                 self.data = json.load(stream)
@@ -195,7 +215,8 @@ class Report:
 
 class Log:
     def __init__(self, path):
-        need(os.path.isfile(path), f"no log at {path}")
+        if not os.path.isfile(path):
+            raise Absent(f"no log at {path}")
         self.path = path
         self.time = os.path.getmtime(path)
         with open(path, errors="replace") as stream:
@@ -471,6 +492,272 @@ def rtl_points(report, signoff_dir):
             f" in {runs} random runs of {cycles:,} cycles, {differences} differences")
 
 
+def judged_row(item, required, target, judge, run=None):
+    """A row whose evidence another make target writes: open while a file is missing, not met while unreadable"""
+    try:
+        measured, met = judge()
+    except Absent as error:
+        measured, met = f"not run: {error}" + (f" (make {target})" if target else ""), NOT_RUN
+    except Missing as error:
+        measured, met = f"not judged: {error}", False
+    add(item, required, measured, met, run)
+
+
+class Context:
+    """What the rows beside the run need of it: its report, layout, corners and the checks of a log's age"""
+
+    def __init__(self, arguments, report, layout, corners, full_commit, after, after_run):
+        self.arguments = arguments
+        self.report = report
+        self.layout = layout
+        self.corners = corners
+        self.full_commit = full_commit
+        self.after = after
+        self.after_run = after_run
+        self.export = layout["logs"][2]
+        self.parasitics = os.path.join(arguments.signoff_dir, "parasitics")
+
+    def on_layout(self, path):
+        """Whether a database that a log names is the signed-off one, also where the layout folder was moved"""
+        return database_note(moved(path, local(self.arguments.layout_dir), LAYOUT_DIR), self.layout["databases"])
+
+    def stale(self, log, files=()):
+        """The run's RTL and the given committed files that differ from what the log was made from"""
+        stale = [path for path in sorted(self.report.data["inputs"]) if path.startswith("rtl/")
+                 and (not os.path.isfile(path) or file_digest(path) != self.report.data["inputs"][path]
+                      or os.path.getmtime(path) > log.time)]
+        for path in files:
+            committed = git_show(self.full_commit, path)
+            if (committed is None or not os.path.isfile(path)
+                    or hashlib.sha256(committed).hexdigest() != file_digest(path) or os.path.getmtime(path) > log.time):
+                stale.append(path)
+        return stale
+
+
+def same_path(one, other):
+    return os.path.realpath(one) == os.path.realpath(other)
+
+
+def same_database(report, other, config_path):
+    """Hold another run to the main run's layout by content, from the configuration it ran with"""
+    layouts = {digest for path, digest in report.data["inputs"].items() if path.endswith((".odb", ".gds", ".def"))}
+    theirs = {digest for path, digest in other.data["inputs"].items() if path.endswith((".odb", ".gds", ".def"))}
+    need(theirs <= layouts, f"{other.path} reads a layout that {report.path} does not")
+
+    # The run records no file outside the project, so its configuration names the layout
+    if not os.path.isfile(config_path):
+        raise Absent(f"no configuration at {config_path}")
+    read_once(config_path)
+    try:
+        with open(config_path, "rb") as stream:
+            files = tomllib.load(stream).get("files", {})
+    except tomllib.TOMLDecodeError as error:
+        raise Missing(f"{config_path} is not TOML ({error})")
+    need(os.path.getmtime(config_path) <= other.time, f"{config_path} is newer than {other.path}")
+    for key in ("odb", "gds"):
+        need(key in files, f"{config_path} names no files.{key}")
+        found = files[key]
+        need(os.path.isfile(found), f"no {found}, which {config_path} names")
+        need(file_digest(found) in layouts, f"{found}, which {config_path} names, is not a layout of {report.path}")
+
+
+# Core clock at the grade's period, timed by grade-timing on the sign-off's database and parasitics
+def grade_clock(context):
+    log = context.after_run(Log(context.arguments.grade_timing_log))
+    head = log.match(" with parasitics from ", r"^grade-timing: (\S+) with parasitics from (\S+), corners (.+)$")
+    constraints = {float(match.group(2)): match.group(1)
+                   for match in log.matches(", clk at ", r"^grade-timing: func with (\S+), clk at ([\d.]+) ns$")}
+    verdicts = log.matches("(worst corner)", r"^grade-timing: func at ([\d.]+) ns setup (-?[\d.]+) ns \((\w+)\),"
+                                            r" hold (-?[\d.]+) ns \(worst corner\), (PASS|FAIL|for comparison)$")
+    grade = [match for match in verdicts if match.group(5) != "for comparison"]
+    release = [match for match in verdicts if match.group(5) == "for comparison"]
+    need(len(grade) == 1 and len(release) == 1,
+         f"{log.path} gives {len(grade)} verdicts and {len(release)} figures for comparison, not one of each")
+    grade, release = grade[0], release[0]
+    failures = [line.strip()[6:] for line in log.lines if line.startswith("  FAIL: ")]
+    equal = [re.match(r"^grade-timing: at ([\d.]+) ns every slack equals the sign-off's in (\S+) within", line)
+             for line in log.lines if "every slack equals the sign-off's" in line]
+    need(all(equal), f"unparsed line in {log.path} on the sign-off's slacks")
+    groups = []
+    heading = next((index for index, line in enumerate(log.lines)
+                    if line.startswith("grade-timing: worst setup path of each group")), None)
+    need(heading is not None, f"{log.path} gives no worst path of each group")
+    for line in log.lines[heading + 1:]:
+        if not line.startswith("  ") or line.startswith("  FAIL") or line.startswith("  note"):
+            break
+        match = re.match(r"^  (.+?)\s+(-?[\d.]+) ns  (\S+) to (\S+)$", line)
+        need(match, f"unparsed line in {log.path}: {line.strip()}")
+        groups.append((match.group(1), float(match.group(2)), match.group(3), match.group(4)))
+    need(groups, f"{log.path} gives no worst path of each group")
+    period = float(grade.group(1))
+    setup, hold = float(grade.group(2)), float(grade.group(4))
+    timed = head.group(3).split()
+    note, on_database = context.on_layout(head.group(1))
+    same_parasitics = same_path(head.group(2), context.parasitics)
+    same_report = (len(equal) == 1 and same_path(equal[0].group(2), context.report.path)
+                   and float(equal[0].group(1)) == CLOCK_PERIOD_NS)
+    worst = groups[0]
+    clk = [group for group in groups if group[0] == "clk"]
+    measured = (f"grade-timing {grade.group(5)}: setup {ns(setup)} at {grade.group(3)}, hold {ns(hold)} at the worst"
+                f" of {len(timed)} corners; worst setup path {worst[2]} to {worst[3]} in group {worst[0]}")
+    if clk:
+        measured += f", worst clk path {ns(clk[0][1])}"
+    measured += (f"; at {float(release.group(1)):g} ns the same sessions give {ns(float(release.group(2)))} and"
+                 f" {ns(float(release.group(4)))}" + (", the sign-off's slacks" if same_report else
+                                                       ", not held to this run's slacks")
+                 + f"; constraints {constraints.get(period, 'not named')}; {note}")
+    if not same_parasitics:
+        measured += f"; parasitics from {head.group(2)}, not {context.parasitics}"
+    if failures:
+        measured += f"; {'; '.join(failures)}"
+    met = (grade.group(5) == "PASS" and period == GRADE_PERIOD_NS and setup >= 0 and hold >= 0
+           and on_database and same_parasitics and same_report and set(timed) == set(context.corners))
+    return measured, met
+
+
+# Throughput at the grade's period, from bench-117's runs
+def grade_throughput(context):
+    log = Log(context.arguments.bench_117_log)
+    runs = {}
+    for line in log.lines:
+        if line.startswith(("PASS ", "FAIL ")):
+            match = re.match(r"^(PASS|FAIL)\s+\+test=(\w+)", line)
+            need(match, f"unparsed line in {log.path}: {line.strip()}")
+            runs[match.group(2)] = (match.group(1), line)
+    closing = log.match(" passed, ", r"^(\d+) passed, (\d+) failed$")
+    need("workload" in runs, f"{log.path} has no workload run")
+    status, line = runs["workload"]
+    rate = re.search(r"FIGURE shot_rate_msps ([\d.]+)", line)
+    need(rate, f"{log.path} gives no shot rate of the workload run")
+    rate = float(rate.group(1))
+    run_log = Log(os.path.join(os.path.dirname(log.path), "test=workload.log"))
+    period = float(run_log.match("BENCH run workload", r"clk period ([\d.]+) ns").group(1))
+    ended = [line for line in run_log.lines if not line.startswith("- ")][-1]
+    stale = context.stale(log, ("tb/pipsissewa_tb.sv", "tb/run_bench.sh"))
+    measured = (f"{rate:g} Mshots/s, bench run test=workload {status} at clk {period:g} ns, ending in {ended};"
+                f" {closing.group(1)} passed and {closing.group(2)} failed of {', '.join(sorted(runs))}")
+    if stale:
+        measured += f"; older than or not made from the run's {', '.join(stale)}"
+    met = (status == "PASS" and ended == "BENCH PASS" and rate >= GRADE_SHOT_RATE_MSPS and period == GRADE_PERIOD_NS
+           and int(closing.group(2)) == 0 and not stale)
+    return measured, met
+
+
+# Power at the grade's period, from grade-power's run of the sign-off's power check
+def grade_power(context):
+    log = Log(context.arguments.grade_power_log)
+    record = log.match("grade-power: reading ", r"^grade-power: reading (\S+)$").group(1)
+    verdict = log.match("grade-power: power_mw ", r"^grade-power: power_mw (\S+) at ([\d.]+) ns, bound ([\d.]+),"
+                                                  r" (PASS|FAIL)$")
+    failures = [line.split("grade-power: ", 1)[1] for line in log.lines
+                if line.startswith("grade-power: ") and not line.startswith(("grade-power: reading",
+                                                                              "grade-power: power_mw"))]
+    grade_report = Report(os.path.dirname(record))
+    same_database(context.report, grade_report, os.path.join(os.path.dirname(log.path), "grade_power.toml"))
+    need(grade_report.time >= context.export.time, f"{grade_report.path} is older than {context.export.path}")
+    context.after(log, grade_report)
+    measured = f"grade-power {verdict.group(4)}, bound {verdict.group(3)} mW at {verdict.group(2)} ns"
+    if verdict.group(1) == "none":
+        return f"{measured}: {'; '.join(failures) or 'no figure'}", False
+    power = float(verdict.group(1))
+    total = grade_report.item_match("power", "total", r"^([\d.]+) mW on the run (\S+?), mode ([^,\s]+), corner (\S+)$")
+    measured = (f"{power:.2f} mW on bench run {total.group(2)} ({total.group(3)}, {total.group(4)}), power check"
+                f" {grade_report.status('power')} in {local(grade_report.path)} on the signed-off layout; {measured}")
+    entries = [line for line in log.lines if line.startswith("check_macro_power: ")]
+    need(entries, f"{log.path} has no verdict of the memories' added power")
+    measured += f"; memories' added power at the grade's rates: {entries[-1].split(': ', 1)[1]}"
+    met = (verdict.group(4) == "PASS" and power <= GRADE_POWER_LIMIT_MW and float(verdict.group(3)) == GRADE_POWER_LIMIT_MW
+           and float(verdict.group(2)) == GRADE_PERIOD_NS and grade_report.status("power") == "pass"
+           and entries[-1] == "check_macro_power: PASS")
+    return measured, met
+
+
+# Clock tree of clk at every corner, from clock-tree-report
+def clock_tree(context):
+    log = context.after(Log(context.arguments.clock_tree_report), context.export)
+    database = log.starting("Database ", r"^Database\s+(\S+)$")[0].group(1)
+    parasitics = log.starting("Parasitics ", r"^Parasitics\s+(\S+)$")[0].group(1)
+    trees = {}
+    for match in log.starting("clock_tree: ", r"^clock_tree: (\S+)((?: \w+ -?[\d.]+)+)$"):
+        words = match.group(2).split()
+        trees[match.group(1)] = dict(zip(words[::2], words[1::2]))
+    fields = ("buffers", "gates", "levels", "insertion_min", "insertion_max", "skew")
+    for corner, figures in trees.items():
+        need(all(field in figures for field in fields), f"{log.path} gives no {', '.join(fields)} at {corner}")
+    missing = [corner for corner in context.corners if corner not in trees]
+    newer = [corner for corner in trees if not os.path.isfile(os.path.join(parasitics, f"{corner}.spef"))
+             or os.path.getmtime(os.path.join(parasitics, f"{corner}.spef")) > log.time]
+    note, on_database = context.on_layout(database)
+    first = trees[next(iter(trees))]
+    measured = (f"{first['buffers']} buffers, {first['gates']} clock gates, {first['levels']} levels; "
+                + "; ".join(f"{corner} insertion {float(figures['insertion_min']):.3f} to"
+                            f" {float(figures['insertion_max']):.3f} ns, skew {float(figures['skew']):.3f} ns"
+                            for corner, figures in trees.items())
+                + f"; {note}")
+    if missing:
+        measured += f"; no figures at {', '.join(missing)}"
+    if not same_path(parasitics, context.parasitics):
+        measured += f"; parasitics from {parasitics}, not {context.parasitics}"
+    if newer:
+        measured += f"; the parasitics of {', '.join(newer)} are missing or newer than the report"
+    return measured, on_database and not missing and not newer and same_path(parasitics, context.parasitics)
+
+
+# Early and late arcs of the hand-off timing models, read back against the flat design
+def handoff_arcs(context):
+    figures = []
+    met = True
+    notes = set()
+    for corner in context.corners:
+        model = context.after(Log(os.path.join(context.arguments.handoff_log_dir, f"lib_{corner}.log")),
+                              context.export)
+        databases = [match.group(1) for line in model.lines
+                     for match in [re.match(r"^handoff: liberty \S+: reading (\S+\.odb)$", line)] if match]
+        need(len(databases) == 1, f"{model.path} names {len(databases)} databases, not one")
+        database = databases[0]
+        note, on_database = context.on_layout(database)
+        notes.add(note)
+        log = context.after(Log(os.path.join(context.arguments.handoff_log_dir, f"readback_{corner}.log")), model)
+        within = log.match("model read back within", r"within ([\d.]+) ns of func without derates, early and late,"
+                                                     r" at (\d+) pins$")
+        clock = log.match(": dac_clk early", r"dac_clk early ([\d.]+) late ([\d.]+) ns in func without derates,"
+                                             r" model ([\d.]+) and ([\d.]+) ns$")
+        ended = log.lines[-1] if log.lines else ""
+        figures.append(f"{corner} within {float(within.group(1)):.4f} ns at {within.group(2)} pins, dac_clk early"
+                       f" {float(clock.group(3)):.3f} and late {float(clock.group(4)):.3f} ns")
+        met = (met and ended == "openroad exit 0" and float(within.group(1)) <= HANDOFF_TOLERANCE_NS
+               and int(within.group(2)) > 0 and on_database)
+        if ended != "openroad exit 0":
+            figures[-1] += f" ({ended})"
+    return ("each model read back against func without derates: " + "; ".join(figures)
+            + f"; {'; '.join(sorted(notes))}"), met
+
+
+# Release 2.0's layout rebuilt from its commit
+def release_rebuild(context):
+    log = Log(context.arguments.release_check_log)
+    sums = log.starting("final.def: ", r"^final\.def: (OK|FAILED.*)$")
+    last = log.lines[-1] if log.lines else ""
+    equal = f"check-release-{OLD_RELEASE}: the final DEF equals release {OLD_RELEASE}'s"
+    measured = f"{log.path}: final.def {sums[-1].group(1)}; {last}"
+    return measured, last == equal and all(match.group(1) == "OK" for match in sums)
+
+
+# The test or proof for test_mode stuck at 1 in the output registers' clock select
+# Its log ends in a verdict line of the project's own form or in the formal tool's DONE line.
+def test_mode_mutant(context):
+    log = Log(context.arguments.test_mode_mutant_log)
+    verdicts = [match for line in log.lines
+                for match in [re.match(r"^[\w-]+: (PASS|FAIL)\b", line) or re.search(r"DONE \((PASS|FAIL)\b", line)]
+                if match]
+    need(verdicts, f"{log.path} has no PASS or FAIL line")
+    stale = context.stale(log)
+    measured = f"{verdicts[-1].string.strip()} ({log.path})"
+    if stale:
+        measured += f"; older than or not made from the run's {', '.join(stale)}"
+    return measured, verdicts[-1].group(1) == "PASS" and not stale
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the tapeout checklist from a sign-off run and the own checks.")
     parser.add_argument("--run", required=True, help="run name, as in the table of runs")
@@ -487,8 +774,17 @@ def main():
     parser.add_argument("--grid-signoff-dir", default=GRID_SIGNOFF_DIR, help="the sign-off's IR drop run of grid-basis")
     parser.add_argument("--macro-power-log", default=MACRO_POWER_LOG, help="log of check-macro-power")
     parser.add_argument("--dropped-timing-log", default=DROPPED_TIMING_LOG, help="log of dropped-timing")
+    parser.add_argument("--grade-timing-log", default=GRADE_TIMING_LOG, help="log of grade-timing")
+    parser.add_argument("--grade-power-log", default=GRADE_POWER_LOG, help="log of grade-power")
+    parser.add_argument("--bench-117-log", default=BENCH_117_LOG, help="log of bench-117")
+    parser.add_argument("--clock-tree-report", default=CLOCK_TREE_REPORT, help="report.txt of clock-tree-report")
+    parser.add_argument("--handoff-log-dir", default=HANDOFF_LOG_DIR, help="logs of handoff")
+    parser.add_argument("--release-check-log", default=RELEASE_CHECK_LOG,
+                        help=f"log of check-release-{OLD_RELEASE}")
+    parser.add_argument("--test-mode-mutant-log", default=TEST_MODE_MUTANT_LOG,
+                        help="log of make test-mode-proof, for test_mode stuck at 1 in the output registers' clock select")
     parser.add_argument("--pin-list", default=PIN_LIST, help="pin list delivered with the GDS")
-    parser.add_argument("--out", default=SHEET)
+    parser.add_argument("--out", "--output", dest="out", default=SHEET, help="the sheet to write")
     arguments = parser.parse_args()
     os.chdir(ROOT)
     checks_dir = arguments.checks_dir or os.path.join(arguments.layout_dir, "own_checks")
@@ -566,6 +862,7 @@ def write_sheet(arguments, checks_dir):
     need(slow and fast, f"{report.path} has no slow and fast corner among {corners}")
     slow, fast = slow[0], fast[0]
     timing = {mode: Timing(arguments.signoff_dir, mode, slow) for mode in MODES}
+    context = Context(arguments, report, layout, corners, full_commit, after, after_run)
 
     def slack(kind, mode, corner):
         return report.figure("slack", f"{kind}_slack_{mode}_{corner}_ns")
@@ -609,6 +906,9 @@ def write_sheet(arguments, checks_dir):
         measured += f"; but {SIGNOFF_CONFIG} at commit {short} has a [frozen] table"
     add("New mask set", "laid out afresh by the flow, through the ECO stage, finish and export; nothing frozen to"
         " an earlier release", measured, frozen_status == "n/a" and not config_frozen)
+    judged_row(f"Release {OLD_RELEASE} rebuilt", f"release {OLD_RELEASE}'s final DEF rebuilt from commit {OLD_COMMIT}"
+               f" equal to the one that run {OLD_RUN} signed off", f"check-release-{OLD_RELEASE}",
+               lambda: release_rebuild(context), OLD_RUN)
 
     # Power at the peak workload
     progress("power")
@@ -616,7 +916,7 @@ def write_sheet(arguments, checks_dir):
     if power_status == "pass":
         power = power_report.figure("power", "power_mw")
         total = power_report.item_match("power", "total",
-                                        r"^([\d.]+) mW on the run ([^,\s]+), mode ([^,\s]+), corner (\S+)$")
+                                        r"^([\d.]+) mW on the run (\S+?), mode ([^,\s]+), corner (\S+)$")
         workload, power_mode, power_corner = total.group(2), total.group(3), total.group(4)
         window = power_report.note_match("power", "activity is counted from",
                                          r"from (\d+(?:\.\d+)?) to (\d+(?:\.\d+)?) ns")
@@ -625,8 +925,8 @@ def write_sheet(arguments, checks_dir):
         bench_to = report.figure("bench", "bench_power_to_ns")
         same_window = abs(start_ns - bench_from) < 1.0 and abs(end_ns - bench_to) < 1.0
         measured = (f"{power:.2f} mW on bench run {workload} from {start_ns / 1000:.1f} to {end_ns / 1000:.1f} us"
-                    f" ({power_mode}, {power_corner}), {100 * (1 - power / OLD_POWER_MW):.1f}% under the"
-                    f" {OLD_POWER_MW:.2f} mW of release {OLD_RELEASE} (run {OLD_RUN})")
+                    f" ({power_mode}, {power_corner}), {100 * (power / OLD_POWER_MW - 1):+.1f}% on the"
+                    f" {OLD_POWER_MW:.2f} mW that release {OLD_RELEASE} drew at {GRADE_PERIOD_NS:g} ns (run {OLD_RUN})")
         if not same_window:
             measured += f", but the bench's window is {bench_from / 1000:.1f} to {bench_to / 1000:.1f} us"
         power_met = power <= POWER_LIMIT_MW and workload == PEAK_WORKLOAD and same_window
@@ -634,10 +934,12 @@ def write_sheet(arguments, checks_dir):
         texts = "; ".join(entry.get("text", "") for entry in power_report.items("power")
                           if entry.get("status") != "pass") or "no item says why"
         measured = (f"power check {power_status}: {texts}; release {OLD_RELEASE} drew {OLD_POWER_MW:.2f} mW"
-                    f" (run {OLD_RUN})")
+                    f" at {GRADE_PERIOD_NS:g} ns (run {OLD_RUN})")
         power_met = False
-    add("Power", f"at most {POWER_LIMIT_MW:g} mW on the peak workload, 15% under release {OLD_RELEASE}",
-        measured + power_source, power_met, power_run)
+    add("Power", f"at most {POWER_LIMIT_MW:g} mW on the peak workload at {CLOCK_PERIOD_NS:g} ns, release"
+        f" {OLD_RELEASE}'s {GRADE_POWER_LIMIT_MW:g} mW kept per shot", measured + power_source, power_met, power_run)
+    judged_row("Power, 117.6 MHz grade", f"at most {GRADE_POWER_LIMIT_MW:g} mW on the peak workload at"
+               f" {GRADE_PERIOD_NS:g} ns, from the same masks", "grade-power", lambda: grade_power(context))
 
     # The memories' added access power, held to the power run
     progress("memory access power")
@@ -931,8 +1233,11 @@ def write_sheet(arguments, checks_dir):
     add("Constraints", "the SDC of every mode, as signed off",
         f"{', '.join(constraints)} at the commit"
         + (f"; the work tree's {', '.join(edited)} has changed since" if edited else ""), True)
+    judged_row("Hand-off timing models", f"each corner's Liberty model gives the flat design's early and late"
+               f" arrivals at its pins within {1000 * HANDOFF_TOLERANCE_NS:g} ps", "handoff",
+               lambda: handoff_arcs(context))
 
-    # Pin list: generated from the signed-off database, equal to release 1.1's
+    # Pin list: generated from the signed-off database, equal to the old release's
     pin_log = after_run(Log(os.path.join(checks_dir, "pin_list.log")))
     pin_read = pin_log.match("pin_list: reading", r"^pin_list: reading (\S+) and (\S+)$").group(1)
     pad_count = int(pin_log.match("pads, notch holds", r"^pin_list: (\d+) pads, notch holds").group(1))
@@ -949,9 +1254,8 @@ def write_sheet(arguments, checks_dir):
     old_list = git_show(OLD_COMMIT, pin_list)
     need(old_list is not None, f"{pin_list} is not in commit {OLD_COMMIT} of release {OLD_RELEASE}")
     committed_list = git_show(full_commit, pin_list)
-    # Since commit 6fb8523 the list says whether fill covers the notch, not how many squares, so
-    # release 1.1's committed list differs from it there alone; every pad line and every other
-    # line of the notch's table must be equal.
+    # The lines on the notch's metal fill describe the layout's fill, not the pins, and are left out;
+    # every pad line and every other line of the notch's table must equal the old release's.
     def kept_lines(text):
         return [line for line in text.decode().splitlines()
                 if not line.startswith(("Metal fill", "covers it, for the density rules", "notch in the database",
@@ -992,12 +1296,15 @@ def write_sheet(arguments, checks_dir):
     period = func.period("clk")
     derate = func.late_derate()
     setup = slack("setup", "func", slow)
-    add("Core clock", f"{CLOCK_PERIOD_NS:g} ns, setup met at the slow corner with OCV",
+    add("Core clock", f"{CLOCK_PERIOD_NS:g} ns (133.3 MHz), setup met at the slow corner with OCV",
         f"{period:g} ns, {ns(setup)} at {slow} with {100 * (derate - 1):.0f}% derates"
         f" (derate check {report.item('sdc', 'derate/func')['status']})",
         period <= CLOCK_PERIOD_NS and setup >= 0 and derate > 1)
     hold = slack("hold", "func", fast)
     add("Hold, func", "met at the fast corner", f"{ns(hold)} at {fast}", hold >= 0)
+    judged_row("Core clock, 117.6 MHz grade", f"{GRADE_PERIOD_NS:g} ns on the same masks, setup met at the slow"
+               " corner and hold at every corner with OCV, on the sign-off's database and parasitics", "grade-timing",
+               lambda: grade_clock(context))
     setup_values = set()
     hold_values = set()
     for mode in MODES:
@@ -1007,6 +1314,8 @@ def write_sheet(arguments, checks_dir):
         f"{', '.join(f'{1000 * value:.0f}' for value in sorted(setup_values))} ps setup, "
         f"{', '.join(f'{1000 * value:.0f}' for value in sorted(hold_values))} ps hold in {', '.join(MODES)}",
         min(setup_values) >= SETUP_UNCERTAINTY_NS and min(hold_values) >= HOLD_UNCERTAINTY_NS)
+    judged_row("Clock tree", "the clk tree of the signed-off database at every corner: buffers, gates, levels,"
+               " insertion delay and skew", "clock-tree-report", lambda: clock_tree(context))
 
     # Timing with the metal fill extracted, which the sign-off's extraction leaves out
     fill_timing = after_run(Log(os.path.join(checks_dir, "fill_timing.log")))
@@ -1173,8 +1482,10 @@ def write_sheet(arguments, checks_dir):
         int(found.group(1)) == setting)
     rate = report.figure("bench", "bench_shot_rate_msps")
     goal = report.item("goals", "bench_shot_rate_msps")["status"]
-    add("Throughput", f"at least {SHOT_RATE_MSPS:g} Mshots/s on the peak workload",
+    add("Throughput", f"at least {SHOT_RATE_MSPS:g} Mshots/s on the peak workload at {CLOCK_PERIOD_NS:g} ns",
         f"{rate:g} Mshots/s, bench run {PEAK_WORKLOAD} (goal check {goal})", rate >= SHOT_RATE_MSPS and goal == "pass")
+    judged_row("Throughput, 117.6 MHz grade", f"at least {GRADE_SHOT_RATE_MSPS:g} Mshots/s on the peak workload at"
+               f" {GRADE_PERIOD_NS:g} ns", "bench-117", lambda: grade_throughput(context))
     first_word = [report.figure("bench", f"bench_close_to_word_{end}_ns") for end in ("min", "max")]
     add("Latency", f"at most {LATENCY_CYCLES} clk cycles from a field's close to its first word, window empty",
         f"{first_word[0] / period:.1f} to {first_word[1] / period:.1f} cycles ({first_word[0]:g} to"
@@ -1233,6 +1544,10 @@ def write_sheet(arguments, checks_dir):
         and lines_pct >= COVERAGE_PCT and branches_pct >= COVERAGE_PCT
         and all(caught[name][0] >= low and caught[name][1] == count
                 for name, (low, count) in MUTANTS_CAUGHT.items()))
+
+    judged_row("test_mode clock select", "test_mode stuck at 1 in the output registers' clock select, a survivor of"
+               " release 1.1's benches, caught by a test or proved to leave every pin as the design does", None,
+               lambda: test_mode_mutant(context))
 
     # STATUS bit dropped, cycle by cycle: a directed RTL test among the landing
     # checks, outside make signoff, read when its log is there and shown as
