@@ -419,6 +419,7 @@ endef
 .PHONY: test-mode-proof test-mode-proof-bad
 test-mode-proof: SHELL := /bin/bash
 test-mode-proof:
+	@mkdir -p $(TEST_MODE_PROOF_DIR)
 	@set -o pipefail; { $(call test_mode_proof,$(TEST_MODE_PROOF_DIR)/mutant,1'b1 | reset_clocking); } \
 	    | tee $(TEST_MODE_PROOF_LOG)
 	@if grep -q '^test-mode-proof: DONE (PASS' $(TEST_MODE_PROOF_LOG); then \
