@@ -520,10 +520,10 @@ These were found while the speed grade was planned and first signed off.
    * - S1
      - The memory clock branches of release 2.0 arrive 0.36 to 0.60 ns
        ahead of the registers, and at 7.5 ns the SRAM reads miss by
-       0.19 ns.
+       0.154 ns.
      - high
      - The branches aim at 0.7 ns ahead, within 0.62 to 0.78 ns. The
-       SRAM inputs, which lose as much, had 0.53 ns or more.
+       SRAM inputs, which lose as much, had 0.65 ns or more.
      - Sign-off slack check (signoff-14); runs/speed-2.
    * - S2
      - At 66.7 Mshots/s a field of primitives of five shots needs 13.3 M

@@ -856,68 +856,83 @@ Release 2.0 at 7.5 ns
 ^^^^^^^^^^^^^^^^^^^^^
 
 Release 2.0's sign-off database, timed at 7.5 ns and 15 ns with the sign-off
-parasitics at the slow corner, 5% OCV and 0.25 ns of setup uncertainty
-(run speed-1), misses by 0.246 ns, with 178 failing endpoints and a TNS of
--13.17 ns. ``scripts/path_classes.tcl`` writes the worst path to each
-failing endpoint and ``scripts/path_classes.py`` sorts them by class:
+parasitics and Liberty at the slow corner, 5% OCV and 0.25 ns of setup
+uncertainty (run speed-1), misses by 0.155 ns, with 36 failing endpoints
+and a TNS of -2.04 ns. ``scripts/path_classes.tcl`` writes the worst path
+to each endpoint under a given slack and ``scripts/path_classes.py`` sorts
+them by class. The table gives each class's failing endpoints and its worst
+path, failing or not:
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Endpoints
-     - WNS (ns)
+     - Failing endpoints
+     - Worst slack (ns)
      - TNS (ns)
      - Worst path: stages, logic depth, cell and wire delay
    * - Ordering loop, cycle A: position broadcast and distance units
        (``issue_word`` to ``slot_distance``)
-     - 61
-     - -0.236
-     - -5.40
-     - 38 stages, depth 34, 6.93 ns in cells, 0.04 ns in wires
+     - 0
+     - +0.075
+     - 0
+     - 38 stages, depth 34, 6.65 ns in cells, 0.04 ns in wires
    * - Ordering loop, cycle B: minimum tree, winner select and slot update
-       (``slot_distance`` to ``slot_word``, ``issue_word``,
-       ``slot_segment``)
-     - 63
-     - -0.246
-     - -3.91
-     - 34 stages, depth 27, 6.98 ns in cells, 0.05 ns in wires
+       (``slot_distance`` to ``slot_word`` and ``issue_word``)
+     - 6
+     - -0.022
+     - -0.08
+     - 34 stages, depth 27, 6.80 ns in cells, 0.05 ns in wires
    * - Clock-gate enables, from the search's comparisons
-     - 11
-     - -0.134
-     - -0.57
-     - 31 stages, depth 25, 6.65 ns in cells, 0.05 ns in wires
-   * - SRAM reads into the shot queue's capture registers and the FIFO's
-       read word
-     - 38
-     - -0.189
-     - -2.92
-     - 4 stages, 6.82 ns of it the memory's clock-to-output, 0.02 ns in
+     - 0
+     - +0.112
+     - 0
+     - 31 stages, depth 25, 6.44 ns in cells, 0.04 ns in wires
+   * - SRAM reads into the shot queue's capture registers
+     - 30
+     - -0.154
+     - -1.96
+     - 4 stages, 6.8 ns of it the memory's clock-to-output, 0.03 ns in
        wires
    * - Corrector multipliers
-     - 2
-     - -0.046
-     - -0.06
-     - 35 stages, depth 32, 6.86 ns in cells, 0.04 ns in wires
+     - 0
+     - +0.252
+     - 0
+     - 38 stages, depth 34, 6.58 ns in cells, 0.03 ns in wires
    * - Other (shot queue count to the decomposer's stripe state)
-     - 3
-     - -0.213
-     - -0.32
-     - 31 stages, depth 23, 6.90 ns in cells, 0.07 ns in wires
+     - 0
+     - +0.043
+     - 0
+     - 31 stages, depth 23, 6.68 ns in cells, 0.07 ns in wires
+   * - SRAM inputs (``shot_ram_0``'s enable from ``datapath_clear``)
+     - 0
+     - +0.652
+     - 0
+     - 15 stages, depth 6, 5.57 ns in cells, 0.29 ns in wires
+   * - Port paths and crossings (rst_n to the host_clk reset
+       synchroniser, against its 7.5 ns bound)
+     - 0
+     - +0.278
+     - 0
+     - 31 stages, most of them the test modes' hold buffers
 
 Wire delay here is the RC delay from pin to pin. The load of each wire
-shows in its driver's delay, which counts as cell delay. The other classes
-pass at 7.5 ns: the DAC port by 2.04 ns of setup and 2.42 ns of hold at the
-pins, the host inputs by 0.81 ns, host_ready by 1.28 ns, the clk to
-host_clk bound by 0.26 ns (rst_n through the test modes' hold buffers), the
-other crossings by more than 2.5 ns, the coefficient reads by 0.06 ns and
-the SRAM inputs by 0.53 ns (``shot_ram_0``'s enable).
+shows in its driver's delay, which counts as cell delay. The DAC port
+passes by 2.04 ns of setup and 2.42 ns of hold at the pins, the host inputs
+by 0.81 ns and host_ready by 1.28 ns.
 
-Every logic class misses by under 0.25 ns with cells sized for 8.5 ns, and
-its path is almost all cell delay. The SRAM reads are different: their
-path is the memory's clock-to-output and one inverter pair, and the memory
-clock pins of 2.0 see their edge only 0.36 to 0.60 ns ahead of the median
-register (``shot_ram_2`` 0.05 ns after its own capture registers).
+Only the SRAM reads and cycle B of the ordering loop fail, and cycle A, the
+clock-gate enables and the other units pass by under 0.12 ns, with cells
+sized for 8.5 ns. Their paths are almost all cell delay. The SRAM reads are
+different: their path is the memory's clock-to-output and one inverter
+pair, and the memory clock pins of 2.0 see their edge only 0.36 to 0.60 ns
+ahead of the median register (``shot_ram_2`` 0.05 ns after its own
+capture registers).
+
+The layout flow times with the kit's cell Liberty, which reads slower than
+the flow platform's copy that the sign-off reads: on the same database it
+gives -0.246 ns and 178 failing endpoints, in every class above but the
+inputs and ports. The flow's margins below are judged in its own timing.
 
 Measures
 ^^^^^^^^
@@ -931,13 +946,14 @@ Measures
      - Taken
    * - Every logic class
      - Synthesis and every repair at 7.5 ns. Synthesis estimated a miss of
-       0.08 ns at 7.5 ns, against 0.25 ns on 2.0's cells.
+       0.08 ns at 7.5 ns in its own timing, against the flow's 0.25 ns on
+       2.0's cells.
      - 0.15 to 0.2 ns
      - yes
    * - SRAM reads
      - Memory clock branches 0.62 to 0.78 ns ahead of the median register
        (from 0.35 to 0.65), aiming at 0.7. The SRAM inputs lose as much,
-       and had 0.53 ns or more.
+       and had 0.65 ns or more.
      - 0.2 ns on the reads
      - yes
    * - Every class
@@ -1037,6 +1053,16 @@ stage (runs/speed-2):
 Placement comes before the memory branches and the repair margins, so it
 reads the same in every row. The last row is the flow of release 3.0.
 
+The sign-off of release 3.0 (run signoff-14) measured +0.311 ns of setup
+and +0.175 ns of hold at 7.5 ns, 0.03 ns under the layout's own figure, as
+in release 2.0. Every class of clk paths kept at least +0.41 ns, and the
+worst path is spi_mosi's bound to its synchroniser (see SPI sampling); the
+README gives the classes one by one. At 8.5 ns the same database keeps the same
+worst slacks, since they lie on bounds that do not follow the clock, and
+draws 54.76 mW against 61.88 mW at 7.5 ns. The clk tree has 515 buffers
+against release 2.0's 659, which takes 1.4 mW off its clock power at
+8.5 ns.
+
 Sizing
 ------
 
@@ -1050,6 +1076,7 @@ Window entries  Logic cells   Run
 12              24,253        first synthesis (runs/place-w12)
 16              28,494        runs/place-w16 (place-w16-a)
 16              27,487        runs/place-w16 (place-w16-c, current RTL)
+16              26,115        release 3.0, synthesis at 7.5 ns (signoff-14)
 ==============  ============  ================================================
 
 The window is set at 16, the nearest, which leaves 3,513 cells (11%) below

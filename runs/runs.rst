@@ -300,8 +300,8 @@ routing, so they read "not run".
      - rebuild-2.0
    * - speed-1
      - release 2.0's sign-off database timed at 7.5 ns (slow corner)
-     - -0.246
-     - -13.17
+     - -0.155
+     - -2.04
      - not run
      - not run
      - not run

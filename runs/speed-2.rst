@@ -9,19 +9,57 @@ commit 176f177 with flow/settings.tcl (and, in c, the synthesis script)
 changed as the table says, on 6 threads; run a is that commit as it stood,
 on 8 threads. Each run took under two minutes.
 
-==  ======================================  =========  ==========  ======  ========  ======  ===========
-Run Change                                  Placement  Tree,       Global  Detailed  ECO     Cell area
-                                                       repaired    route   route             (um2)
-==  ======================================  =========  ==========  ======  ========  ======  ===========
-a   none (synthesis and repair at 7.5 ns)   -0.39      -0.14       -0.06   -0.04     -0.006  596,948
-b   memory lead 0.6 (window 0.5 to 0.7),    -0.39      -0.09       +0.03   +0.05     +0.046  597,304
-    setup margin 0.1 (ECO 0.05)
-c   b with synthesis at high effort for     -0.39      -0.09       +0.03   +0.05     +0.046  597,304
-    speed
-d   memory lead 0.7 (window 0.62 to         -0.39      +0.04       +0.26   +0.30     +0.303  601,316
-    0.78), setup margin 0.1 (ECO 0.05)
-e   d with setup margin 0.2 (ECO 0.1)       -0.39      +0.07       +0.27   +0.34     +0.343  600,612
-==  ======================================  =========  ==========  ======  ========  ======  ===========
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Placement
+     - Tree, repaired
+     - Global route
+     - Detailed route
+     - ECO
+     - Cell area (um2)
+   * - a
+     - none (synthesis and repair at 7.5 ns)
+     - -0.39
+     - -0.14
+     - -0.06
+     - -0.04
+     - -0.006
+     - 596,948
+   * - b
+     - memory lead 0.6 (window 0.5 to 0.7), setup margin 0.1 (ECO 0.05)
+     - -0.39
+     - -0.09
+     - +0.03
+     - +0.05
+     - +0.046
+     - 597,304
+   * - c
+     - b with synthesis at high effort for speed
+     - -0.39
+     - -0.09
+     - +0.03
+     - +0.05
+     - +0.046
+     - 597,304
+   * - d
+     - memory lead 0.7 (window 0.62 to 0.78), setup margin 0.1 (ECO 0.05)
+     - -0.39
+     - +0.04
+     - +0.26
+     - +0.30
+     - +0.303
+     - 601,316
+   * - e
+     - d with setup margin 0.2 (ECO 0.1)
+     - -0.39
+     - +0.07
+     - +0.27
+     - +0.34
+     - +0.343
+     - 600,612
 
 Hold stayed at +0.165 to +0.168 ns after the ECO stage in every run, and no
 run left a router violation. The area is the standard cells' at the decap

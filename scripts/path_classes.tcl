@@ -7,9 +7,9 @@ set sdc [setting SDC constraints/func.sdc]
 set report [setting REPORT build/path_classes/paths.json]
 set slack_max [setting SLACK_MAX 0]
 
-# Read the slow corner as the sign-off does
+# Read the slow corner as the sign-off does, cells from the flow's platform
 foreach library [list \
-    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib] {
     read_liberty $library
 }
