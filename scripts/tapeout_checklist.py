@@ -74,6 +74,8 @@ SHOT_RATE_MSPS = 66.6
 LATENCY_CYCLES = 50
 POWER_LIMIT_MW = 69.7
 PEAK_WORKLOAD = "test=workload,period_ns=7.5"
+# The sign-off names each bench run by all its plusargs, the period included
+RUN_SUFFIX = ",period_ns=7.5"
 ANTENNA_SHARE_PCT = 90.0
 DIE_UM = (3180.0, 2920.0)
 PADS = 90
@@ -1255,9 +1257,11 @@ def write_sheet(arguments, checks_dir):
     need(old_list is not None, f"{pin_list} is not in commit {OLD_COMMIT} of release {OLD_RELEASE}")
     committed_list = git_show(full_commit, pin_list)
     # The lines on the notch's metal fill describe the layout's fill, not the pins, and are left out;
-    # every pad line and every other line of the notch's table must equal the old release's.
+    # every pad line and every other line of the notch's table must equal the old release's. The
+    # clock pins' budgets give the clock periods, which release 3.0 changes, so the periods are
+    # left out of those two budgets.
     def kept_lines(text):
-        return [line for line in text.decode().splitlines()
+        return [re.sub(r"\bClock( out)?, [\d.]+ ns", r"Clock\1, N ns", line) for line in text.decode().splitlines()
                 if not line.startswith(("Metal fill", "covers it, for the density rules", "notch in the database",
                                         "in the database.", "The notch is the core's"))]
 
@@ -1276,7 +1280,7 @@ def write_sheet(arguments, checks_dir):
                 + f" {pin_list} at commit {short}, and"
                 + (" equals" if not old_changed else f" differs in {old_changed} lines from")
                 + f" release {OLD_RELEASE}'s (commit {OLD_COMMIT}) in every pad and in the notch's outline,"
-                  " cells, rows, grid and wires")
+                  " cells, rows, grid and wires, the clock periods aside")
     if committed_list is None:
         measured += f"; {pin_list} is not in commit {short}"
     if compared and local(compared[-1]) != pin_list:
@@ -1373,7 +1377,7 @@ def write_sheet(arguments, checks_dir):
     miso_budget, miso_clock = func.port_delay("set_output_delay", "spi_miso", "max")
     miso_slack = min(Timing(arguments.signoff_dir, "func", corner).port_slack("output setup", "spi_miso")
                      for corner in corners)
-    spi_run = report.item("bench", "run/test=spi")["status"]
+    spi_run = report.item("bench", "run/test=spi" + RUN_SUFFIX)["status"]
     add("SPI port", f"{1000 / SPI_PERIOD_NS:g} MHz, {SPI_BUDGET_NS:g} ns for the host",
         f"{spi_period:g} ns; spi_miso {miso_budget:g} ns against {miso_clock}, {ns(miso_slack)} at worst; "
         f"bench run test=spi {spi_run}",
@@ -1489,8 +1493,8 @@ def write_sheet(arguments, checks_dir):
     first_word = [report.figure("bench", f"bench_close_to_word_{end}_ns") for end in ("min", "max")]
     add("Latency", f"at most {LATENCY_CYCLES} clk cycles from a field's close to its first word, window empty",
         f"{first_word[0] / period:.1f} to {first_word[1] / period:.1f} cycles ({first_word[0]:g} to"
-        f" {first_word[1]:g} ns), bench run test=startup {report.item('bench', 'run/test=startup')['status']}",
-        first_word[1] / period <= LATENCY_CYCLES and report.item("bench", "run/test=startup")["status"] == "pass")
+        f" {first_word[1]:g} ns), bench run test=startup {report.item('bench', 'run/test=startup' + RUN_SUFFIX)['status']}",
+        first_word[1] / period <= LATENCY_CYCLES and report.item("bench", "run/test=startup" + RUN_SUFFIX)["status"] == "pass")
 
     # Bench, coverage and mutants, with the extra bench of the configuration
     progress("verification")
