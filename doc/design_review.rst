@@ -6,7 +6,7 @@ it and were given only the requirements and the plan. Each finding below is
 a case that they worked through and showed to fail. The table gives the
 fix now in the plan and the test or run that covers it. Bench runs are
 named by their ``+test`` argument. Every bench run passed at 7.5 ns in run
-signoff-14, on the RTL and, in the sign-off's gate-level check, on the
+signoff-15, on the RTL and, in the sign-off's gate-level check, on the
 synthesized and the final netlist of release 3.0 from four start states. Figures of rows
 R1 to F3 are from signoff-6, on release 1.0. Own checks are named by their
 make target.
@@ -478,7 +478,7 @@ Findings of the release 2.0 review
        where its registers spread wide. At seven core widths within 3.84
        um the count stayed within 455 to 515.
      - ``make clock-tree-report`` and ``clock-tree-report-bad`` in make
-       signoff (signoff-14); runs/clock-tree-1.
+       signoff (signoff-15); runs/clock-tree-1.
    * - F14
      - ``test_mode`` stuck at 1 in the output registers' clock select
        survived release 1.1's bench and had no test.
@@ -524,7 +524,7 @@ These were found while the speed grade was planned and first signed off.
      - high
      - The branches aim at 0.7 ns ahead, within 0.62 to 0.78 ns. The
        SRAM inputs, which lose as much, had 0.65 ns or more.
-     - Sign-off slack check (signoff-14); runs/speed-2.
+     - Sign-off slack check (signoff-15); runs/speed-2.
    * - S2
      - At 66.7 Mshots/s a field of primitives of five shots needs 13.3 M
        primitives a second, more than the host port's 12.5 M.
@@ -541,11 +541,11 @@ These were found while the speed grade was planned and first signed off.
      - The entries are derived again from the 7.5 ns run (1.11 and
        1.84 mW), and the copy of the configuration at 8.5 ns keeps those
        of 8.5 ns.
-     - ``make check-macro-power`` (signoff-14) and on the 8.5 ns run.
+     - ``make check-macro-power`` (signoff-15) and on the 8.5 ns run.
    * - S4
      - The sign-off names a bench run by all its plusargs, so the power
        workload test=workload matched no run once the runs carried
        +period_ns=7.5.
      - low
      - The workload is named test=workload,period_ns=7.5.
-     - Sign-off power check (signoff-14).
+     - Sign-off power check (signoff-15).

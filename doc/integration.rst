@@ -3,7 +3,8 @@ Pipsissewa integration
 
 Pipsissewa takes trapezoid fill primitives from the host FPGA on a 16-bit
 port, is set up by an SPI master, and drives the deflection DAC board with
-one 40-bit word every 17 ns on a clock that it forwards with the data. It
+one 40-bit word every two clk cycles (15 ns at 133.3 MHz) on a clock that
+it forwards with the data. It
 runs from a 1.2 V core supply and a 3.3 V I/O supply in a ring of 90 pads
 on a 3180 x 2920 um die. Each pad, with its bond pad position, its state
 in reset and in scan test, and its budget, is listed in the
@@ -33,31 +34,32 @@ four I/O supply pads beside the notch (two on the north side and two on the
 east side) belong to the same IOVDD and IOVSS nets as the others. The
 design documents set no order in which the two supplies must come up.
 
-The power at the peak workload is 56.28 mW, from the sign-off's power check
-of run signoff-12 (release 2.0). It was computed at the typical corner (1.20
-V, 3.3 V, 25 C) in mode func, with the activity of the testbench's workload
+The power at the peak workload is 61.88 mW with clk at 7.5 ns and 54.76 mW
+at 8.5 ns, from the sign-off's power check of run signoff-15 (release 3.0)
+and its copy at 8.5 ns. It was computed at the typical corner (1.20 V,
+3.3 V, 25 C) in mode func, with the activity of the testbench's workload
 run, which sends eight fields of 1,024 shots at the full rate of
-58.8 Mshots/s. The activity is taken over fields 2 and 3 of the run, and
-each memory is counted at its access rates (the plan, Peak workload).
-Release 1.1 drew 72.33 mW at the same workload.
+66.7 Mshots/s (58.8 Mshots/s at 8.5 ns). The activity is taken over fields
+2 and 3 of the run, and each memory is counted at its access rates (the
+plan, Peak workload). Release 2.0 drew 56.28 mW at 8.5 ns.
 
-======================================  ==========
-Share                                   Power (mW)
-======================================  ==========
-SRAMs, at their access rates            9.94
-Core logic                              19.21
-Clock trees, with 454 clock gates       9.91
-Pad cells, with their 10 pF loads       17.24
-Total                                   56.28
-======================================  ==========
+======================================  ============  ============
+Share                                   7.5 ns (mW)   8.5 ns (mW)
+======================================  ============  ============
+SRAMs, at their access rates            11.28         9.94
+Core logic                              21.53         19.09
+Clock trees, with 454 clock gates       9.60          8.51
+Pad cells, with their 10 pF loads       19.48         17.22
+Total                                   61.88         54.76
+======================================  ============  ============
 
 The activity comes from a simulation without cell delays, so glitch power
 is left out. The report does not split the pad cells' share between VDD
-and IOVDD. The other 39.05 mW is drawn from VDD, which is about 32.5 mA at
-1.2 V. The workload reads the coefficient memories about once a field. A
-stream that changes set from shot to shot, such as fields of one shot
-each on alternating sets, reads them up to once a shot, which adds up to
-8.8 mW; the power grid is judged with that included.
+and IOVDD. The other 42.40 mW at 7.5 ns is drawn from VDD, which is about
+35.3 mA at 1.2 V. The workload reads the coefficient memories about once a
+field. A stream that changes set from shot to shot, such as fields of one
+shot each on alternating sets, reads them up to once a shot, which adds up
+to 9.9 mW at 7.5 ns; the power grid is judged with that included.
 
 Clocks
 ------
@@ -65,10 +67,11 @@ Clocks
 ==========  =====  ====================  =========================================
 Clock       Dir    Frequency             Source and relation
 ==========  =====  ====================  =========================================
-clk         in     117.6 MHz (8.5 ns)    Your board, or the tester at 25 MHz
+clk         in     133.3 MHz (7.5 ns)    Your board, or the tester at 25 MHz
+                   117.6 MHz (8.5 ns)
 host_clk    in     100 MHz (10 ns)       Host FPGA, asynchronous to clk
 spi_sclk    in     At most 20 MHz        SPI master, asynchronous to clk
-dac_clk     out    58.8 MHz (17 ns)      The chip, clk / 2, to the DAC board
+dac_clk     out    66.7 MHz (15 ns)      The chip, clk / 2, to the DAC board
 ==========  =====  ====================  =========================================
 
 rst_n, dac_ready, spi_sclk, spi_cs_n and spi_mosi enter synchronisers in
@@ -138,20 +141,23 @@ rising edge at which dac_valid is 1.
 =====================  =====  =======================================================
 Pin                    Dir    Timing
 =====================  =====  =======================================================
-dac_clk                out    17 ns, low in reset, first rise 9.5 to 10.5 clk cycles
+dac_clk                out    clk / 2, low in reset, first rise 9.5 to 10.5 clk cycles
                               after rst_n rises
 dac_x[15:0],           out    7.5 ns setup and 0 ns hold against the rise of dac_clk
-dac_y[15:0],                  at the pin. The word changes about 12.75 ns before and
-dac_dwell[7:0],               4.25 ns after each rise.
+dac_y[15:0],                  at the pin. The word changes about 1.5 clk periods
+dac_dwell[7:0],               before and half a period after each rise (11.25 and
+                              3.75 ns at 7.5 ns).
 dac_valid
 dac_ready              in     Asynchronous. After it falls, at most 3 more words with
                               dac_valid = 1 arrive, counted from the first rise of
                               dac_clk at which dac_ready is 0 at the pin.
 =====================  =====  =======================================================
 
-At the slow corner the chip leaves 3.973 ns of setup (at dac_valid) and
-2.536 ns of hold (at dac_y[2]) beyond that budget at its pins (own
-measurement of run signoff-6). Your board's own setup and hold, together
+At 7.5 ns the chip leaves 2.480 ns of setup (at dac_valid) and 2.018 ns
+of hold (at dac_y[1]) beyond that budget at its pins at the slow corner,
+the least over the three corners (own measurement of run signoff-15). At 8.5 ns the setup margin
+grows by 1.5 ns and the hold margin by 0.5 ns, since the word changes 1.5
+clk periods before and half a period after each rise. Your board's own setup and hold, together
 with any difference in flight time between dac_clk and a data line, must
 fit within the 7.5 ns and 0 ns. Your board must take the words that follow
 a fall of dac_ready. No word is lost or repeated across a stop, and when
@@ -161,22 +167,22 @@ The Liberty models of the hand-off views give dac_x, dac_y, dac_dwell and
 dac_valid an arc from the rising edge of clk. The divided clock that
 launches these pins is generated inside the chip, so each arc holds the
 whole delay from clk at its pin, through the divider and the tree of the
-divided clock, to the output pin, as a table over the load. Like every arc
-of the models, it is the late delay without on-chip variation derates.
+divided clock, to the output pin, as a table over the load. Every arc of
+the models is without on-chip variation derates.
 
-==========  ====================  ====================
-Corner      clk to dac_valid      clk to dac_y[2]
-==========  ====================  ====================
-Slow        9.183 ns (9.642 ns)   8.453 ns (8.876 ns)
-Typical     5.593 ns (5.873 ns)   5.170 ns (5.429 ns)
-Fast        3.731 ns (3.917 ns)   3.482 ns (3.656 ns)
-==========  ====================  ====================
+==========  ===========================  =============================
+Corner      clk to dac_valid, late       clk to the earliest pin, early
+==========  ===========================  =============================
+Slow        9.263 ns (9.726 ns)          8.207 ns (7.797 ns), dac_y[1]
+Typical     5.671 ns (5.954 ns)          4.855 ns (4.613 ns), dac_y[1]
+Fast        3.811 ns (4.001 ns)          3.190 ns (3.030 ns), dac_y[15]
+==========  ===========================  =============================
 
 The table gives the models' delays into 10 pF for the layout of release
-1.0, and in parentheses the same delays with the functional SDC's 5% late
-derate, which are the clock-to-output times that the functional timing of
-the chip reports at each corner. dac_valid is the latest of the 41 pins
-and dac_y[2] the earliest. Time the models with a propagated clock at clk,
+3.0 (the hand-off views of signoff-15's database), and in parentheses the
+same delays with the functional SDC's 5% derates, late and early, which
+are the clock-to-output times that the functional timing of the chip
+reports at each corner. dac_valid is the latest of the 41 pins. Time the models with a propagated clock at clk,
 because with an ideal clock OpenSTA takes the clock tree delay of clk off
 every clocked arc of the models.
 
@@ -263,7 +269,7 @@ Pin         Normal operation    Shift               Capture
 test_mode   0                   1                   1
 scan_en     0                   1                   0
 rst_n       Reset sequence      1                   Pattern value
-clk         117.6 MHz           25 MHz              25 MHz
+clk         133.3 or 117.6 MHz  25 MHz              25 MHz
 scan_in     Unused              Chain in            Any
 scan_out    Ignored             Chain out           Response
 host_clk    100 MHz             Unused              Unused

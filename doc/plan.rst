@@ -5,7 +5,8 @@ Pipsissewa is the trajectory chip of a laser direct-imaging PCB writer. It
 takes fill primitives from the host FPGA, cuts them into shots, orders the
 shots of each field to shorten beam travel, corrects each shot for the
 field's deflection distortion, and drives the DAC board at one shot every
-two core cycles, 58.8 Mshots/s at 117.6 MHz. It is built in IHP SG13G2 as one
+two core cycles, 66.7 Mshots/s at 133.3 MHz (release 3.0) or 58.8 Mshots/s
+at 117.6 MHz. It is built in IHP SG13G2 as one
 flat level, the chip ``pipsissewa``, with a 90-pad ring, 8 SRAM macros and
 about 31,000 standard-cell instances.
 
@@ -380,12 +381,13 @@ Metal1 carries the rails and the cells' pins.
 
 The grid is judged at 1.25 times the power of the peak workload, with every
 memory at the highest access rate that the design allows, so that it is
-never judged at less than the chip can draw. In release 2.0 the workload
-reads the coefficient memories about once a field, while a stream of
+never judged at less than the chip can draw. From release 2.0 on the
+workload reads the coefficient memories about once a field, while a stream of
 fields that alternate between sets could read them once a shot. ``make
 grid-basis`` therefore writes a copy of the sign-off configuration in which
 each coefficient memory gets the access power of one read per shot at the
-workload's shot rate (2.92 mW each) in place of its measured addition, and
+workload's shot rate (3.31 mW each at 7.5 ns) in place of its measured
+addition, and
 runs the sign-off's IR drop analysis on that copy alone. The own grid check
 scales its drops and currents by 1.25 and holds them to the limits. The
 sign-off's power figure keeps the measured rates.
@@ -569,8 +571,8 @@ The power grid is judged at 1.25 times the power of the peak workload, a
 dense fill of minimum-size shots at full rate with every SRAM active. The
 testbench's workload run is that case. Its eight fields hold 1,024 shots of
 size 1 each, every field a 32 by 32 fill without gaps made of trapezoids of
-16 shots on average, and it streams at 58.824 Mshots/s with dac_ready held
-high. Every shot is written to the shot queue once, read from it once and
+16 shots on average, and it streams at 66.667 Mshots/s at 7.5 ns
+(58.824 Mshots/s at 8.5 ns) with dac_ready held high. Every shot is written to the shot queue once, read from it once and
 reads all three coefficient memories, and every primitive moves four words
 through the host FIFO.
 
@@ -578,7 +580,8 @@ The run commits its eight coefficient sets over SPI before it sends the
 primitives, which takes 178 us with every SRAM idle, and the host port sends
 its last primitive about three fields before the stream ends. Power is
 therefore counted over fields 2 and 3 alone, from the first word of field 2
-to the first word of field 4 (204.6 to 239.4 us, 4,096 clk cycles), which the
+to the first word of field 4 (201.5 to 232.2 us at 7.5 ns, 4,096 clk
+cycles), which the
 run prints as ``FIGURE power_from_ns`` and ``power_to_ns``. Over two fields
 every bank of both queue halves takes the same writes and reads.
 
@@ -1053,7 +1056,7 @@ stage (runs/speed-2):
 Placement comes before the memory branches and the repair margins, so it
 reads the same in every row. The last row is the flow of release 3.0.
 
-The sign-off of release 3.0 (run signoff-14) measured +0.311 ns of setup
+The sign-off of release 3.0 (run signoff-15) measured +0.311 ns of setup
 and +0.175 ns of hold at 7.5 ns, 0.03 ns under the layout's own figure, as
 in release 2.0. Every class of clk paths kept at least +0.41 ns, and the
 worst path is spi_mosi's bound to its synchroniser (see SPI sampling); the
@@ -1076,7 +1079,7 @@ Window entries  Logic cells   Run
 12              24,253        first synthesis (runs/place-w12)
 16              28,494        runs/place-w16 (place-w16-a)
 16              27,487        runs/place-w16 (place-w16-c, current RTL)
-16              26,115        release 3.0, synthesis at 7.5 ns (signoff-14)
+16              26,115        release 3.0, synthesis at 7.5 ns (signoff-15)
 ==============  ============  ================================================
 
 The window is set at 16, the nearest, which leaves 3,513 cells (11%) below

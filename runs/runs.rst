@@ -370,3 +370,30 @@ routing, so they read "not run".
      - not run
      - not kept
      - clock-tree-1
+   * - signoff-14
+     - make signoff at commit 34cbfc4; SIGNOFF PASS, every step passed but test-mode-proof, whose log folder was missing
+     - +0.311
+     - 0.00
+     - +0.175
+     - none
+     - 0 router, 0 DRC, 0 deck markers
+     - 600,617
+     - signoff-14
+   * - signoff-15
+     - release 3.0 signed off at commit f5dc81c; every step of make signoff passed
+     - +0.311
+     - 0.00
+     - +0.175
+     - none
+     - 0 router, 0 DRC, 0 deck markers
+     - 600,617
+     - signoff-15
+   * - release-4
+     - release sign-off of signoff-15's database, lock applied to limits and bench
+     - +0.311
+     - 0.00
+     - +0.175
+     - none
+     - 0 DRC
+     - 600,617
+     - release-4

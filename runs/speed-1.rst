@@ -50,7 +50,7 @@ layout flow reads, and not the flow platform's copy, which the sign-off
 reads. It gave -0.246 ns and 178 failing endpoints in every logic class
 (cycle A -0.236 ns, cycle B -0.246 ns, gate enables -0.134 ns, SRAM reads
 -0.189 ns, corrector -0.046 ns, other units -0.213 ns). The script now
-reads the sign-off's Liberty, and on release 3.0's database (signoff-14)
+reads the sign-off's Liberty, and on release 3.0's database (signoff-15)
 it gives the sign-off's worst slack, +0.311 ns. The first figures stand as
 the flow's own view of release 2.0, which the measures of the plan's
 section Speed grade of release 3.0 were first weighed on; none of them
