@@ -1098,3 +1098,194 @@ deflection word at the pins against the reference model's. Its runs are
 listed in the testbench's own README. The reference model computes the
 decomposition, the segments, the window order and the corrector's
 arithmetic bit for bit.
+
+Large-field part
+~~~~~~~~~~~~~~~~
+
+Dense patterns for fine-pitch HDI boards have fields of more than 1,024
+shots. The standard part cuts such a field into two segments and orders
+each apart, and a field of 1,025 shots costs about 1,000 cycles. Release
+4.0 adds a second part built from the same RTL, the large-field part, which
+holds a whole field of up to 2,048 shots as one segment at full rate. It is
+a second level of the design, ``pipsissewa_lf``, with its own design
+description (designs/pipsissewa_lf.json), sign-off configuration, build
+folder and rows in the run table. The standard part, ``pipsissewa``, stays
+as released at 3.0.
+
+=======================  ===========================  ===========================
+Item                     Standard part (3.0)          Large-field part (4.0)
+=======================  ===========================  ===========================
+Level                    ``pipsissewa``               ``pipsissewa_lf``
+``HALF_SHOTS``           1,024                        2,048
+Shot queue banks         four 1P 512x64,              four 1P 1024x64,
+                         ``sram_1p_512x64``           ``sram_1p_1024x64``
+clk and dac_clk          7.5 and 15 ns (8.5 and 17    8.5 and 17 ns
+                         ns as the 117.6 MHz grade)
+Shot rate                66.7 Mshots/s                58.8 Mshots/s
+Peak workload            fields of exactly 1,024      fields of exactly 2,048
+                         shots                        shots
+SRAM area                1.031 mm2                    1.486 mm2
+ID register              0x5053                       0x5054
+Die, pads, pin list      3180 x 2920 um, 90 pads      the same, pad for pad
+=======================  ===========================  ===========================
+
+Everything else is the standard part's: the units and their pipelines,
+``WINDOW_ENTRIES`` = 16, the registers, the latency bounds in clk cycles,
+the host, SPI and output port budgets, scan shift and capture at 25 MHz,
+uncertainty, OCV, corners, and every target of the specification.
+
+Queue geometry
+^^^^^^^^^^^^^^
+
+The level's design description sets ``HALF_SHOTS`` as a define of the
+RTL, since the testbench may not override parameters, and 1,024 stands
+where none is given. The package derives the rest from it:
+
+=====================  ==============================  =========  =========
+Parameter              Rule                            Standard   Large
+=====================  ==============================  =========  =========
+``BANK_WORDS``         ``HALF_SHOTS / 2``              512        1,024
+``HALF_INDEX_BITS``    ``$clog2(HALF_SHOTS)``          10         11
+``BANK_ADDRESS_BITS``  ``$clog2(BANK_WORDS)``          9          10
+Bank wrapper           chosen by ``BANK_WORDS``        512x64     1024x64
+``CHIP_ID``            ``16'h5050 + HALF_INDEX_BITS    0x5053     0x5054
+                       - 7``
+=====================  ==============================  =========  =========
+
+An elaboration check stops the build if ``HALF_SHOTS`` is not a power of
+two between 1,024 and 2,048, or if the widths disagree. Without the
+derived widths, a large half would still pick its bank by address bit 9
+and address it by bits 8 to 0, so shot 1,025 would overwrite shot 1 with
+no error. The ID tells software which part it drives, since a 1,500-shot
+field is one segment on the large-field part and two on the standard one.
+
+The standard part's RTL at its own parameters is proved equal to release
+3.0's RTL (``make rtl-equivalence``), so release 3.0's masks and figures
+still stand for it.
+
+Mixed field sizes
+^^^^^^^^^^^^^^^^^
+
+The halves stay ping-pong, and a segment is taken into the window only
+once it is closed. A half is written at up to one shot a cycle but read at
+one shot every two cycles. Segment k + 2 is written into the half that
+segment k frees, from the cycle after segment k's last word has been read
+into the window, and it closes no sooner than n(k + 2) cycles later. In the
+meantime the window sends the rest of segment k (``WINDOW_ENTRIES`` shots)
+and all of segment k + 1, which takes 2 (n(k + 1) + 16) cycles. The window
+therefore waits about
+
+    max(0, n(k + 2) - 2 (n(k + 1) + 16))
+
+cycles before segment k + 2, plus a few cycles of pipeline. Equal fields
+lose nothing, and neither does a short field after a long one. A long
+segment after a short one does:
+
+====================================  ===========================  ===========================
+Stream                                Standard part                Large-field part
+====================================  ===========================  ===========================
+2,048 and 500 shots alternating       segments 1,024, 1,024 and    segments 2,048 and 500,
+                                      500: about 0 cycles lost     about 1,016 cycles lost per
+                                                                   pair, about 49 Mshots/s
+2,049 then 2,048 shots                segments 1,024, 1,024, 1,    segments 2,048, 1 and
+                                      1,024 and 1,024: about 990   2,048: about 2,014 cycles
+                                      cycles lost                  lost
+====================================  ===========================  ===========================
+
+This is the cost of keeping the released queue, and the interface
+specification states the rule for both parts. A circular queue of 4,096
+words over the four banks would remove it, but it needs arbitration between
+reads and writes on single-port banks and changes the queue that the
+specification describes, so it is not planned.
+
+Clock and memory timing
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The 1024x64 bank's clock-to-output is 7.27 to 7.41 ns at the slow corner
+(6.42 to 6.56 ns for 512x64), so one read does not fit a 7.5 ns cycle, and
+the large-field part runs at the specification's 8.5 ns. With 5% late
+derate on the bank (7.64 ns), 0.25 ns of uncertainty and about 0.1 ns of
+setup at the capture register, 0.5 ns is left for the route, and the
+memory clock branch, aimed 0.7 ns ahead of the registers as in release
+3.0, brings that to about 1.2 ns, the margin that closed release 3.0's
+512x64 reads at 7.5 ns. The banks' input setup tables are those of the
+512x64 bank, and at 8.5 ns their inputs have a nanosecond more than in
+release 3.0, which kept 1.07 ns there, so the lead stays 0.7 ns within the
+window of 0.62 to 0.78 ns. Synthesis and every repair run at 8.5 ns.
+
+Floorplan of the large-field part
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The die is pad-limited and stays 3180 x 2920 um, with every pad in its
+place. Release 3.0's final cells take 0.602 mm2. With 1.486 mm2 of SRAM,
+52% utilization needs an L of 4.01 mm2. The band of the core ring beside
+the notch (33 um) holds no rows and does not count. The notch keeps its
+578.34 um height, so the east segment's 20 pads, which end at y = 1980 um,
+still face the L, and grows in width instead. The standard part's sizing
+rule, a notch of fixed proportions, would make a taller notch and a 3 mm
+die, so the outline is fixed from this derivation:
+
+=========================  ==================================================
+Item                       Value
+=========================  ==================================================
+Core rectangle             (360.00, 498.96) to (2739.84, 2559.06), 2379.84 x
+                           2060.10 um (4,958 sites by 545 rows)
+Notch                      from (1320.00, 1980.72) to the northeast corner,
+                           1419.84 x 578.34 um, 59.7% by 28.1%, 16.7% of the
+                           core rectangle
+L area                     4.013 mm2 (core rectangle less the notch and its
+                           ring band, 1452.96 x 612.36 um)
+Planned utilization        52.0% at 0.602 mm2 of cells
+To the east pad cells      120 um
+To the south pad cells     179 um
+=========================  ==================================================
+
+The core's north edge stays at y = 2559.06 um and its west edge at x = 360
+um, as in release 3.0, so the west and north pads face the same stretch of
+core. The east and south pads gain routing room.
+
+The FIFO and the four banks stay on the west arm, in release 3.0's order
+and orientations: the FIFO flush with the northwest corner, a 120 um
+channel that the FIFO's and shot_ram_0's pins share, shot_ram_0 and 1 back
+to back, a 140 um channel that shot_ram_1's and shot_ram_2's pins share,
+and shot_ram_2 and 3 back to back. The stack is 1,845.6 um tall and ends
+214 um above the core's south edge, where shot_ram_3's pins face the south
+arm. The west arm is 926.9 um wide, 142 um wider than a bank. Each bank's
+read data goes straight into its capture register in the channel, and from
+there one register stage carries the word to the window in the middle of
+the south arm, about 1.2 mm away at the farthest bank, which a full 8.5 ns
+cycle covers. The coefficient memories, the ordering engine, the corrector
+and the output registers keep their places relative to the L.
+
+Power and grid of the large-field part
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The 1024x64 bank takes 118.1 pJ a read and 110.9 pJ a write at the
+typical corner, against 91.4 and 80.0 pJ for 512x64. At the workload's
+rates (each bank a quarter of the writes and reads, 0.125 of each a cycle)
+and 117.6 MHz, a bank's accesses come to 3.37 mW against 2.52 mW, about
+3.4 mW more for the queue. Release 3.0 drew 54.76 mW at 8.5 ns, so the
+large-field part is expected near 58 to 59.5 mW, with a little more
+leakage and wire, within the bound of 61.5 mW. The peak workload of the
+large-field part sends fields of exactly 2,048 shots, and power is counted
+over its fields 2 and 3.
+
+The grid is release 3.0's, drawn by the same script over the larger L, and
+the supply pads feed it from the same places. It is judged, as in release
+3.0, at 1.25 times the peak power with every memory at its highest access
+rate. At about 59 mW against release 3.0's 61.9 mW, over a larger core,
+the drop is expected below release 3.0's 0.58% and 0.92%.
+
+Sign-off of the large-field part
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The level is built in build/pipsissewa_lf from the same scripts, which
+take the level as a setting (``LEVEL=pipsissewa_lf``) and find every object
+by query. Its configuration, signoff/pipsissewa_lf.toml, includes the
+locked limits of the level. The sign-off runs on its own chip GDS, with
+its bench runs at 8.5 ns, its own mutants and coverage, and every own
+check of the standard part: scan shift and four-state reset simulations,
+the floorplan check against the outline above, the cycle test of
+``dropped``, the test_mode proof, fill timing, port margins, decap,
+spares, grid, antenna deck, clock tree report and the pin list against
+release 3.0's, the clock periods aside.
