@@ -11,9 +11,16 @@ RELEASE_20_LAYOUT = $(RELEASE_20_DIR)/build/layout
 RELEASE_20_SHA256 = flow/release-2.0.sha256
 RELEASE_20_THREADS = 8
 
+RELEASE_30_COMMIT = f5dc81c4c1f6f21b1a15d6c79fd14edbc4e808ba
+RELEASE_30_DIR ?= build/release-3.0
+RELEASE_30_LAYOUT = $(RELEASE_30_DIR)/build/layout
+RELEASE_30_SHA256 = flow/release-3.0.sha256
+RELEASE_30_THREADS = 8
+
 .PHONY: release-1.0 check-release-1.0
 .PHONY: release-1.1-tree release-1.1 check-release-1.1 check-release-1.1-bad
 .PHONY: release-2.0-tree release-2.0 check-release-2.0 check-release-2.0-bad
+.PHONY: release-3.0-tree release-3.0 check-release-3.0 check-release-3.0-bad
 
 # Check out a release's commit, or show that its clone is still at it
 # $(1) is the release, $(2) its commit and $(3) the clone. The clone is a git
@@ -140,3 +147,24 @@ check-release-2.0: release-2.0
 check-release-2.0-bad: SHELL := /bin/bash
 check-release-2.0-bad: release-2.0
 	$(call check_release_bad,2.0,$(RELEASE_20_LAYOUT),$(RELEASE_20_SHA256),$(RELEASE_20_DIR)/build/bad)
+
+# Release 3.0 up to its final DEF
+# Release 3.0 is the 7.5 ns grade on a new mask set and is rebuilt as 2.0
+# is, by its commit's own make eco. Its flow too repeats exactly only at the
+# thread count of its sign-off, so the build runs on 8 threads whatever
+# FLOW_THREADS says.
+release-3.0-tree:
+	$(call release_tree,3.0,$(RELEASE_30_COMMIT),$(RELEASE_30_DIR))
+
+release-3.0: release-3.0-tree
+	$(if $(filter-out $(RELEASE_30_THREADS),$(FLOW_THREADS)),@echo "release-3.0: building on $(RELEASE_30_THREADS) threads and not on FLOW_THREADS=$(FLOW_THREADS)")
+	$(call release_build,3.0,$(RELEASE_30_DIR),eco FLOW_THREADS=$(RELEASE_30_THREADS),synthesis|flow|eco)
+
+# flow/release-3.0.sha256 holds the hash of the DEF that run signoff-15 signed off
+check-release-3.0: SHELL := /bin/bash
+check-release-3.0: release-3.0
+	$(call check_release,3.0,$(RELEASE_30_LAYOUT),$(RELEASE_30_SHA256),$(RELEASE_30_DIR))
+
+check-release-3.0-bad: SHELL := /bin/bash
+check-release-3.0-bad: release-3.0
+	$(call check_release_bad,3.0,$(RELEASE_30_LAYOUT),$(RELEASE_30_SHA256),$(RELEASE_30_DIR)/build/bad)
