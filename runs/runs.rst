@@ -397,3 +397,12 @@ routing, so they read "not run".
      - 0 DRC
      - 600,617
      - release-4
+   * - rebuild-3.0
+     - release 3.0 rebuilt from commit f5dc81c up to the ECO stage, final DEF equal to the release's
+     - +0.34 (flow)
+     - 0.00
+     - +0.17 (every mode)
+     - not reported
+     - 0 router
+     - 600,617 (signoff-15)
+     - rebuild-3.0
