@@ -6,10 +6,22 @@ package pattern_pkg;
   parameter int WINDOW_ENTRIES = 16;
 
   // Shot queue geometry
+  // Each part's design description sets HALF_SHOTS as a define, since the
+  // testbench may not override parameters. The standard part has none.
+`ifdef HALF_SHOTS
+  parameter int HALF_SHOTS = `HALF_SHOTS;
+`else
   parameter int HALF_SHOTS = 1024;
-  parameter int BANK_WORDS = 512;
-  parameter int HALF_INDEX_BITS = 10;
-  parameter int BANK_ADDRESS_BITS = 9;
+`endif
+  parameter int BANK_WORDS = HALF_SHOTS / 2;
+  parameter int HALF_INDEX_BITS = $clog2(HALF_SHOTS);
+  parameter int BANK_ADDRESS_BITS = $clog2(BANK_WORDS);
+
+  // Geometries with a bank wrapper
+  parameter bit QUEUE_GEOMETRY_VALID = (HALF_SHOTS == 2 ** HALF_INDEX_BITS) &&
+                                       (BANK_WORDS == 2 ** BANK_ADDRESS_BITS) &&
+                                       (BANK_ADDRESS_BITS == HALF_INDEX_BITS - 1) &&
+                                       (BANK_WORDS == 512 || BANK_WORDS == 1024);
 
   // Primitive types
   parameter logic [3:0] PRIMITIVE_TRAPEZOID = 4'd0;
@@ -39,6 +51,8 @@ package pattern_pkg;
   parameter logic [6:0] REGISTER_COEFF_FIRST = 7'h10;
   parameter logic [6:0] REGISTER_COEFF_LAST = 7'h1B;
   parameter logic [6:0] REGISTER_COMMIT = 7'h1C;
-  parameter logic [15:0] CHIP_ID = 16'h5053;
+
+  // Chip ID: 0x5053 for halves of 1,024 shots, 0x5054 for 2,048
+  parameter logic [15:0] CHIP_ID = 16'h5050 + 16'(HALF_INDEX_BITS - 7);
 
 endpackage

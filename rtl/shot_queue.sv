@@ -128,41 +128,85 @@ module shot_queue
     assign bank_address[b] = bank_write[b] ? write_count[BANK_ADDRESS_BITS-1:0] : read_index[BANK_ADDRESS_BITS-1:0];
   end
 
-  sram_1p_512x64 shot_ram_0 (
-    .clk        (clk),
-    .enable     (bank_enable[0]),
-    .write      (bank_write[0]),
-    .address    (bank_address[0]),
-    .write_data (shot_word),
-    .read_data  (read_data[0])
-  );
+  // Stop the build on a geometry without a bank wrapper
+  if (!QUEUE_GEOMETRY_VALID) begin : geometry_check
+    $error("shot_queue: HALF_SHOTS = %0d has no bank wrapper", HALF_SHOTS);
+  end
 
-  sram_1p_512x64 shot_ram_1 (
-    .clk        (clk),
-    .enable     (bank_enable[1]),
-    .write      (bank_write[1]),
-    .address    (bank_address[1]),
-    .write_data (shot_word),
-    .read_data  (read_data[1])
-  );
+  // Banks of the configured depth
+  if (BANK_WORDS == 1024) begin : banks
+    sram_1p_1024x64 shot_ram_0 (
+      .clk        (clk),
+      .enable     (bank_enable[0]),
+      .write      (bank_write[0]),
+      .address    (bank_address[0]),
+      .write_data (shot_word),
+      .read_data  (read_data[0])
+    );
 
-  sram_1p_512x64 shot_ram_2 (
-    .clk        (clk),
-    .enable     (bank_enable[2]),
-    .write      (bank_write[2]),
-    .address    (bank_address[2]),
-    .write_data (shot_word),
-    .read_data  (read_data[2])
-  );
+    sram_1p_1024x64 shot_ram_1 (
+      .clk        (clk),
+      .enable     (bank_enable[1]),
+      .write      (bank_write[1]),
+      .address    (bank_address[1]),
+      .write_data (shot_word),
+      .read_data  (read_data[1])
+    );
 
-  sram_1p_512x64 shot_ram_3 (
-    .clk        (clk),
-    .enable     (bank_enable[3]),
-    .write      (bank_write[3]),
-    .address    (bank_address[3]),
-    .write_data (shot_word),
-    .read_data  (read_data[3])
-  );
+    sram_1p_1024x64 shot_ram_2 (
+      .clk        (clk),
+      .enable     (bank_enable[2]),
+      .write      (bank_write[2]),
+      .address    (bank_address[2]),
+      .write_data (shot_word),
+      .read_data  (read_data[2])
+    );
+
+    sram_1p_1024x64 shot_ram_3 (
+      .clk        (clk),
+      .enable     (bank_enable[3]),
+      .write      (bank_write[3]),
+      .address    (bank_address[3]),
+      .write_data (shot_word),
+      .read_data  (read_data[3])
+    );
+  end else begin : banks
+    sram_1p_512x64 shot_ram_0 (
+      .clk        (clk),
+      .enable     (bank_enable[0]),
+      .write      (bank_write[0]),
+      .address    (bank_address[0]),
+      .write_data (shot_word),
+      .read_data  (read_data[0])
+    );
+
+    sram_1p_512x64 shot_ram_1 (
+      .clk        (clk),
+      .enable     (bank_enable[1]),
+      .write      (bank_write[1]),
+      .address    (bank_address[1]),
+      .write_data (shot_word),
+      .read_data  (read_data[1])
+    );
+
+    sram_1p_512x64 shot_ram_2 (
+      .clk        (clk),
+      .enable     (bank_enable[2]),
+      .write      (bank_write[2]),
+      .address    (bank_address[2]),
+      .write_data (shot_word),
+      .read_data  (read_data[2])
+    );
+
+    sram_1p_512x64 shot_ram_3 (
+      .clk        (clk),
+      .enable     (bank_enable[3]),
+      .write      (bank_write[3]),
+      .address    (bank_address[3]),
+      .write_data (shot_word),
+      .read_data  (read_data[3])
+    );
+  end
 
   // Follow each read to its capture register
   logic       pending_valid;

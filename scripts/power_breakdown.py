@@ -16,10 +16,10 @@ import power_units
 # Roles of the memories, by instance
 ROLES = {
     "core.receiver.host_fifo_ram.memory": "Host FIFO, written on host_clk and read on clk",
-    "core.queue.shot_ram_0.memory": "Shot queue half 0, shots 0 to 511",
-    "core.queue.shot_ram_1.memory": "Shot queue half 0, shots 512 to 1023",
-    "core.queue.shot_ram_2.memory": "Shot queue half 1, shots 0 to 511",
-    "core.queue.shot_ram_3.memory": "Shot queue half 1, shots 512 to 1023",
+    "core.queue.banks.shot_ram_0.memory": "Shot queue half 0, first half of its shots",
+    "core.queue.banks.shot_ram_1.memory": "Shot queue half 0, second half of its shots",
+    "core.queue.banks.shot_ram_2.memory": "Shot queue half 1, first half of its shots",
+    "core.queue.banks.shot_ram_3.memory": "Shot queue half 1, second half of its shots",
     "core.corrector.coeff_ram_0.memory": "Coefficients c0 to c3, read for a new set",
     "core.corrector.coeff_ram_1.memory": "Coefficients c4, c5, d0 and d1, read for a new set",
     "core.corrector.coeff_ram_2.memory": "Coefficients d2 to d5, read for a new set",
