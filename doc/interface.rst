@@ -8,6 +8,12 @@ core cycles to the DAC board. This page gives everything that can be seen at
 the pins and in the registers. You can write a testbench from it without
 reading the RTL. Sizes, budgets and the floorplan are derived in the plan.
 
+The chip comes as two parts from the same design. The standard part
+``pipsissewa`` has shot queue halves of 1,024 shots. The large-field part
+``pipsissewa_lf`` has halves of 2,048 shots and runs clk at 8.5 ns only.
+Everything on this page holds for both, with ``HALF_SHOTS`` standing for
+the half size (1,024 or 2,048), except where a part is named.
+
 Ports
 -----
 
@@ -18,7 +24,7 @@ Every signal port has its own pad. Inputs use ``sg13g2_IOPadIn`` and outputs
 Port              Dir    Width  Function
 ================  =====  =====  ==========================================
 clk               in     1      Core clock, 133.3 MHz (7.5 ns), or 117.6 MHz
-                                (8.5 ns)
+                                (8.5 ns); large-field part 8.5 ns only
 rst_n             in     1      Chip reset, active low, asynchronous
 test_mode         in     1      1 selects scan test; 0 in normal operation
 scan_en           in     1      Scan shift enable; 0 in normal operation
@@ -219,11 +225,14 @@ Fields and segments
 ~~~~~~~~~~~~~~~~~~~
 
 A field is the shots between an open field and its close, in the order the
-decomposer makes them. The shot queue has two halves of 1,024 shots. Each
-half holds one segment: a whole field of at most 1,024 shots, or a run of
-1,024 shots of a longer field. A field of 1,025 shots therefore makes two
-segments (1,024 and 1), and a field of exactly 1,024 shots makes one. A
-field with no shots makes no segment and nothing is sent for it.
+decomposer makes them. The shot queue has two halves of ``HALF_SHOTS``
+shots. Each half holds one segment: a whole field of at most
+``HALF_SHOTS`` shots, or a run of ``HALF_SHOTS`` shots of a longer field.
+On the standard part a field of 1,025 shots therefore makes two segments
+(1,024 and 1), and a field of exactly 1,024 shots makes one. On the
+large-field part fields of 1,024, 1,500 and 2,048 shots make one segment
+each, and a field of 2,049 shots makes two (2,048 and 1). A field with no
+shots makes no segment and nothing is sent for it.
 
 Segments are ordered and sent strictly one after another, in the order the
 decomposer made them. Shots of two segments are never interleaved, even
@@ -266,24 +275,52 @@ that it can mark the field's last shot. A segment is closed when its half
 is full and the next shot of the field has reached the queue, or when the
 field's last shot has been written. The window takes no shot from a segment
 before it is closed, so the first shot of a field is sent only after its
-close field primitive, or in a field of more than 1,024 shots its 1,026th
-shot, has been decomposed. The queue never reads a segment
+close field primitive, or in a field of more than ``HALF_SHOTS`` shots
+its shot number ``HALF_SHOTS + 2``, has been decomposed. The queue never reads a segment
 that is two ahead of the one being sent: it waits until the window has sent
 every shot of the current segment.
 
 With the window empty, dac_ready at 1 and every shot before a field's close
 field primitive decomposed, the board takes the first word of a field of
-at most 1,024 shots at most 50 clk cycles (375 ns at 7.5 ns) after the
+at most ``HALF_SHOTS`` shots at most 50 clk cycles (375 ns at 7.5 ns) after the
 rising edge of host_clk that takes the last beat of that close field
 primitive. A field of fewer shots than the window holds starts sooner.
 
 Short segments cost cycles. When a segment is shorter than about half the
 window, the segment after the next one cannot be read early enough, and up
-to ``WINDOW_ENTRIES + 6`` cycles are lost at the change. A field of 1,025
-shots leaves a 1-shot segment in one half, so the next field can only be
-written into the other half once the window has read it out, and about
-1,000 cycles are lost for each such field. Neither case occurs in the peak
-workload, whose fields hold exactly 1,024 shots.
+to ``WINDOW_ENTRIES + 6`` cycles are lost at the change.
+
+A long segment after a short one costs cycles too. Segment k + 2 is written
+into the half that segment k frees, and that half is free only once the
+last word of segment k has been read into the window. The decomposer
+writes at most one shot a cycle, so segment k + 2, of n(k + 2) shots, is
+closed no sooner than n(k + 2) cycles later. Meanwhile the window sends the
+last ``WINDOW_ENTRIES`` shots of segment k and the n(k + 1) shots of segment
+k + 1, two cycles each. With the decomposer at full rate, the output
+therefore pauses before segment k + 2 for
+
+    L = max(0, n(k + 2) - 2 (n(k + 1) + WINDOW_ENTRIES)) + P
+
+clk cycles, where P is at most 40 cycles of pipeline when the first term
+is not 0, and 0 otherwise. Equal segments lose nothing, and neither does a
+short segment after a long one. Examples, with fields in the order given
+and repeated:
+
+==============================  ===============================  ===============================
+Stream of fields                Standard part                    Large-field part
+==============================  ===============================  ===============================
+1,025 shots each                segments 1,024 and 1; about      one segment each; nothing lost
+                                990 cycles lost per field
+2,048 and 500 alternating       segments 1,024, 1,024 and 500;   segments 2,048 and 500; about
+                                nothing lost                     1,016 cycles lost per pair,
+                                                                 about 49 Mshots/s at 8.5 ns
+2,049 then 2,048                segments 1,024, 1,024, 1, 1,024  segments 2,048, 1 and 2,048;
+                                and 1,024; about 990 cycles      about 2,014 cycles lost
+                                lost
+==============================  ===============================  ===============================
+
+None of these cases occurs in the peak workload, whose fields hold exactly
+``HALF_SHOTS`` shots.
 
 Coefficients and correction
 ---------------------------
@@ -406,7 +443,8 @@ address are dropped.
 =========  ==========  ======  =======  ==============================
 Address    Name        Access  Reset    Content
 =========  ==========  ======  =======  ==============================
-0x00       ID          R       0x5053   Constant
+0x00       ID          R       \-       0x5053 on the standard part,
+                                        0x5054 on the large-field part
 0x01       CONTROL     R/W     0x0000   Bit 0: datapath_reset
 0x02       STATUS      R       \-       See below
 0x03       SHOTS_LO    R       0x0000   Words sent, bits 15:0
@@ -447,8 +485,10 @@ Both halves hold segments          The decomposer waits until the window has
                                    read the older one out.
 Third segment behind the next one  Not read until the current segment has
                                    been sent in full.
-Fields of 0, 1, 1,024, 1,025       0: nothing sent. 1: one word. 1,024: one
-shots                              segment. 1,025: segments of 1,024 and 1.
+Fields of 0, 1, ``HALF_SHOTS``,    0: nothing sent. 1: one word.
+``HALF_SHOTS + 1`` shots           ``HALF_SHOTS``: one segment.
+                                   ``HALF_SHOTS + 1``: segments of
+                                   ``HALF_SHOTS`` and 1.
 Ties in the nearest-shot search    The oldest shot in the window wins.
 Commit while its field is sent     Each shot gets the whole old set or the
                                    whole new set (see Staging and commit).
