@@ -295,28 +295,30 @@ into the half that segment k frees, and that half is free only once the
 last word of segment k has been read into the window. The decomposer
 writes at most one shot a cycle, so segment k + 2, of n(k + 2) shots, is
 closed no sooner than n(k + 2) cycles later. Meanwhile the window sends the
-last ``WINDOW_ENTRIES`` shots of segment k and the n(k + 1) shots of segment
-k + 1, two cycles each. With the decomposer at full rate, the output
-therefore pauses before segment k + 2 for
+last ``min(n(k), WINDOW_ENTRIES)`` shots of segment k and the n(k + 1)
+shots of segment k + 1, two cycles each. With the decomposer at one shot a
+cycle, the output therefore pauses before segment k + 2 for
 
-    L = max(0, n(k + 2) - 2 (n(k + 1) + WINDOW_ENTRIES)) + P
+    L = max(0, n(k + 2) - 2 (n(k + 1) + min(n(k), WINDOW_ENTRIES)) + 14)
 
-clk cycles, where P is at most 40 cycles of pipeline when the first term
-is not 0, and 0 otherwise. Equal segments lose nothing, and neither does a
-short segment after a long one. Examples, with fields in the order given
-and repeated:
+clk cycles, within 2 cycles, where 14 cycles are the pipeline from a
+half's release to the first word of its next segment. Equal segments lose
+nothing, and neither does a short segment after a long one. A host port or
+a decomposer that delivers the shots of segment k + 2 more slowly than one
+a cycle adds to L. Examples, with fields in the order given and
+repeated:
 
 ==============================  ===============================  ===============================
 Stream of fields                Standard part                    Large-field part
 ==============================  ===============================  ===============================
-1,025 shots each                segments 1,024 and 1; about      one segment each; nothing lost
-                                990 cycles lost per field
-2,048 and 500 alternating       segments 1,024, 1,024 and 500;   segments 2,048 and 500; about
-                                nothing lost                     1,016 cycles lost per pair,
-                                                                 about 49 Mshots/s at 8.5 ns
+1,025 shots each                segments 1,024 and 1; 1,004      one segment each; nothing lost
+                                cycles lost per field
+2,048 and 500 alternating       segments 1,024, 1,024 and 500;   segments 2,048 and 500; 1,030
+                                6 cycles lost per pair           cycles lost per pair, 48.9
+                                                                 Mshots/s at 8.5 ns
 2,049 then 2,048                segments 1,024, 1,024, 1, 1,024  segments 2,048, 1 and 2,048;
-                                and 1,024; about 990 cycles      about 2,014 cycles lost
-                                lost
+                                and 1,024; 1,004 cycles lost     2,028 cycles lost
+2,049 shots each                1,004 cycles lost per field      2,028 cycles lost per field
 ==============================  ===============================  ===============================
 
 None of these cases occurs in the peak workload, whose fields hold exactly

@@ -1171,25 +1171,29 @@ once it is closed. A half is written at up to one shot a cycle but read at
 one shot every two cycles. Segment k + 2 is written into the half that
 segment k frees, from the cycle after segment k's last word has been read
 into the window, and it closes no sooner than n(k + 2) cycles later. In the
-meantime the window sends the rest of segment k (``WINDOW_ENTRIES`` shots)
-and all of segment k + 1, which takes 2 (n(k + 1) + 16) cycles. The window
-therefore waits about
+meantime the window sends the rest of segment k (``WINDOW_ENTRIES`` shots,
+or all of it if it is shorter) and all of segment k + 1, which takes
+2 (n(k + 1) + min(n(k), 16)) cycles. With 14 cycles of pipeline from a
+half's release to the first word of its next segment, the output waits
 
-    max(0, n(k + 2) - 2 (n(k + 1) + 16))
+    max(0, n(k + 2) - 2 (n(k + 1) + min(n(k), 16)) + 14)
 
-cycles before segment k + 2, plus a few cycles of pipeline. Equal fields
-lose nothing, and neither does a short field after a long one. A long
-segment after a short one does:
+cycles before segment k + 2. Equal segments lose nothing, and neither does
+a short segment after a long one. A long segment after a short one does,
+and equal fields of 2,049 shots do too, since each leaves a 1-shot
+segment:
 
 ====================================  ===========================  ===========================
 Stream                                Standard part                Large-field part
 ====================================  ===========================  ===========================
 2,048 and 500 shots alternating       segments 1,024, 1,024 and    segments 2,048 and 500,
-                                      500: about 0 cycles lost     about 1,016 cycles lost per
-                                                                   pair, about 49 Mshots/s
+                                      500: 6 cycles lost per pair  1,030 cycles lost per pair,
+                                                                   48.9 Mshots/s
 2,049 then 2,048 shots                segments 1,024, 1,024, 1,    segments 2,048, 1 and
-                                      1,024 and 1,024: about 990   2,048: about 2,014 cycles
-                                      cycles lost                  lost
+                                      1,024 and 1,024: 1,004       2,048: 2,028 cycles lost
+                                      cycles lost
+2,049 shots each                      1,004 cycles lost per        2,028 cycles lost per field,
+                                      field, 47.2 Mshots/s         39.3 Mshots/s
 ====================================  ===========================  ===========================
 
 This is the cost of keeping the released queue, and the interface
@@ -1260,13 +1264,17 @@ and the output registers keep their places relative to the L.
 Power and grid of the large-field part
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The 1024x64 bank takes 118.1 pJ a read and 110.9 pJ a write at the
-typical corner, against 91.4 and 80.0 pJ for 512x64. At the workload's
-rates (each bank a quarter of the writes and reads, 0.125 of each a cycle)
-and 117.6 MHz, a bank's accesses come to 3.37 mW against 2.52 mW, about
-3.4 mW more for the queue. Release 3.0 drew 54.76 mW at 8.5 ns, so the
-large-field part is expected near 58 to 59.5 mW, with a little more
-leakage and wire, within the bound of 61.5 mW. The peak workload of the
+The 1024x64 bank takes 91.8 pJ a read and 110.9 pJ a write at the typical
+corner, against 68.9 and 80.0 pJ for 512x64 (the Liberty's states with the
+read enable alone and the write enable alone, as the wrapper drives them).
+At the workload's rates (each bank a quarter of the writes and reads, 0.125
+of each a cycle) and 117.6 MHz, a bank's accesses come to 2.98 mW against
+2.19 mW, 3.17 mW more for the queue. Release 3.0 drew 54.76 mW at 8.5 ns,
+so the large-field part is expected near 58 mW, with a little more leakage
+and wire, within the bound of 61.5 mW. The sign-off's power analysis counts
+only about 0.7 mW of a bank's accesses, so the configuration adds the rest
+for the 1024x64 master, about 2.3 mW a bank, derived from the large-field
+part's own workload run as for release 3.0. The peak workload of the
 large-field part sends fields of exactly 2,048 shots, and power is counted
 over its fields 2 and 3.
 
