@@ -4,8 +4,13 @@ set out_dir [lindex [concat $argv build/synth] 0]
 file mkdir $out_dir
 puts "synthesis: writing to $out_dir"
 
-# Read the design description
-set handle [open design.json]
+# Read the level's design description
+set design_file design.json
+if {[info exists ::env(DESIGN_JSON)]} {
+    set design_file $::env(DESIGN_JSON)
+}
+puts "synthesis: design description $design_file"
+set handle [open $design_file]
 set description [read $handle]
 close $handle
 regexp {"top"\s*:\s*"([^"]+)"} $description -> top
@@ -13,6 +18,15 @@ regexp {"files"\s*:\s*\[([^\]]*)\]} $description -> file_list
 regexp {"macros"\s*:\s*\[([^\]]*)\]} $description -> macro_list
 set rtl_files [regsub -all {[",]} $file_list " "]
 set macros [regsub -all {[",]} $macro_list " "]
+
+# Take the RTL's defines, such as the large-field part's half size
+set define_flags {}
+if {[regexp {"defines"\s*:\s*\{([^\}]*)\}} $description -> define_list]} {
+    foreach {name value} [regsub -all {[",:]} $define_list " "] {
+        lappend define_flags -define $name=$value
+        puts "synthesis: define $name=$value"
+    }
+}
 
 # Read the slow corner, cells first so that they set the units
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -52,7 +66,7 @@ set_keep_registers
 set_layout_estimate -no_port_buffers
 
 # Read the RTL and the functional constraints
-read_rtl -top $top {*}$rtl_files
+read_rtl -top $top {*}$define_flags {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # Keep the clock cells

@@ -8,25 +8,24 @@ EQCHECK ?= eqcheck
 # Layout tool under its generic name
 PNR ?= $(LAYPNR)
 
-# Kit views at the slow corner
+# Kit views at the slow corner, with the level's memories
+# flow/levels.mk gives the level's design description, RTL, defines and
+# memories.
 LIB_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACRO_SLOW_LIBS := $(foreach macro,$(DESIGN_MACROS),$(LIB_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 SLOW_LIBS := \
     $(LIB_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $(LIB_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
-    $(LIB_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-    $(LIB_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+    $(MACRO_SLOW_LIBS) \
     $(LIB_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 
-# RTL in the order of design.json
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-
-SYNTH_DIR ?= build/synth
+SYNTH_DIR ?= $(LEVEL_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/pipsissewa.v
 
 # Rebuild only when the content of an input changes
 # The stamp is rewritten only when the hash differs, so its date moves only then.
-SYNTH_INPUTS := design.json $(RTL_FILES) constraints/func.sdc /opt/signoff/sdc.tcl tools/synthesis.tcl
-SYNTH_HASH = $(shell { echo $(LIB_REF); $(GATESYN) --version; cat $(SYNTH_INPUTS); } | sha256sum | cut -c1-64)
+# The clock period comes in through the environment, so it is hashed too.
+SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc /opt/signoff/sdc.tcl tools/synthesis.tcl
+SYNTH_HASH = $(shell { echo $(LIB_REF) $(CLK_PERIOD_NS); $(GATESYN) --version; cat $(SYNTH_INPUTS); } | sha256sum | cut -c1-64)
 
 .PHONY: synth equivalence check-tools FORCE
 
@@ -45,7 +44,12 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # Equivalence of the netlist with the RTL
 # eqcheck refuses paths through the build link and inputs in its working folder,
 # so it runs in the real folder with its inputs one level below.
-EQCHECK_DIR ?= $(shell realpath -m build)/eqcheck
+EQCHECK_DIR ?= $(shell realpath -m $(LEVEL_BUILD))/eqcheck
+
+# Fill in the kit's folder and the level's memories
+EQCHECK_MACRO_LINES = $(subst $(eval) ,\n,$(foreach macro,$(DESIGN_MACROS),\
+    "  - '$(LIB_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib'"))
+EQCHECK_JOB_EDITS = -e 's|@LIB_REF@|$(LIB_REF)|g' -e "s|^  - '@MACRO_LIBS@'$$|$(EQCHECK_MACRO_LINES)|"
 
 # Take scan_out off both sides, where the scan chain will end
 # Awk turns the port into a wire in the netlist and in each synthesis stage.
@@ -57,7 +61,7 @@ $(EQCHECK_DIR)/equivalent: $(SYNTH_NETLIST) tools/eqcheck.yaml
 	@rm -rf $(EQCHECK_DIR)
 	@mkdir -p $(EQCHECK_DIR)/in/stages
 	@echo "eqcheck: writing the reference from $(words $(RTL_FILES)) RTL files"
-	@$(GATESYN) ref --top pipsissewa $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	@$(GATESYN) ref --top pipsissewa $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix -D ,$(RTL_DEFINES)) --remove-port scan_out \
 	    --findings $(EQCHECK_DIR)/in/reference.findings -o $(EQCHECK_DIR)/in/reference.v $(RTL_FILES) \
 	    > $(EQCHECK_DIR)/reference.log 2>&1
 	@awk '$(EQCHECK_STRIP)' $(SYNTH_NETLIST) > $(EQCHECK_DIR)/in/pipsissewa.v
@@ -67,7 +71,7 @@ $(EQCHECK_DIR)/equivalent: $(SYNTH_NETLIST) tools/eqcheck.yaml
 	        *) cp $$stage $(EQCHECK_DIR)/in/stages/ ;; \
 	    esac; \
 	done
-	@sed 's|@LIB_REF@|$(LIB_REF)|g' tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
+	@sed $(EQCHECK_JOB_EDITS) tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
 	@echo "eqcheck: proving $(SYNTH_NETLIST) in $(EQCHECK_DIR)"
 	@cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep 'Verdict' run.log; exit $$status
@@ -78,8 +82,8 @@ $(EQCHECK_DIR)/equivalent: $(SYNTH_NETLIST) tools/eqcheck.yaml
 # ring's physical cells; prepare_equivalence.py drops the physical cells,
 # holds the scan flops in functional mode and takes the chain off the
 # scan_out pad. No synthesis hints apply here.
-PLACED_NETLIST ?= build/layout/scan.v
-EQCHECK_PLACED_DIR ?= $(shell realpath -m build)/eqcheck_placed
+PLACED_NETLIST ?= $(LEVEL_BUILD)/layout/scan.v
+EQCHECK_PLACED_DIR ?= $(shell realpath -m $(LEVEL_BUILD))/eqcheck_placed
 
 .PHONY: equivalence-placed
 equivalence-placed: $(EQCHECK_PLACED_DIR)/equivalent
@@ -90,7 +94,7 @@ $(EQCHECK_PLACED_DIR)/equivalent: $(PLACED_NETLIST) $(EQCHECK_DIR)/equivalent to
 	@cp $(EQCHECK_DIR)/in/reference.v $(EQCHECK_DIR)/in/reference.v.boxes $(EQCHECK_PLACED_DIR)/in/
 	@python3 scripts/prepare_equivalence.py $(PLACED_NETLIST) $(EQCHECK_PLACED_DIR)/prepared.v
 	@awk '$(EQCHECK_STRIP)' $(EQCHECK_PLACED_DIR)/prepared.v > $(EQCHECK_PLACED_DIR)/in/pipsissewa.v
-	@sed -e 's|@LIB_REF@|$(LIB_REF)|g' -e '/^hints:/d' tools/eqcheck.yaml > $(EQCHECK_PLACED_DIR)/job.yaml
+	@sed $(EQCHECK_JOB_EDITS) -e '/^hints:/d' tools/eqcheck.yaml > $(EQCHECK_PLACED_DIR)/job.yaml
 	@echo "eqcheck: proving $(PLACED_NETLIST) in $(EQCHECK_PLACED_DIR)"
 	@cd $(EQCHECK_PLACED_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep 'Verdict' run.log | cut -c1-200; exit $$status
@@ -109,3 +113,5 @@ check-tools:
 	    command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
 	done
 	@echo "tools: all four team tools found"
+
+include tools/rtl_equivalence.mk
