@@ -4,6 +4,7 @@ export PDK_ROOT ?= /opt/pdk
 
 .DEFAULT_GOAL := test
 
+include flow/levels.mk
 include tools/tools.mk
 include flow/base.mk
 include flow/releases.mk
@@ -41,7 +42,7 @@ bench-117:
 
 # Hold the placed design's constraints to the limits
 signoff-early: $(LAYOUT_DIR)/place.def
-	signoff run signoff/pipsissewa.toml --early $(LAYOUT_DIR)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def
 
 # Landing checks
 test:
@@ -58,12 +59,19 @@ test:
 # runs first, since the IR drop and port checks read its parasitics and
 # currents. Each step reads the layout that the flow built once. Every step
 # runs, and the target fails at the end if any failed. SIGNOFF_ARGS=--record
-# writes runs/signoff.csv.
+# writes runs/signoff.csv. The standard part also proves its RTL equal to
+# release 3.0's and measures its 117.6 MHz grade; the large-field part runs
+# at that clock already.
 SIGNOFF_ARGS ?=
+ifeq ($(LEVEL),pipsissewa)
+LEVEL_SIGNOFF_STEPS = rtl-equivalence rtl-equivalence-bad grade-power grade-timing
+else
+LEVEL_SIGNOFF_STEPS =
+endif
 
 signoff: layout $(SYNTH_NETLIST)
 	@failed=""; \
-	signoff run signoff/pipsissewa.toml $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(LAYOUT_DIR)/final.v || failed="$$failed xcheck"; \
 	CHECK_DESIGN=$(LAYOUT_DIR)/final.def $(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
@@ -71,8 +79,9 @@ signoff: layout $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory bench-117 || failed="$$failed bench-117"; \
 	$(MAKE) --no-print-directory check-macro-power || failed="$$failed check-macro-power"; \
 	$(MAKE) --no-print-directory grid-basis || failed="$$failed grid-basis"; \
-	$(MAKE) --no-print-directory grade-power || failed="$$failed grade-power"; \
-	$(MAKE) --no-print-directory grade-timing || failed="$$failed grade-timing"; \
+	for step in $(LEVEL_SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
 	$(MAKE) --no-print-directory test-mode-proof || failed="$$failed test-mode-proof"; \
 	$(MAKE) --no-print-directory test-mode-proof-bad || failed="$$failed test-mode-proof-bad"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
@@ -81,3 +90,11 @@ signoff: layout $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory antenna-deck || failed="$$failed antenna-deck"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# Rebuild the large-field part to its GDS and sign it off, and write its views
+.PHONY: signoff-lf handoff-lf
+signoff-lf:
+	$(MAKE) --no-print-directory signoff LEVEL=pipsissewa_lf
+
+handoff-lf:
+	$(MAKE) --no-print-directory handoff LEVEL=pipsissewa_lf

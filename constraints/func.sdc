@@ -1,9 +1,14 @@
 # Functional mode
 
 # Core clock
-# Release 3.0's speed grade: 133.3 MHz. The same masks run at 8.5 ns as the
-# 117.6 MHz grade of the specification.
-create_clock -name clk -period 7.5 [get_ports clk]
+# The standard part closes at 7.5 ns (133.3 MHz), and its masks also run at
+# 8.5 ns as the 117.6 MHz grade. The large-field part closes at 8.5 ns, and
+# its flow and sign-off give CLK_PERIOD_NS.
+set clk_period 7.5
+if {[info exists ::env(CLK_PERIOD_NS)]} {
+    set clk_period $::env(CLK_PERIOD_NS)
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # Host port clock
 create_clock -name host_clk -period 10.0 [get_ports host_clk]
@@ -19,8 +24,9 @@ create_generated_clock -name dac_clk_data -source [get_ports clk] -edges {1 3 5}
     [get_pins core.dac_port.data_clock_mux.mux/X]
 
 # dac_clk is forwarded from the falling-edge register, which loads the inverse of
-# dac_clk_data. It rises with the fourth clk edge, 11.25 ns after dac_clk_data,
-# so the output word changes 11.25 ns before and 3.75 ns after each rise.
+# dac_clk_data. It rises with the fourth clk edge, 1.5 clk periods after
+# dac_clk_data, so the output word changes 1.5 periods before and half a
+# period after each rise.
 create_generated_clock -name dac_clk -source [get_ports clk] -edges {4 6 8} [get_ports dac_clk]
 
 # Output register clock mux
@@ -108,13 +114,13 @@ set_false_path -to [get_ports scan_out]
 # Host FIFO pointers and flush answer, host_clk to clk
 # Each bit enters a sync_2ff, and the write pointer is Gray-coded, so only the
 # wire to the first stage needs a bound.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks clk]
 
 # Host FIFO read pointer and flush request, clk to host_clk
 # Each bit enters a sync_2ff in the host domain, and the read pointer is
 # Gray-coded.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks host_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks host_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks host_clk]
 
 # SPI pins, oversampled in clk
@@ -131,7 +137,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks host_clk]
 # under the same minimum, which shift needs there too.
 set spi_sclk_min_delay 1.0
 set spi_data_max_delay [expr {$spi_sclk_min_delay + 5.0 - 0.35 - 0.3}]
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk]
 set_min_delay $spi_sclk_min_delay -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk]
 set spi_inputs [get_ports {spi_cs_n spi_mosi}]
 set_max_delay $spi_data_max_delay -ignore_clock_latency -from $spi_inputs -to [get_clocks clk]
@@ -141,15 +147,15 @@ set_false_path -hold -from $spi_inputs -to [get_clocks clk]
 # spi_sclk, or outside a frame, so the bit is stable for tens of ns around the
 # next rising edge. Nothing in the timer shows this: it rests on the assertion
 # held_bit_stable in the SPI register unit, which every testbench run checks.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
 
 # dac_ready, asynchronous from the board
 # It enters a sync_2ff in clk.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports dac_ready] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports dac_ready] -to [get_clocks clk]
 set_false_path -hold -from [get_ports dac_ready]
 
 # rst_n, asynchronous
 # It enters the reset synchronisers of clk and host_clk.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks {clk host_clk}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks {clk host_clk}]
 set_false_path -hold -from [get_ports rst_n]

@@ -3,8 +3,8 @@
 # tools/tools.mk names the place-and-route tool in PNR and makes $(NETLIST).
 
 FLOW_THREADS ?= 8
-LAYOUT_DIR ?= build/layout
-NETLIST ?= build/synth/pipsissewa.v
+LAYOUT_DIR ?= $(LEVEL_BUILD)/layout
+NETLIST ?= $(LEVEL_BUILD)/synth/pipsissewa.v
 FUNC_SDC ?= constraints/func.sdc
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3

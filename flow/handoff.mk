@@ -2,9 +2,9 @@
 
 # Point HANDOFF_LAYOUT_DIR at a copy of signoff.odb, final.gds and final.def
 # to build the views while the layout is rebuilt
-HANDOFF_LAYOUT_DIR ?= build/layout
-HANDOFF_DIR ?= build/handoff
-HANDOFF_LOG_DIR ?= build/handoff_logs
+HANDOFF_LAYOUT_DIR ?= $(LEVEL_BUILD)/layout
+HANDOFF_DIR ?= $(LEVEL_BUILD)/handoff
+HANDOFF_LOG_DIR ?= $(LEVEL_BUILD)/handoff_logs
 HANDOFF_MODES = func shift capture
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_DB = $(HANDOFF_LAYOUT_DIR)/signoff.odb
@@ -15,7 +15,7 @@ HANDOFF_SCRIPTS = flow/handoff.tcl flow/settings.tcl
 # and memories from the kit. Its mended copies of the 1P memories match the
 # kit's files.
 HANDOFF_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-HANDOFF_MEMORIES = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+HANDOFF_MEMORIES = $(DESIGN_MACROS)
 handoff_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
     $(HANDOFF_KIT)/sg13g2_io/lib/sg13g2_io_$(2).lib \
     $(foreach memory,$(HANDOFF_MEMORIES),$(HANDOFF_KIT)/sg13g2_sram/lib/$(memory)_$(3).lib)

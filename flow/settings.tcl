@@ -1,5 +1,18 @@
 # Layout settings
 
+# Level
+# The standard part and the large-field part differ in their shot queue
+# banks and outline. Each level's memories come from its design description.
+set level pipsissewa
+if {[info exists ::env(LEVEL)]} {
+    set level $::env(LEVEL)
+}
+set design_file [dict get {pipsissewa design.json pipsissewa_lf designs/pipsissewa_lf.json} $level]
+set handle [open $design_file]
+regexp {"macros"\s*:\s*\[([^\]]*)\]} [read $handle] -> macro_list
+close $handle
+set sram_masters [regsub -all {[",]} $macro_list " "]
+
 # Kit
 # The layout reads the LEF views that the flow's platform holds for the kit,
 # which sign-off also reads. The platform has no two-port SRAM, whose view
@@ -7,11 +20,6 @@
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
-set sram_masters {
-    RM_IHPSG13_2P_512x32_c2_bm_bist
-    RM_IHPSG13_1P_512x64_c2_bm_bist
-    RM_IHPSG13_1P_256x64_c2_bm_bist
-}
 set cell_lefs [list \
     $platform_dir/lef/sg13g2_stdcell.lef \
     $platform_dir/lef/sg13g2_io.lef \
@@ -34,8 +42,8 @@ set core_site CoreSite
 # Design
 set top pipsissewa
 foreach {name variable fallback} {
-    layout_dir LAYOUT_DIR build/layout
-    netlist NETLIST build/synth/pipsissewa.v
+    layout_dir LAYOUT_DIR [dict get {pipsissewa build/layout pipsissewa_lf build/pipsissewa_lf/layout} $level]
+    netlist NETLIST [dict get {pipsissewa build/synth pipsissewa_lf build/pipsissewa_lf/synth} $level]/pipsissewa.v
     func_sdc FUNC_SDC constraints/func.sdc
 } {
     if {[info exists ::env($variable)]} {
@@ -60,6 +68,15 @@ set growth_allowance 0.20
 # check holds the placed design to.
 set fixed_core_size {1928.16 1931.58}
 set fixed_notch_size {1060.32 578.34}
+
+# Floorplan: the outline of the large-field part
+# 1.486 mm2 of memories and release 3.0's 0.602 mm2 of cells fill an L of
+# 4.01 mm2 at 52%. The notch keeps its height, so the east pads still face
+# the L, and grows in width to about a sixth of the core rectangle.
+if {$level eq "pipsissewa_lf"} {
+    set fixed_core_size {2379.84 2060.10}
+    set fixed_notch_size {1419.84 578.34}
+}
 
 # Floorplan: the frame that the pads face
 # Releases 1.0 and 1.1 centred each pad segment on this core and notch.

@@ -171,6 +171,18 @@ set share [expr {$notch_height / ($core_y1 - $core_y0)}]
 judge "notch height share" [expr {$share >= [lindex $notch_height_share 0] && $share <= [lindex $notch_height_share 1]}] \
     [format "%.3f" $share]
 
+# Hold the core and the notch to the level's planned outline
+lassign $fixed_core_size planned_width planned_height
+lassign $fixed_notch_size planned_notch_width planned_notch_height
+judge "core as planned" [expr {abs($core_x1 - $core_x0 - $planned_width) < 0.5 \
+    && abs($core_y1 - $core_y0 - $planned_height) < 0.5}] \
+    [format "%.2f x %.2f um, planned %.2f x %.2f um" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] \
+    $planned_width $planned_height]
+judge "notch as planned" [expr {abs($notch_width - $planned_notch_width) < 0.5 \
+    && abs($notch_height - $planned_notch_height) < 0.5}] \
+    [format "%.2f x %.2f um, planned %.2f x %.2f um" $notch_width $notch_height \
+    $planned_notch_width $planned_notch_height]
+
 # Look for rows, cells, macros and grid in the notch
 # The grid is also kept out of the margin between the notch and the pad ring.
 set die [box_of [$block getDieArea]]

@@ -4,7 +4,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FINAL_DB ?= $(LAYOUT_DIR)/final.def
 FINAL_DEF ?= $(LAYOUT_DIR)/final.def
 FINAL_GDS ?= $(LAYOUT_DIR)/final.gds
-SIGNOFF_OUT ?= build/signoff/pipsissewa
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 OWN_CHECK_DIR ?= $(LAYOUT_DIR)/own_checks
 CHECK_MODES ?= func shift capture
 CHECK_THREADS ?= 2
@@ -13,7 +13,7 @@ CHECK_THREADS ?= 2
 PIN_LIST_LAYOUT ?= $(LAYOUT_DIR)
 PIN_LIST_DB ?= $(PIN_LIST_LAYOUT)/signoff.odb
 PIN_LIST_DOC ?= doc/pin_list.rst
-PIN_LIST_BUILD ?= build/pin_list
+PIN_LIST_BUILD ?= $(LEVEL_BUILD)/pin_list
 PIN_LIST = $(OPENROAD) -no_init -no_splash -threads 1 -python -exit scripts/pin_list.py --database $(PIN_LIST_DB)
 
 # Run one check, keep its log, show its figures and note a failure
@@ -106,17 +106,15 @@ check-pin-list:
 # primitive handshake and the STATUS value of the register block by
 # hierarchical name, for each kind of dropped primitive, and sweeps SPI reads
 # at the pins across the cycle of a drop.
-DROPPED_TIMING_DIR ?= build/dropped_timing
+DROPPED_TIMING_DIR ?= $(LEVEL_BUILD)/dropped_timing
 DROPPED_TIMING_MODELS = \
     $(LIB_REF)/sg13g2_io/verilog/sg13g2_io.v \
     $(LIB_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(LIB_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-    $(LIB_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-    $(LIB_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-    $(LIB_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+    $(foreach macro,$(DESIGN_MACROS),$(LIB_REF)/sg13g2_sram/verilog/$(macro).v) \
     $(LIB_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(LIB_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-DROPPED_TIMING_SIM = $(RTL_SIMULATOR) -DFUNCTIONAL --top dropped_timing_tb \
+DROPPED_TIMING_SIM = $(RTL_SIMULATOR) -DFUNCTIONAL $(addprefix -D,$(RTL_DEFINES)) --top dropped_timing_tb \
     $(RTL_FILES) $(DROPPED_TIMING_MODELS) tests/dropped_timing_tb.sv
 
 .PHONY: dropped-timing dropped-timing-bad
@@ -153,8 +151,8 @@ dropped-timing-bad:
 
 # Added SRAM access power: the power.macro_mw entries of the configuration
 # against the access power that the run's activity and the Liberty energies give
-MACRO_POWER_CONFIG ?= signoff/pipsissewa.toml
-MACRO_POWER_BAD ?= build/macro_power_bad
+MACRO_POWER_CONFIG ?= $(SIGNOFF_CONFIG)
+MACRO_POWER_BAD ?= $(LEVEL_BUILD)/macro_power_bad
 MACRO_POWER = python3 scripts/power_breakdown.py $(SIGNOFF_OUT) --config $(MACRO_POWER_CONFIG)
 
 # Power grid with every memory at its highest rate
@@ -162,8 +160,8 @@ MACRO_POWER = python3 scripts/power_breakdown.py $(SIGNOFF_OUT) --config $(MACRO
 # grid is judged with them at one read per shot. The sign-off's IR drop
 # check runs again on a generated copy of the configuration that adds that
 # power, and the own grid check reads its currents.
-GRID_CONFIG ?= build/grid/grid.toml
-GRID_OUT ?= build/signoff/grid
+GRID_CONFIG ?= $(LEVEL_BUILD)/grid/grid.toml
+GRID_OUT ?= $(LEVEL_BUILD)/signoff/grid
 
 .PHONY: grid-basis
 grid-basis:
@@ -177,7 +175,7 @@ grid-basis:
 .PHONY: check-macro-power check-macro-power-bad
 # The output also goes to a log, which the tapeout checklist reads; the
 # target keeps the check's exit status.
-MACRO_POWER_LOG ?= build/macro_power/check.log
+MACRO_POWER_LOG ?= $(LEVEL_BUILD)/macro_power/check.log
 
 check-macro-power:
 	@mkdir -p $(dir $(MACRO_POWER_LOG))
@@ -193,11 +191,11 @@ check-macro-power-bad:
 	@mkdir -p $(MACRO_POWER_BAD); \
 	bad=$(MACRO_POWER_BAD); \
 	passed=""; \
-	sed 's/^\(macro_mw\.RM_IHPSG13_1P_512x64_c2_bm_bist = \).*/\11.72/' $(MACRO_POWER_CONFIG) > $$bad/wrong.toml; \
+	sed 's/^\(macro_mw\.$(QUEUE_BANK_MASTER) = \).*/\11.72/' $(MACRO_POWER_CONFIG) > $$bad/wrong.toml; \
 	grep -v '^macro_mw\.RM_IHPSG13_2P_512x32_c2_bm_bist = ' $(MACRO_POWER_CONFIG) > $$bad/missing.toml; \
-	sed 's/^\(macro_mw\.RM_IHPSG13_1P_512x64_c2_bm_bist = .*\)$$/\1\nmacro_mw.RM_IHPSG13_1P_1024x16_c2_bm_bist = 0.50/' \
+	sed 's/^\(macro_mw\.$(QUEUE_BANK_MASTER) = .*\)$$/\1\nmacro_mw.RM_IHPSG13_1P_1024x16_c2_bm_bist = 0.50/' \
 	    $(MACRO_POWER_CONFIG) > $$bad/unknown.toml; \
-	sed 's/^\(macro_mw\.RM_IHPSG13_1P_512x64_c2_bm_bist = .*\)$$/\1\nmacro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 1.44/' \
+	sed 's/^\(macro_mw\.$(QUEUE_BANK_MASTER) = .*\)$$/\1\nmacro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 1.44/' \
 	    $(MACRO_POWER_CONFIG) > $$bad/read_every_shot.toml; \
 	for copy in wrong missing unknown read_every_shot; do \
 	    echo "check-macro-power-bad: $$copy"; \
@@ -224,8 +222,8 @@ check-macro-power-bad:
 # verdict also goes to a log, which the tapeout checklist reads.
 GRADE_PERIOD_NS ?= 8.5
 GRADE_POWER_MAX_MW ?= 61.5
-GRADE_POWER_DIR ?= build/grade_power
-GRADE_POWER_OUT ?= build/signoff/grade_power
+GRADE_POWER_DIR ?= $(LEVEL_BUILD)/grade_power
+GRADE_POWER_OUT ?= $(LEVEL_BUILD)/signoff/grade_power
 GRADE_POWER_BAD ?= $(GRADE_POWER_DIR)/bad
 GRADE_POWER_BAD_MAX_MW ?= 50
 GRADE_POWER_THREADS ?= 4
@@ -291,7 +289,7 @@ grade-power-bad:
 # own slacks. The copy at the grade keeps the 7.5 ns bounds of the clock
 # crossings and the 1.5 ns port budgets, which are tighter than the grade
 # needs. The log is read by the tapeout checklist.
-GRADE_TIMING_DIR ?= build/grade_timing
+GRADE_TIMING_DIR ?= $(LEVEL_BUILD)/grade_timing
 GRADE_TIMING_LOG ?= $(GRADE_TIMING_DIR)/check.log
 GRADE_TIMING_BAD ?= $(GRADE_TIMING_DIR)/bad
 GRADE_TIMING_THREADS ?= 4
@@ -343,7 +341,7 @@ grade-timing-bad:
 # Clock tree of clk at each sign-off corner
 # Cells by type, levels, gate placement and insertion delay, from the
 # sign-off database and the sign-off's extracted parasitics.
-CLOCK_TREE_DIR ?= build/clock_tree
+CLOCK_TREE_DIR ?= $(LEVEL_BUILD)/clock_tree
 CLOCK_TREE_DB ?= $(LAYOUT_DIR)/signoff.odb
 CLOCK_TREE_SPEF ?= $(SIGNOFF_OUT)/parasitics
 CLOCK_TREE_BAD ?= $(CLOCK_TREE_DIR)/bad
@@ -395,7 +393,7 @@ clock-tree-report-bad:
 # every output of the two copies equal with test_mode at 0, from any state
 # after a reset. The bad case removes the reset's clock select instead, which
 # the pins do show, and the proof must fail on it.
-TEST_MODE_PROOF_DIR ?= build/test_mode_proof
+TEST_MODE_PROOF_DIR ?= $(LEVEL_BUILD)/test_mode_proof
 TEST_MODE_PROOF_LOG ?= $(TEST_MODE_PROOF_DIR)/check.log
 TEST_MODE_PROOF_FILES = rtl/pattern_pkg.sv rtl/output_port.sv rtl/sync_2ff.sv rtl/clock_mux.sv \
     tests/mux2_model.sv tests/test_mode_miter.sv tests/test_mode_proof.sby

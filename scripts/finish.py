@@ -1,5 +1,6 @@
 # Chip GDS
 
+import json
 import os
 import pathlib
 import re
@@ -14,11 +15,10 @@ PLAN = pathlib.Path(os.environ.get("FLOORPLAN_PLAN", LAYOUT_DIR / "floorplan.pla
 KIT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2"
 PLATFORM = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
 TOP = "pipsissewa"
-SRAMS = [
-    "RM_IHPSG13_2P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist",
-]
+
+# The level's memories, from its design description
+DESIGN_JSON = pathlib.Path(os.environ.get("DESIGN_JSON", "design.json"))
+SRAMS = json.loads(DESIGN_JSON.read_text())["macros"]
 
 # Seal ring band and fill keep-outs, in microns
 # Metal5 and the top metals may be filled over a memory, clear of its own

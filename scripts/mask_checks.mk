@@ -2,7 +2,7 @@
 
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KLAYOUT ?= klayout
-MASK_CHECK_DIR ?= build/mask_checks
+MASK_CHECK_DIR ?= $(LEVEL_BUILD)/mask_checks
 MASK_CHECK_THREADS ?= 4
 
 # Antenna deck, made strict, on the whole GDS

@@ -27,14 +27,15 @@ module bondpad_70x70 (
 endmodule
 EOF
 
+# Take the level's memories from its design description
+memories=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' "${DESIGN_JSON:-design.json}")
+
 # List the models, with the run-time copies in place of the kit's own
 cat > "$work/models.f" <<EOF
 $kit/sg13g2_io/verilog/sg13g2_io.v
 $work/sg13g2_stdcell_delayed.v
 $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
-$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
-$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
-$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+$(for macro in $memories; do echo "$kit/sg13g2_sram/verilog/$macro.v"; done)
 $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 $work/bondpad_70x70.v
