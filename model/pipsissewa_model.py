@@ -190,11 +190,11 @@ def status_dropped(primitives):
 
 # Shot queue segments
 
-def segment(shots):
+def segment(shots, half_shots=HALF_SHOTS):
     segments = []
     current = []
     for shot in shots:
-        if len(current) == HALF_SHOTS:
+        if len(current) == half_shots:
             segments.append(current)
             current = []
         current.append(shot)
@@ -236,6 +236,18 @@ def order_segments(segments, window_entries, position=(0, 0)):
     return ordered, position
 
 
+# Pause before a long segment that follows a short one
+
+def segment_pause(size, previous_size, window_entries):
+    # The half fills at one shot a cycle while the window sends its last entries and the previous segment
+    return max(0, size - 2 * (previous_size + window_entries))
+
+
+def stream_pauses(segment_sizes, window_entries):
+    return [0] + [segment_pause(size, previous_size, window_entries)
+                  for previous_size, size in zip(segment_sizes, segment_sizes[1:])]
+
+
 # Distortion corrector
 
 def axis_sums(k, p, s):
@@ -271,9 +283,9 @@ def coefficient_line(set_number, coefficients):
 
 # Whole chip
 
-def run(primitives, coefficient_sets, window_entries):
+def run(primitives, coefficient_sets, window_entries, half_shots=HALF_SHOTS):
     shots = decompose(primitives)
-    segments, held = segment(shots)
+    segments, held = segment(shots, half_shots)
     ordered, _ = order_segments(segments, window_entries)
     words = []
     for shot in ordered:
@@ -361,6 +373,19 @@ def self_test():
     segments, held = segment(decompose([open_field(1), trapezoid(0, 1, 0, 1025, 0, 0, 1, 0)]))
     assert [len(shots) for shots in segments] == [1024]
     assert len(held) == 1
+
+    for count, expected in ((1024, [1024]), (1500, [1500]), (2048, [2048]), (2049, [2048, 1]), (4097, [2048, 2048, 1])):
+        primitives = [open_field(1), trapezoid(0, 1, 0, count, 0, 0, 1, 0), close_field()]
+        segments, held = segment(decompose(primitives), 2048)
+        assert [len(shots) for shots in segments] == expected
+        assert held == []
+
+    print("self-test: pauses of mixed field sizes")
+    assert stream_pauses([2048, 500, 2048, 500], 16) == [0, 0, 1016, 0]
+    assert stream_pauses([2048, 1, 2048], 16) == [0, 0, 2014]
+    assert stream_pauses([1024, 1024, 500, 1024, 1024, 500], 16) == [0] * 6
+    assert stream_pauses([1024, 1024, 1, 1024, 1024], 16) == [0, 0, 0, 990, 0]
+    assert segment_pause(1025, 496, 16) == 1
 
     print("self-test: ordering")
     # The tie at (2, 0) between B and D goes to B, which is older though D took A's slot

@@ -1,0 +1,78 @@
+# Equivalence of the RTL with release 3.0's
+
+RTL_RELEASE_COMMIT ?= f5dc81c4c1f6f21b1a15d6c79fd14edbc4e808ba
+RTL_EQUIVALENCE_DIR ?= $(shell realpath -m build)/rtl_equivalence
+RTL_EQUIVALENCE_BAD_DIR ?= $(shell realpath -m build)/rtl_equivalence_bad
+YOSYS ?= yosys
+
+# Standard part at the slow corner
+# The file list and libraries are the standard part's whatever level the
+# make call builds, and no define is given.
+RTL_EQUIVALENCE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_EQUIVALENCE_LIBS := \
+    $(LIB_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(LIB_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $(LIB_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+    $(LIB_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+    $(LIB_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+
+# Write the references of release 3.0 and of the RTL in folder $(2)
+# $(1) is the working folder. The release's RTL comes from git with its own
+# design.json. The banks of the shot queue moved into the generate block
+# 'banks', so the release's reference takes the new instance names before the
+# boxes are paired. eqcheck reads word-level cells in the golden alone, so
+# Yosys lowers the current reference to one-bit gates without optimisation
+# and ties its x bits to 0.
+define rtl_equivalence_references
+	@git cat-file -e $(RTL_RELEASE_COMMIT)^{commit} 2> /dev/null || \
+	    { echo "rtl-equivalence: commit $(RTL_RELEASE_COMMIT) of release 3.0 is not in this clone's history"; exit 1; }
+	@mkdir -p $(1)/release $(1)/ref $(1)/in
+	@git archive $(RTL_RELEASE_COMMIT) rtl design.json | tar -x -C $(1)/release
+	@echo "rtl-equivalence: writing the reference of release 3.0 ($(RTL_RELEASE_COMMIT))"
+	@cd $(1)/release && $(GATESYN) ref --top pipsissewa $(addprefix --lib ,$(RTL_EQUIVALENCE_LIBS)) \
+	    --findings $(1)/ref/release.findings -o $(1)/ref/release.v \
+	    $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	    > $(1)/release.log 2>&1 || { echo "rtl-equivalence: gatesyn failed, see $(1)/release.log"; exit 1; }
+	@sed 's/\\core\.queue\.shot_ram_/\\core.queue.banks.shot_ram_/g' $(1)/ref/release.v > $(1)/in/release.v
+	@cp $(1)/ref/release.v.boxes $(1)/in/release.v.boxes
+	@echo "rtl-equivalence: writing the reference of $(words $(RTL_EQUIVALENCE_FILES)) RTL files in $(2)"
+	@cd $(2) && $(GATESYN) ref --top pipsissewa $(addprefix --lib ,$(RTL_EQUIVALENCE_LIBS)) \
+	    --findings $(1)/ref/current.findings -o $(1)/ref/current.v $(RTL_EQUIVALENCE_FILES) \
+	    > $(1)/current.log 2>&1 || { echo "rtl-equivalence: gatesyn failed, see $(1)/current.log"; exit 1; }
+	@$(YOSYS) -q -l $(1)/lower.log \
+	    -p 'read_verilog -icells $(1)/ref/current.v; techmap; setundef -zero; write_verilog -noattr -noexpr $(1)/in/current.v' \
+	    > /dev/null 2>&1 || { echo "rtl-equivalence: lowering failed, see $(1)/lower.log"; exit 1; }
+	@cp $(1)/ref/current.v.boxes $(1)/in/current.v.boxes
+	@sed 's|@LIB_REF@|$(LIB_REF)|g' tools/rtl_equivalence.yaml > $(1)/job.yaml
+endef
+
+.PHONY: rtl-equivalence rtl-equivalence-bad
+
+# Prove the RTL equal to release 3.0's
+rtl-equivalence:
+	@rm -rf $(RTL_EQUIVALENCE_DIR)
+	$(call rtl_equivalence_references,$(RTL_EQUIVALENCE_DIR),$(CURDIR))
+	@echo "rtl-equivalence: proving in $(RTL_EQUIVALENCE_DIR)"
+	@cd $(RTL_EQUIVALENCE_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep 'Verdict' run.log | sed 's/.*Verdict/rtl-equivalence: Verdict/'; \
+	    if [ $$status -ne 0 ]; then echo "rtl-equivalence: failed with exit code $$status, see $(RTL_EQUIVALENCE_DIR)/run.log"; fi; \
+	    exit $$status
+
+# Show that the proof fails on a changed copy of the RTL
+# The copy enables a bank of the shot queue only when it is written and read
+# at once (& for |). Only a difference found (exit code 1) passes, so a crash
+# or an undecided proof fails this target too.
+rtl-equivalence-bad:
+	@rm -rf $(RTL_EQUIVALENCE_BAD_DIR)
+	@mkdir -p $(RTL_EQUIVALENCE_BAD_DIR)/copy
+	@cp --parents $(RTL_EQUIVALENCE_FILES) $(RTL_EQUIVALENCE_BAD_DIR)/copy/
+	@sed -i 's/assign bank_enable\[b\] = bank_write\[b\] | bank_read\[b\];/assign bank_enable[b] = bank_write[b] \& bank_read[b];/' \
+	    $(RTL_EQUIVALENCE_BAD_DIR)/copy/rtl/shot_queue.sv
+	@if cmp -s rtl/shot_queue.sv $(RTL_EQUIVALENCE_BAD_DIR)/copy/rtl/shot_queue.sv; then \
+	    echo "rtl-equivalence-bad: the change did not apply to the copy"; exit 1; fi
+	$(call rtl_equivalence_references,$(RTL_EQUIVALENCE_BAD_DIR),$(RTL_EQUIVALENCE_BAD_DIR)/copy)
+	@echo "rtl-equivalence-bad: proving the changed copy in $(RTL_EQUIVALENCE_BAD_DIR)"
+	@cd $(RTL_EQUIVALENCE_BAD_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep 'Verdict' run.log | sed 's/.*Verdict/rtl-equivalence-bad: Verdict/' | cut -c1-300; \
+	    if [ $$status -eq 1 ]; then echo "rtl-equivalence-bad: the proof fails on the changed copy, as it should"; \
+	    else echo "rtl-equivalence-bad: expected exit code 1 (not equivalent), got $$status"; exit 1; fi
