@@ -59,14 +59,17 @@ rtl-equivalence:
 	    exit $$status
 
 # Show that the proof fails on a changed copy of the RTL
-# The copy enables a bank of the shot queue only when it is written and read
-# at once (& for |). Only a difference found (exit code 1) passes, so a crash
+# The copy reads the shot queue's banks while the half is open (~ added to
+# half_closed in read_fire), which shows at the banks' pins one cycle after
+# the reset. A change that needs a long trace, such as the chip ID or the
+# bank enables, can end undecided here, because some unread register bits
+# have no partner. Only a difference found (exit code 1) passes, so a crash
 # or an undecided proof fails this target too.
 rtl-equivalence-bad:
 	@rm -rf $(RTL_EQUIVALENCE_BAD_DIR)
 	@mkdir -p $(RTL_EQUIVALENCE_BAD_DIR)/copy
 	@cp --parents $(RTL_EQUIVALENCE_FILES) $(RTL_EQUIVALENCE_BAD_DIR)/copy/
-	@sed -i 's/assign bank_enable\[b\] = bank_write\[b\] | bank_read\[b\];/assign bank_enable[b] = bank_write[b] \& bank_read[b];/' \
+	@sed -i 's/assign read_fire = ~clear & half_closed\[read_half\]/assign read_fire = ~clear \& ~half_closed[read_half]/' \
 	    $(RTL_EQUIVALENCE_BAD_DIR)/copy/rtl/shot_queue.sv
 	@if cmp -s rtl/shot_queue.sv $(RTL_EQUIVALENCE_BAD_DIR)/copy/rtl/shot_queue.sv; then \
 	    echo "rtl-equivalence-bad: the change did not apply to the copy"; exit 1; fi
