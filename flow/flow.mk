@@ -46,6 +46,7 @@ define run_stage
 endef
 
 .PHONY: floorplan macros pdn place cts route eco layout picture-final flow-check check-floorplan check-floorplan-notch picture
+.PHONY: check-floorplan-outline
 .PHONY: FORCE
 FORCE:
 
@@ -148,6 +149,23 @@ check-floorplan-notch: $(FLOORPLAN_CHECK_INPUTS) tests/cases/notch_cell.tcl
 	else \
 	    grep -E 'MISS|FAIL' $(LAYOUT_DIR)/notch_cell_check.log; \
 	    echo "check-floorplan-notch: the check failed as it should"; \
+	fi
+
+# Show that the floorplan check fails on the other part's outline
+# The check reads the other level's planned core and notch, so the outline
+# judges must miss on this level's placed design.
+OTHER_LEVEL = $(if $(filter pipsissewa,$(LEVEL)),pipsissewa_lf,pipsissewa)
+
+check-floorplan-outline: $(FLOORPLAN_CHECK_INPUTS)
+	@if $(FLOW_ENV) LEVEL=$(OTHER_LEVEL) CHECK_DESIGN=$(LAYOUT_DIR)/place.odb $(PNR) -threads $(FLOW_THREADS) \
+	    -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/outline_check.log 2>&1; then \
+	    echo "check-floorplan-outline: the check passed $(OTHER_LEVEL)'s outline"; exit 1; \
+	elif grep -q 'core as planned.*MISS' $(LAYOUT_DIR)/outline_check.log; then \
+	    grep 'as planned' $(LAYOUT_DIR)/outline_check.log; \
+	    echo "check-floorplan-outline: the check failed on $(OTHER_LEVEL)'s outline as it should"; \
+	else \
+	    tail -5 $(LAYOUT_DIR)/outline_check.log; \
+	    echo "check-floorplan-outline: the check failed, but not on the outline"; exit 1; \
 	fi
 
 # Draw the placed design

@@ -32,3 +32,8 @@ DESIGN_FIELD = $(shell python3 -c 'import json, sys; \
 RTL_FILES := $(call DESIGN_FIELD,files)
 RTL_DEFINES := $(call DESIGN_FIELD,defines)
 DESIGN_MACROS := $(call DESIGN_FIELD,macros)
+
+# Tell scripts where the level's layout lies
+.PHONY: print-layout-dir
+print-layout-dir:
+	@echo $(LEVEL_BUILD)/layout

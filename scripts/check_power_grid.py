@@ -4,6 +4,7 @@
 import argparse
 import csv
 import glob
+import json
 import math
 import os
 import re
@@ -28,8 +29,9 @@ def default_lefs():
     platform = os.path.join(flow_home, "platforms", "ihp-sg13g2", "lef")
     lefs = [os.path.join(platform, name) for name in
             ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef")]
-    for master in ("RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist",
-                   "RM_IHPSG13_1P_256x64_c2_bm_bist"):
+    with open(os.environ.get("DESIGN_JSON", "design.json")) as stream:
+        masters = json.load(stream)["macros"]
+    for master in masters:
         lef = os.path.join(platform, master + ".lef")
         if not os.path.isfile(lef):
             lef = os.path.join(pdk_root, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef", master + ".lef")

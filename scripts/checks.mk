@@ -12,7 +12,7 @@ CHECK_THREADS ?= 2
 # Pin list, from the sign-off database that openroad writes
 PIN_LIST_LAYOUT ?= $(LAYOUT_DIR)
 PIN_LIST_DB ?= $(PIN_LIST_LAYOUT)/signoff.odb
-PIN_LIST_DOC ?= doc/pin_list.rst
+PIN_LIST_DOC ?= $(if $(filter pipsissewa_lf,$(LEVEL)),doc/pin_list_lf.rst,doc/pin_list.rst)
 PIN_LIST_BUILD ?= $(LEVEL_BUILD)/pin_list
 PIN_LIST = $(OPENROAD) -no_init -no_splash -threads 1 -python -exit scripts/pin_list.py --database $(PIN_LIST_DB)
 
@@ -26,6 +26,15 @@ define own_check
 	    failed="$$failed $(1)"; \
 	fi;
 endef
+
+# The large-field part's pins against the standard part's released list
+# Only clk's and dac_clk's periods and the core outline may differ.
+ifeq ($(LEVEL),pipsissewa_lf)
+LEVEL_OWN_CHECKS = $(call own_check,pin_list_release,python3 scripts/compare_pin_lists.py doc/pin_list.rst \
+    $(OWN_CHECK_DIR)/pin_list.rst)
+LEVEL_OWN_CHECKS_BAD = $(call expect_failure,pin_list_release,python3 scripts/compare_pin_lists.py doc/pin_list.rst \
+    $$bad/pin_list_swapped.rst)
+endif
 
 # Run every check, going on past a failure, and fail at the end
 .PHONY: own-checks
@@ -42,8 +51,9 @@ own-checks:
 	    SPEF_DIR=$(SIGNOFF_OUT)/parasitics MODE=$(mode) REPORT_DIR=$(OWN_CHECK_DIR) \
 	    $(PNR) -threads $(CHECK_THREADS) -exit scripts/check_clock_slew.tcl)) \
 	$(call own_check,pin_list,$(PIN_LIST) --output $(OWN_CHECK_DIR)/pin_list.rst --compare $(PIN_LIST_DOC)) \
-	$(call own_check,fill_timing,python3 scripts/check_fill_timing.py --odb $(LAYOUT_DIR)/signoff.odb \
+	$(call own_check,fill_timing,python3 scripts/check_fill_timing.py --odb $(LAYOUT_DIR)/signoff.odb --config $(SIGNOFF_CONFIG) \
 	    --work $(OWN_CHECK_DIR)/fill_timing --threads $(CHECK_THREADS) --openroad $(OPENROAD)) \
+	$(LEVEL_OWN_CHECKS) \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks: PASS"
 
@@ -85,9 +95,10 @@ own-checks-bad:
 	$(call expect_failure,clock_slew,env CHECK_DESIGN=$(FINAL_DB) SPEF_DIR=$$bad/clock_parasitics MODE=func \
 	    REPORT_DIR=$$bad $(PNR) -threads $(CHECK_THREADS) -exit scripts/check_clock_slew.tcl) \
 	$(call expect_failure,pin_list,$(PIN_LIST) --output $$bad/pin_list.rst --compare $$bad/pin_list_swapped.rst) \
-	$(call expect_failure,fill_timing,python3 scripts/check_fill_timing.py --odb $(LAYOUT_DIR)/signoff.odb \
+	$(call expect_failure,fill_timing,python3 scripts/check_fill_timing.py --odb $(LAYOUT_DIR)/signoff.odb --config $(SIGNOFF_CONFIG) \
 	    --work $$bad/fill_timing --threads $(CHECK_THREADS) --openroad $(OPENROAD) \
 	    --mode func=tests/cases/extra_uncertainty.sdc --corner slow_1p08V_125C) \
+	$(LEVEL_OWN_CHECKS_BAD) \
 	if [ -n "$$passed" ]; then echo "own-checks-bad: FAIL, passed bad inputs:$$passed"; exit 1; fi; \
 	echo "own-checks-bad: every check failed as it should"
 

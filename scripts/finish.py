@@ -62,6 +62,13 @@ DEVICE_FILL_SIZE = 4.0
 DEVICE_FILL_PITCH = 5.1
 DEVICE_CLEARANCE = 1.1
 
+# The large-field part's memories cover 0.45 mm2 more of the die, and its
+# first GDS left Activ at 34.6%. Squares of 4.4 um on a 5.5 um pitch keep
+# the 1.1 um and fill about 4% more.
+if os.environ.get("LEVEL") == "pipsissewa_lf":
+    DEVICE_FILL_SIZE = 4.4
+    DEVICE_FILL_PITCH = 5.5
+
 
 def log(message):
     print(f"finish: {message}", flush=True)
