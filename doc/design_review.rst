@@ -549,3 +549,116 @@ These were found while the speed grade was planned and first signed off.
      - low
      - The workload is named test=workload,period_ns=7.5.
      - Sign-off power check (signoff-15).
+
+Findings on the large-field part
+--------------------------------
+
+The plan's section on the large-field derivative was reviewed before the
+plan's own section Large-field part was written (R13 to R16). That section
+was then reviewed again, against the requirements, the interface
+specification, the RTL and the kit's memory views, by a reviewer who had
+not written it (L1 to L4). The reviewer worked the streams through a
+simulation of the decomposer, queue and window with behavioural banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - Fields of 2,048 and 500 shots alternating: the third field is
+       written into half A for about 2,048 cycles while the window has
+       about 1,032 cycles of work, so about 1,035 cycles are lost per pair;
+       a 2,049-shot field followed by a 2,048-shot field loses about 2,030.
+     - high
+     - The ping-pong halves stay. The interface specification states the
+       rule for mixed field sizes on both parts; a circular queue was
+       weighed and not planned.
+     - Bench runs of both parts with the two streams, each measured shot
+       rate checked against the rule.
+   * - R14
+     - Only ``HALF_SHOTS`` changed: the bank is still picked by address
+       bit 9 and addressed by bits 8 to 0, so shot 1,025 overwrites shot
+       1 and a 2,048-shot field sends only its last 1,024 shots.
+     - high
+     - ``HALF_SHOTS`` comes from the level's design description, and bank
+       words, index and address bits and the bank wrapper follow from it
+       with ``$clog2``, behind an elaboration check.
+     - Bench run of the large-field part with fields of 1,024, 1,500,
+       2,048 and 2,049 shots, word by word against the model;
+       ``make rtl-equivalence`` proves the standard part's RTL equal to
+       release 3.0's, and ``make rtl-equivalence-bad`` fails on a changed
+       copy.
+   * - R15
+     - An SPI read of the ID gives 0x5053 on both parts, so software
+       cannot tell whether a 1,500-shot field is one segment or two.
+     - medium
+     - The ID follows from ``HALF_SHOTS``: 0x5053 on the standard part and
+       0x5054 on the large-field part.
+     - Each part's bench reads its ID.
+   * - R16
+     - The first outline (2330 x 2025 um) counts the ring band beside the
+       notch as rows, and the standard part's sizing rule would make a
+       658 um notch and a 3,000 um die.
+     - low
+     - A fixed outline of 2379.84 x 2060.10 um with a 1419.84 x 578.34 um
+       notch, derived in the plan.
+     - ``make check-floorplan LEVEL=pipsissewa_lf``: utilization, notch
+       height and share, the outline as planned, and every pad on its
+       segment; ``check-floorplan-outline`` fails on the other part's
+       outline.
+   * - L1
+     - The derivation from ``HALF_SHOTS`` stops at the RTL. The bench, the
+       model and the cases still assume halves of 1,024: on the
+       large-field part the ID read expects 0x5053, the rewrite case splits
+       a 2,600-shot field into the wrong segments, and the workload's
+       1,024-shot fields never touch shot_ram_1 and shot_ram_3, so power
+       and grid would be judged without the part's peak workload.
+     - high
+     - The bench takes the define too, the model and the case generator
+       take the half size, and the large-field part's cases, with a
+       workload of exactly 2,048-shot fields, sit in tests/cases/lf.
+     - ``signoff run signoff/pipsissewa_lf.toml --only design,bench``;
+       ``make cases``; the power breakdown of the large-field sign-off,
+       with all four banks accessed.
+   * - L2
+     - The plan took the read energies from the Liberty state with both
+       enables high, which the wrapper never drives (118.1 and 91.4 pJ in
+       place of 91.8 and 68.9 pJ), and the sign-off's power analysis
+       counts only about 0.7 mW of a 1024x64 bank's accesses, so without
+       an entry for that master the power would read about 9 mW low.
+     - medium
+     - Corrected energies in the plan (3.17 mW more for the queue), and a
+       ``macro_mw`` entry for the 1024x64 master derived from the
+       large-field part's own workload.
+     - ``make check-macro-power LEVEL=pipsissewa_lf`` on the large-field
+       sign-off run, and its bad copies.
+   * - L3
+     - The rule for mixed streams as first written fails on equal fields
+       of 2,049 shots (2,029 cycles lost per field, not none), on a
+       segment shorter than the window (the rest of segment k is n(k),
+       not 16), and gives the bench no bound for the pipeline.
+     - low
+     - The rule is max(0, n(k + 2) - 2 (n(k + 1) + min(n(k), 16)) + 14)
+       within 2 cycles, in the plan and the interface specification.
+     - The mixed-stream bench runs on both parts.
+   * - L4
+     - Both design descriptions already list twelve bench runs, the
+       sign-off's limit, so the new stream runs cannot be added as runs.
+     - low
+     - The streams go into existing runs of the standard part and into
+       the large-field part's own list of twelve.
+     - ``signoff run ... --only design`` on both configurations.
+
+The reviewer's recomputed figures that held: 1.486 mm2 of SRAM; the
+1024x64 read at 8.5 ns with the 0.7 ns memory lead (about 1.21 ns for the
+route against 1.11 ns in release 3.0 at 7.5 ns); the banks' input setup
+tables equal to the 512x64 bank's; the read bus of about 1.5 to 1.9 mm
+within about 4 ns of the 8.5 ns cycle; the outline (4,958 sites by 545
+rows, a notch of 16.7% of the core rectangle, 52.0% utilization at release
+3.0's cells) and the die; the west arm 142 um wider than a bank; the power
+(about 57.9 mW against 61.5 mW); and the widths and IDs.
