@@ -333,3 +333,30 @@ it. Activ and GatPoly fill are drawn into the GDS alone, and the GDS of run
 signoff-6 carries them over the notch too. The next revision must draw the
 fill again around the ADC. The pin list's check fails when any of the
 counts in the table changes.
+
+Large-field part
+----------------
+
+The large-field part, ``pipsissewa_lf`` of release 4.0, holds a field of up
+to 2,048 shots as one segment. Its pads, pins, supplies, reset, SPI and
+host rules and scan test are those of the standard part, and its module and
+cell are also named ``pipsissewa``. It differs in the following:
+
+================  =========================  ==============================
+Item              Standard part              Large-field part
+================  =========================  ==============================
+clk               7.5 ns (133.3 MHz)         8.5 ns (117.6 MHz)
+dac_clk           15 ns                      17 ns
+Shot rate         66.7 Mshots/s              58.8 Mshots/s
+ID register       0x5053                     0x5054
+Hand-off views    build/handoff,             build/pipsissewa_lf/handoff,
+                  from ``make handoff``      from ``make handoff-lf``
+================  =========================  ==============================
+
+Read the ID register to tell which part you drive, because a field of
+1,500 shots is one segment on the large-field part and two on the standard
+one. The functional SDC of each set of views states its own clk period and
+reads no environment variable, so you can time the views as delivered. The
+two parts' views name the same cell, so load only one part's views into a
+timing session. The figures at the DAC port above are the standard part's,
+and the large-field part's come from its own Liberty models.

@@ -10,12 +10,21 @@ HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_DB = $(HANDOFF_LAYOUT_DIR)/signoff.odb
 HANDOFF_SCRIPTS = flow/handoff.tcl flow/settings.tcl
 
+# Memories and clk period of the level, from its sign-off configuration
+# make handoff-lf runs this file in a second make, which keeps the
+# DESIGN_JSON and CLK_PERIOD_NS that the first one exported for the
+# standard part, so the hand-off takes neither from the environment.
+HANDOFF_CONFIG = $(SIGNOFF_CONFIG)
+HANDOFF_SETTINGS := $(shell $(PYTHON_EXE) scripts/check_handoff.py --config $(HANDOFF_CONFIG) --settings 2> /dev/null)
+HANDOFF_MEMORIES = $(patsubst memory:%,%,$(filter memory:%,$(HANDOFF_SETTINGS)))
+HANDOFF_CLK_PERIOD = $(patsubst period:%,%,$(filter period:%,$(HANDOFF_SETTINGS)))
+HANDOFF_CONFIG_FILES = $(patsubst file:%,%,$(filter file:%,$(HANDOFF_SETTINGS)))
+
 # Liberty of each corner, as the sign-off reads it
 # The sign-off takes the standard cells from the flow's platform and the pads
 # and memories from the kit. Its mended copies of the 1P memories match the
 # kit's files.
 HANDOFF_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-HANDOFF_MEMORIES = $(DESIGN_MACROS)
 handoff_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
     $(HANDOFF_KIT)/sg13g2_io/lib/sg13g2_io_$(2).lib \
     $(foreach memory,$(HANDOFF_MEMORIES),$(HANDOFF_KIT)/sg13g2_sram/lib/$(memory)_$(3).lib)
@@ -33,15 +42,17 @@ HANDOFF_LEF = $(HANDOFF_DIR)/lef/pipsissewa.lef
 HANDOFF_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/pipsissewa_$(corner).lib)
 HANDOFF_VIEWS = $(HANDOFF_GDS) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS) $(HANDOFF_SPEFS) $(HANDOFF_LEF) $(HANDOFF_MODELS)
 
-HANDOFF_ENV = LAYOUT_DIR=$(HANDOFF_LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RULES=$(HANDOFF_RULES)
-HANDOFF_CHECK = $(PYTHON_EXE) scripts/check_handoff.py --def $(HANDOFF_LAYOUT_DIR)/final.def \
-    --gds $(HANDOFF_LAYOUT_DIR)/final.gds --constraints constraints
+HANDOFF_ENV = LAYOUT_DIR=$(HANDOFF_LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RULES=$(HANDOFF_RULES) \
+    CLK_PERIOD_NS=$(HANDOFF_CLK_PERIOD)
+HANDOFF_CHECK = $(PYTHON_EXE) scripts/check_handoff.py --config $(HANDOFF_CONFIG) \
+    --def $(HANDOFF_LAYOUT_DIR)/final.def --gds $(HANDOFF_LAYOUT_DIR)/final.gds --constraints constraints
 
 # Run one view's session, show its progress and check what it wrote
 # A session or check that fails removes the files, so that none is left
 # half written or unchecked. With a fourth argument the session reads the
 # files instead of writing them.
 define run_handoff
+	@test -n "$(HANDOFF_CLK_PERIOD)" || $(PYTHON_EXE) scripts/check_handoff.py --config $(HANDOFF_CONFIG) --settings
 	@mkdir -p $(HANDOFF_LOG_DIR) $(sort $(dir $(3)))
 	$(if $(4),,@rm -f $(3))
 	@{ $(HANDOFF_ENV) $(2) $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/handoff.tcl 2>&1; \
@@ -92,7 +103,8 @@ $(HANDOFF_LEF): $(HANDOFF_LOG_DIR)/lef.sha
 
 # Constraints of each mode, committed and as read with the built tree
 define handoff_mode
-HANDOFF_SDC_INPUTS_$(1) = $(HANDOFF_SCRIPTS) $(HANDOFF_DB) constraints/$(1).sdc $(HANDOFF_LIBS_slow_1p08V_125C)
+HANDOFF_SDC_INPUTS_$(1) = $(HANDOFF_SCRIPTS) $(HANDOFF_DB) constraints/$(1).sdc $(HANDOFF_CONFIG_FILES) \
+    $(HANDOFF_LIBS_slow_1p08V_125C)
 
 $(HANDOFF_LOG_DIR)/sdc_$(1).sha: $$(HANDOFF_SDC_INPUTS_$(1)) FORCE
 	$$(call update_stamp,$$(HANDOFF_SDC_INPUTS_$(1)))
@@ -113,7 +125,7 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(mode))))
 define handoff_corner
 HANDOFF_SPEF_INPUTS_$(1) = $(HANDOFF_SCRIPTS) $(HANDOFF_DB) $(HANDOFF_RULES)
 HANDOFF_MODEL_INPUTS_$(1) = $(HANDOFF_SCRIPTS) $(HANDOFF_DB) $(HANDOFF_DIR)/spef/pipsissewa_$(1).spef \
-    $(HANDOFF_LEF) constraints/func.sdc $(HANDOFF_LIBS_$(1))
+    $(HANDOFF_LEF) constraints/func.sdc $(HANDOFF_CONFIG_FILES) $(HANDOFF_LIBS_$(1))
 
 $(HANDOFF_LOG_DIR)/spef_$(1).sha: $$(HANDOFF_SPEF_INPUTS_$(1)) FORCE
 	$$(call update_stamp,$$(HANDOFF_SPEF_INPUTS_$(1)))
@@ -137,4 +149,4 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
 .PHONY: check-handoff-bad
 check-handoff-bad:
 	@$(PYTHON_EXE) tests/cases/spoil_handoff.py --handoff $(HANDOFF_DIR) --out $(HANDOFF_LOG_DIR)/bad \
-	    --layout $(HANDOFF_LAYOUT_DIR)
+	    --layout $(HANDOFF_LAYOUT_DIR) --config $(HANDOFF_CONFIG)

@@ -23,6 +23,36 @@ if {$view ne "readback"} {
     set block [ord::get_db_block]
 }
 
+# Signal pins of a master, supplies left out
+proc signal_pins {master} {
+    set count 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Stop where a cell with signal pins has no Liberty
+# A memory without its Liberty is left untimed, and every view would still
+# be written without an error. The bond pads are cover cells, which hold no
+# devices and have no Liberty.
+if {$view in {sdc liberty}} {
+    set untimed {}
+    foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
+        if {[string match COVER* [$master getType]]} {
+            continue
+        }
+        if {[signal_pins $master] > 0 && [get_lib_cells -quiet */[$master getName]] eq {}} {
+            lappend untimed [$master getName]
+        }
+    }
+    if {$untimed ne {}} {
+        error "no Liberty cell for [join $untimed {, }]"
+    }
+}
+
 # Load the constraints as the sign-off does, with the clock tree built
 proc read_constraints {sdc} {
     set ::clock_tree_built 1
@@ -173,13 +203,7 @@ switch $view {
         # holds no devices, and keeps decap, supply pads and pad fillers.
         set signal_less {}
         foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
-            set signal_pins 0
-            foreach mterm [$master getMTerms] {
-                if {[$mterm getSigType] ni {POWER GROUND}} {
-                    incr signal_pins
-                }
-            }
-            if {$signal_pins == 0} {
+            if {[signal_pins $master] == 0} {
                 lappend signal_less [$master getName]
             }
         }
@@ -200,9 +224,24 @@ switch $view {
     }
 
     sdc {
-        # Copy the mode's constraints
+        # Copy the mode's constraints with clk's period written in
+        # func.sdc takes the period from CLK_PERIOD_NS, which the timer of
+        # whoever reads the view would not set, and without it falls back
+        # on the standard part's 7.5 ns. The copy states the level's period.
         set mode $::env(HANDOFF_MODE)
-        exec cp $::env(HANDOFF_SDC) $handoff_dir/sdc/$mode.sdc
+        set channel [open $::env(HANDOFF_SDC)]
+        set constraints [read $channel]
+        close $channel
+        set period_block {set clk_period \S+\nif \{\[info exists ::env\(CLK_PERIOD_NS\)\]\} \{\n\s*set clk_period \$::env\(CLK_PERIOD_NS\)\n\}\n}
+        if {[regsub -line $period_block $constraints "set clk_period $::env(CLK_PERIOD_NS)\n" constraints]} {
+            puts "handoff: $label: clk period $::env(CLK_PERIOD_NS) ns written into sdc/$mode.sdc"
+        }
+        if {[string first "::env(" $constraints] >= 0} {
+            error "$::env(HANDOFF_SDC) reads the environment beyond clk's period"
+        }
+        set channel [open $handoff_dir/sdc/$mode.sdc w]
+        puts -nonewline $channel $constraints
+        close $channel
         puts "handoff: $label: copied $::env(HANDOFF_SDC) to sdc/$mode.sdc"
 
         # Write them as the timer holds them

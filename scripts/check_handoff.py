@@ -2,10 +2,12 @@
 # Hand-off views
 
 import argparse
+import fnmatch
 import hashlib
 import os
 import re
 import sys
+import tomllib
 
 # Ports that the func model times through no arc
 # scan_in and scan_out are false paths in func, and test_mode and scan_en
@@ -21,6 +23,10 @@ DAC_CLOCK_PORT = "clk"
 SUPPLY_USES = ("POWER", "GROUND")
 ROLES = ("slow", "typ", "fast")
 
+# The committed func.sdc takes clk's period from the environment
+PERIOD_BLOCK = re.compile(r"^set clk_period \S+\nif \{\[info exists ::env\(CLK_PERIOD_NS\)\]\} \{\n"
+                          r"\s*set clk_period \$::env\(CLK_PERIOD_NS\)\n\}\n", re.M)
+
 
 class CheckError(Exception):
     pass
@@ -28,11 +34,87 @@ class CheckError(Exception):
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description="Check the hand-off views of the chip")
-    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF the views come from")
-    parser.add_argument("--gds", required=True, help="chip GDS the hand-off copies")
-    parser.add_argument("--constraints", required=True, help="folder of the committed SDC files")
-    parser.add_argument("views", nargs="+", help="view files")
-    return parser.parse_args()
+    parser.add_argument("--config", required=True, help="the level's sign-off configuration")
+    parser.add_argument("--settings", action="store_true",
+                        help="print the level's memories, clk period and configuration files for make, and stop")
+    parser.add_argument("--def", dest="def_file", help="routed DEF the views come from")
+    parser.add_argument("--gds", help="chip GDS the hand-off copies")
+    parser.add_argument("--constraints", help="folder of the committed SDC files")
+    parser.add_argument("views", nargs="*", help="view files")
+    arguments = parser.parse_args()
+    if not arguments.settings and not (arguments.def_file and arguments.gds and arguments.constraints
+                                       and arguments.views):
+        parser.error("--def, --gds, --constraints and at least one view are needed")
+    return arguments
+
+
+def read_config(path):
+    """The configuration with its included file's tables and arrays of tables merged in."""
+    def load(name):
+        if not os.path.isfile(name):
+            raise CheckError(f"missing {name}")
+        try:
+            with open(name, "rb") as stream:
+                return tomllib.load(stream)
+        except tomllib.TOMLDecodeError as error:
+            raise CheckError(f"{name} is not TOML ({error})")
+
+    config = load(path)
+    files = [path]
+    if "include" in config:
+        files.append(config["include"])
+        merged = load(config["include"])
+        for key, value in config.items():
+            if isinstance(value, dict) and isinstance(merged.get(key), dict):
+                for inner, entry in value.items():
+                    if isinstance(entry, list) and isinstance(merged[key].get(inner), list):
+                        merged[key][inner] = merged[key][inner] + entry
+                    else:
+                        merged[key][inner] = entry
+            elif isinstance(value, list) and isinstance(merged.get(key), list):
+                merged[key] = merged[key] + value
+            else:
+                merged[key] = value
+        config = merged
+    return config, files
+
+
+def clock_period(config, clock, mode):
+    """Period of a clock in a mode, from the first entry of the configuration that names both."""
+    for entry in config.get("timing", {}).get("clock", []):
+        if "period_ns" not in entry or mode not in entry.get("modes", [mode]):
+            continue
+        if any(fnmatch.fnmatchcase(clock, pattern) for pattern in entry.get("name", [])):
+            return float(entry["period_ns"])
+    return None
+
+
+def level_settings(path):
+    """Memories, clk period in func and files of the level's configuration."""
+    config, files = read_config(path)
+    memories = [entry["name"] for entry in config.get("macro", []) if "name" in entry]
+    period = clock_period(config, "clk", "func")
+    if not memories or period is None:
+        raise CheckError(f"{path} gives no memories or no period of clk in func")
+    for mode in config.get("mode", []):
+        given = mode.get("vars", {}).get("CLK_PERIOD_NS")
+        if given is not None and float(given) != period:
+            raise CheckError(f"{path} sets CLK_PERIOD_NS = {given} in {mode.get('name')}, "
+                             f"but clk's period in func is {period:g} ns")
+    return {"memories": memories, "clk_period": period, "files": files, "config": config}
+
+
+def print_settings(path):
+    """The settings for make, each word tagged with its kind."""
+    try:
+        settings = level_settings(path)
+    except CheckError as error:
+        print(f"check_handoff: FAIL, cannot read the level's settings: {error}", file=sys.stderr)
+        return 1
+    words = ([f"memory:{name}" for name in settings["memories"]] + [f"period:{settings['clk_period']:g}"]
+             + [f"file:{name}" for name in settings["files"]])
+    print(" ".join(words))
+    return 0
 
 
 def read_text(path):
@@ -158,17 +240,66 @@ def check_netlist(path, pins):
     return f"{len(ports)} ports, {len(instances)} instances", problems
 
 
-def check_sdc(path, constraints):
+def stated_period(text):
+    """The committed func.sdc's clk period, as written into the view."""
+    values = re.findall(r"^set clk_period (\S+)$", text, re.M)
+    return float(values[0]) if len(values) == 1 else None
+
+
+def effective_periods(text):
+    """Periods of the clocks that the timer wrote, generated ones from their source's edges."""
+    periods = {}
+    for name, period in re.findall(r"^create_clock -name (\S+) -period (\S+) ", text, re.M):
+        periods[name] = float(period)
+    for name, source, first, last in re.findall(r"^create_generated_clock -name (\S+) -source \[get_ports "
+                                                r"\{(\S+)\}\] -edges \{(\d+) \d+ (\d+)\}", text, re.M):
+        if source in periods:
+            periods[name] = periods[source] * (int(last) - int(first)) / 2
+    return periods
+
+
+def check_sdc(path, constraints, config, period):
     text = read_text(path)
     name = os.path.basename(path)
+    problems = []
+    if "::env(" in text:
+        problems.append("reads the environment, which an integrator's timer does not set")
     if name.endswith("_effective.sdc"):
+        mode = name[:-len("_effective.sdc")]
         clocks = re.findall(r"^create(?:_generated)?_clock -name (\S+)", text, re.M)
-        problems = [] if "clk" in clocks else ["no create_clock for clk"]
+        if "clk" not in clocks:
+            problems.append("no create_clock for clk")
         if "set_propagated_clock" not in text:
             problems.append("no propagated clock")
-        return f"clocks {' '.join(clocks)}, {text.count(chr(10))} lines", problems
+        periods = effective_periods(text)
+        checked = []
+        for clock in clocks:
+            wanted = clock_period(config, clock, mode)
+            if wanted is None:
+                continue
+            checked.append(f"{clock} {periods.get(clock, 0):g}")
+            if clock not in periods:
+                problems.append(f"{clock} has no period that this check can read")
+            elif abs(periods[clock] - wanted) > 1e-6:
+                problems.append(f"{clock} at {periods[clock]:g} ns, the configuration gives {wanted:g} ns in {mode}")
+        if clock_period(config, "clk", mode) is None:
+            problems.append(f"the configuration gives no period of clk in {mode}")
+        return f"clocks {' '.join(clocks)}, periods {', '.join(checked)} ns, {text.count(chr(10))} lines", problems
+
+    # The copy equals the committed file, with clk's period written in where that reads it
     committed = read_text(os.path.join(constraints, name))
-    return f"{text.count(chr(10))} lines", [] if text == committed else [f"differs from {constraints}/{name}"]
+    summary = f"{text.count(chr(10))} lines"
+    if PERIOD_BLOCK.search(committed):
+        wanted = PERIOD_BLOCK.sub(f"set clk_period {period:g}\n", committed, count=1)
+        stated = stated_period(text)
+        summary += f", clk at {stated:g} ns" if stated is not None else ", no single clk period"
+        if stated is None or abs(stated - period) > 1e-6:
+            problems.append(f"clk's period is not stated as the configuration's {period:g} ns")
+        if text != wanted:
+            problems.append(f"differs from {constraints}/{name} beyond clk's period")
+    elif text != committed:
+        problems.append(f"differs from {constraints}/{name}")
+    return summary, problems
 
 
 def check_spef(path, pins):
@@ -388,8 +519,12 @@ def check_corners(kind, figures, unit):
 
 def main():
     arguments = parse_arguments()
+    if arguments.settings:
+        return print_settings(arguments.config)
     failures = []
     try:
+        settings = level_settings(arguments.config)
+        print(f"check_handoff: {arguments.config}: clk at {settings['clk_period']:g} ns in func")
         die, pins = read_def(arguments.def_file)
         print(f"check_handoff: {arguments.def_file}: {len(pins)} pins, {len(signal_pins(pins))} signals, "
               f"die {die[0]:g} x {die[1]:g} um")
@@ -403,7 +538,8 @@ def main():
             elif path.endswith(".v"):
                 summary, problems = check_netlist(path, pins)
             elif path.endswith(".sdc"):
-                summary, problems = check_sdc(path, arguments.constraints)
+                summary, problems = check_sdc(path, arguments.constraints, settings["config"],
+                                              settings["clk_period"])
             elif path.endswith(".spef"):
                 summary, problems, (count, total) = check_spef(path, pins)
                 capacitance[role_of(path)], nets[role_of(path)] = total, count

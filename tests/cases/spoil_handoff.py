@@ -13,6 +13,7 @@ def parse_arguments():
     parser.add_argument("--handoff", default="build/handoff", help="folder of good views")
     parser.add_argument("--out", default="build/handoff_logs/bad", help="folder for the bad copies")
     parser.add_argument("--layout", default="build/layout", help="folder of final.def and final.gds")
+    parser.add_argument("--config", default="signoff/pipsissewa.toml", help="the level's sign-off configuration")
     return parser.parse_args()
 
 
@@ -68,6 +69,12 @@ def without_group(text, head):
     return text[:start] + text[end:]
 
 
+def other_clk_period(text):
+    """The effective SDC with clk a nanosecond slower than written."""
+    return re.sub(r"^(create_clock -name clk -period )(\S+)",
+                  lambda match: f"{match.group(1)}{float(match.group(2)) + 1.0:f}", text, count=1, flags=re.M)
+
+
 def main():
     arguments = parse_arguments()
     slow, typ, fast = (f"lib/pipsissewa_{corner}.lib" for corner in ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"))
@@ -75,6 +82,9 @@ def main():
     def read(name):
         with open(os.path.join(arguments.handoff, name), errors="replace") as stream:
             return stream.read()
+
+    with open("constraints/func.sdc") as stream:
+        committed_func = stream.read()
 
     # Each case: the fault and the files it writes, by name in the hand-off
     cases = {
@@ -94,6 +104,8 @@ def main():
                                                                          read("spef/pipsissewa_typ_1p20V_25C.spef"), count=1)},
         "lost_netlist_port": {"netlist/pipsissewa.v": read("netlist/pipsissewa.v").replace(" output scan_out;\n", "", 1)},
         "empty_gds": {"gds/pipsissewa.gds": ""},
+        "func_sdc_reading_environment": {"sdc/func.sdc": committed_func},
+        "clk_at_other_period": {"sdc/func_effective.sdc": other_clk_period(read("sdc/func_effective.sdc"))},
     }
 
     passed = []
@@ -106,7 +118,7 @@ def main():
                 stream.write(text)
             paths.append(path)
         print(f"spoil_handoff: {case}: {' '.join(paths)}")
-        result = subprocess.run([sys.executable, "scripts/check_handoff.py",
+        result = subprocess.run([sys.executable, "scripts/check_handoff.py", "--config", arguments.config,
                                  "--def", os.path.join(arguments.layout, "final.def"),
                                  "--gds", os.path.join(arguments.layout, "final.gds"),
                                  "--constraints", "constraints", *paths], capture_output=True, text=True)
