@@ -47,9 +47,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 EQCHECK_DIR ?= $(shell realpath -m $(LEVEL_BUILD))/eqcheck
 
 # Fill in the kit's folder and the level's memories
-EQCHECK_MACRO_LINES = $(subst $(eval) ,\n,$(foreach macro,$(DESIGN_MACROS),\
-    "  - '$(LIB_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib'"))
-EQCHECK_JOB_EDITS = -e 's|@LIB_REF@|$(LIB_REF)|g' -e "s|^  - '@MACRO_LIBS@'$$|$(EQCHECK_MACRO_LINES)|"
+EQCHECK_JOB = sed -e 's|@LIB_REF@|$(LIB_REF)|g' tools/eqcheck.yaml | while IFS= read -r line; do \
+    if [ "$$line" = "  - '@MACRO_LIBS@'" ]; then \
+        for library in $(MACRO_SLOW_LIBS); do echo "  - '$$library'"; done; \
+    else printf '%s\n' "$$line"; fi; done
 
 # Take scan_out off both sides, where the scan chain will end
 # Awk turns the port into a wire in the netlist and in each synthesis stage.
@@ -71,7 +72,7 @@ $(EQCHECK_DIR)/equivalent: $(SYNTH_NETLIST) tools/eqcheck.yaml
 	        *) cp $$stage $(EQCHECK_DIR)/in/stages/ ;; \
 	    esac; \
 	done
-	@sed $(EQCHECK_JOB_EDITS) tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
+	@$(EQCHECK_JOB) > $(EQCHECK_DIR)/job.yaml
 	@echo "eqcheck: proving $(SYNTH_NETLIST) in $(EQCHECK_DIR)"
 	@cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep 'Verdict' run.log; exit $$status
@@ -94,7 +95,7 @@ $(EQCHECK_PLACED_DIR)/equivalent: $(PLACED_NETLIST) $(EQCHECK_DIR)/equivalent to
 	@cp $(EQCHECK_DIR)/in/reference.v $(EQCHECK_DIR)/in/reference.v.boxes $(EQCHECK_PLACED_DIR)/in/
 	@python3 scripts/prepare_equivalence.py $(PLACED_NETLIST) $(EQCHECK_PLACED_DIR)/prepared.v
 	@awk '$(EQCHECK_STRIP)' $(EQCHECK_PLACED_DIR)/prepared.v > $(EQCHECK_PLACED_DIR)/in/pipsissewa.v
-	@sed $(EQCHECK_JOB_EDITS) -e '/^hints:/d' tools/eqcheck.yaml > $(EQCHECK_PLACED_DIR)/job.yaml
+	@$(EQCHECK_JOB) | sed '/^hints:/d' > $(EQCHECK_PLACED_DIR)/job.yaml
 	@echo "eqcheck: proving $(PLACED_NETLIST) in $(EQCHECK_PLACED_DIR)"
 	@cd $(EQCHECK_PLACED_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep 'Verdict' run.log | cut -c1-200; exit $$status
