@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Tapeout checklist of release 3.0, a new mask set laid out afresh
+# Tapeout checklist of a part, a new mask set laid out afresh
 
 import argparse
 import difflib
@@ -14,6 +14,10 @@ import textwrap
 import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+LEVEL = "pipsissewa"
+PART = "the chip pipsissewa"
+SUBJECT = "The chip"
+TITLE = "Tapeout checklist"
 SHEET = "doc/tapeout_checklist.rst"
 PIN_LIST = "doc/pin_list.rst"
 LAYOUT_DIR = "build/layout"
@@ -42,6 +46,7 @@ OLD_RELEASE = "2.0"
 OLD_COMMIT = "6fb8523"
 OLD_RUN = "signoff-12"
 OLD_POWER_MW = 56.28
+OLD_POWER_PERIOD_NS = 8.5
 
 # Targets and exit criteria of the specification
 CLOCK_PERIOD_NS = 7.5
@@ -73,11 +78,13 @@ SIZE_PARAMETER = ("rtl/pattern_pkg.sv", "WINDOW_ENTRIES", 16)
 SHOT_RATE_MSPS = 66.6
 LATENCY_CYCLES = 50
 POWER_LIMIT_MW = 69.7
+POWER_KEPT_PER_SHOT = True
 PEAK_WORKLOAD = "test=workload,period_ns=7.5"
 # The sign-off names each bench run by all its plusargs, the period included
 RUN_SUFFIX = ",period_ns=7.5"
 ANTENNA_SHARE_PCT = 90.0
 DIE_UM = (3180.0, 2920.0)
+DIE_AREA_UM2 = None
 PADS = 90
 COVERAGE_PCT = 90.0
 MUTANTS_CAUGHT = {"all": (26, 30), "control": (14, 20)}
@@ -94,6 +101,51 @@ GRADE_POWER_LIMIT_MW = 61.5
 
 # Read-back tolerance of the hand-off timing models
 HANDOFF_TOLERANCE_NS = 0.005
+
+# Released pin list that a part's own check compares its list with
+RELEASE_PIN_LIST = None
+
+# The large-field part, level pipsissewa_lf
+# It runs clk at 8.5 ns itself, so the 117.6 MHz grade's rows are left out,
+# and release 3.0, whose pins it keeps, stands where release 2.0 stands for
+# the standard part. The own check pin_list_release holds its pins to
+# release 3.0's list, and the release-2.0 rebuild has no counterpart.
+LARGE_FIELD = {
+    "LEVEL": "pipsissewa_lf",
+    "PART": "the large-field part of the chip pipsissewa, level pipsissewa_lf,",
+    "SUBJECT": "The large-field part",
+    "TITLE": "Tapeout checklist of the large-field part",
+    "SHEET": "doc/tapeout_checklist_lf.rst",
+    "PIN_LIST": "doc/pin_list_lf.rst",
+    "LAYOUT_DIR": "build/pipsissewa_lf/layout",
+    "SIGNOFF_DIR": "build/signoff/pipsissewa_lf",
+    "SIGNOFF_CONFIG": "signoff/pipsissewa_lf.toml",
+    "MASK_CHECK_DIR": "build/pipsissewa_lf/mask_checks",
+    "GRID_DIR": "build/pipsissewa_lf/grid",
+    "GRID_SIGNOFF_DIR": "build/pipsissewa_lf/signoff/grid",
+    "MACRO_POWER_LOG": "build/pipsissewa_lf/macro_power/check.log",
+    "DROPPED_TIMING_LOG": "build/pipsissewa_lf/dropped_timing/sim.log",
+    "GRADE_TIMING_LOG": None,
+    "GRADE_POWER_LOG": None,
+    "BENCH_117_LOG": None,
+    "CLOCK_TREE_REPORT": "build/pipsissewa_lf/clock_tree/report.txt",
+    "HANDOFF_LOG_DIR": "build/pipsissewa_lf/handoff_logs",
+    "RELEASE_CHECK_LOG": None,
+    "TEST_MODE_MUTANT_LOG": "build/pipsissewa_lf/test_mode_proof/check.log",
+    "OLD_RELEASE": "3.0",
+    "OLD_COMMIT": "f5dc81c",
+    "OLD_RUN": "signoff-15",
+    "OLD_POWER_MW": 54.76,
+    "CLOCK_PERIOD_NS": 8.5,
+    "DAC_PERIOD_NS": 17.0,
+    "SHOT_RATE_MSPS": 58.8,
+    "POWER_LIMIT_MW": 61.5,
+    "POWER_KEPT_PER_SHOT": False,
+    "DIE_AREA_UM2": 9290000,
+    "PEAK_WORKLOAD": "test=workload,period_ns=8.5",
+    "RUN_SUFFIX": ",period_ns=8.5",
+    "RELEASE_PIN_LIST": "doc/pin_list.rst",
+}
 
 # Kit cells and instance names of the scan and gating check
 FLOP_CELL = re.compile(r"^sg13g2_s?df")
@@ -313,6 +365,34 @@ NOT_RUN = "not run"
 
 def add(item, required, measured, met, run=None):
     rows.append((item, required, measured, met, run))
+
+
+# Rows judged from the same reports and logs
+# Where one of them is missing or cannot be read, each row not yet added goes
+# on the sheet as not run or not judged, and the other rows are still judged.
+class Section:
+
+    def __init__(self, *items):
+        self.required = dict(items)
+
+    def add(self, item, measured, met, run=None):
+        add(item, self.required[item], measured, met, run)
+
+    def __enter__(self):
+        return self
+
+    def __exit__(self, kind, error, trace):
+        if kind is None or not issubclass(kind, Missing):
+            return False
+        added = {row[0] for row in rows}
+        for item, required in self.required.items():
+            if item in added:
+                continue
+            if isinstance(error, Absent):
+                add(item, required, f"not run: {error}", NOT_RUN)
+            else:
+                add(item, required, f"not judged: {error}", False)
+        return True
 
 
 def file_digest(path):
@@ -761,7 +841,18 @@ def test_mode_mutant(context):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the tapeout checklist from a sign-off run and the own checks.")
+    levels = argparse.ArgumentParser(add_help=False)
+    levels.add_argument("--level", choices=(LEVEL, LARGE_FIELD["LEVEL"]), default=LEVEL,
+                        help="part of the chip; every default below is that part's")
+    if levels.parse_known_args()[0].level == LARGE_FIELD["LEVEL"]:
+        globals().update(LARGE_FIELD)
+
+    parser = argparse.ArgumentParser(
+        parents=[levels], formatter_class=argparse.RawDescriptionHelpFormatter,
+        description="Write the tapeout checklist from a sign-off run and the own checks.\n\n"
+                    "The large-field part's sheet, doc/tapeout_checklist_lf.rst, is written from its final run in\n"
+                    "build/signoff/pipsissewa_lf, once make signoff-lf and make handoff-lf have run, with\n"
+                    "  scripts/tapeout_checklist.py --level pipsissewa_lf --run RUN --commit COMMIT --release 4.0")
     parser.add_argument("--run", required=True, help="run name, as in the table of runs")
     parser.add_argument("--commit", required=True, help="commit the run was made from")
     parser.add_argument("--release", required=True, help="release the run signs off, such as 2.0")
@@ -776,13 +867,17 @@ def main():
     parser.add_argument("--grid-signoff-dir", default=GRID_SIGNOFF_DIR, help="the sign-off's IR drop run of grid-basis")
     parser.add_argument("--macro-power-log", default=MACRO_POWER_LOG, help="log of check-macro-power")
     parser.add_argument("--dropped-timing-log", default=DROPPED_TIMING_LOG, help="log of dropped-timing")
-    parser.add_argument("--grade-timing-log", default=GRADE_TIMING_LOG, help="log of grade-timing")
-    parser.add_argument("--grade-power-log", default=GRADE_POWER_LOG, help="log of grade-power")
-    parser.add_argument("--bench-117-log", default=BENCH_117_LOG, help="log of bench-117")
+    if GRADE_TIMING_LOG:
+        parser.add_argument("--grade-timing-log", default=GRADE_TIMING_LOG, help="log of grade-timing")
+    if GRADE_POWER_LOG:
+        parser.add_argument("--grade-power-log", default=GRADE_POWER_LOG, help="log of grade-power")
+    if BENCH_117_LOG:
+        parser.add_argument("--bench-117-log", default=BENCH_117_LOG, help="log of bench-117")
     parser.add_argument("--clock-tree-report", default=CLOCK_TREE_REPORT, help="report.txt of clock-tree-report")
     parser.add_argument("--handoff-log-dir", default=HANDOFF_LOG_DIR, help="logs of handoff")
-    parser.add_argument("--release-check-log", default=RELEASE_CHECK_LOG,
-                        help=f"log of check-release-{OLD_RELEASE}")
+    if RELEASE_CHECK_LOG:
+        parser.add_argument("--release-check-log", default=RELEASE_CHECK_LOG,
+                            help=f"log of check-release-{OLD_RELEASE}")
     parser.add_argument("--test-mode-mutant-log", default=TEST_MODE_MUTANT_LOG,
                         help="log of make test-mode-proof, for test_mode stuck at 1 in the output registers' clock select")
     parser.add_argument("--pin-list", default=PIN_LIST, help="pin list delivered with the GDS")
@@ -792,10 +887,13 @@ def main():
     checks_dir = arguments.checks_dir or os.path.join(arguments.layout_dir, "own_checks")
 
     try:
-        write_sheet(arguments, checks_dir)
+        ready = write_sheet(arguments, checks_dir)
     except Missing as error:
         progress(str(error))
         progress("FAIL")
+        return 1
+    if not ready:
+        progress("FAIL, the sheet does not show the part ready for tapeout")
         return 1
     return 0
 
@@ -871,424 +969,488 @@ def write_sheet(arguments, checks_dir):
 
     # Sign-off verdict on the merged chip GDS
     progress("sign-off verdict and GDS")
-    statuses = {name: report.status(name) for name in report.data["checks"]}
-    passed = sum(1 for status in statuses.values() if status == "pass")
-    failed = sorted(name for name, status in statuses.items() if status not in ("pass", "n/a"))
-    verdict = report.data["verdict"]
-    eco, finish, export = layout["logs"]
-    merged = [match.group(1) for match in finish.matches("finish: merged", r"finish: merged (\S+)\.gds")]
-    filled = {match.group(1) for line in finish.lines for match in re.finditer(r"(\w+): \d+ fill squares", line)}
-    parts = []
-    lacking = []
-    pads = [name for name in merged if "_io" in name]
-    memories = [name for name in merged if name.startswith("RM_")]
-    (parts if pads else lacking).append("pads")
-    (parts if memories else lacking).append(f"{len(memories)} SRAM types" if memories else "SRAMs")
-    seal = any("seal ring added" in line for line in finish.lines)
-    (parts if seal else lacking).append("seal ring")
-    unfilled = [layer for layer in FILL_LAYERS if layer not in filled]
-    (lacking if unfilled else parts).append(f"fill on {len(FILL_LAYERS) - len(unfilled)} layers")
-    measured = f"SIGNOFF {verdict}, {passed} checks pass"
-    if failed:
-        measured += f" and {', '.join(failed)} {'fails' if len(failed) == 1 else 'fail'}"
-    measured += f"; {gds} with {', '.join(parts)} merged"
-    if lacking:
-        measured += f", without {', '.join(lacking)}"
-    add("Sign-off", "SIGNOFF PASS on the chip GDS with pads, seal ring, SRAMs and fill merged", measured,
-        verdict == "PASS" and not failed and not lacking)
+    with Section(("Sign-off", "SIGNOFF PASS on the chip GDS with pads, seal ring, SRAMs and fill merged")) as block:
+        statuses = {name: report.status(name) for name in report.data["checks"]}
+        passed = sum(1 for status in statuses.values() if status == "pass")
+        failed = sorted(name for name, status in statuses.items() if status not in ("pass", "n/a"))
+        verdict = report.data["verdict"]
+        eco, finish, export = layout["logs"]
+        merged = [match.group(1) for match in finish.matches("finish: merged", r"finish: merged (\S+)\.gds")]
+        filled = {match.group(1) for line in finish.lines for match in re.finditer(r"(\w+): \d+ fill squares", line)}
+        parts = []
+        lacking = []
+        pads = [name for name in merged if "_io" in name]
+        memories = [name for name in merged if name.startswith("RM_")]
+        (parts if pads else lacking).append("pads")
+        (parts if memories else lacking).append(f"{len(memories)} SRAM types" if memories else "SRAMs")
+        seal = any("seal ring added" in line for line in finish.lines)
+        (parts if seal else lacking).append("seal ring")
+        unfilled = [layer for layer in FILL_LAYERS if layer not in filled]
+        (lacking if unfilled else parts).append(f"fill on {len(FILL_LAYERS) - len(unfilled)} layers")
+        measured = f"SIGNOFF {verdict}, {passed} checks pass"
+        if failed:
+            measured += f" and {', '.join(failed)} {'fails' if len(failed) == 1 else 'fail'}"
+        measured += f"; {gds} with {', '.join(parts)} merged"
+        if lacking:
+            measured += f", without {', '.join(lacking)}"
+        block.add("Sign-off", measured, verdict == "PASS" and not failed and not lacking)
 
     # A new mask set, laid out afresh
-    frozen_status = report.status("frozen")
-    frozen_notes = report.notes("frozen")
-    config_frozen = "frozen" in config
-    measured = (f"{layout['def']} and {layout['netlist']} from the ECO stage, {layout['fill']} and {gds} from"
-                f" finish, {odb} from export, each made from the one before and read by the run; the run's frozen"
-                f" check {frozen_status}" + (f" ({frozen_notes[0]})" if frozen_notes else ""))
-    if config_frozen:
-        measured += f"; but {SIGNOFF_CONFIG} at commit {short} has a [frozen] table"
-    add("New mask set", "laid out afresh by the flow, through the ECO stage, finish and export; nothing frozen to"
-        " an earlier release", measured, frozen_status == "n/a" and not config_frozen)
-    judged_row(f"Release {OLD_RELEASE} rebuilt", f"release {OLD_RELEASE}'s final DEF rebuilt from commit {OLD_COMMIT}"
-               f" equal to the one that run {OLD_RUN} signed off", f"check-release-{OLD_RELEASE}",
-               lambda: release_rebuild(context), OLD_RUN)
+    with Section(("New mask set", "laid out afresh by the flow, through the ECO stage, finish and export; nothing"
+                  " frozen to an earlier release")) as block:
+        frozen_status = report.status("frozen")
+        frozen_notes = report.notes("frozen")
+        config_frozen = "frozen" in config
+        measured = (f"{layout['def']} and {layout['netlist']} from the ECO stage, {layout['fill']} and {gds} from"
+                    f" finish, {odb} from export, each made from the one before and read by the run; the run's frozen"
+                    f" check {frozen_status}" + (f" ({frozen_notes[0]})" if frozen_notes else ""))
+        if config_frozen:
+            measured += f"; but {SIGNOFF_CONFIG} at commit {short} has a [frozen] table"
+        block.add("New mask set", measured, frozen_status == "n/a" and not config_frozen)
+    if RELEASE_CHECK_LOG:
+        judged_row(f"Release {OLD_RELEASE} rebuilt", f"release {OLD_RELEASE}'s final DEF rebuilt from commit"
+                   f" {OLD_COMMIT} equal to the one that run {OLD_RUN} signed off", f"check-release-{OLD_RELEASE}",
+                   lambda: release_rebuild(context), OLD_RUN)
 
     # Power at the peak workload
     progress("power")
-    power_status = power_report.status("power")
-    if power_status == "pass":
-        power = power_report.figure("power", "power_mw")
-        total = power_report.item_match("power", "total",
-                                        r"^([\d.]+) mW on the run (\S+?), mode ([^,\s]+), corner (\S+)$")
-        workload, power_mode, power_corner = total.group(2), total.group(3), total.group(4)
-        window = power_report.note_match("power", "activity is counted from",
-                                         r"from (\d+(?:\.\d+)?) to (\d+(?:\.\d+)?) ns")
-        start_ns, end_ns = float(window.group(1)), float(window.group(2))
-        bench_from = report.figure("bench", "bench_power_from_ns")
-        bench_to = report.figure("bench", "bench_power_to_ns")
-        same_window = abs(start_ns - bench_from) < 1.0 and abs(end_ns - bench_to) < 1.0
-        measured = (f"{power:.2f} mW on bench run {workload} from {start_ns / 1000:.1f} to {end_ns / 1000:.1f} us"
-                    f" ({power_mode}, {power_corner}), {100 * (power / OLD_POWER_MW - 1):+.1f}% on the"
-                    f" {OLD_POWER_MW:.2f} mW that release {OLD_RELEASE} drew at {GRADE_PERIOD_NS:g} ns (run {OLD_RUN})")
-        if not same_window:
-            measured += f", but the bench's window is {bench_from / 1000:.1f} to {bench_to / 1000:.1f} us"
-        power_met = power <= POWER_LIMIT_MW and workload == PEAK_WORKLOAD and same_window
-    else:
-        texts = "; ".join(entry.get("text", "") for entry in power_report.items("power")
-                          if entry.get("status") != "pass") or "no item says why"
-        measured = (f"power check {power_status}: {texts}; release {OLD_RELEASE} drew {OLD_POWER_MW:.2f} mW"
-                    f" at {GRADE_PERIOD_NS:g} ns (run {OLD_RUN})")
-        power_met = False
-    add("Power", f"at most {POWER_LIMIT_MW:g} mW on the peak workload at {CLOCK_PERIOD_NS:g} ns, release"
-        f" {OLD_RELEASE}'s {GRADE_POWER_LIMIT_MW:g} mW kept per shot", measured + power_source, power_met, power_run)
-    judged_row("Power, 117.6 MHz grade", f"at most {GRADE_POWER_LIMIT_MW:g} mW on the peak workload at"
-               f" {GRADE_PERIOD_NS:g} ns, from the same masks", "grade-power", lambda: grade_power(context))
+    with Section(("Power", f"at most {POWER_LIMIT_MW:g} mW on the peak workload at {CLOCK_PERIOD_NS:g} ns"
+                  + (f", release {OLD_RELEASE}'s {GRADE_POWER_LIMIT_MW:g} mW kept per shot" if POWER_KEPT_PER_SHOT
+                     else ""))) as block:
+        power_status = power_report.status("power")
+        if power_status == "pass":
+            power = power_report.figure("power", "power_mw")
+            total = power_report.item_match("power", "total",
+                                            r"^([\d.]+) mW on the run (\S+?), mode ([^,\s]+), corner (\S+)$")
+            workload, power_mode, power_corner = total.group(2), total.group(3), total.group(4)
+            window = power_report.note_match("power", "activity is counted from",
+                                             r"from (\d+(?:\.\d+)?) to (\d+(?:\.\d+)?) ns")
+            start_ns, end_ns = float(window.group(1)), float(window.group(2))
+            bench_from = report.figure("bench", "bench_power_from_ns")
+            bench_to = report.figure("bench", "bench_power_to_ns")
+            same_window = abs(start_ns - bench_from) < 1.0 and abs(end_ns - bench_to) < 1.0
+            measured = (f"{power:.2f} mW on bench run {workload} from {start_ns / 1000:.1f} to {end_ns / 1000:.1f} us"
+                        f" ({power_mode}, {power_corner}), {100 * (power / OLD_POWER_MW - 1):+.1f}% on the"
+                        f" {OLD_POWER_MW:.2f} mW that release {OLD_RELEASE} drew at {OLD_POWER_PERIOD_NS:g} ns"
+                        f" (run {OLD_RUN})")
+            if not same_window:
+                measured += f", but the bench's window is {bench_from / 1000:.1f} to {bench_to / 1000:.1f} us"
+            power_met = power <= POWER_LIMIT_MW and workload == PEAK_WORKLOAD and same_window
+        else:
+            texts = "; ".join(entry.get("text", "") for entry in power_report.items("power")
+                              if entry.get("status") != "pass") or "no item says why"
+            measured = (f"power check {power_status}: {texts}; release {OLD_RELEASE} drew {OLD_POWER_MW:.2f} mW"
+                        f" at {OLD_POWER_PERIOD_NS:g} ns (run {OLD_RUN})")
+            power_met = False
+        block.add("Power", measured + power_source, power_met, power_run)
+    if GRADE_POWER_LOG:
+        judged_row("Power, 117.6 MHz grade", f"at most {GRADE_POWER_LIMIT_MW:g} mW on the peak workload at"
+                   f" {GRADE_PERIOD_NS:g} ns, from the same masks", "grade-power", lambda: grade_power(context))
 
     # The memories' added access power, held to the power run
     progress("memory access power")
-    macro_log = Log(arguments.macro_power_log)
-    after(macro_log, power_report)
-    header = macro_log.match("Added SRAM access power of",
-                             r"^Added SRAM access power of (\S+) against run \S+ in (\S+?): ")
-    checked_config, checked_run = local(header.group(1)), local(header.group(2))
-    table = macro_log.starting("RM_", r"^(RM_\S+)\s+(\d+)\s+(?:[\d.]+\s+[\d.]+\s+[\d.]+ to [\d.]+\s+([\d.]+)\s+)?"
-                                      r"(none|[\d.]+)\s+(pass|FAIL|MISSING)$")
-    macro_passed = macro_log.passed("check_macro_power")
-    failures = [line.split("FAIL: ", 1)[-1] for line in macro_log.lines if line.startswith("check_macro_power: FAIL")]
-    configured = {match.group(1): None if match.group(4) == "none" else float(match.group(4)) for match in table}
-    committed_entries = config.get("power", {}).get("macro_mw", {})
-    differ = sorted(master for master in set(configured) | set(committed_entries)
-                    if (configured.get(master) is None) != (committed_entries.get(master) is None)
-                    or (configured.get(master) is not None
-                        and abs(configured[master] - committed_entries[master]) > 0.005))
-    described = []
-    for match in table:
-        entry = "no entry" if match.group(4) == "none" else f"{match.group(4)} mW each"
-        described.append(f"{match.group(1)} x{match.group(2)} {entry}"
-                         + ("" if match.group(5) == "pass" else f" ({match.group(5)})"))
-    measured = (f"check_macro_power {'PASS' if macro_passed else 'FAIL'}, {checked_config} against the run in"
-                f" {checked_run}: {'; '.join(described)}")
-    if failures:
-        measured += f"; {'; '.join(failures)}"
-    if checked_run != local(power_dir):
-        measured += f"; not the power run in {local(power_dir)}"
-    if checked_config != SIGNOFF_CONFIG:
-        measured += f"; not {SIGNOFF_CONFIG}"
-    if differ:
-        measured += f"; {SIGNOFF_CONFIG} at commit {short} differs for {', '.join(differ)}"
-    add("Memory access power", "the access power that the configuration adds to each SRAM equal to what the"
-        " power run's activity and the Liberty energies give", measured,
-        macro_passed and not failures and checked_run == local(power_dir) and checked_config == SIGNOFF_CONFIG
-        and not differ and all(match.group(5) == "pass" for match in table), power_run)
+    configured = None
+    with Section(("Memory access power", "the access power that the configuration adds to each SRAM equal to what"
+                  " the power run's activity and the Liberty energies give")) as block:
+        macro_log = Log(arguments.macro_power_log)
+        after(macro_log, power_report)
+        header = macro_log.match("Added SRAM access power of",
+                                 r"^Added SRAM access power of (\S+) against run \S+ in (\S+?): ")
+        checked_config, checked_run = local(header.group(1)), local(header.group(2))
+        table = macro_log.starting("RM_", r"^(RM_\S+)\s+(\d+)\s+(?:[\d.]+\s+[\d.]+\s+[\d.]+ to [\d.]+\s+([\d.]+)\s+)?"
+                                          r"(none|[\d.]+)\s+(pass|FAIL|MISSING)$")
+        macro_passed = macro_log.passed("check_macro_power")
+        failures = [line.split("FAIL: ", 1)[-1] for line in macro_log.lines if line.startswith("check_macro_power: FAIL")]
+        configured = {match.group(1): None if match.group(4) == "none" else float(match.group(4)) for match in table}
+        committed_entries = config.get("power", {}).get("macro_mw", {})
+        differ = sorted(master for master in set(configured) | set(committed_entries)
+                        if (configured.get(master) is None) != (committed_entries.get(master) is None)
+                        or (configured.get(master) is not None
+                            and abs(configured[master] - committed_entries[master]) > 0.005))
+        described = []
+        for match in table:
+            entry = "no entry" if match.group(4) == "none" else f"{match.group(4)} mW each"
+            described.append(f"{match.group(1)} x{match.group(2)} {entry}"
+                             + ("" if match.group(5) == "pass" else f" ({match.group(5)})"))
+        measured = (f"check_macro_power {'PASS' if macro_passed else 'FAIL'}, {checked_config} against the run in"
+                    f" {checked_run}: {'; '.join(described)}")
+        if failures:
+            measured += f"; {'; '.join(failures)}"
+        if checked_run != local(power_dir):
+            measured += f"; not the power run in {local(power_dir)}"
+        if checked_config != SIGNOFF_CONFIG:
+            measured += f"; not {SIGNOFF_CONFIG}"
+        if differ:
+            measured += f"; {SIGNOFF_CONFIG} at commit {short} differs for {', '.join(differ)}"
+        block.add("Memory access power", measured,
+            macro_passed and not failures and checked_run == local(power_dir) and checked_config == SIGNOFF_CONFIG
+            and not differ and all(match.group(5) == "pass" for match in table), power_run)
 
     # Grid basis: every memory at its highest rate, through the sign-off's IR
     # drop analysis and the own grid check
     progress("grid basis")
-    grid_config = os.path.join(arguments.grid_dir, "grid.toml")
-    need(os.path.isfile(grid_config), f"no grid configuration at {grid_config}")
-    read_once(grid_config)
-    with open(grid_config) as stream:
-        text = stream.read()
-    generated = re.match(r"^# Generated by scripts/power_breakdown\.py from (\S+) and run (\S+):\n", text)
-    need(generated, f"{grid_config} does not name the run it was generated from")
-    try:
-        grid_entries = tomllib.loads(text).get("power", {}).get("macro_mw", {})
-    except tomllib.TOMLDecodeError as error:
-        raise Missing(f"{grid_config} is not TOML ({error})")
-    need(grid_entries, f"{grid_config} adds no power to any memory")
-    grid_from = local(generated.group(2))
-    grid_time = os.path.getmtime(grid_config)
-    need(grid_time >= power_report.time, f"{grid_config} is older than {power_report.path}")
-    ir_log = Log(os.path.join(arguments.grid_dir, "ir.log"))
-    need(ir_log.time >= grid_time, f"{ir_log.path} is older than {grid_config}")
-    ir_lines = [match for line in ir_log.lines for match in [re.match(r"^(\S+)\s+ir\s+(.+)$", line)] if match]
-    need(len(ir_lines) == 1, f"{ir_log.path} has {len(ir_lines)} lines of the ir check, not one")
-    logs_in = ir_log.match("logs in", r"logs in (\S+)$").group(1)
-    need(os.path.realpath(logs_in) == os.path.realpath(arguments.grid_signoff_dir),
-         f"{ir_log.path} ran into {logs_in}, not {arguments.grid_signoff_dir}")
-    ir_log.match("SIGNOFF ", r"^SIGNOFF (PARTIAL|PASS|FAIL|OPEN|ERROR) ")
-    grid_report = Report(arguments.grid_signoff_dir)
-    same_layout(report, grid_report)
-    need(grid_report.time >= grid_time, f"{grid_report.path} is older than {grid_config}")
-    grid_ir = grid_report.status("ir")
-    grid_drops = []
-    for entry in grid_report.items("ir"):
-        if entry.get("name", "").startswith("drop/"):
-            match = re.match(r"^([\d.]+) % \(at most ([\d.]+)\)", entry.get("text", ""))
-            need(match, f"unparsed item '{entry['name']}' of check 'ir' in {grid_report.path}")
-            grid_drops.append((entry["name"][5:], float(match.group(1))))
-    need(grid_drops, f"check 'ir' of {grid_report.path} gives no drop")
+    with Section(("Grid basis", "the grid judged with every memory at its highest access rate: the sign-off's IR"
+                  " drop check and the own grid check pass on that basis"),
+                 ("Static IR drop", f"at most {IR_DROP_PCT:g}% per rail at {IR_SCALE:g} times peak power"),
+                 ("Supply current density", f"under {CURRENT_SHARE_PCT:g}% of the LEF's DC limit at {IR_SCALE:g} times"
+                  " peak power")) as block:
+        grid_config = os.path.join(arguments.grid_dir, "grid.toml")
+        need(os.path.isfile(grid_config), f"no grid configuration at {grid_config}")
+        read_once(grid_config)
+        with open(grid_config) as stream:
+            text = stream.read()
+        generated = re.match(r"^# Generated by scripts/power_breakdown\.py from (\S+) and run (\S+):\n", text)
+        need(generated, f"{grid_config} does not name the run it was generated from")
+        try:
+            grid_entries = tomllib.loads(text).get("power", {}).get("macro_mw", {})
+        except tomllib.TOMLDecodeError as error:
+            raise Missing(f"{grid_config} is not TOML ({error})")
+        need(grid_entries, f"{grid_config} adds no power to any memory")
+        grid_from = local(generated.group(2))
+        grid_time = os.path.getmtime(grid_config)
+        need(grid_time >= power_report.time, f"{grid_config} is older than {power_report.path}")
+        ir_log = Log(os.path.join(arguments.grid_dir, "ir.log"))
+        need(ir_log.time >= grid_time, f"{ir_log.path} is older than {grid_config}")
+        ir_lines = [match for line in ir_log.lines for match in [re.match(r"^(\S+)\s+ir\s+(.+)$", line)] if match]
+        need(len(ir_lines) == 1, f"{ir_log.path} has {len(ir_lines)} lines of the ir check, not one")
+        logs_in = ir_log.match("logs in", r"logs in (\S+)$").group(1)
+        need(os.path.realpath(logs_in) == os.path.realpath(arguments.grid_signoff_dir),
+             f"{ir_log.path} ran into {logs_in}, not {arguments.grid_signoff_dir}")
+        ir_log.match("SIGNOFF ", r"^SIGNOFF (PARTIAL|PASS|FAIL|OPEN|ERROR) ")
+        grid_report = Report(arguments.grid_signoff_dir)
+        same_layout(report, grid_report)
+        need(grid_report.time >= grid_time, f"{grid_report.path} is older than {grid_config}")
+        grid_ir = grid_report.status("ir")
+        grid_drops = []
+        for entry in grid_report.items("ir"):
+            if entry.get("name", "").startswith("drop/"):
+                match = re.match(r"^([\d.]+) % \(at most ([\d.]+)\)", entry.get("text", ""))
+                need(match, f"unparsed item '{entry['name']}' of check 'ir' in {grid_report.path}")
+                grid_drops.append((entry["name"][5:], float(match.group(1))))
+        need(grid_drops, f"check 'ir' of {grid_report.path} gives no drop")
 
-    grid = after_run(Log(os.path.join(checks_dir, "power_grid.log")))
-    after(grid, grid_report)
-    read = grid.match("check_power_grid: reading", r"check_power_grid: reading (\S+)").group(1)
-    ir_dir = grid.match("check_power_grid: files for", r"files for .* in (\S+)").group(1)
-    limit_layers = int(grid.match("check_power_grid: DC limits of", r"DC limits of (\d+) layers").group(1))
-    drops = {}
-    currents = {}
-    rail = None
-    section = None
-    for line in grid.lines:
-        heading = re.match(r"^check_power_grid: (\w+) (at [\d.]+ V, drop|current density)", line)
-        if heading:
-            rail, section = heading.group(1), heading.group(2)
-            continue
-        if line.strip().startswith("worst drop"):
-            match = re.search(r"worst drop\s+[\d.]+ mV, ([\d.]+) mV at ([\d.]+)x \(([\d.]+)%\)", line)
-            need(match and rail, f"unparsed line in {grid.path}: {line.strip()}")
-            need(float(match.group(2)) == IR_SCALE, f"{grid.path} scales the drop by {match.group(2)}, not {IR_SCALE}")
-            drops[rail] = (float(match.group(3)), float(match.group(1)))
-        elif section == "current density" and re.match(r"^\s+\w+ worst", line):
-            match = re.search(r"^\s+(\w+) worst .*\(([\d.]+)% of the LEF limit\)", line)
-            need(match, f"unparsed line in {grid.path}: {line.strip()}")
-            currents.setdefault(rail, []).append((float(match.group(2)), match.group(1)))
-    need(drops and currents, f"no drop or current figures in {grid.path}")
-    need(set(drops) == set(currents), f"{grid.path} gives drops for {sorted(drops)} and currents for {sorted(currents)}")
-    need(all(len(values) == limit_layers for values in currents.values()),
-         f"{grid.path} does not give the current density of each of its {limit_layers} layers on every rail")
-    grid_passed = grid.passed("check_power_grid")
-    same_grid = local(ir_dir) == local(os.path.join(arguments.grid_signoff_dir, "ir"))
-    worst = {name: max(values) for name, values in currents.items()}
-    worst_drop_rail = max(drops, key=lambda name: drops[name][0])
-    worst_current_rail = max(worst, key=lambda name: worst[name][0])
-    missing_basis = sorted(set(configured) - set(grid_entries))
-    measured = (f"{local(grid_config)} from {generated.group(1)} and run {grid_from}, adding "
-                + ", ".join(f"{value:.2f} mW to each {master}" for master, value in sorted(grid_entries.items())))
-    if missing_basis:
-        measured += f", nothing to {', '.join(missing_basis)}"
-    if grid_from != local(power_dir):
-        measured += f" (not the power run in {local(power_dir)})"
-    measured += (f"; the sign-off's ir on it {grid_ir} in {local(arguments.grid_signoff_dir)}, "
-                 + ", ".join(f"{name} {value:.2f}%" for name, value in grid_drops) + " at 1 times"
-                 f"; own power_grid check {'PASS' if grid_passed else 'FAIL'} on {local(ir_dir)}, worst drop"
-                 f" {drops[worst_drop_rail][0]:.2f}% ({worst_drop_rail}) and worst current density"
-                 f" {worst[worst_current_rail][0]:.1f}% of the LEF limit ({worst[worst_current_rail][1]},"
-                 f" {worst_current_rail}) at {IR_SCALE:g} times")
-    if not same_grid:
-        measured += f", not on {local(os.path.join(arguments.grid_signoff_dir, 'ir'))}"
-    add("Grid basis", "the grid judged with every memory at its highest access rate: the sign-off's IR drop"
-        " check and the own grid check pass on that basis", measured,
-        grid_from == local(power_dir) and not missing_basis and grid_ir == "pass"
-        and ir_lines[0].group(1) == "PASS" and grid_passed and same_grid)
+        grid = after_run(Log(os.path.join(checks_dir, "power_grid.log")))
+        after(grid, grid_report)
+        read = grid.match("check_power_grid: reading", r"check_power_grid: reading (\S+)").group(1)
+        ir_dir = grid.match("check_power_grid: files for", r"files for .* in (\S+)").group(1)
+        limit_layers = int(grid.match("check_power_grid: DC limits of", r"DC limits of (\d+) layers").group(1))
+        drops = {}
+        currents = {}
+        rail = None
+        section = None
+        for line in grid.lines:
+            heading = re.match(r"^check_power_grid: (\w+) (at [\d.]+ V, drop|current density)", line)
+            if heading:
+                rail, section = heading.group(1), heading.group(2)
+                continue
+            if line.strip().startswith("worst drop"):
+                match = re.search(r"worst drop\s+[\d.]+ mV, ([\d.]+) mV at ([\d.]+)x \(([\d.]+)%\)", line)
+                need(match and rail, f"unparsed line in {grid.path}: {line.strip()}")
+                need(float(match.group(2)) == IR_SCALE, f"{grid.path} scales the drop by {match.group(2)}, not {IR_SCALE}")
+                drops[rail] = (float(match.group(3)), float(match.group(1)))
+            elif section == "current density" and re.match(r"^\s+\w+ worst", line):
+                match = re.search(r"^\s+(\w+) worst .*\(([\d.]+)% of the LEF limit\)", line)
+                need(match, f"unparsed line in {grid.path}: {line.strip()}")
+                currents.setdefault(rail, []).append((float(match.group(2)), match.group(1)))
+        need(drops and currents, f"no drop or current figures in {grid.path}")
+        need(set(drops) == set(currents),
+             f"{grid.path} gives drops for {sorted(drops)} and currents for {sorted(currents)}")
+        need(all(len(values) == limit_layers for values in currents.values()),
+             f"{grid.path} does not give the current density of each of its {limit_layers} layers on every rail")
+        grid_passed = grid.passed("check_power_grid")
+        same_grid = local(ir_dir) == local(os.path.join(arguments.grid_signoff_dir, "ir"))
+        worst = {name: max(values) for name, values in currents.items()}
+        worst_drop_rail = max(drops, key=lambda name: drops[name][0])
+        worst_current_rail = max(worst, key=lambda name: worst[name][0])
+        need(configured is not None, "the memory access power was not read, which the grid basis is held to")
+        missing_basis = sorted(set(configured) - set(grid_entries))
+        measured = (f"{local(grid_config)} from {generated.group(1)} and run {grid_from}, adding "
+                    + ", ".join(f"{value:.2f} mW to each {master}" for master, value in sorted(grid_entries.items())))
+        if missing_basis:
+            measured += f", nothing to {', '.join(missing_basis)}"
+        if grid_from != local(power_dir):
+            measured += f" (not the power run in {local(power_dir)})"
+        measured += (f"; the sign-off's ir on it {grid_ir} in {local(arguments.grid_signoff_dir)}, "
+                     + ", ".join(f"{name} {value:.2f}%" for name, value in grid_drops) + " at 1 times"
+                     f"; own power_grid check {'PASS' if grid_passed else 'FAIL'} on {local(ir_dir)}, worst drop"
+                     f" {drops[worst_drop_rail][0]:.2f}% ({worst_drop_rail}) and worst current density"
+                     f" {worst[worst_current_rail][0]:.1f}% of the LEF limit ({worst[worst_current_rail][1]},"
+                     f" {worst_current_rail}) at {IR_SCALE:g} times")
+        if not same_grid:
+            measured += f", not on {local(os.path.join(arguments.grid_signoff_dir, 'ir'))}"
+        block.add("Grid basis", measured,
+            grid_from == local(power_dir) and not missing_basis and grid_ir == "pass"
+            and ir_lines[0].group(1) == "PASS" and grid_passed and same_grid)
 
-    # IR drop and current density at 1.25 times the grid basis
-    note, on_database = database_note(read, databases)
-    power_ir = power_report.status("ir")
-    if power_ir == "pass":
-        run_ir = f"the sign-off's ir of run {power_run} pass, {power_report.figure('ir', 'ir_drop_pct'):.2f}% at 1 times"
-    else:
-        run_ir = f"the sign-off's ir of run {power_run} {power_ir}"
-    basis = f"at {IR_SCALE:g} times the grid basis"
-    worst_drop = max(value for value, _ in drops.values())
-    add("Static IR drop", f"at most {IR_DROP_PCT:g}% per rail at {IR_SCALE:g} times peak power",
-        ", ".join(f"{name} {value:.2f}% ({millivolts:.2f} mV)" for name, (value, millivolts) in sorted(drops.items()))
-        + f" {basis}; {note}; {run_ir}",
-        worst_drop <= IR_DROP_PCT and on_database and same_grid and grid_passed and power_ir == "pass")
-    add("Supply current density", f"under {CURRENT_SHARE_PCT:g}% of the LEF's DC limit at {IR_SCALE:g} times peak power",
-        ", ".join(f"{name} {share:.1f}% on {layer}" for name, (share, layer) in sorted(worst.items()))
-        + f" {basis}; {note}",
-        max(share for share, _ in worst.values()) < CURRENT_SHARE_PCT and on_database and same_grid and grid_passed)
+        # IR drop and current density at 1.25 times the grid basis
+        note, on_database = database_note(read, databases)
+        power_ir = power_report.status("ir")
+        if power_ir == "pass":
+            run_ir = (f"the sign-off's ir of run {power_run} pass,"
+                      f" {power_report.figure('ir', 'ir_drop_pct'):.2f}% at 1 times")
+        else:
+            run_ir = f"the sign-off's ir of run {power_run} {power_ir}"
+        basis = f"at {IR_SCALE:g} times the grid basis"
+        worst_drop = max(value for value, _ in drops.values())
+        block.add("Static IR drop",
+            ", ".join(f"{name} {value:.2f}% ({millivolts:.2f} mV)" for name, (value, millivolts) in sorted(drops.items()))
+            + f" {basis}; {note}; {run_ir}",
+            worst_drop <= IR_DROP_PCT and on_database and same_grid and grid_passed and power_ir == "pass")
+        block.add("Supply current density",
+            ", ".join(f"{name} {share:.1f}% on {layer}" for name, (share, layer) in sorted(worst.items()))
+            + f" {basis}; {note}",
+            max(share for share, _ in worst.values()) < CURRENT_SHARE_PCT and on_database and same_grid and grid_passed)
 
     # Decap share
     progress("own checks")
-    decap = after_run(Log(os.path.join(checks_dir, "decap.log")))
-    read = decap.match("check_decap: reading", r"check_decap: reading (\S+)").group(1)
-    share = float(decap.match("decap share", r"decap share\s+([\d.]+)%").group(1))
-    cells = float(decap.match("standard cells", r"standard cells\s+([\d.]+) um2").group(1))
-    decap_area = float(decap.match("decap (", r"\s([\d.]+) um2 in (\d+) cells").group(1))
-    note, on_database = database_note(read, databases)
-    add("Decap", f"at least {DECAP_PCT:g}% of the standard-cell area, on the signed-off database",
-        f"{share:.2f}% ({decap_area:,.0f} of {cells:,.0f} um2), {note}",
-        share >= DECAP_PCT and on_database and decap.passed("check_decap"))
+    with Section(("Decap", f"at least {DECAP_PCT:g}% of the standard-cell area, on the signed-off database")) \
+            as block:
+        decap = after_run(Log(os.path.join(checks_dir, "decap.log")))
+        read = decap.match("check_decap: reading", r"check_decap: reading (\S+)").group(1)
+        share = float(decap.match("decap share", r"decap share\s+([\d.]+)%").group(1))
+        cells = float(decap.match("standard cells", r"standard cells\s+([\d.]+) um2").group(1))
+        decap_area = float(decap.match("decap (", r"\s([\d.]+) um2 in (\d+) cells").group(1))
+        note, on_database = database_note(read, databases)
+        block.add("Decap",
+            f"{share:.2f}% ({decap_area:,.0f} of {cells:,.0f} um2), {note}",
+            share >= DECAP_PCT and on_database and decap.passed("check_decap"))
 
     # Spare cells
-    spares = after_run(Log(os.path.join(checks_dir, "spares.log")))
-    read = spares.match("check_spares: reading", r"check_spares: reading (\S+)").group(1)
-    spare_match = spares.match("spares (", r"\)\s+(\d+), ([\d.]+)% of instances")
-    spare_share = float(spare_match.group(2))
-    in_use = int(spares.match("spares in use", r"spares in use\s+(\d+)").group(1))
-    groups = int(spares.match("cells each", r"groups\s+(\d+)").group(1))
-    farthest = float(spares.match("farthest point", r"farthest point\s+([\d.]+) um").group(1))
-    note, on_database = database_note(read, databases)
-    add("Spare cells",
-        f"{SPARE_PCT:g}% of instances, every point within {SPARE_REACH_UM:g} um of a group, on the signed-off database",
-        f"{spare_share:.2f}% ({int(spare_match.group(1)):,} free cells, {in_use} in use left out), {groups} groups,"
-        f" farthest point {farthest:g} um, {note}",
-        spare_share >= SPARE_PCT and farthest <= SPARE_REACH_UM and on_database and spares.passed("check_spares"))
+    with Section(("Spare cells", f"{SPARE_PCT:g}% of instances, every point within {SPARE_REACH_UM:g} um of a"
+                  " group, on the signed-off database")) as block:
+        spares = after_run(Log(os.path.join(checks_dir, "spares.log")))
+        read = spares.match("check_spares: reading", r"check_spares: reading (\S+)").group(1)
+        spare_match = spares.match("spares (", r"\)\s+(\d+), ([\d.]+)% of instances")
+        spare_share = float(spare_match.group(2))
+        in_use = int(spares.match("spares in use", r"spares in use\s+(\d+)").group(1))
+        groups = int(spares.match("cells each", r"groups\s+(\d+)").group(1))
+        farthest = float(spares.match("farthest point", r"farthest point\s+([\d.]+) um").group(1))
+        note, on_database = database_note(read, databases)
+        block.add("Spare cells",
+            f"{spare_share:.2f}% ({int(spare_match.group(1)):,} free cells, {in_use} in use left out), {groups} groups,"
+            f" farthest point {farthest:g} um, {note}",
+            spare_share >= SPARE_PCT and farthest <= SPARE_REACH_UM and on_database and spares.passed("check_spares"))
 
     # Fill density, rule by rule
-    fill = after_run(Log(os.path.join(checks_dir, "fill.log")))
-    read = fill.match("check_fill: reading", r"check_fill: reading (\S+)").group(1)
-    boundary = fill.match("check_fill: chip area", r"chip area ([\d.]+) mm2 from the (.+?) boundary")
-    margins = []
-    layers = set()
-    for line in fill.lines:
-        if line.startswith("    "):
-            match = re.match(r"^\s+(\S+)\s+(min|max) ([\d.]+)%, ([\d.]+)% (over the die|in window)", line)
-            need(match, f"unparsed line in {fill.path}: {line.strip()}")
-            rule, bound, limit, value = match.group(1), match.group(2), float(match.group(3)), float(match.group(4))
-            margins.append((value - limit if bound == "min" else limit - value, rule, bound, limit, value))
-        elif line.startswith("  "):
-            match = re.match(r"^\s+(\w+)\s+die ([\d.]+)%", line)
-            need(match, f"unparsed line in {fill.path}: {line.strip()}")
-            layers.add(match.group(1))
-    need(margins, f"no density rule in {fill.path}")
-    unmeasured = [layer for layer in FILL_LAYERS if layer not in layers]
-    broken = [entry for entry in margins if entry[0] < 0]
-    margins.sort()
-    tightest = " and ".join(f"{rule} at {value:g}% ({bound} {limit:g}%)" for _, rule, bound, limit, value in margins[:2])
-    note, on_database = database_note(read, databases)
-    measured = f"{len(margins) - len(broken)} of {len(margins)} rules met, closest {tightest}; {note}"
-    if unmeasured:
-        measured += f"; not measured: {', '.join(unmeasured)}"
-    if "seal ring" not in boundary.group(2):
-        measured += f"; chip area taken from the {boundary.group(2)} boundary"
-    add("Fill density", "the kit's density rules, on the chip GDS", measured,
-        not broken and not unmeasured and on_database and fill.passed("check_fill"))
+    with Section(("Fill density", "the kit's density rules, on the chip GDS")) as block:
+        fill = after_run(Log(os.path.join(checks_dir, "fill.log")))
+        read = fill.match("check_fill: reading", r"check_fill: reading (\S+)").group(1)
+        boundary = fill.match("check_fill: chip area", r"chip area ([\d.]+) mm2 from the (.+?) boundary")
+        margins = []
+        layers = set()
+        for line in fill.lines:
+            if line.startswith("    "):
+                match = re.match(r"^\s+(\S+)\s+(min|max) ([\d.]+)%, ([\d.]+)% (over the die|in window)", line)
+                need(match, f"unparsed line in {fill.path}: {line.strip()}")
+                rule, bound, limit, value = match.group(1), match.group(2), float(match.group(3)), float(match.group(4))
+                margins.append((value - limit if bound == "min" else limit - value, rule, bound, limit, value))
+            elif line.startswith("  "):
+                match = re.match(r"^\s+(\w+)\s+die ([\d.]+)%", line)
+                need(match, f"unparsed line in {fill.path}: {line.strip()}")
+                layers.add(match.group(1))
+        need(margins, f"no density rule in {fill.path}")
+        unmeasured = [layer for layer in FILL_LAYERS if layer not in layers]
+        broken = [entry for entry in margins if entry[0] < 0]
+        margins.sort()
+        tightest = " and ".join(f"{rule} at {value:g}% ({bound} {limit:g}%)"
+                                for _, rule, bound, limit, value in margins[:2])
+        note, on_database = database_note(read, databases)
+        measured = f"{len(margins) - len(broken)} of {len(margins)} rules met, closest {tightest}; {note}"
+        if unmeasured:
+            measured += f"; not measured: {', '.join(unmeasured)}"
+        if "seal ring" not in boundary.group(2):
+            measured += f"; chip area taken from the {boundary.group(2)} boundary"
+        block.add("Fill density", measured,
+            not broken and not unmeasured and on_database and fill.passed("check_fill"))
 
     # Physical checks
     progress("physical checks")
-    markers = report.figure("drc", "drc_violations")
-    deck = report.item_match("drc", "deck", r"ran (\d+) (\w+) rules(, density)?")
-    drc_notes = report.notes("drc")
-    uncounted = [re.search(r"not counted: (\d+) markers inside black boxes", text) for text in drc_notes]
-    uncounted = [match for match in uncounted if match]
-    lvs_items = report.items("lvs")
-    lvs_passed = sum(1 for entry in lvs_items if entry.get("status") == "pass")
-    top = [entry for entry in lvs_items if entry.get("name", "").startswith("top/")]
-    need(top, f"check 'lvs' of {report.path} has no top item")
-    compared_top = re.search(r"compared (\d+) instances", top[0].get("text", ""))
-    need(compared_top, f"unparsed item '{top[0]['name']}' of check 'lvs' in {report.path}")
-    antenna = int(report.item_match("antenna", "nets", r"(\d+) nets break an antenna rule").group(1))
-    unchecked = []
-    for text in report.notes("antenna"):
-        if "not checked" in text:
-            match = re.match(r"^not checked, for want of ANTENNAGATEAREA in the LEF: (.+)$", text)
-            need(match, f"unparsed note of check 'antenna' in {report.path}: {text}")
-            unchecked.append(match.group(1))
+    with Section(("DRC, LVS, antenna", "zero violations on the final GDS"),
+                 ("Antenna on the GDS", f"the kit's antenna deck, made strict, with every ratio within"
+                  f" {ANTENNA_SHARE_PCT:g}% of its limit on the signed-off GDS")) as block:
+        markers = report.figure("drc", "drc_violations")
+        deck = report.item_match("drc", "deck", r"ran (\d+) (\w+) rules(, density)?")
+        drc_notes = report.notes("drc")
+        uncounted = [re.search(r"not counted: (\d+) markers inside black boxes", text) for text in drc_notes]
+        uncounted = [match for match in uncounted if match]
+        lvs_items = report.items("lvs")
+        lvs_passed = sum(1 for entry in lvs_items if entry.get("status") == "pass")
+        top = [entry for entry in lvs_items if entry.get("name", "").startswith("top/")]
+        need(top, f"check 'lvs' of {report.path} has no top item")
+        compared_top = re.search(r"compared (\d+) instances", top[0].get("text", ""))
+        need(compared_top, f"unparsed item '{top[0]['name']}' of check 'lvs' in {report.path}")
+        antenna = int(report.item_match("antenna", "nets", r"(\d+) nets break an antenna rule").group(1))
+        unchecked = []
+        for text in report.notes("antenna"):
+            if "not checked" in text:
+                match = re.match(r"^not checked, for want of ANTENNAGATEAREA in the LEF: (.+)$", text)
+                need(match, f"unparsed note of check 'antenna' in {report.path}: {text}")
+                unchecked.append(match.group(1))
 
-    # The kit's antenna deck, made strict, with each limit cut to 90%, on the chip GDS
-    antenna_deck = after_run(Log(os.path.join(arguments.mask_checks_dir, "antenna", "check.log")))
-    deck_head = antenna_deck.match(", top cell ", r"^check_antenna: (\S+), top cell \S+, \d+ thread\(s\),"
-                                                  r" ratios marked above (\d+)% of each limit$")
-    deck_gds = local(deck_head.group(1))
-    deck_share = float(deck_head.group(2))
-    antenna_deck.match("check_antenna: deck ran", r"deck ran \d+ s$")
-    total = antenna_deck.match("marker(s) over", r"^check_antenna: (\d+) marker\(s\) over (\d+) rules$")
-    rule_rows = [re.match(r"^  (Ant\.\S+)\s+(\d+)", line)
-                 for line in antenna_deck.lines if line.startswith("  Ant.")]
-    need(all(rule_rows), f"unparsed rule line in {antenna_deck.path}")
-    deck_markers, deck_rules = int(total.group(1)), int(total.group(2))
-    need(len(rule_rows) == deck_rules and sum(int(match.group(2)) for match in rule_rows) == deck_markers,
-         f"{antenna_deck.path} lists {len(rule_rows)} rules, not the {deck_rules} with {deck_markers} markers"
-         " it counts")
-    watched = antenna_deck.match("at a quarter of the", r"^check_antenna: (\d+) gate\(s\) at a quarter")
-    watched = int(watched.group(1))
-    deck_passed = antenna_deck.passed("check_antenna")
-    deck_measured = (f"{'PASS' if deck_passed else 'FAIL'}, {deck_markers} markers over {deck_rules} rules with"
-                     f" ratios marked above {deck_share:g}% of each limit, on {deck_gds}")
-    shares = []
-    if watched:
-        for match in antenna_deck.matches("worst cumulative", r"^check_antenna: worst cumulative (metal|via) ratio"
-                                          r" ([\d.]+), ([\d.]+)% of the limit of ([\d.]+) without a diode$"):
-            shares.append(float(match.group(3)))
-            deck_measured += (f"; worst cumulative {match.group(1)} ratio {float(match.group(2)):g},"
-                              f" {float(match.group(3)):g}% of its limit of {float(match.group(4)):g}")
-        need(len(shares) == 2, f"{antenna_deck.path} gives {len(shares)} worst cumulative ratios, not 2")
-        deck_measured += f"; {watched:,} gates at a quarter of the Ant.b or Ant.d limit or more"
-    else:
-        deck_measured += "; no gate at a quarter of the Ant.b or Ant.d limit"
-    if deck_gds != gds:
-        deck_measured += f", not the signed-off {gds}"
-    deck_met = (deck_passed and deck_markers == 0 and deck_gds == gds and deck_share == ANTENNA_SHARE_PCT
-                and all(value <= ANTENNA_SHARE_PCT for value in shares))
-    measured = f"DRC {markers} markers ({deck.group(1)} rules{' with density' if deck.group(3) else ''}"
-    if any("extra rules were not run" in text for text in drc_notes):
-        measured += ", the kit's extra rules not run"
-    if uncounted:
-        measured += f", {int(uncounted[0].group(1)):,} markers inside black boxes not counted"
-    measured += (f"); LVS {lvs_passed} of {len(lvs_items)} items, {int(compared_top.group(1)):,} instances compared;"
-                 f" antenna {antenna} nets")
-    if unchecked:
-        measured += (f", with {' and '.join(unchecked)} not checked for want of ANTENNAGATEAREA in the LEF, for"
-                     " which the antenna deck row stands in")
-    add("DRC, LVS, antenna", "zero violations on the final GDS", measured,
-        markers == 0 and antenna == 0 and lvs_passed == len(lvs_items)
-        and all(report.status(name) == "pass" for name in ("drc", "lvs", "antenna"))
-        and (deck_met or not unchecked))
-    add("Antenna on the GDS", f"the kit's antenna deck, made strict, with every ratio within"
-        f" {ANTENNA_SHARE_PCT:g}% of its limit on the signed-off GDS", deck_measured, deck_met)
+        # The kit's antenna deck, made strict, with each limit cut to 90%, on the chip GDS
+        antenna_deck = after_run(Log(os.path.join(arguments.mask_checks_dir, "antenna", "check.log")))
+        deck_head = antenna_deck.match(", top cell ", r"^check_antenna: (\S+), top cell \S+, \d+ thread\(s\),"
+                                                      r" ratios marked above (\d+)% of each limit$")
+        deck_gds = local(deck_head.group(1))
+        deck_share = float(deck_head.group(2))
+        antenna_deck.match("check_antenna: deck ran", r"deck ran \d+ s$")
+        total = antenna_deck.match("marker(s) over", r"^check_antenna: (\d+) marker\(s\) over (\d+) rules$")
+        rule_rows = [re.match(r"^  (Ant\.\S+)\s+(\d+)", line)
+                     for line in antenna_deck.lines if line.startswith("  Ant.")]
+        need(all(rule_rows), f"unparsed rule line in {antenna_deck.path}")
+        deck_markers, deck_rules = int(total.group(1)), int(total.group(2))
+        need(len(rule_rows) == deck_rules and sum(int(match.group(2)) for match in rule_rows) == deck_markers,
+             f"{antenna_deck.path} lists {len(rule_rows)} rules, not the {deck_rules} with {deck_markers} markers"
+             " it counts")
+        watched = antenna_deck.match("at a quarter of the", r"^check_antenna: (\d+) gate\(s\) at a quarter")
+        watched = int(watched.group(1))
+        deck_passed = antenna_deck.passed("check_antenna")
+        deck_measured = (f"{'PASS' if deck_passed else 'FAIL'}, {deck_markers} markers over {deck_rules} rules with"
+                         f" ratios marked above {deck_share:g}% of each limit, on {deck_gds}")
+        shares = []
+        if watched:
+            for match in antenna_deck.matches("worst cumulative", r"^check_antenna: worst cumulative (metal|via) ratio"
+                                              r" ([\d.]+), ([\d.]+)% of the limit of ([\d.]+) without a diode$"):
+                shares.append(float(match.group(3)))
+                deck_measured += (f"; worst cumulative {match.group(1)} ratio {float(match.group(2)):g},"
+                                  f" {float(match.group(3)):g}% of its limit of {float(match.group(4)):g}")
+            need(len(shares) == 2, f"{antenna_deck.path} gives {len(shares)} worst cumulative ratios, not 2")
+            deck_measured += f"; {watched:,} gates at a quarter of the Ant.b or Ant.d limit or more"
+        else:
+            deck_measured += "; no gate at a quarter of the Ant.b or Ant.d limit"
+        if deck_gds != gds:
+            deck_measured += f", not the signed-off {gds}"
+        deck_met = (deck_passed and deck_markers == 0 and deck_gds == gds and deck_share == ANTENNA_SHARE_PCT
+                    and all(value <= ANTENNA_SHARE_PCT for value in shares))
+        measured = f"DRC {markers} markers ({deck.group(1)} rules{' with density' if deck.group(3) else ''}"
+        if any("extra rules were not run" in text for text in drc_notes):
+            measured += ", the kit's extra rules not run"
+        if uncounted:
+            measured += f", {int(uncounted[0].group(1)):,} markers inside black boxes not counted"
+        measured += (f"); LVS {lvs_passed} of {len(lvs_items)} items, {int(compared_top.group(1)):,} instances compared;"
+                     f" antenna {antenna} nets")
+        if unchecked:
+            measured += (f", with {' and '.join(unchecked)} not checked for want of ANTENNAGATEAREA in the LEF, for"
+                         " which the antenna deck row stands in")
+        block.add("DRC, LVS, antenna", measured,
+            markers == 0 and antenna == 0 and lvs_passed == len(lvs_items)
+            and all(report.status(name) == "pass" for name in ("drc", "lvs", "antenna"))
+            and (deck_met or not unchecked))
+        block.add("Antenna on the GDS", deck_measured, deck_met)
 
     # Deliverables
     progress("deliverables")
     same = gds not in not_kept and gds not in [path for path, _ in changed]
     add("GDS", "the signed-off chip GDS",
         f"{gds}, " + ("the file the run signed off" if same else "not the file the run signed off"), same)
-    netlist = os.path.join(arguments.signoff_dir, "layout", "final.v")
-    need(os.path.isfile(netlist), f"no netlist of the signed-off database at {netlist}")
-    proofs = [name for name in ("equiv", "rtl") if report.status(name) == "pass"]
-    measured = (f"{local(netlist)}, passing {' and '.join(proofs) or 'no'} equivalence checks; "
-                f"{rtl_points(report, arguments.signoff_dir)}")
-    add("Netlist", "the routed netlist, proved equal to the RTL", measured, proofs == ["equiv", "rtl"])
-    constraints = sorted(report.input_path(".sdc"))
-    edited = [path for path in constraints if not os.path.isfile(path)
-              or file_digest(path) != report.data["inputs"][path]]
-    add("Constraints", "the SDC of every mode, as signed off",
-        f"{', '.join(constraints)} at the commit"
-        + (f"; the work tree's {', '.join(edited)} has changed since" if edited else ""), True)
+
+    with Section(("Netlist", "the routed netlist, proved equal to the RTL")) as block:
+        netlist = os.path.join(arguments.signoff_dir, "layout", "final.v")
+        need(os.path.isfile(netlist), f"no netlist of the signed-off database at {netlist}")
+        proofs = [name for name in ("equiv", "rtl") if report.status(name) == "pass"]
+        measured = (f"{local(netlist)}, passing {' and '.join(proofs) or 'no'} equivalence checks; "
+                    f"{rtl_points(report, arguments.signoff_dir)}")
+        block.add("Netlist", measured, proofs == ["equiv", "rtl"])
+
+    with Section(("Constraints", "the SDC of every mode, as signed off")) as block:
+        constraints = sorted(report.input_path(".sdc"))
+        edited = [path for path in constraints if not os.path.isfile(path)
+                  or file_digest(path) != report.data["inputs"][path]]
+        block.add("Constraints", f"{', '.join(constraints)} at the commit"
+            + (f"; the work tree's {', '.join(edited)} has changed since" if edited else ""), True)
+
     judged_row("Hand-off timing models", f"each corner's Liberty model gives the flat design's early and late"
                f" arrivals at its pins within {1000 * HANDOFF_TOLERANCE_NS:g} ps", "handoff",
                lambda: handoff_arcs(context))
 
     # Pin list: generated from the signed-off database, equal to the old release's
-    pin_log = after_run(Log(os.path.join(checks_dir, "pin_list.log")))
-    pin_read = pin_log.match("pin_list: reading", r"^pin_list: reading (\S+) and (\S+)$").group(1)
-    pad_count = int(pin_log.match("pads, notch holds", r"^pin_list: (\d+) pads, notch holds").group(1))
-    pin_written = pin_log.match("pin_list: wrote", r"^pin_list: wrote (\S+)$").group(1)
-    verdicts = pin_log.starting("check_pin_list: ", r"^check_pin_list: (?:(\d+) pads, (\S+) matches the database"
-                                                    r"|PASS|FAIL (?:(\S+) differs from the database in (\d+) lines"
-                                                    r"|(.+)))$")
-    pin_passed = verdicts[-1].group(0) == "check_pin_list: PASS"
-    compared = [match.group(2) or match.group(3) for match in verdicts if match.group(2) or match.group(3)]
-    pin_list = local(arguments.pin_list)
-    need(os.path.isfile(pin_written), f"no pin list at {pin_written}, which {pin_log.path} wrote")
-    with open(pin_written, "rb") as stream:
-        generated_list = stream.read()
-    old_list = git_show(OLD_COMMIT, pin_list)
-    need(old_list is not None, f"{pin_list} is not in commit {OLD_COMMIT} of release {OLD_RELEASE}")
-    committed_list = git_show(full_commit, pin_list)
-    # The lines on the notch's metal fill describe the layout's fill, not the pins, and are left out;
-    # every pad line and every other line of the notch's table must equal the old release's. The
-    # clock pins' budgets give the clock periods, which release 3.0 changes, so the periods are
-    # left out of those two budgets.
-    def kept_lines(text):
-        return [re.sub(r"\bClock( out)?, [\d.]+ ns", r"Clock\1, N ns", line) for line in text.decode().splitlines()
-                if not line.startswith(("Metal fill", "covers it, for the density rules", "notch in the database",
-                                        "in the database.", "The notch is the core's"))]
+    pad_count = None
+    pin_written = None
+    if RELEASE_PIN_LIST:
+        pin_required = "pads, names and positions generated from the signed-off database, as committed"
+    else:
+        pin_required = f"pads, names and positions as in release {OLD_RELEASE}, generated from the signed-off database"
+    with Section(("Pin list", pin_required)) as block:
+        pin_log = after_run(Log(os.path.join(checks_dir, "pin_list.log")))
+        pin_read = pin_log.match("pin_list: reading", r"^pin_list: reading (\S+) and (\S+)$").group(1)
+        pad_count = int(pin_log.match("pads, notch holds", r"^pin_list: (\d+) pads, notch holds").group(1))
+        pin_written = pin_log.match("pin_list: wrote", r"^pin_list: wrote (\S+)$").group(1)
+        verdicts = pin_log.starting("check_pin_list: ", r"^check_pin_list: (?:(\d+) pads, (\S+) matches the database"
+                                                        r"|PASS|FAIL (?:(\S+) differs from the database in (\d+) lines"
+                                                        r"|(.+)))$")
+        pin_passed = verdicts[-1].group(0) == "check_pin_list: PASS"
+        compared = [match.group(2) or match.group(3) for match in verdicts if match.group(2) or match.group(3)]
+        pin_list = local(arguments.pin_list)
+        need(os.path.isfile(pin_written), f"no pin list at {pin_written}, which {pin_log.path} wrote")
+        with open(pin_written, "rb") as stream:
+            generated_list = stream.read()
+        committed_list = git_show(full_commit, pin_list)
+        committed_changed = None if committed_list is None else sum(
+            1 for line in difflib.unified_diff(committed_list.decode().splitlines(),
+                                               generated_list.decode().splitlines(), lineterm="")
+            if line[:1] in "+-" and not line.startswith(("+++", "---")))
+        note, on_database = database_note(pin_read, databases)
+        measured = (f"check_pin_list {'PASS' if pin_passed else 'FAIL'}, {pad_count} pads; the list generated from"
+                    f" {local(pin_read)}" + ("" if on_database else ", which is not the signed-off database,")
+                    + f" ({local(pin_written)})")
+        if committed_list is None:
+            measured += f"; {pin_list} is not in commit {short}"
+        else:
+            measured += ((" equals" if committed_changed == 0 else f" differs in {committed_changed} lines from")
+                         + f" {pin_list} at commit {short}")
 
-    old_changed = sum(1 for line in difflib.unified_diff(kept_lines(old_list), kept_lines(generated_list),
-                                                         lineterm="")
-                      if line[:1] in "+-" and not line.startswith(("+++", "---")))
-    committed_changed = None if committed_list is None else sum(
-        1 for line in difflib.unified_diff(committed_list.decode().splitlines(),
-                                           generated_list.decode().splitlines(), lineterm="")
-        if line[:1] in "+-" and not line.startswith(("+++", "---")))
-    note, on_database = database_note(pin_read, databases)
-    measured = (f"check_pin_list {'PASS' if pin_passed else 'FAIL'}, {pad_count} pads; the list generated from"
-                f" {local(pin_read)}" + ("" if on_database else ", which is not the signed-off database,")
-                + f" ({local(pin_written)})"
-                + (" equals" if committed_changed == 0 else f" differs in {committed_changed} lines from")
-                + f" {pin_list} at commit {short}, and"
-                + (" equals" if not old_changed else f" differs in {old_changed} lines from")
-                + f" release {OLD_RELEASE}'s (commit {OLD_COMMIT}) in every pad and in the notch's outline,"
-                  " cells, rows, grid and wires, the clock periods aside")
-    if committed_list is None:
-        measured += f"; {pin_list} is not in commit {short}"
-    if compared and local(compared[-1]) != pin_list:
-        measured += f"; the check compared {compared[-1]}, not {pin_list}"
-    add("Pin list", f"pads, names and positions as in release {OLD_RELEASE}, generated from the"
-        " signed-off database", measured,
-        pin_passed and on_database and not old_changed and committed_changed == 0 and pad_count == PADS
-        and bool(compared) and local(compared[-1]) == pin_list)
+        # The lines on the notch's metal fill describe the layout's fill, not the pins, and are left out;
+        # every pad line and every other line of the notch's table must equal the old release's. The
+        # clock pins' budgets give the clock periods, which release 3.0 changes, so the periods are
+        # left out of those two budgets. A part whose own check compares the lists is judged there.
+        old_changed = 0
+        if not RELEASE_PIN_LIST:
+            old_list = git_show(OLD_COMMIT, pin_list)
+            need(old_list is not None, f"{pin_list} is not in commit {OLD_COMMIT} of release {OLD_RELEASE}")
+
+            def kept_lines(text):
+                return [re.sub(r"\bClock( out)?, [\d.]+ ns", r"Clock\1, N ns", line)
+                        for line in text.decode().splitlines()
+                        if not line.startswith(("Metal fill", "covers it, for the density rules", "notch in the database",
+                                                "in the database.", "The notch is the core's"))]
+
+            old_changed = sum(1 for line in difflib.unified_diff(kept_lines(old_list), kept_lines(generated_list),
+                                                                 lineterm="")
+                              if line[:1] in "+-" and not line.startswith(("+++", "---")))
+            measured += (", and" + (" equals" if not old_changed else f" differs in {old_changed} lines from")
+                         + f" release {OLD_RELEASE}'s (commit {OLD_COMMIT}) in every pad and in the notch's outline,"
+                           " cells, rows, grid and wires, the clock periods aside")
+        if compared and local(compared[-1]) != pin_list:
+            measured += f"; the check compared {compared[-1]}, not {pin_list}"
+        block.add("Pin list", measured,
+            pin_passed and on_database and not old_changed and committed_changed == 0 and pad_count == PADS
+            and bool(compared) and local(compared[-1]) == pin_list)
+
+    # Pin list against the released one, from the own check pin_list_release
+    if RELEASE_PIN_LIST:
+        with Section((f"Pin list, release {OLD_RELEASE}", f"every pad, name, position, state and budget as in"
+                      f" release {OLD_RELEASE}'s list, the clock periods and the core outline aside")) as block:
+            release_log = after_run(Log(os.path.join(checks_dir, "pin_list_release.log")))
+            lists = release_log.match("check_pin_lists: reading", r"^check_pin_lists: reading (\S+) and (\S+)$")
+            reference, candidate = local(lists.group(1)), local(lists.group(2))
+            verdict = release_log.starting("check_pin_lists: ", r"^check_pin_lists: (.+)$")[-1].group(1)
+            release_passed = release_log.passed("check_pin_lists")
+            need(pin_written is not None, "the pin list log was not read, which names the generated list")
+            released = git_show(OLD_COMMIT, RELEASE_PIN_LIST)
+            need(released is not None, f"{RELEASE_PIN_LIST} is not in commit {OLD_COMMIT} of release {OLD_RELEASE}")
+            same_reference = (reference == RELEASE_PIN_LIST and os.path.isfile(reference)
+                              and file_digest(reference) == hashlib.sha256(released).hexdigest()
+                              and os.path.getmtime(reference) <= release_log.time)
+            same_candidate = (candidate == local(pin_written) and os.path.isfile(candidate)
+                              and os.path.getmtime(candidate) <= release_log.time)
+            measured = f"check_pin_lists {verdict}; {reference} against {candidate}"
+            if not same_reference:
+                measured += (f"; the reference is not {RELEASE_PIN_LIST} as release {OLD_RELEASE} has it"
+                             f" (commit {OLD_COMMIT}), or changed after the check")
+            if not same_candidate:
+                measured += f"; the list compared is not {local(pin_written)} as the pin list check wrote it"
+            block.add(f"Pin list, release {OLD_RELEASE}", measured,
+                release_passed and same_reference and same_candidate)
 
     final_sheet = local(arguments.out) == SHEET
     add("This sheet", f"{SHEET}, from the run",
@@ -1297,126 +1459,119 @@ def write_sheet(arguments, checks_dir):
     # Core clock, hold and margins
     progress("timing")
     func = timing["func"]
-    period = func.period("clk")
-    derate = func.late_derate()
-    setup = slack("setup", "func", slow)
-    add("Core clock", f"{CLOCK_PERIOD_NS:g} ns (133.3 MHz), setup met at the slow corner with OCV",
-        f"{period:g} ns, {ns(setup)} at {slow} with {100 * (derate - 1):.0f}% derates"
-        f" (derate check {report.item('sdc', 'derate/func')['status']})",
-        period <= CLOCK_PERIOD_NS and setup >= 0 and derate > 1)
-    hold = slack("hold", "func", fast)
-    add("Hold, func", "met at the fast corner", f"{ns(hold)} at {fast}", hold >= 0)
-    judged_row("Core clock, 117.6 MHz grade", f"{GRADE_PERIOD_NS:g} ns on the same masks, setup met at the slow"
-               " corner and hold at every corner with OCV, on the sign-off's database and parasitics", "grade-timing",
-               lambda: grade_clock(context))
-    setup_values = set()
-    hold_values = set()
-    for mode in MODES:
-        setup_values |= timing[mode].uncertainty("setup")
-        hold_values |= timing[mode].uncertainty("hold")
-    add("Clock uncertainty", f"{1000 * SETUP_UNCERTAINTY_NS:.0f} ps setup, {1000 * HOLD_UNCERTAINTY_NS:.0f} ps hold",
-        f"{', '.join(f'{1000 * value:.0f}' for value in sorted(setup_values))} ps setup, "
-        f"{', '.join(f'{1000 * value:.0f}' for value in sorted(hold_values))} ps hold in {', '.join(MODES)}",
-        min(setup_values) >= SETUP_UNCERTAINTY_NS and min(hold_values) >= HOLD_UNCERTAINTY_NS)
+    with Section(("Core clock", f"{CLOCK_PERIOD_NS:g} ns ({1000 / CLOCK_PERIOD_NS:.1f} MHz), setup met at the slow"
+                  " corner with OCV"), ("Hold, func", "met at the fast corner")) as block:
+        period = func.period("clk")
+        derate = func.late_derate()
+        setup = slack("setup", "func", slow)
+        block.add("Core clock",
+            f"{period:g} ns, {ns(setup)} at {slow} with {100 * (derate - 1):.0f}% derates"
+            f" (derate check {report.item('sdc', 'derate/func')['status']})",
+            period <= CLOCK_PERIOD_NS and setup >= 0 and derate > 1)
+        hold = slack("hold", "func", fast)
+        block.add("Hold, func", f"{ns(hold)} at {fast}", hold >= 0)
+    if GRADE_TIMING_LOG:
+        judged_row("Core clock, 117.6 MHz grade", f"{GRADE_PERIOD_NS:g} ns on the same masks, setup met at the slow"
+                   " corner and hold at every corner with OCV, on the sign-off's database and parasitics",
+                   "grade-timing", lambda: grade_clock(context))
+    with Section(("Clock uncertainty", f"{1000 * SETUP_UNCERTAINTY_NS:.0f} ps setup, {1000 * HOLD_UNCERTAINTY_NS:.0f}"
+                  " ps hold")) as block:
+        setup_values = set()
+        hold_values = set()
+        for mode in MODES:
+            setup_values |= timing[mode].uncertainty("setup")
+            hold_values |= timing[mode].uncertainty("hold")
+        block.add("Clock uncertainty",
+            f"{', '.join(f'{1000 * value:.0f}' for value in sorted(setup_values))} ps setup, "
+            f"{', '.join(f'{1000 * value:.0f}' for value in sorted(hold_values))} ps hold in {', '.join(MODES)}",
+            min(setup_values) >= SETUP_UNCERTAINTY_NS and min(hold_values) >= HOLD_UNCERTAINTY_NS)
     judged_row("Clock tree", "the clk tree of the signed-off database at every corner: buffers, gates, levels,"
                " insertion delay and skew", "clock-tree-report", lambda: clock_tree(context))
 
     # Timing with the metal fill extracted, which the sign-off's extraction leaves out
-    fill_timing = after_run(Log(os.path.join(checks_dir, "fill_timing.log")))
-    fill_head = fill_timing.match(", modes ", r"^check_fill_timing: (\S+), modes (.+), corners (.+)$")
-    fill_modes, fill_corners = fill_head.group(2).split(), fill_head.group(3).split()
-    squares = int(fill_timing.match("squares on net", r"^\s+(\d+) squares on net").group(1))
-    capacitance = fill_timing.match("net capacitance", r"\(([+-][\d.]+)%\)")
-    fill_rows = []
-    for line in fill_timing.lines:
-        if re.match(rf"^\s+({'|'.join(map(re.escape, fill_modes))})\s", line):
-            match = re.match(r"^\s+(\S+)\s+(\S+)" + r"\s+(-?[\d.]+)" * 4 + r"\s*$", line)
-            need(match, f"unparsed line in {fill_timing.path}: {line.strip()}")
-            fill_rows.append((match.group(1), match.group(2), *(float(match.group(index)) for index in range(3, 7))))
-    need(len(fill_rows) == len(fill_modes) * len(fill_corners),
-         f"{fill_timing.path} gives {len(fill_rows)} mode and corner rows, not {len(fill_modes) * len(fill_corners)}")
-    worst_setup = min(fill_rows, key=lambda row: row[3])
-    worst_hold = min(fill_rows, key=lambda row: row[5])
-    note, on_database = database_note(fill_head.group(1), databases)
-    add("Timing with the metal fill", "setup and hold met in every mode at every corner with the fill extracted",
-        f"worst setup {ns(worst_setup[3])} ({worst_setup[0]}, {worst_setup[1]}; {ns(worst_setup[2])} without the"
-        f" fill), worst hold {ns(worst_hold[5])} ({worst_hold[0]}, {worst_hold[1]}) over {len(fill_modes)} modes and"
-        f" {len(fill_corners)} corners; {squares:,} fill squares, net capacitance {capacitance.group(1)}%; {note}",
-        fill_timing.passed("check_fill_timing") and worst_setup[3] >= 0 and worst_hold[5] >= 0 and on_database
-        and squares == layout["fill_squares"] and set(fill_modes) == set(MODES) and set(fill_corners) == set(corners))
+    with Section(("Timing with the metal fill", "setup and hold met in every mode at every corner with the fill"
+                  " extracted")) as block:
+        fill_timing = after_run(Log(os.path.join(checks_dir, "fill_timing.log")))
+        fill_head = fill_timing.match(", modes ", r"^check_fill_timing: (\S+), modes (.+), corners (.+)$")
+        fill_modes, fill_corners = fill_head.group(2).split(), fill_head.group(3).split()
+        squares = int(fill_timing.match("squares on net", r"^\s+(\d+) squares on net").group(1))
+        capacitance = fill_timing.match("net capacitance", r"\(([+-][\d.]+)%\)")
+        fill_rows = []
+        for line in fill_timing.lines:
+            if re.match(rf"^\s+({'|'.join(map(re.escape, fill_modes))})\s", line):
+                match = re.match(r"^\s+(\S+)\s+(\S+)" + r"\s+(-?[\d.]+)" * 4 + r"\s*$", line)
+                need(match, f"unparsed line in {fill_timing.path}: {line.strip()}")
+                fill_rows.append((match.group(1), match.group(2), *(float(match.group(index)) for index in range(3, 7))))
+        need(len(fill_rows) == len(fill_modes) * len(fill_corners),
+             f"{fill_timing.path} gives {len(fill_rows)} mode and corner rows, not {len(fill_modes) * len(fill_corners)}")
+        worst_setup = min(fill_rows, key=lambda row: row[3])
+        worst_hold = min(fill_rows, key=lambda row: row[5])
+        note, on_database = database_note(fill_head.group(1), databases)
+        block.add("Timing with the metal fill",
+            f"worst setup {ns(worst_setup[3])} ({worst_setup[0]}, {worst_setup[1]}; {ns(worst_setup[2])} without the"
+            f" fill), worst hold {ns(worst_hold[5])} ({worst_hold[0]}, {worst_hold[1]}) over {len(fill_modes)} modes and"
+            f" {len(fill_corners)} corners; {squares:,} fill squares, net capacitance {capacitance.group(1)}%; {note}",
+            fill_timing.passed("check_fill_timing") and worst_setup[3] >= 0 and worst_hold[5] >= 0 and on_database
+            and squares == layout["fill_squares"] and set(fill_modes) == set(MODES) and set(fill_corners) == set(corners))
 
     # Ports
-    host_period = func.period("host_clk")
-    host_max, host_clock = func.port_delay("set_input_delay", "host_valid", "max")
-    host_min, _ = func.port_delay("set_input_delay", "host_valid", "min")
-    func_met = all(slack(kind, "func", corner) >= 0 for kind in ("setup", "hold") for corner in corners)
-    add("Host port", f"{1000 / HOST_PERIOD_NS:g} MHz, inputs {HOST_INPUT_MAX_NS:g} ns max and {HOST_INPUT_MIN_NS:g} ns"
-        " min after host_clk",
-        f"{host_period:g} ns, {host_max:g} / {host_min:g} ns against {host_clock}; func setup and hold "
-        + ("met at every corner" if func_met else "not met at every corner"),
-        host_period <= HOST_PERIOD_NS and host_max >= HOST_INPUT_MAX_NS and host_min <= HOST_INPUT_MIN_NS and func_met)
-    skew = after_run(Log(os.path.join(checks_dir, "port_skew.log")))
-    dac_period = float(skew.match("data pins against dac_clk", r"against dac_clk, period ([\d.]+) ns").group(1))
-    setup_margins = skew.matches("setup margin", r"setup margin\s+(-?[\d.]+) ns at (\S+), ([\d.]+) ns before")
-    hold_margins = skew.matches("hold margin", r"hold margin\s+(-?[\d.]+) ns at (\S+), ([\d.]+) ns after")
-    need(len(setup_margins) == len(corners) and len(hold_margins) == len(corners),
-         f"{skew.path} gives margins at {len(setup_margins)} corners, the run has {len(corners)}")
-    least_setup = min(float(match.group(1)) for match in setup_margins)
-    least_hold = min(float(match.group(1)) for match in hold_margins)
-    need(all(float(match.group(3)) == DAC_SETUP_NS for match in setup_margins)
-         and all(float(match.group(3)) == DAC_HOLD_NS for match in hold_margins),
-         f"{skew.path} holds the port to other budgets than {DAC_SETUP_NS:g} and {DAC_HOLD_NS:g} ns")
-    load = func.load_pf("dac_valid")
-    add("Output port", f"clk / 2, {DAC_SETUP_NS:g} ns setup and {DAC_HOLD_NS:g} ns hold at the pins into "
-        f"{BOARD_LOAD_PF:g} pF",
-        f"{dac_period:g} ns, least margins {least_setup:.3f} ns setup and {least_hold:.3f} ns hold over "
-        f"{len(corners)} corners, {load:g} pF",
-        dac_period == DAC_PERIOD_NS and least_setup >= 0 and least_hold >= 0 and load >= BOARD_LOAD_PF
-        and skew.passed("check_port_skew"))
-    spi_period = func.period("spi_sclk")
-    miso_budget, miso_clock = func.port_delay("set_output_delay", "spi_miso", "max")
-    miso_slack = min(Timing(arguments.signoff_dir, "func", corner).port_slack("output setup", "spi_miso")
-                     for corner in corners)
-    spi_run = report.item("bench", "run/test=spi" + RUN_SUFFIX)["status"]
-    add("SPI port", f"{1000 / SPI_PERIOD_NS:g} MHz, {SPI_BUDGET_NS:g} ns for the host",
-        f"{spi_period:g} ns; spi_miso {miso_budget:g} ns against {miso_clock}, {ns(miso_slack)} at worst; "
-        f"bench run test=spi {spi_run}",
-        spi_period >= SPI_PERIOD_NS and miso_budget >= SPI_BUDGET_NS and miso_slack >= 0 and spi_run == "pass")
+    with Section(("Host port", f"{1000 / HOST_PERIOD_NS:g} MHz, inputs {HOST_INPUT_MAX_NS:g} ns max and"
+                  f" {HOST_INPUT_MIN_NS:g} ns min after host_clk")) as block:
+        host_period = func.period("host_clk")
+        host_max, host_clock = func.port_delay("set_input_delay", "host_valid", "max")
+        host_min, _ = func.port_delay("set_input_delay", "host_valid", "min")
+        func_met = all(slack(kind, "func", corner) >= 0 for kind in ("setup", "hold") for corner in corners)
+        block.add("Host port",
+            f"{host_period:g} ns, {host_max:g} / {host_min:g} ns against {host_clock}; func setup and hold "
+            + ("met at every corner" if func_met else "not met at every corner"),
+            host_period <= HOST_PERIOD_NS and host_max >= HOST_INPUT_MAX_NS and host_min <= HOST_INPUT_MIN_NS and func_met)
+
+    with Section(("Output port", f"clk / 2, {DAC_SETUP_NS:g} ns setup and {DAC_HOLD_NS:g} ns hold at the pins into"
+                  f" {BOARD_LOAD_PF:g} pF")) as block:
+        skew = after_run(Log(os.path.join(checks_dir, "port_skew.log")))
+        dac_period = float(skew.match("data pins against dac_clk", r"against dac_clk, period ([\d.]+) ns").group(1))
+        setup_margins = skew.matches("setup margin", r"setup margin\s+(-?[\d.]+) ns at (\S+), ([\d.]+) ns before")
+        hold_margins = skew.matches("hold margin", r"hold margin\s+(-?[\d.]+) ns at (\S+), ([\d.]+) ns after")
+        need(len(setup_margins) == len(corners) and len(hold_margins) == len(corners),
+             f"{skew.path} gives margins at {len(setup_margins)} corners, the run has {len(corners)}")
+        least_setup = min(float(match.group(1)) for match in setup_margins)
+        least_hold = min(float(match.group(1)) for match in hold_margins)
+        need(all(float(match.group(3)) == DAC_SETUP_NS for match in setup_margins)
+             and all(float(match.group(3)) == DAC_HOLD_NS for match in hold_margins),
+             f"{skew.path} holds the port to other budgets than {DAC_SETUP_NS:g} and {DAC_HOLD_NS:g} ns")
+        load = func.load_pf("dac_valid")
+        block.add("Output port",
+            f"{dac_period:g} ns, least margins {least_setup:.3f} ns setup and {least_hold:.3f} ns hold over "
+            f"{len(corners)} corners, {load:g} pF",
+            dac_period == DAC_PERIOD_NS and least_setup >= 0 and least_hold >= 0 and load >= BOARD_LOAD_PF
+            and skew.passed("check_port_skew"))
+
+    with Section(("SPI port", f"{1000 / SPI_PERIOD_NS:g} MHz, {SPI_BUDGET_NS:g} ns for the host")) as block:
+        spi_period = func.period("spi_sclk")
+        miso_budget, miso_clock = func.port_delay("set_output_delay", "spi_miso", "max")
+        miso_slack = min(Timing(arguments.signoff_dir, "func", corner).port_slack("output setup", "spi_miso")
+                         for corner in corners)
+        spi_run = report.item("bench", "run/test=spi" + RUN_SUFFIX)["status"]
+        block.add("SPI port",
+            f"{spi_period:g} ns; spi_miso {miso_budget:g} ns against {miso_clock}, {ns(miso_slack)} at worst; "
+            f"bench run test=spi {spi_run}",
+            spi_period >= SPI_PERIOD_NS and miso_budget >= SPI_BUDGET_NS and miso_slack >= 0 and spi_run == "pass")
 
     # Test modes
-    periods = {mode: timing[mode].period("clk") for mode in TEST_MODES}
-    setups = {mode: min(slack("setup", mode, corner) for corner in corners) for mode in TEST_MODES}
-    holds = {corner: min(slack("hold", mode, corner) for mode in TEST_MODES) for corner in corners}
-    measured = (", ".join(f"{mode} {periods[mode]:g} ns" for mode in TEST_MODES) + "; setup "
-                + ", ".join(f"{ns(setups[mode])} ({mode})" for mode in TEST_MODES) + "; hold "
-                + ", ".join(f"{ns(value)} ({corner})" for corner, value in holds.items()))
-    add("Test modes", f"shift and capture at {1000 / TEST_PERIOD_NS:g} MHz beside func, setup and hold met at every"
-        " corner", measured,
-        all(period >= TEST_PERIOD_NS for period in periods.values())
-        and min(setups.values()) >= 0 and min(holds.values()) >= 0)
+    with Section(("Test modes", f"shift and capture at {1000 / TEST_PERIOD_NS:g} MHz beside func, setup and hold met"
+                  " at every corner")) as block:
+        periods = {mode: timing[mode].period("clk") for mode in TEST_MODES}
+        setups = {mode: min(slack("setup", mode, corner) for corner in corners) for mode in TEST_MODES}
+        holds = {corner: min(slack("hold", mode, corner) for mode in TEST_MODES) for corner in corners}
+        measured = (", ".join(f"{mode} {periods[mode]:g} ns" for mode in TEST_MODES) + "; setup "
+                    + ", ".join(f"{ns(setups[mode])} ({mode})" for mode in TEST_MODES) + "; hold "
+                    + ", ".join(f"{ns(value)} ({corner})" for corner, value in holds.items()))
+        block.add("Test modes", measured,
+            all(period >= TEST_PERIOD_NS for period in periods.values())
+            and min(setups.values()) >= 0 and min(holds.values()) >= 0)
 
     # Scan and clock gating
     progress("scan")
-    registers = report.figure("size", "registers")
-    instances = os.path.join(power_dir, "power", "instances.tsv")
-    need(os.path.isfile(instances), f"no instance table at {instances}")
-    read_once(instances)
-    counts = {"scan": 0, "other": 0, "lockup": 0, "gate": 0}
-    with open(instances) as stream:
-        for line in stream:
-            fields = line.split("\t")
-            # Spare cells are no registers of the design
-            if len(fields) < 2 or fields[0].startswith(SPARE_PREFIX):
-                continue
-            if SCAN_FLOP_CELL.match(fields[1]):
-                counts["scan"] += 1
-            elif FLOP_CELL.match(fields[1]):
-                counts["other"] += 1
-            elif LOCKUP_CELL.match(fields[1]):
-                counts["lockup"] += 1
-            elif CLOCK_GATE_CELL.match(fields[1]):
-                counts["gate"] += 1
-    need(counts["scan"] + counts["other"] > 0, f"no flop in {instances}")
 
     def simulated_netlist(folder):
         file_list = Log(os.path.join(folder, "files.f"))
@@ -1425,129 +1580,167 @@ def write_sheet(arguments, checks_dir):
         need(len(simulated) == 1, f"{file_list.path} names {len(simulated)} netlists")
         return local(simulated[0])
 
-    simulation = after_run(Log(os.path.join(arguments.layout_dir, "scan_sim", "sim.log")))
-    delay = int(simulation.match("scan_shift: expected delay", r"expected delay (\d+) cycles").group(1))
-    compared_bits = simulation.match("bits compared", r"(\d+) bits compared, (\d+) mismatches")
-    sim_netlist = simulated_netlist(os.path.join(arguments.layout_dir, "scan_sim"))
-    mismatches = int(compared_bits.group(2))
-    add("Scan and clock gating", "full scan, clock gating",
-        f"{counts['scan']:,} scan flops and {counts['other']} other flops for {registers:,} registers,"
-        f" {counts['lockup']} lock-up latches; shift simulation of {sim_netlist}: {int(compared_bits.group(1)):,} bits"
-        f" through {delay:,} cycles, {mismatches} mismatches; {counts['gate']} clock gates",
-        counts["other"] == 0 and counts["scan"] == registers and simulation.passed("scan_shift")
-        and mismatches == 0 and counts["gate"] > 0 and sim_netlist == layout["netlist"])
+    with Section(("Scan and clock gating", "full scan, clock gating")) as block:
+        registers = report.figure("size", "registers")
+        instances = os.path.join(power_dir, "power", "instances.tsv")
+        need(os.path.isfile(instances), f"no instance table at {instances}")
+        read_once(instances)
+        counts = {"scan": 0, "other": 0, "lockup": 0, "gate": 0}
+        with open(instances) as stream:
+            for line in stream:
+                fields = line.split("\t")
+                # Spare cells are no registers of the design
+                if len(fields) < 2 or fields[0].startswith(SPARE_PREFIX):
+                    continue
+                if SCAN_FLOP_CELL.match(fields[1]):
+                    counts["scan"] += 1
+                elif FLOP_CELL.match(fields[1]):
+                    counts["other"] += 1
+                elif LOCKUP_CELL.match(fields[1]):
+                    counts["lockup"] += 1
+                elif CLOCK_GATE_CELL.match(fields[1]):
+                    counts["gate"] += 1
+        need(counts["scan"] + counts["other"] > 0, f"no flop in {instances}")
+
+        simulation = after_run(Log(os.path.join(arguments.layout_dir, "scan_sim", "sim.log")))
+        delay = int(simulation.match("scan_shift: expected delay", r"expected delay (\d+) cycles").group(1))
+        compared_bits = simulation.match("bits compared", r"(\d+) bits compared, (\d+) mismatches")
+        sim_netlist = simulated_netlist(os.path.join(arguments.layout_dir, "scan_sim"))
+        mismatches = int(compared_bits.group(2))
+        block.add("Scan and clock gating",
+            f"{counts['scan']:,} scan flops and {counts['other']} other flops for {registers:,} registers,"
+            f" {counts['lockup']} lock-up latches; shift simulation of {sim_netlist}: {int(compared_bits.group(1)):,} bits"
+            f" through {delay:,} cycles, {mismatches} mismatches; {counts['gate']} clock gates",
+            counts["other"] == 0 and counts["scan"] == registers and simulation.passed("scan_shift")
+            and mismatches == 0 and counts["gate"] > 0 and sim_netlist == layout["netlist"])
 
     # Reset from an unknown state, in the four-state simulation of the netlist
-    xcheck = after_run(Log(os.path.join(arguments.layout_dir, "xcheck", "sim.log")))
-    checked = xcheck.match("checks of the control outputs", r"(\d+) checks of the control outputs, (\d+) faults")
-    reset_low = xcheck.match("rst_n low from an unknown state", r"for (\d+) clk and (\d+) host_clk cycles")
-    x_netlist = simulated_netlist(os.path.join(arguments.layout_dir, "xcheck"))
-    add("Reset", "the control outputs known and at rest after rst_n from an unknown state",
-        f"four-state simulation of {x_netlist}, rst_n low for {reset_low.group(1)} clk and {reset_low.group(2)}"
-        f" host_clk cycles: {int(checked.group(1)):,} checks of the control outputs, {checked.group(2)} faults",
-        xcheck.passed("reset_xcheck") and int(checked.group(2)) == 0 and int(checked.group(1)) > 0
-        and x_netlist == layout["netlist"])
+    with Section(("Reset", "the control outputs known and at rest after rst_n from an unknown state")) as block:
+        xcheck = after_run(Log(os.path.join(arguments.layout_dir, "xcheck", "sim.log")))
+        checked = xcheck.match("checks of the control outputs", r"(\d+) checks of the control outputs, (\d+) faults")
+        reset_low = xcheck.match("rst_n low from an unknown state", r"for (\d+) clk and (\d+) host_clk cycles")
+        x_netlist = simulated_netlist(os.path.join(arguments.layout_dir, "xcheck"))
+        block.add("Reset",
+            f"four-state simulation of {x_netlist}, rst_n low for {reset_low.group(1)} clk and {reset_low.group(2)}"
+            f" host_clk cycles: {int(checked.group(1)):,} checks of the control outputs, {checked.group(2)} faults",
+            xcheck.passed("reset_xcheck") and int(checked.group(2)) == 0 and int(checked.group(1)) > 0
+            and x_netlist == layout["netlist"])
 
     # Floorplan
-    floorplan = after_run(Log(os.path.join(arguments.layout_dir, "check_floorplan.log")))
-    read = floorplan.match("check_floorplan: reading", r"check_floorplan: reading (\S+)").group(1)
-    utilization = floorplan.match("final utilization", r"final utilization\s+([\d.]+)%, target ([\d.]+)%(\s+MISS)?")
-    misses = [line.split()[0:3] for line in floorplan.lines if line.rstrip().endswith("MISS")]
-    note, on_database = database_note(read, databases)
-    measured = (f"{float(utilization.group(1)):g}%, {'outside' if utilization.group(3) else 'within'} the floorplan"
-                f" check's band; {note}")
-    if not floorplan.passed("check_floorplan"):
-        measured += f"; the floorplan check fails with {len(misses)} misses"
-    add("Core utilization", f"{UTILIZATION_PCT:g}% of the L", measured,
-        float(utilization.group(2)) == UTILIZATION_PCT and not utilization.group(3) and on_database
-        and floorplan.passed("check_floorplan"))
+    with Section(("Core utilization", f"{UTILIZATION_PCT:g}% of the L")) as block:
+        floorplan = after_run(Log(os.path.join(arguments.layout_dir, "check_floorplan.log")))
+        read = floorplan.match("check_floorplan: reading", r"check_floorplan: reading (\S+)").group(1)
+        utilization = floorplan.match("final utilization", r"final utilization\s+([\d.]+)%, target ([\d.]+)%(\s+MISS)?")
+        misses = [line.split()[0:3] for line in floorplan.lines if line.rstrip().endswith("MISS")]
+        note, on_database = database_note(read, databases)
+        measured = (f"{float(utilization.group(1)):g}%, {'outside' if utilization.group(3) else 'within'} the floorplan"
+                    f" check's band; {note}")
+        if not floorplan.passed("check_floorplan"):
+            measured += f"; the floorplan check fails with {len(misses)} misses"
+        block.add("Core utilization", measured,
+            float(utilization.group(2)) == UTILIZATION_PCT and not utilization.group(3) and on_database
+            and floorplan.passed("check_floorplan"))
 
     # Die
-    width, height = report.figure("placement", "die_width_um"), report.figure("placement", "die_height_um")
-    die_area = report.figure("placement", "die_area_um2")
-    die_goal = report.item("goals", "die_area_um2")
-    add("Die", f"pad-limited, {PADS} pads, {DIE_UM[0]:g} x {DIE_UM[1]:g} um as in release {OLD_RELEASE}",
-        f"{width:g} x {height:g} um ({die_area:,.0f} um2, goal {die_goal.get('text', '')}: {die_goal.get('status')});"
-        f" {pad_count} pads in the pin list",
-        (width, height) == DIE_UM and die_goal.get("status") == "pass" and pad_count == PADS)
+    with Section(("Die", f"pad-limited, {PADS} pads, {DIE_UM[0]:g} x {DIE_UM[1]:g} um as in release {OLD_RELEASE}"
+                  + (f", at most {DIE_AREA_UM2:,} um2" if DIE_AREA_UM2 else ""))) as block:
+        width, height = report.figure("placement", "die_width_um"), report.figure("placement", "die_height_um")
+        die_area = report.figure("placement", "die_area_um2")
+        die_goal = report.item("goals", "die_area_um2")
+        need(pad_count is not None, "the pin list was not read, which gives the pads")
+        block.add("Die", f"{width:g} x {height:g} um ({die_area:,.0f} um2, goal {die_goal.get('text', '')}:"
+            f" {die_goal.get('status')}); {pad_count} pads in the pin list",
+            (width, height) == DIE_UM and die_goal.get("status") == "pass" and pad_count == PADS
+            and (DIE_AREA_UM2 is None or die_area <= DIE_AREA_UM2))
 
     # Size and throughput
-    logic = report.figure("size", "logic_cells")
-    synthesized = report.figure("size", "synth_cells")
-    placed = report.figure("placement", "placed_cells")
-    offset = 100.0 * (synthesized - SIZE_CELLS) / SIZE_CELLS
     package, parameter, setting = SIZE_PARAMETER
-    with open(os.path.join(ROOT, package)) as stream:
-        found = re.search(rf"parameter\s+int\s+{parameter}\s*=\s*(\d+)\s*;", stream.read())
-    need(found, f"{package} sets no {parameter}")
-    add("Size", f"about {SIZE_CELLS:,} instances, an estimate; the gap is reported with {parameter} at {setting}",
-        f"{synthesized:,} cells synthesized, {abs(offset):.1f}% {'below' if offset < 0 else 'above'} the estimate,"
-        f" with {parameter} = {found.group(1)}; {logic:,} logic cells, {placed:,} placed",
-        int(found.group(1)) == setting)
-    rate = report.figure("bench", "bench_shot_rate_msps")
-    goal = report.item("goals", "bench_shot_rate_msps")["status"]
-    add("Throughput", f"at least {SHOT_RATE_MSPS:g} Mshots/s on the peak workload at {CLOCK_PERIOD_NS:g} ns",
-        f"{rate:g} Mshots/s, bench run {PEAK_WORKLOAD} (goal check {goal})", rate >= SHOT_RATE_MSPS and goal == "pass")
-    judged_row("Throughput, 117.6 MHz grade", f"at least {GRADE_SHOT_RATE_MSPS:g} Mshots/s on the peak workload at"
-               f" {GRADE_PERIOD_NS:g} ns", "bench-117", lambda: grade_throughput(context))
-    first_word = [report.figure("bench", f"bench_close_to_word_{end}_ns") for end in ("min", "max")]
-    add("Latency", f"at most {LATENCY_CYCLES} clk cycles from a field's close to its first word, window empty",
-        f"{first_word[0] / period:.1f} to {first_word[1] / period:.1f} cycles ({first_word[0]:g} to"
-        f" {first_word[1]:g} ns), bench run test=startup {report.item('bench', 'run/test=startup' + RUN_SUFFIX)['status']}",
-        first_word[1] / period <= LATENCY_CYCLES and report.item("bench", "run/test=startup" + RUN_SUFFIX)["status"] == "pass")
+    with Section(("Size", f"about {SIZE_CELLS:,} instances, an estimate; the gap is reported with {parameter} at"
+                  f" {setting}")) as block:
+        logic = report.figure("size", "logic_cells")
+        synthesized = report.figure("size", "synth_cells")
+        placed = report.figure("placement", "placed_cells")
+        offset = 100.0 * (synthesized - SIZE_CELLS) / SIZE_CELLS
+        with open(os.path.join(ROOT, package)) as stream:
+            found = re.search(rf"parameter\s+int\s+{parameter}\s*=\s*(\d+)\s*;", stream.read())
+        need(found, f"{package} sets no {parameter}")
+        block.add("Size",
+            f"{synthesized:,} cells synthesized, {abs(offset):.1f}% {'below' if offset < 0 else 'above'} the estimate,"
+            f" with {parameter} = {found.group(1)}; {logic:,} logic cells, {placed:,} placed",
+            int(found.group(1)) == setting)
+
+    with Section(("Throughput", f"at least {SHOT_RATE_MSPS:g} Mshots/s on the peak workload at {CLOCK_PERIOD_NS:g}"
+                  " ns")) as block:
+        rate = report.figure("bench", "bench_shot_rate_msps")
+        goal = report.item("goals", "bench_shot_rate_msps")["status"]
+        block.add("Throughput", f"{rate:g} Mshots/s, bench run {PEAK_WORKLOAD} (goal check {goal})",
+            rate >= SHOT_RATE_MSPS and goal == "pass")
+    if BENCH_117_LOG:
+        judged_row("Throughput, 117.6 MHz grade", f"at least {GRADE_SHOT_RATE_MSPS:g} Mshots/s on the peak workload"
+                   f" at {GRADE_PERIOD_NS:g} ns", "bench-117", lambda: grade_throughput(context))
+    with Section(("Latency", f"at most {LATENCY_CYCLES} clk cycles from a field's close to its first word, window"
+                  " empty")) as block:
+        period = func.period("clk")
+        startup = report.item("bench", "run/test=startup" + RUN_SUFFIX)["status"]
+        first_word = [report.figure("bench", f"bench_close_to_word_{end}_ns") for end in ("min", "max")]
+        block.add("Latency",
+            f"{first_word[0] / period:.1f} to {first_word[1] / period:.1f} cycles ({first_word[0]:g} to"
+            f" {first_word[1]:g} ns), bench run test=startup {startup}",
+            first_word[1] / period <= LATENCY_CYCLES and startup == "pass")
 
     # Bench, coverage and mutants, with the extra bench of the configuration
     progress("verification")
-    bench_runs = [entry for entry in report.items("bench") if entry.get("name", "").startswith("run/")]
-    need(bench_runs, f"check 'bench' of {report.path} has no run")
-    failed_runs = [entry["name"][4:] for entry in bench_runs if entry.get("status") != "pass"]
-    extra = [entry for entry in config.get("extra_bench", []) if entry.get("top") == EXTRA_BENCH_TOP]
-    extra_names = [bench_run_name(plusargs) for entry in extra for plusargs in entry.get("plusargs", [])]
-    # The sign-off runs an extra bench in its mutant and coverage checks, not in its bench check,
-    # so each run's log without mutants is read there
-    extra_found = {}
-    for name in extra_names:
-        logs = sorted(glob.glob(os.path.join(arguments.signoff_dir, "mutants", "bench*", f"{name}.log")))
-        verdicts = []
-        for path in logs:
-            with open(path, errors="replace") as stream:
-                verdicts += [line.strip() for line in stream if line.startswith(("BENCH PASS", "BENCH FAIL"))]
-        extra_found[name] = verdicts
-    extra_missing = [name for name, found in extra_found.items() if not found]
-    extra_failed = [name for name, found in extra_found.items()
-                    if found and (found[-1] != "BENCH PASS" or any(v.startswith("BENCH FAIL") for v in found))]
-    lines_pct = report.figure("coverage", "lines_percent")
-    branches_pct = report.figure("coverage", "branches_percent")
-    caught = {}
-    for name in MUTANTS_CAUGHT:
-        match = report.item_match("mutants", name, r"^[\d.]+ % \(at least [\d.]+\), (\d+) of (\d+) caught")
-        caught[name] = (int(match.group(1)), int(match.group(2)))
-    survivors = sum(1 for text in report.notes("mutants") if text.startswith("survivor "))
-    measured = f"bench {report.status('bench')}, {len(bench_runs) - len(failed_runs)} of {len(bench_runs)} runs pass"
-    if failed_runs:
-        measured += f" ({', '.join(failed_runs)} not)"
-    if not extra_names:
-        measured += f"; {SIGNOFF_CONFIG} at commit {short} has no [[extra_bench]] {EXTRA_BENCH_TOP}"
-    elif extra_missing:
-        measured += f"; no log of {EXTRA_BENCH_TOP}'s {', '.join(extra_missing)} in the mutant check"
-    elif extra_failed:
-        measured += f"; {EXTRA_BENCH_TOP}'s {', '.join(extra_failed)} do not end in BENCH PASS"
-    else:
-        measured += (f"; {EXTRA_BENCH_TOP}'s {', '.join(extra_names)} end in BENCH PASS without mutants"
-                     " (mutant check)")
-    measured += (f"; gate-level runs {report.status('gatesim')}; lines {lines_pct:.1f}%, branches {branches_pct:.1f}%"
-                 f" (coverage {report.status('coverage')}); mutants {caught['all'][0]} of {caught['all'][1]} and"
-                 f" {caught['control'][0]} of {caught['control'][1]} in control logic caught, {survivors} survivors"
-                 f" (mutants {report.status('mutants')})")
-    add("Testbench, coverage, mutants",
-        f"every run of the bench and of {EXTRA_BENCH_TOP} passes; {COVERAGE_PCT:g}% of lines and branches; "
-        + " and ".join(f"{low} of {count}" for low, count in MUTANTS_CAUGHT.values()) + " mutants caught",
-        measured,
-        all(report.status(name) == "pass" for name in ("bench", "gatesim", "coverage", "mutants"))
-        and not failed_runs and bool(extra_names) and not extra_missing and not extra_failed
-        and lines_pct >= COVERAGE_PCT and branches_pct >= COVERAGE_PCT
-        and all(caught[name][0] >= low and caught[name][1] == count
-                for name, (low, count) in MUTANTS_CAUGHT.items()))
+    with Section(("Testbench, coverage, mutants", f"every run of the bench and of {EXTRA_BENCH_TOP} passes;"
+                  f" {COVERAGE_PCT:g}% of lines and branches; "
+                  + " and ".join(f"{low} of {count}" for low, count in MUTANTS_CAUGHT.values()) + " mutants caught")) \
+            as block:
+        bench_runs = [entry for entry in report.items("bench") if entry.get("name", "").startswith("run/")]
+        need(bench_runs, f"check 'bench' of {report.path} has no run")
+        failed_runs = [entry["name"][4:] for entry in bench_runs if entry.get("status") != "pass"]
+        extra = [entry for entry in config.get("extra_bench", []) if entry.get("top") == EXTRA_BENCH_TOP]
+        extra_names = [bench_run_name(plusargs) for entry in extra for plusargs in entry.get("plusargs", [])]
+        # The sign-off runs an extra bench in its mutant and coverage checks, not in its bench check,
+        # so each run's log without mutants is read there
+        extra_found = {}
+        for name in extra_names:
+            logs = sorted(glob.glob(os.path.join(arguments.signoff_dir, "mutants", "bench*", f"{name}.log")))
+            verdicts = []
+            for path in logs:
+                with open(path, errors="replace") as stream:
+                    verdicts += [line.strip() for line in stream if line.startswith(("BENCH PASS", "BENCH FAIL"))]
+            extra_found[name] = verdicts
+        extra_missing = [name for name, found in extra_found.items() if not found]
+        extra_failed = [name for name, found in extra_found.items()
+                        if found and (found[-1] != "BENCH PASS" or any(v.startswith("BENCH FAIL") for v in found))]
+        lines_pct = report.figure("coverage", "lines_percent")
+        branches_pct = report.figure("coverage", "branches_percent")
+        caught = {}
+        for name in MUTANTS_CAUGHT:
+            match = report.item_match("mutants", name, r"^[\d.]+ % \(at least [\d.]+\), (\d+) of (\d+) caught")
+            caught[name] = (int(match.group(1)), int(match.group(2)))
+        survivors = sum(1 for text in report.notes("mutants") if text.startswith("survivor "))
+        measured = f"bench {report.status('bench')}, {len(bench_runs) - len(failed_runs)} of {len(bench_runs)} runs pass"
+        if failed_runs:
+            measured += f" ({', '.join(failed_runs)} not)"
+        if not extra_names:
+            measured += f"; {SIGNOFF_CONFIG} at commit {short} has no [[extra_bench]] {EXTRA_BENCH_TOP}"
+        elif extra_missing:
+            measured += f"; no log of {EXTRA_BENCH_TOP}'s {', '.join(extra_missing)} in the mutant check"
+        elif extra_failed:
+            measured += f"; {EXTRA_BENCH_TOP}'s {', '.join(extra_failed)} do not end in BENCH PASS"
+        else:
+            measured += (f"; {EXTRA_BENCH_TOP}'s {', '.join(extra_names)} end in BENCH PASS without mutants"
+                         " (mutant check)")
+        measured += (f"; gate-level runs {report.status('gatesim')}; lines {lines_pct:.1f}%, branches {branches_pct:.1f}%"
+                     f" (coverage {report.status('coverage')}); mutants {caught['all'][0]} of {caught['all'][1]} and"
+                     f" {caught['control'][0]} of {caught['control'][1]} in control logic caught, {survivors} survivors"
+                     f" (mutants {report.status('mutants')})")
+        block.add("Testbench, coverage, mutants", measured,
+            all(report.status(name) == "pass" for name in ("bench", "gatesim", "coverage", "mutants"))
+            and not failed_runs and bool(extra_names) and not extra_missing and not extra_failed
+            and lines_pct >= COVERAGE_PCT and branches_pct >= COVERAGE_PCT
+            and all(caught[name][0] >= low and caught[name][1] == count
+                    for name, (low, count) in MUTANTS_CAUGHT.items()))
 
     judged_row("test_mode clock select", "test_mode stuck at 1 in the output registers' clock select, a survivor of"
                " release 1.1's benches, caught by a test or proved to leave every pin as the design does", None,
@@ -1558,40 +1751,41 @@ def write_sheet(arguments, checks_dir):
     # not run, which keeps the chip from being ready, when it is not
     dropped_log = local(arguments.dropped_timing_log)
     dropped_required = "set from the clk cycle after a dropped primitive, for each kind of drop and at the pins"
-    if not os.path.isfile(dropped_log):
-        add("STATUS dropped", dropped_required,
-            f"not run: no log at {dropped_log} (make dropped-timing, a landing check of make test that make signoff"
-            " does not run)", NOT_RUN)
-    else:
-        dropped = Log(dropped_log)
-        said = dropped.starting("dropped_timing: ", r"^dropped_timing: (.+)$")
-        expecting = dropped.match("dropped_timing: start", r"expecting dropped from (\d+) cycles")
-        cases = sum(1 for match in said if re.search(r": taken in cycle -?\d+, dropped read 1", match.group(1)))
-        sweep = dropped.match("reads at the pins", r"read sweep: (\d+) reads at the pins")
-        dropped_misses = sum(1 for match in said if match.group(1).startswith("MISS"))
-        errors = [line for line in dropped.lines if re.match(r"^(%?Error|ERROR|FATAL|%Fatal)", line)]
-        rtl_inputs = sorted(path for path in report.data["inputs"] if path.startswith("rtl/"))
-        bench_file = "tests/dropped_timing_tb.sv"
-        stale = [path for path in rtl_inputs if not os.path.isfile(path)
-                 or file_digest(path) != report.data["inputs"][path] or os.path.getmtime(path) > dropped.time]
-        committed_bench = git_show(full_commit, bench_file)
-        if (committed_bench is None or not os.path.isfile(bench_file)
-                or hashlib.sha256(committed_bench).hexdigest() != file_digest(bench_file)
-                or os.path.getmtime(bench_file) > dropped.time):
-            stale.append(bench_file)
-        measured = (f"{'PASS' if said[-1].group(1) == 'PASS' else 'FAIL'}, {cases} kinds of drop, each set from"
-                    f" {expecting.group(1)} cycles after the drop, {int(sweep.group(1)):,} reads at the pins,"
-                    f" {dropped_misses} misses; {dropped_log}")
-        if stale:
-            measured += f", older than or not made from the run's {', '.join(stale)}"
-        add("STATUS dropped", dropped_required, measured,
-            said[-1].group(1) == "PASS" and not dropped_misses and not errors and cases > 0
-            and int(expecting.group(1)) == DROPPED_OFFSET_CYCLES and not stale)
+    with Section(("STATUS dropped", dropped_required)) as block:
+        if not os.path.isfile(dropped_log):
+            block.add("STATUS dropped",
+                f"not run: no log at {dropped_log} (make dropped-timing, a landing check of make test that make signoff"
+                " does not run)", NOT_RUN)
+        else:
+            dropped = Log(dropped_log)
+            said = dropped.starting("dropped_timing: ", r"^dropped_timing: (.+)$")
+            expecting = dropped.match("dropped_timing: start", r"expecting dropped from (\d+) cycles")
+            cases = sum(1 for match in said if re.search(r": taken in cycle -?\d+, dropped read 1", match.group(1)))
+            sweep = dropped.match("reads at the pins", r"read sweep: (\d+) reads at the pins")
+            dropped_misses = sum(1 for match in said if match.group(1).startswith("MISS"))
+            errors = [line for line in dropped.lines if re.match(r"^(%?Error|ERROR|FATAL|%Fatal)", line)]
+            rtl_inputs = sorted(path for path in report.data["inputs"] if path.startswith("rtl/"))
+            bench_file = "tests/dropped_timing_tb.sv"
+            stale = [path for path in rtl_inputs if not os.path.isfile(path)
+                     or file_digest(path) != report.data["inputs"][path] or os.path.getmtime(path) > dropped.time]
+            committed_bench = git_show(full_commit, bench_file)
+            if (committed_bench is None or not os.path.isfile(bench_file)
+                    or hashlib.sha256(committed_bench).hexdigest() != file_digest(bench_file)
+                    or os.path.getmtime(bench_file) > dropped.time):
+                stale.append(bench_file)
+            measured = (f"{'PASS' if said[-1].group(1) == 'PASS' else 'FAIL'}, {cases} kinds of drop, each set from"
+                        f" {expecting.group(1)} cycles after the drop, {int(sweep.group(1)):,} reads at the pins,"
+                        f" {dropped_misses} misses; {dropped_log}")
+            if stale:
+                measured += f", older than or not made from the run's {', '.join(stale)}"
+            block.add("STATUS dropped", measured,
+                said[-1].group(1) == "PASS" and not dropped_misses and not errors and cases > 0
+                and int(expecting.group(1)) == DROPPED_OFFSET_CYCLES and not stale)
 
     # Write the sheet
     unmet = [row for row in rows if row[3] is not True]
     not_run = [row for row in rows if row[3] == NOT_RUN]
-    summary = (f"The chip is {'ready for tapeout' if not unmet else 'not ready for tapeout'}: "
+    summary = (f"{SUBJECT} is {'ready for tapeout' if not unmet else 'not ready for tapeout'}: "
                f"{len(rows) - len(unmet)} of {len(rows)} rows are met")
     if unmet:
         summary += (f"; not met: {'; '.join(row[0] for row in unmet if row[3] != NOT_RUN) or 'none'}"
@@ -1614,7 +1808,7 @@ def write_sheet(arguments, checks_dir):
                        " record which one the run read; the sheet holds the run to the commit's.")
     reports = [path for path in READ if path.endswith("report.json")]
     logs = [path for path in READ if path not in reports]
-    opening = (f"Release {arguments.release} of the chip pipsissewa is a new mask set, laid out afresh: the flow's"
+    opening = (f"Release {arguments.release} of {PART} is a new mask set, laid out afresh: the flow's"
                f" ECO stage wrote {layout['def']} and {layout['netlist']}, finish the GDS {gds} with its metal fill,"
                f" and export the sign-off database {odb}, with no frozen base and no patch stage. It is held here to"
                f" each exit criterion and target of its specification, as run {arguments.run} at commit"
@@ -1630,11 +1824,12 @@ def write_sheet(arguments, checks_dir):
         reading += f" It found no log of the STATUS dropped test at {dropped_log}."
     paragraphs = [opening, reading, provenance, summary]
     lines = [
-        f".. Generated by scripts/tapeout_checklist.py from run {arguments.run} of release {arguments.release};",
+        f".. Generated by scripts/tapeout_checklist.py{'' if LEVEL == 'pipsissewa' else ' --level ' + LEVEL} from run"
+        f" {arguments.run} of release {arguments.release};",
         ".. rerun it rather than edit this file.",
         "",
-        "Tapeout checklist",
-        "=================",
+        TITLE,
+        "=" * len(TITLE),
         "",
     ]
     for paragraph in paragraphs:
@@ -1668,6 +1863,7 @@ def write_sheet(arguments, checks_dir):
         if met is not True:
             progress(f"{'not run' if met == NOT_RUN else 'not met'}: {item}: {measured}")
     progress(f"wrote {local(arguments.out)}: {len(rows) - len(unmet)} of {len(rows)} rows met")
+    return not unmet
 
 
 if __name__ == "__main__":
