@@ -2,25 +2,26 @@
 #
 # The standard part builds in build/ and the large-field part, the same RTL
 # with halves of 2,048 shots, in build/pipsissewa_lf. Give LEVEL on make's
-# command line to pick one.
+# command line to pick one. The settings below follow LEVEL alone, so a
+# make that calls another for the other level never inherits them.
 
 LEVEL ?= pipsissewa
 
 ifeq ($(LEVEL),pipsissewa)
-DESIGN_JSON ?= design.json
-LEVEL_BUILD ?= build
-CLK_PERIOD_NS ?= 7.5
-QUEUE_BANK_MASTER ?= RM_IHPSG13_1P_512x64_c2_bm_bist
+DESIGN_JSON := design.json
+LEVEL_BUILD := build
+CLK_PERIOD_NS := 7.5
+QUEUE_BANK_MASTER := RM_IHPSG13_1P_512x64_c2_bm_bist
 else ifeq ($(LEVEL),pipsissewa_lf)
-DESIGN_JSON ?= designs/pipsissewa_lf.json
-LEVEL_BUILD ?= build/pipsissewa_lf
-CLK_PERIOD_NS ?= 8.5
-QUEUE_BANK_MASTER ?= RM_IHPSG13_1P_1024x64_c2_bm_bist
+DESIGN_JSON := designs/pipsissewa_lf.json
+LEVEL_BUILD := build/pipsissewa_lf
+CLK_PERIOD_NS := 8.5
+QUEUE_BANK_MASTER := RM_IHPSG13_1P_1024x64_c2_bm_bist
 else
 $(error LEVEL must be pipsissewa or pipsissewa_lf, not $(LEVEL))
 endif
 
-SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
 # Every script of a stage reads these
 export LEVEL DESIGN_JSON CLK_PERIOD_NS
