@@ -23,9 +23,14 @@ SYNTH_NETLIST := $(SYNTH_DIR)/pipsissewa.v
 
 # Rebuild only when the content of an input changes
 # The stamp is rewritten only when the hash differs, so its date moves only then.
-# The clock period comes in through the environment, so it is hashed too.
-SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc /opt/signoff/sdc.tcl tools/synthesis.tcl
-SYNTH_HASH = $(shell { echo $(LIB_REF) $(CLK_PERIOD_NS); $(GATESYN) --version; cat $(SYNTH_INPUTS); } | sha256sum | cut -c1-64)
+# Of the design description only what synthesis reads counts, so a change
+# to the bench's runs starts nothing. The clock period comes in through the
+# environment, so it is hashed too.
+SYNTH_DESCRIPTION := $(shell python3 -c 'import json; description = json.load(open("$(DESIGN_JSON)")); \
+    print(json.dumps({key: description.get(key) for key in ("top", "files", "defines", "macros")}, sort_keys=True))')
+SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc /opt/signoff/sdc.tcl tools/synthesis.tcl
+SYNTH_HASH = $(shell { echo '$(SYNTH_DESCRIPTION)' $(LIB_REF) $(CLK_PERIOD_NS); $(GATESYN) --version; \
+    cat $(SYNTH_INPUTS); } | sha256sum | cut -c1-64)
 
 .PHONY: synth equivalence check-tools FORCE
 
