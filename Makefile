@@ -32,13 +32,14 @@ bench:
 
 # Run the workload and startup runs at 8.5 ns, the 117.6 MHz grade
 # The output also goes to a log, which the tapeout checklist reads.
-BENCH_117_BUILD ?= build/bench_117
+BENCH_117_BUILD ?= $(LEVEL_BUILD)/bench_117
 BENCH_117_LOG ?= $(BENCH_117_BUILD)/bench.log
 
 bench-117: SHELL := /bin/bash
 bench-117:
 	@mkdir -p $(BENCH_117_BUILD)
-	set -o pipefail; BENCH_BUILD=$(BENCH_117_BUILD) tb/run_bench.sh workload startup 2>&1 | tee $(BENCH_117_LOG)
+	set -o pipefail; BENCH_LEVEL=$(LEVEL) BENCH_BUILD=$(BENCH_117_BUILD) tb/run_bench.sh workload startup 2>&1 \
+	    | tee $(BENCH_117_LOG)
 
 # Hold the placed design's constraints to the limits
 signoff-early: $(LAYOUT_DIR)/place.def
