@@ -63,11 +63,17 @@ DEVICE_FILL_PITCH = 5.1
 DEVICE_CLEARANCE = 1.1
 
 # The large-field part's memories cover 0.45 mm2 more of the die, and its
-# first GDS left Activ at 34.6%. Squares of 4.4 um on a 5.5 um pitch keep
-# the 1.1 um and fill about 4% more.
-if os.environ.get("LEVEL") == "pipsissewa_lf":
-    DEVICE_FILL_SIZE = 4.4
-    DEVICE_FILL_PITCH = 5.5
+# first GDS left Activ at 34.6%. Its squares are 4.8 um on a 5.9 um pitch,
+# within the 5 um that the rules allow, and are cut back to the keep-out
+# instead of dropped where they touch it, which gave 35.7% and 17.1%. Cut
+# pieces under the layers' least widths (1.0 um for Activ, 0.7 um for
+# GatPoly) are dropped.
+CUT_DEVICE_FILL = os.environ.get("LEVEL") == "pipsissewa_lf"
+ACTIV_FILL_MIN_WIDTH = 1.0
+GATPOLY_FILL_MIN_WIDTH = 0.7
+if CUT_DEVICE_FILL:
+    DEVICE_FILL_SIZE = 4.8
+    DEVICE_FILL_PITCH = 5.9
 
 
 def log(message):
@@ -107,6 +113,18 @@ def make_sealring(width, height):
         sys.stdout.write(result.stdout + result.stderr)
         raise SystemExit("finish: the seal ring script failed")
     return output
+
+
+def without_slivers(region, min_width):
+    """Return a region's pieces that keep at least the least width everywhere, each as a box."""
+    half = min_width // 2 + 1
+    opened = region.sized(-half).sized(half) & region
+    pieces = kdb.Region()
+    for polygon in opened.merged().each():
+        box = polygon.bbox()
+        if polygon.is_box() and box.width() >= min_width and box.height() >= min_width:
+            pieces.insert(box)
+    return pieces
 
 
 def lattice(box, size, pitch, skip=None):
@@ -257,8 +275,12 @@ def main():
 
     activ = lattice(inside_ring, size, pitch, lambda column, row: not gatpoly_site(column, row))
     gatpoly = lattice(inside_ring, size, pitch, gatpoly_site)
-    activ = activ.not_interacting(keepout)
-    gatpoly = gatpoly.not_interacting(keepout)
+    if CUT_DEVICE_FILL:
+        activ = without_slivers(activ - keepout, round(ACTIV_FILL_MIN_WIDTH / dbu))
+        gatpoly = without_slivers(gatpoly - keepout, round(GATPOLY_FILL_MIN_WIDTH / dbu))
+    else:
+        activ = activ.not_interacting(keepout)
+        gatpoly = gatpoly.not_interacting(keepout)
     top.shapes(layout.layer(ACTIV_LAYER, FILL_DATATYPE)).insert(activ)
     top.shapes(layout.layer(GATPOLY_LAYER, FILL_DATATYPE)).insert(gatpoly)
     log(f"Activ: {activ.count()} fill squares, GatPoly: {gatpoly.count()} fill squares")
