@@ -25,7 +25,11 @@ module coefficient_tb;
   localparam int MAX_FIELDS = 128;
   localparam int MAX_SEGMENTS = 256;
   localparam int MAX_VERSIONS = 8;
+`ifdef HALF_SHOTS
+  localparam int HALF_SHOTS = `HALF_SHOTS;
+`else
   localparam int HALF_SHOTS = 1024;
+`endif
   localparam int WINDOW_ENTRIES = 16;
 
   // A commit acts within 4 clk cycles of the end of its frame
@@ -451,7 +455,7 @@ module coefficient_tb;
     segment_first[case_segments] = case_words;
   endfunction
 
-  // Close the field: cut it into segments of at most 1,024 shots and order each
+  // Close the field: cut it into segments of at most HALF_SHOTS shots and order each
   function automatic void build_close();
     logic [127:0] entry;
     int field;
@@ -1253,7 +1257,8 @@ module coefficient_tb;
     #(800.0);
     dac_ready = 1'b1;
 
-    // Version 3 inside the second segment of the 1,100-shot field, during a long stop
+    // Version 3 late in the 1,100-shot field, during a long stop
+    // On the standard part this is the field's second segment.
     start_stops(400, 200);
     stage_set(next_map_for(set_a, f1));
     if (board_index >= field_first[f1] + 1030) fail($sformatf("bench: staging version 3 took until word %0d of field %0d", board_index - field_first[f1], f1));
@@ -1297,7 +1302,7 @@ module coefficient_tb;
     noise_state = random_state ^ 32'h5BD1E995;
     if (noise_state == 32'h0) noise_state = 32'h1;
     #0.1;
-    $display("BENCH run %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
+    $display("BENCH run %s, seed %0d, clk period %0.3f ns, shot queue halves of %0d shots", test_name, seed, clk_period_ns, HALF_SHOTS);
     if (inject != "") note($sformatf("injecting a fault: %s", inject));
     check_arithmetic();
     case (test_name)

@@ -4,6 +4,16 @@
 
 module pipsissewa_tb;
 
+  // Part under test, from the define that the chip is built with
+`ifdef HALF_SHOTS
+  localparam int HALF_SHOTS = `HALF_SHOTS;
+`else
+  localparam int HALF_SHOTS = 1024;
+`endif
+  localparam bit LARGE_FIELD = (HALF_SHOTS == 2048);
+  localparam string PART_NAME = LARGE_FIELD ? "large-field part pipsissewa_lf" : "standard part pipsissewa";
+  localparam string CASE_FOLDER = LARGE_FIELD ? "tests/cases/lf" : "tests/cases";
+
   // Register map
   localparam logic [6:0] ADDRESS_ID = 7'h00;
   localparam logic [6:0] ADDRESS_CONTROL = 7'h01;
@@ -14,7 +24,8 @@ module pipsissewa_tb;
   localparam logic [6:0] ADDRESS_COEFF_0 = 7'h10;
   localparam logic [6:0] ADDRESS_COEFF_11 = 7'h1B;
   localparam logic [6:0] ADDRESS_COMMIT = 7'h1C;
-  localparam logic [15:0] CHIP_ID = 16'h5053;
+  localparam logic [15:0] CHIP_ID = LARGE_FIELD ? 16'h5054 : 16'h5053;
+  localparam logic [15:0] OTHER_CHIP_ID = LARGE_FIELD ? 16'h5053 : 16'h5054;
 
   // Status bits
   localparam int STATUS_HOST_FLUSH = 0;
@@ -46,6 +57,10 @@ module pipsissewa_tb;
   // Close of a field to its first word at the pins, with the window empty
   // (interface specification, section Throughput)
   localparam real CLOSE_TO_WORD_MAX_CYCLES = 50.0;
+
+  // Pipeline cycles that a pause before a long segment after a short one
+  // may add to the cycles of the rule for mixed field sizes
+  localparam int PIPELINE_PAUSE_CYCLES = 40;
 
   // Chip pins
   logic clk;
@@ -219,7 +234,7 @@ module pipsissewa_tb;
   task automatic read_case_file(string name, string kind, int expected_lines, output bit ok);
     string path;
     int lines;
-    path = $sformatf("tests/cases/%s.%s.hex", name, kind);
+    path = $sformatf("%s/%s.%s.hex", CASE_FOLDER, name, kind);
     lines = count_lines(path);
     ok = 1'b0;
     if (lines < 0) begin
@@ -237,7 +252,7 @@ module pipsissewa_tb;
     int errors_before;
     string base;
     errors_before = error_count;
-    base = $sformatf("tests/cases/%s", name);
+    base = $sformatf("%s/%s", CASE_FOLDER, name);
 
     // Read the sizes first
     read_case_file(name, "size", 4, ok);
@@ -550,6 +565,7 @@ module pipsissewa_tb;
   int board_resume_edges;
   bit board_resume_check;
   realtime board_word_time [MAX_SEGMENTS + 1];
+  realtime board_last_time [MAX_SEGMENTS + 1];
 
   function automatic void board_flush();
     board_words = 0;
@@ -662,6 +678,7 @@ module pipsissewa_tb;
           board_index = board_index + 1;
           board_taken = board_taken + 1;
           if (board_index == segment_first[board_segment + 1]) begin
+            board_last_time[board_segment] = $realtime;
             if (case_segments <= 16) note($sformatf("segment %0d done, %0d words", board_segment, case_segment_words[board_segment]));
             board_segment = board_segment + 1;
           end
@@ -999,22 +1016,37 @@ module pipsissewa_tb;
     check_idle("after the random case", 1'b0);
   endtask
 
-  // Compare the case's segment sizes
-  function automatic bit segments_are(int count, int sizes [8]);
-    if (case_segments != count) return 1'b0;
-    for (int index = 0; index < count; index++) begin
-      if (int'(case_segment_words[index]) != sizes[index]) return 1'b0;
+  // Check that the case's segments are its fields cut into halves
+  // A field makes a segment for every HALF_SHOTS shots and one for the
+  // rest, and a field with no shots makes none.
+  task automatic expect_fields(string name, int fields [$]);
+    int sizes [$];
+    int left;
+    string text;
+    foreach (fields[field]) begin
+      for (left = fields[field]; left > HALF_SHOTS; left -= HALF_SHOTS) sizes.push_back(HALF_SHOTS);
+      if (left > 0) sizes.push_back(left);
     end
-    return 1'b1;
-  endfunction
+    text = "";
+    foreach (sizes[index]) text = {text, $sformatf(" %0d", sizes[index])};
+    if (case_segments != sizes.size()) begin
+      fail($sformatf("the %s case holds %0d segments, its fields make%s", name, case_segments, text));
+      return;
+    end
+    foreach (sizes[index]) begin
+      if (int'(case_segment_words[index]) != sizes[index]) begin
+        fail($sformatf("segment %0d of the %s case holds %0d words, its fields make%s", index, name, case_segment_words[index], text));
+        return;
+      end
+    end
+    note($sformatf("the %s case makes segments of%s shots on the %s", name, text, PART_NAME));
+  endtask
 
   // Segment rules
   task automatic run_segments();
-    int sizes [8];
     reset_chip();
     load_case("segments");
-    sizes = '{1024, 5, 4, 1, 1024, 1024, 1, 0};
-    if (!segments_are(7, sizes)) fail("the segments case does not give segments of 1,024, 5, 4, 1, 1,024, 1,024 and 1 words");
+    expect_fields("segments", '{HALF_SHOTS, 5, 4, 1, 0, HALF_SHOTS, HALF_SHOTS + 1});
     commit_case_sets();
     board_gap_check = 1'b1;
     note("sending the segments case");
@@ -1023,15 +1055,141 @@ module pipsissewa_tb;
     check_idle("after the segments case", 1'b0);
   endtask
 
+  // Fields around the half sizes of both parts
+  // The first pass streams them at full rate. The second, after a
+  // datapath_reset, holds each close back, so that no word of a field of
+  // up to HALF_SHOTS shots may leave before its close.
+  task automatic run_fields();
+    int fields [$];
+    reset_chip();
+    load_case("fields");
+    fields = '{1024, 1500, 2048, 2049};
+    expect_fields("fields", fields);
+    commit_case_sets();
+    board_gap_check = 1'b1;
+    note("sending fields of 1,024, 1,500, 2,048 and 2,049 shots");
+    stream_case(20000.0);
+    check_shots("after the fields case");
+    note("sending the fields again, each close held back");
+    datapath_reset(0.0, 1'b1, 1'b0);
+    latency_count = 0;
+    stream_held_closes("fields", fields);
+    note($sformatf("%0d fields: first word %0.2f to %0.2f clk cycles after the close", latency_count, latency_min_ns / clk_period_ns, latency_max_ns / clk_period_ns));
+    check_shots("after the held fields");
+    check_idle("after the fields case", 1'b0);
+  endtask
+
+  // Pause of the rule for mixed field sizes before a segment, pipeline aside
+  function automatic int rule_pause(int segment);
+    int pause;
+    if (segment == 0) return 0;
+    pause = int'(case_segment_words[segment]) - 2 * (int'(case_segment_words[segment - 1]) + WINDOW_ENTRIES);
+    return (pause > 0) ? pause : 0;
+  endfunction
+
+  // Stream of mixed field sizes at full rate
+  // Each pause between two segments is held to the rule: none where the
+  // rule gives none, else the rule's cycles plus at most
+  // PIPELINE_PAUSE_CYCLES. The stripes of the case let the decomposer make
+  // a shot a cycle.
+  task automatic run_mixed(string name, int fields [$]);
+    int pause_cycles;
+    int rule_cycles;
+    int rule_total;
+    int measured_total;
+    realtime pause_ns;
+    realtime span_ns;
+    reset_chip();
+    load_case(name);
+    expect_fields(name, fields);
+    commit_case_sets();
+    board_gap_check = 1'b1;
+    note($sformatf("sending the %s case at full rate", name));
+    stream_case(20000.0);
+    if (board_index != case_words) return;
+
+    // Compare each pause with the rule
+    rule_total = 0;
+    measured_total = 0;
+    for (int segment = 1; segment < case_segments; segment++) begin
+      rule_cycles = rule_pause(segment);
+      pause_ns = board_word_time[segment] - board_last_time[segment - 1] - 2.0 * clk_period_ns;
+      pause_cycles = $rtoi(pause_ns / clk_period_ns + 0.5);
+      rule_total = rule_total + rule_cycles;
+      measured_total = measured_total + pause_cycles;
+      note($sformatf("segment %0d of %0d shots after one of %0d: pause of %0d clk cycles, the rule gives %0d", segment, case_segment_words[segment], case_segment_words[segment - 1], pause_cycles, rule_cycles));
+      if (rule_cycles == 0 && pause_cycles != 0)
+        fail($sformatf("pause of %0d clk cycles before segment %0d (%0d shots after %0d), the rule gives none", pause_cycles, segment, case_segment_words[segment], case_segment_words[segment - 1]));
+      if (rule_cycles > 0 && (pause_cycles < rule_cycles || pause_cycles > rule_cycles + PIPELINE_PAUSE_CYCLES))
+        fail($sformatf("pause of %0d clk cycles before segment %0d (%0d shots after %0d), the rule gives %0d to %0d", pause_cycles, segment, case_segment_words[segment], case_segment_words[segment - 1], rule_cycles, rule_cycles + PIPELINE_PAUSE_CYCLES));
+    end
+
+    // Rate over the whole stream, measured and by the rule without pipeline
+    span_ns = board_last_time[case_segments - 1] + 2.0 * clk_period_ns - board_word_time[0];
+    note($sformatf("%0d words in %0.1f ns, %0d clk cycles of pauses against the rule's %0d", case_words, span_ns, measured_total, rule_total));
+    $display("FIGURE %s_shot_rate_msps %0.3f", name, case_words * 1000.0 / span_ns);
+    $display("FIGURE %s_rule_shot_rate_msps %0.3f", name, case_words * 1000.0 / ((2.0 * case_words + rule_total) * clk_period_ns));
+    check_shots($sformatf("after the %s case", name));
+    check_idle($sformatf("after the %s case", name), 1'b0);
+  endtask
+
+  // Chip ID of the part, read with the ignored bits at 0 and at 1, and after writes
+  task automatic check_id_frames(string what);
+    logic [15:0] value;
+    spi_frame({1'b1, ADDRESS_ID, 16'h0000, 8'h00}, 32, value);
+    if (value !== CHIP_ID) fail($sformatf("ID %s, ignored bits at 0: reads 0x%04h, the %s has 0x%04h", what, value, PART_NAME, CHIP_ID));
+    spi_frame({1'b1, ADDRESS_ID, 16'hFFFF, 8'hFF}, 32, value);
+    if (value !== CHIP_ID) fail($sformatf("ID %s, ignored bits at 1: reads 0x%04h, the %s has 0x%04h", what, value, PART_NAME, CHIP_ID));
+    spi_write(ADDRESS_ID, OTHER_CHIP_ID);
+    spi_write(ADDRESS_ID, 16'h0000);
+    spi_write(ADDRESS_ID, 16'hFFFF);
+    expect_register(ADDRESS_ID, CHIP_ID, $sformatf("ID %s, after writes to it", what));
+  endtask
+
+  task automatic run_id();
+    note($sformatf("%s, ID 0x%04h", PART_NAME, CHIP_ID));
+
+    // The first frame starts 4 clk cycles after the release
+    reset_chip();
+    expect_register(ADDRESS_ID, CHIP_ID, "ID in the first frame after rst_n");
+    check_id_frames("after rst_n");
+
+    // Read it in datapath_reset and while words stream
+    datapath_reset(0.0, 1'b0, 1'b0);
+    expect_register(ADDRESS_ID, CHIP_ID, "ID in datapath_reset");
+    host_ready_low_expected = 1'b0;
+    spi_write(ADDRESS_CONTROL, 16'h0000);
+    load_case("small");
+    commit_case_sets();
+    board_gap_check = 1'b1;
+    board_start();
+    host_send(0, case_primitives);
+    for (int read = 0; read < 4; read++) expect_register(ADDRESS_ID, CHIP_ID, "ID while the small case streams");
+    wait_board_done(20000.0);
+    check_id_frames("after the small case");
+    check_shots("after the ID reads");
+    check_idle("after the ID reads", 1'b0);
+
+    // Read it in the first frame after a reset cut into a frame
+    fork
+      spi_write(ADDRESS_COEFF_0, 16'h5054);
+      begin
+        #(400.0);
+        pulse_rst_n(reset_length_ns(), 1'b0);
+      end
+    join
+    wait_clk(4);
+    expect_register(ADDRESS_ID, CHIP_ID, "ID in the first frame after rst_n cut a frame");
+    expect_register(ADDRESS_COEFF_0, 16'h0000, "COEFF_0 written across rst_n");
+  endtask
+
   // Coefficient rewrite while streaming
   task automatic run_rewrite();
-    int sizes [8];
     int commit_word;
     logic [7:0] set_number;
     reset_chip();
     load_case("rewrite");
-    sizes = '{48, 1024, 1024, 552, 40, 64, 0, 0};
-    if (!segments_are(6, sizes)) fail("the rewrite case does not hold fields of 48, 2,600, 40 and 64 shots");
+    expect_fields("rewrite", '{48, 2600, 40, 64});
     if (case_replacement_sets != 1) fail($sformatf("the rewrite case holds %0d replacement sets, the run takes one", case_replacement_sets));
     commit_case_sets();
 
@@ -1053,7 +1211,7 @@ module pipsissewa_tb;
     note($sformatf("COMMIT frame ended at word %0d", board_index));
 
     // The last field starts long after the commit and uses the new set throughout
-    board_new_from = segment_first[5];
+    board_new_from = segment_first[case_segments - 1];
     wait_board_done(20000.0);
     if (!board_new_seen) fail("no word used the new set");
     expect_register(ADDRESS_COMMITTED, {8'h00, set_number}, "COMMITTED after the rewrite");
@@ -1080,7 +1238,7 @@ module pipsissewa_tb;
     dac_ready = 1'b0;
     board_start();
     host_send(0, case_primitives);
-    #(40000.0);
+    #(40000.0 * HALF_SHOTS / 1024);
     spi_read(ADDRESS_STATUS, status);
     if (status[STATUS_DAC_STOPPED] !== 1'b1 || status[STATUS_IDLE] !== 1'b0 || status[STATUS_FIFO_EMPTY] !== 1'b0 || status[STATUS_HOST_FLUSH] !== 1'b0 || status[STATUS_DROPPED] !== 1'b0)
       fail($sformatf("STATUS is 0x%04h with the chip full and stopped", status));
@@ -1144,6 +1302,7 @@ module pipsissewa_tb;
     // Reset values
     note("reset values");
     expect_register(ADDRESS_ID, CHIP_ID, "ID");
+    check_id_frames("after the first transfer");
     expect_register(ADDRESS_CONTROL, 16'h0000, "CONTROL after reset");
     expect_register(ADDRESS_SHOTS_LO, 16'h0000, "SHOTS_LO after reset");
     expect_register(ADDRESS_SHOTS_HI, 16'h0000, "SHOTS_HI after reset");
@@ -1333,7 +1492,7 @@ module pipsissewa_tb;
     int shot;
     build_field_open = 1'b0;
     if (build_x.size() == 0) return;
-    if (build_x.size() > 1024 || case_words + build_x.size() > MAX_WORDS || case_segments >= MAX_SEGMENTS) begin
+    if (build_x.size() > HALF_SHOTS || case_words + build_x.size() > MAX_WORDS || case_segments >= MAX_SEGMENTS) begin
       fail("bench: a built field is longer than one segment or overflows the case arrays");
       return;
     end
@@ -1771,72 +1930,73 @@ module pipsissewa_tb;
     note($sformatf("%0d fields: first word %0.2f to %0.2f clk cycles after the close", latency_count, latency_min_ns / clk_period_ns, latency_max_ns / clk_period_ns));
   endfunction
 
-  // Start-up and held field closes
-  task automatic run_startup();
-    int sizes [8];
-    int fields [7];
-    int closer [7];
+  // Send the loaded case with each field's close held back until the window has emptied
+  // The hold also gives the decomposer two cycles for each of the field's
+  // shots, so that the close meets an idle decomposer and its latency can
+  // be judged. No word may leave before its segment closes.
+  task automatic stream_held_closes(string name, int fields [$]);
+    int closer [$];
     int field;
     int sent;
     int early;
     int segment;
     bit open;
-    reset_chip();
-    load_case("segments");
-    sizes = '{1024, 5, 4, 1, 1024, 1024, 1, 0};
-    if (!segments_are(7, sizes)) begin
-      fail("the segments case does not give segments of 1,024, 5, 4, 1, 1,024, 1,024 and 1 words");
-      return;
-    end
-    fields = '{1024, 5, 4, 1, 0, 1024, 1025};
-    commit_case_sets();
 
     // Find the primitive that closes each field
-    field = 0;
     open = 1'b0;
-    for (int index = 0; index < case_primitives && field < 7; index++) begin
+    for (int index = 0; index < case_primitives && closer.size() < fields.size(); index++) begin
       if (open && (primitive_type(index) == 4'd1 || primitive_type(index) == 4'd2)) begin
-        closer[field] = index;
-        field = field + 1;
+        closer.push_back(index);
         open = 1'b0;
       end
       if (primitive_type(index) == 4'd1) open = 1'b1;
     end
-    if (field != 7) begin
-      fail("the segments case does not close seven fields");
+    if (closer.size() != fields.size()) begin
+      fail($sformatf("the %s case closes %0d fields, not %0d", name, closer.size(), fields.size()));
       return;
     end
 
-    // Hold back each field's close until the window has emptied
-    // The hold also gives the decomposer a cycle for each of the field's
-    // shots, so that the close meets an idle decomposer and its latency
-    // can be judged.
+    // Hold each close
     board_gap_check = 1'b1;
     board_start();
     host_send(0, case_primitives);
     sent = 0;
-    for (field = 0; field < 7; field++) begin
+    for (field = 0; field < fields.size(); field++) begin
       host_limit = closer[field];
       wait_host_sent(closer[field], 40000.0);
       wait_board_index(sent, 40000.0);
-      #(3000.0 + fields[field] * clk_period_ns);
+      #(3000.0 + 2 * fields[field] * clk_period_ns);
 
       // A full first segment may leave before the close, but nothing of a segment still open
-      early = (fields[field] > 1024) ? 1024 : 0;
+      early = (fields[field] > HALF_SHOTS) ? HALF_SHOTS : 0;
       if (board_index < sent || board_index > sent + early) fail($sformatf("%0d words sent before field %0d closed, expected %0d to %0d", board_index, field + 1, sent, sent + early));
-      note($sformatf("field %0d held open with %0d words sent", field + 1, board_index));
+      note($sformatf("field %0d of %0d shots held open with %0d words sent", field + 1, fields[field], board_index));
       sent = sent + fields[field];
     end
     host_limit = case_primitives;
     wait_board_done(20000.0);
 
-    // Each close came with the window empty; a field of 1,025 shots starts before its close
-    latency_count = 0;
+    // Each close came with the window empty; a field longer than a half starts before its close
     segment = 0;
-    for (field = 0; field < 7; field++) begin
-      if (fields[field] > 0 && fields[field] <= 1024) check_latency(primitive_time[closer[field]], board_word_time[segment], $sformatf("field %0d of %0d shots", field + 1, fields[field]));
-      segment = segment + (fields[field] + 1023) / 1024;
+    for (field = 0; field < fields.size(); field++) begin
+      if (fields[field] > 0 && fields[field] <= HALF_SHOTS) check_latency(primitive_time[closer[field]], board_word_time[segment], $sformatf("field %0d of %0d shots", field + 1, fields[field]));
+      segment = segment + (fields[field] + HALF_SHOTS - 1) / HALF_SHOTS;
     end
+  endtask
+
+  // Start-up and held field closes
+  task automatic run_startup();
+    int fields [$];
+    int errors_before;
+    reset_chip();
+    load_case("segments");
+    fields = '{HALF_SHOTS, 5, 4, 1, 0, HALF_SHOTS, HALF_SHOTS + 1};
+    errors_before = error_count;
+    expect_fields("segments", fields);
+    if (error_count != errors_before) return;
+    commit_case_sets();
+    latency_count = 0;
+    stream_held_closes("segments", fields);
     check_shots("after the start-up run");
     check_idle("after the start-up run", 1'b0);
   endtask
@@ -2238,11 +2398,16 @@ module pipsissewa_tb;
     if (random_state == 32'h0) random_state = 32'h1;
     watchdog_ns = 5000000.0;
     #0.1;
-    $display("BENCH run %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
+    $display("BENCH run %s, seed %0d, clk period %0.3f ns, %s", test_name, seed, clk_period_ns, PART_NAME);
+    if (HALF_SHOTS != 1024 && HALF_SHOTS != 2048) fail($sformatf("no part has shot queue halves of %0d shots", HALF_SHOTS));
 
     case (test_name)
       "workload": run_workload();
       "segments": run_segments();
+      "fields": run_fields();
+      "alternate": run_mixed("alternate", '{2048, 500, 2048, 500, 2048, 500, 2048, 500});
+      "overflow": run_mixed("overflow", '{2049, 2048});
+      "id": run_id();
       "random": run_random();
       "ties": run_stream("ties");
       "small": run_stream("small");

@@ -4,24 +4,25 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${BENCH_BUILD:-$root/build/bench}
 jobs=${BENCH_JOBS:-3}
+period=${BENCH_PERIOD_NS:-8.5}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 
-runs=(
-  "+test=workload"
-  "+test=segments"
-  "+test=random +seed=2"
-  "+test=ties"
-  "+test=rewrite"
-  "+test=stalls"
-  "+test=spi"
-  "+test=resets"
-  "+test=clock_stops"
-  "+test=startup"
-  "+test=small +verilator+rand+reset+2 +verilator+seed+7"
-  "+test=counters +seed=3"
-)
+# Take the part's runs and defines from its design description and sign-off configuration
+. "$root/tb/bench_level.sh"
+if [ "$level" = pipsissewa ]; then
+  build=${BENCH_BUILD:-$root/build/bench}
+else
+  build=${BENCH_BUILD:-$root/build/bench_$level}
+fi
+case "$build" in /*) ;; *) build=$PWD/$build ;; esac
+mapfile -t defines < <(level_defines)
+mapfile -t runs < <(level_runs pipsissewa_tb)
+if [ ${#runs[@]} -eq 0 ]; then
+  echo "no runs of pipsissewa_tb in $design or $config"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
 
 # Select runs by a pattern in their plusargs
 if [ $# -gt 0 ]; then
@@ -54,9 +55,9 @@ sources+=(
 
 # Build
 mkdir -p "$build"
-echo "building the bench in $build"
+echo "building the bench of $level in $build ${defines[*]}"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-ASSIGNIN \
-    --x-initial unique -DFUNCTIONAL --top-module pipsissewa_tb \
+    --x-initial unique -DFUNCTIONAL "${defines[@]}" --top-module pipsissewa_tb \
     -j "$jobs" --Mdir "$build/obj" -o pipsissewa_tb \
     "${sources[@]}" > "$build/build.log" 2>&1; then
   tail -n 30 "$build/build.log"
@@ -65,7 +66,8 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
   exit 1
 fi
 
-# Run from the project root, with the clock period the sign-off adds
+# Run from the project root, with the clock period last as the sign-off adds it
+echo "running ${#runs[@]} runs of $level at clk $period ns"
 cd "$root"
 passed=0
 failed=0
@@ -74,7 +76,7 @@ for run in "${runs[@]}"; do
   log="$build/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/obj/pipsissewa_tb" $run +period_ns=8.5 > "$log" 2>&1
+  "$build/obj/pipsissewa_tb" $run +period_ns="$period" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -n 1)

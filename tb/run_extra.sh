@@ -4,15 +4,25 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${BENCH_BUILD:-$root/build/extra}
 jobs=${BENCH_JOBS:-3}
+period=${BENCH_PERIOD_NS:-8.5}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 
-runs=(
-  "+test=commit +seed=1"
-  "+test=sets +seed=2"
-  "+test=stalls +seed=3"
-)
+# Take the part's runs and defines from its design description and sign-off configuration
+. "$root/tb/bench_level.sh"
+if [ "$level" = pipsissewa ]; then
+  build=${BENCH_BUILD:-$root/build/extra}
+else
+  build=${BENCH_BUILD:-$root/build/extra_$level}
+fi
+case "$build" in /*) ;; *) build=$PWD/$build ;; esac
+mapfile -t defines < <(level_defines)
+mapfile -t runs < <(level_runs coefficient_tb)
+if [ ${#runs[@]} -eq 0 ]; then
+  echo "no runs of coefficient_tb in $config"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
 
 # With --bad, run the commit run with each injected fault, each of which must fail
 expect_fail=0
@@ -48,6 +58,7 @@ sources+=(
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
@@ -56,9 +67,9 @@ sources+=(
 
 # Build
 mkdir -p "$build"
-echo "building the coefficient bench in $build"
+echo "building the coefficient bench of $level in $build ${defines[*]}"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-ASSIGNIN \
-    --x-initial unique -DFUNCTIONAL --top-module coefficient_tb \
+    --x-initial unique -DFUNCTIONAL "${defines[@]}" --top-module coefficient_tb \
     -j "$jobs" --Mdir "$build/obj" -o coefficient_tb \
     "${sources[@]}" > "$build/build.log" 2>&1; then
   tail -n 30 "$build/build.log"
@@ -67,7 +78,8 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
   exit 1
 fi
 
-# Run from the project root, with the clock period the sign-off adds
+# Run from the project root, with the clock period last as the sign-off adds it
+echo "running ${#runs[@]} runs of $level at clk $period ns"
 cd "$root"
 passed=0
 failed=0
@@ -77,7 +89,7 @@ for run in "${runs[@]}"; do
   log="$build/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/obj/coefficient_tb" $run +period_ns=8.5 > "$log" 2>&1
+  "$build/obj/coefficient_tb" $run +period_ns="$period" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -n 1)
