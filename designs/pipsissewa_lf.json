@@ -53,22 +53,25 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/lf"
     ],
+    "defines": {
+      "HALF_SHOTS": "2048"
+    },
     "seconds": 10,
     "plusargs": [
       "+test=workload +period_ns=8.5",
-      "+test=segments +period_ns=8.5",
-      "+test=random +seed=2 +period_ns=8.5",
-      "+test=ties +period_ns=8.5",
-      "+test=rewrite +period_ns=8.5",
-      "+test=stalls +period_ns=8.5",
+      "+test=startup +period_ns=8.5",
+      "+test=fields +period_ns=8.5",
+      "+test=alternate +period_ns=8.5",
+      "+test=overflow +period_ns=8.5",
+      "+test=id +period_ns=8.5",
       "+test=spi +period_ns=8.5",
       "+test=resets +period_ns=8.5",
+      "+test=rewrite +period_ns=8.5",
+      "+test=stalls +period_ns=8.5",
       "+test=clock_stops +period_ns=8.5",
-      "+test=startup +period_ns=8.5",
-      "+test=small +verilator+rand+reset+2 +verilator+seed+7 +period_ns=8.5",
-      "+test=counters +seed=3 +period_ns=8.5"
+      "+test=random +seed=2 +period_ns=8.5"
     ],
     "timescale": "1ns/1ps"
   },

@@ -38,6 +38,14 @@ top = "coefficient_tb"
 files = ["tb/coefficient_tb.sv"]
 plusargs = ["+test=commit +seed=1 +period_ns=7.5", "+test=sets +seed=2 +period_ns=7.5", "+test=stalls +seed=3 +period_ns=7.5"]
 
+# Fields around the half sizes of both parts, and the streams of mixed field
+# sizes held to the interface specification's rule in Throughput; the main
+# bench's twelve runs are taken
+[[extra_bench]]
+top = "pipsissewa_tb"
+files = ["tb/pipsissewa_tb.sv"]
+plusargs = ["+test=fields +period_ns=7.5", "+test=alternate +period_ns=7.5", "+test=overflow +period_ns=7.5"]
+
 # Power over fields 2 and 3 of the workload, where the FIFO and the shot
 # queue are in steady use
 [power]
