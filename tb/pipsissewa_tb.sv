@@ -1218,6 +1218,45 @@ module pipsissewa_tb;
     check_shots("after the rewrite case");
     check_idle("after the rewrite case", 1'b0);
     board_rewrite = 1'b0;
+    resend_with_old_set(set_number);
+  endtask
+
+  // Commit the old values of the last field's set and send that field again
+  // No other set comes between the two sends, so the chip must read the set
+  // again although the field in use already has it. The beam starts where
+  // the first send left it, so the field is checked as a set of words.
+  task automatic resend_with_old_set(logic [7:0] set_number);
+    int first;
+    int words;
+    int last_segment;
+    first = case_primitives;
+    for (int index = case_primitives - 1; index >= 0 && first == case_primitives; index--) begin
+      if (primitive_type(index) == 4'd1) first = index;
+    end
+    for (int index = 0; index < case_sets; index++) begin
+      if (case_coefficients[index][199:192] == set_number) begin
+        stage_set(case_coefficients[index]);
+        commit_set(set_number);
+      end
+    end
+    note($sformatf("set %0d committed with its old values; its last field is sent again", set_number));
+
+    // Keep the last field alone in the case arrays
+    last_segment = case_segments - 1;
+    words = segment_first[case_segments] - segment_first[last_segment];
+    for (int index = first; index < case_primitives; index++) case_primitive[index - first] = case_primitive[index];
+    for (int index = 0; index < words; index++) case_expect[index] = case_expect[segment_first[last_segment] + index];
+    case_segment_words[0] = case_segment_words[last_segment];
+    case_primitives = case_primitives - first;
+    case_words = words;
+    case_segments = 1;
+    segment_first[0] = 0;
+    segment_first[1] = words;
+    board_unordered = 1'b1;
+    stream_case(20000.0);
+    board_unordered = 1'b0;
+    check_shots("after the field sent again");
+    check_idle("after the field sent again", 1'b0);
   endtask
 
   // Output stops
@@ -1356,6 +1395,14 @@ module pipsissewa_tb;
     spi_frame({1'b1, ADDRESS_ID, 16'h0000, 8'h00}, 17, value);
     expect_register(ADDRESS_COEFF_0 + 7'd4, staging_shadow[4], "write cut after three bits");
     expect_register(ADDRESS_ID, CHIP_ID, "read after a cut frame");
+
+    // Frames of 40 edges, where spi_miso stays 0 after the data bits
+    note("frames of 40 edges");
+    spi_frame({1'b1, ADDRESS_COEFF_0 + 7'd3, 16'h0000, 8'h00}, 40, value);
+    if (value !== staging_shadow[3]) fail($sformatf("COEFF_3 reads 0x%04h in a frame of 40 edges, expected 0x%04h", value, staging_shadow[3]));
+    spi_frame({1'b0, ADDRESS_COEFF_0 + 7'd6, 16'h9D62, 8'h00}, 40, value);
+    staging_shadow[6] = 16'h9D62;
+    expect_register(ADDRESS_COEFF_0 + 7'd6, 16'h9D62, "write in a frame of 40 edges");
 
     // spi_mosi settling late in the bit
     note("spi_mosi changing 20 ns after each falling edge");
