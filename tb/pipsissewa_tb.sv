@@ -58,9 +58,10 @@ module pipsissewa_tb;
   // (interface specification, section Throughput)
   localparam real CLOSE_TO_WORD_MAX_CYCLES = 50.0;
 
-  // Pipeline cycles that a pause before a long segment after a short one
-  // may add to the cycles of the rule for mixed field sizes
-  localparam int PIPELINE_PAUSE_CYCLES = 40;
+  // Rule for mixed field sizes (interface specification, section
+  // Throughput): the pipeline's cycles inside the rule and the tolerance
+  localparam int RULE_PIPELINE_CYCLES = 14;
+  localparam int RULE_TOLERANCE_CYCLES = 2;
 
   // Chip pins
   logic clk;
@@ -1079,18 +1080,23 @@ module pipsissewa_tb;
     check_idle("after the fields case", 1'b0);
   endtask
 
-  // Pause of the rule for mixed field sizes before a segment, pipeline aside
+  // Pause of the rule for mixed field sizes before a segment
+  // Segment k + 2 waits for the last min(n(k), WINDOW_ENTRIES) shots of
+  // segment k and all of segment k + 1. The second segment has no segment k
+  // before it.
   function automatic int rule_pause(int segment);
     int pause;
+    int left_of_k;
     if (segment == 0) return 0;
-    pause = int'(case_segment_words[segment]) - 2 * (int'(case_segment_words[segment - 1]) + WINDOW_ENTRIES);
+    left_of_k = 0;
+    if (segment >= 2) left_of_k = (int'(case_segment_words[segment - 2]) < WINDOW_ENTRIES) ? int'(case_segment_words[segment - 2]) : WINDOW_ENTRIES;
+    pause = int'(case_segment_words[segment]) - 2 * (int'(case_segment_words[segment - 1]) + left_of_k) + RULE_PIPELINE_CYCLES;
     return (pause > 0) ? pause : 0;
   endfunction
 
   // Stream of mixed field sizes at full rate
-  // Each pause between two segments is held to the rule: none where the
-  // rule gives none, else the rule's cycles plus at most
-  // PIPELINE_PAUSE_CYCLES. The stripes of the case let the decomposer make
+  // Each pause between two segments is held to the rule's cycles within
+  // RULE_TOLERANCE_CYCLES. The stripes of the case let the decomposer make
   // a shot a cycle.
   task automatic run_mixed(string name, int fields [$]);
     int pause_cycles;
@@ -1118,10 +1124,8 @@ module pipsissewa_tb;
       rule_total = rule_total + rule_cycles;
       measured_total = measured_total + pause_cycles;
       note($sformatf("segment %0d of %0d shots after one of %0d: pause of %0d clk cycles, the rule gives %0d", segment, case_segment_words[segment], case_segment_words[segment - 1], pause_cycles, rule_cycles));
-      if (rule_cycles == 0 && pause_cycles != 0)
-        fail($sformatf("pause of %0d clk cycles before segment %0d (%0d shots after %0d), the rule gives none", pause_cycles, segment, case_segment_words[segment], case_segment_words[segment - 1]));
-      if (rule_cycles > 0 && (pause_cycles < rule_cycles || pause_cycles > rule_cycles + PIPELINE_PAUSE_CYCLES))
-        fail($sformatf("pause of %0d clk cycles before segment %0d (%0d shots after %0d), the rule gives %0d to %0d", pause_cycles, segment, case_segment_words[segment], case_segment_words[segment - 1], rule_cycles, rule_cycles + PIPELINE_PAUSE_CYCLES));
+      if (pause_cycles < rule_cycles - RULE_TOLERANCE_CYCLES || pause_cycles > rule_cycles + RULE_TOLERANCE_CYCLES)
+        fail($sformatf("pause of %0d clk cycles before segment %0d (%0d shots after %0d), the rule gives %0d within %0d", pause_cycles, segment, case_segment_words[segment], case_segment_words[segment - 1], rule_cycles, RULE_TOLERANCE_CYCLES));
     end
 
     // Rate over the whole stream, measured and by the rule without pipeline
