@@ -238,14 +238,24 @@ def order_segments(segments, window_entries, position=(0, 0)):
 
 # Pause before a long segment that follows a short one
 
-def segment_pause(size, previous_size, window_entries):
-    # The half fills at one shot a cycle while the window sends its last entries and the previous segment
-    return max(0, size - 2 * (previous_size + window_entries))
+# Cycles from a half's release to the first word of its next segment
+RULE_PIPELINE_CYCLES = 14
+
+
+def segment_pause(size, previous_size, earlier_size, window_entries):
+    # The freed half fills at one shot a cycle while the window sends the earlier segment's last entries and the previous segment
+    left = 0 if earlier_size is None else min(earlier_size, window_entries)
+    return max(0, size - 2 * (previous_size + left) + RULE_PIPELINE_CYCLES)
 
 
 def stream_pauses(segment_sizes, window_entries):
-    return [0] + [segment_pause(size, previous_size, window_entries)
-                  for previous_size, size in zip(segment_sizes, segment_sizes[1:])]
+    # A stream's second segment has no segment two before it
+    pauses = []
+    for index, size in enumerate(segment_sizes):
+        previous = segment_sizes[index - 1] if index >= 1 else None
+        earlier = segment_sizes[index - 2] if index >= 2 else None
+        pauses.append(0 if previous is None else segment_pause(size, previous, earlier, window_entries))
+    return pauses
 
 
 # Distortion corrector
@@ -381,11 +391,14 @@ def self_test():
         assert held == []
 
     print("self-test: pauses of mixed field sizes")
-    assert stream_pauses([2048, 500, 2048, 500], 16) == [0, 0, 1016, 0]
-    assert stream_pauses([2048, 1, 2048], 16) == [0, 0, 2014]
-    assert stream_pauses([1024, 1024, 500, 1024, 1024, 500], 16) == [0] * 6
-    assert stream_pauses([1024, 1024, 1, 1024, 1024], 16) == [0, 0, 0, 990, 0]
-    assert segment_pause(1025, 496, 16) == 1
+    assert stream_pauses([1024, 1, 1024, 1, 1024, 1], 16) == [0, 0, 1004, 0, 1004, 0]
+    assert stream_pauses([1025, 1025, 1025], 16) == [0, 0, 0]
+    assert stream_pauses([1024, 1024, 500, 1024, 1024, 500], 16) == [0, 0, 0, 6, 0, 0]
+    assert stream_pauses([2048, 500, 2048, 500], 16) == [0, 0, 1030, 0]
+    assert stream_pauses([1024, 1024, 1, 1024, 1024], 16) == [0, 0, 0, 1004, 0]
+    assert stream_pauses([2048, 1, 2048, 1], 16) == [0, 0, 2028, 0]
+    assert stream_pauses([1024, 5, 3, 40], 16) == [0, 0, 0, 38]
+    assert stream_pauses([], 16) == []
 
     print("self-test: ordering")
     # The tie at (2, 0) between B and D goes to B, which is older though D took A's slot

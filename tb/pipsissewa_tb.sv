@@ -1128,7 +1128,7 @@ module pipsissewa_tb;
         fail($sformatf("pause of %0d clk cycles before segment %0d (%0d shots after %0d), the rule gives %0d within %0d", pause_cycles, segment, case_segment_words[segment], case_segment_words[segment - 1], rule_cycles, RULE_TOLERANCE_CYCLES));
     end
 
-    // Rate over the whole stream, measured and by the rule without pipeline
+    // Rate over the whole stream, measured and by the rule
     span_ns = board_last_time[case_segments - 1] + 2.0 * clk_period_ns - board_word_time[0];
     note($sformatf("%0d words in %0.1f ns, %0d clk cycles of pauses against the rule's %0d", case_words, span_ns, measured_total, rule_total));
     $display("FIGURE %s_shot_rate_msps %0.3f", name, case_words * 1000.0 / span_ns);
