@@ -578,8 +578,9 @@ simulation of the decomposer, queue and window with behavioural banks.
      - The ping-pong halves stay. The interface specification states the
        rule for mixed field sizes on both parts; a circular queue was
        weighed and not planned.
-     - Bench runs of both parts with the two streams, each measured shot
-       rate checked against the rule.
+     - Bench runs ``alternate`` and ``overflow`` of both parts, each
+       pause held to the rule within 2 cycles (signoff-lf-1; the standard
+       part's in CI).
    * - R14
      - Only ``HALF_SHOTS`` changed: the bank is still picked by address
        bit 9 and addressed by bits 8 to 0, so shot 1,025 overwrites shot
@@ -599,7 +600,8 @@ simulation of the decomposer, queue and window with behavioural banks.
      - medium
      - The ID follows from ``HALF_SHOTS``: 0x5053 on the standard part and
        0x5054 on the large-field part.
-     - Each part's bench reads its ID.
+     - Each part's bench reads its ID (runs ``spi`` and, on the
+       large-field part, ``id``).
    * - R16
      - The first outline (2330 x 2025 um) counts the ring band beside the
        notch as rows, and the standard part's sizing rule would make a
@@ -622,9 +624,9 @@ simulation of the decomposer, queue and window with behavioural banks.
      - The bench takes the define too, the model and the case generator
        take the half size, and the large-field part's cases, with a
        workload of exactly 2,048-shot fields, sit in tests/cases/lf.
-     - ``signoff run signoff/pipsissewa_lf.toml --only design,bench``;
-       ``make cases``; the power breakdown of the large-field sign-off,
-       with all four banks accessed.
+     - The large-field part's bench in signoff-lf-1 (12 of 12 runs);
+       ``make cases``; the power breakdown of signoff-lf-1, with each of
+       the four banks at 0.125 writes and 0.125 reads a cycle.
    * - L2
      - The plan took the read energies from the Liberty state with both
        enables high, which the wrapper never drives (118.1 and 91.4 pJ in
@@ -635,8 +637,8 @@ simulation of the decomposer, queue and window with behavioural banks.
      - Corrected energies in the plan (3.17 mW more for the queue), and a
        ``macro_mw`` entry for the 1024x64 master derived from the
        large-field part's own workload.
-     - ``make check-macro-power LEVEL=pipsissewa_lf`` on the large-field
-       sign-off run, and its bad copies.
+     - ``make check-macro-power LEVEL=pipsissewa_lf`` on signoff-lf-1
+       (2.23 mW a bank, 0.97 mW for the FIFO; 55.98 mW in all).
    * - L3
      - The rule for mixed streams as first written fails on equal fields
        of 2,049 shots (2,029 cycles lost per field, not none), on a
@@ -650,9 +652,12 @@ simulation of the decomposer, queue and window with behavioural banks.
      - Both design descriptions already list twelve bench runs, the
        sign-off's limit, so the new stream runs cannot be added as runs.
      - low
-     - The streams go into existing runs of the standard part and into
-       the large-field part's own list of twelve.
-     - ``signoff run ... --only design`` on both configurations.
+     - The large-field part's list of twelve holds the streams. The
+       standard part keeps its twelve runs, and a second extra bench of
+       its configuration runs the fields, alternate and overflow cases at
+       7.5 ns in the mutant and coverage checks.
+     - ``signoff run ... --only design`` on both configurations; the
+       standard part's extra runs in CI.
 
 The reviewer's recomputed figures that held: 1.486 mm2 of SRAM; the
 1024x64 read at 8.5 ns with the 0.7 ns memory lead (about 1.21 ns for the

@@ -1297,3 +1297,12 @@ the floorplan check against the outline above, the cycle test of
 ``dropped``, the test_mode proof, fill timing, port margins, decap,
 spares, grid, antenna deck, clock tree report and the pin list against
 release 3.0's, the clock periods aside.
+
+The first layout of the part confirmed the outline: the core and notch are
+exactly as planned, the stack ends 204 um above the core's south edge (the
+rows round it down from 214 um), and the routed L holds 51.7% of cells and
+memories. Its sign-off (run signoff-lf-1) gave +0.482 ns of setup slack, on
+spi_mosi's 5.35 ns bound as in release 3.0, and +0.623 ns on the worst bank
+read, +0.179 ns of hold, 55.98 mW at the peak workload and a static drop of
+0.54% and 0.71% at 1.25 times that power with every memory at its highest
+rate.

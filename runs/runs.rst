@@ -406,3 +406,21 @@ routing, so they read "not run".
      - 0 router
      - 600,617 (signoff-15)
      - rebuild-3.0
+   * - lf-1
+     - first layout and sign-off of the large-field part (commit d5242fb); every check passed but the standard part's bench runs, the record and DRC's AFil.g (Activ 34.6%)
+     - +0.482
+     - 0.00
+     - +0.179
+     - none
+     - 0 router, 1 DRC
+     - 589,502
+     - lf-1
+   * - signoff-lf-1
+     - release 4.0: the large-field part signed off at 8.5 ns at commit e1334d7; every step of make signoff-lf passed
+     - +0.482
+     - 0.00
+     - +0.179
+     - none
+     - 0 router, 0 DRC, 0 deck markers
+     - 589,502
+     - signoff-lf-1
