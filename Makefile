@@ -28,7 +28,7 @@ cases:
 # names no period of its own. The sign-off runs them at 7.5 ns from
 # design.json.
 bench:
-	tb/run_bench.sh
+	BENCH_LEVEL=$(LEVEL) tb/run_bench.sh
 
 # Run the workload and startup runs at 8.5 ns, the 117.6 MHz grade
 # The output also goes to a log, which the tapeout checklist reads.
