@@ -122,7 +122,22 @@ def sdc_period(path, clock):
     found = re.findall(rf"^create_clock -name {re.escape(clock)} -period (\S+) ", text, re.M)
     if len(found) != 1:
         raise GradeError(f"{path} has {len(found)} create_clock lines for {clock}, not one")
-    return float(found[0])
+    period = found[0]
+
+    # Read a period that the constraints set in a variable, as func.sdc does
+    # with its default and CLK_PERIOD_NS, which make exports for the level
+    if period.startswith("$"):
+        name = period[1:]
+        defaults = re.findall(rf"^set {re.escape(name)} (\S+)$", text, re.M)
+        if len(defaults) != 1:
+            raise GradeError(f"{path} sets {name} {len(defaults)} times at its top level, not once")
+        period = defaults[0]
+        if re.search(rf"set {re.escape(name)} \$::env\(CLK_PERIOD_NS\)", text) and "CLK_PERIOD_NS" in os.environ:
+            period = os.environ["CLK_PERIOD_NS"]
+    try:
+        return float(period)
+    except ValueError:
+        raise GradeError(f"{path}: cannot read the period of {clock} from {period!r}")
 
 
 def digest(path):
