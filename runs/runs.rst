@@ -424,3 +424,21 @@ routing, so they read "not run".
      - 0 router, 0 DRC, 0 deck markers
      - 589,502
      - signoff-lf-1
+   * - std-4.0
+     - the standard part's make signoff with the release bars in a clean checkout of commit 6c41501; SIGNOFF PASS, every step passed but grade-timing, whose script failed on the period's variable and passed once mended; final DEF equal to release 3.0's but for the banks' names
+     - +0.311
+     - 0.00
+     - +0.175
+     - none
+     - 0 router, 0 DRC, 0 deck markers
+     - 600,617
+     - std-4.0
+   * - signoff-lf-2
+     - release 4.0: make signoff-lf with the release bars in a clean checkout of commit af5f1ed; SIGNOFF PASS and every step passed
+     - +0.482
+     - 0.00
+     - +0.179
+     - none
+     - 0 router, 0 DRC, 0 deck markers
+     - 589,502
+     - signoff-lf-2
