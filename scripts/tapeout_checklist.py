@@ -1710,6 +1710,11 @@ def write_sheet(arguments, checks_dir):
                     verdicts += [line.strip() for line in stream if line.startswith(("BENCH PASS", "BENCH FAIL"))]
             extra_found[name] = verdicts
         extra_missing = [name for name, found in extra_found.items() if not found]
+        # A release run leaves the extra benches out of its mutant check, where
+        # the main bench alone binds
+        release_run = report.data.get("release") is True
+        if release_run:
+            extra_missing = []
         extra_failed = [name for name, found in extra_found.items()
                         if found and (found[-1] != "BENCH PASS" or any(v.startswith("BENCH FAIL") for v in found))]
         lines_pct = report.figure("coverage", "lines_percent")
@@ -1724,6 +1729,9 @@ def write_sheet(arguments, checks_dir):
             measured += f" ({', '.join(failed_runs)} not)"
         if not extra_names:
             measured += f"; {SIGNOFF_CONFIG} at commit {short} has no [[extra_bench]] {EXTRA_BENCH_TOP}"
+        elif release_run:
+            measured += (f"; a release run, so the mutant check ran the main bench alone and not"
+                         f" {EXTRA_BENCH_TOP}")
         elif extra_missing:
             measured += f"; no log of {EXTRA_BENCH_TOP}'s {', '.join(extra_missing)} in the mutant check"
         elif extra_failed:
