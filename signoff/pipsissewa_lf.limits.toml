@@ -18,13 +18,13 @@ role = "fast"
 ir_drop_pct = 1.6
 
 [timing]
-max_delay_ns = 8.5
+max_delay_ns = 7.5
 
-# Large-field part: 117.6 MHz core clock, 58.8 Mshots/s
+# Large-field part, 133.3 MHz core clock, 66.7 Mshots/s
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 8.5
+period_ns = 7.5
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
@@ -49,7 +49,7 @@ uncertainty_ns = [0.05, 0.25]
 [[timing.clock]]
 name = ["dac_clk*"]
 modes = ["func"]
-period_ns = 17.0
+period_ns = 15.0
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
@@ -102,15 +102,16 @@ top_supply_layer = "TopMetal2"
 [decks]
 density = true
 
-# One shot every two clk cycles at 8.5 ns, fields of 2,048 shots
+# One shot every two clk cycles at 7.5 ns, fields of 2,048 shots
 [[goal]]
 figure = "bench_shot_rate_msps"
-min = 58.8
+min = 66.6
 
-# Peak-workload power: the bound of release 2.0 at 8.5 ns
+# Peak-workload power: release 2.0's bound of 61.5 mW at 58.8 Mshots/s,
+# kept per shot at 66.7 Mshots/s
 [[goal]]
 figure = "power_mw"
-max = 61.5
+max = 69.7
 
 # The pad-limited die of the 90-pad ring, the same as the standard part's
 [[goal]]
