@@ -442,3 +442,13 @@ routing, so they read "not run".
      - 0 router, 0 DRC, 0 deck markers
      - 589,502
      - signoff-lf-2
+   * - lf-speed-1
+     - release 4.0's large-field sign-off database timed at 7.5 ns (slow
+       corner)
+     - -0.377
+     - -51.55
+     - not run
+     - not run
+     - not run
+     - 589,502 (signoff-lf-2)
+     - lf-speed-1
