@@ -1306,3 +1306,192 @@ spi_mosi's 5.35 ns bound as in release 3.0, and +0.623 ns on the worst bank
 read, +0.179 ns of hold, 55.98 mW at the peak workload and a static drop of
 0.54% and 0.71% at 1.25 times that power with every memory at its highest
 rate.
+
+Speed grade of the large-field part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 5.0 brings the large-field part to the standard part's grade: clk
+at 7.5 ns and dac_clk at 15 ns, 66.7 Mshots/s on fields of 2,048 shots, on
+a new large-field mask set with release 4.0's pins, die, outline and ID
+(0x5054). The same masks must meet every target at 8.5 ns too and draw at
+most 61.5 mW there, so that one part serves both grades, as release 3.0
+does for the standard part. The power bound at 7.5 ns is 69.7 mW, release
+2.0's 61.5 mW kept per shot. The bench and its cases stay as they are, and
+the standard part stays as released at 3.0.
+
+Release 4.0 at 7.5 ns
+^^^^^^^^^^^^^^^^^^^^^
+
+Release 4.0's sign-off database, timed in mode func at 7.5 and 15 ns with
+its sign-off parasitics at the slow corner (run lf-speed-1), misses by
+0.377 ns at 262 endpoints, with a TNS of -51.5 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Failing endpoints
+     - Worst slack (ns)
+     - TNS (ns)
+   * - Bank reads into the shot queue's capture registers (``shot_ram_2``,
+       0, 1 and 3: -0.377, -0.284, -0.264 and -0.175)
+     - 192
+     - -0.377
+     - -45.65
+   * - Ordering loop, cycle A (``issue_word`` to ``slot_distance``)
+     - 37
+     - -0.220
+     - -3.72
+   * - Ordering loop, cycle B (``slot_distance`` to ``issue_word``)
+     - 30
+     - -0.208
+     - -1.90
+   * - SRAM inputs (the host FIFO's ``B_MEN`` from ``read_pointer``)
+     - 1
+     - -0.152
+     - -0.15
+   * - Clock-gate enables from the search's comparisons
+     - 2
+     - -0.111
+     - -0.12
+   * - Corrector, other units, ports and crossings
+     - 0
+     - +0.014
+     - 0
+
+Every class but the bank reads was synthesized and repaired at 8.5 ns,
+and the standard part closes the same logic at 7.5 ns with synthesis and
+every repair at 7.5 ns and a setup margin of 0.2 ns (release 3.0,
++0.311 ns at sign-off). The large-field part takes those settings. Its
+core is 452 um wider and 128 um taller, which lengthens two kinds of path
+that the standard part does not have at this length: the words from the
+capture registers to the window (+0.778 ns in lf-speed-1) and the queue's
+count into the decomposer (+0.070 ns). Both are left to the repair, which
+sees them at 7.5 ns.
+
+The bank reads are different. The 1024x64 bank's clock-to-output is 7.27
+to 7.58 ns at the slow corner over its load and clock slew (2.64 ns at the
+fast corner), against 6.42 ns for the 512x64 bank. With the 5% late
+derate, 0.25 ns of uncertainty and the capture register's setup, no clock
+lead that the tree can give closes a one-cycle read. A half also keeps
+its words 0 to 1,023 in one bank, so a segment read into an empty window,
+and every field change, reads one bank on consecutive edges. At 7.5 ns
+that is an access of 97 to 101% of the period, for which the kit's views
+give no cycle time, and which no check would fail.
+
+Interleaved banks and two-cycle reads
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+On the large-field geometry each half's two banks are interleaved by word
+parity. Bit 0 of the half index picks the bank, and the bits above it give
+the bank address. Reads in order and writes at one shot a cycle then
+alternate between a half's banks, and each bank is accessed at most on
+every other edge, at most one access every 15 ns at 7.5 ns.
+
+A bank read at edge t is captured at edge t + 2. Each bank's capture
+register loads through an enable on that edge and holds otherwise, and
+the bank is accessed on no edge in between. The path from a bank to its
+own capture register is then a two-cycle path, and mode func declares it
+so (setup 2, hold 1) for that path alone, from each bank to its own
+capture register. Its budget is 15 ns against about 7.9 ns of derated
+clock-to-output and setup, and its hold check stays at the launch edge,
+where the bank's clock-to-output is 2.64 ns at the fast corner. An
+assertion in the RTL checks both rules in every bench run: no bank is
+accessed on the edge after an access, and each bank's capture register
+loads from the bank exactly two edges after each read of it and at no
+other edge. A copy of the queue with the banks split by the top index bit,
+as in release 4.0, makes it fire.
+
+Read-ahead and first-word copies
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The window must be offered every word in the same cycle as in release 4.0,
+and a two-cycle read lands one cycle later. The queue therefore keeps
+release 4.0's read sequence, which decides what the window sees and when,
+and issues each bank read one word ahead of it: when the sequence reads
+word i, the bank reads word i + 1, which is then in its capture register
+by the cycle in which the sequence needs it.
+
+A segment's first reads can't run ahead, since the sequence reads word 0
+in the cycle after the half closes. Flops keep a copy of each half's first
+words, written with them, and stand in for their reads. Two words are
+copied, not one. A half that closes with its field-end shot writes its
+last word n - 1 at edge w, and the sequence may read word 0 in the next
+cycle. A bank read of word 1 at edge w + 1 would then hit the bank written
+at edge w whenever n - 1 is odd. With words 0 and 1 in flops the bank
+reads start at word 2, at least two edges after the closing write. The
+copies take 256 flops, and their reads load the capture register of the
+word's bank in one cycle, a path from flops that stays a one-cycle path.
+
+A release of a half still reopens it one cycle after the sequence's last
+read, and the last bank read of the half came a cycle before that, so the
+first write of the next segment comes at least two edges after it.
+
+A lockstep bench runs the new queue beside release 4.0's queue, fed with
+the same writes, closes and takes, and compares their outputs cycle by
+cycle: random traffic with clears, fields of 1 to 2,049 shots and stalls,
+and the traffic of the chip bench's workload, startup, fields, alternate
+and overflow runs. A changed copy of the queue makes it fail.
+
+The standard part keeps its one-cycle reads and its RTL. The package sets
+the two-cycle read from the bank depth, so the standard part elaborates
+exactly as before, and its RTL stays proved equal to release 3.0's
+(``make rtl-equivalence``).
+
+Memory clock branches
+^^^^^^^^^^^^^^^^^^^^^
+
+With two cycles for their reads, the large-field banks need no clock lead.
+Their branches stand at the registers' median, within 0.08 ns, and their
+address, data and enable inputs get back the 0.7 ns that the lead took.
+The host FIFO and the coefficient memories keep their 0.7 ns lead, which
+closes their one-cycle reads at 7.5 ns on the standard part, and the
+standard part's banks keep theirs.
+
+A lead for the banks alone was weighed and rejected. A 1.3 ns lead would
+leave the read about +0.2 ns at best, and about 0 to +0.15 ns once the
+branch's clock slew, the lead window and the lost common clock path are
+counted. The lower banks lie about 2.0 and 2.7 mm of routing from the clk
+pad around the FIFO, and one branch buffer there arrives with a slew above
+the banks' clock pin limit of 0.595 ns. Raising the registers' insertion
+instead lengthens every input's test-mode hold path, costs the spi_mosi
+bound (+0.482 ns, release 4.0's worst path) about 1.15 times the rise, and
+leaves the consecutive accesses at 97 to 101% of the period. The
+registers' insertion is therefore not raised, and any change to the tree
+counts the bounded inputs among its costs.
+
+The clock tree report gives, at each corner, each memory branch's
+insertion against the registers' median and its clock slew, and the
+registers' skew without the spare flops and memories beside the figure
+over all sinks. The tree builder joins the spare flops near the root,
+which made the figure over all sinks 0.42 ns on the standard part and
+0.27 ns on the large-field part.
+
+Power at both grades
+^^^^^^^^^^^^^^^^^^^^
+
+Release 3.0's power rose 13% from 8.5 ns to 7.5 ns on the same masks
+(54.76 to 61.88 mW), so release 4.0's 55.98 mW becomes about 63 to 64 mW
+at 7.5 ns, against 69.7 mW. The copies' 256 flops load only when words 0
+and 1 of a half are written, behind clock gates, and the capture registers
+now load only after their reads, so the queue's share changes by well
+under 1 mW. Each word is still written and read once, so a bank's access
+energy per shot is as in release 4.0, and the memories' entries in the
+configuration scale with the rate: about 2.5 mW for each 1024x64 bank
+and 1.1 mW for the FIFO at 7.5 ns, derived from the part's own workload
+run and held by ``make check-macro-power``. The same masks draw about
+56 mW at 8.5 ns, against 61.5 mW. IR drop and current density are judged
+at 1.25 times the 7.5 ns power with every memory at its highest rate.
+
+Sign-off at both grades
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The level keeps its name, configuration and build folder. Its limits move
+to 7.5 and 15 ns with the goals above, its bench runs at 7.5 ns, and the
+flow synthesizes and repairs it at 7.5 ns, from the level alone. The
+sign-off's run adds the lockstep bench, the assertion's bad case and a
+counters run in the extra bench, which carries the SHOTS count past
+65,535 on this part too. The 8.5 ns grade of the same masks is measured by
+the project's own checks on the sign-off database, as for the standard
+part: timing of mode func at 8.5 ns, power at 8.5 ns, and the workload and
+startup runs at 8.5 ns.
