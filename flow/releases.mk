@@ -17,10 +17,18 @@ RELEASE_30_LAYOUT = $(RELEASE_30_DIR)/build/layout
 RELEASE_30_SHA256 = flow/release-3.0.sha256
 RELEASE_30_THREADS = 8
 
+RELEASE_40_COMMIT = af5f1eddfb587f5bee75571f172d7755097b8c9a
+RELEASE_40_DIR ?= build/release-4.0
+RELEASE_40_LEVEL = pipsissewa_lf
+RELEASE_40_LAYOUT = $(RELEASE_40_DIR)/build/$(RELEASE_40_LEVEL)/layout
+RELEASE_40_SHA256 = flow/release-4.0.sha256
+RELEASE_40_THREADS = 8
+
 .PHONY: release-1.0 check-release-1.0
 .PHONY: release-1.1-tree release-1.1 check-release-1.1 check-release-1.1-bad
 .PHONY: release-2.0-tree release-2.0 check-release-2.0 check-release-2.0-bad
 .PHONY: release-3.0-tree release-3.0 check-release-3.0 check-release-3.0-bad
+.PHONY: release-4.0-tree release-4.0 check-release-4.0 check-release-4.0-bad
 
 # Check out a release's commit, or show that its clone is still at it
 # $(1) is the release, $(2) its commit and $(3) the clone. The clone is a git
@@ -168,3 +176,26 @@ check-release-3.0: release-3.0
 check-release-3.0-bad: SHELL := /bin/bash
 check-release-3.0-bad: release-3.0
 	$(call check_release_bad,3.0,$(RELEASE_30_LAYOUT),$(RELEASE_30_SHA256),$(RELEASE_30_DIR)/build/bad)
+
+# Release 4.0 up to the large-field part's final DEF
+# Release 4.0 is the large-field part alone, so its commit's make eco runs
+# with LEVEL=pipsissewa_lf and leaves the DEF in the clone's
+# build/pipsissewa_lf/layout. The GDS, the sign-off database and the sign-off
+# are not made. As for 3.0, the build runs on 8 threads whatever FLOW_THREADS
+# says, since the flow repeats exactly only at the thread count of the
+# sign-off.
+release-4.0-tree:
+	$(call release_tree,4.0,$(RELEASE_40_COMMIT),$(RELEASE_40_DIR))
+
+release-4.0: release-4.0-tree
+	$(if $(filter-out $(RELEASE_40_THREADS),$(FLOW_THREADS)),@echo "release-4.0: building on $(RELEASE_40_THREADS) threads and not on FLOW_THREADS=$(FLOW_THREADS)")
+	$(call release_build,4.0,$(RELEASE_40_DIR),eco LEVEL=$(RELEASE_40_LEVEL) FLOW_THREADS=$(RELEASE_40_THREADS),synthesis|flow|eco)
+
+# flow/release-4.0.sha256 holds the hash of the DEF that run signoff-lf-2 signed off
+check-release-4.0: SHELL := /bin/bash
+check-release-4.0: release-4.0
+	$(call check_release,4.0,$(RELEASE_40_LAYOUT),$(RELEASE_40_SHA256),$(RELEASE_40_DIR))
+
+check-release-4.0-bad: SHELL := /bin/bash
+check-release-4.0-bad: release-4.0
+	$(call check_release_bad,4.0,$(RELEASE_40_LAYOUT),$(RELEASE_40_SHA256),$(RELEASE_40_DIR)/build/bad)

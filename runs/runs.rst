@@ -452,3 +452,12 @@ routing, so they read "not run".
      - not run
      - 589,502 (signoff-lf-2)
      - lf-speed-1
+   * - rebuild-4.0
+     - release 4.0 rebuilt from commit af5f1ed up to the ECO stage, final DEF equal to the release's
+     - +0.441 (flow)
+     - 0.00 (flow)
+     - +0.179 (flow)
+     - not reported
+     - not run
+     - 589,502 (signoff-lf-2)
+     - rebuild-4.0
