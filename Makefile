@@ -72,23 +72,20 @@ endif
 
 signoff: layout $(SYNTH_NETLIST)
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v || failed="$$failed scan-sim"; \
-	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(LAYOUT_DIR)/final.v || failed="$$failed xcheck"; \
-	CHECK_DESIGN=$(LAYOUT_DIR)/final.def $(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
-	$(MAKE) --no-print-directory dropped-timing || failed="$$failed dropped-timing"; \
-	$(MAKE) --no-print-directory bench-117 || failed="$$failed bench-117"; \
-	$(MAKE) --no-print-directory check-macro-power || failed="$$failed check-macro-power"; \
-	$(MAKE) --no-print-directory grid-basis || failed="$$failed grid-basis"; \
-	for step in $(LEVEL_SIGNOFF_STEPS); do \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	step() { \
+	    name=$$1; shift; started=$$(date +%s); \
+	    "$$@"; status=$$?; \
+	    if [ $$status -eq 0 ]; then verdict=passed; else verdict=failed; failed="$$failed $$name"; fi; \
+	    echo "signoff: step $$name $$verdict, exit $$status, $$(( $$(date +%s) - started )) s"; \
+	}; \
+	step signoff signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); \
+	step scan-sim $(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v; \
+	step xcheck $(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(LAYOUT_DIR)/final.v; \
+	step check-floorplan env CHECK_DESIGN=$(LAYOUT_DIR)/final.def $(MAKE) --no-print-directory check-floorplan; \
+	for target in dropped-timing bench-117 check-macro-power grid-basis $(LEVEL_SIGNOFF_STEPS) \
+	    test-mode-proof test-mode-proof-bad own-checks clock-tree-report clock-tree-report-bad antenna-deck; do \
+	    step $$target $(MAKE) --no-print-directory $$target; \
 	done; \
-	$(MAKE) --no-print-directory test-mode-proof || failed="$$failed test-mode-proof"; \
-	$(MAKE) --no-print-directory test-mode-proof-bad || failed="$$failed test-mode-proof-bad"; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory clock-tree-report || failed="$$failed clock-tree-report"; \
-	$(MAKE) --no-print-directory clock-tree-report-bad || failed="$$failed clock-tree-report-bad"; \
-	$(MAKE) --no-print-directory antenna-deck || failed="$$failed antenna-deck"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
