@@ -10,9 +10,12 @@ reading the RTL. Sizes, budgets and the floorplan are derived in the plan.
 
 The chip comes as two parts from the same design. The standard part
 ``pipsissewa`` has shot queue halves of 1,024 shots. The large-field part
-``pipsissewa_lf`` has halves of 2,048 shots and runs clk at 8.5 ns only.
-Everything on this page holds for both, with ``HALF_SHOTS`` standing for
-the half size (1,024 or 2,048), except where a part is named.
+``pipsissewa_lf`` has halves of 2,048 shots. Everything on this page holds
+for both, with ``HALF_SHOTS`` standing for the half size (1,024 or 2,048),
+except where a part is named. Both parts run clk at 7.5 or 8.5 ns. Note
+that large-field parts of release 4.0 run at 8.5 ns only and read the same
+ID as later ones, so software can't tell them apart: their package carries
+the 117.6 MHz grade, and you must keep them at 8.5 ns.
 
 Ports
 -----
@@ -24,7 +27,7 @@ Every signal port has its own pad. Inputs use ``sg13g2_IOPadIn`` and outputs
 Port              Dir    Width  Function
 ================  =====  =====  ==========================================
 clk               in     1      Core clock, 133.3 MHz (7.5 ns), or 117.6 MHz
-                                (8.5 ns); large-field part 8.5 ns only
+                                (8.5 ns)
 rst_n             in     1      Chip reset, active low, asynchronous
 test_mode         in     1      1 selects scan test; 0 in normal operation
 scan_en           in     1      Scan shift enable; 0 in normal operation
@@ -286,27 +289,41 @@ at most ``HALF_SHOTS`` shots at most 50 clk cycles (375 ns at 7.5 ns) after the
 rising edge of host_clk that takes the last beat of that close field
 primitive. A field of fewer shots than the window holds starts sooner.
 
-Short segments cost cycles. When a segment is shorter than about half the
-window, the segment after the next one cannot be read early enough, and up
-to ``WINDOW_ENTRIES + 6`` cycles are lost at the change.
-
-A long segment after a short one costs cycles too. Segment k + 2 is written
+A long segment after a short one costs cycles. Segment k + 2 is written
 into the half that segment k frees, and that half is free only once the
 last word of segment k has been read into the window. The decomposer
 writes at most one shot a cycle, so segment k + 2, of n(k + 2) shots, is
 closed no sooner than n(k + 2) cycles later. Meanwhile the window sends the
 last ``min(n(k), WINDOW_ENTRIES)`` shots of segment k and the n(k + 1)
-shots of segment k + 1, two cycles each. With the decomposer at one shot a
-cycle, the output therefore pauses before segment k + 2 for
+shots of segment k + 1, two cycles each. The output therefore pauses before
+segment k + 2 for
 
     L = max(0, n(k + 2) - 2 (n(k + 1) + min(n(k), WINDOW_ENTRIES)) + 14)
 
 clk cycles, within 2 cycles, where 14 cycles are the pipeline from a
 half's release to the first word of its next segment. Equal segments lose
-nothing, and neither does a short segment after a long one. A host port or
-a decomposer that delivers the shots of segment k + 2 more slowly than one
-a cycle adds to L. Examples, with fields in the order given and
-repeated:
+nothing, and neither does a short segment after a long one.
+
+A stream starts with a segment that is closed while the queue and the
+window are empty, such as the first segment after a reset or a
+datapath_reset. The second segment of a stream has no segment k, since its
+half was free from the start, so L is taken there with
+``min(n(k), WINDOW_ENTRIES)`` at 0.
+
+L holds where the decomposer cuts segment k + 2 at one shot a cycle, as it
+does for fields of wide stripes. Where segment k + 2 is built from small
+trapezoids, such as tiles of 16 shots, the pause may be up to 8 cycles
+longer than L. A host port that delivers the shots of segment k + 2 more
+slowly than one a cycle adds to L as well.
+
+L does not apply to a segment k + 2 that is short enough to be closed
+before the window sends the last shot of segment k. The queue does not read
+such a segment before segment k has been sent, so when segment k + 1 holds
+fewer shots than about half the window, the window cannot refill in time,
+and up to ``WINDOW_ENTRIES + 6`` cycles are lost at the change to segment
+k + 2. With a longer segment k + 1 nothing is lost.
+
+Examples of L, with fields in the order given and repeated:
 
 ==============================  ===============================  ===============================
 Stream of fields                Standard part                    Large-field part
@@ -314,8 +331,9 @@ Stream of fields                Standard part                    Large-field par
 1,025 shots each                segments 1,024 and 1; 1,004      one segment each; nothing lost
                                 cycles lost per field
 2,048 and 500 alternating       segments 1,024, 1,024 and 500;   segments 2,048 and 500; 1,030
-                                6 cycles lost per pair           cycles lost per pair, 48.9
-                                                                 Mshots/s at 8.5 ns
+                                6 cycles lost per pair           cycles lost per pair, 55.5
+                                                                 Mshots/s at 7.5 ns and 48.9
+                                                                 at 8.5 ns
 2,049 then 2,048                segments 1,024, 1,024, 1, 1,024  segments 2,048, 1 and 2,048;
                                 and 1,024; 1,004 cycles lost     2,028 cycles lost
 2,049 shots each                1,004 cycles lost per field      2,028 cycles lost per field
@@ -434,6 +452,10 @@ register's bits 15 down to 0 on spi_miso at rising edges 9 to 24. The value
 read is the register as it stood when bit 24 (edge 7) was sampled. spi_miso
 is 0 at the other edges of a frame. Before the first rising edge of
 spi_sclk after a reset, spi_miso is undefined.
+
+A frame may have more than 32 rising edges. The port ignores every edge
+after edge 31, so such a frame acts as its first 32 edges would, and a
+write in it takes effect once.
 
 Registers
 ~~~~~~~~~
