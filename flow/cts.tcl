@@ -250,13 +250,21 @@ proc tree_nets {root_net {cells sg13g2_buf_*}} {
 }
 
 # Hang each memory clock pin on a branch buffer beside a tree net
-# Candidate nets arrive early enough for the buffer, have room under the
-# fanout limit and are tried nearest first. The buffer sits at the tree net's
-# driver, so the long wire to the memory loads the branch and not the tree.
+# Each memory master has its own lead and window. Candidate nets arrive early
+# enough for the buffer, have room under the fanout limit and are tried
+# nearest first. The buffer sits at the tree net's driver, so the long wire
+# to the memory loads the branch and not the tree.
 set core [$block getCoreArea]
 set branch_count 0
 foreach sink $memory_sinks {
     lassign $sink iterm full_name root_net
+    set master_name [[[$iterm getInst] getMaster] getName]
+    lassign [memory_lead $master_name] lead window
+    lassign $window lead_low lead_high
+    set earliest [expr {$median_arrival - $lead_high}]
+    set latest [expr {$median_arrival - $lead_low}]
+    puts [format "cts: %s (%s) aims at a lead of %.3f ns, window %.3f to %.3f ns" \
+        $full_name $master_name $lead $earliest $latest]
     set pin_box [$iterm getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -291,7 +299,7 @@ foreach sink $memory_sinks {
         $iterm connect $branch_net
         estimate_parasitics -placement
         set arrival [get_property [get_pins $full_name] arrival_max_rise]
-        set error [expr {abs($median_arrival - $memory_clock_lead - $arrival)}]
+        set error [expr {abs($median_arrival - $lead - $arrival)}]
         if {$arrival >= $earliest && $arrival <= $latest} {
             set best ""
             break
@@ -307,6 +315,8 @@ foreach sink $memory_sinks {
 
     # Fall back on the nearest miss, or on the root, if no branch lands in the window
     if {$best ne ""} {
+        puts "cts: WARNING no branch of $full_name lands in its window, so it takes the nearest\
+            miss of [expr {min([llength $candidates], 8)}] tried"
         lassign $best distance net x y
         incr branch_count
         set buffer [odb::dbInst_create $block [$db findMaster $memory_branch_buffer] \
@@ -327,6 +337,11 @@ foreach sink $memory_sinks {
     puts [format "cts: %s at %.3f ns, %.3f ns ahead of the registers" $full_name \
         [get_property [get_pins $full_name] arrival_max_rise] \
         [expr {$median_arrival - [get_property [get_pins $full_name] arrival_max_rise]}]]
+    set driver_pin [[$iterm getNet] getFirstOutput]
+    set driver_name [[$driver_pin getInst] getName]/[[$driver_pin getMTerm] getName]
+    puts [format "cts: %s slew %.3f ns, %.3f ns at its driver %s" $full_name \
+        [get_property [get_pins $full_name] slew_max_rise] \
+        [get_property [get_pins $driver_name] slew_max_rise] $driver_name]
 }
 global_connect
 detailed_placement

@@ -283,6 +283,26 @@ set memory_clock_lead 0.7
 set memory_lead_window {0.62 0.78}
 set memory_branch_buffer sg13g2_buf_8
 
+# Leads of their own, by memory master, as lead and window in ns
+# The large-field part reads its 1024x64 banks over two cycles, so their
+# branches stand at the median register arrival and their inputs get the
+# 0.7 ns back. Their window is as wide as the others' (0.16 ns). At its
+# early edge the inputs still gain 0.62 ns, and at its late edge the read
+# loses 0.08 ns of its spare cycle, while hold repair follows the branch.
+# Every other master takes the lead and window above.
+set memory_leads {
+    RM_IHPSG13_1P_1024x64_c2_bm_bist {0.0 {-0.08 0.08}}
+}
+
+# Give a memory master's lead and window
+proc memory_lead {master} {
+    global memory_leads memory_clock_lead memory_lead_window
+    if {[dict exists $memory_leads $master]} {
+        return [dict get $memory_leads $master]
+    }
+    return [list $memory_clock_lead $memory_lead_window]
+}
+
 # Timing repair
 # The setup margin covers what detailed routing, the sign-off's extraction
 # and the metal fill take. Hold into the memories needed a margin of 0.1 ns

@@ -357,6 +357,7 @@ CLOCK_TREE_DB ?= $(LAYOUT_DIR)/signoff.odb
 CLOCK_TREE_SPEF ?= $(SIGNOFF_OUT)/parasitics
 CLOCK_TREE_BAD ?= $(CLOCK_TREE_DIR)/bad
 CLOCK_TREE_THREADS ?= $(CHECK_THREADS)
+CLOCK_TREE_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CLOCK_TREE_REPORT = python3 scripts/clock_tree_report.py --openroad $(OPENROAD) --threads $(CLOCK_TREE_THREADS)
 
 .PHONY: clock-tree-report clock-tree-report-bad
@@ -380,21 +381,33 @@ define clock_tree_bad
 endef
 
 # Show that the report fails on a leaf buffer cut off its registers, on a
-# tree with every buffer bypassed, on parasitics that hold one net only and
-# on a missing database
+# tree with every buffer bypassed, on a memory whose branch buffer is renamed
+# as a plain tree buffer, on parasitics that hold one net only or lack the
+# fast corner, on registers that all count as spare flops and on a missing
+# database
 clock-tree-report-bad:
-	@mkdir -p $(CLOCK_TREE_BAD)/spef; \
+	@mkdir -p $(CLOCK_TREE_BAD)/spef $(CLOCK_TREE_BAD)/two_corners $(CLOCK_TREE_BAD)/branch_spef; \
 	bad=$(CLOCK_TREE_BAD); \
 	passed=""; \
-	for cut in leaf buffers; do \
-	    CUT=$$cut CHECK_DESIGN=$(CLOCK_TREE_DB) BAD_DESIGN=$$bad/cut_$$cut.odb $(OPENROAD) -no_init -no_splash -threads 1 \
-	        -exit tests/cases/cut_clock_leaf.tcl > $$bad/cut_$$cut.log 2>&1 || { tail -3 $$bad/cut_$$cut.log; exit 1; }; \
+	for cut in leaf buffers branch; do \
+	    CUT=$$cut CHECK_DESIGN=$(CLOCK_TREE_DB) BAD_DESIGN=$$bad/cut_$$cut.odb \
+	        SPEF_IN=$(CLOCK_TREE_SPEF)/slow_1p08V_125C.spef SPEF_OUT=$$bad/branch_spef/slow_1p08V_125C.spef \
+	        $(OPENROAD) -no_init -no_splash -threads 1 -exit tests/cases/cut_clock_leaf.tcl > $$bad/cut_$$cut.log 2>&1 \
+	        || { tail -3 $$bad/cut_$$cut.log; exit 1; }; \
 	    grep '^cut_clock_leaf:' $$bad/cut_$$cut.log | head -3; \
 	done; \
 	awk '/^\*D_NET/ && ++nets > 1 {exit} 1' $(CLOCK_TREE_SPEF)/slow_1p08V_125C.spef > $$bad/spef/slow_1p08V_125C.spef; \
+	rm -f $$bad/two_corners/*.spef; \
+	ln -s $(abspath $(CLOCK_TREE_SPEF))/slow_1p08V_125C.spef $(abspath $(CLOCK_TREE_SPEF))/typ_1p20V_25C.spef \
+	    $$bad/two_corners/; \
 	$(call clock_tree_bad,cut_leaf,--database $$bad/cut_leaf.odb --spef-dir $(CLOCK_TREE_SPEF),register clock pins hang off the clk tree) \
 	$(call clock_tree_bad,no_buffers,--database $$bad/cut_buffers.odb --spef-dir $(CLOCK_TREE_SPEF),the clk tree has no buffer) \
+	$(call clock_tree_bad,no_branch,--database $$bad/cut_branch.odb --spef-dir $$bad/branch_spef,hang on no branch buffer) \
 	$(call clock_tree_bad,one_net_spef,--database $(CLOCK_TREE_DB) --spef-dir $$bad/spef,tree nets have no parasitics) \
+	$(call clock_tree_bad,no_fast_corner,--database $(CLOCK_TREE_DB) --spef-dir $$bad/two_corners \
+	    --corners $(CLOCK_TREE_CORNERS),fast_1p32V_m40C.spef) \
+	$(call clock_tree_bad,spares_only,--database $(CLOCK_TREE_DB) --spef-dir $(CLOCK_TREE_SPEF) \
+	    --spare-pattern '*',no clk register apart from) \
 	$(call clock_tree_bad,no_database,--database $$bad/missing.odb --spef-dir $(CLOCK_TREE_SPEF),no database at) \
 	if [ -n "$$passed" ]; then echo "clock-tree-report-bad: FAIL, not caught:$$passed"; exit 1; fi; \
 	echo "clock-tree-report-bad: every bad input failed as it should"

@@ -5,6 +5,7 @@ set corner [setting CORNER slow_1p08V_125C]
 set design [setting CHECK_DESIGN $layout_dir/signoff.odb]
 set spef_dir [setting SPEF_DIR build/signoff/pipsissewa/parasitics]
 set report_dir [setting REPORT_DIR build/clock_tree]
+set spare_pattern [setting SPARE_PATTERN spare_*]
 
 proc fail {reason} {
     puts "clock_tree: FAIL, $reason"
@@ -394,6 +395,93 @@ if {[llength $gate_fanouts] == 0} {
     fail "no clock gate has a sink"
 }
 
+# Take the registers apart from the spare flops
+# The spare flops hang on the clk root ahead of the tree and drive no logic,
+# so the skew that timing sees is that of the other registers.
+set core_delays {}
+set spare_delays {}
+foreach entry [dict get $delays clk] {
+    lassign $entry delay pin
+    if {[string match $spare_pattern [lindex [dict get $sinks $pin] 5]]} {
+        lappend spare_delays $delay
+    } else {
+        lappend core_delays $entry
+    }
+}
+if {[llength $core_delays] == 0} {
+    fail "no clk register apart from the [llength $spare_delays] spare flops ($spare_pattern),\
+        so their skew cannot be given"
+}
+set core_delays [lsort -real -index 0 $core_delays]
+lassign [spread [lmap entry $core_delays {lindex $entry 0}]] core_least core_median core_most
+
+# Read a memory's clock-pin slew limit from its Liberty
+proc pin_slew_limit {master pin_name} {
+    global kit_dir corner_libs corner
+    set library $kit_dir/sg13g2_sram/lib/${master}_[lindex [dict get $corner_libs $corner] 2].lib
+    if {[catch {open $library} stream]} {
+        fail "cannot read $library"
+    }
+    set text [read $stream]
+    close $stream
+    set pattern [format {pin\(%s\)\s*\{[^\}]*max_transition\s*:\s*"?([0-9.]+)} $pin_name]
+    if {![regexp $pattern $text -> limit]} {
+        fail "no max_transition for $pin_name in $library"
+    }
+    return $limit
+}
+
+# Measure each memory's branch against the median register arrival
+# The median is that of every rising clk register, spare flops included, as
+# the tree stage takes it for the lead.
+set median [lindex [spread [lmap entry [dict get $delays clk] {lindex $entry 0}]] 1]
+set branch_rows {}
+set no_branch {}
+foreach entry [lsort -index 1 [dict get $delays memory]] {
+    lassign $entry arrival pin
+    lassign [dict get $sinks $pin] kind level inverted gate driver inst clock
+    set master [[[$block findInst $inst] getMaster] getName]
+    if {![dict exists $tree_cells $driver] || [lindex [dict get $tree_cells $driver] 0] ne "branch"} {
+        lappend no_branch "$pin ($master) is driven by $driver"
+        continue
+    }
+    lassign [memory_lead $master] target
+    set pin_slew [get_property [sta::find_pin $pin] slew_max]
+    set buffer_slew [get_property [sta::find_pin $driver/X] slew_max]
+    set limit [pin_slew_limit $master [lindex [split $pin /] end]]
+    lappend branch_rows [list $pin $master $target $arrival [expr {$median - $arrival}] \
+        $pin_slew $driver $buffer_slew $limit]
+}
+
+# Find memory clock pins that hang off every tree
+# A memory clock pin that carries another clock is on that clock's tree.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        if {$pin_name ni $memory_clock_pins} {
+            continue
+        }
+        set pin [$inst getName]/$pin_name
+        set sta_pin [sta::find_pin $pin]
+        if {$sta_pin ne "NULL" && [dict exists $sinks [get_full_name $sta_pin]]} {
+            continue
+        }
+        set clocks [pin_clocks $pin]
+        if {[llength $clocks] == 0 || "clk" in $clocks} {
+            lappend no_branch "$pin ([[$inst getMaster] getName]) is on no clk tree"
+        }
+    }
+}
+if {[llength $no_branch] > 0} {
+    foreach line $no_branch {
+        puts "  no branch: $line"
+    }
+    fail "[llength $no_branch] memory clock pins hang on no branch buffer"
+}
+
 # Write the report
 set lines {}
 lappend lines "Clock tree of clk at $corner"
@@ -453,6 +541,32 @@ lassign [dict get $summary clk] least median most
 lassign [dict get $summary dac_clk_data] dac_least dac_median dac_most
 lassign [dict get $summary memory] memory_least memory_median memory_most
 lappend lines [format "  %-24s %.3f" "memory lead" [expr {$median - $memory_median}]]
+lappend lines ""
+lappend lines "Registers of clk apart from the spare flops, in ns (least, median, most)"
+lappend lines [format "  %-24s %5d  %.3f %.3f %.3f  skew %.3f" "all clk registers" \
+    [llength [dict get $delays clk]] $least $median $most [expr {$most - $least}]]
+lappend lines [format "  %-24s %5d  %.3f %.3f %.3f  skew %.3f" "without spare flops" \
+    [llength $core_delays] $core_least $core_median $core_most [expr {$core_most - $core_least}]]
+lappend lines "    earliest [lindex $core_delays 0 1]"
+lappend lines "    latest   [lindex $core_delays end 1]"
+if {[llength $spare_delays] > 0} {
+    lappend lines [format "  %-24s %5d  %.3f %.3f %.3f" "spare flops" [llength $spare_delays] \
+        {*}[spread $spare_delays]]
+} else {
+    lappend lines [format "  %-24s %5d" "spare flops" 0]
+}
+lappend lines ""
+lappend lines [format "Memory branches against the median register arrival of %.3f ns" $median]
+lappend lines [format "  %-42s %-32s %6s %7s %6s %6s %6s %6s" \
+    memory master target arrival lead "slew" buffer limit]
+set worst_slew 0.0
+foreach row $branch_rows {
+    lassign $row pin master target arrival lead pin_slew driver buffer_slew limit
+    set over [expr {$pin_slew > $limit || $buffer_slew > $limit ? "  OVER" : ""}]
+    lappend lines [format "  %-42s %-32s %6.3f %7.3f %6.3f %6.3f %6.3f %6.3f%s" \
+        $pin $master $target $arrival $lead $pin_slew $buffer_slew $limit $over]
+    set worst_slew [expr {max($worst_slew, $pin_slew)}]
+}
 
 set stream [open $report_dir/$corner.rpt w]
 puts $stream [join $lines "\n"]
@@ -463,11 +577,21 @@ puts $stream [join $gate_rows "\n"]
 close $stream
 puts [join $lines "\n"]
 
+# Give each memory branch on one line
+foreach row $branch_rows {
+    lassign $row pin master target arrival lead pin_slew driver buffer_slew limit
+    puts [format "clock_tree_memory: %s %s %s target %.3f arrival %.3f lead %.3f slew %.3f buffer_slew %.3f limit %.3f" \
+        $corner $pin $master $target $arrival $lead $pin_slew $buffer_slew $limit]
+}
+
 # Give the figures on one line
-# The skew is that of the rising-edge clk registers. The falling-edge ones,
-# the generated clock's registers and the memories are reported apart.
+# The skew is that of the rising-edge clk registers, and register_skew that
+# of the same registers without the spare flops. The falling-edge ones, the
+# generated clock's registers and the memories are reported apart.
 puts [format "clock_tree: %s buffers %d inverters %d gates %d muxes %d branch_buffers %d sinks %d levels %d\
- insertion_min %.3f insertion_max %.3f skew %.3f dac_min %.3f dac_max %.3f memory_min %.3f memory_max %.3f" \
+ insertion_min %.3f insertion_max %.3f skew %.3f register_min %.3f register_max %.3f register_skew %.3f\
+ dac_min %.3f dac_max %.3f memory_min %.3f memory_max %.3f memory_slew %.3f" \
     $corner $count(buffer) $count(inverter) $count(gate) $count(mux) $count(branch) [dict size $sinks] $max_level \
-    $least $most [expr {$most - $least}] $dac_least $dac_most $memory_least $memory_most]
+    $least $most [expr {$most - $least}] $core_least $core_most [expr {$core_most - $core_least}] \
+    $dac_least $dac_most $memory_least $memory_most $worst_slew]
 exit 0

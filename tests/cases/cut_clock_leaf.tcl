@@ -96,8 +96,47 @@ if {$cut eq "leaf"} {
         odb::dbNet_destroy $output_net
     }
     puts "cut_clock_leaf: bypassed [llength $buffers] buffers"
+} elseif {$cut eq "branch"} {
+    # Rename the first memory branch buffer as a plain tree buffer
+    # The parasitics name the buffer too, so a copy of one corner's SPEF
+    # takes the new name.
+    set spef_in [setting SPEF_IN ""]
+    set spef_out [setting SPEF_OUT ""]
+    foreach buffer $buffers {
+        set old_name [$buffer getName]
+        if {![regexp {^memory_clock_branch_(\d+)$} $old_name -> number]} {
+            continue
+        }
+        set new_name clock_buffer_$number
+        $buffer rename $new_name
+        foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                puts "cut_clock_leaf: renamed $old_name to $new_name, which drives\
+                    [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        break
+    }
+    if {![info exists new_name]} {
+        error "cut_clock_leaf: no memory branch buffer below the clk pad"
+    }
+    if {$spef_in ne ""} {
+        set source [open $spef_in]
+        set copy [open $spef_out w]
+        set renamed 0
+        while {[gets $source line] >= 0} {
+            if {[regexp {^(\*\d+ )(\S+)$} $line -> index name] && $name eq $old_name} {
+                set line $index$new_name
+                incr renamed
+            }
+            puts $copy $line
+        }
+        close $source
+        close $copy
+        puts "cut_clock_leaf: wrote $spef_out with $renamed name changed"
+    }
 } else {
-    error "cut_clock_leaf: CUT is leaf or buffers, not $cut"
+    error "cut_clock_leaf: CUT is leaf, buffers or branch, not $cut"
 }
 write_db $output
 puts "cut_clock_leaf: wrote $output"
