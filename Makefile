@@ -70,6 +70,10 @@ else
 LEVEL_SIGNOFF_STEPS =
 endif
 
+# The steps call make through STEP_MAKE, so that make -n lists them and
+# runs none: a recipe that names $(MAKE) itself would run under -n.
+STEP_MAKE = $(MAKE) --no-print-directory
+
 signoff: layout $(SYNTH_NETLIST)
 	@failed=""; \
 	step() { \
@@ -79,12 +83,12 @@ signoff: layout $(SYNTH_NETLIST)
 	    echo "signoff: step $$name $$verdict, exit $$status, $$(( $$(date +%s) - started )) s"; \
 	}; \
 	step signoff signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); \
-	step scan-sim $(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v; \
-	step xcheck $(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(LAYOUT_DIR)/final.v; \
-	step check-floorplan env CHECK_DESIGN=$(LAYOUT_DIR)/final.def $(MAKE) --no-print-directory check-floorplan; \
+	step scan-sim $(STEP_MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v; \
+	step xcheck $(STEP_MAKE) xcheck XCHECK_NETLIST=$(LAYOUT_DIR)/final.v; \
+	step check-floorplan env CHECK_DESIGN=$(LAYOUT_DIR)/final.def $(STEP_MAKE) check-floorplan; \
 	for target in dropped-timing bench-117 check-macro-power grid-basis $(LEVEL_SIGNOFF_STEPS) \
 	    test-mode-proof test-mode-proof-bad own-checks clock-tree-report clock-tree-report-bad antenna-deck; do \
-	    step $$target $(MAKE) --no-print-directory $$target; \
+	    step $$target $(STEP_MAKE) $$target; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
