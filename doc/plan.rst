@@ -1483,6 +1483,15 @@ run and held by ``make check-macro-power``. The same masks draw about
 56 mW at 8.5 ns, against 61.5 mW. IR drop and current density are judged
 at 1.25 times the 7.5 ns power with every memory at its highest rate.
 
+The grid basis takes every 1024x64 bank at 0.5 writes a cycle. After each
+release the decomposer refills that half at up to one shot a cycle for
+about 2,048 cycles (15 us at 7.5 ns), which the grid sees as a steady
+load, and each of the half's two banks is then written on every other
+edge, the most that the interleave allows. At the kit's typical write
+energy of 110.9 pJ this gives 7.39 mW for each bank at 7.5 ns, against
+about 3.4 mW at the workload's average rates (2.98 mW at 8.5 ns in run
+signoff-lf-2).
+
 Sign-off at both grades
 ^^^^^^^^^^^^^^^^^^^^^^^
 

@@ -11,12 +11,16 @@ ifeq ($(LEVEL),pipsissewa)
 DESIGN_JSON := design.json
 LEVEL_BUILD := build
 CLK_PERIOD_NS := 7.5
+QUEUE_READ_CYCLES := 1
 QUEUE_BANK_MASTER := RM_IHPSG13_1P_512x64_c2_bm_bist
+QUEUE_BANK_ACCESS_RATE :=
 else ifeq ($(LEVEL),pipsissewa_lf)
 DESIGN_JSON := designs/pipsissewa_lf.json
 LEVEL_BUILD := build/pipsissewa_lf
-CLK_PERIOD_NS := 8.5
+CLK_PERIOD_NS := 7.5
+QUEUE_READ_CYCLES := 2
 QUEUE_BANK_MASTER := RM_IHPSG13_1P_1024x64_c2_bm_bist
+QUEUE_BANK_ACCESS_RATE := 0.5
 else
 $(error LEVEL must be pipsissewa or pipsissewa_lf, not $(LEVEL))
 endif
@@ -24,7 +28,7 @@ endif
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
 # Every script of a stage reads these
-export LEVEL DESIGN_JSON CLK_PERIOD_NS
+export LEVEL DESIGN_JSON CLK_PERIOD_NS QUEUE_READ_CYCLES
 
 # RTL, defines and memories of the level's design description
 DESIGN_FIELD = $(shell python3 -c 'import json, sys; \

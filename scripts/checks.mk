@@ -171,13 +171,18 @@ MACRO_POWER = python3 scripts/power_breakdown.py $(SIGNOFF_OUT) --config $(MACRO
 # grid is judged with them at one read per shot. The sign-off's IR drop
 # check runs again on a generated copy of the configuration that adds that
 # power, and the own grid check reads its currents.
+# A level with QUEUE_BANK_ACCESS_RATE has its queue banks taken at that many
+# accesses a clk cycle. A refill after a release holds them there for about
+# 2,048 cycles, which the workload's average over fields 2 and 3 hides.
 GRID_CONFIG ?= $(LEVEL_BUILD)/grid/grid.toml
 GRID_OUT ?= $(LEVEL_BUILD)/signoff/grid
+GRID_BANK_BASIS = $(if $(QUEUE_BANK_ACCESS_RATE),--bank-master $(QUEUE_BANK_MASTER) \
+    --bank-access-rate $(QUEUE_BANK_ACCESS_RATE))
 
 .PHONY: grid-basis
 grid-basis:
 	@mkdir -p $(dir $(GRID_CONFIG))
-	@$(MACRO_POWER) --grid-config $(GRID_CONFIG)
+	@$(MACRO_POWER) --grid-config $(GRID_CONFIG) $(GRID_BANK_BASIS)
 	@signoff run $(GRID_CONFIG) --only ir --out $(GRID_OUT) > $(dir $(GRID_CONFIG))ir.log 2>&1; \
 	status=$$?; grep -E 'ir |^figures|SIGNOFF' $(dir $(GRID_CONFIG))ir.log; \
 	test -s $(GRID_OUT)/ir/VDD.current.csv || { echo "grid-basis: no currents in $(GRID_OUT)/ir"; exit 1; }; \

@@ -229,6 +229,7 @@ def load_run(folder, config):
     shots_hz = activity["dac_valid"][1] * activity["clk"][0] / 4
     if shots_hz <= 0:
         raise BreakdownError("the workload sends no word")
+    clock_hz = activity["clk"][0] / 2
 
     memories = [row for row in rows if row[1].startswith("RM_IHPSG13")]
     names = sorted(row[0] for row in memories)
@@ -259,8 +260,8 @@ def load_run(folder, config):
         analysis[name] = total - extra if includes else total
         full.append((name, cell, internal, switching, leakage, total if includes else total + extra))
     return {"folder": folder, "report": report, "total_text": total_text, "notes": notes, "rows": full,
-            "analysis": analysis, "activity": activity, "shots_hz": shots_hz, "energies": energies, "added": added,
-            "mismatch": mismatch}
+            "analysis": analysis, "activity": activity, "shots_hz": shots_hz, "clock_hz": clock_hz,
+            "energies": energies, "added": added, "mismatch": mismatch}
 
 
 def memory_accesses(run):
@@ -323,13 +324,16 @@ def breakdown(run):
 
 
 # Added power per SRAM master, as the plan's section Peak workload derives it
-def master_additions(run, grid=False):
+def master_additions(run, grid=False, bank=None):
     """Return {master: (instances, access mW, analysis mW, addition mW, lowest and highest addition mW)}.
 
     The addition of an instance is its access energy at the counted rates,
     less the power that the analysis gave it. With grid, the coefficient
     memories are taken at one read per shot at the run's shot rate, the most
-    that the design allows, or at the counted rate if that is higher.
+    that the design allows, or at the counted rate if that is higher. With
+    grid and bank, a (master, rate) pair, every instance of that master is
+    taken at rate accesses per clk cycle, each at the larger of its read and
+    write energies.
     """
     accesses = memory_accesses(run)
     coefficient_masters = {accesses[name]["cell"] for name in accesses if COEFFICIENT_MEMORY.match(name)}
@@ -338,6 +342,11 @@ def master_additions(run, grid=False):
     others = {accesses[name]["cell"] for name in accesses if not COEFFICIENT_MEMORY.match(name)}
     if coefficient_masters & others:
         raise BreakdownError(f"{', '.join(sorted(coefficient_masters & others))} also serves other memories")
+    if grid and bank:
+        if bank[0] in coefficient_masters:
+            raise BreakdownError(f"{bank[0]} is the coefficient memories' master, which the basis takes per shot")
+        if bank[0] not in others:
+            raise BreakdownError(f"the design has no {bank[0]} memory, only {', '.join(sorted(others))}")
     by_master = {}
     for name, access in accesses.items():
         access_w = access["access_w"]
@@ -347,6 +356,8 @@ def master_additions(run, grid=False):
             _, (read_pj, write_pj) = access["energies"][0]
             reads_hz = max(access["reads_hz"], run["shots_hz"])
             access_w = (reads_hz * read_pj + access["writes_hz"] * write_pj) * 1e-12
+        elif grid and bank and access["cell"] == bank[0]:
+            access_w = bank_power(run, name, access, bank[1])
         addition = access_w - run["analysis"][name]
         by_master.setdefault(access["cell"], []).append((name, access_w, run["analysis"][name], addition))
     result = {}
@@ -360,6 +371,27 @@ def master_additions(run, grid=False):
                           sum(entry[2] for entry in entries) * 1e3 / count, sum(additions) / count,
                           min(additions), max(additions))
     return result
+
+
+# Power of a bank at a given number of accesses per clk cycle, in W
+def bank_power(run, name, access, rate):
+    if len(access["energies"]) != 1:
+        raise BreakdownError(f"{name} is not a single-port memory")
+    _, (read_pj, write_pj) = access["energies"][0]
+
+    # Refuse a rate under the run's own, which would mean the rate of another design
+    counted = (access["reads_hz"] + access["writes_hz"]) / run["clock_hz"]
+    if counted > rate + 1e-3:
+        raise BreakdownError(f"{name} takes {counted:.4f} accesses a clk cycle in the run, over the given {rate:g}")
+    return rate * run["clock_hz"] * max(read_pj, write_pj) * 1e-12
+
+
+def bank_basis(run, bank):
+    master, rate = bank
+    _, access, analysis, addition, _, _ = master_additions(run, grid=True, bank=bank)[master]
+    energy_pj = access * 1e9 / (rate * run["clock_hz"])
+    return (f"{master} at {rate:g} accesses a clk cycle of {run['clock_hz'] / 1e6:.2f} MHz, {energy_pj:.1f} pJ each: "
+            f"{access:.3f} mW an instance, less the analysis's {analysis:.3f} mW, adds {addition:.3f} mW")
 
 
 def check_config(run, config):
@@ -393,17 +425,17 @@ def check_config(run, config):
     return rows, failures
 
 
-def grid_lines(run):
+def grid_lines(run, bank=None):
     lines = []
-    for master, (_, _, _, addition, _, _) in master_additions(run, grid=True).items():
+    for master, (_, _, _, addition, _, _) in master_additions(run, grid=True, bank=bank).items():
         lines.append(f"macro_mw.{master} = {round(addition, 2) + 0.0:.2f}")
     return lines
 
 
 # Write a copy of the configuration with every memory at its highest rate
-def write_grid_config(run, config, output):
+def write_grid_config(run, config, output, bank=None):
     text = read_text(Path(config))
-    values = dict(line.split(" = ") for line in grid_lines(run))
+    values = dict(line.split(" = ") for line in grid_lines(run, bank))
     replaced = set()
 
     def replace(match):
@@ -426,9 +458,14 @@ def write_grid_config(run, config, output):
     header = (f"# Generated by scripts/power_breakdown.py from {config} and run {run['folder']}:\n"
               "# every memory at the highest access rate that the design allows, for the\n"
               "# IR drop and current density checks (the plan, Power grid). Do not edit.\n")
+    if bank:
+        header += (f"# Every {bank[0]} is taken at {bank[1]:g} accesses a clk cycle, each at\n"
+                   "# the larger of its read and write energies.\n")
     Path(output).write_text(header + text)
     for key in sorted(values):
         progress(f"{output}: {key} = {values[key]}")
+    if bank:
+        progress(f"grid basis: {bank_basis(run, bank)}")
 
 
 def table(header, rows):
@@ -463,11 +500,12 @@ def render(folder, result):
     return "\n".join(lines)
 
 
-def render_grid(run):
+def render_grid(run, bank=None):
+    others = f"{bank[0]} at {bank[1]:g} accesses a clk cycle, the others as counted" if bank else "the others as counted"
     lines = ["Grid basis: the power to add to each SRAM instance with every master at the highest access",
              f"rate that the design allows (coefficient memories at one read per shot, {run['shots_hz'] / 1e6:.2f} "
-             "Mshots/s; the others as counted), for a configuration's [power] table:"]
-    return "\n".join(lines + [f"  {line}" for line in grid_lines(run)])
+             f"Mshots/s; {others}), for a configuration's [power] table:"]
+    return "\n".join(lines + [f"  {line}" for line in grid_lines(run, bank)])
 
 
 def render_units(run, netlist):
@@ -548,12 +586,25 @@ def main():
                         help="only check that the power.macro_mw entries of TOML are the additions that the run gives")
     parser.add_argument("--grid-config", metavar="TOML",
                         help="only write a copy of --config with every memory at its highest access rate")
+    parser.add_argument("--bank-master", metavar="MASTER", help="the shot-queue banks' master, for --bank-access-rate")
+    parser.add_argument("--bank-access-rate", metavar="RATE", type=float,
+                        help="take every --bank-master instance at RATE accesses a clk cycle in the grid basis")
     arguments = parser.parse_args()
     folder = Path(arguments.run)
     try:
+        bank = None
+        if arguments.bank_master or arguments.bank_access_rate is not None:
+            rate = arguments.bank_access_rate
+            if not arguments.bank_master or rate is None:
+                raise BreakdownError("give --bank-master and --bank-access-rate together")
+            if not 0 < rate <= 1:
+                raise BreakdownError(f"--bank-access-rate {rate:g} is not above 0 and at most one access a clk cycle")
+            if arguments.check_config:
+                raise BreakdownError("--bank-access-rate is for the grid basis, not for --check-config")
+            bank = (arguments.bank_master, rate)
         run = load_run(folder, arguments.config)
         if arguments.grid_config:
-            write_grid_config(run, arguments.config, arguments.grid_config)
+            write_grid_config(run, arguments.config, arguments.grid_config, bank)
             return 0
         if arguments.check_config:
             rows, failures = check_config(run, arguments.check_config)
@@ -569,7 +620,7 @@ def main():
             print("check_macro_power: PASS")
             return 0
         result = breakdown(run)
-        output = [render(folder, result), "", render_grid(run)]
+        output = [render(folder, result), "", render_grid(run, bank)]
         if arguments.units:
             output += ["", render_units(run, arguments.units)]
     except BreakdownError as error:
