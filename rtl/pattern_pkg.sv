@@ -23,6 +23,10 @@ package pattern_pkg;
                                        (BANK_ADDRESS_BITS == HALF_INDEX_BITS - 1) &&
                                        (BANK_WORDS == 512 || BANK_WORDS == 1024);
 
+  // The 1024x64 bank's clock-to-output does not fit a 7.5 ns clk cycle at
+  // the slow corner, so the large-field part reads its banks over two cycles.
+  parameter bit TWO_CYCLE_READ = BANK_WORDS == 1024;
+
   // Primitive types
   parameter logic [3:0] PRIMITIVE_TRAPEZOID = 4'd0;
   parameter logic [3:0] PRIMITIVE_OPEN_FIELD = 4'd1;

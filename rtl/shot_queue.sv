@@ -118,14 +118,37 @@ module shot_queue
   logic [BANK_ADDRESS_BITS-1:0] bank_address [4];
   logic [63:0]                  read_data [4];
 
-  for (genvar b = 0; b < 4; b++) begin : bank_control
-    localparam logic BANK_HALF = 1'(b / 2);
-    localparam logic BANK_PART = 1'(b % 2);
+  if (TWO_CYCLE_READ) begin : interleaved_banks
+    logic                       ahead_read;
+    logic [HALF_INDEX_BITS-1:0] ahead_index;
 
-    assign bank_write[b] = shot_write & (write_half == BANK_HALF) & (write_count[BANK_ADDRESS_BITS] == BANK_PART);
-    assign bank_read[b] = read_fire & (read_half == BANK_HALF) & (read_index[BANK_ADDRESS_BITS] == BANK_PART);
-    assign bank_enable[b] = bank_write[b] | bank_read[b];
-    assign bank_address[b] = bank_write[b] ? write_count[BANK_ADDRESS_BITS-1:0] : read_index[BANK_ADDRESS_BITS-1:0];
+    // Read word i + 1 from its bank with the read of word i, from word 2 on
+    // Words 0 and 1 come from copies. A half can close with the write of its
+    // last word, to either bank, on the edge before the read of word 0, so a
+    // bank read of word 1 on the next edge could follow a write to its bank.
+    assign ahead_index = read_index + 1'b1;
+    assign ahead_read = read_fire & ~read_last & (read_index != '0);
+
+    // Alternate the banks of a half by word parity
+    for (genvar b = 0; b < 4; b++) begin : bank_control
+      localparam logic BANK_HALF = 1'(b / 2);
+      localparam logic BANK_PART = 1'(b % 2);
+
+      assign bank_write[b] = shot_write & (write_half == BANK_HALF) & (write_count[0] == BANK_PART);
+      assign bank_read[b] = ahead_read & (read_half == BANK_HALF) & (ahead_index[0] == BANK_PART);
+      assign bank_enable[b] = bank_write[b] | bank_read[b];
+      assign bank_address[b] = bank_write[b] ? write_count[BANK_ADDRESS_BITS:1] : ahead_index[BANK_ADDRESS_BITS:1];
+    end
+  end else begin : split_banks
+    for (genvar b = 0; b < 4; b++) begin : bank_control
+      localparam logic BANK_HALF = 1'(b / 2);
+      localparam logic BANK_PART = 1'(b % 2);
+
+      assign bank_write[b] = shot_write & (write_half == BANK_HALF) & (write_count[BANK_ADDRESS_BITS] == BANK_PART);
+      assign bank_read[b] = read_fire & (read_half == BANK_HALF) & (read_index[BANK_ADDRESS_BITS] == BANK_PART);
+      assign bank_enable[b] = bank_write[b] | bank_read[b];
+      assign bank_address[b] = bank_write[b] ? write_count[BANK_ADDRESS_BITS-1:0] : read_index[BANK_ADDRESS_BITS-1:0];
+    end
   end
 
   // Stop the build on a geometry without a bank wrapper
@@ -209,6 +232,10 @@ module shot_queue
   end
 
   // Follow each read to its capture register
+  // A half's part is its top index bit, or the word parity where the banks
+  // are interleaved.
+  localparam int PART_BIT = TWO_CYCLE_READ ? 0 : BANK_ADDRESS_BITS;
+
   logic       pending_valid;
   logic       pending_part;
   logic [1:0] pending_segment;
@@ -222,7 +249,7 @@ module shot_queue
       pending_last <= 1'b0;
     end else begin
       pending_valid <= read_fire;
-      pending_part <= read_index[BANK_ADDRESS_BITS];
+      pending_part <= read_index[PART_BIT];
       pending_segment <= read_segment;
       pending_last <= read_last;
     end
@@ -231,14 +258,83 @@ module shot_queue
   // Capture read data
   logic [63:0] capture_word [4];
 
-  // Each capture register sits at its bank's pins with only the reset gate
-  // in front. It reloads every cycle, since the bank holds its read data.
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (clear) begin
-        capture_word[b] <= '0;
-      end else begin
-        capture_word[b] <= read_data[b];
+  if (TWO_CYCLE_READ) begin : two_cycle_capture
+    logic [63:0] first_word [2][2];
+    logic        copy_load [4];
+    logic        read_delay [4];
+    logic        bank_load [4];
+
+    // Copy the first two words of each half
+    always_ff @(posedge clk) begin
+      for (int h = 0; h < 2; h++) begin
+        for (int i = 0; i < 2; i++) begin
+          if (clear) begin
+            first_word[h][i] <= '0;
+          end else if (shot_write & (write_half == 1'(h)) & (write_count == (HALF_INDEX_BITS + 1)'(i))) begin
+            first_word[h][i] <= shot_word;
+          end
+        end
+      end
+    end
+
+    // Time the loads of each capture register
+    always_ff @(posedge clk) begin
+      for (int b = 0; b < 4; b++) begin
+        if (clear) begin
+          copy_load[b] <= 1'b0;
+          read_delay[b] <= 1'b0;
+          bank_load[b] <= 1'b0;
+        end else begin
+          copy_load[b] <= read_fire & (read_half == 1'(b / 2)) & (read_index == HALF_INDEX_BITS'(b % 2));
+          read_delay[b] <= bank_read[b];
+          bank_load[b] <= read_delay[b];
+        end
+      end
+    end
+
+    // The path from a bank's read data to its own capture register is a
+    // two-cycle path. Each load comes exactly two edges after the read,
+    // and the bank is idle on the edge between.
+    always_ff @(posedge clk) begin
+      for (int b = 0; b < 4; b++) begin
+        if (clear) begin
+          capture_word[b] <= '0;
+        end else if (bank_load[b]) begin
+          capture_word[b] <= read_data[b];
+        end else if (copy_load[b]) begin
+          capture_word[b] <= first_word[b / 2][b % 2];
+        end
+      end
+    end
+
+    // Check the bank spacing and the two-cycle loads
+    for (genvar b = 0; b < 4; b++) begin : bank_check
+      logic capture_from_bank;
+
+      assign capture_from_bank = ~clear & bank_load[b];
+
+      bank_access_spacing : assert property (
+        @(posedge clk) disable iff (clear) bank_enable[b] |=> ~bank_enable[b]
+      ) else $error("bank_access_spacing: bank %0d accessed on two edges in a row", b);
+
+      capture_load_after_read : assert property (
+        @(posedge clk) disable iff (clear) capture_from_bank |-> $past(bank_read[b], 2)
+      ) else $error("capture_load_after_read: capture register %0d loaded from its bank without a read two edges before", b);
+
+      bank_read_captured : assert property (
+        @(posedge clk) disable iff (clear) ($past(bank_read[b], 2) & ~$past(clear) & ~clear) |-> capture_from_bank
+      ) else $error("bank_read_captured: read of bank %0d two edges before not loaded into its capture register", b);
+    end
+  end else begin : one_cycle_capture
+    // Each capture register sits at its bank's pins with only the reset gate
+    // in front. It reloads every cycle, since the bank holds its read data.
+    always_ff @(posedge clk) begin
+      for (int b = 0; b < 4; b++) begin
+        if (clear) begin
+          capture_word[b] <= '0;
+        end else begin
+          capture_word[b] <= read_data[b];
+        end
       end
     end
   end
