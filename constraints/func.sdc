@@ -1,9 +1,8 @@
 # Functional mode
 
 # Core clock
-# The standard part closes at 7.5 ns (133.3 MHz), and its masks also run at
-# 8.5 ns as the 117.6 MHz grade. The large-field part closes at 8.5 ns, and
-# its flow and sign-off give CLK_PERIOD_NS.
+# Both parts close at 7.5 ns (133.3 MHz), and their masks also run at 8.5 ns
+# as the 117.6 MHz grade, which its checks time with CLK_PERIOD_NS.
 set clk_period 7.5
 if {[info exists ::env(CLK_PERIOD_NS)]} {
     set clk_period $::env(CLK_PERIOD_NS)
@@ -61,6 +60,26 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
+
+# Shot-queue bank reads of the large-field part
+# Its banks are read over two cycles: each capture register loads on the
+# second edge after its own bank's read, and the bank is accessed on no edge
+# in between. The assertions in the shot queue check both rules in every
+# testbench run. Only the path from a bank to its own capture register gets
+# the second cycle, and hold stays at the launch edge. The level's flow and
+# sign-off give QUEUE_READ_CYCLES.
+set queue_read_cycles 1
+if {[info exists ::env(QUEUE_READ_CYCLES)]} {
+    set queue_read_cycles $::env(QUEUE_READ_CYCLES)
+}
+if {$queue_read_cycles == 2} {
+    foreach bank {0 1 2 3} {
+        set bank_memory [get_cells core.queue.banks.shot_ram_$bank.memory]
+        set bank_capture [get_cells "core.queue.capture_word\[$bank\]*"]
+        set_multicycle_path 2 -setup -from $bank_memory -to $bank_capture
+        set_multicycle_path 1 -hold -from $bank_memory -to $bank_capture
+    }
+}
 
 # Board
 # The kit's capacitance unit is 1 pF. Board drivers are taken to reach the

@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.5,
-      "target_ns": 8.5
+      "period_ns": 7.5,
+      "target_ns": 7.5
     },
     {
       "port": "host_clk",
@@ -60,18 +60,18 @@
     },
     "seconds": 10,
     "plusargs": [
-      "+test=workload +period_ns=8.5",
-      "+test=startup +period_ns=8.5",
-      "+test=fields +period_ns=8.5",
-      "+test=alternate +period_ns=8.5",
-      "+test=overflow +period_ns=8.5",
-      "+test=id +period_ns=8.5",
-      "+test=spi +period_ns=8.5",
-      "+test=resets +period_ns=8.5",
-      "+test=rewrite +period_ns=8.5",
-      "+test=stalls +period_ns=8.5",
-      "+test=clock_stops +period_ns=8.5",
-      "+test=random +seed=2 +period_ns=8.5"
+      "+test=workload +period_ns=7.5",
+      "+test=startup +period_ns=7.5",
+      "+test=fields +period_ns=7.5",
+      "+test=alternate +period_ns=7.5",
+      "+test=overflow +period_ns=7.5",
+      "+test=id +period_ns=7.5",
+      "+test=spi +period_ns=7.5",
+      "+test=resets +period_ns=7.5",
+      "+test=rewrite +period_ns=7.5",
+      "+test=stalls +period_ns=7.5",
+      "+test=clock_stops +period_ns=7.5",
+      "+test=random +seed=2 +period_ns=7.5"
     ],
     "timescale": "1ns/1ps"
   },

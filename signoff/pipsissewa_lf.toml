@@ -36,12 +36,19 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[extra_bench]]
 top = "coefficient_tb"
 files = ["tb/coefficient_tb.sv"]
-plusargs = ["+test=commit +seed=1 +period_ns=8.5", "+test=sets +seed=2 +period_ns=8.5", "+test=stalls +seed=3 +period_ns=8.5"]
+plusargs = ["+test=commit +seed=1 +period_ns=7.5", "+test=sets +seed=2 +period_ns=7.5", "+test=stalls +seed=3 +period_ns=7.5"]
+
+# The SHOTS count carried past 65,535, since the main bench's twelve runs
+# are taken
+[[extra_bench]]
+top = "pipsissewa_tb"
+files = ["tb/pipsissewa_tb.sv"]
+plusargs = ["+test=counters +seed=3 +period_ns=7.5"]
 
 # Power over fields 2 and 3 of the workload, where the FIFO and the shot
 # queue are in steady use
 [power]
-workload = "test=workload,period_ns=8.5"
+workload = "test=workload,period_ns=7.5"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 # The power analysis counts a memory access at the product of the enable
@@ -52,14 +59,15 @@ to_ns = "power_to_ns"
 # memories are read once a field, which adds under 0.005 mW, so they get
 # no entry. scripts/power_breakdown.py --check-config holds these entries
 # to a run.
-macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 0.97
-macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 2.23
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 1.10
+macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 2.53
 
 # Modes
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
-vars = { CLK_PERIOD_NS = "8.5" }
+# Each shot-queue bank is read over two cycles into its own capture register
+vars = { QUEUE_READ_CYCLES = "2" }
 
 [[mode]]
 name = "shift"
