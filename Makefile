@@ -13,6 +13,7 @@ include flow/scan.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include scripts/mask_checks.mk
+include scripts/lockstep.mk
 
 .PHONY: test model cases bench bench-117 signoff-early signoff
 
@@ -60,14 +61,13 @@ test:
 # runs first, since the IR drop and port checks read its parasitics and
 # currents. Each step reads the layout that the flow built once. Every step
 # runs, and the target fails at the end if any failed. SIGNOFF_ARGS=--record
-# writes runs/signoff.csv. The standard part also proves its RTL equal to
-# release 3.0's and measures its 117.6 MHz grade; the large-field part runs
-# at that clock already.
+# writes runs/signoff.csv. Both parts measure the 117.6 MHz grade of their
+# masks, and the standard part also proves its RTL equal to release 3.0's.
 SIGNOFF_ARGS ?=
 ifeq ($(LEVEL),pipsissewa)
 LEVEL_SIGNOFF_STEPS = rtl-equivalence rtl-equivalence-bad grade-power grade-timing
 else
-LEVEL_SIGNOFF_STEPS =
+LEVEL_SIGNOFF_STEPS = grade-power grade-timing queue-lockstep queue-lockstep-bad queue-assertion-bad
 endif
 
 # The steps call make through STEP_MAKE, so that make -n lists them and

@@ -667,3 +667,125 @@ within about 4 ns of the 8.5 ns cycle; the outline (4,958 sites by 545
 rows, a notch of 16.7% of the core rectangle, 52.0% utilization at release
 3.0's cells) and the die; the west arm 142 um wider than a bank; the power
 (about 57.9 mW against 61.5 mW); and the widths and IDs.
+
+Findings on the large-field part's speed grade
+----------------------------------------------
+
+The plan's approach to the large-field part at 7.5 ns was reviewed before
+its section Speed grade of the large-field part was written (R17 to R21),
+and a flow-only route was ruled out there. The section was then reviewed
+against the requirements and the interface specification, with release
+4.0's queue, by a reviewer who had not written it (L5 to L8). The
+reviewer worked the read sequence cycle by cycle for segments of 1, 2, 3
+and 2,048 shots, closes by count and by field-end shot, a stalled window,
+releases and clears.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - A half keeps words 0 to 1,023 in one bank, so a segment read into an
+       empty window reads that bank on 16 consecutive edges, and a
+       two-cycle path from the bank to its capture register would be false
+       while the timer passes it.
+     - high
+     - Banks interleaved by word parity; each capture register loads
+       through an enable on the second edge after its read; the two-cycle
+       path runs from a bank to its own capture register only; reads one
+       word ahead, with copies of each half's words 0 and 1 in flops.
+     - The assertions ``bank_access_spacing``, ``capture_load_after_read``
+       and ``bank_read_captured`` in every bench run, and ``make
+       queue-assertion-bad``, where they fire on a queue without the
+       interleave. ``make queue-lockstep`` against release 4.0's queue,
+       with ``queue-lockstep-bad``. The held bench at 7.5 ns in the
+       sign-off.
+   * - R18
+     - A 1.3 ns lead for the lower banks, about 2.0 and 2.7 mm of routing
+       from the clk pad, comes through one branch buffer with a slew of
+       0.8 ns or more, over the banks' 0.595 ns clock pin limit, and the
+       read would still miss by about 0.1 to 0.25 ns.
+     - high
+     - No flow route: with two-cycle reads the banks' branches stand at
+       the registers' median (window of 0.08 ns either side).
+     - The clock tree report's memory branch lines (insertion and slew at
+       each corner) and the sign-off's slew check.
+   * - R19
+     - Raising the registers' insertion to make a lead adds about 1.1 times
+       the rise to every input's test-mode hold path, so the spi_mosi
+       bound (+0.482 ns, release 4.0's worst) falls to about 0 to
+       +0.15 ns.
+     - medium
+     - The registers' insertion is not raised; the plan names the bounded
+       inputs among the costs of any change to the tree.
+     - The SPI path report and the path classes on the sign-off database,
+       with the fill timing check.
+   * - R20
+     - The flow route's +0.2 ns read margin counts the clock-to-output at
+       the smallest clock slew; over 0.19 to 0.35 ns of slew and the lead
+       window it is about 0 to +0.15 ns.
+     - medium
+     - Moot with the two-cycle read; the plan states the clock-to-output
+       over its slew range (7.27 to 7.58 ns).
+     - The SRAM read class of the path classes at 7.5 ns, with and without
+       fill.
+   * - R21
+     - Reads on consecutive edges take 97 to 101% of the period at 7.5 ns,
+       and the kit's views give no cycle time, so no check would fail.
+     - medium
+     - The interleave halves each bank's access rate, to at most one
+       access every 15 ns.
+     - The assertions of R17, and each bank's accesses per cycle in the
+       power run.
+   * - L5
+     - The interface specification still says that the large-field part
+       runs at 8.5 ns only, and its stream rates are given at 8.5 ns. A
+       release 4.0 part reads the same ID (0x5054) and misses 7.5 ns by
+       0.377 ns (lf-speed-1), so software can't refuse it.
+     - medium
+     - The specification gives both grades for both parts and the stream
+       rate at 7.5 ns, and says that release 4.0's large-field parts carry
+       the 117.6 MHz grade on the package and must stay at 8.5 ns. The ID
+       stays, since the bench and the function are held.
+     - The interface specification, Ports and Throughput.
+   * - L6
+     - The grid is judged with every memory at its highest rate, but the
+       banks enter at the workload's average. A refill after each release
+       writes the half's two banks at 0.5 accesses a cycle for about
+       2,048 cycles: 7.39 mW a bank at 7.5 ns, against 3.38 mW.
+     - low
+     - The grid basis takes every 1024x64 bank at 0.5 accesses a cycle at
+       the write energy. The 8.5 ns power check keeps entries of its own.
+     - ``make grid-basis LEVEL=pipsissewa_lf`` in the sign-off.
+   * - L7
+     - At 7.5 ns release 4.0 loses more than release 2.0 did in the same
+       timing (cycle A -0.220 against +0.075 ns, the host FIFO's
+       ``B_MEN`` -0.152 against +0.652 ns), and the FIFO keeps the lead
+       that its failing input pays for.
+     - low
+     - Both parts' figures in lf-speed-1 and speed-1 come from logic
+       synthesized and repaired at 8.5 ns; the section judges them on the
+       first layout synthesized and repaired at 7.5 ns, with the lead as
+       the tree gives it, before any measure.
+     - The path classes on the release's sign-off database.
+   * - L8
+     - A bank read followed by a clear on the next edges cancels the
+       capture, which a rule of "exactly two edges after each read" would
+       fail, and a one-cycle clear is missed by a disable term that sees
+       only the current value of clear.
+     - low
+     - The assertions count a read as cancelled when clear is sampled on
+       either of the two edges after it.
+     - ``make queue-lockstep``: random traffic with clears in mid-read, in
+       both simulators, with the assertions in force.
+
+The reviewer's recomputed figures that held: the two-cycle budget
+(7.58 ns times 1.05 plus 0.35 ns against 15 ns) and its hold at the launch
+edge (about +2.4 ns at the fast corner), the 8.5 ns grade on the same
+masks, the power of about 63.3 mW at 7.5 ns, and the lost cycles of mixed
+field sizes, which do not change.

@@ -65,15 +65,20 @@ make synth > "$log_dir/synth-start.log" 2>&1 &
 synthesis_job=$!
 
 # Checks of the sources that the standard part's run alone makes
-# The large-field part's own runs are at 8.5 ns already, so only the
-# standard part runs its workload and startup again at that clock.
 if [ "$level" = pipsissewa ]; then
   check model python3 model/pipsissewa_model.py
   check cases python3 model/make_cases.py --check
   check dropped-timing-fails-off-cycle make dropped-timing-bad
   check coefficient-bench-fails-on-faults env BENCH_BUILD=build/extra_bad tb/run_extra.sh --bad
-  check bench-117mhz env BENCH_JOBS=4 make bench-117
 fi
+
+# Two-cycle bank reads of the large-field part
+if [ "$level" = pipsissewa_lf ]; then
+  check queue-lockstep make queue-lockstep
+  check queue-lockstep-fails-on-changed-queue make queue-lockstep-bad
+  check queue-assertion-fires-without-interleave make queue-assertion-bad
+fi
+check bench-117mhz env BENCH_JOBS=4 make bench-117
 check dropped-timing make dropped-timing
 check signoff-function signoff run "$config" --only lock,design,bench,mutants,coverage \
   --out "build/signoff/function_$level"
