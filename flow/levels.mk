@@ -14,6 +14,8 @@ CLK_PERIOD_NS := 7.5
 QUEUE_READ_CYCLES := 1
 QUEUE_BANK_MASTER := RM_IHPSG13_1P_512x64_c2_bm_bist
 QUEUE_BANK_ACCESS_RATE :=
+# Memories' added access power at the 117.6 MHz grade, from run signoff-12
+GRADE_MACRO_MW := RM_IHPSG13_2P_512x32_c2_bm_bist=0.99 RM_IHPSG13_1P_512x64_c2_bm_bist=1.62
 else ifeq ($(LEVEL),pipsissewa_lf)
 DESIGN_JSON := designs/pipsissewa_lf.json
 LEVEL_BUILD := build/pipsissewa_lf
@@ -21,6 +23,8 @@ CLK_PERIOD_NS := 7.5
 QUEUE_READ_CYCLES := 2
 QUEUE_BANK_MASTER := RM_IHPSG13_1P_1024x64_c2_bm_bist
 QUEUE_BANK_ACCESS_RATE := 0.5
+# Memories' added access power at the 117.6 MHz grade, from run signoff-lf-1
+GRADE_MACRO_MW := RM_IHPSG13_2P_512x32_c2_bm_bist=0.97 RM_IHPSG13_1P_1024x64_c2_bm_bist=2.23
 else
 $(error LEVEL must be pipsissewa or pipsissewa_lf, not $(LEVEL))
 endif

@@ -232,10 +232,12 @@ check-macro-power-bad:
 
 # Power at the 117.6 MHz grade
 # The same masks at clk 8.5 ns, measured by the sign-off's power check on a
-# generated copy of the configuration. The copy reads a design description
-# whose bench runs carry +period_ns=8.5 and a func.sdc with clk at 8.5 ns,
-# because the check runs the workload at the SDC's period. The bound's
-# verdict also goes to a log, which the tapeout checklist reads.
+# generated copy of the level's configuration. The copy reads copies of the
+# level's design description, with every bench run at +period_ns=8.5, and of
+# func.sdc, with clk at 8.5 ns, because the check runs the workload at the
+# SDC's period. The memories' added access power at 8.5 ns is the level's
+# GRADE_MACRO_MW, which the check of the entries holds to the grade's run.
+# The bound's verdict also goes to a log, which the tapeout checklist reads.
 GRADE_PERIOD_NS ?= 8.5
 GRADE_POWER_MAX_MW ?= 61.5
 GRADE_POWER_DIR ?= $(LEVEL_BUILD)/grade_power
@@ -246,14 +248,11 @@ GRADE_POWER_THREADS ?= 4
 GRADE_POWER_LOG ?= $(GRADE_POWER_DIR)/check.log
 GRADE_POWER = python3 scripts/grade_power.py
 
-# The memories' added access power at 8.5 ns, from release 2.0's run
-# (signoff-12). The check of the entries holds them to the grade's run.
-GRADE_MACRO_MW ?= RM_IHPSG13_2P_512x32_c2_bm_bist=0.99 RM_IHPSG13_1P_512x64_c2_bm_bist=1.62
-
 .PHONY: grade-power grade-power-bad
 grade-power:
 	@mkdir -p $(GRADE_POWER_DIR)
 	@$(GRADE_POWER) config --period-ns $(GRADE_PERIOD_NS) --out-dir $(GRADE_POWER_DIR) \
+	    --config $(SIGNOFF_CONFIG) --design $(DESIGN_JSON) \
 	    --synth $(SYNTH_DIR)/pipsissewa.v --odb $(LAYOUT_DIR)/signoff.odb --gds $(LAYOUT_DIR)/final.gds \
 	    $(foreach entry,$(GRADE_MACRO_MW),--macro-mw $(entry))
 	@echo "grade-power: power at $(GRADE_PERIOD_NS) ns, log in $(GRADE_POWER_DIR)/power.log"
@@ -312,7 +311,10 @@ GRADE_TIMING_THREADS ?= 4
 GRADE_TIMING_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 GRADE_TIMING = python3 scripts/grade_timing.py --odb $(LAYOUT_DIR)/signoff.odb --openroad $(OPENROAD) \
     --threads $(GRADE_TIMING_THREADS)
-grade_timing_libs = $(foreach corner,$(1),--liberty "$(corner)=$(strip $(HANDOFF_LIBS_$(corner)))")
+# Stop where the configuration gives no memories, because the sessions would
+# then time without their Liberty and drop the bank reads unseen
+grade_timing_memories = $(if $(HANDOFF_MEMORIES),,$(error grade-timing: no memories from $(HANDOFF_CONFIG)))
+grade_timing_libs = $(grade_timing_memories)$(foreach corner,$(1),--liberty "$(corner)=$(strip $(HANDOFF_LIBS_$(corner)))")
 
 .PHONY: grade-timing grade-timing-bad
 grade-timing: SHELL := /bin/bash

@@ -107,6 +107,8 @@ def write_config(arguments, design_copy, sdc_copy, runs, output, generator):
         original = tomllib.loads(text)
     except tomllib.TOMLDecodeError as error:
         raise GradeError(f"cannot read {arguments.config}: {error}")
+    if original.get("design") != arguments.design:
+        raise GradeError(f"{arguments.config} names the design {original.get('design')!r}, not {arguments.design}")
     modes = [mode for mode in original.get("mode", []) if arguments.sdc in mode.get("sdc", [])]
     if len(modes) != 1 or modes[0].get("name") != arguments.mode:
         raise GradeError(f"{arguments.config}: {arguments.sdc} is not read by mode {arguments.mode} alone")
@@ -226,8 +228,8 @@ def main():
                                  help="write the design description, constraints and configuration")
     config.add_argument("--out-dir", required=True, help="folder for the generated files")
     config.add_argument("--name", default="grade_power", help="the configuration's file name, without .toml")
-    config.add_argument("--config", default="signoff/pipsissewa.toml")
-    config.add_argument("--design", default="design.json")
+    config.add_argument("--config", required=True, help="the part's sign-off configuration")
+    config.add_argument("--design", required=True, help="the part's design description, which --config names")
     config.add_argument("--sdc", default="constraints/func.sdc", help="the constraints that set the clock")
     config.add_argument("--mode", default="func", help="the mode that reads --sdc")
     config.add_argument("--synth", required=True, help="synthesized netlist for files.synth")

@@ -78,7 +78,7 @@ SIZE_PARAMETER = ("rtl/pattern_pkg.sv", "WINDOW_ENTRIES", 16)
 SHOT_RATE_MSPS = 66.6
 LATENCY_CYCLES = 50
 POWER_LIMIT_MW = 69.7
-POWER_KEPT_PER_SHOT = True
+POWER_KEPT_RELEASE = "2.0"
 PEAK_WORKLOAD = "test=workload,period_ns=7.5"
 # The sign-off names each bench run by all its plusargs, the period included
 RUN_SUFFIX = ",period_ns=7.5"
@@ -106,10 +106,10 @@ HANDOFF_TOLERANCE_NS = 0.005
 RELEASE_PIN_LIST = None
 
 # The large-field part, level pipsissewa_lf
-# It runs clk at 8.5 ns itself, so the 117.6 MHz grade's rows are left out,
-# and release 3.0, whose pins it keeps, stands where release 2.0 stands for
-# the standard part. The own check pin_list_release holds its pins to
-# release 3.0's list, and the release-2.0 rebuild has no counterpart.
+# It has the standard part's targets at 7.5 ns and at the 117.6 MHz grade.
+# Release 3.0, whose pins it keeps, stands where release 2.0 stands for the
+# standard part. The own check pin_list_release holds its pins to release
+# 3.0's list, and the release-2.0 rebuild has no counterpart.
 LARGE_FIELD = {
     "LEVEL": "pipsissewa_lf",
     "PART": "the large-field part of the chip pipsissewa, level pipsissewa_lf,",
@@ -125,9 +125,9 @@ LARGE_FIELD = {
     "GRID_SIGNOFF_DIR": "build/pipsissewa_lf/signoff/grid",
     "MACRO_POWER_LOG": "build/pipsissewa_lf/macro_power/check.log",
     "DROPPED_TIMING_LOG": "build/pipsissewa_lf/dropped_timing/sim.log",
-    "GRADE_TIMING_LOG": None,
-    "GRADE_POWER_LOG": None,
-    "BENCH_117_LOG": None,
+    "GRADE_TIMING_LOG": "build/pipsissewa_lf/grade_timing/check.log",
+    "GRADE_POWER_LOG": "build/pipsissewa_lf/grade_power/check.log",
+    "BENCH_117_LOG": "build/pipsissewa_lf/bench_117/bench.log",
     "CLOCK_TREE_REPORT": "build/pipsissewa_lf/clock_tree/report.txt",
     "HANDOFF_LOG_DIR": "build/pipsissewa_lf/handoff_logs",
     "RELEASE_CHECK_LOG": None,
@@ -136,14 +136,7 @@ LARGE_FIELD = {
     "OLD_COMMIT": "f5dc81c",
     "OLD_RUN": "signoff-15",
     "OLD_POWER_MW": 54.76,
-    "CLOCK_PERIOD_NS": 8.5,
-    "DAC_PERIOD_NS": 17.0,
-    "SHOT_RATE_MSPS": 58.8,
-    "POWER_LIMIT_MW": 61.5,
-    "POWER_KEPT_PER_SHOT": False,
     "DIE_AREA_UM2": 9290000,
-    "PEAK_WORKLOAD": "test=workload,period_ns=8.5",
-    "RUN_SUFFIX": ",period_ns=8.5",
     "RELEASE_PIN_LIST": "doc/pin_list.rst",
 }
 
@@ -647,8 +640,10 @@ def same_database(report, other, config_path):
 def grade_clock(context):
     log = context.after_run(Log(context.arguments.grade_timing_log))
     head = log.match(" with parasitics from ", r"^grade-timing: (\S+) with parasitics from (\S+), corners (.+)$")
-    constraints = {float(match.group(2)): match.group(1)
-                   for match in log.matches(", clk at ", r"^grade-timing: func with (\S+), clk at ([\d.]+) ns$")}
+    # Keep the grade's constraints, which the log names first, where the release runs at the same period
+    constraints = {}
+    for match in log.matches(", clk at ", r"^grade-timing: func with (\S+), clk at ([\d.]+) ns$"):
+        constraints.setdefault(float(match.group(2)), match.group(1))
     verdicts = log.matches("(worst corner)", r"^grade-timing: func at ([\d.]+) ns setup (-?[\d.]+) ns \((\w+)\),"
                                             r" hold (-?[\d.]+) ns \(worst corner\), (PASS|FAIL|for comparison)$")
     grade = [match for match in verdicts if match.group(5) != "for comparison"]
@@ -676,8 +671,9 @@ def grade_clock(context):
     timed = head.group(3).split()
     note, on_database = context.on_layout(head.group(1))
     same_parasitics = same_path(head.group(2), context.parasitics)
+    run_period = Timing(context.arguments.signoff_dir, "func", context.corners[0]).period("clk")
     same_report = (len(equal) == 1 and same_path(equal[0].group(2), context.report.path)
-                   and float(equal[0].group(1)) == CLOCK_PERIOD_NS)
+                   and float(equal[0].group(1)) == run_period)
     worst = groups[0]
     clk = [group for group in groups if group[0] == "clk"]
     measured = (f"grade-timing {grade.group(5)}: setup {ns(setup)} at {grade.group(3)}, hold {ns(hold)} at the worst"
@@ -852,7 +848,7 @@ def main():
         description="Write the tapeout checklist from a sign-off run and the own checks.\n\n"
                     "The large-field part's sheet, doc/tapeout_checklist_lf.rst, is written from its final run in\n"
                     "build/signoff/pipsissewa_lf, once make signoff-lf and make handoff-lf have run, with\n"
-                    "  scripts/tapeout_checklist.py --level pipsissewa_lf --run RUN --commit COMMIT --release 4.0")
+                    "  scripts/tapeout_checklist.py --level pipsissewa_lf --run RUN --commit COMMIT --release 5.0")
     parser.add_argument("--run", required=True, help="run name, as in the table of runs")
     parser.add_argument("--commit", required=True, help="commit the run was made from")
     parser.add_argument("--release", required=True, help="release the run signs off, such as 2.0")
@@ -1015,8 +1011,8 @@ def write_sheet(arguments, checks_dir):
     # Power at the peak workload
     progress("power")
     with Section(("Power", f"at most {POWER_LIMIT_MW:g} mW on the peak workload at {CLOCK_PERIOD_NS:g} ns"
-                  + (f", release {OLD_RELEASE}'s {GRADE_POWER_LIMIT_MW:g} mW kept per shot" if POWER_KEPT_PER_SHOT
-                     else ""))) as block:
+                  + (f", release {POWER_KEPT_RELEASE}'s {GRADE_POWER_LIMIT_MW:g} mW kept per shot"
+                     if POWER_KEPT_RELEASE else ""))) as block:
         power_status = power_report.status("power")
         if power_status == "pass":
             power = power_report.figure("power", "power_mw")
