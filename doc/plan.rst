@@ -1497,10 +1497,10 @@ Sign-off at both grades
 
 The level keeps its name, configuration and build folder. Its limits move
 to 7.5 and 15 ns with the goals above, its bench runs at 7.5 ns, and the
-flow synthesizes and repairs it at 7.5 ns, from the level alone. The
-sign-off's run adds the lockstep bench, the assertion's bad case and a
-counters run in the extra bench, which carries the SHOTS count past
-65,535 on this part too. The 8.5 ns grade of the same masks is measured by
+flow synthesizes and repairs it at 7.5 ns, from the level alone. ``make
+signoff-lf`` adds the lockstep bench and the assertions' bad case to the
+part's own steps, and the sign-off's extra bench a counters run, which
+carries the SHOTS count past 65,535 on this part too. The 8.5 ns grade of the same masks is measured by
 the project's own checks on the sign-off database, as for the standard
 part: timing of mode func at 8.5 ns, power at 8.5 ns, and the workload and
 startup runs at 8.5 ns.
