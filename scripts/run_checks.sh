@@ -70,15 +70,17 @@ if [ "$level" = pipsissewa ]; then
   check cases python3 model/make_cases.py --check
   check dropped-timing-fails-off-cycle make dropped-timing-bad
   check coefficient-bench-fails-on-faults env BENCH_BUILD=build/extra_bad tb/run_extra.sh --bad
+  check bench-117mhz env BENCH_JOBS=4 make bench-117
 fi
 
 # Two-cycle bank reads of the large-field part
+# Its runs at 8.5 ns, which take a bench build of their own, are left to
+# make signoff-lf.
 if [ "$level" = pipsissewa_lf ]; then
   check queue-lockstep make queue-lockstep
   check queue-lockstep-fails-on-changed-queue make queue-lockstep-bad
   check queue-assertion-fires-without-interleave make queue-assertion-bad
 fi
-check bench-117mhz env BENCH_JOBS=4 make bench-117
 check dropped-timing make dropped-timing
 check signoff-function signoff run "$config" --only lock,design,bench,mutants,coverage \
   --out "build/signoff/function_$level"
