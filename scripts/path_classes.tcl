@@ -33,6 +33,11 @@ read_spef $spef
 file mkdir [file dirname $report]
 puts [format "path_classes: %s with %s, worst slack %.3f ns, TNS %.3f ns" $design $sdc \
     [worst_slack -max] [total_negative_slack -max]]
-report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_max \
+# FROM_CELLS narrows the report to paths from the cells that it matches,
+# such as the shot-queue banks, whose two-cycle reads lie far above any
+# slack that a whole report can hold
+set from_cells [setting FROM_CELLS ""]
+set from [expr {$from_cells eq "" ? {} : [list -from [get_cells $from_cells]]}]
+report_checks -path_delay max {*}$from -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_max \
     -format json > $report
 puts "path_classes: wrote $report"
