@@ -89,6 +89,11 @@ foreach inst [$block getInsts] {
 global_connect
 puts "place: $opened clock gates opened by scan_en"
 
+# Read the constraints again on the scan flops
+# The swap replaced every flop, and the timer drops an exception whose
+# registers are gone, such as the large-field banks' two-cycle reads.
+read_sdc $func_sdc
+
 # Place the cells
 # Timing-driven placement weights the nets of the worst paths, such as the
 # ordering loop and the SRAM read paths. Routability-driven placement spreads
