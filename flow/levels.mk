@@ -23,7 +23,7 @@ CLK_PERIOD_NS := 7.5
 QUEUE_READ_CYCLES := 2
 QUEUE_BANK_MASTER := RM_IHPSG13_1P_1024x64_c2_bm_bist
 QUEUE_BANK_ACCESS_RATE := 0.5
-# Memories' added access power at the 117.6 MHz grade, from run signoff-lf-1
+# Memories' added access power at the 117.6 MHz grade, from runs signoff-lf-1 and signoff-lf-3
 GRADE_MACRO_MW := RM_IHPSG13_2P_512x32_c2_bm_bist=0.97 RM_IHPSG13_1P_1024x64_c2_bm_bist=2.23
 else
 $(error LEVEL must be pipsissewa or pipsissewa_lf, not $(LEVEL))

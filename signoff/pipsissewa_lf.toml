@@ -59,8 +59,8 @@ to_ns = "power_to_ns"
 # memories are read once a field, which adds under 0.005 mW, so they get
 # no entry. scripts/power_breakdown.py --check-config holds these entries
 # to a run.
-macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 1.10
-macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 2.53
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 1.09
+macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 2.52
 
 # Modes
 [[mode]]
