@@ -17,25 +17,26 @@ pipsissewa,setup_slack_ns,0.310686
 pipsissewa,synth_cells,27914
 pipsissewa,timed_endpoints,24519
 pipsissewa,wire_length_um,2.51559e+06
-pipsissewa_lf,bench_alternate_rule_shot_rate_msps,51.172
-pipsissewa_lf,bench_alternate_shot_rate_msps,51.08
-pipsissewa_lf,bench_close_to_word_max_ns,390.7
-pipsissewa_lf,bench_close_to_word_min_ns,247.7
-pipsissewa_lf,bench_overflow_rule_shot_rate_msps,47.218
-pipsissewa_lf,bench_overflow_shot_rate_msps,47.153
-pipsissewa_lf,bench_power_from_ns,230724
-pipsissewa_lf,bench_power_to_ns,300356
-pipsissewa_lf,bench_shot_rate_msps,58.824
-pipsissewa_lf,cell_area_um2,589502
+pipsissewa_lf,bench_alternate_rule_shot_rate_msps,57.891
+pipsissewa_lf,bench_alternate_shot_rate_msps,57.891
+pipsissewa_lf,bench_close_to_word_max_ns,344.2
+pipsissewa_lf,bench_close_to_word_min_ns,224.2
+pipsissewa_lf,bench_overflow_rule_shot_rate_msps,53.44
+pipsissewa_lf,bench_overflow_shot_rate_msps,53.44
+pipsissewa_lf,bench_power_from_ns,224512
+pipsissewa_lf,bench_power_to_ns,285952
+pipsissewa_lf,bench_shot_rate_msps,66.667
+pipsissewa_lf,cell_area_um2,633295
 pipsissewa_lf,core_area_um2,4.90271e+06
 pipsissewa_lf,die_area_um2,9.2856e+06
-pipsissewa_lf,excepted_endpoints,68
-pipsissewa_lf,exceptions,24
-pipsissewa_lf,hold_slack_ns,0.178614
-pipsissewa_lf,max_delays_ns,13.85
-pipsissewa_lf,period_ns,8.5
-pipsissewa_lf,power_mw,55.9822
-pipsissewa_lf,setup_slack_ns,0.481848
-pipsissewa_lf,synth_cells,26884
-pipsissewa_lf,timed_endpoints,24558
-pipsissewa_lf,wire_length_um,2.39984e+06
+pipsissewa_lf,excepted_endpoints,452
+pipsissewa_lf,exceptions,26
+pipsissewa_lf,hold_slack_ns,0.09859
+pipsissewa_lf,max_delays_ns,12.85
+pipsissewa_lf,multicycles,3
+pipsissewa_lf,period_ns,7.5
+pipsissewa_lf,power_mw,65.6947
+pipsissewa_lf,setup_slack_ns,0.404634
+pipsissewa_lf,synth_cells,28965
+pipsissewa_lf,timed_endpoints,25878
+pipsissewa_lf,wire_length_um,2.58355e+06
