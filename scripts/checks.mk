@@ -27,11 +27,15 @@ define own_check
 	fi;
 endef
 
-# The large-field part's pins against the standard part's released list
+# The large-field part's pins against the standard part's released list and
+# against release 4.0's list of its own, from git
 # Only clk's and dac_clk's periods and the core outline may differ.
 ifeq ($(LEVEL),pipsissewa_lf)
 LEVEL_OWN_CHECKS = $(call own_check,pin_list_release,python3 scripts/compare_pin_lists.py doc/pin_list.rst \
-    $(OWN_CHECK_DIR)/pin_list.rst)
+    $(OWN_CHECK_DIR)/pin_list.rst) \
+    $(call own_check,pin_list_4.0,sh -c 'git show $(RELEASE_40_COMMIT):doc/pin_list_lf.rst \
+    > $(OWN_CHECK_DIR)/pin_list_4.0.rst && python3 scripts/compare_pin_lists.py $(OWN_CHECK_DIR)/pin_list_4.0.rst \
+    $(OWN_CHECK_DIR)/pin_list.rst')
 LEVEL_OWN_CHECKS_BAD = $(call expect_failure,pin_list_release,python3 scripts/compare_pin_lists.py doc/pin_list.rst \
     $$bad/pin_list_swapped.rst)
 endif

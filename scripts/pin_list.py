@@ -162,6 +162,10 @@ def read_constraints(design, sdc):
         elif command == "set_input_transition":
             for port in named:
                 constraints["transition"][port] = float(words[1])
+        elif command == "set_multicycle_path" and not named:
+            # Between internal cells only, such as the large-field banks'
+            # two-cycle reads, so no pin's timing changes
+            continue
         elif command not in OTHER_COMMANDS:
             raise PinListError(f"unread line in the constraints as written back: {line.strip()}")
     if not constraints["clocks"]:
