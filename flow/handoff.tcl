@@ -236,8 +236,15 @@ switch $view {
         if {[regsub -line $period_block $constraints "set clk_period $::env(CLK_PERIOD_NS)\n" constraints]} {
             puts "handoff: $label: clk period $::env(CLK_PERIOD_NS) ns written into sdc/$mode.sdc"
         }
+
+        # Write in the level's bank read cycles the same way
+        set queue_block {set queue_read_cycles \S+\nif \{\[info exists ::env\(QUEUE_READ_CYCLES\)\]\} \{\n\s*set queue_read_cycles \$::env\(QUEUE_READ_CYCLES\)\n\}\n}
+        set queue_cycles [expr {[info exists ::env(QUEUE_READ_CYCLES)] ? $::env(QUEUE_READ_CYCLES) : 1}]
+        if {[regsub -line $queue_block $constraints "set queue_read_cycles $queue_cycles\n" constraints]} {
+            puts "handoff: $label: bank reads of $queue_cycles cycles written into sdc/$mode.sdc"
+        }
         if {[string first "::env(" $constraints] >= 0} {
-            error "$::env(HANDOFF_SDC) reads the environment beyond clk's period"
+            error "$::env(HANDOFF_SDC) reads the environment beyond clk's period and the bank read cycles"
         }
         set channel [open $handoff_dir/sdc/$mode.sdc w]
         puts -nonewline $channel $constraints

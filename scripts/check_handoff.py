@@ -26,6 +26,16 @@ ROLES = ("slow", "typ", "fast")
 # The committed func.sdc takes clk's period from the environment
 PERIOD_BLOCK = re.compile(r"^set clk_period \S+\nif \{\[info exists ::env\(CLK_PERIOD_NS\)\]\} \{\n"
                           r"\s*set clk_period \$::env\(CLK_PERIOD_NS\)\n\}\n", re.M)
+QUEUE_BLOCK = re.compile(r"^set queue_read_cycles \S+\nif \{\[info exists ::env\(QUEUE_READ_CYCLES\)\]\} \{\n"
+                         r"\s*set queue_read_cycles \$::env\(QUEUE_READ_CYCLES\)\n\}\n", re.M)
+
+
+def queue_read_cycles(config):
+    """The shot-queue bank read cycles that the configuration gives mode func, 1 by default."""
+    for mode in config.get("mode", []):
+        if mode.get("name") == "func":
+            return int(mode.get("vars", {}).get("QUEUE_READ_CYCLES", 1))
+    return 1
 
 
 class CheckError(Exception):
@@ -291,12 +301,13 @@ def check_sdc(path, constraints, config, period):
     summary = f"{text.count(chr(10))} lines"
     if PERIOD_BLOCK.search(committed):
         wanted = PERIOD_BLOCK.sub(f"set clk_period {period:g}\n", committed, count=1)
+        wanted = QUEUE_BLOCK.sub(f"set queue_read_cycles {queue_read_cycles(config)}\n", wanted, count=1)
         stated = stated_period(text)
         summary += f", clk at {stated:g} ns" if stated is not None else ", no single clk period"
         if stated is None or abs(stated - period) > 1e-6:
             problems.append(f"clk's period is not stated as the configuration's {period:g} ns")
         if text != wanted:
-            problems.append(f"differs from {constraints}/{name} beyond clk's period")
+            problems.append(f"differs from {constraints}/{name} beyond clk's period and the bank read cycles")
     elif text != committed:
         problems.append(f"differs from {constraints}/{name}")
     return summary, problems
