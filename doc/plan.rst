@@ -1483,6 +1483,11 @@ run and held by ``make check-macro-power``. The same masks draw about
 56 mW at 8.5 ns, against 61.5 mW. IR drop and current density are judged
 at 1.25 times the 7.5 ns power with every memory at its highest rate.
 
+Run signoff-lf-4 measured 65.70 mW at 7.5 ns and 58.06 mW at 8.5 ns, 2 mW
+above the estimate. Against release 3.0 at 7.5 ns (61.88 mW) the memories
+draw 3.5 mW more and the clock tree 1.0 mW more, for 4% more registers
+and a larger core, while the logic and the pads draw a little less.
+
 The grid basis takes every 1024x64 bank at 0.5 writes a cycle. After each
 release the decomposer refills that half at up to one shot a cycle for
 about 2,048 cycles (15 us at 7.5 ns), which the grid sees as a steady

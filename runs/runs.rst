@@ -461,3 +461,30 @@ routing, so they read "not run".
      - not run
      - 589,502 (signoff-lf-2)
      - rebuild-4.0
+   * - signoff-lf-3
+     - large-field part at 7.5 ns, first layout with two-cycle bank reads: SIGNOFF PASS; check-macro-power failed by 0.01 mW, CI's placed timing failed on dropped multicycle paths
+     - +0.274
+     - 0.00
+     - +0.080
+     - none
+     - 0 DRC
+     - 634,158
+     - signoff-lf-3
+   * - signoff-lf-4
+     - large-field part at 7.5 ns, placement reading its constraints after the scan swap: SIGNOFF PASS with --record; the pin list failed on the multicycle lines
+     - +0.405
+     - 0.00
+     - +0.099
+     - none
+     - 0 DRC
+     - 633,290
+     - signoff-lf-4
+   * - signoff-lf-5
+     - release 5.0 attempt at commit b69b3ff in a clean clone: SIGNOFF PASS with the release bars, stopped during its steps once the pin list's failure was known
+     - +0.405
+     - 0.00
+     - +0.099
+     - none
+     - 0 DRC
+     - 633,290
+     - signoff-lf-6
