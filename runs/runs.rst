@@ -480,11 +480,20 @@ routing, so they read "not run".
      - 633,290
      - signoff-lf-4
    * - signoff-lf-5
-     - release 5.0 attempt at commit b69b3ff in a clean clone: SIGNOFF PASS with the release bars, stopped during its steps once the pin list's failure was known
+     - release 5.0 attempts at commits b69b3ff (SIGNOFF PASS with the release bars, stopped during its steps once the pin list's failure was known) and e83a782 (stopped during its sign-off once the hand-off's failure was known)
      - +0.405
      - 0.00
      - +0.099
      - none
      - 0 DRC
+     - 633,290
+     - signoff-lf-6
+   * - signoff-lf-6
+     - release 5.0 of the large-field part: scripts/release_run.sh signoff-lf in a clean clone of commit acb68b3; SIGNOFF PASS with the release bars, every step passed, make exited 0
+     - +0.405
+     - 0.00
+     - +0.099
+     - none
+     - 0 router, 0 DRC, 0 deck markers
      - 633,290
      - signoff-lf-6
