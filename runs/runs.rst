@@ -497,3 +497,12 @@ routing, so they read "not run".
      - 0 router, 0 DRC, 0 deck markers
      - 633,290
      - signoff-lf-6
+   * - std-5.0
+     - the standard part at release 5.0's commit: scripts/release_run.sh signoff in a clean clone of acb68b3; SIGNOFF PASS with the release bars, every step passed, make exited 0; final DEF equal to std-4.0's
+     - +0.311
+     - 0.00
+     - +0.175
+     - none
+     - 0 DRC, 0 deck markers
+     - 600,617
+     - std-5.0
