@@ -1,54 +1,74 @@
-# Equivalence of the RTL with release 3.0's
+# Equivalence of the RTL with a release's
 
+# Release of each part
+# The standard part is held to release 3.0's RTL and the large-field part to
+# release 5.0's. Each release's RTL is read with that part's design
+# description at the release's commit. The banks of the shot queue moved into
+# the generate block 'banks' after 3.0, so 3.0's reference takes the new
+# instance names before the boxes are paired. Release 5.0 has them already.
+ifeq ($(LEVEL),pipsissewa)
+RTL_RELEASE := 3.0
 RTL_RELEASE_COMMIT ?= f5dc81c4c1f6f21b1a15d6c79fd14edbc4e808ba
-RTL_EQUIVALENCE_DIR ?= $(shell realpath -m build)/rtl_equivalence
-RTL_EQUIVALENCE_BAD_DIR ?= $(shell realpath -m build)/rtl_equivalence_bad
+RTL_RELEASE_DESCRIPTION := design.json
+RTL_RELEASE_RENAME := s/\\core\.queue\.shot_ram_/\\core.queue.banks.shot_ram_/g
+else
+RTL_RELEASE := 5.0
+RTL_RELEASE_COMMIT ?= acb68b3273a9af069e11d9e04c8bb9863df13de6
+RTL_RELEASE_DESCRIPTION := designs/pipsissewa_lf.json
+RTL_RELEASE_RENAME :=
+endif
+
+RTL_EQUIVALENCE_DIR ?= $(shell realpath -m $(LEVEL_BUILD))/rtl_equivalence
+RTL_EQUIVALENCE_BAD_DIR ?= $(shell realpath -m $(LEVEL_BUILD))/rtl_equivalence_bad
 YOSYS ?= yosys
 
-# Standard part at the slow corner
-# The file list and libraries are the standard part's whatever level the
-# make call builds, and no define is given.
-RTL_EQUIVALENCE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RTL_EQUIVALENCE_LIBS := \
-    $(LIB_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $(LIB_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
-    $(LIB_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-    $(LIB_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
-    $(LIB_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+# The level's RTL, defines and memories at the slow corner
+RTL_EQUIVALENCE_FILES := $(RTL_FILES)
+RTL_EQUIVALENCE_DEFINES := $(addprefix -D ,$(RTL_DEFINES))
+RTL_EQUIVALENCE_LIBS := $(SLOW_LIBS)
 
-# Write the references of release 3.0 and of the RTL in folder $(2)
-# $(1) is the working folder. The release's RTL comes from git with its own
-# design.json. The banks of the shot queue moved into the generate block
-# 'banks', so the release's reference takes the new instance names before the
-# boxes are paired. eqcheck reads word-level cells in the golden alone, so
-# Yosys lowers the current reference to one-bit gates without optimisation
-# and ties its x bits to 0.
+# Defines and RTL files of the release's own design description
+RTL_RELEASE_ARGUMENTS = python3 -c 'import json; description = json.load(open("$(RTL_RELEASE_DESCRIPTION)")); \
+    defines = description.get("defines") or {}; \
+    print(" ".join([f"-D {key}={value}" for key, value in defines.items()] + description["files"]))'
+
+# Fill in the kit's folder and the level's memories
+RTL_EQUIVALENCE_JOB = sed -e 's|@LIB_REF@|$(LIB_REF)|g' tools/rtl_equivalence.yaml | while IFS= read -r line; do \
+    if [ "$$line" = "  - '@MACRO_LIBS@'" ]; then \
+        for library in $(MACRO_SLOW_LIBS); do echo "  - '$$library'"; done; \
+    else printf '%s\n' "$$line"; fi; done
+
+# Write the references of the release and of the RTL in folder $(2)
+# $(1) is the working folder. eqcheck reads word-level cells in the golden
+# alone, so Yosys lowers the current reference to one-bit gates without
+# optimisation and ties its x bits to 0.
 define rtl_equivalence_references
 	@git cat-file -e $(RTL_RELEASE_COMMIT)^{commit} 2> /dev/null || \
-	    { echo "rtl-equivalence: commit $(RTL_RELEASE_COMMIT) of release 3.0 is not in this clone's history"; exit 1; }
+	    { echo "rtl-equivalence: commit $(RTL_RELEASE_COMMIT) of release $(RTL_RELEASE) is not in this clone's history"; exit 1; }
 	@mkdir -p $(1)/release $(1)/ref $(1)/in
-	@git archive $(RTL_RELEASE_COMMIT) rtl design.json | tar -x -C $(1)/release
-	@echo "rtl-equivalence: writing the reference of release 3.0 ($(RTL_RELEASE_COMMIT))"
+	@git archive $(RTL_RELEASE_COMMIT) rtl $(RTL_RELEASE_DESCRIPTION) | tar -x -C $(1)/release
+	@echo "rtl-equivalence: writing the reference of release $(RTL_RELEASE) ($(RTL_RELEASE_COMMIT))"
+	@cd $(1)/release && $(RTL_RELEASE_ARGUMENTS) > $(1)/ref/release.arguments || \
+	    { echo "rtl-equivalence: cannot read the release's $(RTL_RELEASE_DESCRIPTION)"; exit 1; }
 	@cd $(1)/release && $(GATESYN) ref --top pipsissewa $(addprefix --lib ,$(RTL_EQUIVALENCE_LIBS)) \
-	    --findings $(1)/ref/release.findings -o $(1)/ref/release.v \
-	    $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	    --findings $(1)/ref/release.findings -o $(1)/ref/release.v $$(cat $(1)/ref/release.arguments) \
 	    > $(1)/release.log 2>&1 || { echo "rtl-equivalence: gatesyn failed, see $(1)/release.log"; exit 1; }
-	@sed 's/\\core\.queue\.shot_ram_/\\core.queue.banks.shot_ram_/g' $(1)/ref/release.v > $(1)/in/release.v
+	@sed -e '$(RTL_RELEASE_RENAME)' $(1)/ref/release.v > $(1)/in/release.v
 	@cp $(1)/ref/release.v.boxes $(1)/in/release.v.boxes
-	@echo "rtl-equivalence: writing the reference of $(words $(RTL_EQUIVALENCE_FILES)) RTL files in $(2)"
-	@cd $(2) && $(GATESYN) ref --top pipsissewa $(addprefix --lib ,$(RTL_EQUIVALENCE_LIBS)) \
+	@echo "rtl-equivalence: writing the reference of $(words $(RTL_EQUIVALENCE_FILES)) RTL files in $(2)$(if $(RTL_DEFINES), with $(RTL_DEFINES))"
+	@cd $(2) && $(GATESYN) ref --top pipsissewa $(addprefix --lib ,$(RTL_EQUIVALENCE_LIBS)) $(RTL_EQUIVALENCE_DEFINES) \
 	    --findings $(1)/ref/current.findings -o $(1)/ref/current.v $(RTL_EQUIVALENCE_FILES) \
 	    > $(1)/current.log 2>&1 || { echo "rtl-equivalence: gatesyn failed, see $(1)/current.log"; exit 1; }
 	@$(YOSYS) -q -l $(1)/lower.log \
 	    -p 'read_verilog -icells $(1)/ref/current.v; techmap; setundef -zero; write_verilog -noattr -noexpr $(1)/in/current.v' \
 	    > /dev/null 2>&1 || { echo "rtl-equivalence: lowering failed, see $(1)/lower.log"; exit 1; }
 	@cp $(1)/ref/current.v.boxes $(1)/in/current.v.boxes
-	@sed 's|@LIB_REF@|$(LIB_REF)|g' tools/rtl_equivalence.yaml > $(1)/job.yaml
+	@$(RTL_EQUIVALENCE_JOB) > $(1)/job.yaml
 endef
 
 .PHONY: rtl-equivalence rtl-equivalence-bad
 
-# Prove the RTL equal to release 3.0's
+# Prove the RTL equal to its release's
 rtl-equivalence:
 	@rm -rf $(RTL_EQUIVALENCE_DIR)
 	$(call rtl_equivalence_references,$(RTL_EQUIVALENCE_DIR),$(CURDIR))
@@ -60,11 +80,12 @@ rtl-equivalence:
 
 # Show that the proof fails on a changed copy of the RTL
 # The copy reads the shot queue's banks while the half is open (~ added to
-# half_closed in read_fire), which shows at the banks' pins one cycle after
-# the reset. A change that needs a long trace, such as the chip ID or the
-# bank enables, can end undecided here, because some unread register bits
-# have no partner. Only a difference found (exit code 1) passes, so a crash
-# or an undecided proof fails this target too.
+# half_closed in read_fire). On the standard part this shows at the banks'
+# pins one cycle after the reset, and on the large-field part eqcheck finds
+# a trace of 14 frames. A change that needs a long trace, such as the chip ID
+# or the bank enables, can end undecided here, because some unread register
+# bits have no partner. Only a difference found (exit code 1) passes, so a
+# crash or an undecided proof fails this target too.
 rtl-equivalence-bad:
 	@rm -rf $(RTL_EQUIVALENCE_BAD_DIR)
 	@mkdir -p $(RTL_EQUIVALENCE_BAD_DIR)/copy
