@@ -62,12 +62,13 @@ test:
 # currents. Each step reads the layout that the flow built once. Every step
 # runs, and the target fails at the end if any failed. SIGNOFF_ARGS=--record
 # writes runs/signoff.csv. Both parts measure the 117.6 MHz grade of their
-# masks, and the standard part also proves its RTL equal to release 3.0's.
+# masks and prove their RTL equal to their release's, the standard part to
+# release 3.0's and the large-field part to release 5.0's.
 SIGNOFF_ARGS ?=
 ifeq ($(LEVEL),pipsissewa)
 LEVEL_SIGNOFF_STEPS = rtl-equivalence rtl-equivalence-bad grade-power grade-timing
 else
-LEVEL_SIGNOFF_STEPS = grade-power grade-timing queue-lockstep queue-lockstep-bad queue-assertion-bad
+LEVEL_SIGNOFF_STEPS = rtl-equivalence rtl-equivalence-bad grade-power grade-timing queue-lockstep queue-lockstep-bad queue-assertion-bad
 endif
 
 # The steps call make through STEP_MAKE, so that make -n lists them and

@@ -24,11 +24,19 @@ RELEASE_40_LAYOUT = $(RELEASE_40_DIR)/build/$(RELEASE_40_LEVEL)/layout
 RELEASE_40_SHA256 = flow/release-4.0.sha256
 RELEASE_40_THREADS = 8
 
+RELEASE_50_COMMIT = acb68b3273a9af069e11d9e04c8bb9863df13de6
+RELEASE_50_DIR ?= build/release-5.0
+RELEASE_50_LEVEL = pipsissewa_lf
+RELEASE_50_LAYOUT = $(RELEASE_50_DIR)/build/$(RELEASE_50_LEVEL)/layout
+RELEASE_50_SHA256 = flow/release-5.0.sha256
+RELEASE_50_THREADS = 8
+
 .PHONY: release-1.0 check-release-1.0
 .PHONY: release-1.1-tree release-1.1 check-release-1.1 check-release-1.1-bad
 .PHONY: release-2.0-tree release-2.0 check-release-2.0 check-release-2.0-bad
 .PHONY: release-3.0-tree release-3.0 check-release-3.0 check-release-3.0-bad
 .PHONY: release-4.0-tree release-4.0 check-release-4.0 check-release-4.0-bad
+.PHONY: release-5.0-tree release-5.0 check-release-5.0 check-release-5.0-bad
 
 # Check out a release's commit, or show that its clone is still at it
 # $(1) is the release, $(2) its commit and $(3) the clone. The clone is a git
@@ -199,3 +207,25 @@ check-release-4.0: release-4.0
 check-release-4.0-bad: SHELL := /bin/bash
 check-release-4.0-bad: release-4.0
 	$(call check_release_bad,4.0,$(RELEASE_40_LAYOUT),$(RELEASE_40_SHA256),$(RELEASE_40_DIR)/build/bad)
+
+# Release 5.0 up to the large-field part's final DEF
+# Release 5.0 is a new mask set of the large-field part at 7.5 ns. The
+# standard part of 5.0 keeps the final DEF of release 3.0, which
+# check-release-3.0 covers. As for 4.0, the commit's make eco runs with
+# LEVEL=pipsissewa_lf on 8 threads whatever FLOW_THREADS says, the thread
+# count of run signoff-lf-6.
+release-5.0-tree:
+	$(call release_tree,5.0,$(RELEASE_50_COMMIT),$(RELEASE_50_DIR))
+
+release-5.0: release-5.0-tree
+	$(if $(filter-out $(RELEASE_50_THREADS),$(FLOW_THREADS)),@echo "release-5.0: building on $(RELEASE_50_THREADS) threads and not on FLOW_THREADS=$(FLOW_THREADS)")
+	$(call release_build,5.0,$(RELEASE_50_DIR),eco LEVEL=$(RELEASE_50_LEVEL) FLOW_THREADS=$(RELEASE_50_THREADS),synthesis|flow|eco)
+
+# flow/release-5.0.sha256 holds the hash of the DEF that run signoff-lf-6 signed off
+check-release-5.0: SHELL := /bin/bash
+check-release-5.0: release-5.0
+	$(call check_release,5.0,$(RELEASE_50_LAYOUT),$(RELEASE_50_SHA256),$(RELEASE_50_DIR))
+
+check-release-5.0-bad: SHELL := /bin/bash
+check-release-5.0-bad: release-5.0
+	$(call check_release_bad,5.0,$(RELEASE_50_LAYOUT),$(RELEASE_50_SHA256),$(RELEASE_50_DIR)/build/bad)

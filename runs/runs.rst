@@ -506,3 +506,12 @@ routing, so they read "not run".
      - 0 DRC, 0 deck markers
      - 600,617
      - std-5.0
+   * - rebuild-5.0
+     - release 5.0's large-field part rebuilt from commit acb68b3 up to the ECO stage, final DEF equal to the release's; its RTL proved equal to acb68b3's
+     - +0.428 (flow)
+     - 0.00 (flow)
+     - +0.118 (flow)
+     - not reported
+     - not run
+     - 633,290 (signoff-lf-6)
+     - rebuild-5.0
