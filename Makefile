@@ -11,6 +11,7 @@ include flow/releases.mk
 include flow/flow.mk
 include flow/scan.mk
 include scripts/checks.mk
+include scripts/pictures.mk
 include flow/handoff.mk
 include scripts/mask_checks.mk
 include scripts/lockstep.mk
