@@ -31,7 +31,7 @@ foreach {via resistance} $via_resistance {
     set_layer_rc -via $via -resistance $resistance
 }
 set_wire_rc -signal -layers $signal_rc_layers
-set_wire_rc -clock -layers $clock_rc_layers
+set_wire_rc -clock -resistance [lindex [clock_wire_rc] 0] -capacitance [lindex [clock_wire_rc] 1]
 
 # Take the memories' clk pins off the tree
 # They join their own branch once the tree stands, so that the tree builder
@@ -200,6 +200,27 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 report_cts -out_file $layout_dir/cts_tree.rpt
 estimate_parasitics -placement
 
+# Report the spread of the rising clk registers
+source [file join [file dirname [info script]] clock_balance.tcl]
+proc report_register_spread {stage} {
+    global clock_net
+    set arrivals {}
+    foreach pin [dict keys [clock_register_paths $clock_net]] {
+        lappend arrivals [get_property [sta::find_pin $pin] arrival_max_rise]
+    }
+    set arrivals [lsort -real $arrivals]
+    puts [format "cts: %s, clk registers %.3f %.3f %.3f ns (least, median, most), skew %.3f ns" $stage \
+        [lindex $arrivals 0] [lindex $arrivals [expr {[llength $arrivals] / 2}]] [lindex $arrivals end] \
+        [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
+report_register_spread "tree built"
+
+# Pull the late branches in before the memories join the tree
+balance_clock_tree $clock_net $clock_skew_aim $clock_buffers $clock_balance_steps {estimate_parasitics -placement}
+detailed_placement
+estimate_parasitics -placement
+report_register_spread "tree balanced"
+
 # Find the median clk arrival at the registers
 # The median leaves out the divided and falling-edge registers of the output port.
 set arrivals {}
@@ -346,6 +367,8 @@ foreach sink $memory_sinks {
 global_connect
 detailed_placement
 
+report_register_spread "memory branches placed"
+
 # Switch the port budgets to the built tree
 set ::clock_tree_built 1
 read_sdc $func_sdc
@@ -360,6 +383,7 @@ check_placement
 
 # Report the trees
 estimate_parasitics -placement
+report_register_spread "repaired"
 report_clock_skew > $layout_dir/cts_skew.rpt
 report_check_types -max_fanout -max_slew -max_capacitance -violators > $layout_dir/cts_limits.rpt
 report_worst_slack -max

@@ -23,7 +23,7 @@ foreach {via resistance} $via_resistance {
     set_layer_rc -via $via -resistance $resistance
 }
 set_wire_rc -signal -layers $signal_rc_layers
-set_wire_rc -clock -layers $clock_rc_layers
+set_wire_rc -clock -resistance [lindex [clock_wire_rc] 0] -capacitance [lindex [clock_wire_rc] 1]
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -19,8 +19,8 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/settings.tcl $(NETLIST)
 MACROS_INPUTS = flow/macros.tcl flow/settings.tcl $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_DIR)/floorplan.plan
 PDN_INPUTS = flow/pdn.tcl flow/settings.tcl $(LAYOUT_DIR)/macros.odb $(LAYOUT_DIR)/floorplan.plan
 PLACE_INPUTS = flow/place.tcl flow/settings.tcl $(LAYOUT_DIR)/pdn.odb $(FUNC_SDC)
-CTS_INPUTS = flow/cts.tcl flow/settings.tcl $(CTS_INPUT) $(FUNC_SDC)
-ROUTE_INPUTS = flow/route.tcl flow/modes.tcl flow/settings.tcl $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/floorplan.plan $(FUNC_SDC) \
+CTS_INPUTS = flow/cts.tcl flow/clock_balance.tcl flow/settings.tcl $(CTS_INPUT) $(FUNC_SDC)
+ROUTE_INPUTS = flow/route.tcl flow/clock_balance.tcl flow/modes.tcl flow/settings.tcl $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/floorplan.plan $(FUNC_SDC) \
     constraints/shift.sdc constraints/capture.sdc
 FINISH_INPUTS = scripts/finish.py $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/floorplan.plan
 FLOW_CHECK_INPUTS = flow/flow_check.tcl flow/settings.tcl $(LAYOUT_DIR)/place.odb $(FUNC_SDC)

@@ -22,7 +22,7 @@ foreach {via resistance} $via_resistance {
     set_layer_rc -via $via -resistance $resistance
 }
 set_wire_rc -signal -layers $signal_rc_layers
-set_wire_rc -clock -layers $clock_rc_layers
+set_wire_rc -clock -resistance [lindex [clock_wire_rc] 0] -capacitance [lindex [clock_wire_rc] 1]
 estimate_parasitics -placement
 report_scenes "repair_modes: before"
 

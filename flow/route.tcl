@@ -26,7 +26,7 @@ foreach {via resistance} $via_resistance {
     set_layer_rc -via $via -resistance $resistance
 }
 set_wire_rc -signal -layers $signal_rc_layers
-set_wire_rc -clock -layers $clock_rc_layers
+set_wire_rc -clock -resistance [lindex [clock_wire_rc] 0] -capacitance [lindex [clock_wire_rc] 1]
 estimate_parasitics -placement
 
 # Report the worst slacks under a heading
@@ -92,8 +92,14 @@ estimate_parasitics -global_routing
 report_slacks "global route"
 report_scenes "route: global route"
 
-# Repair timing on the global routes in every mode at both corners
+# Pull the late clk branches in again on the global routes
+source [file join [file dirname [info script]] clock_balance.tcl]
 global_route -start_incremental
+balance_clock_tree [clock_root_net $block] $clock_route_skew_aim $clock_buffers $clock_route_balance_steps \
+    {estimate_parasitics -global_routing} $clock_route_median_shift
+place_memory_leads [clock_root_net $block] $memory_release_leads $clock_max_fanout {estimate_parasitics -global_routing}
+
+# Repair timing on the global routes in every mode at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

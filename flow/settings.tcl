@@ -249,6 +249,19 @@ set via_resistance {
 }
 set signal_rc_layers {Metal2 Metal3}
 set clock_rc_layers {Metal4 Metal5}
+
+# Give the clock wire resistance and capacitance per micron by layer share
+proc clock_wire_rc {} {
+    global layer_rc clock_layer_share
+    set resistance 0.0
+    set capacitance 0.0
+    foreach {layer share} $clock_layer_share {
+        set index [lsearch -exact $layer_rc $layer]
+        set resistance [expr {$resistance + $share * [lindex $layer_rc [expr {$index + 1}]]}]
+        set capacitance [expr {$capacitance + $share * [lindex $layer_rc [expr {$index + 2}]]}]
+    }
+    return [list $resistance $capacitance]
+}
 set timing_path_count 20
 
 # Picture
@@ -273,6 +286,49 @@ set clock_leaf_size 8
 set clock_max_slew 0.2
 set clock_max_skew 0.15
 set clock_max_fanout 8
+
+# Clock wires are estimated on the layers that they are routed on, each by
+# its share of the routed clock wire of release 3.0 (run clock-tree-2). An
+# estimate on Metal4 and Metal5 alone takes two thirds of their resistance.
+set clock_layer_share {Metal2 0.116 Metal3 0.115 Metal4 0.336 Metal5 0.433}
+
+# Skew aim of the register tree at the tree stage: the sign-off limit of
+# 0.20 ns less the gap measured from the tree stage to sign-off
+set clock_skew_aim 0.11
+
+# Buffer sizings that the balance may make at the tree stage and again on
+# the global routes, where the median register may move by this much
+set clock_balance_steps 80
+set clock_route_balance_steps 40
+set clock_route_skew_aim 0.19
+set clock_route_median_shift 0.05
+
+# Memory leads at sign-off of the parts' releases, 3.0 (signoff-15) and 5.0
+# (signoff-lf-6), from run clock-tree-2. Each branch is held near its own on
+# the global routes, since the lead that the tree stage sets moves by up to
+# 0.2 ns on the way to sign-off.
+set memory_release_leads [dict get {
+    pipsissewa {
+        core.corrector.coeff_ram_0.memory/A_CLK 0.754
+        core.corrector.coeff_ram_1.memory/A_CLK 0.752
+        core.corrector.coeff_ram_2.memory/A_CLK 0.774
+        core.queue.banks.shot_ram_0.memory/A_CLK 0.733
+        core.queue.banks.shot_ram_1.memory/A_CLK 0.773
+        core.queue.banks.shot_ram_2.memory/A_CLK 0.938
+        core.queue.banks.shot_ram_3.memory/A_CLK 0.710
+        core.receiver.host_fifo_ram.memory/B_CLK 0.968
+    }
+    pipsissewa_lf {
+        core.corrector.coeff_ram_0.memory/A_CLK 0.993
+        core.corrector.coeff_ram_1.memory/A_CLK 0.761
+        core.corrector.coeff_ram_2.memory/A_CLK 0.774
+        core.queue.banks.shot_ram_0.memory/A_CLK -0.164
+        core.queue.banks.shot_ram_1.memory/A_CLK -0.169
+        core.queue.banks.shot_ram_2.memory/A_CLK -0.153
+        core.queue.banks.shot_ram_3.memory/A_CLK 0.099
+        core.receiver.host_fifo_ram.memory/B_CLK 0.788
+    }
+} $level]
 
 # The memories' clk pins hang on their own branch, this much ahead of the
 # median register arrival, to buy setup time on the read paths. A branch is
