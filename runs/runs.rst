@@ -515,3 +515,12 @@ routing, so they read "not run".
      - not run
      - 633,290 (signoff-lf-6)
      - rebuild-5.0
+   * - ci61
+     - landing checks only (.ci/run in a clean clone of commit 2a5765f with each part's checks in lanes): 46 passed, 0 failed in 768 s against ci50's 1,890 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ci-time-1
