@@ -88,7 +88,7 @@ signoff: layout $(SYNTH_NETLIST)
 	step scan-sim $(STEP_MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v; \
 	step xcheck $(STEP_MAKE) xcheck XCHECK_NETLIST=$(LAYOUT_DIR)/final.v; \
 	step check-floorplan env CHECK_DESIGN=$(LAYOUT_DIR)/final.def $(STEP_MAKE) check-floorplan; \
-	for target in dropped-timing bench-117 check-macro-power grid-basis $(LEVEL_SIGNOFF_STEPS) \
+	for target in dropped-timing bench-117 check-macro-power grid-basis grid-basis-bad $(LEVEL_SIGNOFF_STEPS) \
 	    test-mode-proof test-mode-proof-bad own-checks clock-tree-report clock-tree-report-bad antenna-deck; do \
 	    step $$target $(STEP_MAKE) $$target; \
 	done; \

@@ -14,6 +14,9 @@ CLK_PERIOD_NS := 7.5
 QUEUE_READ_CYCLES := 1
 QUEUE_BANK_MASTER := RM_IHPSG13_1P_512x64_c2_bm_bist
 QUEUE_BANK_ACCESS_RATE :=
+# Grid basis: one bank of each queue half at a time, shot_ram_0 and 1 holding
+# half 0 and shot_ram_2 and 3 half 1
+QUEUE_BANK_PAIRS := 0,2 0,3 1,2 1,3
 # Memories' added access power at the 117.6 MHz grade, from run signoff-12
 GRADE_MACRO_MW := RM_IHPSG13_2P_512x32_c2_bm_bist=0.99 RM_IHPSG13_1P_512x64_c2_bm_bist=1.62
 else ifeq ($(LEVEL),pipsissewa_lf)
@@ -23,6 +26,7 @@ CLK_PERIOD_NS := 7.5
 QUEUE_READ_CYCLES := 2
 QUEUE_BANK_MASTER := RM_IHPSG13_1P_1024x64_c2_bm_bist
 QUEUE_BANK_ACCESS_RATE := 0.5
+QUEUE_BANK_PAIRS :=
 # Memories' added access power at the 117.6 MHz grade, from runs signoff-lf-1 and signoff-lf-3
 GRADE_MACRO_MW := RM_IHPSG13_2P_512x32_c2_bm_bist=0.97 RM_IHPSG13_1P_1024x64_c2_bm_bist=2.23
 else

@@ -238,7 +238,7 @@ def judge_drop(path, supply_volts, scale, limit_volts, nominal):
     print(f"  {'worst drop':28s} {1e3 * drop:.2f} mV, {1e3 * scaled:.2f} mV at {scale:g}x "
           f"({100 * scaled / nominal:.2f}%), at {instance} ({x} {y}), at most {1e3 * limit_volts:.1f} mV"
           + ("" if passed else "  MISS"))
-    return passed
+    return passed, drop
 
 
 def judge_current(path, metal, vias, layers, limits, scale, share):
@@ -353,7 +353,8 @@ def judge_current(path, metal, vias, layers, limits, scale, share):
         print(f"  no wire found: {text}")
     if len(unmatched) > 10:
         print(f"  no wire found: {len(unmatched) - 10} more")
-    return not over and not unmatched
+    share_worst = max(((ratio * share, layer) for layer, (ratio, _, _, _) in worst.items()), default=None)
+    return not over and not unmatched, share_worst
 
 
 def main():
@@ -365,6 +366,8 @@ def main():
         nets[name] = float(volts)
     limit_volts = arguments.drop_pct / 100.0 * arguments.supply
     failed = False
+    drops = {}
+    densities = []
     try:
         layers, limits = read_current_limits(lefs[0])
         if not limits:
@@ -378,17 +381,29 @@ def main():
         print(f"check_power_grid: files for {', '.join(found) or 'no net'} in {arguments.ir_dir}")
         for net, volts in nets.items():
             print(f"check_power_grid: {net} at {volts:g} V, drop")
-            if not judge_drop(os.path.join(arguments.ir_dir, f"{net}.voltage.csv"), volts,
-                              arguments.scale, limit_volts, arguments.supply):
-                failed = True
+            passed, drops[net] = judge_drop(os.path.join(arguments.ir_dir, f"{net}.voltage.csv"), volts,
+                                            arguments.scale, limit_volts, arguments.supply)
+            failed |= not passed
             print(f"check_power_grid: {net} current density at {arguments.scale:g}x, "
                   f"under {100 * arguments.current_share:.0f}% of the LEF limit")
-            if not judge_current(os.path.join(arguments.ir_dir, f"{net}.current.csv"), metal, vias,
-                                 layers, limits, arguments.scale, arguments.current_share):
-                failed = True
+            passed, worst = judge_current(os.path.join(arguments.ir_dir, f"{net}.current.csv"), metal, vias,
+                                          layers, limits, arguments.scale, arguments.current_share)
+            failed |= not passed
+            if worst:
+                densities.append((*worst, net))
+        if not densities:
+            raise CheckError(f"no current was judged in {arguments.ir_dir}")
     except (CheckError, OSError, ValueError, RuntimeError) as error:
         print(f"check_power_grid: FAIL, cannot run: {error}")
         return 1
+
+    # Sum up the rails on one line
+    rails = ", ".join(f"{net} {1e3 * drop:.2f} mV ({100 * drop / arguments.supply:.2f}%) static and "
+                      f"{100 * drop * arguments.scale / arguments.supply:.2f}% at {arguments.scale:g}x"
+                      for net, drop in drops.items())
+    share, layer, net = max(densities)
+    print(f"check_power_grid: summary, {rails}; current density at most {100 * share:.1f}% of the LEF limit "
+          f"({layer}, {net})")
     print(f"check_power_grid: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
 

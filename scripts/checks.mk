@@ -48,7 +48,7 @@ own-checks:
 	$(call own_check,decap,env CHECK_DESIGN=$(FINAL_DB) $(PNR) -exit scripts/check_decap.tcl) \
 	$(call own_check,spares,env CHECK_DESIGN=$(FINAL_DB) $(PNR) -exit scripts/check_spares.tcl) \
 	$(call own_check,fill,$(KLAYOUT_PYTHON) scripts/check_fill.py --gds $(FINAL_GDS) --threads $(CHECK_THREADS)) \
-	$(call own_check,power_grid,$(KLAYOUT_PYTHON) scripts/check_power_grid.py --ir-dir $(GRID_OUT)/ir --def $(FINAL_DEF)) \
+	$(GRID_OWN_CHECKS) \
 	$(call own_check,port_skew,env CHECK_DESIGN=$(FINAL_DB) SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
 	    $(PNR) -threads $(CHECK_THREADS) -exit scripts/check_port_skew.tcl) \
 	$(foreach mode,$(CHECK_MODES),$(call own_check,clock_slew_$(mode),env CHECK_DESIGN=$(FINAL_DB) \
@@ -182,8 +182,22 @@ GRID_CONFIG ?= $(LEVEL_BUILD)/grid/grid.toml
 GRID_OUT ?= $(LEVEL_BUILD)/signoff/grid
 GRID_BANK_BASIS = $(if $(QUEUE_BANK_ACCESS_RATE),--bank-master $(QUEUE_BANK_MASTER) \
     --bank-access-rate $(QUEUE_BANK_ACCESS_RATE))
+GRID_CHECK = $(KLAYOUT_PYTHON) scripts/check_power_grid.py --def $(FINAL_DEF)
 
-.PHONY: grid-basis
+# Expect the basis to refuse every bank at one access a clk cycle
+# $(1) is the folder for the log.
+define grid_every_bank_bad
+	echo "grid-basis-bad: every bank at one access a clk cycle"; \
+	if $(MACRO_POWER) --grid-config $(1)/every_bank.toml --bank-master $(QUEUE_BANK_MASTER) --bank-access-rate 1 \
+	    > $(1)/every_bank.log 2>&1 || ! grep "over the queue's one write and one read" $(1)/every_bank.log; then \
+	    tail -3 $(1)/every_bank.log; passed="$$passed every_bank"; \
+	fi;
+endef
+
+.PHONY: grid-basis grid-basis-bad
+ifeq ($(QUEUE_BANK_PAIRS),)
+GRID_OWN_CHECKS = $(call own_check,power_grid,$(GRID_CHECK) --ir-dir $(GRID_OUT)/ir)
+
 grid-basis:
 	@mkdir -p $(dir $(GRID_CONFIG))
 	@$(MACRO_POWER) --grid-config $(GRID_CONFIG) $(GRID_BANK_BASIS)
@@ -191,6 +205,116 @@ grid-basis:
 	status=$$?; grep -E 'ir |^figures|SIGNOFF' $(dir $(GRID_CONFIG))ir.log; \
 	test -s $(GRID_OUT)/ir/VDD.current.csv || { echo "grid-basis: no currents in $(GRID_OUT)/ir"; exit 1; }; \
 	exit $$status
+
+# Show that the basis refuses more accesses than the queue can make
+grid-basis-bad:
+	@mkdir -p $(dir $(GRID_CONFIG))bad
+	@passed=""; \
+	$(call grid_every_bank_bad,$(dir $(GRID_CONFIG))bad) \
+	if [ -n "$$passed" ]; then echo "grid-basis-bad: FAIL, not caught:$$passed"; exit 1; fi; \
+	echo "grid-basis-bad: every bad input failed as it should"
+else
+# A level with QUEUE_BANK_PAIRS takes the refill's writes and the window's
+# reads in one bank of each half at one access a clk cycle, with the partner
+# banks idle, for each listed pair in turn. The sign-off's power.macro_mw
+# adds power to every instance of a master, so scripts/grid_banks.py first
+# gives each bank a renamed copy of its master in a copy of the sign-off
+# database. Each pair's configuration reads that copy and adds the peak
+# power to its two banks alone. The IR drop runs one pair at a time, then the
+# own grid check judges every pair, and the target fails if any pair fails
+# either.
+GRID_DIR = $(patsubst %/,%,$(dir $(GRID_CONFIG)))
+GRID_BANKS = $(OPENROAD) -no_init -no_splash -threads 1 -python -exit scripts/grid_banks.py
+comma := ,
+GRID_PAIR_FOLDERS = $(foreach pair,$(QUEUE_BANK_PAIRS),banks_$(subst $(comma),_,$(pair)))
+GRID_OWN_CHECKS = $(foreach folder,$(GRID_PAIR_FOLDERS),$(call own_check,power_grid_$(folder),$(GRID_CHECK) \
+    --ir-dir $(GRID_OUT)/$(folder)/ir))
+GRID_CHECK_JOBS ?= 4
+
+# Judge the currents of every pair and print a line for each
+# $(1) holds a folder banks_A_B/ir for each pair, $(2) is the check without
+# its --ir-dir, and the log goes to banks_A_B/power_grid.log under $(3). Up
+# to GRID_CHECK_JOBS checks run at once, each on one thread.
+define grid_judge
+	checks=""; \
+	for pair in $(QUEUE_BANK_PAIRS); do \
+	    while [ $$(jobs -r | wc -l) -ge $(GRID_CHECK_JOBS) ]; do sleep 5; done; \
+	    name=banks_$${pair/,/_}; \
+	    mkdir -p $(3)/$$name; \
+	    $(2) --ir-dir $(1)/$$name/ir > $(3)/$$name/power_grid.log 2>&1 & \
+	    checks="$$checks $$pair:$$!"; \
+	done; \
+	for entry in $$checks; do \
+	    pair=$${entry%%:*}; log=$(3)/banks_$${pair/,/_}/power_grid.log; \
+	    if wait $${entry##*:}; then verdict=PASS; else verdict=FAIL; failed="$$failed $$pair"; fi; \
+	    summary=$$(sed -n 's/^check_power_grid: summary, //p' $$log); \
+	    echo "grid-basis: banks $$pair, $${summary:-$$(tail -n 1 $$log)}, $$verdict"; \
+	done;
+endef
+
+grid-basis: SHELL := /bin/bash
+grid-basis:
+	@mkdir -p $(GRID_DIR)
+	@echo "grid-basis: a master for each bank in $(GRID_DIR)/banks"; \
+	$(GRID_BANKS) --config $(MACRO_POWER_CONFIG) --master $(QUEUE_BANK_MASTER) --output $(GRID_DIR)/banks \
+	    > $(GRID_DIR)/banks.log 2>&1 || { tail -5 $(GRID_DIR)/banks.log; exit 1; }
+	@failed=""; \
+	for pair in $(QUEUE_BANK_PAIRS); do \
+	    name=banks_$${pair/,/_}; \
+	    mkdir -p $(GRID_DIR)/$$name; \
+	    echo "grid-basis: banks $$pair at one access a clk cycle, their partners idle, logs in $(GRID_DIR)/$$name"; \
+	    if ! $(MACRO_POWER) --grid-config $(GRID_DIR)/$$name/grid.toml --bank-master $(QUEUE_BANK_MASTER) \
+	        --bank-access-rate 1 --bank-pair $$pair --bank-split $(GRID_DIR)/banks/banks.toml \
+	        > $(GRID_DIR)/$$name/basis.log 2>&1; then \
+	        tail -3 $(GRID_DIR)/$$name/basis.log; failed="$$failed $$pair"; continue; \
+	    fi; \
+	    grep 'grid basis:' $(GRID_DIR)/$$name/basis.log; \
+	    signoff run $(GRID_DIR)/$$name/grid.toml --only ir --out $(GRID_OUT)/$$name > $(GRID_DIR)/$$name/ir.log 2>&1 \
+	        || failed="$$failed $$pair"; \
+	    grep -E 'ir |^SIGNOFF' $(GRID_DIR)/$$name/ir.log; \
+	done; \
+	$(call grid_judge,$(GRID_OUT),$(GRID_CHECK),$(GRID_DIR)) \
+	if [ -n "$$failed" ]; then echo "grid-basis: FAIL, banks$$failed"; exit 1; fi; \
+	echo "grid-basis: PASS, every pair of banks"
+
+# Show that the basis refuses two banks of one half and every bank at one
+# access a cycle, that the banks' masters are refused on a master that the
+# banks do not have, and that a pair fails where its own grid check fails or
+# finds no currents. The pairs' currents come from the small hand-made grid
+# in tests/cases, overloaded for the second pair and left out for the fourth.
+grid-basis-bad: SHELL := /bin/bash
+grid-basis-bad:
+	@mkdir -p $(GRID_DIR)/bad
+	@bad=$(GRID_DIR)/bad; passed=""; \
+	$(GRID_BANKS) --config $(MACRO_POWER_CONFIG) --master $(QUEUE_BANK_MASTER) --output $$bad/banks \
+	    > $$bad/banks.log 2>&1 || { tail -5 $$bad/banks.log; exit 1; }; \
+	echo "grid-basis-bad: banks 0 and 1, both of half 0"; \
+	if $(MACRO_POWER) --grid-config $$bad/one_half.toml --bank-master $(QUEUE_BANK_MASTER) --bank-access-rate 1 \
+	    --bank-pair 0,1 --bank-split $$bad/banks/banks.toml > $$bad/one_half.log 2>&1 \
+	    || ! grep 'both hold half 0' $$bad/one_half.log; then \
+	    tail -3 $$bad/one_half.log; passed="$$passed one_half"; \
+	fi; \
+	$(call grid_every_bank_bad,$$bad) \
+	echo "grid-basis-bad: banks of another master"; \
+	if $(GRID_BANKS) --config $(MACRO_POWER_CONFIG) --master RM_IHPSG13_1P_1024x64_c2_bm_bist \
+	    --output $$bad/other_banks > $$bad/other_banks.log 2>&1 || ! grep '^grid_banks: FAIL' $$bad/other_banks.log; then \
+	    tail -3 $$bad/other_banks.log; passed="$$passed other_master"; \
+	fi; \
+	echo "grid-basis-bad: the second pair overloaded and the fourth without currents"; \
+	rm -rf $$bad/out; \
+	for folder in $(GRID_PAIR_FOLDERS); do mkdir -p $$bad/out/$$folder; done; \
+	cp -r tests/cases/grid $$bad/out/$(word 1,$(GRID_PAIR_FOLDERS))/ir; \
+	cp -r tests/cases/grid $$bad/out/$(word 3,$(GRID_PAIR_FOLDERS))/ir; \
+	python3 tests/cases/overload_grid.py tests/cases/grid $$bad/out/$(word 2,$(GRID_PAIR_FOLDERS))/ir; \
+	failed=""; \
+	$(call grid_judge,$$bad/out,$(KLAYOUT_PYTHON) scripts/check_power_grid.py --def tests/cases/grid/grid.def \
+	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef,$$bad/out) \
+	if [ "$$failed" != " $(word 2,$(QUEUE_BANK_PAIRS)) $(word 4,$(QUEUE_BANK_PAIRS))" ]; then \
+	    echo "grid-basis-bad: the pairs that failed are '$$failed'"; passed="$$passed judge"; \
+	fi; \
+	if [ -n "$$passed" ]; then echo "grid-basis-bad: FAIL, not caught:$$passed"; exit 1; fi; \
+	echo "grid-basis-bad: every bad input failed as it should"
+endif
 
 .PHONY: check-macro-power check-macro-power-bad
 # The output also goes to a log, which the tapeout checklist reads; the
@@ -362,14 +486,18 @@ grade-timing-bad:
 
 # Clock tree of clk at each sign-off corner
 # Cells by type, levels, gate placement and insertion delay, from the
-# sign-off database and the sign-off's extracted parasitics.
+# sign-off database and the sign-off's extracted parasitics. The level's
+# release figures in the reference hold the tree's targets, and the report
+# fails when one is missed.
 CLOCK_TREE_DIR ?= $(LEVEL_BUILD)/clock_tree
 CLOCK_TREE_DB ?= $(LAYOUT_DIR)/signoff.odb
 CLOCK_TREE_SPEF ?= $(SIGNOFF_OUT)/parasitics
 CLOCK_TREE_BAD ?= $(CLOCK_TREE_DIR)/bad
 CLOCK_TREE_THREADS ?= $(CHECK_THREADS)
 CLOCK_TREE_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-CLOCK_TREE_REPORT = python3 scripts/clock_tree_report.py --openroad $(OPENROAD) --threads $(CLOCK_TREE_THREADS)
+CLOCK_TREE_REFERENCE ?= scripts/clock_tree_release.json
+CLOCK_TREE_SCRIPT = python3 scripts/clock_tree_report.py --openroad $(OPENROAD) --threads $(CLOCK_TREE_THREADS)
+CLOCK_TREE_REPORT = $(CLOCK_TREE_SCRIPT) --level $(LEVEL) --reference $(CLOCK_TREE_REFERENCE)
 
 .PHONY: clock-tree-report clock-tree-report-bad
 clock-tree-report: SHELL := /bin/bash
@@ -379,13 +507,37 @@ clock-tree-report:
 	$(CLOCK_TREE_REPORT) --database $(CLOCK_TREE_DB) --spef-dir $(CLOCK_TREE_SPEF) --output $(CLOCK_TREE_DIR) 2>&1 \
 	    | tee $(CLOCK_TREE_DIR)/report.log
 
+# Write the level's release figures into the reference
+# Give the release, its sign-off run and the clean clone that ran it, and
+# CLOCK_TREE_REPORT_RUN when the report was made by a later run of the same
+# layout. The report is run again on the clone's database for the register
+# arrivals, which the released report does not list, and must give the
+# released figures.
+CLOCK_TREE_RELEASE_DIR ?= $(CLOCK_TREE_DIR)/release
+CLOCK_TREE_RELEASE_LAYOUT = $(CLOCK_TREE_RELEASE_CLONE)/$(LEVEL_BUILD)
+
+.PHONY: clock-tree-release
+clock-tree-release: SHELL := /bin/bash
+clock-tree-release:
+	@$(foreach variable,CLOCK_TREE_RELEASE CLOCK_TREE_RELEASE_RUN CLOCK_TREE_RELEASE_CLONE, \
+	    $(if $($(variable)),,echo "clock-tree-release: FAIL, give $(variable)"; exit 1;)) true
+	@mkdir -p $(CLOCK_TREE_RELEASE_DIR)
+	@set -o pipefail; \
+	$(CLOCK_TREE_SCRIPT) --no-reference --database $(CLOCK_TREE_RELEASE_LAYOUT)/layout/signoff.odb \
+	    --spef-dir $(CLOCK_TREE_RELEASE_CLONE)/build/signoff/$(LEVEL)/parasitics \
+	    --output $(CLOCK_TREE_RELEASE_DIR) 2>&1 | tee $(CLOCK_TREE_RELEASE_DIR)/report.log
+	@python3 scripts/clock_tree_release.py --level $(LEVEL) --release $(CLOCK_TREE_RELEASE) \
+	    --run $(CLOCK_TREE_RELEASE_RUN) $(if $(CLOCK_TREE_REPORT_RUN),--report-run $(CLOCK_TREE_REPORT_RUN)) \
+	    --report $(CLOCK_TREE_RELEASE_LAYOUT)/clock_tree/report.txt \
+	    --arrivals $(CLOCK_TREE_RELEASE_DIR)/register_arrivals.csv --reference $(CLOCK_TREE_REFERENCE)
+
 # Expect the report to fail on a bad input, for the reason given
 define clock_tree_bad
 	echo "clock-tree-report-bad: $(1)"; \
 	if $(CLOCK_TREE_REPORT) --corners slow_1p08V_125C --output $$bad/$(1) $(2) > $$bad/$(1).log 2>&1; then \
 	    echo "clock-tree-report-bad: $(1) passed"; passed="$$passed $(1)"; \
 	elif grep -q -F '$(3)' $$bad/$(1).log; then \
-	    grep 'FAIL' $$bad/$(1).log | head -3; \
+	    grep -F -e 'FAIL' -e '$(3)' $$bad/$(1).log | head -3; \
 	else \
 	    tail -3 $$bad/$(1).log; echo "clock-tree-report-bad: $(1) failed without '$(3)'"; passed="$$passed $(1)"; \
 	fi;
@@ -394,12 +546,17 @@ endef
 # Show that the report fails on a leaf buffer cut off its registers, on a
 # tree with every buffer bypassed, on a memory whose branch buffer is renamed
 # as a plain tree buffer, on parasitics that hold one net only or lack the
-# fast corner, on registers that all count as spare flops and on a missing
-# database
+# fast corner, on registers that all count as spare flops, on a missing
+# database, on a release whose latest register came 1 ns earlier and on a
+# reference without one memory's lead
 clock-tree-report-bad:
 	@mkdir -p $(CLOCK_TREE_BAD)/spef $(CLOCK_TREE_BAD)/two_corners $(CLOCK_TREE_BAD)/branch_spef; \
 	bad=$(CLOCK_TREE_BAD); \
 	passed=""; \
+	for spoil in early_latest no_memory_lead; do \
+	    python3 tests/cases/spoil_clock_reference.py --level $(LEVEL) --spoil $$spoil \
+	        $(CLOCK_TREE_REFERENCE) $$bad/$$spoil.json || exit 1; \
+	done; \
 	for cut in leaf buffers branch; do \
 	    CUT=$$cut CHECK_DESIGN=$(CLOCK_TREE_DB) BAD_DESIGN=$$bad/cut_$$cut.odb \
 	        SPEF_IN=$(CLOCK_TREE_SPEF)/slow_1p08V_125C.spef SPEF_OUT=$$bad/branch_spef/slow_1p08V_125C.spef \
@@ -420,6 +577,10 @@ clock-tree-report-bad:
 	$(call clock_tree_bad,spares_only,--database $(CLOCK_TREE_DB) --spef-dir $(CLOCK_TREE_SPEF) \
 	    --spare-pattern '*',no clk register apart from) \
 	$(call clock_tree_bad,no_database,--database $$bad/missing.odb --spef-dir $(CLOCK_TREE_SPEF),no database at) \
+	$(call clock_tree_bad,early_latest,--database $(CLOCK_TREE_DB) --spef-dir $(CLOCK_TREE_SPEF) \
+	    --reference $$bad/early_latest.json,MISS latest clk register at slow_1p08V_125C) \
+	$(call clock_tree_bad,no_memory_lead,--database $(CLOCK_TREE_DB) --spef-dir $(CLOCK_TREE_SPEF) \
+	    --reference $$bad/no_memory_lead.json,has no release figure for) \
 	if [ -n "$$passed" ]; then echo "clock-tree-report-bad: FAIL, not caught:$$passed"; exit 1; fi; \
 	echo "clock-tree-report-bad: every bad input failed as it should"
 

@@ -575,6 +575,18 @@ set stream [open $report_dir/clock_gates_$corner.csv w]
 puts $stream "gate,sinks,buffers,to_centroid_um,to_box_um,box_width_um,box_height_um"
 puts $stream [join $gate_rows "\n"]
 close $stream
+
+# Write every rising clk register's arrival
+set stream [open $report_dir/register_arrivals_$corner.csv w]
+puts $stream "pin,arrival_ns,cell,clock_gate,level,spare"
+foreach entry [lsort -index 1 [dict get $delays clk]] {
+    lassign $entry delay pin
+    lassign [dict get $sinks $pin] kind level inverted gate driver inst clock
+    set cell [[[$block findInst $inst] getMaster] getName]
+    puts $stream [format "%s,%.3f,%s,%s,%d,%d" $pin $delay $cell $gate $level [string match $spare_pattern $inst]]
+}
+close $stream
+puts "clock_tree: [llength [dict get $delays clk]] clk register arrivals in $report_dir/register_arrivals_$corner.csv"
 puts [join $lines "\n"]
 
 # Give each memory branch on one line

@@ -29,6 +29,8 @@ PAD_CELLS = re.compile(r"^(sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler\d|bondpad)")
 CLOCK_NAMES = re.compile(r"^(clkbuf|clkload|cts|memory_clock_branch)|clock_(mux|gate)\.")
 CLOCK_CELLS = re.compile(r"^sg13g2_slgcp")
 COEFFICIENT_MEMORY = re.compile(r"^core\.corrector\.coeff_ram_\d+\.memory$")
+QUEUE_BANK = re.compile(r"^core\.queue\.banks\.shot_ram_(\d)\.memory$")
+QUEUE_BANK_NAME = "core.queue.banks.shot_ram_{}.memory"
 READ_WHEN = "{port}_MEN&!{port}_WEN&{port}_REN"
 WRITE_WHEN = "{port}_MEN&{port}_WEN&!{port}_REN"
 
@@ -324,16 +326,19 @@ def breakdown(run):
 
 
 # Added power per SRAM master, as the plan's section Peak workload derives it
-def master_additions(run, grid=False, bank=None):
+def master_additions(run, grid=False, bank=None, split=None):
     """Return {master: (instances, access mW, analysis mW, addition mW, lowest and highest addition mW)}.
 
     The addition of an instance is its access energy at the counted rates,
     less the power that the analysis gave it. With grid, the coefficient
     memories are taken at one read per shot at the run's shot rate, the most
     that the design allows, or at the counted rate if that is higher. With
-    grid and bank, a (master, rate) pair, every instance of that master is
-    taken at rate accesses per clk cycle, each at the larger of its read and
-    write energies.
+    grid and bank, a (master, rate, pair) triple, every instance of that
+    master is taken at rate accesses per clk cycle, each at the larger of its
+    read and write energies. A pair of bank numbers takes only those two banks
+    so, and leaves their partners idle with no addition. With split, the
+    list that read_split gives for a database in which each bank has a
+    master of its own, each bank counts under that master.
     """
     accesses = memory_accesses(run)
     coefficient_masters = {accesses[name]["cell"] for name in accesses if COEFFICIENT_MEMORY.match(name)}
@@ -347,6 +352,8 @@ def master_additions(run, grid=False, bank=None):
             raise BreakdownError(f"{bank[0]} is the coefficient memories' master, which the basis takes per shot")
         if bank[0] not in others:
             raise BreakdownError(f"the design has no {bank[0]} memory, only {', '.join(sorted(others))}")
+        check_queue_rate(accesses, bank)
+    split_masters = {entry["instance"]: entry["master"] for entry in split["bank"]} if split else {}
     by_master = {}
     for name, access in accesses.items():
         access_w = access["access_w"]
@@ -357,9 +364,12 @@ def master_additions(run, grid=False, bank=None):
             reads_hz = max(access["reads_hz"], run["shots_hz"])
             access_w = (reads_hz * read_pj + access["writes_hz"] * write_pj) * 1e-12
         elif grid and bank and access["cell"] == bank[0]:
+            if bank[2] and int(QUEUE_BANK.match(name).group(1)) not in bank[2]:
+                continue
             access_w = bank_power(run, name, access, bank[1])
         addition = access_w - run["analysis"][name]
-        by_master.setdefault(access["cell"], []).append((name, access_w, run["analysis"][name], addition))
+        master = split_masters.get(name, access["cell"])
+        by_master.setdefault(master, []).append((name, access_w, run["analysis"][name], addition))
     result = {}
     for master, entries in sorted(by_master.items()):
         additions = [entry[3] * 1e3 for entry in entries]
@@ -371,6 +381,29 @@ def master_additions(run, grid=False, bank=None):
                           sum(entry[2] for entry in entries) * 1e3 / count, sum(additions) / count,
                           min(additions), max(additions))
     return result
+
+
+# Hold the banks taken to what the queue can do in a clk cycle
+# The queue writes at most one word, into the half that is refilled, and
+# reads at most one, from the other half. Bank b holds half b // 2.
+def check_queue_rate(accesses, bank):
+    master, rate, pair = bank
+    banks = {}
+    for name, access in accesses.items():
+        if access["cell"] == master:
+            match = QUEUE_BANK.match(name)
+            if not match:
+                raise BreakdownError(f"{name} is a {master} but not a queue bank core.queue.banks.shot_ram_*")
+            banks[int(match.group(1))] = name
+    if sorted(banks) != [0, 1, 2, 3]:
+        raise BreakdownError(f"the {master} instances are banks {sorted(banks)}, not 0 to 3")
+    taken = pair or sorted(banks)
+    if pair and pair[0] // 2 == pair[1] // 2:
+        raise BreakdownError(f"banks {pair[0]} and {pair[1]} both hold half {pair[0] // 2}, which is either "
+                             "written or read in a clk cycle, never both")
+    if len(taken) * rate > 2 + 1e-9:
+        raise BreakdownError(f"{len(taken)} banks at {rate:g} {'access' if rate == 1 else 'accesses'} a clk cycle "
+                             f"make {len(taken) * rate:g}, over the queue's one write and one read")
 
 
 # Power of a bank at a given number of accesses per clk cycle, in W
@@ -386,12 +419,40 @@ def bank_power(run, name, access, rate):
     return rate * run["clock_hz"] * max(read_pj, write_pj) * 1e-12
 
 
-def bank_basis(run, bank):
-    master, rate = bank
-    _, access, analysis, addition, _, _ = master_additions(run, grid=True, bank=bank)[master]
-    energy_pj = access * 1e9 / (rate * run["clock_hz"])
-    return (f"{master} at {rate:g} accesses a clk cycle of {run['clock_hz'] / 1e6:.2f} MHz, {energy_pj:.1f} pJ each: "
-            f"{access:.3f} mW an instance, less the analysis's {analysis:.3f} mW, adds {addition:.3f} mW")
+def bank_basis(run, bank, split=None):
+    master, rate, pair = bank
+    additions = master_additions(run, grid=True, bank=bank, split=split)
+    split_masters = {entry["instance"]: entry["master"] for entry in split["bank"]} if split else {}
+    names = [split_masters[QUEUE_BANK_NAME.format(index)] for index in pair or range(4)] if split else [master]
+    lines = []
+    for name in names:
+        _, access, analysis, addition, _, _ = additions[name]
+        energy_pj = access * 1e9 / (rate * run["clock_hz"])
+        lines.append(f"{name} at {rate:g} {'access' if rate == 1 else 'accesses'} a clk cycle of "
+                     f"{run['clock_hz'] / 1e6:.2f} MHz, {energy_pj:.1f} pJ "
+                     f"each: {access:.3f} mW an instance, less the analysis's {analysis:.3f} mW, adds {addition:.3f} mW")
+    return lines
+
+
+# Read the banks' masters that scripts/grid_banks.py wrote
+def read_split(path, run):
+    try:
+        with open(path, "rb") as stream:
+            split = tomllib.load(stream)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise BreakdownError(f"cannot read {path}: {error}")
+    entries = split.get("bank", [])
+    instances = sorted(entry.get("instance", "") for entry in entries)
+    banks = sorted(name for name, _, _, _, _, _ in run["rows"] if QUEUE_BANK.match(name))
+    if instances != banks or not banks:
+        raise BreakdownError(f"{path} gives masters to {instances}, not to the run's banks {banks}")
+    for entry in entries:
+        for key in ("master", "lef", "lib", "model"):
+            if key not in entry:
+                raise BreakdownError(f"{path}: the bank {entry['instance']} has no {key}")
+    if not isinstance(split.get("odb"), str):
+        raise BreakdownError(f"{path} names no database")
+    return split
 
 
 def check_config(run, config):
@@ -425,18 +486,28 @@ def check_config(run, config):
     return rows, failures
 
 
-def grid_lines(run, bank=None):
+def grid_lines(run, bank=None, split=None):
     lines = []
-    for master, (_, _, _, addition, _, _) in master_additions(run, grid=True, bank=bank).items():
+    for master, (_, _, _, addition, _, _) in master_additions(run, grid=True, bank=bank, split=split).items():
         lines.append(f"macro_mw.{master} = {round(addition, 2) + 0.0:.2f}")
     return lines
 
 
 # Write a copy of the configuration with every memory at its highest rate
-def write_grid_config(run, config, output, bank=None):
+def write_grid_config(run, config, output, bank=None, split=None):
     text = read_text(Path(config))
-    values = dict(line.split(" = ") for line in grid_lines(run, bank))
+    values = dict(line.split(" = ") for line in grid_lines(run, bank, split))
     replaced = set()
+
+    # Point at the database whose banks have masters of their own, and drop
+    # the entry of the banks' shared master, which then has no instance
+    if split:
+        text, count = re.subn(r'^odb = ".*"$', f'odb = "{split["odb"]}"', text, flags=re.M)
+        if count != 1:
+            raise BreakdownError(f"{config} sets files.odb {count} times, not once")
+        shared = {name for name, cell, _, _, _, _ in run["rows"] if QUEUE_BANK.match(name)}
+        for cell in {cell for name, cell, _, _, _, _ in run["rows"] if name in shared}:
+            text = re.sub(rf"^macro_mw\.{re.escape(cell)} = .*\n", "", text, flags=re.M)
 
     def replace(match):
         key = match.group(1)
@@ -455,17 +526,33 @@ def write_grid_config(run, config, output, bank=None):
             raise BreakdownError(f"{config} has no power.macro_mw entry to add {', '.join(missing)} after")
         end = last[-1].end()
         text = text[:end] + "".join(f"\n{key} = {values[key]}" for key in missing) + text[end:]
+
+    # Give the sign-off the views of each bank's master
+    if split:
+        text = text.rstrip("\n") + "\n"
+        for entry in split["bank"]:
+            libs = ", ".join(f'{role} = "{path}"' for role, path in entry["lib"].items())
+            models = ", ".join(f'"{path}"' for path in entry["model"])
+            text += (f'\n# {entry["instance"]}\n[[macro]]\nname = "{entry["master"]}"\nlef = "{entry["lef"]}"\n'
+                     f"lib = {{ {libs} }}\nmodel = [{models}]\n")
     header = (f"# Generated by scripts/power_breakdown.py from {config} and run {run['folder']}:\n"
               "# every memory at the highest access rate that the design allows, for the\n"
               "# IR drop and current density checks (the plan, Power grid). Do not edit.\n")
-    if bank:
+    if bank and bank[2]:
+        header += (f"# Banks {bank[2][0]} and {bank[2][1]} of {bank[0]}, one in each queue half, are\n"
+                   f"# taken at {bank[1]:g} {'access' if bank[1] == 1 else 'accesses'} a clk cycle, each at the larger of its\n"
+                   "# read and write energies, and their partners are idle.\n")
+    elif bank:
         header += (f"# Every {bank[0]} is taken at {bank[1]:g} accesses a clk cycle, each at\n"
                    "# the larger of its read and write energies.\n")
+    if split:
+        header += f"# Each bank has a master of its own in {split['odb']}.\n"
     Path(output).write_text(header + text)
     for key in sorted(values):
         progress(f"{output}: {key} = {values[key]}")
     if bank:
-        progress(f"grid basis: {bank_basis(run, bank)}")
+        for line in bank_basis(run, bank, split):
+            progress(f"grid basis: {line}")
 
 
 def table(header, rows):
@@ -589,6 +676,12 @@ def main():
     parser.add_argument("--bank-master", metavar="MASTER", help="the shot-queue banks' master, for --bank-access-rate")
     parser.add_argument("--bank-access-rate", metavar="RATE", type=float,
                         help="take every --bank-master instance at RATE accesses a clk cycle in the grid basis")
+    parser.add_argument("--bank-pair", metavar="A,B",
+                        help="take only banks A and B (core.queue.banks.shot_ram_A and _B) at --bank-access-rate, "
+                        "their partners idle; needs --bank-split")
+    parser.add_argument("--bank-split", metavar="TOML",
+                        help="the banks.toml of scripts/grid_banks.py: the grid configuration reads its database, "
+                        "in which each bank has a master of its own")
     arguments = parser.parse_args()
     folder = Path(arguments.run)
     try:
@@ -601,10 +694,20 @@ def main():
                 raise BreakdownError(f"--bank-access-rate {rate:g} is not above 0 and at most one access a clk cycle")
             if arguments.check_config:
                 raise BreakdownError("--bank-access-rate is for the grid basis, not for --check-config")
-            bank = (arguments.bank_master, rate)
+            bank = (arguments.bank_master, rate, None)
+        if arguments.bank_pair:
+            pair = arguments.bank_pair.split(",")
+            if len(pair) != 2 or not all(number in "0123" and len(number) == 1 for number in pair) or pair[0] == pair[1]:
+                raise BreakdownError(f"--bank-pair {arguments.bank_pair} is not two different banks of 0 to 3")
+            if not bank or not arguments.bank_split or not arguments.grid_config:
+                raise BreakdownError("--bank-pair needs --bank-master, --bank-access-rate, --bank-split and --grid-config")
+            bank = (bank[0], bank[1], tuple(int(number) for number in pair))
+        if arguments.bank_split and not arguments.grid_config:
+            raise BreakdownError("--bank-split is for --grid-config")
         run = load_run(folder, arguments.config)
         if arguments.grid_config:
-            write_grid_config(run, arguments.config, arguments.grid_config, bank)
+            split = read_split(arguments.bank_split, run) if arguments.bank_split else None
+            write_grid_config(run, arguments.config, arguments.grid_config, bank, split)
             return 0
         if arguments.check_config:
             rows, failures = check_config(run, arguments.check_config)
