@@ -497,7 +497,7 @@ CLOCK_TREE_THREADS ?= $(CHECK_THREADS)
 CLOCK_TREE_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CLOCK_TREE_REFERENCE ?= scripts/clock_tree_release.json
 CLOCK_TREE_SCRIPT = python3 scripts/clock_tree_report.py --openroad $(OPENROAD) --threads $(CLOCK_TREE_THREADS)
-CLOCK_TREE_REPORT = $(CLOCK_TREE_SCRIPT) --level $(LEVEL) --reference $(CLOCK_TREE_REFERENCE)
+CLOCK_TREE_REPORT = $(CLOCK_TREE_SCRIPT) --level $(LEVEL) --reference $(CLOCK_TREE_REFERENCE) --pending tb/pending
 
 .PHONY: clock-tree-report clock-tree-report-bad
 clock-tree-report: SHELL := /bin/bash
@@ -547,13 +547,15 @@ endef
 # tree with every buffer bypassed, on a memory whose branch buffer is renamed
 # as a plain tree buffer, on parasitics that hold one net only or lack the
 # fast corner, on registers that all count as spare flops, on a missing
-# database, on a release whose latest register came 1 ns earlier and on a
-# reference without one memory's lead
+# database, on a release whose latest register came 1 ns earlier, on a
+# reference without one memory's lead, and on a skew missed that the pending
+# list does not name
 clock-tree-report-bad:
 	@mkdir -p $(CLOCK_TREE_BAD)/spef $(CLOCK_TREE_BAD)/two_corners $(CLOCK_TREE_BAD)/branch_spef; \
 	bad=$(CLOCK_TREE_BAD); \
 	passed=""; \
-	for spoil in early_latest no_memory_lead; do \
+	: > $$bad/no_pending; \
+	for spoil in early_latest no_memory_lead tight_skew; do \
 	    python3 tests/cases/spoil_clock_reference.py --level $(LEVEL) --spoil $$spoil \
 	        $(CLOCK_TREE_REFERENCE) $$bad/$$spoil.json || exit 1; \
 	done; \
@@ -581,6 +583,8 @@ clock-tree-report-bad:
 	    --reference $$bad/early_latest.json,MISS latest clk register at slow_1p08V_125C) \
 	$(call clock_tree_bad,no_memory_lead,--database $(CLOCK_TREE_DB) --spef-dir $(CLOCK_TREE_SPEF) \
 	    --reference $$bad/no_memory_lead.json,has no release figure for) \
+	$(call clock_tree_bad,unlisted_skew,--database $(CLOCK_TREE_DB) --spef-dir $(CLOCK_TREE_SPEF) \
+	    --reference $$bad/tight_skew.json --pending $$bad/no_pending,MISS clk register skew at slow_1p08V_125C) \
 	if [ -n "$$passed" ]; then echo "clock-tree-report-bad: FAIL, not caught:$$passed"; exit 1; fi; \
 	echo "clock-tree-report-bad: every bad input failed as it should"
 

@@ -22,6 +22,15 @@ LIMIT_KEYS = ["register_skew", "first_stage_delay", "memory_lead"]
 SCRIPT = Path(__file__).with_name("clock_tree_report.tcl")
 
 
+# Items of the pending list that name each target
+PENDING_ITEMS = {
+    "clk register skew": "clock_register_skew",
+    "latest clk register": "clock_latest_register",
+    "synchroniser first stage": "clock_first_stages",
+    "memory lead": "clock_memory_leads",
+}
+
+
 def fail(reason):
     print(f"clock_tree_report: FAIL, {reason}")
     sys.exit(1)
@@ -206,12 +215,37 @@ def hold_targets(args, results, arrivals):
     held_rows = [row for row in rows if row["verdict"] != "listed"]
     lines.append("")
     lines.append(f"{len(held_rows) - len(missed)} of {len(held_rows)} targets met at {held}, the other corners listed")
-    messages = [f"clock_tree_report: MISS {row['target']} at {row['corner']}, {row['name']} {row['value']:.3f} ns "
-                f"against {row['release']:.3f} ns in release {reference['release']}, limit {row['limit']}"
-                for row in missed]
-    if missed:
-        messages.append(f"{len(missed)} of {len(held_rows)} clock targets missed against {release}")
-    return lines, messages
+
+    # Let a miss stand where the pending list gives it a reason
+    pending = read_pending(args.pending) if args.pending else {}
+    messages = []
+    open_rows = []
+    for row in missed:
+        text = (f"clock_tree_report: MISS {row['target']} at {row['corner']}, {row['name']} {row['value']:.3f} ns "
+                f"against {row['release']:.3f} ns in release {reference['release']}, limit {row['limit']}")
+        reason = pending.get(PENDING_ITEMS[row["target"]])
+        if reason:
+            lines.append(f"pending {PENDING_ITEMS[row['target']]}: {row['name']}, {reason}")
+            messages.append(f"{text}, pending in {args.pending}")
+        else:
+            messages.append(text)
+            open_rows.append(row)
+    if open_rows:
+        messages.append(f"{len(open_rows)} of {len(held_rows)} clock targets missed against {release}")
+    return lines, messages, open_rows
+
+
+# Read the pending list, an item and its reason on each line
+def read_pending(path):
+    if not path.is_file():
+        fail(f"no pending list at {path}")
+    pending = {}
+    for line in path.read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        item, _, reason = line.strip().partition(" ")
+        pending[item] = reason.strip()
+    return pending
 
 
 def run_corner(args, corner):
@@ -264,6 +298,7 @@ def main():
     parser.add_argument("--spare-pattern", default="spare_*",
                         help="instance names of the spare flops, which the register skew leaves out")
     parser.add_argument("--level", default="pipsissewa")
+    parser.add_argument("--pending", type=Path, help="pending list, whose items let a missed target stand")
     release = parser.add_mutually_exclusive_group(required=True)
     release.add_argument("--reference", type=Path, help="release figures of each level, which the targets hold")
     release.add_argument("--no-reference", action="store_true",
@@ -351,7 +386,7 @@ def main():
 
     # Hold the release targets
     if args.reference is not None:
-        target_lines, misses = hold_targets(args, results, arrivals)
+        target_lines, misses, open_rows = hold_targets(args, results, arrivals)
         with open(args.output / "report.txt", "a") as stream:
             stream.write("\n" + "\n".join(target_lines) + "\n")
 
@@ -368,10 +403,11 @@ def main():
         print("clock_tree_report: PASS, without release targets (--no-reference)")
         return
     print("\n".join(target_lines))
-    if misses:
+    if open_rows:
         print("\n".join(misses[:-1]))
         fail(misses[-1])
-    print("clock_tree_report: PASS")
+    print("\n".join(misses))
+    print("clock_tree_report: PASS" + (", with pending misses" if misses else ""))
 
 
 if __name__ == "__main__":

@@ -102,6 +102,22 @@ GRADE_POWER_LIMIT_MW = 61.5
 # Read-back tolerance of the hand-off timing models
 HANDOFF_TOLERANCE_NS = 0.005
 
+# Grid basis of the queue banks
+# Each half of the standard part's queue holds two banks, and the queue
+# never accesses both banks of a half in one clk cycle, so one bank of each
+# half is taken at one access a cycle with its partner idle, pairing by
+# pairing. The large-field part takes every bank at its own rate.
+QUEUE_BANK_MASTER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+GRID_BANK_RATE = 1
+GRID_BANK_PAIRS = ((0, 2), (0, 3), (1, 2), (1, 3))
+
+# Clock targets of release 6.0, held at the slow corner against the part's
+# release and run
+CLOCK_RELEASE = ("3.0", "signoff-15")
+CLOCK_SKEW_NS = 0.20
+FIRST_STAGE_NS = 0.10
+MEMORY_LEAD_NS = 0.10
+
 # Released pin list that a part's own check compares its list with
 RELEASE_PIN_LIST = None
 
@@ -138,6 +154,10 @@ LARGE_FIELD = {
     "OLD_POWER_MW": 54.76,
     "DIE_AREA_UM2": 9290000,
     "RELEASE_PIN_LIST": "doc/pin_list.rst",
+    "QUEUE_BANK_MASTER": "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "GRID_BANK_RATE": 0.5,
+    "GRID_BANK_PAIRS": None,
+    "CLOCK_RELEASE": ("5.0", "signoff-lf-6"),
 }
 
 # Kit cells and instance names of the scan and gating check
@@ -636,6 +656,172 @@ def same_database(report, other, config_path):
         need(file_digest(found) in layouts, f"{found}, which {config_path} names, is not a layout of {report.path}")
 
 
+def same_layout_content(report, other, database=None):
+    """Hold another run to the main run's sources, and its layout to the run's by content
+
+    With database, the digest of a copy of the signed-off database, the other
+    run must read that copy as its database.
+    """
+    shared = set(report.data["inputs"]) & set(other.data["inputs"])
+    differ = sorted(path for path in shared if report.data["inputs"][path] != other.data["inputs"][path])
+    need(not differ, f"{other.path} and {report.path} read different {', '.join(differ)}")
+    layouts = {digest for path, digest in report.data["inputs"].items() if path.endswith((".odb", ".gds", ".def"))}
+    theirs = {path: digest for path, digest in other.data["inputs"].items() if path.endswith((".odb", ".gds", ".def"))}
+    databases = {path: digest for path, digest in theirs.items() if path.endswith(".odb")}
+    need(databases, f"{other.path} reads no database")
+    if database:
+        need(set(databases.values()) == {database},
+             f"{other.path} reads {', '.join(sorted(databases))}, not the copy with the banks' masters")
+    strange = sorted(path for path, digest in theirs.items()
+                     if digest not in layouts and not (database and digest == database))
+    need(not strange, f"{other.path} reads {', '.join(strange)}, which is not a layout of {report.path}")
+
+
+# Copy of the signed-off database with a master for each queue bank, from grid-basis
+def grid_banks(context, grid_dir):
+    log = context.after(Log(os.path.join(grid_dir, "banks.log")), context.export)
+    failures = [line for line in log.lines if line.startswith("grid_banks: FAIL")]
+    if failures:
+        raise Missing(f"{log.path} says {failures[0]}")
+    source = log.match("grid_banks: read ", r"^grid_banks: read (\S+)$").group(1)
+    written = log.match("grid_banks: wrote ", r"^grid_banks: wrote (\S+) and (\S+)$").group(1)
+    masters = sorted(match.group(2) for match in
+                     log.matches(" is now a ", r"^grid_banks: (\S+) is now a (\S+), supplies "))
+    expected = [f"{QUEUE_BANK_MASTER}_bank{number}" for number in sorted({n for pair in GRID_BANK_PAIRS for n in pair})]
+    need(masters == expected, f"{log.path} gives the banks {', '.join(masters)}, not {', '.join(expected)}")
+
+    # The copy must come from the signed-off database and be the file that was written
+    signed = [digest for path, digest in context.report.data["inputs"].items() if local(path) == context.layout["odb"]]
+    need(os.path.isfile(source) and file_digest(source) in signed,
+         f"{source}, which {log.path} read, is not the signed-off {context.layout['odb']}")
+    need(os.path.isfile(written), f"no {written}, which {log.path} wrote")
+    need(os.path.getmtime(written) <= log.time, f"{written} has changed since {log.path}")
+    read_once(written)
+    return dict(log=log, odb=local(written), digest=file_digest(written), source=local(source))
+
+
+# One run of the grid basis: its configuration, the sign-off's IR drop
+# analysis on it and the own grid check on that analysis's currents
+# Faults that leave the figures readable are returned for the row; the
+# others stop the section.
+def grid_run(context, power_report, power_dir, configured, folder, signoff_dir, check_path, pair=None, banks=None):
+    label = f"banks {pair[0]} and {pair[1]}: " if pair else ""
+    faults = []
+    config_path = os.path.join(folder, "grid.toml")
+    need(os.path.isfile(config_path), f"no grid configuration at {config_path}")
+    read_once(config_path)
+    with open(config_path) as stream:
+        text = stream.read()
+    generated = re.match(r"^# Generated by scripts/power_breakdown\.py from (\S+) and run (\S+):\n", text)
+    need(generated, f"{config_path} does not name the run it was generated from")
+    try:
+        config = tomllib.loads(text)
+    except tomllib.TOMLDecodeError as error:
+        raise Missing(f"{config_path} is not TOML ({error})")
+    entries = config.get("power", {}).get("macro_mw", {})
+    need(entries, f"{config_path} adds no power to any memory")
+    config_time = os.path.getmtime(config_path)
+    need(config_time >= power_report.time, f"{config_path} is older than {power_report.path}")
+    if not same_path(generated.group(2), power_dir):
+        faults.append(f"{label}{local(config_path)} is from run {local(generated.group(2))}, not the power run in"
+                      f" {local(power_dir)}")
+
+    # Check the queue banks' basis in the generator's own comment and entries
+    comment = " ".join(line[2:] for line in text.splitlines() if line.startswith("# "))
+    if pair:
+        need(config_time >= banks["log"].time, f"{config_path} is older than {banks['log'].path}")
+        basis = re.search(r"Banks (\d+) and (\d+) of (\S+), one in each queue half, are taken at ([\d.]+)"
+                          r" access(?:es)? a clk cycle, .*their partners are idle\.", comment)
+        need(basis, f"{config_path} does not take one queue bank of each half with its partner idle")
+        taken, master, rate = (int(basis.group(1)), int(basis.group(2))), basis.group(3), float(basis.group(4))
+        loaded = sorted(name for name in entries if name.startswith(QUEUE_BANK_MASTER))
+        if taken != pair or master != QUEUE_BANK_MASTER:
+            faults.append(f"{label}{local(config_path)} takes banks {taken[0]} and {taken[1]} of {master}")
+        if loaded != [f"{QUEUE_BANK_MASTER}_bank{number}" for number in sorted(pair)]:
+            faults.append(f"{label}{local(config_path)} adds power to {', '.join(loaded) or 'no bank'}")
+        own = re.search(r"Each bank has a master of its own in (\S+)\.", comment)
+        database = config.get("files", {}).get("odb", "")
+        if not (own and same_path(own.group(1), banks["odb"]) and same_path(database, banks["odb"])):
+            faults.append(f"{label}{local(config_path)} does not read the banks' masters in {banks['odb']}")
+    else:
+        basis = re.search(r"Every (\S+) is taken at ([\d.]+) access(?:es)? a clk cycle", comment)
+        need(basis, f"{config_path} does not say at what rate it takes the queue banks")
+        master, rate = basis.group(1), float(basis.group(2))
+        if master != QUEUE_BANK_MASTER:
+            faults.append(f"{local(config_path)} takes {master} as the queue banks, not {QUEUE_BANK_MASTER}")
+    if rate != GRID_BANK_RATE:
+        faults.append(f"{label}{local(config_path)} takes the banks at {rate:g} accesses a clk cycle, not"
+                      f" {GRID_BANK_RATE:g}")
+    missing = sorted(set(configured) - set(entries) - ({QUEUE_BANK_MASTER} if pair else set()))
+    if missing:
+        faults.append(f"{label}{local(config_path)} adds nothing to {', '.join(missing)}")
+
+    # The sign-off's IR drop analysis on that configuration
+    ir_log = Log(os.path.join(folder, "ir.log"))
+    need(ir_log.time >= config_time, f"{ir_log.path} is older than {config_path}")
+    ir_lines = [match for line in ir_log.lines for match in [re.match(r"^(\S+)\s+ir\s+(.+)$", line)] if match]
+    need(len(ir_lines) == 1, f"{ir_log.path} has {len(ir_lines)} lines of the ir check, not one")
+    logs_in = ir_log.match("logs in", r"logs in (\S+)$").group(1)
+    need(same_path(logs_in, signoff_dir), f"{ir_log.path} ran into {logs_in}, not {signoff_dir}")
+    ir_log.match("SIGNOFF ", r"^SIGNOFF (PARTIAL|PASS|FAIL|OPEN|ERROR) ")
+    grid_report = Report(signoff_dir)
+    same_layout_content(context.report, grid_report, banks["digest"] if banks else None)
+    need(grid_report.time >= config_time, f"{grid_report.path} is older than {config_path}")
+    status = grid_report.status("ir")
+    static = {}
+    for entry in grid_report.items("ir"):
+        if entry.get("name", "").startswith("drop/"):
+            match = re.match(r"^([\d.]+) % \(at most ([\d.]+)\)", entry.get("text", ""))
+            need(match, f"unparsed item '{entry['name']}' of check 'ir' in {grid_report.path}")
+            static[entry["name"][5:]] = float(match.group(1))
+    need(static, f"check 'ir' of {grid_report.path} gives no drop")
+    if status != "pass" or ir_lines[0].group(1) != "PASS":
+        faults.append(f"{label}the sign-off's ir {status} in {local(signoff_dir)}, {ir_log.path} says"
+                      f" {ir_lines[0].group(1)}")
+
+    # The own grid check on the analysis's currents
+    grid = context.after_run(Log(check_path))
+    context.after(grid, grid_report)
+    read = grid.match("check_power_grid: reading", r"check_power_grid: reading (\S+)").group(1)
+    ir_dir = grid.match("check_power_grid: files for", r"files for .* in (\S+)").group(1)
+    limit_layers = int(grid.match("check_power_grid: DC limits of", r"DC limits of (\d+) layers").group(1))
+    drops = {}
+    currents = {}
+    rail = None
+    section = None
+    for line in grid.lines:
+        heading = re.match(r"^check_power_grid: (\w+) (at [\d.]+ V, drop|current density)", line)
+        if heading:
+            rail, section = heading.group(1), heading.group(2)
+            continue
+        if line.strip().startswith("worst drop"):
+            match = re.search(r"worst drop\s+[\d.]+ mV, ([\d.]+) mV at ([\d.]+)x \(([\d.]+)%\)", line)
+            need(match and rail, f"unparsed line in {grid.path}: {line.strip()}")
+            need(float(match.group(2)) == IR_SCALE, f"{grid.path} scales the drop by {match.group(2)}, not {IR_SCALE}")
+            drops[rail] = (float(match.group(3)), float(match.group(1)))
+        elif section == "current density" and re.match(r"^\s+\w+ worst", line):
+            match = re.search(r"^\s+(\w+) worst .*\(([\d.]+)% of the LEF limit\)", line)
+            need(match, f"unparsed line in {grid.path}: {line.strip()}")
+            currents.setdefault(rail, []).append((float(match.group(2)), match.group(1)))
+    need(drops and currents, f"no drop or current figures in {grid.path}")
+    need(set(drops) == set(currents),
+         f"{grid.path} gives drops for {sorted(drops)} and currents for {sorted(currents)}")
+    need(all(len(values) == limit_layers for values in currents.values()),
+         f"{grid.path} does not give the current density of each of its {limit_layers} layers on every rail")
+    passed = grid.passed("check_power_grid")
+    expected_dir = os.path.join(signoff_dir, "ir")
+    same_grid = local(ir_dir) == local(expected_dir)
+    note, on_database = database_note(read, context.layout["databases"])
+    if not passed:
+        faults.append(f"{label}own power_grid check FAIL ({grid.path})")
+    if not same_grid:
+        faults.append(f"{label}the own check read {local(ir_dir)}, not {local(expected_dir)}")
+    return dict(pair=pair, config=local(config_path), source=generated.group(1), power_run=local(generated.group(2)),
+                entries=entries, signoff_dir=local(signoff_dir), status=status, static=static, drops=drops,
+                currents={name: max(values) for name, values in currents.items()}, passed=passed,
+                same_grid=same_grid, note=note, on_database=on_database, faults=faults)
+
+
 # Core clock at the grade's period, timed by grade-timing on the sign-off's database and parasitics
 def grade_clock(context):
     log = context.after_run(Log(context.arguments.grade_timing_log))
@@ -750,11 +936,24 @@ def grade_power(context):
     return measured, met
 
 
+def clock_report_inputs(context, log, corners):
+    """The database and parasitics that the clock tree report read, held to the sign-off's"""
+    database = log.starting("Database ", r"^Database\s+(\S+)$")[0].group(1)
+    parasitics = log.starting("Parasitics ", r"^Parasitics\s+(\S+)$")[0].group(1)
+    note, on_database = context.on_layout(database)
+    faults = []
+    if not same_path(parasitics, context.parasitics):
+        faults.append(f"parasitics from {parasitics}, not {context.parasitics}")
+    newer = [corner for corner in corners if not os.path.isfile(os.path.join(parasitics, f"{corner}.spef"))
+             or os.path.getmtime(os.path.join(parasitics, f"{corner}.spef")) > log.time]
+    if newer:
+        faults.append(f"the parasitics of {', '.join(newer)} are missing or newer than the report")
+    return note, on_database, faults
+
+
 # Clock tree of clk at every corner, from clock-tree-report
 def clock_tree(context):
     log = context.after(Log(context.arguments.clock_tree_report), context.export)
-    database = log.starting("Database ", r"^Database\s+(\S+)$")[0].group(1)
-    parasitics = log.starting("Parasitics ", r"^Parasitics\s+(\S+)$")[0].group(1)
     trees = {}
     for match in log.starting("clock_tree: ", r"^clock_tree: (\S+)((?: \w+ -?[\d.]+)+)$"):
         words = match.group(2).split()
@@ -763,9 +962,7 @@ def clock_tree(context):
     for corner, figures in trees.items():
         need(all(field in figures for field in fields), f"{log.path} gives no {', '.join(fields)} at {corner}")
     missing = [corner for corner in context.corners if corner not in trees]
-    newer = [corner for corner in trees if not os.path.isfile(os.path.join(parasitics, f"{corner}.spef"))
-             or os.path.getmtime(os.path.join(parasitics, f"{corner}.spef")) > log.time]
-    note, on_database = context.on_layout(database)
+    note, on_database, faults = clock_report_inputs(context, log, list(trees))
     first = trees[next(iter(trees))]
     measured = (f"{first['buffers']} buffers, {first['gates']} clock gates, {first['levels']} levels; "
                 + "; ".join(f"{corner} insertion {float(figures['insertion_min']):.3f} to"
@@ -774,11 +971,115 @@ def clock_tree(context):
                 + f"; {note}")
     if missing:
         measured += f"; no figures at {', '.join(missing)}"
-    if not same_path(parasitics, context.parasitics):
-        measured += f"; parasitics from {parasitics}, not {context.parasitics}"
-    if newer:
-        measured += f"; the parasitics of {', '.join(newer)} are missing or newer than the report"
-    return measured, on_database and not missing and not newer and same_path(parasitics, context.parasitics)
+    measured += "".join(f"; {fault}" for fault in faults)
+    return measured, on_database and not missing and not faults
+
+
+def picoseconds(value):
+    return round(value * 1000)
+
+
+# Release 6.0's clock targets, from the table that clock-tree-report adds to
+# its report
+# Each target gives the noun for its rows, the bounds that the report's limit
+# must state from the release's figure, and the rule on the layout's figure.
+# The rules compare picoseconds, as the report does.
+CLOCK_TARGETS = {
+    "clk register skew": ("registers", lambda release: (None, CLOCK_SKEW_NS),
+                          lambda release, value: picoseconds(value) <= picoseconds(CLOCK_SKEW_NS)),
+    "latest clk register": ("registers", lambda release: (None, release),
+                            lambda release, value: picoseconds(value) <= picoseconds(release)),
+    "synchroniser first stage": ("first stages", lambda release: (None, release + FIRST_STAGE_NS),
+                                 lambda release, value: picoseconds(value) - picoseconds(release)
+                                 <= picoseconds(FIRST_STAGE_NS)),
+    "memory lead": ("memory clock pins", lambda release: (release - MEMORY_LEAD_NS, release + MEMORY_LEAD_NS),
+                    lambda release, value: abs(picoseconds(value) - picoseconds(release))
+                    <= picoseconds(MEMORY_LEAD_NS)),
+}
+
+
+def clock_targets(context):
+    """The targets table of the clock tree report, with its rows at the held corner"""
+    log = context.after(Log(context.arguments.clock_tree_report), context.export)
+    note, on_database, faults = clock_report_inputs(context, log, context.corners)
+    heading = next((index for index, line in enumerate(log.lines) if line.startswith("Clock targets against")), None)
+    need(heading is not None, f"{log.path} holds no clock targets")
+    head = re.match(r"^Clock targets against release (\S+) \(run (\S+)\), held at (\S+)$", log.lines[heading])
+    need(head, f"unparsed line in {log.path}: {log.lines[heading]}")
+    release, run, held = head.groups()
+    rows = []
+    target = name = summary = None
+    for line in log.lines[heading + 1:]:
+        if not line.strip() or line.startswith(("Target and register", "---")):
+            continue
+        summary = re.match(r"^(\d+) of (\d+) targets met at (\S+), the other corners listed$", line)
+        if summary:
+            break
+        if not line.startswith(" "):
+            target = line.strip()
+            need(target in CLOCK_TARGETS, f"{log.path} holds an unknown clock target '{target}'")
+            name = None
+            continue
+        match = re.match(r"^(?:  (\S.*?))?\s+(\S+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(.*?)\s*(PASS|MISS|listed)$", line)
+        need(match and target, f"unparsed line in {log.path}: {line.strip()}")
+        name = match.group(1) or name
+        need(name, f"{log.path} gives a figure of no register: {line.strip()}")
+        rows.append(dict(target=target, name=name, corner=match.group(2), release=float(match.group(3)),
+                         value=float(match.group(4)), limit=match.group(5), verdict=match.group(6)))
+    need(summary, f"{log.path} does not close its clock targets with the count of targets met")
+    held_rows = [row for row in rows if row["corner"] == held]
+    need(all(row["verdict"] != "listed" for row in held_rows)
+         and all(row["verdict"] == "listed" for row in rows if row["corner"] != held),
+         f"{log.path} judges clock targets at other corners than {held}")
+    passed = sum(1 for row in held_rows if row["verdict"] == "PASS")
+    need((int(summary.group(1)), int(summary.group(2)), summary.group(3)) == (passed, len(held_rows), held),
+         f"{log.path} counts {summary.group(1)} of {summary.group(2)} targets met at {summary.group(3)}, its table"
+         f" {passed} of {len(held_rows)} at {held}")
+    if (release, run) != CLOCK_RELEASE:
+        faults.append(f"held against release {release} (run {run}), not release {CLOCK_RELEASE[0]}"
+                      f" (run {CLOCK_RELEASE[1]})")
+    if held != context.corners[0]:
+        faults.append(f"held at {held}, not at {context.corners[0]}")
+    return dict(path=log.path, release=release, run=run, held=held, rows=held_rows, note=note,
+                on_database=on_database, faults=faults)
+
+
+def clock_target(context, target):
+    """One of release 6.0's clock targets, each of its registers or pins judged at the held corner"""
+    targets = clock_targets(context)
+    noun, bound, rule = CLOCK_TARGETS[target]
+    rows = [row for row in targets["rows"] if row["target"] == target]
+    need(rows, f"{targets['path']} gives no {target} at {targets['held']}")
+
+    # Hold each row's limit to the target's and its figure to the rule
+    broken = []
+    for row in rows:
+        limit = re.match(r"^(?:<= |(-?\d+\.\d+) to )(-?\d+\.\d+)$", row["limit"])
+        need(limit, f"unparsed limit '{row['limit']}' of {row['name']} in {targets['path']}")
+        stated = [None if value is None else picoseconds(float(value)) for value in limit.groups()]
+        expected = [None if value is None else picoseconds(value) for value in bound(row["release"])]
+        if any((one is None) != (other is None) or (one is not None and abs(one - other) > 1)
+               for one, other in zip(stated, expected)):
+            broken.append(f"{row['name']} is held to {row['limit']}, not to the target")
+        row["met"] = row["verdict"] == "PASS" and rule(row["release"], row["value"])
+        if row["verdict"] == "PASS" and not row["met"]:
+            broken.append(f"{row['name']} at {row['value']:.3f} ns breaks the target, which the report passes")
+    missed = [row for row in rows if not row["met"]]
+    widest = max(rows, key=lambda row: (abs(row["value"] - row["release"]) if target == "memory lead"
+                                        else row["value"] - row["release"]))
+    if len(rows) == 1:
+        measured = (f"{rows[0]['value']:.3f} ns, {rows[0]['name']}, at {targets['held']}: {rows[0]['verdict']} against"
+                    f" {rows[0]['limit']} (release {targets['release']}: {rows[0]['release']:.3f} ns)")
+    else:
+        measured = (f"{len(rows) - len(missed)} of {len(rows)} {noun} met at {targets['held']}; the largest change"
+                    f" {widest['value'] - widest['release']:+.3f} ns at {widest['name']} ({widest['release']:.3f} to"
+                    f" {widest['value']:.3f} ns, limit {widest['limit']})")
+        if missed:
+            measured += f"; not met: {', '.join(row['name'] for row in missed)}"
+    measured += (f"; {local(targets['path'])} against release {targets['release']} (run {targets['run']}),"
+                 f" {targets['note']}")
+    measured += "".join(f"; {fault}" for fault in broken + targets["faults"])
+    return measured, not missed and not broken and not targets["faults"] and targets["on_database"]
 
 
 # Early and late arcs of the hand-off timing models, read back against the flat design
@@ -859,8 +1160,10 @@ def main():
     parser.add_argument("--layout-dir", default=LAYOUT_DIR)
     parser.add_argument("--checks-dir", default=None, help="own checks' logs (default LAYOUT_DIR/own_checks)")
     parser.add_argument("--mask-checks-dir", default=MASK_CHECK_DIR, help="logs of antenna-deck")
-    parser.add_argument("--grid-dir", default=GRID_DIR, help="grid.toml and ir.log of grid-basis")
-    parser.add_argument("--grid-signoff-dir", default=GRID_SIGNOFF_DIR, help="the sign-off's IR drop run of grid-basis")
+    parser.add_argument("--grid-dir", default=GRID_DIR,
+                        help="grid.toml and ir.log of grid-basis, in a folder banks_A_B for each pairing of banks")
+    parser.add_argument("--grid-signoff-dir", default=GRID_SIGNOFF_DIR,
+                        help="the sign-off's IR drop runs of grid-basis, one banks_A_B for each pairing of banks")
     parser.add_argument("--macro-power-log", default=MACRO_POWER_LOG, help="log of check-macro-power")
     parser.add_argument("--dropped-timing-log", default=DROPPED_TIMING_LOG, help="log of dropped-timing")
     if GRADE_TIMING_LOG:
@@ -1082,120 +1385,110 @@ def write_sheet(arguments, checks_dir):
             macro_passed and not failures and checked_run == local(power_dir) and checked_config == SIGNOFF_CONFIG
             and not differ and all(match.group(5) == "pass" for match in table), power_run)
 
-    # Grid basis: every memory at its highest rate, through the sign-off's IR
-    # drop analysis and the own grid check
+    # Grid basis, through the sign-off's IR drop analysis and the own grid check
     progress("grid basis")
-    with Section(("Grid basis", "the grid judged with every memory at its highest access rate: the sign-off's IR"
-                  " drop check and the own grid check pass on that basis"),
+    if GRID_BANK_PAIRS:
+        pairings = ", ".join(f"{first} and {second}" for first, second in GRID_BANK_PAIRS)
+        basis = (f"one queue bank of each half at {GRID_BANK_RATE:g} access a clk cycle with its partner idle, in all"
+                 f" {len(GRID_BANK_PAIRS)} pairings (banks {pairings}), and every other memory at its highest access"
+                 " rate: the sign-off's IR drop check and the own grid check pass in each pairing")
+    else:
+        basis = (f"the queue banks at {GRID_BANK_RATE:g} accesses a clk cycle and every other memory at its highest"
+                 " access rate: the sign-off's IR drop check and the own grid check pass on that basis")
+    with Section(("Grid basis", f"the grid judged with {basis}"),
                  ("Static IR drop", f"at most {IR_DROP_PCT:g}% per rail at {IR_SCALE:g} times peak power"),
                  ("Supply current density", f"under {CURRENT_SHARE_PCT:g}% of the LEF's DC limit at {IR_SCALE:g} times"
                   " peak power")) as block:
-        grid_config = os.path.join(arguments.grid_dir, "grid.toml")
-        need(os.path.isfile(grid_config), f"no grid configuration at {grid_config}")
-        read_once(grid_config)
-        with open(grid_config) as stream:
-            text = stream.read()
-        generated = re.match(r"^# Generated by scripts/power_breakdown\.py from (\S+) and run (\S+):\n", text)
-        need(generated, f"{grid_config} does not name the run it was generated from")
-        try:
-            grid_entries = tomllib.loads(text).get("power", {}).get("macro_mw", {})
-        except tomllib.TOMLDecodeError as error:
-            raise Missing(f"{grid_config} is not TOML ({error})")
-        need(grid_entries, f"{grid_config} adds no power to any memory")
-        grid_from = local(generated.group(2))
-        grid_time = os.path.getmtime(grid_config)
-        need(grid_time >= power_report.time, f"{grid_config} is older than {power_report.path}")
-        ir_log = Log(os.path.join(arguments.grid_dir, "ir.log"))
-        need(ir_log.time >= grid_time, f"{ir_log.path} is older than {grid_config}")
-        ir_lines = [match for line in ir_log.lines for match in [re.match(r"^(\S+)\s+ir\s+(.+)$", line)] if match]
-        need(len(ir_lines) == 1, f"{ir_log.path} has {len(ir_lines)} lines of the ir check, not one")
-        logs_in = ir_log.match("logs in", r"logs in (\S+)$").group(1)
-        need(os.path.realpath(logs_in) == os.path.realpath(arguments.grid_signoff_dir),
-             f"{ir_log.path} ran into {logs_in}, not {arguments.grid_signoff_dir}")
-        ir_log.match("SIGNOFF ", r"^SIGNOFF (PARTIAL|PASS|FAIL|OPEN|ERROR) ")
-        grid_report = Report(arguments.grid_signoff_dir)
-        same_layout(report, grid_report)
-        need(grid_report.time >= grid_time, f"{grid_report.path} is older than {grid_config}")
-        grid_ir = grid_report.status("ir")
-        grid_drops = []
-        for entry in grid_report.items("ir"):
-            if entry.get("name", "").startswith("drop/"):
-                match = re.match(r"^([\d.]+) % \(at most ([\d.]+)\)", entry.get("text", ""))
-                need(match, f"unparsed item '{entry['name']}' of check 'ir' in {grid_report.path}")
-                grid_drops.append((entry["name"][5:], float(match.group(1))))
-        need(grid_drops, f"check 'ir' of {grid_report.path} gives no drop")
-
-        grid = after_run(Log(os.path.join(checks_dir, "power_grid.log")))
-        after(grid, grid_report)
-        read = grid.match("check_power_grid: reading", r"check_power_grid: reading (\S+)").group(1)
-        ir_dir = grid.match("check_power_grid: files for", r"files for .* in (\S+)").group(1)
-        limit_layers = int(grid.match("check_power_grid: DC limits of", r"DC limits of (\d+) layers").group(1))
-        drops = {}
-        currents = {}
-        rail = None
-        section = None
-        for line in grid.lines:
-            heading = re.match(r"^check_power_grid: (\w+) (at [\d.]+ V, drop|current density)", line)
-            if heading:
-                rail, section = heading.group(1), heading.group(2)
-                continue
-            if line.strip().startswith("worst drop"):
-                match = re.search(r"worst drop\s+[\d.]+ mV, ([\d.]+) mV at ([\d.]+)x \(([\d.]+)%\)", line)
-                need(match and rail, f"unparsed line in {grid.path}: {line.strip()}")
-                need(float(match.group(2)) == IR_SCALE, f"{grid.path} scales the drop by {match.group(2)}, not {IR_SCALE}")
-                drops[rail] = (float(match.group(3)), float(match.group(1)))
-            elif section == "current density" and re.match(r"^\s+\w+ worst", line):
-                match = re.search(r"^\s+(\w+) worst .*\(([\d.]+)% of the LEF limit\)", line)
-                need(match, f"unparsed line in {grid.path}: {line.strip()}")
-                currents.setdefault(rail, []).append((float(match.group(2)), match.group(1)))
-        need(drops and currents, f"no drop or current figures in {grid.path}")
-        need(set(drops) == set(currents),
-             f"{grid.path} gives drops for {sorted(drops)} and currents for {sorted(currents)}")
-        need(all(len(values) == limit_layers for values in currents.values()),
-             f"{grid.path} does not give the current density of each of its {limit_layers} layers on every rail")
-        grid_passed = grid.passed("check_power_grid")
-        same_grid = local(ir_dir) == local(os.path.join(arguments.grid_signoff_dir, "ir"))
-        worst = {name: max(values) for name, values in currents.items()}
-        worst_drop_rail = max(drops, key=lambda name: drops[name][0])
-        worst_current_rail = max(worst, key=lambda name: worst[name][0])
         need(configured is not None, "the memory access power was not read, which the grid basis is held to")
-        missing_basis = sorted(set(configured) - set(grid_entries))
-        measured = (f"{local(grid_config)} from {generated.group(1)} and run {grid_from}, adding "
-                    + ", ".join(f"{value:.2f} mW to each {master}" for master, value in sorted(grid_entries.items())))
-        if missing_basis:
-            measured += f", nothing to {', '.join(missing_basis)}"
-        if grid_from != local(power_dir):
-            measured += f" (not the power run in {local(power_dir)})"
-        measured += (f"; the sign-off's ir on it {grid_ir} in {local(arguments.grid_signoff_dir)}, "
-                     + ", ".join(f"{name} {value:.2f}%" for name, value in grid_drops) + " at 1 times"
-                     f"; own power_grid check {'PASS' if grid_passed else 'FAIL'} on {local(ir_dir)}, worst drop"
-                     f" {drops[worst_drop_rail][0]:.2f}% ({worst_drop_rail}) and worst current density"
-                     f" {worst[worst_current_rail][0]:.1f}% of the LEF limit ({worst[worst_current_rail][1]},"
-                     f" {worst_current_rail}) at {IR_SCALE:g} times")
-        if not same_grid:
-            measured += f", not on {local(os.path.join(arguments.grid_signoff_dir, 'ir'))}"
-        block.add("Grid basis", measured,
-            grid_from == local(power_dir) and not missing_basis and grid_ir == "pass"
-            and ir_lines[0].group(1) == "PASS" and grid_passed and same_grid)
+        banks = None
+        if GRID_BANK_PAIRS:
+            banks = grid_banks(context, arguments.grid_dir)
+            grid_runs = []
+            for pair in GRID_BANK_PAIRS:
+                folder = f"banks_{pair[0]}_{pair[1]}"
+                progress(f"grid basis, banks {pair[0]} and {pair[1]}")
+                grid_runs.append(grid_run(context, power_report, power_dir, configured,
+                                          os.path.join(arguments.grid_dir, folder),
+                                          os.path.join(arguments.grid_signoff_dir, folder),
+                                          os.path.join(checks_dir, f"power_grid_{folder}.log"), pair, banks))
+        else:
+            grid_runs = [grid_run(context, power_report, power_dir, configured, arguments.grid_dir,
+                                  arguments.grid_signoff_dir, os.path.join(checks_dir, "power_grid.log"))]
 
-        # IR drop and current density at 1.25 times the grid basis
-        note, on_database = database_note(read, databases)
+        def where(run, lead=", ", close=""):
+            return f"{lead}banks {run['pair'][0]} and {run['pair'][1]}{close}" if run["pair"] else ""
+
+        def worst(figures, rail):
+            return max((run for run in grid_runs if rail in run[figures]), key=lambda run: run[figures][rail])
+
+        rails = sorted({rail for run in grid_runs for rail in run["drops"]})
+        first = grid_runs[0]
+        faults = [fault for run in grid_runs for fault in run["faults"]]
+
+        # Name what each configuration adds, the active banks together
+        added = []
+        bank_values = sorted({value for run in grid_runs for name, value in run["entries"].items()
+                              if name.startswith(QUEUE_BANK_MASTER + "_bank")})
+        if bank_values:
+            added.append(f"{' and '.join(f'{value:.2f}' for value in bank_values)} mW to each of its two banks")
+        added += [f"{value:.2f} mW to each {name}" for name, value in sorted(first["entries"].items())
+                  if not (GRID_BANK_PAIRS and name.startswith(QUEUE_BANK_MASTER + "_bank"))]
+        sources = sorted({run["source"] for run in grid_runs})
+        if GRID_BANK_PAIRS:
+            ir_passed = sum(1 for run in grid_runs if run["status"] == "pass")
+            measured = (f"{len(grid_runs)} configurations {local(arguments.grid_dir)}/banks_*/grid.toml from"
+                        f" {' and '.join(sources)} and run {first['power_run']}, each adding {', '.join(added)};"
+                        f" the banks' masters in {banks['odb']}, a copy of {banks['source']}; the sign-off's ir pass"
+                        f" in {ir_passed} of {len(grid_runs)} pairings in {local(arguments.grid_signoff_dir)}/banks_*")
+        else:
+            measured = (f"{first['config']} from {' and '.join(sources)} and run {first['power_run']}, adding"
+                        f" {', '.join(added)}; the sign-off's ir on it {first['status']} in {first['signoff_dir']}")
+        static_rails = sorted({rail for run in grid_runs for rail in run["static"]})
+        measured += (", " + ", ".join(f"{rail} {worst('static', rail)['static'][rail]:.2f}%"
+                                      f"{where(worst('static', rail), ' (', ')')}" for rail in static_rails)
+                     + " at 1 times")
+        drop_run = max(grid_runs, key=lambda run: max(value for value, _ in run["drops"].values()))
+        drop_rail = max(drop_run["drops"], key=lambda rail: drop_run["drops"][rail][0])
+        current_run = max(grid_runs, key=lambda run: max(run["currents"].values()))
+        current_rail = max(current_run["currents"], key=lambda rail: current_run["currents"][rail])
+        if GRID_BANK_PAIRS:
+            checks_passed = sum(1 for run in grid_runs if run["passed"])
+            measured += f"; own power_grid check PASS in {checks_passed} of {len(grid_runs)} pairings"
+        else:
+            measured += f"; own power_grid check {'PASS' if first['passed'] else 'FAIL'} on {first['signoff_dir']}/ir"
+        measured += (f", worst drop {drop_run['drops'][drop_rail][0]:.2f}% ({drop_rail}{where(drop_run)}) and worst"
+                     f" current density {current_run['currents'][current_rail][0]:.1f}% of the LEF limit"
+                     f" ({current_run['currents'][current_rail][1]}, {current_rail}{where(current_run)}) at"
+                     f" {IR_SCALE:g} times")
+        measured += "".join(f"; {fault}" for fault in faults)
+        block.add("Grid basis", measured, not faults)
+
+        # IR drop and current density at 1.25 times the grid basis, the worst pairing's
         power_ir = power_report.status("ir")
         if power_ir == "pass":
             run_ir = (f"the sign-off's ir of run {power_run} pass,"
                       f" {power_report.figure('ir', 'ir_drop_pct'):.2f}% at 1 times")
         else:
             run_ir = f"the sign-off's ir of run {power_run} {power_ir}"
-        basis = f"at {IR_SCALE:g} times the grid basis"
-        worst_drop = max(value for value, _ in drops.values())
+        scaled = f"at {IR_SCALE:g} times the grid basis"
+        if GRID_BANK_PAIRS:
+            scaled += f", the worst of {len(grid_runs)} pairings"
+        notes = "; ".join(sorted({run["note"] for run in grid_runs}))
+        judged = all(run["on_database"] and run["same_grid"] and run["passed"] for run in grid_runs)
+        worst_drop = max(value for run in grid_runs for value, _ in run["drops"].values())
         block.add("Static IR drop",
-            ", ".join(f"{name} {value:.2f}% ({millivolts:.2f} mV)" for name, (value, millivolts) in sorted(drops.items()))
-            + f" {basis}; {note}; {run_ir}",
-            worst_drop <= IR_DROP_PCT and on_database and same_grid and grid_passed and power_ir == "pass")
+            ", ".join(f"{rail} {worst('drops', rail)['drops'][rail][0]:.2f}%"
+                      f" ({worst('drops', rail)['drops'][rail][1]:.2f} mV{where(worst('drops', rail))})"
+                      for rail in rails)
+            + f" {scaled}; {notes}; {run_ir}",
+            worst_drop <= IR_DROP_PCT and judged and power_ir == "pass")
+        worst_share = max(share for run in grid_runs for share, _ in run["currents"].values())
         block.add("Supply current density",
-            ", ".join(f"{name} {share:.1f}% on {layer}" for name, (share, layer) in sorted(worst.items()))
-            + f" {basis}; {note}",
-            max(share for share, _ in worst.values()) < CURRENT_SHARE_PCT and on_database and same_grid and grid_passed)
+            ", ".join(f"{rail} {worst('currents', rail)['currents'][rail][0]:.1f}% on"
+                      f" {worst('currents', rail)['currents'][rail][1]}{where(worst('currents', rail), ' (', ')')}"
+                      for rail in rails)
+            + f" {scaled}; {notes}",
+            worst_share < CURRENT_SHARE_PCT and judged)
 
     # Decap share
     progress("own checks")
@@ -1483,6 +1776,18 @@ def write_sheet(arguments, checks_dir):
             min(setup_values) >= SETUP_UNCERTAINTY_NS and min(hold_values) >= HOLD_UNCERTAINTY_NS)
     judged_row("Clock tree", "the clk tree of the signed-off database at every corner: buffers, gates, levels,"
                " insertion delay and skew", "clock-tree-report", lambda: clock_tree(context))
+
+    # Release 6.0's clock targets, from the same report
+    clock_release = f"release {CLOCK_RELEASE[0]} (run {CLOCK_RELEASE[1]})"
+    for item, target, required in (
+            ("Clock skew", "clk register skew", f"clk register skew at most {CLOCK_SKEW_NS:.2f} ns"),
+            ("Latest clk register", "latest clk register", f"no clk register later than the latest of {clock_release}"),
+            ("Synchroniser first stages", "synchroniser first stage",
+             f"each synchroniser's first stage at most {FIRST_STAGE_NS:.2f} ns later than in {clock_release}"),
+            ("Memory clock leads", "memory lead",
+             f"each memory clock pin's lead within {MEMORY_LEAD_NS:.1f} ns of its lead in {clock_release}")):
+        judged_row(item, f"{required}, at the slow corner with the sign-off's parasitics", "clock-tree-report",
+                   lambda target=target: clock_target(context, target))
 
     # Timing with the metal fill extracted, which the sign-off's extraction leaves out
     with Section(("Timing with the metal fill", "setup and hold met in every mode at every corner with the fill"

@@ -8,7 +8,7 @@ from pathlib import Path
 
 parser = argparse.ArgumentParser(description="Write a copy of the clock tree reference with one level spoiled")
 parser.add_argument("--level", required=True)
-parser.add_argument("--spoil", required=True, choices=["early_latest", "no_memory_lead"])
+parser.add_argument("--spoil", required=True, choices=["early_latest", "no_memory_lead", "tight_skew"])
 parser.add_argument("reference", type=Path)
 parser.add_argument("output", type=Path)
 args = parser.parse_args()
@@ -26,6 +26,11 @@ if args.spoil == "early_latest":
     print(f"spoil_clock_reference: latest clk register at {entry['corner']} from {latest['arrival']:.3f} "
           f"to {latest['arrival'] - 1.0:.3f} ns")
     latest["arrival"] = round(latest["arrival"] - 1.0, 3)
+
+# Hold the register skew to 1 ps, which no layout meets
+elif args.spoil == "tight_skew":
+    print(f"spoil_clock_reference: register skew limit from {entry['limits']['register_skew']:.3f} to 0.001 ns")
+    entry["limits"]["register_skew"] = 0.001
 
 # Drop the lead of the first memory
 else:
