@@ -8,6 +8,9 @@ EQCHECK ?= eqcheck
 # Layout tool under its generic name
 PNR ?= $(LAYPNR)
 
+# Its own setting of the wire estimates after placement
+WIRE_ESTIMATE_TCL ?= tools/estimate.tcl
+
 # Kit views at the slow corner, with the level's memories
 # flow/levels.mk gives the level's design description, RTL, defines and
 # memories.
