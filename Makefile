@@ -55,8 +55,9 @@ test:
 # After the sign-off come the checks that it leaves to the project: the scan
 # shift and reset simulations, the floorplan, the cycle of STATUS bit
 # dropped, the workload and startup runs at 8.5 ns, the memories' access
-# power, the power grid with every memory at its highest rate, the power and
-# timing at 8.5 ns, the proof that test_mode stuck at 1 in the output clock
+# power, the power against the part's release, the power grid at the chip's
+# peak, the power and timing at 8.5 ns, the proof that test_mode stuck at 1
+# in the output clock
 # select leaves the pins alone, the own measurements, the clock tree report
 # of clk and the kit's antenna deck on the whole GDS. The sign-off command
 # runs first, since the IR drop and port checks read its parasitics and
@@ -88,7 +89,7 @@ signoff: layout $(SYNTH_NETLIST)
 	step scan-sim $(STEP_MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v; \
 	step xcheck $(STEP_MAKE) xcheck XCHECK_NETLIST=$(LAYOUT_DIR)/final.v; \
 	step check-floorplan env CHECK_DESIGN=$(LAYOUT_DIR)/final.def $(STEP_MAKE) check-floorplan; \
-	for target in dropped-timing bench-117 check-macro-power grid-basis grid-basis-bad $(LEVEL_SIGNOFF_STEPS) \
+	for target in dropped-timing bench-117 check-macro-power release-power release-power-bad grid-basis grid-basis-bad $(LEVEL_SIGNOFF_STEPS) \
 	    test-mode-proof test-mode-proof-bad own-checks clock-tree-report clock-tree-report-bad antenna-deck; do \
 	    step $$target $(STEP_MAKE) $$target; \
 	done; \

@@ -198,6 +198,13 @@ puts "cts: $spare_count spare cells in $group groups on a $columns by $rows grid
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_leaf_size -max_slew $clock_max_slew -max_skew $clock_max_skew
 report_cts -out_file $layout_dir/cts_tree.rpt
+
+# Let the layout tool take its extraction rules for the estimates from here
+# Built with them, the large-field tree came 0.11 ns later at its median
+# register, and its synchroniser first stages up to 0.21 ns later.
+if {[info exists ::env(WIRE_ESTIMATE_TCL)] && $::env(WIRE_ESTIMATE_TCL) ne ""} {
+    source $::env(WIRE_ESTIMATE_TCL)
+}
 estimate_parasitics -placement
 
 # Report the spread of the rising clk registers
@@ -216,7 +223,9 @@ proc report_register_spread {stage} {
 report_register_spread "tree built"
 
 # Pull the late branches in before the memories join the tree
-balance_clock_tree $clock_net $clock_skew_aim $clock_buffers $clock_balance_steps {estimate_parasitics -placement}
+set settle_placement {detailed_placement; estimate_parasitics -placement}
+balance_clock_tree $clock_net $clock_skew_aim $clock_buffers $clock_balance_steps {estimate_parasitics -placement} \
+    $settle_placement
 detailed_placement
 estimate_parasitics -placement
 report_register_spread "tree balanced"
@@ -273,14 +282,20 @@ proc tree_nets {root_net {cells sg13g2_buf_*}} {
 # Hang each memory clock pin on a branch buffer beside a tree net
 # Each memory master has its own lead and window. Candidate nets arrive early
 # enough for the buffer, have room under the fanout limit and are tried
-# nearest first. The buffer sits at the tree net's driver, so the long wire
-# to the memory loads the branch and not the tree.
+# nearest first, each with the branch buffers from strongest to weakest, so
+# that a net that lands early can still be used, and the branch nearest the
+# lead is kept. The buffer sits at the tree net's driver, so the long wire to
+# the memory loads the branch and not the tree.
 set core [$block getCoreArea]
 set branch_count 0
 foreach sink $memory_sinks {
     lassign $sink iterm full_name root_net
     set master_name [[[$iterm getInst] getMaster] getName]
     lassign [memory_lead $master_name] lead window
+    if {[dict exists $memory_release_leads $full_name]} {
+        set lead [dict get $memory_release_leads $full_name]
+        set window [list [expr {$lead - $memory_release_window}] [expr {$lead + $memory_release_window}]]
+    }
     lassign $window lead_low lead_high
     set earliest [expr {$median_arrival - $lead_high}]
     set latest [expr {$median_arrival - $lead_low}]
@@ -295,7 +310,7 @@ foreach sink $memory_sinks {
         if {![string is double -strict $arrival] || $loads >= $clock_max_fanout} {
             continue
         }
-        if {$arrival > $latest - 0.05 || $arrival < $earliest - 0.6} {
+        if {$arrival > $latest - 0.05 || $arrival < $earliest - 0.9} {
             continue
         }
         set box [$driver getBBox]
@@ -306,41 +321,42 @@ foreach sink $memory_sinks {
     }
     set best ""
     set best_error 1e9
-    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 15] {
         lassign $candidate distance net x y
-        incr branch_count
-        set buffer [odb::dbInst_create $block [$db findMaster $memory_branch_buffer] \
-            memory_clock_branch_$branch_count]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set branch_net [odb::dbNet_create $block memory_clock_$branch_count]
-        $branch_net setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $branch_net
-        $iterm connect $branch_net
-        estimate_parasitics -placement
-        set arrival [get_property [get_pins $full_name] arrival_max_rise]
-        set error [expr {abs($median_arrival - $lead - $arrival)}]
-        if {$arrival >= $earliest && $arrival <= $latest} {
-            set best ""
-            break
+        foreach branch_master $memory_branch_buffers {
+            incr branch_count
+            set buffer [odb::dbInst_create $block [$db findMaster $branch_master] \
+                memory_clock_branch_$branch_count]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set branch_net [odb::dbNet_create $block memory_clock_$branch_count]
+            $branch_net setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $branch_net
+            $iterm connect $branch_net
+            estimate_parasitics -placement
+            set arrival [get_property [get_pins $full_name] arrival_max_rise]
+            set slew [get_property [get_pins $full_name] slew_max_rise]
+            set error [expr {abs($median_arrival - $lead - $arrival)}]
+            if {$error < $best_error && $slew <= $memory_branch_max_slew} {
+                set best_error $error
+                set best [list {*}$candidate $branch_master]
+            }
+            $iterm disconnect
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $branch_net
         }
-        if {$error < $best_error} {
-            set best_error $error
-            set best $candidate
-        }
-        $iterm disconnect
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $branch_net
     }
 
-    # Fall back on the nearest miss, or on the root, if no branch lands in the window
+    # Take the branch nearest the lead, or the root if none keeps the slew
     if {$best ne ""} {
-        puts "cts: WARNING no branch of $full_name lands in its window, so it takes the nearest\
-            miss of [expr {min([llength $candidates], 8)}] tried"
-        lassign $best distance net x y
+        lassign $best distance net x y branch_master
+        if {$best_error > ($latest - $earliest) / 2.0} {
+            puts "cts: WARNING no branch of $full_name lands in its window, so it takes the nearest\
+                miss of [expr {min([llength $candidates], 16)}] nets tried"
+        }
         incr branch_count
-        set buffer [odb::dbInst_create $block [$db findMaster $memory_branch_buffer] \
+        set buffer [odb::dbInst_create $block [$db findMaster $branch_master] \
             memory_clock_branch_$branch_count]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
@@ -368,6 +384,14 @@ global_connect
 detailed_placement
 
 report_register_spread "memory branches placed"
+
+# Balance again under the memory branches' load, keeping the median that
+# they count from
+balance_clock_tree $clock_net $clock_skew_aim $clock_buffers $clock_balance_steps {estimate_parasitics -placement} \
+    $settle_placement $clock_branch_median_shift
+detailed_placement
+estimate_parasitics -placement
+report_register_spread "tree balanced with the memory branches"
 
 # Switch the port budgets to the built tree
 set ::clock_tree_built 1

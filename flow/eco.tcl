@@ -49,6 +49,27 @@ proc remove_fill_cells {} {
     }
 }
 
+# Pull the late clk branches in on the extracted wires, and size the memory
+# branches to their leads
+# Sizes are judged on the wires as extracted, and the changed cells are then
+# legalized and their nets routed again.
+source [file join [file dirname [info script]] clock_balance.tcl]
+remove_fill_cells
+global_route -start_incremental
+balance_clock_tree [clock_root_net $block] $clock_eco_skew_aim $clock_buffers $clock_eco_balance_steps \
+    {} {} $clock_eco_median_shift 0
+size_memory_branches [clock_root_net $block] $memory_release_leads \
+    [linsert $memory_branch_buffers end sg13g2_buf_16]
+detailed_placement
+check_placement
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $layout_dir/eco_drc.rpt -verbose 1
+global_connect
+extract_wires $layout_dir/eco.spef
+report_scenes "eco: clk tree balanced"
+
 # Find the scenes that miss
 proc worst_slacks {} {
     set worst {}

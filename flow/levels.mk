@@ -19,6 +19,9 @@ QUEUE_BANK_ACCESS_RATE :=
 QUEUE_BANK_PAIRS := 0,2 0,3 1,2 1,3
 # Memories' added access power at the 117.6 MHz grade, from run signoff-12
 GRADE_MACRO_MW := RM_IHPSG13_2P_512x32_c2_bm_bist=0.99 RM_IHPSG13_1P_512x64_c2_bm_bist=1.62
+# Release 6.0 keeps the power of release 3.0 (signoff-15) plus 0.5 mW at each grade
+RELEASE_POWER_MAX_MW := 62.38
+GRADE_POWER_MAX_MW := 55.26
 else ifeq ($(LEVEL),pipsissewa_lf)
 DESIGN_JSON := designs/pipsissewa_lf.json
 LEVEL_BUILD := build/pipsissewa_lf
@@ -29,6 +32,9 @@ QUEUE_BANK_ACCESS_RATE := 0.5
 QUEUE_BANK_PAIRS :=
 # Memories' added access power at the 117.6 MHz grade, from runs signoff-lf-1 and signoff-lf-3
 GRADE_MACRO_MW := RM_IHPSG13_2P_512x32_c2_bm_bist=0.97 RM_IHPSG13_1P_1024x64_c2_bm_bist=2.23
+# Release 6.0 keeps the power of release 5.0 (signoff-lf-6) plus 0.5 mW at each grade
+RELEASE_POWER_MAX_MW := 66.20
+GRADE_POWER_MAX_MW := 58.56
 else
 $(error LEVEL must be pipsissewa or pipsissewa_lf, not $(LEVEL))
 endif

@@ -27,6 +27,11 @@ foreach {via resistance} $via_resistance {
 }
 set_wire_rc -signal -layers $signal_rc_layers
 set_wire_rc -clock -resistance [lindex [clock_wire_rc] 0] -capacitance [lindex [clock_wire_rc] 1]
+
+# Let the layout tool take its extraction rules for the estimates
+if {[info exists ::env(WIRE_ESTIMATE_TCL)] && $::env(WIRE_ESTIMATE_TCL) ne ""} {
+    source $::env(WIRE_ESTIMATE_TCL)
+}
 estimate_parasitics -placement
 
 # Report the worst slacks under a heading
@@ -93,11 +98,19 @@ report_slacks "global route"
 report_scenes "route: global route"
 
 # Pull the late clk branches in again on the global routes
+# Each trial routes the nets that it changed before it is timed, and a step
+# that is made is legalized and routed again before it is judged. The median
+# register may move only a little, since the memory branches were set
+# against it at the tree stage.
 source [file join [file dirname [info script]] clock_balance.tcl]
+proc refresh_global_routes {} {
+    global_route -end_incremental
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+}
 global_route -start_incremental
 balance_clock_tree [clock_root_net $block] $clock_route_skew_aim $clock_buffers $clock_route_balance_steps \
-    {estimate_parasitics -global_routing} $clock_route_median_shift
-place_memory_leads [clock_root_net $block] $memory_release_leads $clock_max_fanout {estimate_parasitics -global_routing}
+    refresh_global_routes {detailed_placement; refresh_global_routes} $clock_route_median_shift
 
 # Repair timing on the global routes in every mode at both corners
 repair_design

@@ -8,6 +8,7 @@ if {[info exists ::env(LEVEL)]} {
     set level $::env(LEVEL)
 }
 set design_file [dict get {pipsissewa design.json pipsissewa_lf designs/pipsissewa_lf.json} $level]
+set memory_release_window 0.02
 set handle [open $design_file]
 regexp {"macros"\s*:\s*\[([^\]]*)\]} [read $handle] -> macro_list
 close $handle
@@ -294,19 +295,23 @@ set clock_layer_share {Metal2 0.116 Metal3 0.115 Metal4 0.336 Metal5 0.433}
 
 # Skew aim of the register tree at the tree stage: the sign-off limit of
 # 0.20 ns less the gap measured from the tree stage to sign-off
-set clock_skew_aim 0.11
+set clock_skew_aim 0.18
 
 # Buffer sizings that the balance may make at the tree stage and again on
 # the global routes, where the median register may move by this much
-set clock_balance_steps 80
-set clock_route_balance_steps 40
+set clock_balance_steps 150
+set clock_route_balance_steps 60
 set clock_route_skew_aim 0.19
-set clock_route_median_shift 0.05
+set clock_route_median_shift 0.03
+set clock_branch_median_shift 0.03
+set clock_eco_balance_steps 40
+set clock_eco_skew_aim 0.19
+set clock_eco_median_shift 0.02
 
 # Memory leads at sign-off of the parts' releases, 3.0 (signoff-15) and 5.0
-# (signoff-lf-6), from run clock-tree-2. Each branch is held near its own on
-# the global routes, since the lead that the tree stage sets moves by up to
-# 0.2 ns on the way to sign-off.
+# (signoff-lf-6), from run clock-tree-2. Each branch aims at its own, within
+# the window below. They stand in for the masters' leads above, which the
+# releases met only within 0.27 ns.
 set memory_release_leads [dict get {
     pipsissewa {
         core.corrector.coeff_ram_0.memory/A_CLK 0.754
@@ -337,7 +342,8 @@ set memory_release_leads [dict get {
 set memory_clock_pins {A_CLK B_CLK}
 set memory_clock_lead 0.7
 set memory_lead_window {0.62 0.78}
-set memory_branch_buffer sg13g2_buf_8
+set memory_branch_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set memory_branch_max_slew 0.35
 
 # Leads of their own, by memory master, as lead and window in ns
 # The large-field part reads its 1024x64 banks over two cycles, so their

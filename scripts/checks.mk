@@ -400,6 +400,28 @@ grade-power:
 	[ $$judged -eq 0 ] && [ $$entries -eq 0 ] || exit 1; \
 	exit $$status
 
+# Power at 7.5 ns against the part's release
+# The sign-off's own bound is the locked one; release 6.0 holds each part to
+# its release's figure plus 0.5 mW, on the sign-off's power run.
+RELEASE_POWER_LOG ?= $(LEVEL_BUILD)/release_power.log
+
+.PHONY: release-power release-power-bad
+release-power:
+	@$(GRADE_POWER) judge $(SIGNOFF_OUT)/report.json --period-ns $(CLK_PERIOD_NS) --max-mw $(RELEASE_POWER_MAX_MW) \
+	    > $(RELEASE_POWER_LOG) 2>&1; \
+	status=$$?; cat $(RELEASE_POWER_LOG); exit $$status
+
+# Show that the release's bound fails under a bound below the figure
+release-power-bad:
+	@mkdir -p $(GRADE_POWER_BAD)
+	@bad=$(GRADE_POWER_BAD); \
+	if $(GRADE_POWER) judge $(SIGNOFF_OUT)/report.json --period-ns $(CLK_PERIOD_NS) \
+	        --max-mw $(GRADE_POWER_BAD_MAX_MW) > $$bad/release_low_bound.log 2>&1; then \
+	    cat $$bad/release_low_bound.log; echo "release-power-bad: FAIL, a bound of $(GRADE_POWER_BAD_MAX_MW) mW passed"; \
+	    exit 1; \
+	fi; \
+	cat $$bad/release_low_bound.log; echo "release-power-bad: the bound failed as it should"
+
 # Judge a bad record and expect the bound's FAIL for the reason given
 define grade_power_bad
 	echo "grade-power-bad: $(1)"; \
