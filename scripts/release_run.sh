@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
 # Release run in a clean checkout
 #
-# Usage: scripts/release_run.sh signoff|signoff-lf COMMIT [THREADS]
+# Usage: scripts/release_run.sh signoff|signoff-lf COMMIT [THREADS] [--record]
 #
-# Run it from the top of a fresh clone. Each start writes a log of its own,
+# Run it from the top of a fresh clone. --record has the sign-off write the
+# run's figures to runs/signoff.csv, as a release of a new layout needs. Each
+# start writes a log of its own,
 # build/release_logs/TARGET-COMMIT-START.log, and never appends to an older
 # one. The make runs in a process group of its own, so that stopping the run
 # (kill -- -PGID, printed at the start) stops the sign-off and every step
@@ -14,10 +16,15 @@ set -u
 target=${1:?target, signoff or signoff-lf}
 commit=${2:?commit to release}
 threads=${3:-8}
+record=${4:-}
 
 case "$target" in
   signoff|signoff-lf) ;;
   *) echo "release_run: target must be signoff or signoff-lf, not $target"; exit 2 ;;
+esac
+case "$record" in
+  ""|--record) ;;
+  *) echo "release_run: the fourth argument may only be --record, not $record"; exit 2 ;;
 esac
 
 # Check the clone
@@ -49,7 +56,7 @@ fi
   echo "release_run: $(signoff --version 2>&1 | head -n 1)"
 } | tee "$log"
 began=$(date +%s)
-setsid make --no-print-directory "$target" SIGNOFF_ARGS="--release -j $threads" FLOW_THREADS="$threads" \
+setsid make --no-print-directory "$target" SIGNOFF_ARGS="--release -j $threads${record:+ $record}" FLOW_THREADS="$threads" \
   >> "$log" 2>&1 &
 make_pid=$!
 echo "release_run: make runs as process group $make_pid, log in $log" | tee -a "$log"
