@@ -142,6 +142,35 @@ proc clock_register_score {pins threshold} {
     return [list $excess [lindex $sorted 0] [lindex $sorted end] $arrivals $median]
 }
 
+# Tell whether a balance step gains skew: it keeps the earliest register, the
+# latest and the median within bounds, and lowers the latest or the
+# count of registers beyond the earliest plus the aim. A step that only
+# eases the tail costs clock power for no skew. It reads the variables of
+# the balance that calls it.
+proc clock_step_gains {new_arrivals new_earliest new_latest new_median} {
+    upvar start_earliest start_earliest start_median start_median median_shift median_shift
+    upvar latest latest earliest earliest arrivals arrivals aim aim
+    if {$new_earliest < $start_earliest - 0.001 || $new_latest > $latest + 0.0005} {
+        return 0
+    }
+    if {abs($new_median - $start_median) > $median_shift} {
+        return 0
+    }
+    if {$new_latest < $latest - 0.0005} {
+        return 1
+    }
+    set bound [expr {$earliest + $aim}]
+    set before 0
+    foreach arrival $arrivals {
+        incr before [expr {$arrival > $bound}]
+    }
+    set after 0
+    foreach arrival $new_arrivals {
+        incr after [expr {$arrival > $bound}]
+    }
+    return [expr {$after < $before}]
+}
+
 # Pull the late branches in
 # Two kinds of step are tried on the cells above the latest registers: a
 # buffer one size up, and a buffer or clock gate moved onto an earlier tree
@@ -168,6 +197,7 @@ proc balance_clock_tree {root_net aim sizes max_steps refresh settle {median_shi
     set start_latest $latest
     set reach_dbu [ord::microns_to_dbu $reach]
     set tried [dict create]
+
     for {set step 1} {$step <= $max_steps && $latest - $earliest > $aim} {incr step} {
         set threshold [expr {max($earliest + $aim, $latest - $band)}]
         lassign [clock_register_score $pins $threshold] excess
@@ -245,7 +275,8 @@ proc balance_clock_tree {root_net aim sizes max_steps refresh settle {median_shi
                 dict set tried $cell,$target 1
             }
             uplevel #0 $refresh
-            lassign [clock_register_score $pins $threshold] trial_excess trial_earliest trial_latest - trial_median
+            lassign [clock_register_score $pins $threshold] trial_excess trial_earliest trial_latest trial_arrivals \
+                trial_median
             lassign $undo - - previous
             if {$kind eq "size"} {
                 replace_cell [get_cells $cell] $previous
@@ -253,10 +284,7 @@ proc balance_clock_tree {root_net aim sizes max_steps refresh settle {median_shi
                 $input disconnect
                 $input connect [$block findNet $previous]
             }
-            if {$trial_earliest < $start_earliest - 0.001 || $trial_latest > $start_latest + 0.001} {
-                continue
-            }
-            if {abs($trial_median - $start_median) > $median_shift} {
+            if {![clock_step_gains $trial_arrivals $trial_earliest $trial_latest $trial_median]} {
                 continue
             }
             if {$trial_excess < $best_excess - 0.002} {
@@ -286,8 +314,7 @@ proc balance_clock_tree {root_net aim sizes max_steps refresh settle {median_shi
         dict set tried $cell,$target 1
         uplevel #0 $settle
         lassign [clock_register_score $pins $threshold] new_excess new_earliest new_latest new_arrivals new_median
-        if {$new_excess >= $excess || $new_earliest < $start_earliest - 0.001 || $new_latest > $start_latest + 0.001 \
-                || abs($new_median - $start_median) > $median_shift} {
+        if {$new_excess >= $excess || ![clock_step_gains $new_arrivals $new_earliest $new_latest $new_median]} {
             if {$kind eq "size"} {
                 replace_cell [get_cells $cell] $from
             } else {
@@ -307,9 +334,11 @@ proc balance_clock_tree {root_net aim sizes max_steps refresh settle {median_shi
 
 # Size each memory branch buffer to bring its lead nearest its released
 # figure
-# Sizes are tried on the wires as they stand, and one that makes the latest
-# register later or the earliest earlier is passed over.
-proc size_memory_branches {root_net targets sizes} {
+# A branch within the window of its lead is left as it is. Sizes are tried
+# on the wires as they stand, and one that gives the memory pin more than
+# max_slew or makes the latest register later or the earliest earlier is
+# passed over.
+proc size_memory_branches {root_net targets sizes window max_slew} {
     set block [ord::get_db_block]
     set pins [lmap name [dict keys [clock_register_paths $root_net]] {sta::find_pin $name}]
     lassign [clock_register_score $pins 0.0] - earliest latest - median
@@ -320,6 +349,11 @@ proc size_memory_branches {root_net targets sizes} {
         set start [[$buffer getMaster] getName]
         set best $start
         set best_error [expr {abs($median - [get_property $sta_pin arrival_max_rise] - $target)}]
+        if {$best_error <= $window} {
+            puts [format "balance: %s lead %.3f ns against %.3f ns, %s %s kept" $pin \
+                [expr {$median - [get_property $sta_pin arrival_max_rise]}] $target $name $start]
+            continue
+        }
         unset_dont_touch [get_cells $name]
         foreach size $sizes {
             if {$size eq $start} {
@@ -327,8 +361,9 @@ proc size_memory_branches {root_net targets sizes} {
             }
             replace_cell [get_cells $name] $size
             set error [expr {abs($median - [get_property $sta_pin arrival_max_rise] - $target)}]
+            set slew [get_property $sta_pin slew_max_rise]
             lassign [clock_register_score $pins 0.0] - trial_earliest trial_latest
-            if {$error < $best_error - 0.005 && $trial_latest <= $latest + 0.005 \
+            if {$error < $best_error - 0.005 && $slew <= $max_slew && $trial_latest <= $latest + 0.005 \
                     && $trial_earliest >= $earliest - 0.005} {
                 set best $size
                 set best_error $error

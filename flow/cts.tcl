@@ -199,7 +199,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_leaf_size -max_slew $clock_max_slew -max_skew $clock_max_skew
 report_cts -out_file $layout_dir/cts_tree.rpt
 
-# Let the layout tool take its extraction rules for the estimates from here
+# Let the layout tool take its extraction rules for the estimates of the
+# balance and the memory branches
 # Built with them, the large-field tree came 0.11 ns later at its median
 # register, and its synchroniser first stages up to 0.21 ns later.
 if {[info exists ::env(WIRE_ESTIMATE_TCL)] && $::env(WIRE_ESTIMATE_TCL) ne ""} {
@@ -310,7 +311,7 @@ foreach sink $memory_sinks {
         if {![string is double -strict $arrival] || $loads >= $clock_max_fanout} {
             continue
         }
-        if {$arrival > $latest - 0.05 || $arrival < $earliest - 0.9} {
+        if {$arrival > $latest - 0.02 || $arrival < $earliest - 0.9} {
             continue
         }
         set box [$driver getBBox]
@@ -321,7 +322,7 @@ foreach sink $memory_sinks {
     }
     set best ""
     set best_error 1e9
-    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 15] {
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 23] {
         lassign $candidate distance net x y
         foreach branch_master $memory_branch_buffers {
             incr branch_count
@@ -353,7 +354,7 @@ foreach sink $memory_sinks {
         lassign $best distance net x y branch_master
         if {$best_error > ($latest - $earliest) / 2.0} {
             puts "cts: WARNING no branch of $full_name lands in its window, so it takes the nearest\
-                miss of [expr {min([llength $candidates], 16)}] nets tried"
+                miss of [expr {min([llength $candidates], 24)}] nets tried"
         }
         incr branch_count
         set buffer [odb::dbInst_create $block [$db findMaster $branch_master] \
@@ -392,6 +393,9 @@ balance_clock_tree $clock_net $clock_skew_aim $clock_buffers $clock_balance_step
 detailed_placement
 estimate_parasitics -placement
 report_register_spread "tree balanced with the memory branches"
+
+# Go back to the flow's estimate for the repairs, which were set on it
+set_flow_wire_rc
 
 # Switch the port budgets to the built tree
 set ::clock_tree_built 1

@@ -59,7 +59,7 @@ global_route -start_incremental
 balance_clock_tree [clock_root_net $block] $clock_eco_skew_aim $clock_buffers $clock_eco_balance_steps \
     {} {} $clock_eco_median_shift 0
 size_memory_branches [clock_root_net $block] $memory_release_leads \
-    [linsert $memory_branch_buffers end sg13g2_buf_16]
+    [linsert $memory_branch_buffers end sg13g2_buf_16] [expr {2 * $memory_release_window}] $memory_branch_eco_max_slew
 detailed_placement
 check_placement
 global_route -end_incremental

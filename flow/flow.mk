@@ -93,7 +93,7 @@ $(LAYOUT_DIR)/cts_func.odb: $(LAYOUT_DIR)/cts.sha
 	$(call run_stage,cts,flow/cts.tcl)
 
 # Repair every mode together, since func leaves the tester's inputs untimed
-REPAIR_MODES_INPUTS = flow/repair_modes.tcl flow/modes.tcl $(WIRE_ESTIMATE_TCL) flow/settings.tcl $(LAYOUT_DIR)/cts_func.odb \
+REPAIR_MODES_INPUTS = flow/repair_modes.tcl flow/modes.tcl flow/settings.tcl $(LAYOUT_DIR)/cts_func.odb \
     $(FUNC_SDC) constraints/shift.sdc constraints/capture.sdc
 
 $(LAYOUT_DIR)/repair_modes.sha: $(REPAIR_MODES_INPUTS) FORCE

@@ -23,11 +23,6 @@ foreach {via resistance} $via_resistance {
 }
 set_wire_rc -signal -layers $signal_rc_layers
 set_wire_rc -clock -resistance [lindex [clock_wire_rc] 0] -capacitance [lindex [clock_wire_rc] 1]
-
-# Let the layout tool take its extraction rules for the estimates
-if {[info exists ::env(WIRE_ESTIMATE_TCL)] && $::env(WIRE_ESTIMATE_TCL) ne ""} {
-    source $::env(WIRE_ESTIMATE_TCL)
-}
 estimate_parasitics -placement
 report_scenes "repair_modes: before"
 

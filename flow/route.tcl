@@ -27,11 +27,6 @@ foreach {via resistance} $via_resistance {
 }
 set_wire_rc -signal -layers $signal_rc_layers
 set_wire_rc -clock -resistance [lindex [clock_wire_rc] 0] -capacitance [lindex [clock_wire_rc] 1]
-
-# Let the layout tool take its extraction rules for the estimates
-if {[info exists ::env(WIRE_ESTIMATE_TCL)] && $::env(WIRE_ESTIMATE_TCL) ne ""} {
-    source $::env(WIRE_ESTIMATE_TCL)
-}
 estimate_parasitics -placement
 
 # Report the worst slacks under a heading
@@ -97,7 +92,8 @@ estimate_parasitics -global_routing
 report_slacks "global route"
 report_scenes "route: global route"
 
-# Pull the late clk branches in again on the global routes
+# Pull the late clk branches in again on the global routes, on the layout
+# tool's extraction rules where it has them
 # Each trial routes the nets that it changed before it is timed, and a step
 # that is made is legalized and routed again before it is judged. The median
 # register may move only a little, since the memory branches were set
@@ -108,9 +104,14 @@ proc refresh_global_routes {} {
     global_route -start_incremental
     estimate_parasitics -global_routing
 }
+if {[info exists ::env(WIRE_ESTIMATE_TCL)] && $::env(WIRE_ESTIMATE_TCL) ne ""} {
+    source $::env(WIRE_ESTIMATE_TCL)
+}
 global_route -start_incremental
 balance_clock_tree [clock_root_net $block] $clock_route_skew_aim $clock_buffers $clock_route_balance_steps \
     refresh_global_routes {detailed_placement; refresh_global_routes} $clock_route_median_shift
+set_flow_wire_rc
+estimate_parasitics -global_routing
 
 # Repair timing on the global routes in every mode at both corners
 repair_design

@@ -251,6 +251,15 @@ set via_resistance {
 set signal_rc_layers {Metal2 Metal3}
 set clock_rc_layers {Metal4 Metal5}
 
+# Set the flow's own wire estimate, which also ends the layout tool's
+# extraction rules where a script of its own set them
+proc set_flow_wire_rc {} {
+    global signal_rc_layers
+    set_wire_rc -signal -layers $signal_rc_layers
+    lassign [clock_wire_rc] resistance capacitance
+    set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+}
+
 # Give the clock wire resistance and capacitance per micron by layer share
 proc clock_wire_rc {} {
     global layer_rc clock_layer_share
@@ -342,8 +351,13 @@ set memory_release_leads [dict get {
 set memory_clock_pins {A_CLK B_CLK}
 set memory_clock_lead 0.7
 set memory_lead_window {0.62 0.78}
-set memory_branch_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
-set memory_branch_max_slew 0.35
+set memory_branch_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set memory_branch_max_slew 0.45
+
+# On the extracted wires a branch buffer may be sized down to within 0.045 ns
+# of the memories' clock pin limit of 0.595 ns at the slow corner, since its
+# slew is then read and not estimated
+set memory_branch_eco_max_slew 0.55
 
 # Leads of their own, by memory master, as lead and window in ns
 # The large-field part reads its 1024x64 banks over two cycles, so their
