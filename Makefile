@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/scan.mk
 include scripts/checks.mk
 include scripts/pictures.mk
+include scripts/review.mk
 include flow/handoff.mk
 include scripts/mask_checks.mk
 include scripts/lockstep.mk

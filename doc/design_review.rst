@@ -789,3 +789,168 @@ The reviewer's recomputed figures that held: the two-cycle budget
 edge (about +2.4 ns at the fast corner), the 8.5 ns grade on the same
 masks, the power of about 63.3 mW at 7.5 ns, and the lost cycles of mixed
 field sizes, which do not change.
+
+Findings on the clock tree of release 6.0
+-----------------------------------------
+
+The plan's approach to release 6.0's clk trees was reviewed before any
+setting changed (C1 to C3). Its section Clock trees was then extended with
+the cause that run clock-tree-2 found and with the fix, and reviewed
+against the requirements and the interface specification by a reviewer who
+had not written it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Balancing by padding every sink up to the latest register (2.222 ns)
+       raises the ungated SPI first stages from the early end by at least
+       0.219 ns for 0.20 ns of skew. At R19's ratio spi_mosi then loses
+       about 0.25 ns, which leaves its bound at about 0 ns with fill on the
+       standard part and about +0.07 ns on the large-field part.
+     - high
+     - The skew is closed by pulling late branches in: buffers above the
+       latest registers are sized up or moved onto earlier tree nets, and a
+       step that makes the earliest register earlier or the latest later is
+       refused. The tree is built on the flow's own estimate, since built
+       on the extraction rules it delayed the early registers. No clk
+       register may come later than the release's latest, and the
+       synchronisers' first stages may rise by 0.10 ns at most.
+     - ``make clock-tree-report``, which holds the latest register, the
+       first stages and the memory leads against the release at the slow
+       corner and lists them at each corner, with ``make
+       clock-tree-report-bad``. The SPI path report and the fill timing
+       check at both grades in the sign-off. Each trial of run
+       clock-tree-2.
+   * - C2
+     - The tree stage cannot judge a 0.20 ns target set on sign-off
+       parasitics: the released standard tree was estimated at 0.22 to
+       0.38 ns and signed off at 0.42 ns, the large-field memory branches
+       set inside their tree-stage windows signed off at 0.993 and
+       -0.169 ns, and the tree stage estimates clock wires with Metal4 and
+       Metal5 RC while clocks route on Metal2 to Metal5.
+     - medium
+     - The gap was measured on the released trees first (run
+       clock-tree-2). From the built tree on, the layout tool's estimates
+       take the extraction rules, which read the released trees within
+       0.03 ns of the sign-off's skew and 0.04 ns of its leads; the flow's
+       own clock wire estimate takes each layer by its share of the routed
+       clock wire. Each memory branch aims at its released lead, and the
+       branch buffers are sized to it on the extracted wires.
+     - Run clock-tree-2, with the tree stage, global route, extraction and
+       sign-off of the released trees and of each trial. The clock tree
+       report's memory lead targets on the sign-off database.
+   * - C3
+     - The first draft's grid basis took all four standard banks at one
+       access a cycle, four accesses a cycle that the queue cannot make
+       (one write and one read a cycle, each half in its own two banks),
+       about 40 mW for the queue against about 20 mW it can draw; scaled
+       from 39.8% the current density would land at 63 to 71% against the
+       70% limit.
+     - low
+     - One bank of each half at one access a cycle with its partner idle,
+       over all four pairings, every other memory at its highest rate.
+       The sign-off's IR check runs once for each pairing, on a copy of
+       the database in which each bank has a master of its own.
+     - ``make grid-basis`` and ``make grid-basis-bad`` in the sign-off (run
+       grid-basis-1 on release 3.0's database: 1.09% at 1.25 times peak
+       and 52.5% current density in the worst pairing, where the old basis
+       gave 0.92% and 39.8%).
+   * - C4
+     - Neither part reaches 0.20 ns in the trials (0.299 and 0.272 ns in
+       t17), and the reviewer counts 107 registers on the standard part
+       and 193 on the large-field part, on 22 and 44 leaf nets, that lie
+       more than 0.20 ns before the latest. None is an SPI first stage,
+       and each would need at most 0.099 ns of delay, within the limits
+       on the latest register and the first stages.
+     - high
+     - Not taken: the plan's rule for release 6.0 and C1's fix close the
+       skew by pulling late branches in and never pad the early sinks, and
+       those registers are early sinks. The miss stands in the pending list
+       (``clock_register_skew``) with its best figures and this cause, and
+       the README says so.
+     - ``make clock-tree-report`` with the pending row; its bad case
+       ``unlisted_skew`` fails on a skew miss that the list does not name.
+   * - C5
+     - A move across clock gates breaks function: in trial t13 a buffer
+       under pipeline_gate was moved onto the ungated trunk, taking 726
+       registers out of that gate, and the placed equivalence reads the
+       netlist from before the tree.
+     - high
+     - Moves stay on nets under exactly the same clock gates, which the
+       plan states. In t16 and t17 no register's chain of clock gates
+       changed (0 of 3,645 and 0 of 3,863).
+     - The sign-off's ``equiv`` check proves the final netlist equal to
+       the synthesised one with each register's clock, and its ``rtl``
+       check proves it against the RTL, in every release run.
+   * - C6
+     - The sizing of the memory branches on the extracted wires ignored
+       the slew: it chose sg13g2_buf_2 with up to 0.43 ns at a standard
+       memory pin and 0.52 to 0.58 ns on the large-field coeff_ram_0, and
+       moved the large-field FIFO's lead 0.129 ns short of its release.
+     - high
+     - A branch within 0.04 ns of its lead is left as it is, and a size is
+       taken only with at most 0.55 ns of slew at the pin on the extracted
+       wires (the pins' limit is 0.595 ns) and no later latest register;
+       the tree stage holds its branches to 0.45 ns. The plan gives both.
+     - The clock tree report's memory lead targets and slews at each
+       corner, and the sign-off's slew check.
+   * - C7
+     - The upsized clock buffers cost power that is not budgeted: about 30
+       more sg13g2_buf_16 a part, +0.37 mW in the tree buffers by a
+       vectorless estimate against the +0.5 mW bound, and many kept steps
+       gained no skew.
+     - medium
+     - A step is kept only where it lowers the latest register or the
+       count of registers beyond the earliest plus the aim, judged
+       against the current latest. Each part's power is held to its
+       release plus 0.5 mW at both grades.
+     - ``make release-power`` and ``make grade-power`` in the sign-off,
+       with their bad cases.
+   * - C8
+     - With the extraction rules in the repair stages, the repair dropped
+       the buffer behind the forwarded dac_clk register, whose output slew
+       rose from 0.055 to 0.955 ns, and dac_clk came 0.41 ns later at its
+       pin (output hold at slow 2.14 to 1.68 ns).
+     - medium
+     - The extraction rules serve only the balance and the memory
+       branches; every repair runs on the flow's own estimate, as in the
+       releases.
+     - The sign-off's slew and output port checks, and the dac output
+       classes of the path report.
+   * - C9
+     - Claims of the first draft of the section were not borne out by the
+       runs: that only the standard part misses, the count and spread of
+       the early registers, the 0.35 ns slew, and the same-gate rule left
+       unstated.
+     - medium
+     - The section was written again from the trials of clock-tree-2.
+     - Run clock-tree-2.
+   * - C10
+     - The tree stage's aim of 0.18 ns rests on the gap measured on the
+       unbalanced release trees.
+     - low
+     - Kept: the aim is not met at the tree stage, so it does not stop the
+       balance early; the gap on the released databases of 6.0 is given
+       in clock-tree-2.
+     - The release runs' clock tree reports.
+   * - C11
+     - The ECO's clock steps come after the last hold repair, which runs
+       only on a negative slack, so the hold margin of 0.1 ns is not
+       restored (standard hold at fast 0.17 to 0.12 ns in a trial).
+     - low
+     - Kept: hold stays met at every corner, and the sign-off holds it.
+     - The sign-off's hold with and without fill at both grades.
+   * - C12
+     - The plan said that the port budgets count from the mean clock
+       arrival at the port registers; the constraints count them from each
+       clock's edge at its pin, with the tree's propagated latency.
+     - low
+     - The plan's sentence was corrected.
+     - The constraints, Port budgets.

@@ -418,8 +418,9 @@ pins are joined to scan_en at placement. The eight SRAM clock pins hang on
 an early branch, aimed at 0.7 ns ahead of the median register (0.62 to
 0.78 ns at the tree's estimate), which buys that much of the SRAM read
 paths' setup. After the tree the constraints are
-read again with the clock tree built, so the port budgets count from the
-mean clock arrival at the port registers, and setup and hold are repaired
+read again with the clock tree built, so the port paths take the tree's
+propagated latency against each clock's edge at its pin, where the board's
+budgets are given, and setup and hold are repaired
 at the slow and fast corners together. A second repair then times func,
 shift and capture as scenes of one session, at both corners, and the
 repair at global route does the same, so that the delay which the test
@@ -465,6 +466,113 @@ within 3.84 um of the fixed one it stayed within 455 to 515 buffers, and
 the trunk within 154 to 182 (runs/clock-tree-1). The signed-off tree keeps
 the count of the tree stage, since no later repair adds clock buffers.
 Every sign-off run records the tree at each corner.
+
+Release 6.0 sets both parts' clk register skew at the slow corner, on the
+sign-off parasitics, to at most 0.20 ns. No register may then arrive later
+than in the part's release, the first stages of the SPI and host input
+synchronisers may rise by at most 0.10 ns, and each memory pin keeps its
+released lead within 0.1 ns. The released trees were broken down first
+(run clock-tree-2), register by register, on the sign-off databases of 3.0
+and 5.0:
+
+================================  =================  =================
+Share of the arrival variance     Standard (3.0)     Large-field (5.0)
+================================  =================  =================
+Clock gate kind                   7%                 16%
+Buffers between gate and register 10%                8%
+Place on the L                    12%                4%
+Trunk branch (second level)       12%                0% (one branch)
+================================  =================  =================
+
+None of these sets the spread. Registers on one leaf net arrive within
+18 ps of each other, so the spread lies between the 631 leaf groups of the
+standard part (702 on the large-field part). It is made in cell delay, not
+in wire: the wire delay of a register's path spreads by 0.024 ns (one
+standard deviation) and the cell delay by 0.069 ns (0.023 and 0.054 ns on
+the large-field part). The latest 3% of the
+registers lie 0.13 ns after the median, and their fifth stage below the
+pad takes 0.39 ns where the average is 0.23 ns. The tree builder leaves
+buffers in the middle levels that drive heavy nets, such as a sg13g2_buf_4
+with 0.19 pF at 0.42 ns beside siblings at 0.15 to 0.2 ns, and it already
+misses its own aim on its own estimate (0.33 ns on the standard part,
+0.26 ns on the large-field part). Of the candidate causes, the buffers
+under the gates point the other way (registers under one buffer arrive
+0.025 ns earlier than those directly under a gate), the RTL gates' trees
+lie inside the spread at sign-off, and the spare flops do not set it. The
+estimate adds about 0.09 ns (standard) and 0.06 ns (large-field) on the
+way to sign-off, and per register the tree stage and sign-off agree with a
+correlation of 0.91, global route and sign-off with 0.96.
+
+The estimate is set right first. From the built tree on, the layout tool's
+placement and global-route estimates take the extraction rules, so that the
+tree stage reads the released trees' skew within 0.03 ns of the sign-off
+and their memory leads within 0.04 ns. The tree itself is still built on the
+flow's own estimate: built on the rules, it came out better
+balanced, but only because the early registers came later (in trial t11
+the large-field part's synchroniser first stages by up to 0.21 ns), which
+is the padding that C1 of the review rules out.
+
+The fix then pulls the late branches in and leaves the early registers
+alone. Right after the tree is built, again once the memory branches hang
+on it, and on the global routes, the flow takes one step at a time on the
+cells above the latest registers, ranked by how many late registers they
+drive: a buffer one size up (sg13g2_buf_4 to _8, _8 to _16), or, before
+routing, a buffer or clock gate moved onto an earlier tree net within
+250 um that has room under the fanout limit and lies under exactly the
+same clock gates, so that no register leaves its gate or its scan domain.
+It keeps the step that most lowers the lateness of the registers within
+0.05 ns of the latest, and only where it lowers the latest register or the
+count of registers beyond the earliest plus the aim: a step that only eases
+the tail costs clock power for nothing. A step that makes the earliest
+register earlier or the latest later is refused, and on the routes a step
+is legalized and routed before it is judged, and taken back where the
+routes do not bear its trial out. The tree stage aims at 0.18 ns, 0.20 ns
+less the gap of 0.015 ns between the tree stage and sign-off, and the
+global routes at 0.19 ns. The median register may move by 0.03 ns once the
+memory branches hang on the tree. The extraction rules serve the balance
+and the memory branches only; every repair runs on the flow's own
+estimate, as in the releases.
+
+Each memory branch aims at its own released lead within 0.02 ns, and may
+use a weaker branch buffer (down to sg13g2_buf_1) where a tree net lands it
+too early, at most 0.45 ns of slew at the memory pin. On the extracted
+wires, before the timing ECO, a branch more than 0.04 ns from its lead is
+sized to bring it nearest, at most 0.55 ns of slew against the pins' limit
+of 0.595 ns, and the tree is balanced once more by sizing.
+
+The fix reaches 0.20 ns on neither part: the trials give 0.357 ns on the
+standard part and 0.282 ns on the large-field part on their own
+extraction, from 0.419 and 0.335 ns (run clock-tree-2, trial t20). Once the
+late branches are in, the latest registers lie within 0.11 ns of the
+median, and the spread is set by the earliest registers, which hang on
+short branches of the trunk up to 0.25 ns before the median. Pulling the
+rest of the tree in to them would take the trunk itself about 0.1 ns
+faster, and delaying them is the padding that the rule above rules out.
+The miss stands in the pending list with its figures.
+
+The metal fill costs the large-field part's spi_mosi 0.253 ns at its bound
+(+0.427 to +0.174 ns in release 5.0) and the standard part's 0.065 ns. The
+part's first stages lie 443 um further east, so spi_mosi crosses 2,576 um
+in three nets, two of them driven by the repair's sg13g2_inv_1 and _2, and
+its pad net runs 702 um on Metal3 in the filled channel under shot_ram_3.
+Those three nets take 63 fF of fill, against 20 fF on the standard part,
+and lose 0.084, 0.088 and 0.082 ns (run review-5.0-findings). A keep-out
+that clears the fill within 2 um of the SPI data nets, on their layers and
+the layers next to them, took the large-field part to +0.376 ns with fill
+on a copy of the released database, for 3,905 of 1.75 million fill
+squares. Release 6.0 does not take it up: its masks change the clk tree
+alone, and the keep-out has not yet been through the density rules and the
+decks. Both parts keep their bound with fill, as the sign-off's fill timing
+check shows on each release.
+
+The large-field part's thinnest hold, +0.099 ns at the fast corner, lies
+on the paths from ``core.decomposer.word_register`` into the banks'
+``A_DIN``, which launch through inferred gates at 0.77 to 0.81 ns and are
+captured at the banks' branches at 0.81 to 0.92 ns, since release 5.0 set
+the banks at the median register with no lead. Hold repair stops at its
+0.1 ns margin. Release 6.0 keeps the banks' leads, so these paths keep
+their margin; the hold repair cells of each part are counted beside the
+release's in the release runs.
 
 Timing ECO
 ~~~~~~~~~~

@@ -524,3 +524,21 @@ routing, so they read "not run".
      - not run
      - not run
      - ci-time-1
+   * - review-5.0
+     - review of release 5.0's sign-off databases: the SPI bounds under the metal fill, a fill keep-out and two other changes tried on copies, and the large-field part's worst hold paths and hold cells
+     - +0.405 (large-field), +0.174 with the fill; +0.376 with the keep-out (copy)
+     - not run
+     - +0.099 (large-field, fast)
+     - not run
+     - 0 router on the routed copies, deck not run
+     - 633,290 (signoff-lf-6), 600,617 (std-5.0)
+     - review-5.0-findings
+   * - grid-basis-1
+     - release 3.0's grid (std-5.0's sign-off database) at 1.25 times the peak with one bank of each queue half at one access a cycle, four pairs: worst drop 0.67% (VDD) and 1.09% (VSS), current density 52.5%, every pair passed; the old basis gave 0.58%, 0.92% and 39.8%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 600,617 (std-5.0)
+     - grid-basis-1
