@@ -81,17 +81,18 @@ proc worst_slacks {} {
 lassign [worst_slacks] setup_slack hold_slack
 puts [format "eco: routed, worst setup %.3f ns, worst hold %.3f ns" $setup_slack $hold_slack]
 
-# Repair what misses, then route the changed nets again
+# Repair what misses or lacks its setup margin, then route the changed nets
+# again
 # Each round takes the fillers out, repairs on the extracted wires, legalizes
 # the new cells and routes only the nets that the round touched. Antennas
 # are checked on the new wires before the rows are filled again.
 set round 0
-while {($setup_slack < 0.0 || $hold_slack < 0.0) && $round < $eco_rounds} {
+while {($setup_slack < $eco_setup_margin || $hold_slack < 0.0) && $round < $eco_rounds} {
     incr round
     set cells_before [llength [$block getInsts]]
     remove_fill_cells
     global_route -start_incremental
-    if {$setup_slack < 0.0} {
+    if {$setup_slack < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin
     }
     repair_timing -hold -hold_margin $eco_hold_margin

@@ -430,8 +430,9 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 
 # Timing ECO on the routed design
 # The ECO repairs on extracted wires, which the sign-off's own extraction
-# follows closely, so it keeps the hold margin of the tree's repair and half
-# the setup margin.
+# follows closely, so it keeps the hold margin of the tree's repair. It also
+# repairs setup below the tree's margin: on the balanced standard tree the
+# ECO read +0.106 ns where the sign-off read +0.040 ns on spi_mosi.
 set eco_rounds 3
-set eco_setup_margin 0.1
+set eco_setup_margin 0.2
 set eco_hold_margin 0.1

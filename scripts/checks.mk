@@ -252,6 +252,7 @@ define grid_judge
 	done;
 endef
 
+# The pairings' drop analyses run side by side, each a sign-off run of its own.
 grid-basis: SHELL := /bin/bash
 grid-basis:
 	@mkdir -p $(GRID_DIR)
@@ -259,6 +260,7 @@ grid-basis:
 	$(GRID_BANKS) --config $(MACRO_POWER_CONFIG) --master $(QUEUE_BANK_MASTER) --output $(GRID_DIR)/banks \
 	    > $(GRID_DIR)/banks.log 2>&1 || { tail -5 $(GRID_DIR)/banks.log; exit 1; }
 	@failed=""; \
+	jobs=""; \
 	for pair in $(QUEUE_BANK_PAIRS); do \
 	    name=banks_$${pair/,/_}; \
 	    mkdir -p $(GRID_DIR)/$$name; \
@@ -269,8 +271,12 @@ grid-basis:
 	        tail -3 $(GRID_DIR)/$$name/basis.log; failed="$$failed $$pair"; continue; \
 	    fi; \
 	    grep 'grid basis:' $(GRID_DIR)/$$name/basis.log; \
-	    signoff run $(GRID_DIR)/$$name/grid.toml --only ir --out $(GRID_OUT)/$$name > $(GRID_DIR)/$$name/ir.log 2>&1 \
-	        || failed="$$failed $$pair"; \
+	    signoff run $(GRID_DIR)/$$name/grid.toml --only ir --out $(GRID_OUT)/$$name > $(GRID_DIR)/$$name/ir.log 2>&1 & \
+	    jobs="$$jobs $$!:$$pair"; \
+	done; \
+	for job in $$jobs; do \
+	    wait $${job%%:*} || failed="$$failed $${job#*:}"; \
+	    name=banks_$${job#*:}; name=$${name/,/_}; \
 	    grep -E 'ir |^SIGNOFF' $(GRID_DIR)/$$name/ir.log; \
 	done; \
 	$(call grid_judge,$(GRID_OUT),$(GRID_CHECK),$(GRID_DIR)) \
