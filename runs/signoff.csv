@@ -1,22 +1,22 @@
 name,figure,value
-pipsissewa,bench_close_to_word_max_ns,344.2
-pipsissewa,bench_close_to_word_min_ns,224.2
+pipsissewa,bench_close_to_word_max_ns,346.7
+pipsissewa,bench_close_to_word_min_ns,221.7
 pipsissewa,bench_power_from_ns,201472
 pipsissewa,bench_power_to_ns,232192
 pipsissewa,bench_shot_rate_msps,66.667
-pipsissewa,cell_area_um2,600617
+pipsissewa,cell_area_um2,600690
 pipsissewa,core_area_um2,3.7244e+06
 pipsissewa,die_area_um2,9.2856e+06
 pipsissewa,excepted_endpoints,68
 pipsissewa,exceptions,24
-pipsissewa,hold_slack_ns,0.175358
+pipsissewa,hold_slack_ns,0.166926
 pipsissewa,max_delays_ns,12.85
 pipsissewa,period_ns,7.5
-pipsissewa,power_mw,61.8834
-pipsissewa,setup_slack_ns,0.310686
+pipsissewa,power_mw,62.1096
+pipsissewa,setup_slack_ns,0.234309
 pipsissewa,synth_cells,27914
 pipsissewa,timed_endpoints,24519
-pipsissewa,wire_length_um,2.51559e+06
+pipsissewa,wire_length_um,2.54844e+06
 pipsissewa_lf,bench_alternate_rule_shot_rate_msps,57.891
 pipsissewa_lf,bench_alternate_shot_rate_msps,57.891
 pipsissewa_lf,bench_close_to_word_max_ns,344.2
@@ -26,17 +26,17 @@ pipsissewa_lf,bench_overflow_shot_rate_msps,53.44
 pipsissewa_lf,bench_power_from_ns,224512
 pipsissewa_lf,bench_power_to_ns,285952
 pipsissewa_lf,bench_shot_rate_msps,66.667
-pipsissewa_lf,cell_area_um2,633295
+pipsissewa_lf,cell_area_um2,634142
 pipsissewa_lf,core_area_um2,4.90271e+06
 pipsissewa_lf,die_area_um2,9.2856e+06
 pipsissewa_lf,excepted_endpoints,452
 pipsissewa_lf,exceptions,26
-pipsissewa_lf,hold_slack_ns,0.09859
+pipsissewa_lf,hold_slack_ns,0.114221
 pipsissewa_lf,max_delays_ns,12.85
 pipsissewa_lf,multicycles,3
 pipsissewa_lf,period_ns,7.5
-pipsissewa_lf,power_mw,65.6947
-pipsissewa_lf,setup_slack_ns,0.404634
+pipsissewa_lf,power_mw,65.7485
+pipsissewa_lf,setup_slack_ns,0.42622
 pipsissewa_lf,synth_cells,28965
 pipsissewa_lf,timed_endpoints,25878
-pipsissewa_lf,wire_length_um,2.58355e+06
+pipsissewa_lf,wire_length_um,2.59207e+06
