@@ -42,6 +42,7 @@ The ten worst hold paths at the fast corner on the sign-off parasitics
     2 +0.140 | word_register[18]/Q | shot_ram_1 A_DIN[18] | clk 0.716 | clk 0.957 | gated to ungated | 2 hold cells
     7 +0.175 | dac_port.reset_clocking/Q | dac_port.dac_clk/SCD | clk 1.573 | clk 1.738 | both ungated | 0 hold cells
 
-The balanced tree brings the gated launch registers in by about 0.05 ns
-while the bank branches keep their place at the median, which widens the
-worst of these by 0.015 ns.
+Against release 5.0 the launch clocks come earlier (0.77 to 0.81 ns there)
+and the banks later (0.81 to 0.92 ns there), which takes hold margin away;
+the hold repair put it back, and the worst path lies 0.015 ns above
+release 5.0's.
