@@ -475,14 +475,14 @@ released lead within 0.1 ns. The released trees were broken down first
 (run clock-tree-2), register by register, on the sign-off databases of 3.0
 and 5.0:
 
-================================  =================  =================
-Share of the arrival variance     Standard (3.0)     Large-field (5.0)
-================================  =================  =================
-Clock gate kind                   7%                 16%
-Buffers between gate and register 10%                8%
-Place on the L                    12%                4%
-Trunk branch (second level)       12%                0% (one branch)
-================================  =================  =================
+=================================  =================  =================
+Share of the arrival variance      Standard (3.0)     Large-field (5.0)
+=================================  =================  =================
+Clock gate kind                    7%                 16%
+Buffers between gate and register  10%                8%
+Place on the L                     12%                4%
+Trunk branch (second level)        12%                0% (one branch)
+=================================  =================  =================
 
 None of these sets the spread. Registers on one leaf net arrive within
 18 ps of each other, so the spread lies between the 631 leaf groups of the

@@ -22,16 +22,16 @@ Cause
 
 The share of the arrivals' variance that each grouping explains:
 
-================================  =================  =================
-Grouping                          Standard (3.0)     Large-field (5.0)
-================================  =================  =================
-Clock gate kind                   7%                 16%
-Buffers between gate and register 10%                8%
-Place on the L                    12%                4%
-Trunk branch (second level)       12%                0% (one branch)
-Trunk branch (third level)        16%                0% (one branch)
-Leaf net                          over 99%           over 99%
-================================  =================  =================
+=================================  =================  =================
+Grouping                           Standard (3.0)     Large-field (5.0)
+=================================  =================  =================
+Clock gate kind                    7%                 16%
+Buffers between gate and register  10%                8%
+Place on the L                     12%                4%
+Trunk branch (second level)        12%                0% (one branch)
+Trunk branch (third level)         16%                0% (one branch)
+Leaf net                           over 99%           over 99%
+=================================  =================  =================
 
 Registers on one leaf net arrive within 18 ps (12 ps) of each other, so the
 spread lies between the 631 (702) leaf groups, and no coarser grouping

@@ -542,3 +542,48 @@ routing, so they read "not run".
      - not run
      - 600,617 (std-5.0)
      - grid-basis-1
+   * - clock-tree-2
+     - breakdown of the released clk trees at every stage, and trials t1 to t20 of release 6.0's balance laid out from the released scan stage to the ECO; best register skew on the flow's own extraction 0.357 (standard) and 0.282 ns (large-field) in t20, the flow of the release
+     - per trial in the record
+     - not kept
+     - per trial in the record
+     - not kept
+     - not run
+     - not kept
+     - clock-tree-2
+   * - signoff-16
+     - the standard part's layout of release 6.0 at commit 8542830, signed off with --record; SIGNOFF PASS, the rows of runs/signoff.csv
+     - +0.234
+     - 0.00
+     - +0.167
+     - none
+     - 0 router, 0 DRC
+     - 600,690
+     - signoff-16
+   * - signoff-lf-7
+     - the large-field part's layout of release 6.0 at commit 8e776bf (the same as at a3c61b4), signed off with --record; SIGNOFF PASS, the rows of runs/signoff.csv
+     - +0.426
+     - 0.00
+     - +0.114
+     - none
+     - 0 router, 0 DRC
+     - 634,142
+     - signoff-lf-7
+   * - signoff-17
+     - release 6.0 of the standard part: make signoff with --release in a clean clone of a3c61b4, SIGNOFF PASS, every own step passed, make exit 0 after 6,431 s; clk register skew 0.359 ns (pending)
+     - +0.234
+     - 0.00
+     - +0.167
+     - none
+     - 0 router, 0 DRC, 0 deck markers
+     - 600,690
+     - signoff-17
+   * - signoff-lf-8
+     - release 6.0 of the large-field part: make signoff-lf with --release in a clean clone of a3c61b4, SIGNOFF PASS, every own step passed, make exit 0 after 5,991 s; clk register skew 0.317 ns (pending)
+     - +0.426
+     - 0.00
+     - +0.114
+     - none
+     - 0 router, 0 DRC, 0 deck markers
+     - 634,142
+     - signoff-lf-8
