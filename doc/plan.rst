@@ -103,10 +103,11 @@ domains become same-clock paths there and need hold as well as setup.
 Crossings are bounded by ``set_max_delay`` of at most 7.5 ns, with hold
 checks removed, in ``func``:
 
-- host_clk to clk: Gray write pointer and the flush answer, through
-  ``sync_2ff``.
-- clk to host_clk: Gray read pointer and the flush request, through
-  ``sync_2ff``.
+- host_clk to clk: Gray write pointer and the two bits of the flush
+  answer, through ``sync_2ff``.
+- clk to host_clk: Gray read pointer, the flush request and ``port_open``,
+  through ``sync_2ff``. ``port_open`` also reaches host_ready through an AND
+  gate, untimed (see Host FIFO flush).
 - spi_sclk, spi_cs_n, spi_mosi and dac_ready into clk, through ``sync_2ff``
   of equal depth.
 - The held MISO bit from clk to the spi_sclk output register. The core
@@ -150,6 +151,63 @@ A datapath_reset lasts at least as long as an SPI frame (1.6 us), which is
 far longer than any pipeline it clears. The host side's flush handshake
 completes after the bit is cleared, at the host side's own pace. What a
 reset of each domain alone does is stated in the interface specification.
+
+Host FIFO flush
+~~~~~~~~~~~~~~~
+
+Either side of the host FIFO can be reset while the other side's clock is
+stopped, so neither side can clear the other's registers. The two sides
+clear the FIFO by a handshake instead, through a request from the core side
+and a two-bit answer from the host side, each bit in a ``sync_2ff``.
+
+===========  ==============  ===============================================
+Host state   {answer, seen}  Meaning
+===========  ==============  ===============================================
+Open         00              Takes beats
+Waiting      10              After its own reset, or on seeing a request
+                             while open; held
+Seen         11              Has seen the request; held, write pointer cleared
+Ended        01              Has seen the request fall; held for one more edge
+===========  ==============  ===============================================
+
+The host side moves one bit at a time along 00, 10, 11, 01, 00, and from
+01 back to 11 on a new request. Only a host reset in state 01 changes both
+bits, and the core side then reads 00 or 11 for one cycle at most. The core
+side has three states. A clear (core reset or datapath_reset) puts it in
+Request from any state. Request moves to Release on reading 11, Release to
+Open on reading 00, and Release back to Request on reading 10, which only a
+host reset gives there. Open moves to Request on reading anything but 00.
+The core side treats the FIFO as empty outside Open, so a stale or
+misread answer can only cost another round, and the read side opens only
+after the host side has been seen holding since the last clear.
+
+Each Gray pointer changes by one bit at a time while the other side samples
+it. The core side keeps its Gray read pointer through a clear and sets it
+to 0 at the edge at which it leaves Request. The host side holds its read
+pointer synchroniser from state 10 until it has seen that request fall.
+The host side clears its write pointer only in state 11, while the core
+side holds its write pointer synchroniser.
+
+host_ready is ``ready_register & port_open``. ``port_open`` is a clk
+register, 1 only in Open, so a core reset or datapath_reset closes the port
+within 5 clk cycles of rst_n, whether or not host_clk runs. A host side
+that missed the reset because host_clk was stopped may hold a stale
+``ready_register`` of 1, but the pin shows 0, and the beats it takes then
+are flushed when it sees the request. ``ready_register`` rises only once
+``port_open`` has reached the host side through ``open_sync``, and
+``port_open`` rises only while ``ready_register`` is 0, so host_ready rises
+only at a host_clk edge. The path from ``port_open`` to the pin is a false
+path in func.
+
+Coefficient commit at reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The staging registers clear at the first edge of the register reset, two
+edges before the datapath clear. A commit accepted just before rst_n would
+otherwise be written after that edge, with all twelve coefficients at 0.
+The register reset therefore also cancels a pending commit in the
+corrector, at the same edge, so the set keeps its old values. A commit
+written at that edge itself still takes the staging values from before it.
 
 Timing budgets
 --------------

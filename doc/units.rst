@@ -54,6 +54,7 @@ distortion_corr.  deflection_valid,                output_port
 output_port       advance                          ordering_engine, distortion_corrector
 spi_registers     commit_request, commit_set,      distortion_corrector
                   commit_coefficients[191:0]
+clock_reset       register_reset (as cancel)       distortion_corrector
 distortion_corr.  commit_busy                      spi_registers
 output_port       word_sent, dac_stopped           spi_registers
 ================  ===============================  ====================================
@@ -73,7 +74,9 @@ its skid buffer takes every word still in flight.
 
 ``commit_request`` is a one-cycle pulse, given only while ``commit_busy`` is
 0. ``commit_set`` is sampled with it, and ``commit_coefficients`` holds until
-``commit_busy`` falls, at most 2 cycles later.
+``commit_busy`` falls, at most 2 cycles later. The register reset clears the
+staging registers, so the corrector takes it as ``cancel``, which drops a
+pending commit at the same edge.
 
 ``commit_coefficients`` holds COEFF_0 in bits 15:0 up to COEFF_11 in bits
 191:176. The corrector writes coefficient memory 0 with COEFF_3..0, memory

@@ -5,6 +5,7 @@ module distortion_corrector
 (
   input  logic         clk,
   input  logic         clear,
+  input  logic         cancel,
   input  logic         advance,
   input  logic         scan_en,
   input  logic         issue_valid,
@@ -130,11 +131,15 @@ module distortion_corrector
   // Accept a commit and write it at the first free edge
   // A request during clear is still taken, and a pending commit is
   // written at the clear edge itself, because datapath_reset keeps the
-  // coefficient memories.
+  // coefficient memories. cancel, the registers' reset, clears the staging
+  // registers at its first edge, so it drops a commit not yet written, and
+  // the set keeps its old values.
   assign commit_busy = commit_pending;
 
   always_ff @(posedge clk) begin
-    if (commit_request && !commit_pending) begin
+    if (cancel) begin
+      commit_pending <= 1'b0;
+    end else if (commit_request && !commit_pending) begin
       commit_pending <= 1'b1;
     end else if (clear || commit_write) begin
       commit_pending <= 1'b0;

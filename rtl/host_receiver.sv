@@ -32,6 +32,9 @@ module host_receiver (
   logic        flush_answer;
   logic        request_seen;
   logic        host_hold;
+  logic        write_clear;
+  logic        open_synced;
+  logic        ready_register;
   logic        beat_valid;
   logic [15:0] beat_data;
   logic        second_beat;
@@ -47,8 +50,10 @@ module host_receiver (
   // Core side state
   logic         flush_request;
   logic         flush_release;
+  logic         port_open;
   logic         answer_synced;
   logic         seen_synced;
+  logic         gray_clear;
   logic         flushing;
   logic         read_hold;
   logic [9:0]   write_gray_core;
@@ -74,24 +79,45 @@ module host_receiver (
   );
 
   // Answer the flush request
-  // The host side stays flushed from its own reset, or from the moment it
-  // sees the request, until it has seen a request rise and fall. A reset of
-  // the host side alone therefore waits until the core side has cleared its
-  // pointers too, even when clk was stopped through it.
+  // The host side steps through open (00), waiting for a request (10),
+  // request seen (11) and request ended (01) in {flush_answer,
+  // request_seen}, one bit at a time, so the core side never reads a state
+  // that was not there. A reset of the host side alone leaves it waiting for
+  // a request, so it stays held until the core side has cleared its read
+  // side too. Only the jump from 01 to 10 at a reset changes both bits; the
+  // core side reads 00 or 11 for a cycle at most, and neither opens the port.
   always_ff @(posedge host_clock) begin
     if (host_reset) begin
       flush_answer <= 1'b1;
       request_seen <= 1'b0;
-    end else if (request_synced) begin
-      flush_answer <= 1'b1;
-      request_seen <= 1'b1;
-    end else if (request_seen) begin
-      flush_answer <= 1'b0;
-      request_seen <= 1'b0;
+    end else begin
+      case ({flush_answer, request_seen})
+        2'b00: begin
+          if (request_synced) flush_answer <= 1'b1;
+        end
+        2'b10: begin
+          if (request_synced) request_seen <= 1'b1;
+        end
+        2'b11: begin
+          if (!request_synced) flush_answer <= 1'b0;
+        end
+        default: begin
+          if (request_synced) begin
+            flush_answer <= 1'b1;
+          end else begin
+            request_seen <= 1'b0;
+          end
+        end
+      endcase
     end
   end
 
-  assign host_hold = host_reset | request_synced | flush_answer;
+  assign host_hold = host_reset | request_synced | flush_answer | request_seen;
+
+  // Clear the write pointer only while the request is seen
+  // The core side then holds its write pointer synchroniser, so it never
+  // samples the pointer's jump to 0.
+  assign write_clear = flush_answer & request_seen;
 
   // Capture beats at the pads
   always_ff @(posedge host_clock) begin
@@ -99,7 +125,7 @@ module host_receiver (
       beat_valid <= 1'b0;
       beat_data <= 16'd0;
     end else begin
-      beat_valid <= host_valid & host_ready;
+      beat_valid <= host_valid & ready_register;
       beat_data <= host_data;
     end
   end
@@ -127,7 +153,7 @@ module host_receiver (
 
   // Advance the write pointer behind each write
   always_ff @(posedge host_clock) begin
-    if (host_hold) begin
+    if (write_clear) begin
       write_pointer <= 10'd0;
       write_gray <= 10'd0;
     end else begin
@@ -159,13 +185,28 @@ module host_receiver (
   // the capture and packing registers, or on the pins, when ready falls.
   assign occupancy = write_pointer - read_pointer_host;
 
+  // Open the port once the core side has
+  sync_2ff open_sync (
+    .clk      (host_clock),
+    .reset    (host_hold),
+    .data_in  (port_open),
+    .data_out (open_synced)
+  );
+
   always_ff @(posedge host_clock) begin
     if (host_hold) begin
-      host_ready <= 1'b0;
+      ready_register <= 1'b0;
     end else begin
-      host_ready <= (occupancy <= READY_LIMIT);
+      ready_register <= open_synced & (occupancy <= READY_LIMIT);
     end
   end
+
+  // Close the port at once from the core side
+  // port_open falls with a clear, whether or not host_clk runs, and rises
+  // only while ready_register is 0, so host_ready rises only at a host_clk
+  // edge. Beats taken inside while port_open is 0 are flushed before it
+  // rises again.
+  assign host_ready = ready_register & port_open;
 
   // Host FIFO memory
   sram_2p_512x32 host_fifo_ram (
@@ -181,24 +222,41 @@ module host_receiver (
 
   // Flush handshake, core side
   // A clear raises the request and holds it until the host side has seen
-  // it. An answer that the core did not ask for, after a reset of the host
-  // side alone, raises the request too, so that the host side waits for
-  // the core side. The flush ends once both answers have fallen.
+  // it. Its release waits until the host side is open again. A host side
+  // found waiting for a request, after a reset of its own, is asked again
+  // from any state, so neither side can wait for the other.
   always_ff @(posedge clk) begin
     if (clear) begin
       flush_request <= 1'b1;
       flush_release <= 1'b0;
     end else if (flush_request) begin
-      if (seen_synced) begin
+      if (answer_synced && seen_synced) begin
         flush_request <= 1'b0;
         flush_release <= 1'b1;
       end
     end else if (flush_release) begin
-      if (!answer_synced && !seen_synced) begin
+      if (answer_synced && !seen_synced) begin
+        flush_request <= 1'b1;
+        flush_release <= 1'b0;
+      end else if (!answer_synced && !seen_synced) begin
         flush_release <= 1'b0;
       end
-    end else if (answer_synced) begin
+    end else if (answer_synced || seen_synced) begin
       flush_request <= 1'b1;
+    end
+  end
+
+  // Clear the read pointer's Gray copy when the host side has seen the request
+  // The host side holds its read pointer synchroniser from then until after
+  // it has seen the request fall, which happens at this same edge.
+  assign gray_clear = ~clear & flush_request & answer_synced & seen_synced;
+
+  // Open the port a cycle after the handshake ends
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      port_open <= 1'b0;
+    end else begin
+      port_open <= ~flush_request & ~flush_release;
     end
   end
 
@@ -219,7 +277,7 @@ module host_receiver (
     .data_out (seen_synced)
   );
 
-  assign flushing = flush_request | flush_release | answer_synced;
+  assign flushing = flush_request | flush_release | ~port_open;
   assign read_hold = clear | flushing;
   assign host_flush = flushing;
 
@@ -249,12 +307,19 @@ module host_receiver (
   always_ff @(posedge clk) begin
     if (read_hold) begin
       read_pointer <= 10'd0;
-      read_gray <= 10'd0;
       read_pending <= 1'b0;
     end else begin
       read_pointer <= read_pointer + {9'd0, read_issue};
-      read_gray <= gray_of(read_pointer);
       read_pending <= read_issue;
+    end
+  end
+
+  // Hold the Gray copy through a flush until the host side holds its stages
+  always_ff @(posedge clk) begin
+    if (gray_clear) begin
+      read_gray <= 10'd0;
+    end else if (!read_hold) begin
+      read_gray <= gray_of(read_pointer);
     end
   end
 

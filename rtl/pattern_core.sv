@@ -143,6 +143,7 @@ module pattern_core (
   distortion_corrector corrector (
     .clk                 (clk),
     .clear               (datapath_clear),
+    .cancel              (register_reset),
     .advance             (advance),
     .scan_en             (scan_en),
     .issue_valid         (issue_valid),

@@ -15,7 +15,9 @@ import openroad
 # Each row holds a port pattern, its state in reset, in shift and in capture,
 # a board rule from the interface specification, and, for an output, the
 # prefix of the register that must drive it, since that register's reset
-# value gives the state in reset. The first matching row applies.
+# value gives the state in reset. A tuple of prefixes names the registers
+# that an AND gate joins, each of which is 0 in reset. The first matching
+# row applies.
 PORT_TABLE = [
     ("clk", "Running", "25 MHz", "25 MHz", "40 ns in test", None),
     ("rst_n", "0", "1", "Pattern", "Low for 32 clk and 32 host_clk cycles", None),
@@ -26,11 +28,15 @@ PORT_TABLE = [
     ("host_clk", "Running", "Unused", "Unused", "", None),
     ("host_valid", "Any", "Any", "Pattern", "", None),
     ("host_data[*]", "Any", "Any", "Pattern", "", None),
-    ("host_ready", "0", "Chain data", "Response", "", "core.receiver.host_ready$"),
+    ("host_ready", "0", "Chain data", "Response",
+     "Falls within 5 clk cycles of rst_n falling, also with host_clk stopped; rises only at a host_clk edge",
+     ("core.receiver.ready_register$", "core.receiver.port_open$")),
     ("spi_sclk", "Any", "Any", "Pattern", "High and low 25 ns or more", None),
     ("spi_cs_n", "Any", "Any", "Pattern", "25 ns before the first spi_sclk rise", None),
     ("spi_mosi", "Any", "Any", "Pattern", "Stable from 20 ns after spi_sclk falls", None),
-    ("spi_miso", "0 once spi_sclk rises", "Chain data", "Response", "", "core.registers.spi_miso$"),
+    ("spi_miso", "0 once spi_sclk rises", "Chain data", "Response",
+     "After a read frame that ends before edge 24, keeps its last bit until edge 0 of the next frame",
+     "core.registers.spi_miso$"),
     ("dac_clk", "0", "Chain data", "Response", "", "core.dac_port.dac_clk$"),
     ("dac_valid", "0", "Chain data", "Response", "", "core.dac_port.dac_valid$"),
     ("dac_x[*]", "0", "Chain data", "Response", "", "core.dac_port.{port}$"),
@@ -42,6 +48,7 @@ SUPPLY_DOMAINS = {"VDD": "Core", "VSS": "Core", "IOVDD": "I/O", "IOVSS": "I/O"}
 SUPPLY_LEVELS = {"VDD": "1.2 V", "VSS": "0 V", "IOVDD": "3.3 V", "IOVSS": "0 V"}
 BUFFER_MASTERS = re.compile(r"sg13g2_(buf|dlygate)")
 INVERTER_MASTERS = re.compile(r"sg13g2_inv_")
+AND_MASTERS = re.compile(r"sg13g2_and2_")
 SIDE_ORDER = ["South", "East", "North", "West"]
 
 # Constraints that set no budget at the pins
@@ -150,6 +157,10 @@ def read_constraints(design, sdc):
         elif command == "set_case_analysis":
             for port in named:
                 constraints["case"][port] = words[1]
+        elif command == "set_false_path" and "get_cells" in source.partition(" -from ")[2]:
+            # From one register to a pin, such as host_ready's port gate, so
+            # the pin keeps its budget from its other registers
+            continue
         elif command == "set_false_path" and " -hold" in line:
             constraints["no_hold"].update(from_ports)
         elif command == "set_false_path":
@@ -319,11 +330,31 @@ def describe_pads(pads, constraints):
             if register is None:
                 raise PinListError(f"output {pad['signal']} has no register in the state table")
             driver, inversions = driving_register(pad["inst"].findITerm("c2p"))
+            if isinstance(register, tuple):
+                check_and_gate(pad["signal"], driver, inversions, register)
+                continue
             expected = register.format(port=pad["signal"])
             if driver is None or not plain(driver.getName()).startswith(expected) or inversions % 2:
                 found = "nothing" if driver is None else plain(driver.getName())
                 raise PinListError(f"{pad['signal']} is driven by {found} through {inversions} inverters,"
                                    f" where the table expects {expected}*")
+
+
+# Check that an AND gate joins exactly the registers that the table names
+def check_and_gate(signal, gate, inversions, prefixes):
+    if gate is None or not AND_MASTERS.match(gate.getMaster().getName()) or inversions % 2:
+        found = "nothing" if gate is None else f"{plain(gate.getName())} ({gate.getMaster().getName()})"
+        raise PinListError(f"{signal} is driven by {found} through {inversions} inverters,"
+                           f" where the table expects an AND gate of {', '.join(prefixes)}")
+    found = []
+    for pin in ("A", "B"):
+        register, pin_inversions = driving_register(gate.findITerm(pin))
+        if register is None or pin_inversions % 2:
+            raise PinListError(f"input {pin} of {signal}'s AND gate has no register behind it")
+        found.append(plain(register.getName()))
+    for prefix in prefixes:
+        if sum(1 for name in found if name.startswith(prefix)) != 1:
+            raise PinListError(f"{signal}'s AND gate joins {', '.join(found)}, where the table expects {', '.join(prefixes)}")
 
 
 # Look for cells, macros, rows, grid and signal wires in the notch

@@ -122,15 +122,15 @@ reason = "the DAC board's ready, asynchronous to clk"
 scheme = "synchroniser"
 from = ["core.receiver.write_gray"]
 to = ["core.receiver.write_pointer_sync.first_stage"]
-gated_by = ["core.receiver.flush_request", "core.receiver.flush_release", "core.receiver.answer_sync.data_out", "core.resets.datapath_clear"]
-reason = "Gray-coded host FIFO write pointer; the stages clear while the FIFO is flushed"
+gated_by = ["core.receiver.flush_request", "core.receiver.flush_release", "core.receiver.port_open", "core.resets.datapath_clear"]
+reason = "Gray-coded host FIFO write pointer; the host side clears it only while these stages are held"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["core.receiver.read_gray"]
 to = ["core.receiver.read_pointer_sync.first_stage"]
-gated_by = ["core.receiver.request_sync.data_out", "core.receiver.flush_answer", "core.resets.host_reset_sync.data_out"]
-reason = "Gray-coded host FIFO read pointer; the stages clear while the host side is flushed"
+gated_by = ["core.receiver.request_sync.data_out", "core.receiver.flush_answer", "core.receiver.request_seen", "core.resets.host_reset_sync.data_out"]
+reason = "Gray-coded host FIFO read pointer; the core side clears it only while these stages are held"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -138,6 +138,13 @@ from = ["core.receiver.flush_request", "core.receiver.flush_answer", "core.recei
 to = ["core.receiver.request_sync.first_stage", "core.receiver.answer_sync.first_stage", "core.receiver.seen_sync.first_stage"]
 gated_by = ["core.resets.datapath_clear", "core.resets.host_reset_sync.data_out"]
 reason = "flush handshake of the host FIFO, one level signal each way"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core.receiver.port_open"]
+to = ["core.receiver.open_sync.first_stage"]
+gated_by = ["core.receiver.request_sync.data_out", "core.receiver.flush_answer", "core.receiver.request_seen", "core.resets.host_reset_sync.data_out"]
+reason = "the core side's end of the flush into host_clk, which lets host_ready rise"
 
 [[crossing]]
 scheme = "other"
