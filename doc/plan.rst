@@ -190,7 +190,7 @@ side holds its write pointer synchroniser.
 
 host_ready is ``ready_register & port_open``. ``port_open`` is a clk
 register, 1 only in Open, so a core reset or datapath_reset closes the port
-within 5 clk cycles of rst_n, whether or not host_clk runs. A host side
+within 7 clk cycles of rst_n, whether or not host_clk runs. A host side
 that missed the reset because host_clk was stopped may hold a stale
 ``ready_register`` of 1, but the pin shows 0, and the beats it takes then
 are flushed when it sees the request. ``ready_register`` rises only once

@@ -148,6 +148,12 @@ reason = "the core side's end of the flush into host_clk, which lets host_ready 
 
 [[crossing]]
 scheme = "other"
+from = ["core.receiver.port_open"]
+to = ["host_ready"]
+reason = "port gate of host_ready: it closes the port at a reset or datapath_reset whether or not host_clk runs, so its fall is asynchronous to host_clk by design; it rises only while ready_register is 0, which the flush handshake proof holds, so host_ready rises only at a host_clk edge"
+
+[[crossing]]
+scheme = "other"
 from = ["core.registers.held_bit", "core.resets.core_reset_sync.data_out"]
 to = ["core.registers.spi_miso"]
 reason = "the core changes the held MISO bit only in the clk cycles after it has seen a rising edge of spi_sclk, tens of ns before the next one; the testbench assertion held_bit_stable checks it in every run"
