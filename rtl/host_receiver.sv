@@ -84,8 +84,9 @@ module host_receiver (
   // request_seen}, one bit at a time, so the core side never reads a state
   // that was not there. A reset of the host side alone leaves it waiting for
   // a request, so it stays held until the core side has cleared its read
-  // side too. Only the jump from 01 to 10 at a reset changes both bits; the
-  // core side reads 00 or 11 for a cycle at most, and neither opens the port.
+  // side too. Only the jump from 01 to 10 at a reset changes both bits. The
+  // core side may then read 00 or 11 until both have crossed, which costs
+  // an empty open cycle or another round, and takes no beat.
   always_ff @(posedge host_clock) begin
     if (host_reset) begin
       flush_answer <= 1'b1;

@@ -29,7 +29,7 @@ PORT_TABLE = [
     ("host_valid", "Any", "Any", "Pattern", "", None),
     ("host_data[*]", "Any", "Any", "Pattern", "", None),
     ("host_ready", "0", "Chain data", "Response",
-     "Falls at reset within 7 clk cycles, not aligned to host_clk",
+     "Falls at reset within 8 clk cycles, not aligned to host_clk",
      ("core.receiver.ready_register$", "core.receiver.port_open$")),
     ("spi_sclk", "Any", "Any", "Pattern", "High and low 25 ns or more", None),
     ("spi_cs_n", "Any", "Any", "Pattern", "25 ns before the first spi_sclk rise", None),
@@ -157,10 +157,6 @@ def read_constraints(design, sdc):
         elif command == "set_case_analysis":
             for port in named:
                 constraints["case"][port] = words[1]
-        elif command == "set_false_path" and "get_cells" in source.partition(" -from ")[2]:
-            # From one register to a pin, such as host_ready's port gate, so
-            # the pin keeps its budget from its other registers
-            continue
         elif command == "set_false_path" and " -hold" in line:
             constraints["no_hold"].update(from_ports)
         elif command == "set_false_path":

@@ -131,7 +131,7 @@ scheme = "synchroniser"
 from = ["core.receiver.read_gray"]
 to = ["core.receiver.read_pointer_sync.first_stage"]
 gated_by = ["core.receiver.request_sync.data_out", "core.receiver.flush_answer", "core.receiver.request_seen", "core.resets.host_reset_sync.data_out"]
-reason = "Gray-coded host FIFO read pointer; the core side clears it only while these stages are held"
+reason = "Gray-coded host FIFO read pointer; the core side clears it only while these stages are held, but for a host side that was never clocked since power-up, which is still closed then (see the plan, Host FIFO flush)"
 
 [[crossing]]
 scheme = "synchroniser"
