@@ -146,11 +146,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks host_clk]
 # port_open closes the host port from the core side whether or not host_clk
 # runs, so its fall reaches the pin asynchronously to host_clk by design. It
 # rises only while ready_register is 0, so host_ready never rises through
-# it. The bound, less the pin's 2.0 ns output delay, holds the fall at the
-# pin to one clk period after port_open's clock pin, which the interface
-# specification's 8 clk cycles from rst_n count on.
-set_max_delay [expr {$clk_period + 2.0}] -ignore_clock_latency \
-    -from [get_cells core.receiver.port_open*] -to [get_ports host_ready]
+# it, and the path is not timed here. Its fall must reach the pin within
+# one clk period of port_open's clock pin, which the interface
+# specification's 8 clk cycles from rst_n count on; a bound at most one
+# period long, less the pin's 2.0 ns output delay, leaves too little for
+# the pad, so scripts/check_port_gate.tcl holds the path to it instead.
+set_false_path -from [get_cells core.receiver.port_open*] -to [get_ports host_ready]
 
 # SPI pins, oversampled in clk
 # spi_sclk, spi_cs_n and spi_mosi enter sync_2ff stages of equal depth, and the

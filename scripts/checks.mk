@@ -51,6 +51,8 @@ own-checks:
 	$(GRID_OWN_CHECKS) \
 	$(call own_check,port_skew,env CHECK_DESIGN=$(FINAL_DB) SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
 	    $(PNR) -threads $(CHECK_THREADS) -exit scripts/check_port_skew.tcl) \
+	$(call own_check,port_gate,env CHECK_DESIGN=$(FINAL_DB) SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	    $(PNR) -threads $(CHECK_THREADS) -exit scripts/check_port_gate.tcl) \
 	$(foreach mode,$(CHECK_MODES),$(call own_check,clock_slew_$(mode),env CHECK_DESIGN=$(FINAL_DB) \
 	    SPEF_DIR=$(SIGNOFF_OUT)/parasitics MODE=$(mode) REPORT_DIR=$(OWN_CHECK_DIR) \
 	    $(PNR) -threads $(CHECK_THREADS) -exit scripts/check_clock_slew.tcl)) \
@@ -96,6 +98,8 @@ own-checks-bad:
 	    --def tests/cases/grid/grid.def --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef) \
 	$(call expect_failure,port_skew,env CHECK_DESIGN=$(FINAL_DB) SPEF_DIR=$$bad/port_parasitics \
 	    $(PNR) -threads $(CHECK_THREADS) -exit scripts/check_port_skew.tcl) \
+	$(call expect_failure,port_gate,env CHECK_DESIGN=$(FINAL_DB) SPEF_DIR=$(SIGNOFF_OUT)/parasitics GATE_BOUND_NS=1.0 \
+	    $(PNR) -threads $(CHECK_THREADS) -exit scripts/check_port_gate.tcl) \
 	$(call expect_failure,clock_slew,env CHECK_DESIGN=$(FINAL_DB) SPEF_DIR=$$bad/clock_parasitics MODE=func \
 	    REPORT_DIR=$$bad $(PNR) -threads $(CHECK_THREADS) -exit scripts/check_clock_slew.tcl) \
 	$(call expect_failure,pin_list,$(PIN_LIST) --output $$bad/pin_list.rst --compare $$bad/pin_list_swapped.rst) \
