@@ -33,6 +33,7 @@ module host_receiver (
   logic        request_seen;
   logic        host_hold;
   logic        write_clear;
+  logic        gate_synced;
   logic        open_synced;
   logic        ready_register;
   logic        beat_valid;
@@ -78,15 +79,29 @@ module host_receiver (
     .data_out (request_synced)
   );
 
+  // Port gate into the host domain
+  // Unlike open_sync it is not held through a flush, so a host side reset
+  // alone can see that the core side is closed, and answer without a new
+  // request when the core side already waits for its answer to end.
+  sync_2ff #(
+    .RESET_VALUE (1'b1)
+  ) gate_sync (
+    .clk      (host_clock),
+    .reset    (host_reset),
+    .data_in  (port_open),
+    .data_out (gate_synced)
+  );
+
   // Answer the flush request
-  // The host side steps through open (00), waiting for a request (10),
-  // request seen (11) and request ended (01) in {flush_answer,
-  // request_seen}, one bit at a time, so the core side never reads a state
-  // that was not there. A reset of the host side alone leaves it waiting for
-  // a request, so it stays held until the core side has cleared its read
-  // side too. Only the jump from 01 to 10 at a reset changes both bits. The
-  // core side may then read 00 or 11 until both have crossed, which costs
-  // an empty open cycle or another round, and takes no beat.
+  // The host side steps through open (00), waiting (10), request seen (11)
+  // and request ended (01) in {flush_answer, request_seen}, one bit at a
+  // time, so the core side never reads a state that was not there. A reset
+  // of the host side alone leaves it waiting, held, until it sees a request
+  // or the core side closed, since the core side's read side is then
+  // cleared and stays so until this side is open again. Only the jump from
+  // 01 to 10 at a reset changes both bits. The core side may then read 00
+  // or 11 until both have crossed, which costs an empty open cycle or
+  // another round, and takes no beat.
   always_ff @(posedge host_clock) begin
     if (host_reset) begin
       flush_answer <= 1'b1;
@@ -97,7 +112,7 @@ module host_receiver (
           if (request_synced) flush_answer <= 1'b1;
         end
         2'b10: begin
-          if (request_synced) request_seen <= 1'b1;
+          if (request_synced || !gate_synced) request_seen <= 1'b1;
         end
         2'b11: begin
           if (!request_synced) flush_answer <= 1'b0;
@@ -223,9 +238,11 @@ module host_receiver (
 
   // Flush handshake, core side
   // A clear raises the request and holds it until the host side has seen
-  // it. Its release waits until the host side is open again. A host side
-  // found waiting for a request, after a reset of its own, is asked again
-  // from any state, so neither side can wait for the other.
+  // it. Its release waits until the host side is open again. An open core
+  // side that finds the host side held, after a reset of its own, asks
+  // again. A release is never asked again, so an answer to an earlier
+  // request can never be taken for a new one: a host side reset then
+  // answers on seeing the port closed.
   always_ff @(posedge clk) begin
     if (clear) begin
       flush_request <= 1'b1;
@@ -236,10 +253,7 @@ module host_receiver (
         flush_release <= 1'b1;
       end
     end else if (flush_release) begin
-      if (answer_synced && !seen_synced) begin
-        flush_request <= 1'b1;
-        flush_release <= 1'b0;
-      end else if (!answer_synced && !seen_synced) begin
+      if (!answer_synced && !seen_synced) begin
         flush_release <= 1'b0;
       end
     end else if (answer_synced || seen_synced) begin

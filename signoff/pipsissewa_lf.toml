@@ -148,6 +148,13 @@ gated_by = ["core.receiver.request_sync.data_out", "core.receiver.flush_answer",
 reason = "the core side's end of the flush into host_clk, which lets host_ready rise"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["core.receiver.port_open"]
+to = ["core.receiver.gate_sync.first_stage"]
+gated_by = ["core.resets.host_reset_sync.data_out"]
+reason = "the core side's port gate into host_clk, by which a host side reset alone sees the core side closed"
+
+[[crossing]]
 scheme = "other"
 from = ["core.receiver.port_open"]
 to = ["host_ready"]
