@@ -587,3 +587,12 @@ routing, so they read "not run".
      - 0 router, 0 DRC, 0 deck markers
      - 634,142
      - signoff-lf-8
+   * - reset-repair-1
+     - trial layouts t1 to t4 of the repaired host port on both parts, with the port gate's path cut or bounded; the crossing of the gate listed, the bound refused by the sign-off's limits and replaced by an own check; a proof of the first repair's handshake found a fault, fixed in 0808252
+     - +0.229 to +0.424 (sign-off extraction, per trial in the record)
+     - not kept
+     - +0.115 to +0.178
+     - not kept
+     - not run
+     - not kept
+     - reset-repair-1

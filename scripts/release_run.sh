@@ -3,8 +3,10 @@
 #
 # Usage: scripts/release_run.sh signoff|signoff-lf COMMIT [THREADS] [--record]
 #
-# Run it from the top of a fresh clone. --record has the sign-off write the
-# run's figures to runs/signoff.csv, as a release of a new layout needs. Each
+# Run it from the top of a fresh clone. The sign-off runs with the release
+# bars. The sign-off refuses to write runs/signoff.csv under them, so a new
+# layout is first signed off with --record, which runs the same make without
+# the release bars and writes the run's figures to runs/signoff.csv. Each
 # start writes a log of its own,
 # build/release_logs/TARGET-COMMIT-START.log, and never appends to an older
 # one. The make runs in a process group of its own, so that stopping the run
@@ -52,11 +54,16 @@ fi
 
 # Run the make in a process group of its own
 {
-  echo "release_run: make $target at $head on $threads threads, started $start"
+  echo "release_run: make $target at $head on $threads threads${record:+, recording (no release bars)}, started $start"
   echo "release_run: $(signoff --version 2>&1 | head -n 1)"
 } | tee "$log"
 began=$(date +%s)
-setsid make --no-print-directory "$target" SIGNOFF_ARGS="--release -j $threads${record:+ $record}" FLOW_THREADS="$threads" \
+if [ -n "$record" ]; then
+  bars="--record"
+else
+  bars="--release"
+fi
+setsid make --no-print-directory "$target" SIGNOFF_ARGS="$bars -j $threads" FLOW_THREADS="$threads" \
   >> "$log" 2>&1 &
 make_pid=$!
 echo "release_run: make runs as process group $make_pid, log in $log" | tee -a "$log"
