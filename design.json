@@ -64,7 +64,7 @@
       "+test=stalls +period_ns=7.5",
       "+test=spi +period_ns=7.5",
       "+test=resets +period_ns=7.5",
-      "+test=clock_stops +period_ns=7.5",
+      "+test=clock_stops +verilator+rand+reset+2 +verilator+seed+13 +period_ns=7.5",
       "+test=startup +period_ns=7.5",
       "+test=small +verilator+rand+reset+2 +verilator+seed+7 +period_ns=7.5",
       "+test=counters +seed=3 +period_ns=7.5"

@@ -70,7 +70,7 @@
       "+test=resets +period_ns=7.5",
       "+test=rewrite +period_ns=7.5",
       "+test=stalls +period_ns=7.5",
-      "+test=clock_stops +period_ns=7.5",
+      "+test=clock_stops +verilator+rand+reset+2 +verilator+seed+13 +period_ns=7.5",
       "+test=random +seed=2 +period_ns=7.5"
     ],
     "timescale": "1ns/1ps"

@@ -476,6 +476,15 @@ module pipsissewa_tb;
     host_limit = last;
   endfunction
 
+  // Start at the first edge that shows host_ready = 1, without waiting for a fall
+  function automatic void host_start_on_ready(int first, int last);
+    host_hold = 1'b0;
+    host_wait_fall = 1'b0;
+    host_wait_rise = 1'b1;
+    host_eager = 1'b0;
+    host_send(first, last);
+  endfunction
+
   // Drive each beat 1 ns after the edge. host_ready read then is the value that the next edge takes.
   initial begin : host_model
     host_valid = 1'b0;
@@ -557,6 +566,7 @@ module pipsissewa_tb;
   bit board_unordered;
   int board_pending [logic [39:0]];
   bit board_new_seen;
+  int board_old_words;
   bit board_commit_started;
   int board_new_from;
   bit board_gap_check;
@@ -581,6 +591,7 @@ module pipsissewa_tb;
     board_index = 0;
     board_segment = 0;
     board_new_seen = 1'b0;
+    board_old_words = 0;
     board_commit_started = 1'b0;
     board_new_from = case_words;
     board_resume_check = 1'b0;
@@ -621,6 +632,7 @@ module pipsissewa_tb;
       if (!board_new_seen) note($sformatf("word %0d is the first with the new set", board_index));
       board_new_seen = 1'b1;
     end else if (got === expected) begin
+      board_old_words = board_old_words + 1;
       if (board_new_seen) fail($sformatf("word %0d uses the old set after a word with the new set: %s", board_index, hex_word(got)));
       if (board_index >= board_new_from) fail($sformatf("word %0d of a field started after the commit uses the old set: %s", board_index, hex_word(got)));
     end else begin
@@ -786,6 +798,95 @@ module pipsissewa_tb;
     if (checks_armed && out_of_reset && host_ready !== 1'b0 && host_ready !== 1'b1) fail($sformatf("host_ready is %b out of reset", host_ready));
     if (checks_armed && host_ready_low_expected && host_ready !== 1'b0) fail("host_ready is not 0 during datapath_reset");
   end
+
+  // host_ready at each host_clk edge after a restart of the port
+  bit port_watch_on = 1'b0;
+  int port_watch_edges;
+  int port_watch_rise;
+  int port_watch_fall;
+  string port_watch_trace;
+
+  always @(posedge host_clk) begin : port_watch
+    if (port_watch_on) begin
+      port_watch_edges = port_watch_edges + 1;
+      if (port_watch_edges <= 32) port_watch_trace = {port_watch_trace, (host_ready === 1'b1) ? "1" : (host_ready === 1'b0) ? "0" : "x"};
+      if (host_ready === 1'b1 && port_watch_rise < 0) port_watch_rise = port_watch_edges;
+      if (host_ready !== 1'b1 && port_watch_rise >= 0 && port_watch_fall < 0) port_watch_fall = port_watch_edges;
+    end
+  end
+
+  function automatic void port_watch_start();
+    port_watch_edges = 0;
+    port_watch_rise = -1;
+    port_watch_fall = -1;
+    port_watch_trace = "";
+    port_watch_on = 1'b1;
+  endfunction
+
+  // Wait for host_ready at 1 on two successive host_clk edges, and show STATUS if it never comes
+  task automatic wait_port_open(realtime timeout, string what, output bit opened);
+    realtime start;
+    logic [15:0] status;
+    logic previous;
+    start = $realtime;
+    opened = 1'b0;
+    previous = 1'b0;
+    while (!opened && $realtime - start < timeout) begin
+      @(posedge host_clk);
+      opened = (host_ready === 1'b1 && previous === 1'b1);
+      previous = host_ready;
+    end
+    if (!opened) begin
+      spi_read(ADDRESS_STATUS, status);
+      fail($sformatf("%s: host_ready still 0 %0.0f ns later (%0d host_clk edges), STATUS is 0x%04h", what, timeout, port_watch_edges, status));
+    end
+  endtask
+
+  // Check the port's opening after a restart
+  // A short field never fills the FIFO, so a fall of host_ready after its
+  // rise is a flush of a port that had already opened.
+  task automatic check_port_opening(string what);
+    port_watch_on = 1'b0;
+    if (port_watch_rise < 0) begin
+      fail($sformatf("%s: host_ready never rose in %0d host_clk edges", what, port_watch_edges));
+      return;
+    end
+    note($sformatf("%s: host_ready first 1 at host_clk edge %0d, edges %s", what, port_watch_rise, port_watch_trace));
+    if (port_watch_rise == 1)
+      fail($sformatf("%s: host_ready is 1 at the first host_clk edge, before the host side can have been flushed (edges %s)", what, port_watch_trace));
+    else if (port_watch_fall >= 0)
+      fail($sformatf("%s: host_ready rose at host_clk edge %0d and fell again at edge %0d before the field was sent (edges %s)", what, port_watch_rise, port_watch_fall, port_watch_trace));
+  endtask
+
+  // Time the fall of host_ready after rst_n falls, in clk cycles
+  int ready_fall_count = 0;
+  // host_ready falls within 8 clk cycles of rst_n falling, pad included
+  localparam int READY_FALL_MAX_CYCLES = 8;
+  real ready_fall_cycles;
+  real ready_fall_min_cycles;
+  real ready_fall_max_cycles;
+
+  task automatic time_ready_fall();
+    ready_fall_cycles = -1.0;
+    fork
+      begin
+        realtime start;
+        wait (rst_n === 1'b0);
+        start = $realtime;
+        while (host_ready === 1'b1 && rst_n === 1'b0) @(host_ready or rst_n);
+        if (host_ready === 1'b1) begin
+          fail("host_ready stayed 1 until rst_n rose");
+        end else begin
+          ready_fall_cycles = ($realtime - start) / clk_period_ns;
+          if (ready_fall_cycles > READY_FALL_MAX_CYCLES)
+            fail($sformatf("host_ready fell %0.2f clk cycles after rst_n, later than %0d", ready_fall_cycles, READY_FALL_MAX_CYCLES));
+          if (ready_fall_count == 0 || ready_fall_cycles < ready_fall_min_cycles) ready_fall_min_cycles = ready_fall_cycles;
+          if (ready_fall_count == 0 || ready_fall_cycles > ready_fall_max_cycles) ready_fall_max_cycles = ready_fall_cycles;
+          ready_fall_count = ready_fall_count + 1;
+        end
+      end
+    join_none
+  endtask
 
   // spi_miso changes only just after a rising edge of spi_sclk
   always @(posedge spi_sclk) begin : spi_clock_rise
@@ -1909,6 +2010,225 @@ module pipsissewa_tb;
     check_idle("after a host side reset", 1'b0);
   endtask
 
+  // Field of four shots on the identity set, sent after a reset
+  localparam logic [7:0] RESTART_SET = 8'h3C;
+
+  function automatic void build_restart_field();
+    build_start();
+    build_primitive(open_field(RESTART_SET));
+    build_primitive(trapezoid(21000, 21004, 33000, 33004, 2, 8'hC4));
+    build_primitive(close_field());
+  endfunction
+
+  // Send the restart field from the first edge that shows host_ready = 1
+  // The specification lets a host start there after a reset, so every beat
+  // taken from that edge on must reach the decomposer.
+  task automatic send_on_first_ready(string what);
+    bit opened;
+    int errors_before;
+    build_restart_field();
+    board_start();
+    host_start_on_ready(0, case_primitives);
+    port_watch_start();
+    note($sformatf("%s: host_clk restarts, the host starts at the first edge that shows host_ready = 1", what));
+    errors_before = error_count;
+    host_clk_running = 1'b1;
+    wait_port_open(2000.0, what, opened);
+    if (opened) wait_board_done(20000.0);
+    check_port_opening(what);
+
+    // Skip the register checks after a fault above, since they would only repeat it
+    if (error_count != errors_before) return;
+    check_shots(what);
+    check_idle(what, 1'b0);
+  endtask
+
+  // Pulse rst_n for 40 clk cycles with host_clk stopped from before the fall
+  task automatic reset_across_host_stop(string what);
+    logic ready_before;
+    logic ready_at_release;
+    note($sformatf("%s: host_clk stops with host_ready %b", what, host_ready));
+    host_clk_running = 1'b0;
+    #(2.0 * HOST_PERIOD_NS);
+    ready_before = host_ready;
+    ready_fall_cycles = -1.0;
+    if (ready_before === 1'b1) time_ready_fall();
+    pulse_rst_n(40.0 * clk_period_ns, 1'b0);
+    if (ready_fall_cycles >= 0.0) note($sformatf("%s: host_ready fell %0.2f clk cycles after rst_n, with host_clk stopped", what, ready_fall_cycles));
+
+    // The port stays closed until host_clk runs
+    ready_at_release = host_ready;
+    if (ready_at_release !== 1'b0) fail($sformatf("%s: host_ready is %b at the release of rst_n, with host_clk stopped since before the reset", what, host_ready));
+    wait_clk(50);
+    if (ready_at_release === 1'b0 && host_ready !== 1'b0) fail($sformatf("%s: host_ready is %b 50 clk cycles after rst_n rose, with host_clk still stopped", what, host_ready));
+    send_on_first_ready(what);
+  endtask
+
+  // Wait for a point at which clk, dac_clk and host_clk stand at the phases they had at time 0
+  task automatic align_clocks();
+    longint core_ps;
+    longint host_ps;
+    longint divisor;
+    longint remainder;
+    longint common_ps;
+    longint now_ps;
+    core_ps = longint'(2.0 * clk_period_ns * 1000.0);
+    host_ps = longint'(HOST_PERIOD_NS * 1000.0);
+    divisor = core_ps;
+    remainder = host_ps;
+    while (remainder != 0) begin
+      common_ps = divisor % remainder;
+      divisor = remainder;
+      remainder = common_ps;
+    end
+    common_ps = core_ps / divisor * host_ps;
+    now_ps = longint'($realtime * 1000.0);
+    #(real'((common_ps - now_ps % common_ps) % common_ps) / 1000.0);
+  endtask
+
+  // Fill the host FIFO with dac_ready low, then let the core side read it
+  // dac_ready rises at a fixed phase of the clocks, so every pass sees
+  // host_ready rise at the same host_clk edge after it. With stop_edge above
+  // 0, host_clk stops just after that edge instead.
+  task automatic fill_and_drain(int stop_edge, output int rise_edge);
+    int quiet_edges;
+    int edges;
+    realtime start;
+    datapath_reset(0.0, 1'b1, 1'b0);
+    build_start();
+    for (int field = 0; field < 50; field++) begin
+      build_primitive(open_field(RESTART_SET));
+      build_primitive(trapezoid(5000 + 20 * field, 5008 + 20 * field, 7000 + 10 * (field % 7), 7008 + 10 * (field % 7), 1, 8'(field)));
+      build_primitive(close_field());
+    end
+    dac_ready = 1'b0;
+    board_start();
+    host_send(0, case_primitives);
+
+    // Full once host_ready has stayed 0 for 2 us
+    quiet_edges = 0;
+    start = $realtime;
+    while (quiet_edges < 200 && $realtime - start < 40000.0) begin
+      @(posedge host_clk);
+      quiet_edges = (host_ready === 1'b0) ? quiet_edges + 1 : 0;
+    end
+    if (quiet_edges < 200) fail($sformatf("host FIFO not full with dac_ready low, host at primitive %0d of %0d", host_primitive, case_primitives));
+
+    align_clocks();
+    dac_ready = 1'b1;
+    rise_edge = -1;
+    edges = 0;
+    while (rise_edge < 0 && edges < 2000) begin
+      @(posedge host_clk);
+      edges = edges + 1;
+      if (host_ready === 1'b1) begin
+        rise_edge = edges;
+      end else if (edges == stop_edge) begin
+        #(HOST_OUTPUT_DELAY_NS);
+        host_clk_running = 1'b0;
+        return;
+      end
+    end
+    if (rise_edge < 0) fail("host_ready did not rise after dac_ready rose with the host FIFO full");
+  endtask
+
+  // Stop host_clk with host_ready at 0 just after the core side has read from a full FIFO
+  task automatic stop_as_fifo_drains();
+    int rise_edge;
+    int unused;
+
+    // Turn off the gap check, since the second pass's datapath_reset cuts the first inside a segment
+    board_gap_check = 1'b0;
+    fill_and_drain(0, rise_edge);
+    note($sformatf("host_ready rises at host_clk edge %0d after dac_ready rises with the host FIFO full", rise_edge));
+    fill_and_drain(rise_edge - 2, unused);
+    if (host_ready !== 1'b0) fail($sformatf("host_ready is %b when host_clk stops two edges before its rise", host_ready));
+    #(1000.0);
+    note($sformatf("host_clk stopped two edges before host_ready rises, %0d words taken", board_index));
+    board_gap_check = 1'b1;
+  endtask
+
+  // Host side reset alone after a datapath_reset cleared with host_clk stopped
+  task automatic host_reset_after_stopped_flush();
+    string what;
+    bit opened;
+    what = "host side reset after a flush cleared with host_clk stopped";
+    note($sformatf("%s: datapath_reset set with host_clk running", what));
+    datapath_reset(0.0, 1'b0, 1'b0);
+    wait_clk(6);
+    host_ready_low_expected = 1'b0;
+
+    // Clear it with host_clk stopped, then stop clk
+    host_clk_running = 1'b0;
+    #(2.0 * HOST_PERIOD_NS);
+    spi_write(ADDRESS_CONTROL, 16'h0000);
+    out_of_reset = 1'b0;
+    clk_running = 1'b0;
+    #(20.0);
+    note($sformatf("%s: clk stopped, host_clk restarts", what));
+    host_clk_running = 1'b1;
+    #(5.0 * HOST_PERIOD_NS);
+
+    // Reset the host side alone for 40 host_clk cycles
+    rst_n = 1'b0;
+    host_restart(0, 0, 1'b1);
+    #(4.0 * HOST_PERIOD_NS);
+    in_reset = 1'b1;
+    #(36.0 * HOST_PERIOD_NS);
+    in_reset = 1'b0;
+    rst_n = 1'b1;
+    #(1000.0);
+
+    // Restart clk, after which the handshake must complete and traffic go on
+    load_case("small");
+    board_start();
+    host_restart(0, case_primitives, 1'b1);
+    port_watch_start();
+    note($sformatf("%s: clk restarts", what));
+    clk_running = 1'b1;
+    fork
+      begin
+        wait_clk(16);
+        out_of_reset = 1'b1;
+      end
+    join_none
+    wait_port_open(2000.0, $sformatf("%s, clk restarted", what), opened);
+    if (!opened) return;
+    note($sformatf("%s: host_ready rose at host_clk edge %0d after clk restarted", what, port_watch_rise));
+    wait_board_done(20000.0);
+    port_watch_on = 1'b0;
+    check_shots(what);
+    check_idle(what, 1'b0);
+  endtask
+
+  // rst_n across host_clk stops, and the host side reset after a stopped flush
+  task automatic run_reset_host_stops();
+    commit_identity(RESTART_SET);
+    note("rst_n with host_clk stopped, the chip idle");
+    if (host_ready !== 1'b1) fail($sformatf("host_ready is %b with the chip idle", host_ready));
+    reset_across_host_stop("rst_n across a host_clk stop, chip idle");
+    note("rst_n with host_clk stopped, the host FIFO full and read");
+    stop_as_fifo_drains();
+    reset_across_host_stop("rst_n across a host_clk stop, FIFO full");
+    host_reset_after_stopped_flush();
+  endtask
+
+  // Power-up with host_clk stopped
+  // host_clk has not run since power-up, so the host side keeps its
+  // power-up state through rst_n. The port must stay closed until host_clk
+  // runs and the flush handshake has completed.
+  task automatic run_power_up();
+    host_clk_running = 1'b0;
+    note("power-up with host_clk stopped, rst_n low for 32 clk cycles");
+    pulse_rst_n(RESET_CYCLES * clk_period_ns, 1'b0);
+    checks_armed = 1'b1;
+    wait_clk(4);
+    if (host_ready !== 1'b0) fail($sformatf("host_ready is %b after rst_n, with host_clk stopped since power-up", host_ready));
+    commit_identity(RESTART_SET);
+    #(3000.0);
+    send_on_first_ready("power-up with host_clk stopped");
+  endtask
+
   // Word counter carry
   task automatic run_counters();
     int taken_first;
@@ -2359,6 +2679,153 @@ module pipsissewa_tb;
     check_idle("after pass 2", 1'b0);
   endtask
 
+  // host_ready after rst_n with both clocks running
+  // The release moves 0.43 ns a pass across a host_clk period, and its
+  // phase to clk shifts from pass to pass as well.
+  localparam int RELEASE_TO_READY_MAX_CYCLES = 24;
+
+  task automatic run_release_sweep();
+    int edges;
+    int first;
+    int last;
+    note("rst_n released at 24 phases of host_clk, both clocks running");
+    first = 0;
+    last = 0;
+    ready_fall_count = 0;
+    for (int pass = 0; pass < 24; pass++) begin
+      @(posedge host_clk);
+      #(0.2 + 0.43 * pass);
+      if (host_ready !== 1'b1) fail($sformatf("host_ready is %b before pass %0d of the release sweep", host_ready, pass));
+      time_ready_fall();
+      pulse_rst_n(reset_length_ns(), 1'b0);
+
+      // Count host_clk edges until the one that sets host_ready
+      edges = 0;
+      while (host_ready !== 1'b1 && edges < 1000) begin
+        @(posedge host_clk);
+        edges = edges + 1;
+        #(HOST_OUTPUT_DELAY_NS);
+      end
+      if (host_ready !== 1'b1) fail($sformatf("release sweep pass %0d: host_ready still 0 %0d host_clk edges after rst_n rose", pass, edges));
+      else if (edges > RELEASE_TO_READY_MAX_CYCLES) fail($sformatf("release sweep pass %0d: host_ready rose %0d host_clk edges after rst_n rose, at most %0d allowed", pass, edges, RELEASE_TO_READY_MAX_CYCLES));
+      if (pass == 0 || edges < first) first = edges;
+      if (pass == 0 || edges > last) last = edges;
+      wait_clk(4);
+    end
+    note($sformatf("host_ready rose %0d to %0d host_clk edges after rst_n rose, at most %0d allowed", first, last, RELEASE_TO_READY_MAX_CYCLES));
+    if (ready_fall_count > 0) note($sformatf("host_ready fell %0.2f to %0.2f clk cycles after rst_n fell, host_clk running", ready_fall_min_cycles, ready_fall_max_cycles));
+  endtask
+
+  // Deflection code of one axis (interface specification, section Arithmetic)
+  function automatic longint saturate16(longint value);
+    if (value > 32767) return 32767;
+    if (value < -32768) return -32768;
+    return value;
+  endfunction
+
+  function automatic logic [15:0] axis_code(logic [95:0] set_half, longint primary, longint secondary);
+    longint k [6];
+    longint t1;
+    longint t2;
+    longint r;
+    for (int index = 0; index < 6; index++) k[index] = longint'($signed(set_half[16 * index +: 16]));
+    t1 = saturate16(k[1] + ((k[3] * primary) >>> 14) + ((k[4] * secondary) >>> 14));
+    t2 = saturate16(k[2] + ((k[5] * secondary) >>> 14));
+    r = saturate16(k[0] + ((t1 * primary) >>> 14) + ((t2 * secondary) >>> 14));
+    return 16'(r + 32768);
+  endfunction
+
+  // Correct a shot's identity word with a set
+  function automatic logic [39:0] corrected_word(logic [199:0] entry, logic [39:0] shot);
+    longint u;
+    longint v;
+    u = longint'(shot[39:24]) - 32768;
+    v = longint'(shot[23:8]) - 32768;
+    return {axis_code(entry[95:0], u, v), axis_code(entry[191:96], v, u), shot[7:0]};
+  endfunction
+
+  function automatic logic [199:0] coefficient_entry(logic [7:0] set_number, int values [12]);
+    logic [199:0] entry;
+    entry = '0;
+    entry[199:192] = set_number;
+    for (int index = 0; index < 12; index++) entry[16 * index +: 16] = 16'(values[index]);
+    return entry;
+  endfunction
+
+  // rst_n just after a COMMIT frame has been sampled
+  // The reset falls 0.5 to 1.75 clk periods after rising edge 23 of
+  // spi_sclk, so the commit has been taken but may not have been written.
+  // The set must then hold the whole old or the whole new version, which
+  // differ in every coefficient.
+  localparam logic [7:0] CUT_SET = 8'h09;
+
+  task automatic run_commit_cut();
+    logic [199:0] versions [2];
+    int held;
+    int errors_before;
+    real offset;
+    versions[0] = coefficient_entry(CUT_SET, '{300, 16584, 100, 50, -40, 30, -250, 16234, -90, 60, 45, -35});
+    versions[1] = coefficient_entry(CUT_SET, '{-700, 16084, -120, -70, 55, -25, 650, 16634, 110, -80, -65, 40});
+    held = -1;
+    board_gap_check = 1'b1;
+    for (int point = 0; point < 6; point++) begin
+      offset = 0.5 + 0.25 * point;
+
+      // Commit a known version in a whole frame first
+      if (held < 0) begin
+        stage_set(versions[0]);
+        commit_set(CUT_SET);
+        held = 0;
+      end
+
+      // Stage the other version and cut its COMMIT frame
+      stage_set(versions[1 - held]);
+      note($sformatf("COMMIT of set %0d cut by rst_n %0.2f clk periods after rising edge 23", CUT_SET, offset));
+      fork
+        commit_set(CUT_SET);
+        begin
+          wait (spi_cs_n === 1'b0);
+          repeat (24) @(posedge spi_sclk);
+          #(offset * clk_period_ns);
+          pulse_rst_n(reset_length_ns(), 1'b0);
+        end
+      join
+      wait_clk(4);
+
+      // Send a field of two shots on the set
+      build_start();
+      build_primitive(open_field(CUT_SET));
+      build_primitive(trapezoid(45000, 45200, 20000, 20400, 200, 8'(90 + point)));
+      build_primitive(close_field());
+      for (int index = 0; index < case_words; index++) begin
+        case_expect_new[index] = corrected_word(versions[1 - held], case_expect[index]);
+        case_expect[index] = corrected_word(versions[held], case_expect[index]);
+        if (case_expect[index] === case_expect_new[index]) fail($sformatf("bench: word %0d is the same under both versions of set %0d", index, CUT_SET));
+      end
+      errors_before = error_count;
+      board_rewrite = 1'b1;
+      board_start();
+      board_commit_started = 1'b1;
+      host_send(0, case_primitives);
+      wait_board_done(20000.0);
+      board_rewrite = 1'b0;
+
+      // Judge the version the field used
+      if (board_index != case_words || error_count != errors_before) begin
+        fail($sformatf("COMMIT cut %0.2f clk periods after rising edge 23: the field on set %0d matches neither the old nor the new values", offset, CUT_SET));
+        held = -1;
+      end else if (board_new_seen && board_old_words > 0) begin
+        fail($sformatf("COMMIT cut %0.2f clk periods after rising edge 23: the field on set %0d mixes %0d words of the old values with the new", offset, CUT_SET, board_old_words));
+        held = -1;
+      end else begin
+        note($sformatf("set %0d %s", CUT_SET, board_new_seen ? "took the new values" : "kept its old values"));
+        if (board_new_seen) held = 1 - held;
+      end
+    end
+    check_shots("after the cut commits");
+    check_idle("after the cut commits", 1'b0);
+  endtask
+
   // Close fields on 17 successive host_clk edges
   // At the 8.5 ns clk period 17 host_clk periods make exactly 10 dac_clk
   // periods, so the closes meet clk and dac_clk at every phase they can.
@@ -2471,8 +2938,14 @@ module pipsissewa_tb;
       "resets": begin
         run_resets();
         run_test_mode();
+        run_release_sweep();
+        run_commit_cut();
       end
-      "clock_stops": run_clock_stops();
+      "clock_stops": begin
+        run_power_up();
+        run_clock_stops();
+        run_reset_host_stops();
+      end
       "startup": begin
         run_startup();
         run_latency();
