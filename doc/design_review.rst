@@ -954,3 +954,102 @@ had not written it.
      - low
      - The plan's sentence was corrected.
      - The constraints, Port budgets.
+
+Findings on the reset repairs of release 7.0
+--------------------------------------------
+
+The plan's sections Host FIFO flush and Coefficient commit at reset were
+reviewed against the requirements and the interface specification by a
+reviewer who had not written them, with a cycle model of both clocks,
+synchronisers that resolve either way and random power-up states. No
+deadlock, livelock or off-edge rise of host_ready was found in a case that
+starts after a proper reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A core reset from power-up with host_clk stopped: a host side in
+       state 11 or 01 with a random write pointer, beat count and
+       ``open_sync`` could open the FIFO on old words or a repeated beat,
+       where the plan left open when the pointers clear and which stages
+       are held.
+     - high
+     - The plan now states the rules that the RTL keeps: the host side
+       clears its write pointer at every edge in 11 and holds its read
+       pointer synchroniser, capture and packing registers, ``open_sync``
+       and ``ready_register`` in every state but 00, and the core side holds
+       both stages of its write pointer synchroniser and its copy outside
+       Open. A host side never clocked since power-up may still let its
+       read pointer synchroniser sample the core's clear while it is
+       closed; the plan states it.
+     - The startup run (random start state, host_clk stopped through the
+       reset); the handshake proof from any start state.
+   * - H2
+     - host_ready's fall within 5 clk cycles of rst_n is false (the pad
+       alone takes about 5 ns), and the false path left it unchecked.
+     - medium
+     - The figure is 8 clk cycles, derived in the plan. A set_max_delay was
+       tried and is not allowed above the clk period, which leaves no room
+       for the pad, so an own check holds the path to one clk period.
+     - scripts/check_port_gate.tcl in make own-checks, and its bad case.
+   * - H3
+     - The rise time of host_ready after rst_n was left as a placeholder.
+     - medium
+     - Derived in the plan and measured by the bench; the interface
+       specification gives the bound.
+     - The resets run (24 releases across a host_clk period).
+   * - H4
+     - The Gray read pointer is kept through the core reset and the write
+       pointer through the host reset, against the coding rule's reset
+       value and the specification's "every register takes its reset
+       value".
+     - medium
+     - Kept: both take their reset value of 0 in the flush that follows
+       every reset, which is what keeps the other side's synchroniser from
+       seeing a jump. The plan and the interface specification say so.
+     - The reset x-check; the handshake proof.
+   * - H5
+     - The plan's "reads 00 or 11 for one cycle at most" rests on a skew
+       between the two answer bits that the constraints do not bound.
+     - low
+     - Reworded: the misread lasts until both bits have crossed and costs
+       an empty Open or another round.
+     - The handshake proof, whose synchronisers resolve either way.
+   * - H6
+     - Stale wording: host_ready "comes from a host_clk register", and it
+       "falls within 3 host_clk edges of the end of the frame" after a
+       datapath_reset.
+     - low
+     - The interface specification and the integration notes were
+       corrected: host_ready falls within 8 clk cycles of rising edge 23,
+       whether or not host_clk runs.
+     - The bench's datapath_reset checks.
+   * - H7
+     - The plan did not say whether a datapath_reset cancels a pending
+       commit.
+     - low
+     - Stated: only the register reset cancels one; a datapath_reset
+       writes it at once.
+     - No bench run commits during a datapath_reset; the gap is listed
+       in tb/README.rst.
+   * - H8
+     - Found by the handshake proof on the first repair, from a proper
+       reset with no metastability: a host side reset alone while the core
+       side waits in Release. The core side asked again on reading 10,
+       took the host side's answer to the earlier request (11) for the new
+       one and a passing 00 for its end, opened while the host side was
+       still flushing, and flushed again after host_ready had risen, with a
+       write_gray jump sampled by the open core side.
+     - high
+     - Release never asks again. A host side waiting in 10 answers on
+       seeing the port closed through ``gate_sync`` as well as on a
+       request (the plan, Host FIFO flush).
+     - The handshake proof, which fails on the first repair and on release
+       6.0's receiver.

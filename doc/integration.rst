@@ -82,8 +82,8 @@ Host FPGA
 ---------
 
 The host port moves one 16-bit beat at each rising edge of host_clk at
-which host_valid and host_ready are both 1. When the host sees host_ready
-at 1 at an edge, it may send a beat at that edge and at the next one.
+which host_valid and host_ready are both 1. A beat offered at an edge with
+host_ready at 0 is not taken. Hold it until an edge with host_ready at 1.
 Eight beats make one primitive, and framing is by count from the first
 beat after reset, so you must always send whole primitives.
 
@@ -150,7 +150,8 @@ dac_dwell[7:0],               before and half a period after each rise (11.25 an
 dac_valid
 dac_ready              in     Asynchronous. After it falls, at most 3 more words with
                               dac_valid = 1 arrive, counted from the first rise of
-                              dac_clk at which dac_ready is 0 at the pin.
+                              dac_clk at which dac_ready is 0 at the pin, that
+                              edge's word included.
 =====================  =====  =======================================================
 
 At 7.5 ns the chip leaves 2.480 ns of setup (at dac_valid) and 2.018 ns
@@ -209,19 +210,24 @@ Step                   What you must do, and what the chip does
 Before reset           Hold test_mode and scan_en at 0 and run clk and host_clk.
 Reset                  Hold rst_n low for at least 32 clk cycles and 32 host_clk
                        cycles (320 ns at the nominal clocks).
-In reset               host_ready is 0 and dac_clk low. dac_valid is 0 from at
-                       most 6 clk cycles after the reset takes effect, whatever
-                       state the chip was in.
+In reset               host_ready is 0 from at most 8 clk cycles after rst_n
+                       falls, whether or not host_clk runs, and dac_clk is low.
+                       dac_valid is 0 from at most 6 clk cycles after the reset
+                       takes effect, whatever state the chip was in.
 After release          Start the first SPI frame at least 4 clk cycles after
-                       rst_n rises. The host sends its first beat at the first
+                       rst_n rises. host_ready rises within 24
+                       host_clk cycles after rst_n rises, with both clocks
+                       running. The host sends its first beat at the first
                        rising edge of host_clk at which it sees host_ready at 1.
 =====================  =========================================================
 
 The 32 cycles cover the synchronisers, the 8-cycle stretch of the core
-reset, the switch of the output registers onto clk and their clearing, and
-the flush handshake of the host port. If you release rst_n while host_clk
-is stopped, the host side stays in reset, with host_ready at 0, until
-host_clk runs.
+reset, and the switch of the output registers onto clk and their clearing.
+The flush handshake of the host port completes after the release, which is
+why host_ready rises some cycles after rst_n. The fall of host_ready at a
+reset comes from the core side and is not aligned to host_clk. If rst_n
+falls and rises while host_clk is stopped, host_ready stays 0, and the host
+side is flushed once host_clk runs.
 
 The coefficient memories are not reset and hold undefined data after
 power-up. Commit every coefficient set that a field uses before you send
@@ -242,8 +248,8 @@ host must follow this order to restart:
 
 #. Write CONTROL = 0x0001 over SPI, and hold host_valid low from this frame
    on.
-#. Wait until host_ready falls, within 3 host_clk edges of the end of the
-   frame.
+#. Wait until host_ready falls, within 8 clk cycles of rising edge 23 of
+   the frame, whether or not host_clk runs.
 #. Write CONTROL = 0x0000.
 #. Wait until host_ready rises again. STATUS bit ``host_flush`` reads 1
    until the handshake has completed.

@@ -55,8 +55,9 @@ described in the plan.
 With test_mode at 1 and scan_en at 0, rst_n resets the registers directly,
 without the synchronisers. Hold it low for at least 32 clk cycles. If
 test_mode then returns to 0 with rst_n high and no further reset, the chip
-is in its state after reset: every register reads its reset value, the
-host FIFO and the data path are empty, host_ready rises within 2 us, and
+is in its state after reset: once the host FIFO's flush has completed,
+every register reads its reset value, the host FIFO and the data path are
+empty, host_ready rises within 2 us, and
 dac_clk runs at clk / 2 again within 16 clk cycles.
 
 Resets
@@ -67,18 +68,24 @@ the clk domain and by another in the host_clk domain, so its assertion and
 its release both take effect two to three edges of each clock later. Hold
 rst_n low for at least 32 clk cycles and 32 host_clk cycles with both
 clocks running (at the nominal clocks, 320 ns). This covers the
-synchronisers, the reset stretch of the core side (8 cycles), the restart
-of the output clock dividers, and the flush handshake of the host port.
+synchronisers, the reset stretch of the core side (8 cycles) and the
+restart of the output clock dividers. The flush handshake of the host port
+runs after the release: with both clocks running, host_ready rises within
+24 host_clk cycles after rst_n rises.
 
 While the chip is in reset:
 
-- host_ready is 0.
+- host_ready is 0. The core side closes the port within 8 clk cycles after
+  rst_n falls, whether or not host_clk runs, so this fall is not aligned to
+  host_clk. host_ready rises only at a rising edge of host_clk.
 - dac_clk stays low, and dac_valid is 0 from at most 6 clk cycles after
   the reset takes effect, whatever state the chip was in. The output
   registers run on clk while the output clock divider stands still in
   reset, so they clear even from an unknown state.
-- Every register takes its reset value at the next edge of its clock. The
-  SRAMs keep their contents, which are undefined after power-up.
+- Every register takes its reset value at the next edge of its clock, but
+  for the Gray pointers of the host FIFO, which take it in the flush that
+  follows. The SRAMs keep their contents, which are undefined after
+  power-up.
 
 After rst_n is released, the first SPI frame may start at once (its first
 spi_cs_n fall at least 4 clk cycles after the release), and the host may
@@ -86,26 +93,33 @@ send its first beat at the first rising edge of host_clk at which it sees
 host_ready = 1. dac_clk first rises between 9.5 and 10.5 clk cycles after
 rst_n rises.
 
-If rst_n is released while host_clk is stopped, the host side stays in
-reset until host_clk runs, and host_ready stays 0. The core side treats
-the host FIFO as empty until the host side has confirmed its own reset
-(see Datapath reset), so it never waits for host_clk.
+If rst_n falls and rises while host_clk is stopped, the host side does not
+see the reset. host_ready stays 0, and once host_clk runs the host side is
+flushed as after a reset of the core side alone. The core side treats the
+host FIFO as empty until the host side has answered its flush request (see
+Datapath reset), so it never waits for host_clk.
+
+clk and host_clk may each stop and restart outside a reset, and nothing is
+lost. clk must run throughout an SPI frame, from 4 clk cycles before
+spi_cs_n falls until it rises.
 
 A reset of one domain alone acts as follows.
 
 ============================  ==================================================
 Reset                         Effect
 ============================  ==================================================
-Core side alone (rst_n while  Every clk register is reset. The flush request is
-host_clk is stopped)          raised, so the host side is flushed once host_clk
-                              runs, and the FIFO's contents are dropped.
-Host side alone (its reset    The host side clears its write pointer and beat
-synchroniser asserted while   counter and raises its flush answer. The core
-clk is stopped)               side clears its read pointer and its copy of the
-                              write pointer whenever it sees the answer, and
-                              drops a primitive it has partly read. The host
-                              side keeps host_ready at 0 until the core side
-                              has answered, so it waits for clk.
+Core side alone (rst_n while  Every clk register is reset, and host_ready is 0
+host_clk is stopped)          from at most 8 clk cycles after rst_n falls. The
+                              flush request is raised, so the host side is
+                              flushed once host_clk runs, and the FIFO's
+                              contents are dropped.
+Host side alone (its reset    The host side clears its beat counter and asks
+synchroniser asserted while   the core side for a flush. Once clk runs, the
+clk is stopped)               core side clears its read pointer and its copy
+                              of the write pointer, drops a primitive it has
+                              partly read, and flushes the FIFO. The host side
+                              keeps host_ready at 0 until the flush has
+                              completed, so it waits for clk.
 datapath_reset                See Datapath reset.
 ============================  ==================================================
 
@@ -123,9 +137,9 @@ The host side of the FIFO runs on host_clk, so it is cleared by a
 handshake. The core side clears its read pointer and its copy of the write
 pointer at once, raises a flush request, and treats the FIFO as empty until
 the host side has seen the request, cleared its write pointer and beat
-counter, and answered. host_ready is 0 from at most 3 host_clk edges after
-the SPI frame that sets the bit ends, and stays 0 until the bit is cleared
-and the handshake has completed. The request is held until the host side
+counter, and answered. host_ready falls within 8 clk cycles of rising edge
+23 of the SPI frame that sets the bit, whether or not host_clk runs, and
+stays 0 until the bit is cleared and the handshake has completed. The request is held until the host side
 answers, so a datapath_reset that is set and cleared while host_clk is
 stopped still completes once host_clk runs again.
 
@@ -137,18 +151,16 @@ the FIFO. STATUS bit ``host_flush`` reads 1 while the handshake is under
 way: from the end of the SPI frame that sets datapath_reset until the
 handshake has completed after the bit is cleared.
 
-host_ready falls within 3 host_clk edges of the end of that frame, counted
-from the restart of host_clk if it was stopped.
-
 Host port
 ---------
 
 A beat is taken at a rising edge of host_clk at which host_valid and
-host_ready are both 1. host_ready is a host_clk register. It is 1 when the
-FIFO can take at least two more beats after the current edge, so a host
-that sees host_ready = 1 at an edge may send a beat at that edge and at the
-next one. host_ready falls when the FIFO holds fewer than 4 free words and
-rises again when the core side has read from it.
+host_ready are both 1. A beat offered at an edge with host_ready at 0 is
+not taken. Hold it until an edge with host_ready at 1. host_ready comes from
+a host_clk register, which the core side can hold at 0 (see Resets). It is
+1 when the FIFO can take at least two more beats after the current edge.
+host_ready falls when the FIFO holds fewer than 4 free words and rises again
+when the core side has read from it.
 
 Eight beats form a primitive of 128 bits. Beat 0 carries bits 15:0, beat 1
 bits 31:16, and so on. The host FIFO holds 512 words of 32 bits (128
@@ -306,9 +318,11 @@ nothing, and neither does a short segment after a long one.
 
 A stream starts with a segment that is closed while the queue and the
 window are empty, such as the first segment after a reset or a
-datapath_reset. The second segment of a stream has no segment k, since its
-half was free from the start, so L is taken there with
-``min(n(k), WINDOW_ENTRIES)`` at 0.
+datapath_reset. L assumes that segment k + 1 has closed by the time the
+half of segment k is freed. At a stream's start that is not so: the pause
+before the second segment, and before the third where the second closes
+after the first segment's half is freed, is not specified. L holds from
+there on.
 
 L holds where the decomposer cuts segment k + 2 at one shot a cycle, as it
 does for fields of wide stripes. Where segment k + 2 is built from small
@@ -319,9 +333,9 @@ slowly than one a cycle adds to L as well.
 L does not apply to a segment k + 2 that is short enough to be closed
 before the window sends the last shot of segment k. The queue does not read
 such a segment before segment k has been sent, so when segment k + 1 holds
-fewer shots than about half the window, the window cannot refill in time,
-and up to ``WINDOW_ENTRIES + 6`` cycles are lost at the change to segment
-k + 2. With a longer segment k + 1 nothing is lost.
+fewer than ``WINDOW_ENTRIES / 2`` (8) shots, the window cannot refill in
+time, and at most ``18 - 2 n(k + 1)`` cycles are lost at the change to
+segment k + 2. From 8 shots on nothing is lost, within 2 cycles.
 
 Examples of L, with fields in the order given and repeated:
 
@@ -410,7 +424,7 @@ setup and 0 ns of hold with room for pad and board skew.
 dac_ready is asynchronous. While it is 1 the chip sends words as they come.
 When it falls, at most 3 further words with dac_valid = 1 reach the pins,
 counted from the first rising edge of dac_clk at which dac_ready is 0 at the
-pin. The board must take those words. No word is lost or repeated across a
+pin, that edge's word included. The board must take those words. No word is lost or repeated across a
 stop: when dac_ready rises again, sending resumes with the next word in
 order within 4 dac_clk periods.
 
@@ -433,8 +447,10 @@ oversampled in the clk domain, so:
 Frames
 ~~~~~~
 
-A frame starts when spi_cs_n falls and ends when it rises. Number the rising
-edges of spi_sclk in a frame from 0. The host sends 32 bits, most
+A frame starts when spi_cs_n falls and ends when it rises. spi_sclk and
+spi_mosi are ignored while spi_cs_n is high, and a frame with no rising edge
+of spi_sclk does nothing. Number the rising edges of spi_sclk in a frame
+from 0. The host sends 32 bits, most
 significant first, one at each rising edge:
 
 ========  ==========  ================================================
@@ -450,8 +466,10 @@ A write takes effect when bit 8 (rising edge 23) has been sampled, and is
 dropped if spi_cs_n rises before that. In a read, the host samples the
 register's bits 15 down to 0 on spi_miso at rising edges 9 to 24. The value
 read is the register as it stood when bit 24 (edge 7) was sampled. spi_miso
-is 0 at the other edges of a frame. Before the first rising edge of
-spi_sclk after a reset, spi_miso is undefined.
+is 0 at the other edges of a frame. A read frame may end at any edge. After
+one that ends before edge 24, spi_miso keeps its last bit until rising edge
+0 of the next frame has sampled it. Before the first rising edge of spi_sclk
+after a reset, spi_miso is undefined.
 
 A frame may have more than 32 rising edges. The port ignores every edge
 after edge 31, so such a frame acts as its first 32 edges would, and a
@@ -462,7 +480,8 @@ Registers
 
 All registers are 16 bits. Reads of an unused address, of COMMIT and of
 bits that the table does not list return 0; writes to a read-only or unused
-address are dropped.
+address are dropped. Bits that the table does not list are ignored in a
+write.
 
 =========  ==========  ======  =======  ==============================
 Address    Name        Access  Reset    Content
@@ -478,7 +497,8 @@ Address    Name        Access  Reset    Content
 0x1C       COMMIT      W       \-       Bits 7:0: set to commit
 =========  ==========  ======  =======  ==============================
 
-STATUS bits: 0 ``host_flush`` (datapath_reset handshake under way),
+STATUS bits: 0 ``host_flush`` (a flush handshake of the host FIFO under
+way, after a reset or a datapath_reset),
 1 ``fifo_empty`` (the core side sees the host FIFO empty), 2 ``idle``
 (decomposer, queue, window, corrector and output port hold no shot),
 3 ``commit_busy``, 4 ``dac_stopped`` (the synchronised dac_ready is 0),
@@ -491,7 +511,8 @@ datapath_reset. A read does not clear it, and it is 0 after reset.
 
 SHOTS_LO and SHOTS_HI count the words sent with dac_valid = 1 since the
 last reset or datapath_reset; reading SHOTS_LO takes a copy of SHOTS_HI, and
-a read of SHOTS_HI returns that copy, so a pair of reads is consistent.
+a read of SHOTS_HI returns that copy, so a pair of reads is consistent. A
+reset and a datapath_reset also clear the copy.
 
 Concurrent requests
 -------------------
@@ -522,7 +543,11 @@ datapath_reset during traffic      Everything in flight is dropped; see
 datapath_reset with host_clk       The handshake completes once host_clk
 stopped                            runs; host_ready stays 0 until then.
 rst_n during an SPI frame          The frame is dropped; the host starts a
-                                   new frame after the reset.
+                                   new frame after the reset. A write whose
+                                   rising edge 23 came before rst_n fell
+                                   either takes effect or is dropped. A
+                                   COMMIT then leaves the whole old set or
+                                   writes the whole new one.
 SPI frame during datapath_reset    Served normally.
 dac_ready falls                    At most 3 more words; see Output port.
 =================================  ===========================================

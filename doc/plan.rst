@@ -107,7 +107,8 @@ checks removed, in ``func``:
   answer, through ``sync_2ff``.
 - clk to host_clk: Gray read pointer, the flush request and ``port_open``,
   through ``sync_2ff``. ``port_open`` also reaches host_ready through an AND
-  gate, untimed (see Host FIFO flush).
+  gate, untimed in func and held to one clk period by an own check (see
+  Host FIFO flush).
 - spi_sclk, spi_cs_n, spi_mosi and dac_ready into clk, through ``sync_2ff``
   of equal depth.
 - The held MISO bit from clk to the spi_sclk output register. The core
@@ -165,39 +166,74 @@ Host state   {answer, seen}  Meaning
 ===========  ==============  ===============================================
 Open         00              Takes beats
 Waiting      10              After its own reset, or on seeing a request
-                             while open; held
+                             while open; held until it sees a request or
+                             the port closed
 Seen         11              Has seen the request; held, write pointer cleared
 Ended        01              Has seen the request fall; held for one more edge
 ===========  ==============  ===============================================
 
 The host side moves one bit at a time along 00, 10, 11, 01, 00, and from
 01 back to 11 on a new request. Only a host reset in state 01 changes both
-bits, and the core side then reads 00 or 11 for one cycle at most. The core
-side has three states. A clear (core reset or datapath_reset) puts it in
-Request from any state. Request moves to Release on reading 11, Release to
-Open on reading 00, and Release back to Request on reading 10, which only a
-host reset gives there. Open moves to Request on reading anything but 00.
-The core side treats the FIFO as empty outside Open, so a stale or
-misread answer can only cost another round, and the read side opens only
-after the host side has been seen holding since the last clear.
+bits. The two bits cross in separate synchronisers, so the core side may
+then read 00 or 11 until both have crossed: 00 gives an empty Open, in
+which host_ready stays 0 because the host side holds, and 11 gives one more
+round. The core side has three states. A clear (core reset or
+datapath_reset) puts it in Request from any state. Request moves to Release
+on reading 11, Release to Open on reading 00, and Open back to Request on
+reading anything but 00. Release never asks again: an answer to an earlier
+request could then be taken for the new one, and a passing 00 for its end.
+A host side reset while the core side is in Release waits in 10 until it
+sees the port closed through ``gate_sync``, a synchroniser of
+``port_open`` that only the host reset clears, and then answers as if
+asked. The core side's read side is cleared and held then, and it stays
+so until the host side has reached 00. The core side treats the FIFO as
+empty outside Open, so a stale or misread answer can only cost another
+round, and the read side opens only after the host side has been seen
+holding since the last clear.
 
 Each Gray pointer changes by one bit at a time while the other side samples
 it. The core side keeps its Gray read pointer through a clear and sets it
 to 0 at the edge at which it leaves Request. The host side holds its read
-pointer synchroniser from state 10 until it has seen that request fall.
-The host side clears its write pointer only in state 11, while the core
-side holds its write pointer synchroniser.
+pointer synchroniser, its capture and packing registers, ``open_sync`` and
+``ready_register`` at 0 in every state but 00. It clears its write pointer
+at every edge in state 11, while the core side holds both stages of its
+write pointer synchroniser and its copy at 0 outside Open. These two Gray
+pointers therefore take their reset value of 0 in the flush that follows
+every reset, not at the reset's first edge, and they are the only
+registers that do.
 
 host_ready is ``ready_register & port_open``. ``port_open`` is a clk
-register, 1 only in Open, so a core reset or datapath_reset closes the port
-within 7 clk cycles of rst_n, whether or not host_clk runs. A host side
-that missed the reset because host_clk was stopped may hold a stale
-``ready_register`` of 1, but the pin shows 0, and the beats it takes then
-are flushed when it sees the request. ``ready_register`` rises only once
-``port_open`` has reached the host side through ``open_sync``, and
-``port_open`` rises only while ``ready_register`` is 0, so host_ready rises
-only at a host_clk edge. The path from ``port_open`` to the pin is a false
-path in func.
+register that follows Open a cycle late. After rst_n falls, the core
+synchroniser takes 2 or 3 edges, the stretch 1, the datapath clear 1 and
+``port_open`` 1, so ``port_open`` falls at most 6 clk cycles later. Its
+path to the pin is a false path in func, since no bound of one clk period
+less the pin's 2.0 ns output delay leaves room for the pad, and
+``scripts/check_port_gate.tcl`` holds it to one clk period from the
+register's clock pin at every corner instead. host_ready is therefore 0
+within 8 clk cycles of rst_n, with the clock's insertion delay to spare,
+whether or not host_clk runs. A host side that missed the reset because host_clk
+was stopped may hold a stale ``ready_register`` of 1, but the pin shows 0,
+and the beats it takes then are flushed when it sees the request.
+``ready_register`` rises only once ``port_open`` has reached the host side
+through ``open_sync``, and ``port_open`` rises only while
+``ready_register`` is 0, so host_ready rises only at a host_clk edge.
+
+With both clocks running, host_ready rises after rst_n rises once the host
+side has left reset (2 or 3 host_clk edges), seen the request (2 or 3) and
+its fall, the core side has read 11 and 00 (2 or 3 clk edges each), and
+``port_open`` has crossed back (2 or 3 host_clk edges). The bench measures
+the whole at 18 to 20 host_clk cycles at 7.5 ns and 20 to 21 at 8.5 ns
+over 24 phases of the release (resets run), and the interface
+specification gives 24 host_clk cycles.
+
+A host side that has never been clocked since power-up can hold any state.
+If host_clk starts after a reset taken with host_clk stopped, the host
+side's first edges act on its power-up synchroniser values, and it may
+leave state 11 before the core side's request reaches it. The core side may
+then clear its Gray read pointer while the host side's synchroniser
+samples it. The host side is still closed then (``open_sync`` at 0), and
+the pointer settles before ``port_open`` rises, so no beat is taken on it,
+but the synchroniser's gate does not hold in that case.
 
 Coefficient commit at reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -208,6 +244,8 @@ otherwise be written after that edge, with all twelve coefficients at 0.
 The register reset therefore also cancels a pending commit in the
 corrector, at the same edge, so the set keeps its old values. A commit
 written at that edge itself still takes the staging values from before it.
+Only the register reset cancels a commit: a datapath_reset keeps the
+staging registers, and a commit pending at its clear is written at once.
 
 Timing budgets
 --------------
