@@ -982,13 +982,12 @@ starts after a proper reset.
        are held.
      - high
      - The plan now states the rules that the RTL keeps: the host side
-       clears its write pointer at every edge in 11 and holds its read
-       pointer synchroniser, capture and packing registers, ``open_sync``
-       and ``ready_register`` in every state but 00, and the core side holds
-       both stages of its write pointer synchroniser and its copy outside
-       Open. A host side never clocked since power-up may still let its
-       read pointer synchroniser sample the core's clear while it is
-       closed; the plan states it.
+       clears its write pointer only as it answers an odd flush phase, and
+       holds its read pointer synchroniser, capture and packing registers,
+       ``open_sync`` and ``ready_register`` until it has answered the even
+       phase after it; the core side holds both stages of its write
+       pointer synchroniser and its copy while the port is closed, and acts
+       only on an answer that names its own phase.
      - The startup run (random start state, host_clk stopped through the
        reset); the handshake proof from any start state.
    * - H2
@@ -1019,8 +1018,8 @@ starts after a proper reset.
      - The plan's "reads 00 or 11 for one cycle at most" rests on a skew
        between the two answer bits that the constraints do not bound.
      - low
-     - Reworded: the misread lasts until both bits have crossed and costs
-       an empty Open or another round.
+     - The core side now takes an answer only once it has held for two clk
+       cycles, and only when it names the core side's own phase.
      - The handshake proof, whose synchronisers resolve either way.
    * - H6
      - Stale wording: host_ready "comes from a host_clk register", and it
@@ -1048,8 +1047,24 @@ starts after a proper reset.
        still flushing, and flushed again after host_ready had risen, with a
        write_gray jump sampled by the open core side.
      - high
-     - Release never asks again. A host side waiting in 10 answers on
-       seeing the port closed through ``gate_sync`` as well as on a
-       request (the plan, Host FIFO flush).
-     - The handshake proof, which fails on the first repair and on release
-       6.0's receiver.
+     - A second repair stopped the core side asking again from Release
+       (H9 shows that it did not suffice).
+     - The handshake proof, which fails on release 6.0's receiver and on
+       both earlier repairs.
+   * - H9
+     - Found by the handshake proof on the second repair, from a proper
+       reset and one clear: a clear that cut the release to one cycle, a
+       stale 11 that the core side read as an answer twice (first after
+       opening, to ask again, then one edge later as the answer), and a
+       clk stop while the port was open. The host side then cleared its
+       write pointer while the port was open, after host_ready had been 1,
+       and two words were lost. Asking again from Open has the same hazard
+       as asking again from Release: nothing ties an answer to the request
+       it answers.
+     - high
+     - The handshake was redesigned: the core side counts a two-bit Gray
+       flush phase, the host side answers by copying it, the core side acts
+       only on an answer that names its own phase and has held for two
+       cycles, and a host side reset asks for a flush through
+       ``host_wants`` (the plan, Host FIFO flush).
+     - The handshake proof; the resets and clock_stops runs.

@@ -103,9 +103,9 @@ domains become same-clock paths there and need hold as well as setup.
 Crossings are bounded by ``set_max_delay`` of at most 7.5 ns, with hold
 checks removed, in ``func``:
 
-- host_clk to clk: Gray write pointer and the two bits of the flush
-  answer, through ``sync_2ff``.
-- clk to host_clk: Gray read pointer, the flush request and ``port_open``,
+- host_clk to clk: Gray write pointer, the host side's answer to the
+  flush phase and ``host_wants``, through ``sync_2ff``.
+- clk to host_clk: Gray read pointer, the flush phase and ``port_open``,
   through ``sync_2ff``. ``port_open`` also reaches host_ready through an AND
   gate, untimed in func and held to one clk period by an own check (see
   Host FIFO flush).
@@ -158,82 +158,80 @@ Host FIFO flush
 
 Either side of the host FIFO can be reset while the other side's clock is
 stopped, so neither side can clear the other's registers. The two sides
-clear the FIFO by a handshake instead, through a request from the core side
-and a two-bit answer from the host side, each bit in a ``sync_2ff``.
+clear the FIFO by a handshake instead. The core side counts a flush phase,
+a two-bit Gray code stepped along 00, 01, 11 and 10, and the host side
+answers each phase it sees by copying it. Both cross in ``sync_2ff``
+stages, and a Gray code crosses as the old or the new phase, never a mix.
 
-===========  ==============  ===============================================
-Host state   {answer, seen}  Meaning
-===========  ==============  ===============================================
-Open         00              Takes beats
-Waiting      10              After its own reset, or on seeing a request
-                             while open; held until it sees a request or
-                             the port closed
-Seen         11              Has seen the request; held, write pointer cleared
-Ended        01              Has seen the request fall; held for one more edge
-===========  ==============  ===============================================
+====================  =========================================================
+Core side             Acts on
+====================  =========================================================
+Odd phase (request)   A clear steps an even phase to the next odd one. The
+                      answer to the odd phase steps it to the next even one.
+Even phase, closed    The answer to the even phase opens the port, or, if the
+                      host side wants a flush, steps to the next odd phase.
+Even phase, open      A host side that wants a flush steps it to the next odd
+                      phase and closes the port. A clear does the same.
+====================  =========================================================
 
-The host side moves one bit at a time along 00, 10, 11, 01, 00, and from
-01 back to 11 on a new request. Only a host reset in state 01 changes both
-bits. The two bits cross in separate synchronisers, so the core side may
-then read 00 or 11 until both have crossed: 00 gives an empty Open, in
-which host_ready stays 0 because the host side holds, and 11 gives one more
-round. The core side has three states. A clear (core reset or
-datapath_reset) puts it in Request from any state. Request moves to Release
-on reading 11, Release to Open on reading 00, and Open back to Request on
-reading anything but 00. Release never asks again: an answer to an earlier
-request could then be taken for the new one, and a passing 00 for its end.
-A host side reset while the core side is in Release waits in 10 until it
-sees the port closed through ``gate_sync``, a synchroniser of
-``port_open`` that only the host reset clears, and then answers as if
-asked. The core side's read side is cleared and held then, and it stays
-so until the host side has reached 00. The core side treats the FIFO as
-empty outside Open, so a stale or misread answer can only cost another
-round, and the read side opens only after the host side has been seen
-holding since the last clear.
+The core side takes an answer only when it names the core side's own phase
+and has held for two clk cycles. An answer to an earlier phase therefore
+never ends a later flush, and a change of the two answer bits and
+``host_wants`` read one cycle apart is not acted on. An odd phase is left
+only once the host side has answered it, so no stale answer can name a
+later odd phase either. A clear during an odd phase keeps it: the host side
+is held from its answer to that phase until it answers the even one, so
+the flush that it answers still finds both sides cleared.
 
-Each Gray pointer changes by one bit at a time while the other side samples
-it. The core side keeps its Gray read pointer through a clear and sets it
-to 0 at the edge at which it leaves Request. The host side holds its read
-pointer synchroniser, its capture and packing registers, ``open_sync`` and
-``ready_register`` at 0 in every state but 00. It clears its write pointer
-at every edge in state 11, while the core side holds both stages of its
-write pointer synchroniser and its copy at 0 outside Open. These two Gray
-pointers therefore take their reset value of 0 in the flush that follows
-every reset, not at the reset's first edge, and they are the only
-registers that do.
+The host side answers an odd phase by clearing its write pointer, beat
+counter and packing register and by clearing ``host_wants``, and it stays
+held, with host_ready at 0, until it has answered the even phase after it.
+The core side holds its write pointer synchroniser and its copy outside the
+open port, and it leaves an odd phase only on the answer, so the write
+pointer's jump to 0 is never sampled. The core side keeps its Gray read
+pointer through a clear and sets it to 0 as the answer to an odd phase
+steps it on, while the host side holds its read pointer synchroniser. A
+reset of the host side alone sets ``host_wants`` and the answer to 00 and
+keeps the write pointer, since the core side may still be reading. The core
+side sees ``host_wants`` and asks for a flush from any state: an open port
+is closed, and a closed one steps to an odd phase instead of opening.
+These two Gray pointers therefore take their reset value of 0 in the flush
+that follows every reset, not at the reset's first edge, and they are the
+only registers that do.
 
 host_ready is ``ready_register & port_open``. ``port_open`` is a clk
-register that follows Open a cycle late. After rst_n falls, the core
-synchroniser takes 2 or 3 edges, the stretch 1, the datapath clear 1 and
-``port_open`` 1, so ``port_open`` falls at most 6 clk cycles later. Its
-path to the pin is a false path in func, since no bound of one clk period
-less the pin's 2.0 ns output delay leaves room for the pad, and
-``scripts/check_port_gate.tcl`` holds it to one clk period from the
-register's clock pin at every corner instead. host_ready is therefore 0
-within 8 clk cycles of rst_n, with the clock's insertion delay to spare,
-whether or not host_clk runs. A host side that missed the reset because host_clk
-was stopped may hold a stale ``ready_register`` of 1, but the pin shows 0,
-and the beats it takes then are flushed when it sees the request.
-``ready_register`` rises only once ``port_open`` has reached the host side
-through ``open_sync``, and ``port_open`` rises only while
-``ready_register`` is 0, so host_ready rises only at a host_clk edge.
+register, so after rst_n falls the core synchroniser takes 2 or 3 edges,
+the stretch 1, the datapath clear 1 and ``port_open`` 1, and ``port_open``
+falls at most 6 clk cycles later. Its path to the pin is a false path in
+func, since no bound of one clk period less the pin's 2.0 ns output delay
+leaves room for the pad, and ``scripts/check_port_gate.tcl`` holds it to
+one clk period from the register's clock pin at every corner instead.
+host_ready is therefore 0 within 8 clk cycles of rst_n, with the clock's
+insertion delay to spare, whether or not host_clk runs. A host side that
+missed the reset because host_clk was stopped may hold a stale
+``ready_register`` of 1, but the pin shows 0, and the beats it takes then
+are flushed when it answers the odd phase. ``ready_register`` rises only
+once ``port_open`` has reached the host side through ``open_sync``, which
+the host side holds at 0 while it is held, and ``port_open`` rises only
+after the host side has answered the even phase, while ``ready_register``
+is still 0, so host_ready rises only at a host_clk edge.
 
 With both clocks running, host_ready rises after rst_n rises once the host
-side has left reset (2 or 3 host_clk edges), seen the request (2 or 3) and
-its fall, the core side has read 11 and 00 (2 or 3 clk edges each), and
-``port_open`` has crossed back (2 or 3 host_clk edges). The bench measures
-the whole at 18 to 20 host_clk cycles at 7.5 ns and 20 to 21 at 8.5 ns
-over 24 phases of the release (resets run), and the interface
-specification gives 24 host_clk cycles.
+side has left reset (2 or 3 host_clk edges), seen the odd phase (2 or 3)
+and answered it, the core side has taken the answer (3 or 4 clk edges),
+the host side has seen and answered the even phase (2 or 3 host_clk edges),
+the core side has taken that answer (3 or 4 clk edges), and ``port_open``
+has crossed back (2 or 3 host_clk edges). The interface specification
+gives 24 host_clk cycles, which the resets run holds over 24 phases of the
+release.
 
-A host side that has never been clocked since power-up can hold any state.
-If host_clk starts after a reset taken with host_clk stopped, the host
-side's first edges act on its power-up synchroniser values, and it may
-leave state 11 before the core side's request reaches it. The core side may
-then clear its Gray read pointer while the host side's synchroniser
-samples it. The host side is still closed then (``open_sync`` at 0), and
-the pointer settles before ``port_open`` rises, so no beat is taken on it,
-but the synchroniser's gate does not hold in that case.
+A host side that has never been clocked since power-up can hold any
+state, and a reset taken with host_clk stopped does not reach it. Its
+first edges then act on its power-up synchroniser values: it may answer
+a phase that it has not seen, or clear its write pointer at such an answer.
+The core side acts only on an answer that names its own phase, and the host
+side stays held until it has answered an odd phase and then the even one,
+so no beat is taken on such an answer.
 
 Coefficient commit at reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -21,6 +21,11 @@ module host_receiver (
     gray_of = binary ^ (binary >> 1);
   endfunction
 
+  // Step a flush phase along 00, 01, 11, 10
+  function automatic logic [1:0] next_phase(input logic [1:0] phase);
+    next_phase = {phase[0], ~phase[1]};
+  endfunction
+
   function automatic logic [9:0] binary_of(input logic [9:0] gray);
     for (int bit_index = 9; bit_index >= 0; bit_index--) begin
       binary_of[bit_index] = ^(gray >> bit_index);
@@ -28,12 +33,11 @@ module host_receiver (
   endfunction
 
   // Host side state
-  logic        request_synced;
-  logic        flush_answer;
-  logic        request_seen;
+  logic [1:0]  phase_synced;
+  logic [1:0]  answer_phase;
+  logic        host_wants;
   logic        host_hold;
   logic        write_clear;
-  logic        gate_synced;
   logic        open_synced;
   logic        ready_register;
   logic        beat_valid;
@@ -49,11 +53,16 @@ module host_receiver (
   logic [9:0]  occupancy;
 
   // Core side state
-  logic         flush_request;
-  logic         flush_release;
+  logic [1:0]   flush_phase;
+  logic         requesting;
   logic         port_open;
-  logic         answer_synced;
-  logic         seen_synced;
+  logic [1:0]   answer_synced;
+  logic [1:0]   answer_previous;
+  logic         wants_synced;
+  logic         wants_previous;
+  logic         answered;
+  logic         wanted;
+  logic         settled_open;
   logic         gray_clear;
   logic         flushing;
   logic         read_hold;
@@ -71,69 +80,39 @@ module host_receiver (
   logic [127:0] assembly;
   logic         assembly_move;
 
-  // Flush request into the host domain
-  sync_2ff request_sync (
-    .clk      (host_clock),
-    .reset    (host_reset),
-    .data_in  (flush_request),
-    .data_out (request_synced)
-  );
-
-  // Port gate into the host domain
-  // Unlike open_sync it is not held through a flush, so a host side reset
-  // alone can see that the core side is closed, and answer without a new
-  // request when the core side already waits for its answer to end.
+  // Flush phase into the host domain
+  // The phase is a two-bit Gray code, so each sample is the old or the new
+  // phase.
   sync_2ff #(
-    .RESET_VALUE (1'b1)
-  ) gate_sync (
+    .WIDTH (2)
+  ) phase_sync (
     .clk      (host_clock),
     .reset    (host_reset),
-    .data_in  (port_open),
-    .data_out (gate_synced)
+    .data_in  (flush_phase),
+    .data_out (phase_synced)
   );
 
-  // Answer the flush request
-  // The host side steps through open (00), waiting (10), request seen (11)
-  // and request ended (01) in {flush_answer, request_seen}, one bit at a
-  // time, so the core side never reads a state that was not there. A reset
-  // of the host side alone leaves it waiting, held, until it sees a request
-  // or the core side closed, since the core side's read side is then
-  // cleared and stays so until this side is open again. Only the jump from
-  // 01 to 10 at a reset changes both bits. The core side may then read 00
-  // or 11 until both have crossed, which costs an empty open cycle or
-  // another round, and takes no beat.
+  // Answer each new phase
+  // The core side steps the phase to ask for a flush (odd phases) and to end
+  // it (even phases), and acts only on an answer that names its own phase,
+  // so an answer to an earlier phase is never taken for a new one. The host
+  // side clears its write pointer when it answers an odd phase, while the
+  // core side holds its write pointer synchroniser, and stays held until it
+  // has answered the even phase after it. A reset of the host side alone
+  // sets host_wants, which asks the core side for a flush, and which only
+  // the answer to an odd phase clears.
   always_ff @(posedge host_clock) begin
     if (host_reset) begin
-      flush_answer <= 1'b1;
-      request_seen <= 1'b0;
-    end else begin
-      case ({flush_answer, request_seen})
-        2'b00: begin
-          if (request_synced) flush_answer <= 1'b1;
-        end
-        2'b10: begin
-          if (request_synced || !gate_synced) request_seen <= 1'b1;
-        end
-        2'b11: begin
-          if (!request_synced) flush_answer <= 1'b0;
-        end
-        default: begin
-          if (request_synced) begin
-            flush_answer <= 1'b1;
-          end else begin
-            request_seen <= 1'b0;
-          end
-        end
-      endcase
+      answer_phase <= 2'b00;
+      host_wants <= 1'b1;
+    end else if (phase_synced != answer_phase) begin
+      answer_phase <= phase_synced;
+      if (^phase_synced) host_wants <= 1'b0;
     end
   end
 
-  assign host_hold = host_reset | request_synced | flush_answer | request_seen;
-
-  // Clear the write pointer only while the request is seen
-  // The core side then holds its write pointer synchroniser, so it never
-  // samples the pointer's jump to 0.
-  assign write_clear = flush_answer & request_seen;
+  assign host_hold = host_reset | host_wants | (^answer_phase) | (phase_synced != answer_phase);
+  assign write_clear = ~host_reset & (phase_synced != answer_phase) & (^phase_synced);
 
   // Capture beats at the pads
   always_ff @(posedge host_clock) begin
@@ -236,63 +215,73 @@ module host_receiver (
     .read_data     (read_data)
   );
 
-  // Flush handshake, core side
-  // A clear raises the request and holds it until the host side has seen
-  // it. Its release waits until the host side is open again. An open core
-  // side that finds the host side held, after a reset of its own, asks
-  // again. A release is never asked again, so an answer to an earlier
-  // request can never be taken for a new one: a host side reset then
-  // answers on seeing the port closed.
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      flush_request <= 1'b1;
-      flush_release <= 1'b0;
-    end else if (flush_request) begin
-      if (answer_synced && seen_synced) begin
-        flush_request <= 1'b0;
-        flush_release <= 1'b1;
-      end
-    end else if (flush_release) begin
-      if (!answer_synced && !seen_synced) begin
-        flush_release <= 1'b0;
-      end
-    end else if (answer_synced || seen_synced) begin
-      flush_request <= 1'b1;
-    end
-  end
-
-  // Clear the read pointer's Gray copy when the host side has seen the request
-  // The host side holds its read pointer synchroniser from then until after
-  // it has seen the request fall, which happens at this same edge.
-  assign gray_clear = ~clear & flush_request & answer_synced & seen_synced;
-
-  // Open the port a cycle after the handshake ends
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      port_open <= 1'b0;
-    end else begin
-      port_open <= ~flush_request & ~flush_release;
-    end
-  end
-
   // Host side answers into the core domain
-  // Clear holds the stages at 0, so that only answers given after the
-  // request was raised end the flush.
-  sync_2ff answer_sync (
+  sync_2ff #(
+    .WIDTH (2)
+  ) answer_sync (
     .clk      (clk),
     .reset    (clear),
-    .data_in  (flush_answer),
+    .data_in  (answer_phase),
     .data_out (answer_synced)
   );
 
-  sync_2ff seen_sync (
+  sync_2ff wants_sync (
     .clk      (clk),
     .reset    (clear),
-    .data_in  (request_seen),
-    .data_out (seen_synced)
+    .data_in  (host_wants),
+    .data_out (wants_synced)
   );
 
-  assign flushing = flush_request | flush_release | ~port_open;
+  // Take an answer only once it has held for two cycles
+  // The two answer bits and host_wants cross in separate stages, so a
+  // change of more than one of them may be read in steps, one cycle apart
+  // at most.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      answer_previous <= 2'b00;
+      wants_previous <= 1'b0;
+    end else begin
+      answer_previous <= answer_synced;
+      wants_previous <= wants_synced;
+    end
+  end
+
+  assign requesting = ^flush_phase;
+  assign answered = (answer_synced == flush_phase) & (answer_previous == flush_phase);
+  assign wanted = wants_synced & wants_previous;
+  assign settled_open = ~wants_synced & ~wants_previous;
+
+  // Flush handshake, core side
+  // A clear steps an even phase to the next odd one, which asks for a flush,
+  // and keeps an odd phase, whose flush is still to come. The answer to an
+  // odd phase steps it to the next even one, and the answer to that opens
+  // the port, unless the host side wants another flush after a reset of its
+  // own. An open port asks again when the host side wants it.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      if (!requesting) flush_phase <= next_phase(flush_phase);
+      port_open <= 1'b0;
+    end else if (requesting) begin
+      if (answered) flush_phase <= next_phase(flush_phase);
+    end else if (!port_open) begin
+      if (answered && wanted) begin
+        flush_phase <= next_phase(flush_phase);
+      end else if (answered && settled_open) begin
+        port_open <= 1'b1;
+      end
+    end else if (wanted) begin
+      flush_phase <= next_phase(flush_phase);
+      port_open <= 1'b0;
+    end
+  end
+
+  // Clear the read pointer's Gray copy as an odd phase is answered
+  // The host side has answered it, so it holds its read pointer
+  // synchroniser until it has answered the even phase that starts at this
+  // same edge.
+  assign gray_clear = ~clear & requesting & answered;
+
+  assign flushing = ~port_open;
   assign read_hold = clear | flushing;
   assign host_flush = flushing;
 

@@ -22,6 +22,19 @@ LIMIT_KEYS = ["register_skew", "first_stage_delay", "memory_lead"]
 SCRIPT = Path(__file__).with_name("clock_tree_report.tcl")
 
 
+# Synchronisers that the reset repairs of release 7.0 renamed
+# The flush answer of the host FIFO crossed in answer_sync and seen_sync, one
+# bit each, and now crosses as a two-bit phase in answer_sync, with the host
+# side's request in wants_sync. The new first stages take the figures of the
+# stages they replace, which hang on the same leaf of the clk tree.
+RENAMED_FIRST_STAGES = {
+    "core.receiver.answer_sync.first_stage": ["core.receiver.answer_sync.first_stage[0]",
+                                              "core.receiver.answer_sync.first_stage[1]"],
+    "core.receiver.seen_sync.first_stage": ["core.receiver.wants_sync.first_stage"],
+}
+RENAMED_SYNCHRONISERS = {"core.receiver.seen_sync": "core.receiver.wants_sync"}
+
+
 # Items of the pending list that name each target
 PENDING_ITEMS = {
     "clk register skew": "clock_register_skew",
@@ -116,6 +129,14 @@ def read_reference(path, level):
                 if not isinstance(entry.get("limits"), dict) or key not in entry["limits"]]
     if missing:
         fail(f"the reference of {level} in {path} lacks {', '.join(missing)}")
+    if isinstance(entry["synchronisers"], list):
+        entry["synchronisers"] = [RENAMED_SYNCHRONISERS.get(name, name) for name in entry["synchronisers"]]
+    if isinstance(entry["first_stages"], dict):
+        for old, new in RENAMED_FIRST_STAGES.items():
+            if old in entry["first_stages"]:
+                figures = entry["first_stages"].pop(old)
+                for register in new:
+                    entry["first_stages"][register] = figures
     return entry
 
 

@@ -123,36 +123,29 @@ reason = "the DAC board's ready, asynchronous to clk"
 scheme = "synchroniser"
 from = ["core.receiver.write_gray"]
 to = ["core.receiver.write_pointer_sync.first_stage"]
-gated_by = ["core.receiver.flush_request", "core.receiver.flush_release", "core.receiver.port_open", "core.resets.datapath_clear"]
-reason = "Gray-coded host FIFO write pointer; the host side clears it only while these stages are held"
+gated_by = ["core.receiver.port_open", "core.resets.datapath_clear"]
+reason = "Gray-coded host FIFO write pointer; the host side clears it only while the core side is closed, when these stages are held"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["core.receiver.read_gray"]
 to = ["core.receiver.read_pointer_sync.first_stage"]
-gated_by = ["core.receiver.request_sync.data_out", "core.receiver.flush_answer", "core.receiver.request_seen", "core.resets.host_reset_sync.data_out"]
-reason = "Gray-coded host FIFO read pointer; the core side clears it only while these stages are held, but for a host side that was never clocked since power-up, which is still closed then (see the plan, Host FIFO flush)"
+gated_by = ["core.receiver.phase_sync.data_out", "core.receiver.answer_phase", "core.receiver.host_wants", "core.resets.host_reset_sync.data_out"]
+reason = "Gray-coded host FIFO read pointer; the core side clears it only after the host side has answered a flush request, while these stages are held"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core.receiver.flush_request", "core.receiver.flush_answer", "core.receiver.request_seen"]
-to = ["core.receiver.request_sync.first_stage", "core.receiver.answer_sync.first_stage", "core.receiver.seen_sync.first_stage"]
+from = ["core.receiver.flush_phase", "core.receiver.answer_phase", "core.receiver.host_wants"]
+to = ["core.receiver.phase_sync.first_stage", "core.receiver.answer_sync.first_stage", "core.receiver.wants_sync.first_stage"]
 gated_by = ["core.resets.datapath_clear", "core.resets.host_reset_sync.data_out"]
-reason = "flush handshake of the host FIFO, one level signal each way"
+reason = "flush handshake of the host FIFO: a two-bit Gray phase each way and the host side's request for a flush; the core side takes an answer only once it has held for two cycles"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["core.receiver.port_open"]
 to = ["core.receiver.open_sync.first_stage"]
-gated_by = ["core.receiver.request_sync.data_out", "core.receiver.flush_answer", "core.receiver.request_seen", "core.resets.host_reset_sync.data_out"]
+gated_by = ["core.receiver.phase_sync.data_out", "core.receiver.answer_phase", "core.receiver.host_wants", "core.resets.host_reset_sync.data_out"]
 reason = "the core side's end of the flush into host_clk, which lets host_ready rise"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["core.receiver.port_open"]
-to = ["core.receiver.gate_sync.first_stage"]
-gated_by = ["core.resets.host_reset_sync.data_out"]
-reason = "the core side's port gate into host_clk, by which a host side reset alone sees the core side closed"
 
 [[crossing]]
 scheme = "other"
