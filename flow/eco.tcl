@@ -81,6 +81,66 @@ proc worst_slacks {} {
 lassign [worst_slacks] setup_slack hold_slack
 puts [format "eco: routed, worst setup %.3f ns, worst hold %.3f ns" $setup_slack $hold_slack]
 
+# Take out hold buffers that the routed wires no longer need
+# Hold repair pads paths on placement and global-route estimates, and in the
+# test modes with a wider margin, so some padding ends on paths that miss
+# setup on the extracted wires while their hold slack is large. A hold
+# buffer on such a path is taken out where the least hold slack through it,
+# over every scene, less its own delay on that hold path, stays above the
+# hold margin. One buffer goes at a time, and the paths are found again.
+proc unpad_missed_setup {hold_margin path_count removal_limit} {
+    set removed 0
+    while {$removed < $removal_limit} {
+        set candidate ""
+        foreach path [find_timing_paths -path_delay max -group_path_count $path_count -slack_max 0.0] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} {
+                    continue
+                }
+                set cell [get_cells -of_objects $pin]
+                if {![string match hold* [get_full_name $cell]]
+                    || ![regexp {^sg13g2_(buf|dlygate)} [get_property $cell ref_name]]} {
+                    continue
+                }
+                set early [lindex [find_timing_paths -through $pin -path_delay min] 0]
+                if {$early eq ""} {
+                    continue
+                }
+                set input_arrival ""
+                set output_arrival ""
+                foreach early_point [get_property $early points] {
+                    set early_pin [get_property $early_point pin]
+                    if {[get_full_name [get_cells -of_objects $early_pin]] eq [get_full_name $cell]} {
+                        if {[get_property $early_pin direction] eq "output"} {
+                            set output_arrival [get_property $early_point arrival]
+                        } else {
+                            set input_arrival [get_property $early_point arrival]
+                        }
+                    }
+                }
+                if {$input_arrival eq "" || $output_arrival eq ""} {
+                    continue
+                }
+                if {[get_property $early slack] - ($output_arrival - $input_arrival) > $hold_margin} {
+                    set candidate $cell
+                    break
+                }
+            }
+            if {$candidate ne ""} {
+                break
+            }
+        }
+        if {$candidate eq ""} {
+            break
+        }
+        remove_buffers $candidate
+        incr removed
+    }
+    puts "eco: $removed hold buffers taken out of paths that miss setup"
+    return $removed
+}
+
 # Repair what misses or lacks its setup margin, then route the changed nets
 # again
 # Each round takes the fillers out, repairs on the extracted wires, legalizes
@@ -92,6 +152,9 @@ while {($setup_slack < $eco_setup_margin || $hold_slack < 0.0) && $round < $eco_
     set cells_before [llength [$block getInsts]]
     remove_fill_cells
     global_route -start_incremental
+    if {$setup_slack < 0.0} {
+        unpad_missed_setup [expr {$eco_hold_margin + $eco_unpad_hold_margin}] $timing_path_count $eco_unpad_limit
+    }
     if {$setup_slack < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin
     }

@@ -436,3 +436,7 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 set eco_rounds 3
 set eco_setup_margin 0.2
 set eco_hold_margin 0.1
+# A hold buffer taken out of a path that misses setup leaves this much hold
+# slack above the repair's margin, for the wires that the router changes.
+set eco_unpad_hold_margin 0.05
+set eco_unpad_limit 400
