@@ -596,3 +596,12 @@ routing, so they read "not run".
      - not run
      - not kept
      - reset-repair-1
+   * - reset-repair-2
+     - the large-field part's first record layout of the repaired RTL missed setup at bank 2's address through hold padding; trial t9 (hold repair with the setup margin) and an ECO step that takes out unneeded hold buffers on paths that miss setup; the ECO step taken
+     - -0.478 before; +0.202 with the ECO step, +0.211 in t9 (flow's extraction)
+     - not kept
+     - +0.166
+     - not kept
+     - not run
+     - not kept
+     - reset-repair-2
