@@ -96,9 +96,12 @@ module host_receiver (
   // The core side steps the phase to ask for a flush (odd phases) and to end
   // it (even phases), and acts only on an answer that names its own phase,
   // so an answer to an earlier phase is never taken for a new one. The host
-  // side clears its write pointer when it answers an odd phase, while the
-  // core side holds its write pointer synchroniser, and stays held until it
-  // has answered the even phase after it. A reset of the host side alone
+  // side clears its write pointer as it answers an odd phase and for as
+  // long as its answer is odd, while the core side holds its write pointer
+  // synchroniser, and stays held until it has answered the even phase after
+  // it. A host side that missed a core reset may hold any answer from
+  // power-up, the odd phase that the core side asks for included, and is
+  // then cleared all the same. A reset of the host side alone
   // sets host_wants, which asks the core side for a flush, and which only
   // the answer to an odd phase clears.
   always_ff @(posedge host_clock) begin
@@ -112,7 +115,7 @@ module host_receiver (
   end
 
   assign host_hold = host_reset | host_wants | (^answer_phase) | (phase_synced != answer_phase);
-  assign write_clear = ~host_reset & (phase_synced != answer_phase) & (^phase_synced);
+  assign write_clear = ~host_reset & ((^answer_phase) | ((phase_synced != answer_phase) & (^phase_synced)));
 
   // Capture beats at the pads
   always_ff @(posedge host_clock) begin
