@@ -1068,3 +1068,15 @@ starts after a proper reset.
        cycles, and a host side reset asks for a flush through
        ``host_wants`` (the plan, Host FIFO flush).
      - The handshake proof; the resets and clock_stops runs.
+   * - H10
+     - Found by the sign-off's gate-level check of the third design's
+       record run, on the synthesized netlist from a random start state:
+       a host side that missed the core reset (host_clk stopped) held the
+       odd phase that the core side then asked for as its power-up answer,
+       so it never answered it and never cleared its write pointer; the
+       port opened on the power-up pointer, host_ready stayed 0 and a
+       garbage primitive was dropped.
+     - high
+     - The host side clears its write pointer at every edge while its
+       answer is odd.
+     - The gate-level check of the clock_stops run; the handshake proof.

@@ -186,6 +186,9 @@ the flush that it answers still finds both sides cleared.
 The host side answers an odd phase by clearing its write pointer, beat
 counter and packing register and by clearing ``host_wants``, and it stays
 held, with host_ready at 0, until it has answered the even phase after it.
+It clears the write pointer again at every edge while its answer is odd,
+since a host side that missed a core reset may hold that odd answer from
+power-up and would otherwise never answer it.
 The core side holds its write pointer synchroniser and its copy outside the
 open port, and it leaves an odd phase only on the answer, so the write
 pointer's jump to 0 is never sampled. The core side keeps its Gray read
@@ -228,10 +231,11 @@ release.
 A host side that has never been clocked since power-up can hold any
 state, and a reset taken with host_clk stopped does not reach it. Its
 first edges then act on its power-up synchroniser values: it may answer
-a phase that it has not seen, or clear its write pointer at such an answer.
-The core side acts only on an answer that names its own phase, and the host
-side stays held until it has answered an odd phase and then the even one,
-so no beat is taken on such an answer.
+a phase that it has not seen, or hold the odd phase that the core side
+asks for as its answer already. The core side acts only on an answer that
+names its own phase, and the host side is cleared and held for as long as
+its answer is odd and until it has answered the even phase after it, so
+the port opens only on a cleared host side.
 
 Coefficient commit at reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
