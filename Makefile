@@ -59,7 +59,8 @@ test:
 # power, the power against the part's release, the power grid at the chip's
 # peak, the power and timing at 8.5 ns, the proof that test_mode stuck at 1
 # in the output clock
-# select leaves the pins alone, the own measurements, the clock tree report
+# select leaves the pins alone, the proof of the host FIFO's flush
+# handshake, the own measurements, the clock tree report
 # of clk and the kit's antenna deck on the whole GDS. The sign-off command
 # runs first, since the IR drop and port checks read its parasitics and
 # currents. Each step reads the layout that the flow built once. Every step
@@ -91,7 +92,8 @@ signoff: layout $(SYNTH_NETLIST)
 	step xcheck $(STEP_MAKE) xcheck XCHECK_NETLIST=$(LAYOUT_DIR)/final.v; \
 	step check-floorplan env CHECK_DESIGN=$(LAYOUT_DIR)/final.def $(STEP_MAKE) check-floorplan; \
 	for target in dropped-timing bench-117 check-macro-power release-power release-power-bad grid-basis grid-basis-bad $(LEVEL_SIGNOFF_STEPS) \
-	    test-mode-proof test-mode-proof-bad own-checks clock-tree-report clock-tree-report-bad antenna-deck; do \
+	    test-mode-proof test-mode-proof-bad host-flush-proof host-flush-proof-bad own-checks clock-tree-report \
+	    clock-tree-report-bad antenna-deck; do \
 	    step $$target $(STEP_MAKE) $$target; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

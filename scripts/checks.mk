@@ -620,6 +620,21 @@ clock-tree-report-bad:
 	if [ -n "$$passed" ]; then echo "clock-tree-report-bad: FAIL, not caught:$$passed"; exit 1; fi; \
 	echo "clock-tree-report-bad: every bad input failed as it should"
 
+# Proof of the host FIFO's flush handshake
+# tests/run_host_flush_proof.sh proves the handshake of rtl/host_receiver.sv
+# from any start state, with both clocks free to stop and every synchroniser
+# free to resolve either way. The bad case runs it on release 6.0's receiver
+# and on the two earlier repairs, taken from the history, and passes only
+# if the proof fails on each.
+HOST_FLUSH_PROOF_DIR ?= $(LEVEL_BUILD)/host_flush_proof
+
+.PHONY: host-flush-proof host-flush-proof-bad
+host-flush-proof:
+	tests/run_host_flush_proof.sh --work $(HOST_FLUSH_PROOF_DIR)/proof
+
+host-flush-proof-bad:
+	tests/run_host_flush_proof.sh --bad --work $(HOST_FLUSH_PROOF_DIR)/bad
+
 # Proof that test_mode stuck at 1 in the output clock select leaves the pins alone
 # The mutant is planted in a copy of the output port, and the proof holds
 # every output of the two copies equal with test_mode at 0, from any state

@@ -80,6 +80,8 @@ benches() {
   if [ "$level" = pipsissewa ]; then
     check bench-117mhz env BENCH_JOBS=4 CXXFLAGS=-O0 make bench-117
     check coefficient-bench-fails-on-faults env BENCH_BUILD=build/extra_bad tb/run_extra.sh --bad
+    check host-flush-proof make host-flush-proof
+    check host-flush-proof-fails-on-earlier-receivers make host-flush-proof-bad
   fi
 
   # Two-cycle bank reads of the large-field part
