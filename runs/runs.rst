@@ -605,3 +605,12 @@ routing, so they read "not run".
      - not run
      - not kept
      - reset-repair-2
+   * - host-flush-proof-1
+     - proofs of the host FIFO's flush handshake on each form of the repair: faults in the first and second repairs; 9 of 9 proofs on the receiver of release 7.0 (2da8667), with the clears property a listed miss
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - host-flush-proof-1
