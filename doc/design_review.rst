@@ -1080,3 +1080,17 @@ starts after a proper reset.
      - The host side clears its write pointer at every edge while its
        answer is odd.
      - The gate-level check of the clock_stops run; the handshake proof.
+   * - H11
+     - Found by the handshake proof on release 7.0's receiver: with clk
+       slow through a host side reset and both stages of the core side's
+       want synchroniser resolving late, the core side misses host_wants,
+       takes the reset's answer of 00 for its even phase 00 and opens,
+       while the host side answers a stale odd phase and clears its write
+       pointer with the port open.
+     - low
+     - Not fixed in release 7.0: the pointer is 0 and the host side is
+       held then, so no word is lost (the proof's data and open_empty
+       properties hold). Keeping the host side's answer through its own
+       reset would remove it.
+     - The proof's clears property, run as a listed miss (run
+       host-flush-proof-1).
