@@ -7,6 +7,7 @@ module host_receiver (
   input  logic [15:0]  host_data,
   output logic         host_ready,
   input  logic         clk,
+  input  logic         core_reset,
   input  logic         clear,
   output logic         primitive_valid,
   output logic [127:0] primitive_data,
@@ -255,13 +256,18 @@ module host_receiver (
   assign settled_open = ~wants_synced & ~wants_previous;
 
   // Flush handshake, core side
-  // A clear steps an even phase to the next odd one, which asks for a flush,
-  // and keeps an odd phase, whose flush is still to come. The answer to an
+  // The core reset sets the first odd phase. A host side that holds it as
+  // its answer already is held and cleared as it would be after answering
+  // it. A clear steps an even phase to the next odd one, which asks for a
+  // flush, and keeps an odd phase, whose flush is still to come. The answer to an
   // odd phase steps it to the next even one, and the answer to that opens
   // the port, unless the host side wants another flush after a reset of its
   // own. An open port asks again when the host side wants it.
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (core_reset) begin
+      flush_phase <= 2'b01;
+      port_open <= 1'b0;
+    end else if (clear) begin
       if (!requesting) flush_phase <= next_phase(flush_phase);
       port_open <= 1'b0;
     end else if (requesting) begin

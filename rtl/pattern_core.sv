@@ -88,6 +88,7 @@ module pattern_core (
     .host_data       (host_data),
     .host_ready      (host_ready),
     .clk             (clk),
+    .core_reset      (core_reset),
     .clear           (datapath_clear),
     .primitive_valid (primitive_valid),
     .primitive_data  (primitive_data),

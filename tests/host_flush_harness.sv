@@ -36,6 +36,7 @@ module host_flush_harness (
   input logic        clk,
   input logic        host_clock,
   input logic        clear_next,
+  input logic        core_reset_next,
   input logic        host_reset_next,
   input logic        near_pick,
   input logic        host_valid,
@@ -51,10 +52,13 @@ module host_flush_harness (
 
   // Drive both resets from registers of their own clock
   logic clear;
+  logic core_reset;
   logic host_reset;
 
+  // The core reset comes only inside a clear, as the datapath clear follows it
   always_ff @(posedge clk) begin
     clear <= clear_next;
+    core_reset <= core_reset_next & clear_next;
   end
 
   always_ff @(posedge host_clock) begin
@@ -74,6 +78,11 @@ module host_flush_harness (
     .host_data       (host_data),
     .host_ready      (host_ready),
     .clk             (clk),
+`ifndef RELEASE
+`ifndef REQUEST_FLAGS
+    .core_reset      (core_reset),
+`endif
+`endif
     .clear           (clear),
     .primitive_valid (primitive_valid),
     .primitive_data  (primitive_data),
