@@ -1094,3 +1094,14 @@ starts after a proper reset.
        reset would remove it.
      - The proof's clears property, run as a listed miss (run
        host-flush-proof-1).
+   * - H12
+     - Found by the own steps of the record runs of the present receiver's
+       first form: the core side's flush phase had no reset value of its
+       own, since a clear stepped it from its previous value, so from an
+       unknown state the four-state reset check read host_ready and
+       dac_valid unknown, and the four-state test of STATUS bit dropped
+       never saw host_ready rise after a datapath_reset.
+     - high
+     - The core reset sets the phase to 01, the first odd phase; a
+       datapath_reset still steps it.
+     - make xcheck and make dropped-timing, in make signoff and CI.

@@ -166,8 +166,10 @@ stages, and a Gray code crosses as the old or the new phase, never a mix.
 ====================  =========================================================
 Core side             Acts on
 ====================  =========================================================
-Odd phase (request)   A clear steps an even phase to the next odd one. The
-                      answer to the odd phase steps it to the next even one.
+Odd phase (request)   The core reset sets the first odd phase (01), and a
+                      datapath_reset steps an even phase to the next odd
+                      one. The answer to the odd phase steps it to the next
+                      even one.
 Even phase, closed    The answer to the even phase opens the port, or, if the
                       host side wants a flush, steps to the next odd phase.
 Even phase, open      A host side that wants a flush steps it to the next odd
