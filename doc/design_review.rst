@@ -1105,3 +1105,20 @@ starts after a proper reset.
      - The core reset sets the phase to 01, the first odd phase; a
        datapath_reset still steps it.
      - make xcheck and make dropped-timing, in make signoff and CI.
+   * - H13
+     - Found by the handshake proof on the receiver with the phase's reset
+       value: with host_clk stopped through a core reset in the middle of a
+       handshake, the host side answers 01 from a phase still in its
+       synchroniser from before the reset; the core side takes it for the
+       reset's own phase 01, clears read_gray and steps on, while the host
+       side answers a stale 11 and stops holding its read pointer
+       synchroniser.
+     - low
+     - Not fixed in release 7.0: the port is still closed then and the
+       pointer settles before port_open reaches the host side, so no beat
+       is taken on it (the proof's ready, data and open_empty properties
+       hold). Stepping the phase at a core reset instead of setting it
+       avoids the stale match but leaves the phase unknown in the
+       four-state checks (H12).
+     - The proof's gray_clear property, run as a listed miss (run
+       host-flush-proof-1).

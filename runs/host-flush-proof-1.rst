@@ -24,13 +24,15 @@ f7ad9d6        fault from a proper reset, no late resolution: the core     reset
 6b2513f        liveness, ready, clears and data proved                     review H9
 (third)
 2da8667        9 of 9 proofs hold in 220 s; clears fails as a listed miss  this record
-(present)      (below)
+               (below)
+7c82b1e        8 of 8 proofs hold; clears and gray_clear fail as listed    this record, review H13
+(present)      misses (below)
 =============  ==========================================================  ============================
 
-Present receiver
+Receiver 2da8667
 ----------------
 
-``tests/run_host_flush_proof.sh`` on 2da8667 (the RTL of release 7.0)::
+``tests/run_host_flush_proof.sh`` on 2da8667::
 
     liveness           PASS
     offer              PASS
@@ -75,3 +77,41 @@ data), and the target passes in 133 s.
 Not proved: the direct form of the read pointer's Gray property, which
 timed out after 15 minutes undecided; it is proved in two parts whose
 combination implies it (gray_source and gray_clear).
+
+Present receiver (7c82b1e, release 7.0)
+---------------------------------------
+
+The four-state checks of the record runs of 2da8667 found the flush
+phase without a reset value of its own (review H12), and the core reset
+now sets it to 01. On 7c82b1e the gray_clear property fails with a trace
+in which host_clk stops through a core reset in the middle of a
+handshake: the host side answers 01 from a phase still in its synchroniser
+from before the reset, the core side takes it for the reset's own 01 and
+clears read_gray, and the host side then answers a stale 11 and stops
+holding its read pointer synchroniser. The port is still closed then, and
+ready, data and open_empty hold, so no beat is taken on the pointer, which
+settles before port_open reaches the host side. gray_clear was moved to the
+listed misses (review H13).
+
+``tests/run_host_flush_proof.sh`` on 7c82b1e, 333 s with two sign-offs
+running beside it::
+
+    liveness           PASS
+    offer              PASS
+    ready              PASS
+    gray_source        PASS
+    data               PASS
+    open_empty         PASS
+    power_up_ready     PASS
+    power_up_data      PASS
+    clears             FAIL     clear_held
+    gray_clear         FAIL     gray_clear_held
+    power_up_clears    FAIL     clear_closed
+    power_up_gray_source FAIL     write_jump_cleared
+    host-flush-proof: known misses: clears gray_clear power_up_clears power_up_gray_source
+    host-flush-proof: PASS, all 8 proofs hold
+
+clears now fails on clear_held, the core side's write pointer synchroniser
+free at the clk edge after a clear, by the same stale answers; data and
+open_empty hold, so the pointer is 0 then. ``make host-flush-proof-bad``
+passed again: every earlier receiver fails.
