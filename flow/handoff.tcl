@@ -8,6 +8,11 @@ set handoff_dir $::env(HANDOFF_DIR)
 set corner [expr {[info exists ::env(HANDOFF_CORNER)] ? $::env(HANDOFF_CORNER) : ""}]
 set label [string trim "$view $corner"]
 
+# Output arcs that func leaves untimed, as port and related clock
+# host_ready's port gate from clk is a false path in func, since it closes
+# the port asynchronously to host_clk by design.
+set handoff_untimed_arcs {{host_ready clk}}
+
 # Read the corner's Liberty where the view is timed
 if {$view in {sdc liberty}} {
     puts "handoff: $label: reading [llength $::env(HANDOFF_LIBS)] Liberty files"
@@ -142,6 +147,15 @@ proc add_early_arcs {model ports} {
         set clocks [port_clocks $related]
         if {[llength $driver] != 1 || $clocks eq {}} {
             error "$name has no single driver or $related no clock"
+        }
+
+        # Drop an arc that func leaves untimed
+        # The model writer gives host_ready an arc from clk through the
+        # port gate, whose path func cuts; the model keeps func's arcs alone.
+        if {[list $name $related] in $::handoff_untimed_arcs} {
+            set model [string replace $model $first $last ""]
+            puts "handoff: $name: arc from $related dropped, untimed in func"
+            continue
         }
         set board_load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
 
