@@ -157,6 +157,10 @@ def read_constraints(design, sdc):
         elif command == "set_case_analysis":
             for port in named:
                 constraints["case"][port] = words[1]
+        elif command == "set_false_path" and "get_cells" in source.partition(" -from ")[2]:
+            # From one register to a pin, such as host_ready's port gate, so
+            # the pin keeps its budget from its other registers
+            continue
         elif command == "set_false_path" and " -hold" in line:
             constraints["no_hold"].update(from_ports)
         elif command == "set_false_path":
