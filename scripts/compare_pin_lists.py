@@ -30,6 +30,12 @@ def normalised(path):
     kept = []
     set_aside = 0
     for line in lines:
+        # Compare pads and budgets, not the board rules after them or the
+        # table's widths, which a rule's wording moves
+        if re.fullmatch(r"[= ]+", line):
+            line = "table border"
+        elif re.match(r"^\d+ +(South|East|North|West) ", line) and ". " in line:
+            line = line[:line.index(". ")].rstrip()
         if line.startswith(OUTLINE_ROWS):
             set_aside += 1
             continue
