@@ -614,3 +614,21 @@ routing, so they read "not run".
      - not run
      - not run
      - host-flush-proof-1
+   * - signoff-18
+     - release 7.0 of the standard part: make signoff with --record in a clean clone of 7c82b1e, SIGNOFF PASS with 28 checks; release-power failed (63.50 mW against 62.38), own steps from grid-basis on not ended at the record; clk register skew 0.244 ns (pending)
+     - +0.223
+     - 0.00
+     - +0.173
+     - none
+     - 0 router, 0 DRC
+     - 609,237
+     - signoff-18
+   * - signoff-lf-9
+     - release 7.0 of the large-field part: make signoff-lf with --record in a clean clone of 7c82b1e; the sign-off was killed by memory exhaustion and run again on the same layout: SIGNOFF FAIL, 27 checks passed and DRC failed on one Metal2 density window (M2Fil.h); not signed off
+     - +0.452
+     - 0.00
+     - +0.176
+     - none
+     - 0 router, 1 DRC (density)
+     - 654,215
+     - signoff-lf-9
