@@ -143,15 +143,17 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_
 set_false_path -hold -from [get_clocks clk] -to [get_clocks host_clk]
 
 # Port gate of host_ready, clk to the pin
-# port_open closes the host port from the core side whether or not host_clk
-# runs, so its fall reaches the pin asynchronously to host_clk by design. It
-# rises only while ready_register is 0, so host_ready never rises through
-# it, and the path is not timed here. Its fall must reach the pin within
-# one clk period of port_open's clock pin, which the interface
-# specification's 8 clk cycles from rst_n count on; a bound at most one
-# period long, less the pin's 2.0 ns output delay, leaves too little for
-# the pad, so scripts/check_port_gate.tcl holds the path to it instead.
-set_false_path -from [get_cells core.receiver.port_open*] -to [get_ports host_ready]
+# port_gate, a copy of port_open, closes the host port from the core side
+# whether or not host_clk runs, so its fall reaches the pin asynchronously
+# to host_clk by design. It rises only while ready_register is 0, so
+# host_ready never rises through it, and the path is not timed here. Its
+# fall must reach the pin within one clk period of port_gate's clock pin,
+# which the interface specification's 8 clk cycles from rst_n count on; a
+# bound at most one period long, less the pin's 2.0 ns output delay, leaves
+# too little for the pad, so scripts/check_port_gate.tcl holds the path to
+# it instead. The copy drives host_ready alone: synthesis gates no clock
+# whose enable starts at a register with an exception.
+set_false_path -from [get_cells core.receiver.port_gate*] -to [get_ports host_ready]
 
 # SPI pins, oversampled in clk
 # spi_sclk, spi_cs_n and spi_mosi enter sync_2ff stages of equal depth, and the

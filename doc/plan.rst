@@ -106,9 +106,9 @@ checks removed, in ``func``:
 - host_clk to clk: Gray write pointer, the host side's answer to the
   flush phase and ``host_wants``, through ``sync_2ff``.
 - clk to host_clk: Gray read pointer, the flush phase and ``port_open``,
-  through ``sync_2ff``. ``port_open`` also reaches host_ready through an AND
-  gate, untimed in func and held to one clk period by an own check (see
-  Host FIFO flush).
+  through ``sync_2ff``. ``port_gate``, a copy of ``port_open``, reaches
+  host_ready through an AND gate, untimed in func and held to one clk
+  period by an own check (see Host FIFO flush).
 - spi_sclk, spi_cs_n, spi_mosi and dac_ready into clk, through ``sync_2ff``
   of equal depth.
 - The held MISO bit from clk to the spi_sclk output register. The core
@@ -204,13 +204,19 @@ These two Gray pointers therefore take their reset value of 0 in the flush
 that follows every reset, not at the reset's first edge, and they are the
 only registers that do.
 
-host_ready is ``ready_register & port_open``. ``port_open`` is a clk
-register, so after rst_n falls the core synchroniser takes 2 or 3 edges,
-the stretch 1, the datapath clear 1 and ``port_open`` 1, and ``port_open``
-falls at most 6 clk cycles later. Its path to the pin is a false path in
-func, since no bound of one clk period less the pin's 2.0 ns output delay
-leaves room for the pad, and ``scripts/check_port_gate.tcl`` holds it to
-one clk period from the register's clock pin at every corner instead.
+host_ready is ``ready_register & port_gate``. ``port_gate`` is a clk
+register that copies ``port_open``, so after rst_n falls the core
+synchroniser takes 2 or 3 edges, the stretch 1, the datapath clear 1 and
+``port_gate`` 1, and ``port_gate`` falls at most 6 clk cycles later. Its
+path to the pin is a false path in func, since no bound of one clk period
+less the pin's 2.0 ns output delay leaves room for the pad, and
+``scripts/check_port_gate.tcl`` holds it to one clk period from the
+register's clock pin at every corner instead. The copy drives host_ready
+alone, because synthesis gates no clock whose enable starts at a register
+with a timing exception: with ``port_open`` itself behind the false path,
+the 244 bits of ``assembly`` and ``primitive_data``, whose enables read
+``port_open``, kept their multiplexers. The handshake proof's ready task
+holds ``port_gate`` equal to ``port_open`` from the first clear on.
 host_ready is therefore 0 within 8 clk cycles of rst_n, with the clock's
 insertion delay to spare, whether or not host_clk runs. A host side that
 missed the reset because host_clk was stopped may hold a stale

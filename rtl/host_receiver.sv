@@ -57,6 +57,7 @@ module host_receiver (
   logic [1:0]   flush_phase;
   logic         requesting;
   logic         port_open;
+  logic         port_gate;
   logic [1:0]   answer_synced;
   logic [1:0]   answer_previous;
   logic         wants_synced;
@@ -201,11 +202,11 @@ module host_receiver (
   end
 
   // Close the port at once from the core side
-  // port_open falls with a clear, whether or not host_clk runs, and rises
-  // only while ready_register is 0, so host_ready rises only at a host_clk
-  // edge. Beats taken inside while port_open is 0 are flushed before it
-  // rises again.
-  assign host_ready = ready_register & port_open;
+  // port_gate, port_open's copy, falls with a clear, whether or not host_clk
+  // runs, and rises only while ready_register is 0, so host_ready rises only
+  // at a host_clk edge. Beats taken inside while port_open is 0 are flushed
+  // before it rises again.
+  assign host_ready = ready_register & port_gate;
 
   // Host FIFO memory
   sram_2p_512x32 host_fifo_ram (
@@ -263,13 +264,19 @@ module host_receiver (
   // odd phase steps it to the next even one, and the answer to that opens
   // the port, unless the host side wants another flush after a reset of its
   // own. An open port asks again when the host side wants it.
+  // port_gate is a copy of port_open that drives host_ready alone. Its path
+  // to the pin is an exception of the constraints, which no enable of the
+  // read side may share, or synthesis keeps the multiplexers of those
+  // registers instead of gating their clocks.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       flush_phase <= 2'b01;
       port_open <= 1'b0;
+      port_gate <= 1'b0;
     end else if (clear) begin
       if (!requesting) flush_phase <= next_phase(flush_phase);
       port_open <= 1'b0;
+      port_gate <= 1'b0;
     end else if (requesting) begin
       if (answered) flush_phase <= next_phase(flush_phase);
     end else if (!port_open) begin
@@ -277,10 +284,12 @@ module host_receiver (
         flush_phase <= next_phase(flush_phase);
       end else if (answered && settled_open) begin
         port_open <= 1'b1;
+        port_gate <= 1'b1;
       end
     end else if (wanted) begin
       flush_phase <= next_phase(flush_phase);
       port_open <= 1'b0;
+      port_gate <= 1'b0;
     end
   end
 

@@ -12,12 +12,12 @@ read_parasitics $spef_dir
 
 # Take the bound from the clock
 # The interface specification counts host_ready's fall at a reset to 8 clk
-# cycles: port_open falls at most 6 cycles after rst_n, and its path to the
-# pin must take at most one more, from port_open's clock pin.
+# cycles: port_gate falls at most 6 cycles after rst_n, and its path to the
+# pin must take at most one more, from port_gate's clock pin.
 set bound [setting GATE_BOUND_NS [get_property [get_clocks clk] period]]
-set gate [get_cells core.receiver.port_open*]
+set gate [get_cells core.receiver.port_gate*]
 if {[llength $gate] != 1} {
-    puts "check_port_gate: FAIL, found [llength $gate] port_open registers"
+    puts "check_port_gate: FAIL, found [llength $gate] port_gate registers"
     exit 1
 }
 
@@ -36,7 +36,7 @@ foreach corner [dict keys $corner_libs] {
     }
     set clock_pin [expr {1e9 * [$path source_clk_latency]}]
     set arrival [expr {1e9 * [$path data_arrival_time] - $clock_pin}]
-    puts [format "  %-18s %.3f ns from port_open's clock pin to host_ready, bound %.3f ns" $corner $arrival $bound]
+    puts [format "  %-18s %.3f ns from port_gate's clock pin to host_ready, bound %.3f ns" $corner $arrival $bound]
     if {$arrival > $bound} {
         incr misses
     }

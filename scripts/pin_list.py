@@ -30,7 +30,7 @@ PORT_TABLE = [
     ("host_data[*]", "Any", "Any", "Pattern", "", None),
     ("host_ready", "0", "Chain data", "Response",
      "Falls at reset within 8 clk cycles, not aligned to host_clk",
-     ("core.receiver.ready_register$", "core.receiver.port_open$")),
+     ("core.receiver.ready_register$", "core.receiver.port_gate$")),
     ("spi_sclk", "Any", "Any", "Pattern", "High and low 25 ns or more", None),
     ("spi_cs_n", "Any", "Any", "Pattern", "25 ns before the first spi_sclk rise", None),
     ("spi_mosi", "Any", "Any", "Pattern", "Stable from 20 ns after spi_sclk falls", None),

@@ -149,9 +149,9 @@ reason = "the core side's end of the flush into host_clk, which lets host_ready 
 
 [[crossing]]
 scheme = "other"
-from = ["core.receiver.port_open"]
+from = ["core.receiver.port_gate"]
 to = ["host_ready"]
-reason = "port gate of host_ready: it closes the port at a reset or datapath_reset whether or not host_clk runs, so its fall is asynchronous to host_clk by design; it rises only while ready_register is 0, which the flush handshake proof holds, so host_ready rises only at a host_clk edge"
+reason = "port gate of host_ready, a copy of port_open: it closes the port at a reset or datapath_reset whether or not host_clk runs, so its fall is asynchronous to host_clk by design; it rises only while ready_register is 0, which the flush handshake proof holds, so host_ready rises only at a host_clk edge"
 
 [[crossing]]
 scheme = "other"

@@ -5,6 +5,7 @@
 // that followed it, whose handshakes use flush_request and flush_release.
 `ifdef RELEASE
 `define PORT_OPEN      (~dut.flushing)
+`define PORT_GATE      (~dut.flushing)
 `define OPEN_SYNCED    (1'b1)
 `define READY_REGISTER (dut.host_ready)
 `define WRITE_CLEAR    (dut.host_hold)
@@ -14,6 +15,7 @@
 `define CORE_STATE     ({dut.flush_request, dut.flush_release, dut.flushing})
 `elsif REQUEST_FLAGS
 `define PORT_OPEN      (dut.port_open)
+`define PORT_GATE      (dut.port_open)
 `define OPEN_SYNCED    (dut.open_synced)
 `define READY_REGISTER (dut.ready_register)
 `define WRITE_CLEAR    (dut.write_clear)
@@ -23,6 +25,7 @@
 `define CORE_STATE     ({dut.flush_request, dut.flush_release, dut.port_open})
 `else
 `define PORT_OPEN      (dut.port_open)
+`define PORT_GATE      (dut.port_gate)
 `define OPEN_SYNCED    (dut.open_synced)
 `define READY_REGISTER (dut.ready_register)
 `define WRITE_CLEAR    (dut.write_clear)
@@ -365,9 +368,12 @@ module host_flush_harness (
   end
 
   // Raise host_ready only at a host_clk edge, and only while open
+  // host_ready's gate is a copy of port_open, equal to it from the first
+  // clear on.
   always_comb begin
 `ifdef CHECK_READY
     if (checking) begin
+      gate_copy: assert (`PORT_GATE == `PORT_OPEN);
       if (`PORT_OPEN && !port_open_last) begin
         open_rise: assert (!ready_register_last);
       end
