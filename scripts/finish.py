@@ -46,6 +46,16 @@ METAL_FILL = {
 FILL_SPACING = 0.8
 FILL_DATATYPE = 22
 
+# The large-field part's memories keep Metal1 to Metal4 fill out of more of
+# the die, and its release 7.0 GDS left the window (1200 800) (2000 1600) at
+# 24.975% Metal2 against the 25% that M2Fil.h asks. On that part the small
+# squares are laid a second time, on their lattice moved by half its pitch
+# in x and y, into the gaps that the first two lattices left between wires.
+# On that GDS's routed design (run signoff-lf-9) the own fill check then read
+# 31.2%, 25.7%, 26.7% and 27.5% on Metal1 to Metal4 in that window, against
+# 29.0%, 25.0%, 25.8% and 26.7%, and the finish took 960 s instead of 512.
+SHIFTED_SMALL_FILL = ("Metal1", "Metal2", "Metal3", "Metal4") if os.environ.get("LEVEL") == "pipsissewa_lf" else ()
+
 # Metal fill list for the sign-off database, one square a line in database
 # units, ended by a count so that a cut-off file can be told
 FILL_LIST = "metal_fill.txt"
@@ -240,12 +250,18 @@ def main():
         keepout = drawn.sized(round(clearance / dbu)) + blocks
         keepout.merged_semantics = False
         squares = kdb.Region()
-        for square, step in ((size, pitch), (small_size, small_pitch)):
+        passes = [(size, pitch, 0.0), (small_size, small_pitch, 0.0)]
+        if name in SHIFTED_SMALL_FILL:
+            passes.append((small_size, small_pitch, small_pitch / 2))
+        for square, step, shift in passes:
             if square is None:
                 continue
-            if (square, step) not in lattices:
-                lattices[(square, step)] = lattice(inside_ring, round(square / dbu), round(step / dbu))
-            placed = lattices[(square, step)].not_interacting(keepout)
+            if (square, step, shift) not in lattices:
+                offset = round(shift / dbu)
+                box = kdb.Box(inside_ring.left + offset, inside_ring.bottom + offset,
+                              inside_ring.right, inside_ring.top)
+                lattices[(square, step, shift)] = lattice(box, round(square / dbu), round(step / dbu))
+            placed = lattices[(square, step, shift)].not_interacting(keepout)
             squares += placed
             keepout += placed.sized(round(FILL_SPACING / dbu))
             keepout.merged_semantics = False
