@@ -126,7 +126,6 @@ module pipsissewa_tb;
   int clk_edges_since_dac_rise;
   realtime spi_last_rise;
   bit spi_rise_since_reset = 1'b0;
-  bit host_ready_low_expected = 1'b0;
 
   function automatic void fail(string message);
     error_count = error_count + 1;
@@ -334,6 +333,82 @@ module pipsissewa_tb;
     endcase
   endfunction
 
+  // host_ready through datapath_reset
+  // The window opens at rising edge 23 of the frame that sets the bit and
+  // closes at rising edge 23 of the frame that clears it, or when rst_n
+  // falls or test_mode rises. host_ready is sampled 8 clk periods after
+  // the opening edge, at every rising edge of clk and at every change of
+  // host_ready after that, whether or not host_clk runs.
+  localparam int DATAPATH_READY_FALL_CYCLES = 8;
+  int datapath_window = 0;
+  bit datapath_window_open = 1'b0;
+  int datapath_set_count [2] = '{0, 0};
+  int datapath_fall_count [2] = '{0, 0};
+  real datapath_fall_min [2];
+  real datapath_fall_max [2];
+
+  always @(negedge rst_n or posedge test_mode) datapath_window_open = 1'b0;
+
+  task automatic watch_datapath_ready();
+    int window;
+    int stopped;
+    realtime edge_time;
+    realtime deadline;
+    real cycles;
+    window = datapath_window;
+    edge_time = $realtime;
+    stopped = host_clk_running ? 0 : 1;
+    deadline = edge_time + DATAPATH_READY_FALL_CYCLES * clk_period_ns;
+    datapath_set_count[stopped] = datapath_set_count[stopped] + 1;
+
+    // Time the fall
+    if (host_ready === 1'b1) begin
+      while (host_ready === 1'b1 && datapath_window == window && datapath_window_open && $realtime < deadline) @(host_ready or posedge clk);
+      if (host_ready !== 1'b1) begin
+        cycles = ($realtime - edge_time) / clk_period_ns;
+        note($sformatf("host_ready fell %0.2f clk cycles after rising edge 23 of the frame that set datapath_reset, with host_clk %s", cycles, stopped ? "stopped" : "running"));
+        if (datapath_fall_count[stopped] == 0 || cycles < datapath_fall_min[stopped]) datapath_fall_min[stopped] = cycles;
+        if (datapath_fall_count[stopped] == 0 || cycles > datapath_fall_max[stopped]) datapath_fall_max[stopped] = cycles;
+        datapath_fall_count[stopped] = datapath_fall_count[stopped] + 1;
+        if (cycles > DATAPATH_READY_FALL_CYCLES)
+          fail($sformatf("host_ready fell %0.2f clk cycles after rising edge 23 of the frame that set datapath_reset, with host_clk %s, later than %0d", cycles, stopped ? "stopped" : "running", DATAPATH_READY_FALL_CYCLES));
+      end
+    end
+
+    // Keep it at 0 until the window closes
+    if ($realtime < deadline) #(deadline - $realtime);
+    while (datapath_window == window && datapath_window_open) begin
+      if (checks_armed && host_ready !== 1'b0) begin
+        fail($sformatf("host_ready is %b %0.2f clk cycles after rising edge 23 of the frame that set datapath_reset, with host_clk %s at the set, and must stay 0 from %0d cycles until the bit is cleared",
+                       host_ready, ($realtime - edge_time) / clk_period_ns, stopped ? "stopped" : "running", DATAPATH_READY_FALL_CYCLES));
+        break;
+      end
+      @(host_ready or posedge clk or negedge datapath_window_open);
+    end
+  endtask
+
+  task automatic control_written(logic value);
+    if (!value) begin
+      datapath_window_open = 1'b0;
+    end else if (!datapath_window_open) begin
+      datapath_window = datapath_window + 1;
+      datapath_window_open = 1'b1;
+      fork
+        watch_datapath_ready();
+      join_none
+    end
+  endtask
+
+  function automatic void report_datapath_falls();
+    for (int stopped = 0; stopped < 2; stopped++) begin
+      if (datapath_fall_count[stopped] > 0)
+        note($sformatf("datapath_reset set %0d times with host_clk %s, host_ready 1 at rising edge 23 in %0d of them and falling %0.2f to %0.2f clk cycles later, at most %0d allowed",
+                       datapath_set_count[stopped], stopped ? "stopped" : "running", datapath_fall_count[stopped], datapath_fall_min[stopped], datapath_fall_max[stopped], DATAPATH_READY_FALL_CYCLES));
+      else if (datapath_set_count[stopped] > 0)
+        note($sformatf("datapath_reset set %0d times with host_clk %s, host_ready already 0 at rising edge 23 each time", datapath_set_count[stopped], stopped ? "stopped" : "running"));
+    end
+  endfunction
+
   // SPI master
   realtime spi_mosi_delay_ns;
   realtime spi_sample_time;
@@ -369,6 +444,7 @@ module pipsissewa_tb;
       end
       if (edge_index == 7) spi_sample_time = $realtime;
       spi_sclk = 1'b1;
+      if (edge_index == 23 && !frame[31] && frame[30:24] == ADDRESS_CONTROL && reset_count == generation && rst_n === 1'b1) control_written(frame[8]);
       #(SPI_HALF_PERIOD_NS);
       spi_sclk = 1'b0;
       if (edge_index < 31) begin
@@ -796,7 +872,6 @@ module pipsissewa_tb;
   always @(posedge host_clk) begin : host_monitor
     if (checks_armed && in_reset && host_ready !== 1'b0) fail("host_ready is not 0 in reset");
     if (checks_armed && out_of_reset && host_ready !== 1'b0 && host_ready !== 1'b1) fail($sformatf("host_ready is %b out of reset", host_ready));
-    if (checks_armed && host_ready_low_expected && host_ready !== 1'b0) fail("host_ready is not 0 during datapath_reset");
   end
 
   // host_ready at each host_clk edge after a restart of the port
@@ -917,7 +992,6 @@ module pipsissewa_tb;
     out_of_reset = 1'b0;
     spi_rise_since_reset = 1'b0;
     spi_previous_complete = 1'b0;
-    host_ready_low_expected = 1'b0;
     if (spi_active) spi_abort = 1'b1;
     host_restart(0, restart ? case_primitives : 0, 1'b1);
 
@@ -959,6 +1033,8 @@ module pipsissewa_tb;
   endtask
 
   // Set datapath_reset, optionally clear it and restart the case
+  // host_ready is checked from the SPI master, at rising edge 23 of the
+  // frame that sets the bit (see control_written).
   task automatic datapath_reset(realtime hold, bit clear, bit restart);
     int generation;
     generation = reset_count;
@@ -966,36 +1042,20 @@ module pipsissewa_tb;
     host_restart(0, restart ? case_primitives : 0, 1'b0);
     fork
       begin
+        // dac_valid is 0 four clk cycles after the frame
         @(posedge spi_cs_n);
-        fork
-          begin
-            // dac_valid is 0 four clk cycles after the frame
-            #(4.0 * clk_period_ns + 0.1);
-            if (reset_count == generation) begin
-              board_flush();
-              shadow_clear();
-              if (restart) board_start();
-            end
-          end
-          begin
-            // host_ready is 0 three host_clk edges after the frame
-            if (host_clk_running) begin
-              repeat (3) @(posedge host_clk);
-              #(HOST_OUTPUT_DELAY_NS);
-              if (reset_count == generation && host_clk_running) begin
-                if (host_ready !== 1'b0) fail("host_ready is not 0 three host_clk edges after datapath_reset was set");
-                host_ready_low_expected = 1'b1;
-              end
-            end
-          end
-        join
+        #(4.0 * clk_period_ns + 0.1);
+        if (reset_count == generation) begin
+          board_flush();
+          shadow_clear();
+          if (restart) board_start();
+        end
       end
     join_none
     spi_write(ADDRESS_CONTROL, 16'h0001);
     #(hold);
     if (clear) begin
       wait_clk(6);
-      host_ready_low_expected = 1'b0;
       spi_write(ADDRESS_CONTROL, 16'h0000);
     end
   endtask
@@ -1262,7 +1322,6 @@ module pipsissewa_tb;
     // Read it in datapath_reset and while words stream
     datapath_reset(0.0, 1'b0, 1'b0);
     expect_register(ADDRESS_ID, CHIP_ID, "ID in datapath_reset");
-    host_ready_low_expected = 1'b0;
     spi_write(ADDRESS_CONTROL, 16'h0000);
     load_case("small");
     commit_case_sets();
@@ -1918,9 +1977,7 @@ module pipsissewa_tb;
     #(500.0);
     host_clk_running = 1'b1;
     expect_host_ready_drop("after the restart in datapath_reset");
-    host_ready_low_expected = 1'b1;
     #(1000.0);
-    host_ready_low_expected = 1'b0;
     spi_write(ADDRESS_CONTROL, 16'h0000);
     wait_board_done(20000.0);
     check_shots("after datapath_reset across a host_clk stop");
@@ -2156,7 +2213,6 @@ module pipsissewa_tb;
     note($sformatf("%s: datapath_reset set with host_clk running", what));
     datapath_reset(0.0, 1'b0, 1'b0);
     wait_clk(6);
-    host_ready_low_expected = 1'b0;
 
     // Clear it with host_clk stopped, then stop clk
     host_clk_running = 1'b0;
@@ -2384,7 +2440,6 @@ module pipsissewa_tb;
   task automatic clear_dropped_by_datapath_reset(string what);
     datapath_reset(0.0, 1'b0, 1'b0);
     expect_dropped(1'b0, $sformatf("datapath_reset set %s", what));
-    host_ready_low_expected = 1'b0;
     spi_write(ADDRESS_CONTROL, 16'h0000);
     expect_dropped(1'b0, $sformatf("datapath_reset cleared %s", what));
   endtask
@@ -2569,7 +2624,6 @@ module pipsissewa_tb;
     reset_count = reset_count + 1;
     spi_rise_since_reset = 1'b0;
     spi_previous_complete = 1'b0;
-    host_ready_low_expected = 1'b0;
     wait_clk(RESET_CYCLES);
     if (host_ready !== 1'b0) fail($sformatf("%s: host_ready is %b with rst_n low in test mode", what, host_ready));
     if (dac_valid !== 1'b0) fail($sformatf("%s: dac_valid is %b with rst_n low in test mode", what, dac_valid));
@@ -2826,6 +2880,72 @@ module pipsissewa_tb;
     check_idle("after the cut commits", 1'b0);
   endtask
 
+  // Commits around datapath_reset
+  // The first pass commits a set while datapath_reset is 1. The second
+  // sends the COMMIT frame at the minimum select gap before the frame that
+  // sets the bit, which is as close as the pins can bring the two, since
+  // that frame's rising edge 23 comes some 1.2 us after the COMMIT frame
+  // ends. Either way the commit has acted before the field is sent, so
+  // every word of the field must use the new version.
+  localparam logic [7:0] HELD_SET = 8'h71;
+
+  task automatic run_commit_in_datapath_reset();
+    logic [199:0] versions [2];
+    logic [199:0] committed;
+    logic [199:0] staged;
+    string what;
+    versions[0] = coefficient_entry(HELD_SET, '{420, 16484, -60, 35, -25, 40, -310, 16300, 75, -45, 30, -20});
+    versions[1] = coefficient_entry(HELD_SET, '{-520, 16200, 90, -55, 35, -30, 480, 16560, -95, 65, -40, 25});
+    stage_set(versions[0]);
+    commit_set(HELD_SET);
+    board_gap_check = 1'b1;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      committed = versions[pass];
+      staged = versions[1 - pass];
+      what = (pass == 0) ? "COMMIT while datapath_reset is 1" : "COMMIT just before the frame that sets datapath_reset";
+
+      // Build a field of twelve shots on the set, both versions known
+      build_start();
+      build_primitive(open_field(HELD_SET));
+      build_primitive(trapezoid(30000 + 40 * pass, 30006 + 40 * pass, 41000, 41008, 2, 8'(176 + pass)));
+      build_primitive(close_field());
+      for (int index = 0; index < case_words; index++) begin
+        case_expect_new[index] = corrected_word(staged, case_expect[index]);
+        case_expect[index] = corrected_word(committed, case_expect[index]);
+        if (case_expect[index] === case_expect_new[index]) fail($sformatf("bench: word %0d is the same under both versions of set %0d", index, HELD_SET));
+      end
+
+      // Leave COMMITTED on another set, stage the new version and commit it around the set
+      commit_identity(RESTART_SET);
+      stage_set(staged);
+      note($sformatf("%s, set %0d", what, HELD_SET));
+      board_rewrite = 1'b1;
+      if (pass == 0) begin
+        datapath_reset(0.0, 1'b0, 1'b1);
+        commit_set(HELD_SET);
+      end else begin
+        commit_set(HELD_SET);
+        datapath_reset(0.0, 1'b0, 1'b1);
+      end
+      board_commit_started = 1'b1;
+      board_new_from = 0;
+
+      // The commit has acted while the bit is still 1
+      expect_register(ADDRESS_CONTROL, 16'h0001, what);
+      expect_status_bit(STATUS_COMMIT_BUSY, 1'b0, what);
+      expect_register(ADDRESS_COMMITTED, {8'h00, HELD_SET}, what);
+
+      // Clear the bit; the host waits for host_ready to fall and rise
+      spi_write(ADDRESS_CONTROL, 16'h0000);
+      wait_board_done(20000.0);
+      board_rewrite = 1'b0;
+      if (board_index == case_words && board_new_seen) note($sformatf("%s: every word of the field used the new version", what));
+      check_shots($sformatf("after the %s", what));
+      check_idle($sformatf("after the %s", what), 1'b0);
+    end
+  endtask
+
   // Close fields on 17 successive host_clk edges
   // At the 8.5 ns clk period 17 host_clk periods make exactly 10 dac_clk
   // periods, so the closes meet clk and dac_clk at every phase they can.
@@ -2940,6 +3060,7 @@ module pipsissewa_tb;
         run_test_mode();
         run_release_sweep();
         run_commit_cut();
+        run_commit_in_datapath_reset();
       end
       "clock_stops": begin
         run_power_up();
@@ -2956,6 +3077,7 @@ module pipsissewa_tb;
 
     // Let stray words show before the verdict
     #(2000.0);
+    report_datapath_falls();
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", error_count);
     $finish;
