@@ -49,8 +49,73 @@ proc remove_fill_cells {} {
     }
 }
 
-# Pull the late clk branches in on the extracted wires, and size the memory
-# branches to their leads
+# Put a repeater halfway along each memory branch longer than length
+# The branch's own buffer and the repeater both take master, and both stay
+# untouched by the repairs that follow.
+proc repeat_memory_branches {length master} {
+    global memory_clock_pins
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set repeaters 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[[$iterm getMTerm] getName] ni $memory_clock_pins || $net eq "NULL"} {
+                continue
+            }
+            set driver [$net getFirstDriverInst]
+            if {$driver eq "NULL" || ![string match memory_clock_branch_* [$driver getName]]} {
+                continue
+            }
+            set box [$driver getBBox]
+            set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            lassign [$iterm getAvgXY] - pin_x pin_y
+            set distance [expr {double(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / $units}]
+            set pin [$inst getName]/[[$iterm getMTerm] getName]
+            if {$distance <= $length} {
+                continue
+            }
+
+            # Split the branch net at its middle
+            unset_dont_touch [get_cells [$driver getName]]
+            if {[[$driver getMaster] getName] ne $master} {
+                replace_cell [get_cells [$driver getName]] $master
+            }
+            set_dont_touch [get_cells [$driver getName]]
+            set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $master] [$driver getName]_repeat]
+            $repeater setLocation [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]
+            $repeater setPlacementStatus PLACED
+            set repeated [odb::dbNet_create $block [$net getName]_repeat]
+            $repeated setSigType CLOCK
+            $iterm disconnect
+            [$repeater findITerm A] connect $net
+            [$repeater findITerm X] connect $repeated
+            $iterm connect $repeated
+            set_dont_touch [get_cells [$repeater getName]]
+            incr repeaters
+            puts [format "balance: %s branch of %.0f um from %s, repeated by %s %s" $pin $distance \
+                [$driver getName] [$repeater getName] $master]
+        }
+    }
+    puts "balance: $repeaters memory branches repeated, longer than [format %.0f $length] um"
+}
+
+# A branch tap is taken for its lead, so it can lie far across the die from
+# its memory. Branches of up to 1.88 mm met the memories' clock pin limits
+# at every corner in the sign-offs of release 7.0's first layouts (runs
+# signoff-18 and signoff-lf-9), and one of 2.34 mm on the large-field part
+# did not even from sg13g2_buf_16 (run signoff-lf-10: 0.483 ns against 0.476
+# at the typical corner, 0.408 against 0.38 at the fast one). A branch
+# longer than this, driver to pin, gets a repeater halfway along.
+set memory_branch_repeat_length 2000.0
+set memory_branch_repeater sg13g2_buf_16
+
+# Pull the late clk branches in on the extracted wires, size the memory
+# branches to their leads and repeat the long ones
 # Sizes are judged on the wires as extracted, and the changed cells are then
 # legalized and their nets routed again.
 source [file join [file dirname [info script]] clock_balance.tcl]
@@ -60,6 +125,7 @@ balance_clock_tree [clock_root_net $block] $clock_eco_skew_aim $clock_buffers $c
     {} {} $clock_eco_median_shift 0
 size_memory_branches [clock_root_net $block] $memory_release_leads \
     [linsert $memory_branch_buffers end sg13g2_buf_16] [expr {2 * $memory_release_window}] $memory_branch_eco_max_slew
+repeat_memory_branches $memory_branch_repeat_length $memory_branch_repeater
 detailed_placement
 check_placement
 global_route -end_incremental
