@@ -1707,14 +1707,23 @@ def write_sheet(arguments, checks_dir):
         # The lines on the notch's metal fill describe the layout's fill, not the pins, and are left out;
         # every pad line and every other line of the notch's table must equal the old release's. The
         # clock pins' budgets give the clock periods, which release 3.0 changes, so the periods are
-        # left out of those two budgets. A part whose own check compares the lists is judged there.
+        # left out of those two budgets. The board rules that release 7.0 adds after a pad's budget,
+        # and the table borders that their width moves, are left out too, as the own pin list
+        # comparison does. A part whose own check compares the lists is judged there.
         old_changed = 0
         if not RELEASE_PIN_LIST:
             old_list = git_show(OLD_COMMIT, pin_list)
             need(old_list is not None, f"{pin_list} is not in commit {OLD_COMMIT} of release {OLD_RELEASE}")
 
+            def pad_budget(line):
+                if re.fullmatch(r"[= ]+", line):
+                    return "table border"
+                if re.match(r"^\d+ +(South|East|North|West) ", line) and ". " in line:
+                    return line[:line.index(". ")].rstrip()
+                return line
+
             def kept_lines(text):
-                return [re.sub(r"\bClock( out)?, [\d.]+ ns", r"Clock\1, N ns", line)
+                return [re.sub(r"\bClock( out)?, [\d.]+ ns", r"Clock\1, N ns", pad_budget(line))
                         for line in text.decode().splitlines()
                         if not line.startswith(("Metal fill", "covers it, for the density rules", "notch in the database",
                                                 "in the database.", "The notch is the core's"))]
