@@ -321,6 +321,24 @@ class Log:
         return verdicts[-1].group(1).upper() == "PASS"
 
 
+
+def pads_and_budgets(source):
+    """A pin list's lines with the board rules after each pad's budget and the table borders set aside"""
+    if isinstance(source, bytes):
+        text = source.decode()
+    else:
+        with open(source) as stream:
+            text = stream.read()
+    kept = []
+    for line in text.splitlines():
+        if re.fullmatch(r"[= ]+", line):
+            line = "table border"
+        elif re.match(r"^\d+ +(South|East|North|West) ", line) and ". " in line:
+            line = line[:line.index(". ")].rstrip()
+        kept.append(line)
+    return kept
+
+
 class Timing:
     """Constraints and port slacks as the sign-off's timer read them"""
 
@@ -1753,14 +1771,18 @@ def write_sheet(arguments, checks_dir):
             released = git_show(OLD_COMMIT, RELEASE_PIN_LIST)
             need(released is not None, f"{RELEASE_PIN_LIST} is not in commit {OLD_COMMIT} of release {OLD_RELEASE}")
             same_reference = (reference == RELEASE_PIN_LIST and os.path.isfile(reference)
-                              and file_digest(reference) == hashlib.sha256(released).hexdigest()
-                              and os.path.getmtime(reference) <= release_log.time)
+                              and os.path.getmtime(reference) <= release_log.time
+                              and (file_digest(reference) == hashlib.sha256(released).hexdigest()
+                                   or pads_and_budgets(reference) == pads_and_budgets(released)))
             same_candidate = (candidate == local(pin_written) and os.path.isfile(candidate)
                               and os.path.getmtime(candidate) <= release_log.time)
             measured = f"check_pin_lists {verdict}; {reference} against {candidate}"
             if not same_reference:
                 measured += (f"; the reference is not {RELEASE_PIN_LIST} as release {OLD_RELEASE} has it"
-                             f" (commit {OLD_COMMIT}), or changed after the check")
+                             f" (commit {OLD_COMMIT}) in its pads and budgets, or changed after the check")
+            elif file_digest(reference) != hashlib.sha256(released).hexdigest():
+                measured += (f"; the reference equals release {OLD_RELEASE}'s {RELEASE_PIN_LIST} in its pads and"
+                             " budgets, the board rules after them aside")
             if not same_candidate:
                 measured += f"; the list compared is not {local(pin_written)} as the pin list check wrote it"
             block.add(f"Pin list, release {OLD_RELEASE}", measured,
@@ -1851,6 +1873,20 @@ def write_sheet(arguments, checks_dir):
             f"{host_period:g} ns, {host_max:g} / {host_min:g} ns against {host_clock}; func setup and hold "
             + ("met at every corner" if func_met else "not met at every corner"),
             host_period <= HOST_PERIOD_NS and host_max >= HOST_INPUT_MAX_NS and host_min <= HOST_INPUT_MIN_NS and func_met)
+
+    # host_ready's port gate, a false path in func, held to one clk period by its own check
+    with Section(("Host port gate", "host_ready falls within one clk period of port_gate's clock pin at every"
+                  " corner, as the interface specification's 8 clk cycles from rst_n count on")) as block:
+        gate = after_run(Log(os.path.join(checks_dir, "port_gate.log")))
+        gate_paths = gate.matches("from port_gate's clock pin",
+                                  r"(\S+)\s+(-?[\d.]+) ns from port_gate's clock pin to host_ready, bound ([\d.]+) ns")
+        need(len(gate_paths) == len(corners), f"{gate.path} gives {len(gate_paths)} corners, the run has {len(corners)}")
+        worst_gate = max(gate_paths, key=lambda match: float(match.group(2)) - float(match.group(3)))
+        gate_passed = gate.passed("check_port_gate")
+        block.add("Host port gate",
+            f"{float(worst_gate.group(2)):.3f} ns at {worst_gate.group(1)} from port_gate's clock pin to host_ready,"
+            f" bound {float(worst_gate.group(3)):.3f} ns; check_port_gate {'PASS' if gate_passed else 'FAIL'}",
+            gate_passed and all(float(match.group(2)) <= float(match.group(3)) for match in gate_paths))
 
     with Section(("Output port", f"clk / 2, {DAC_SETUP_NS:g} ns setup and {DAC_HOLD_NS:g} ns hold at the pins into"
                   f" {BOARD_LOAD_PF:g} pF")) as block:
