@@ -644,7 +644,13 @@ use a weaker branch buffer (down to sg13g2_buf_1) where a tree net lands it
 too early, at most 0.45 ns of slew at the memory pin. On the extracted
 wires, before the timing ECO, a branch more than 0.04 ns from its lead is
 sized to bring it nearest, at most 0.55 ns of slew against the pins' limit
-of 0.595 ns, and the tree is balanced once more by sizing.
+of 0.595 ns, and the tree is balanced once more by sizing. The slew limits
+at the typical and fast corners are tighter (0.476 and 0.38 ns), and a
+branch tap that holds a large lead can lie far from its memory: the
+large-field part's host FIFO branch ran 2.34 mm and broke both limits from
+sg13g2_buf_16 (run signoff-lf-10). A branch longer than 2,000 um, driver to
+pin, therefore gets a second sg13g2_buf_16 halfway along, after the
+sizing, which left that pin at 0.10 to 0.16 ns (run signoff-lf-11).
 
 The fix reaches 0.20 ns on neither part: the trials give 0.357 ns on the
 standard part and 0.282 ns on the large-field part on their own

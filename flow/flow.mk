@@ -193,8 +193,9 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def flow/picture.tcl flow/settings.
 # The test modes must meet. func may miss at placement, since the clock tree
 # and its repair come later: the repaired receiver of release 7.0 moved the
 # unrepaired ordering loop from -0.39 to -0.54 ns (standard part) and -0.51
-# ns (large-field part) at placement, and both close after routing, so func
-# may miss by 10% of the 7.5 ns period.
+# ns (large-field part) at placement, and to -0.68 ns on the standard part
+# with port_gate (run signoff-19), and both close after routing, so func may
+# miss by 10% of the 7.5 ns period.
 PLACE_BOUNDS = func:-0.75 shift:0.00 capture:0.00
 
 .PHONY: place-modes

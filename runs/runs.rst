@@ -632,3 +632,30 @@ routing, so they read "not run".
      - 0 router, 1 DRC (density)
      - 654,215
      - signoff-lf-9
+   * - signoff-19
+     - release 7.0 of the standard part with port_gate: make signoff with --record in a clean clone of 3050d29, SIGNOFF PASS with 29 checks; release-power and grade-power failed (65.09 and 57.59 mW, scan_out on dac_x[0]) and the clock tree report failed on its latest register (2.301 ns); clk register skew 0.351 ns (pending)
+     - +0.191
+     - 0.00
+     - +0.145
+     - none
+     - 0 router, 0 DRC
+     - 603,948
+     - signoff-19
+   * - signoff-lf-10
+     - release 7.0 of the large-field part with port_gate and the third fill lattice: make signoff-lf with --record in a clean clone of a81988c; SIGNOFF FAIL, 28 checks passed and electrical failed on the host FIFO's B_CLK slew at the typical and fast corners (a 2.34 mm memory branch); stopped during grid-basis
+     - +0.329
+     - 0.00
+     - +0.175
+     - none
+     - 0 router, 0 DRC
+     - 660,917
+     - signoff-lf-10
+   * - signoff-lf-11
+     - release 7.0 of the large-field part with the memory branch repeater: make signoff-lf with --record in a clean clone of ded1084 on signoff-lf-10's routed stages, SIGNOFF PASS with 29 checks; release-power passed (66.14 mW); the clock tree report failed on its latest register (2.314 ns) and the port gate check (7.848 ns against 7.5); later steps run by hand side by side in the same clone
+     - +0.248
+     - 0.00
+     - +0.175
+     - none
+     - 0 router, 0 DRC
+     - 657,715
+     - signoff-lf-11
