@@ -55,7 +55,7 @@ test:
 # Rebuild the chip to its GDS and sign it off
 # After the sign-off come the checks that it leaves to the project: the scan
 # shift and reset simulations, the floorplan, the cycle of STATUS bit
-# dropped, the workload and startup runs at 8.5 ns, the memories' access
+# dropped, the host receiver's reset values from an unknown state, the workload and startup runs at 8.5 ns, the memories' access
 # power, the power against the part's release, the power grid at the chip's
 # peak, the power and timing at 8.5 ns, the proof that test_mode stuck at 1
 # in the output clock
@@ -91,7 +91,7 @@ signoff: layout $(SYNTH_NETLIST)
 	step scan-sim $(STEP_MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v; \
 	step xcheck $(STEP_MAKE) xcheck XCHECK_NETLIST=$(LAYOUT_DIR)/final.v; \
 	step check-floorplan env CHECK_DESIGN=$(LAYOUT_DIR)/final.def $(STEP_MAKE) check-floorplan; \
-	for target in dropped-timing bench-117 check-macro-power release-power release-power-bad grid-basis grid-basis-bad $(LEVEL_SIGNOFF_STEPS) \
+	for target in dropped-timing reset-state reset-state-bad bench-117 check-macro-power release-power release-power-bad grid-basis grid-basis-bad $(LEVEL_SIGNOFF_STEPS) \
 	    test-mode-proof test-mode-proof-bad host-flush-proof host-flush-proof-bad own-checks clock-tree-report \
 	    clock-tree-report-bad antenna-deck; do \
 	    step $$target $(STEP_MAKE) $$target; \

@@ -168,6 +168,71 @@ dropped-timing-bad:
 	if [ -n "$$passed" ]; then echo "dropped-timing-bad: FAIL, not failed as it should:$$passed"; exit 1; fi; \
 	echo "dropped-timing-bad: the test failed on both bad expectations"
 
+# Reset values of the host receiver from an unknown state
+# A directed four-state test on the RTL that probes the receiver's registers
+# by hierarchical name. One copy of the chip resets its core side with
+# host_clk stopped, another its host side with clk stopped, both from
+# power-up. The bad case runs it on release 7.0's receiver, taken from git,
+# and passes only if the test names read_gray, write_pointer and write_gray.
+RESET_STATE_DIR ?= $(LEVEL_BUILD)/reset_state
+RESET_STATE_BAD_COMMIT = dea63b7ff3f5a5ddfb77aec737798ed09b439af0
+RESET_STATE_BAD_UNKNOWN = core:read_gray host:write_pointer host:write_gray
+RESET_STATE_SIM = $(RTL_SIMULATOR) -DFUNCTIONAL $(addprefix -D,$(RTL_DEFINES)) --top reset_state_tb \
+    $(1) $(DROPPED_TIMING_MODELS) tests/reset_state_tb.sv
+
+# Judge a log of the test: the case summaries, the last line and no error
+# $(1) is the log and $(2) the last line that it must end with.
+define reset_state_verdict
+[ "$$(grep '^reset_state: ' $(1) | tail -n 1)" = "reset_state: $(2)" ] \
+    && [ $$(grep -c -E '^reset_state: (core|host) side: [0-9]+ registers at the release' $(1)) -eq 2 ] \
+    && ! grep -q -E '^reset_state: WRONG|: error:|^(ERROR|%Error)' $(1)
+endef
+
+.PHONY: reset-state reset-state-bad
+reset-state:
+	@test -n "$(RTL_SIMULATOR)" || { echo "reset-state: no four-state simulator command (RTL_SIMULATOR is empty)"; exit 1; }
+	@mkdir -p $(RESET_STATE_DIR)
+	@echo "reset-state: $(LEVEL), $(words $(RTL_FILES)) RTL files$(if $(RTL_DEFINES), with $(RTL_DEFINES))"
+	@start=$$(date +%s.%N); \
+	$(call RESET_STATE_SIM,$(RTL_FILES)) > $(RESET_STATE_DIR)/sim.log 2>&1; status=$$?; \
+	grep '^reset_state: ' $(RESET_STATE_DIR)/sim.log | grep -v -E '^reset_state: (PASS|FAIL)$$'; \
+	echo "reset-state: $$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN {printf "%.1f", end - start}') s, log in $(RESET_STATE_DIR)/sim.log"; \
+	if [ $$status -eq 0 ] && $(call reset_state_verdict,$(RESET_STATE_DIR)/sim.log,PASS) \
+	    && ! grep -q '^reset_state: UNKNOWN' $(RESET_STATE_DIR)/sim.log; then \
+	    echo "reset-state: PASS"; \
+	else \
+	    echo "reset-state: FAIL (exit $$status)"; exit 1; \
+	fi
+
+# Show that the test names each register that release 7.0's receiver left unknown
+reset-state-bad:
+	@test -n "$(RTL_SIMULATOR)" || { echo "reset-state-bad: no four-state simulator command (RTL_SIMULATOR is empty)"; exit 1; }
+	@test -n "$(filter rtl/host_receiver.sv,$(RTL_FILES))" || { echo "reset-state-bad: rtl/host_receiver.sv is not in $(DESIGN_JSON)"; exit 1; }
+	@mkdir -p $(RESET_STATE_DIR)/bad
+	@bad=$(RESET_STATE_DIR)/bad; \
+	if ! git show $(RESET_STATE_BAD_COMMIT):rtl/host_receiver.sv > $$bad/host_receiver.sv || [ ! -s $$bad/host_receiver.sv ]; then \
+	    echo "reset-state-bad: FAIL, no receiver at commit $(RESET_STATE_BAD_COMMIT)"; exit 1; \
+	fi; \
+	if cmp -s rtl/host_receiver.sv $$bad/host_receiver.sv; then \
+	    echo "reset-state-bad: FAIL, release 7.0's receiver equals rtl/host_receiver.sv"; exit 1; \
+	fi; \
+	echo "reset-state-bad: $(LEVEL), release 7.0's receiver in $$bad/host_receiver.sv"; \
+	start=$$(date +%s.%N); \
+	$(call RESET_STATE_SIM,$(patsubst rtl/host_receiver.sv,$(RESET_STATE_DIR)/bad/host_receiver.sv,$(RTL_FILES))) \
+	    > $$bad/sim.log 2>&1; status=$$?; \
+	grep '^reset_state: ' $$bad/sim.log | grep -v -E '^reset_state: (PASS|FAIL)$$'; \
+	echo "reset-state-bad: $$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN {printf "%.1f", end - start}') s, log in $$bad/sim.log"; \
+	missed=""; \
+	for entry in $(RESET_STATE_BAD_UNKNOWN); do \
+	    grep -q "^reset_state: UNKNOWN $${entry%%:*} side $${entry#*:}, " $$bad/sim.log || missed="$$missed $${entry#*:}"; \
+	done; \
+	if [ $$status -ne 0 ] && [ -z "$$missed" ] && $(call reset_state_verdict,$$bad/sim.log,FAIL); then \
+	    echo "reset-state-bad: the test failed on release 7.0's receiver as it should"; \
+	else \
+	    echo "reset-state-bad: FAIL, the test did not fail on every unknown register (exit $$status, not named:$${missed:- none})"; \
+	    exit 1; \
+	fi
+
 # Added SRAM access power: the power.macro_mw entries of the configuration
 # against the access power that the run's activity and the Liberty energies give
 MACRO_POWER_CONFIG ?= $(SIGNOFF_CONFIG)

@@ -77,6 +77,10 @@ function_checks() {
 # main block is one large function that takes over ten minutes at -Os and
 # under one at -O0, and the two runs last seconds either way.
 benches() {
+  # Reset values of the host receiver from an unknown state
+  check reset-state make reset-state
+  check reset-state-fails-on-release-7.0-receiver make reset-state-bad
+
   if [ "$level" = pipsissewa ]; then
     check bench-117mhz env BENCH_JOBS=4 CXXFLAGS=-O0 make bench-117
     check coefficient-bench-fails-on-faults env BENCH_BUILD=build/extra_bad tb/run_extra.sh --bad
