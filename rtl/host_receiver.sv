@@ -117,7 +117,7 @@ module host_receiver (
   end
 
   assign host_hold = host_reset | host_wants | (^answer_phase) | (phase_synced != answer_phase);
-  assign write_clear = ~host_reset & ((^answer_phase) | ((phase_synced != answer_phase) & (^phase_synced)));
+  assign write_clear = host_reset | (^answer_phase) | ((phase_synced != answer_phase) & (^phase_synced));
 
   // Capture beats at the pads
   always_ff @(posedge host_clock) begin
@@ -152,6 +152,9 @@ module host_receiver (
   end
 
   // Advance the write pointer behind each write
+  // A reset of the host side clears the pointer at the edge that sets
+  // host_wants, so the core side sees host_wants no later than the cleared
+  // pointer, and reads nothing while it sees it.
   always_ff @(posedge host_clock) begin
     if (write_clear) begin
       write_pointer <= 10'd0;
@@ -321,10 +324,14 @@ module host_receiver (
     end
   end
 
-  assign fifo_empty = flushing | (write_pointer_core == read_pointer);
+  // Read nothing while the host side wants a flush
+  // host_wants rises at the edge that clears the write pointer, and
+  // write_pointer_core is one stage behind wants_synced, so no read is
+  // issued on a pointer that a reset of the host side alone has cleared.
+  assign fifo_empty = flushing | wants_synced | (write_pointer_core == read_pointer);
 
   // Issue four reads per primitive
-  assign read_issue = ~read_hold & (write_pointer_core != read_pointer) & (issued_words != 3'd4);
+  assign read_issue = ~read_hold & ~wants_synced & (write_pointer_core != read_pointer) & (issued_words != 3'd4);
 
   always_ff @(posedge clk) begin
     if (read_hold) begin
@@ -337,8 +344,12 @@ module host_receiver (
   end
 
   // Hold the Gray copy through a flush until the host side holds its stages
+  // The core reset clears it at the edge that clears port_open, and
+  // read_pointer_host is one stage behind open_synced, so the host side
+  // takes no room from a pointer that a reset of the core side alone has
+  // cleared.
   always_ff @(posedge clk) begin
-    if (gray_clear) begin
+    if (core_reset | gray_clear) begin
       read_gray <= 10'd0;
     end else if (!read_hold) begin
       read_gray <= gray_of(read_pointer);
