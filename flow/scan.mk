@@ -29,7 +29,7 @@ define scan_script
 	exit $$status
 endef
 
-.PHONY: check-scan-gate scan check-scan check-scan-cut scan-sim scan-sim-cut xcheck xcheck-no-reset
+.PHONY: check-scan-gate check-scan-output scan check-scan check-scan-cut scan-sim scan-sim-cut xcheck xcheck-no-reset
 
 scan: $(LAYOUT_DIR)/scan.odb
 
@@ -68,6 +68,22 @@ check-scan-gate: $(LAYOUT_DIR)/scan.odb tests/cases/scan_cut_link.tcl scripts/ch
 	else \
 	    tail -5 $(LAYOUT_DIR)/scan_gate_check.log; \
 	    echo "check-scan-gate: the check failed, but not on the gate"; exit 1; \
+	fi
+
+# Show that the chain check fails on a scan_out that test_mode does not gate
+check-scan-output: $(LAYOUT_DIR)/scan.odb tests/cases/scan_cut_link.tcl scripts/check_scan_chain.tcl
+	@$(FLOW_ENV) SCAN_BREAK=output $(PNR) -threads $(FLOW_THREADS) -exit tests/cases/scan_cut_link.tcl \
+	    > $(LAYOUT_DIR)/scan_output.log 2>&1 || { tail -5 $(LAYOUT_DIR)/scan_output.log; exit 1; }
+	@grep '^scan_cut_link: tied' $(LAYOUT_DIR)/scan_output.log
+	@if $(FLOW_ENV) CHECK_DESIGN=$(LAYOUT_DIR)/scan_cut.odb $(PNR) -threads $(FLOW_THREADS) \
+	    -exit scripts/check_scan_chain.tcl > $(LAYOUT_DIR)/scan_output_check.log 2>&1; then \
+	    echo "check-scan-output: the check passed a scan_out that test_mode does not gate"; exit 1; \
+	elif grep -q 'scan_out is not gated by test_mode' $(LAYOUT_DIR)/scan_output_check.log; then \
+	    grep -E 'FAIL' $(LAYOUT_DIR)/scan_output_check.log; \
+	    echo "check-scan-output: the check failed as it should"; \
+	else \
+	    tail -5 $(LAYOUT_DIR)/scan_output_check.log; \
+	    echo "check-scan-output: the check failed, but not on scan_out"; exit 1; \
 	fi
 
 # Shift 0011 and a random pattern through the chain

@@ -23,7 +23,7 @@ set chain_domains {
 # Cells added to the chain
 set lockup_master sg13g2_dllrq_1
 set tie_high_master sg13g2_tiehi
-set scan_out_buffer_master sg13g2_buf_4
+set scan_out_gate_master sg13g2_and2_2
 
 read_db $layout_dir/place.odb
 set block [ord::get_db_block]
@@ -214,15 +214,18 @@ while {[llength $dead_nets] > 0} {
     odb::dbNet_destroy $net
 }
 
-# Drive scan_out from the last flop
-# A buffer beside the last flop keeps the long wire to the north pad off that
-# flop's own output net, which also feeds an output pad.
-set buffer [add_cell $scan_out_buffer_master scan_out_buffer $launch]
-[$buffer findITerm A] connect $link_net
+# Drive scan_out from the last flop, gated by test_mode
+# Outside test mode the pin stays low, as synthesis left it, rather than
+# following the last flop, which can be a busy data bit. The gate sits beside
+# that flop and keeps the long wire to the north pad off its own net.
+lassign [pad_core_net $block test_mode] test_mode_pad test_mode_pin
+set gate [add_cell $scan_out_gate_master scan_out_gate $launch]
+[$gate findITerm A] connect $link_net
+[$gate findITerm B] connect [$test_mode_pin getNet]
 set scan_out_net [odb::dbNet_create $block scan_out_core]
-[$buffer findITerm X] connect $scan_out_net
+[$gate findITerm X] connect $scan_out_net
 $scan_out_pin connect $scan_out_net
-puts "scan: scan_out driven from [$launch getName]"
+puts "scan: scan_out driven from [$launch getName], gated by test_mode"
 
 # Legalize the new cells and join their supplies
 global_connect

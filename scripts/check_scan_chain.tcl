@@ -56,10 +56,32 @@ proc trace_driver {net inversions_name} {
 lassign [pad_core_net $block scan_in] scan_in_pad scan_in_pin
 lassign [pad_core_net $block scan_out] scan_out_pad scan_out_pin
 lassign [pad_core_net $block scan_en] scan_en_pad scan_en_pin
+lassign [pad_core_net $block test_mode] test_mode_pad test_mode_pin
 set pin $scan_out_pin
 set elements {}
 set inversions 0
 set reached_scan_in 0
+
+# Pass the AND gate that holds scan_out low outside test mode
+# One input must come from the test_mode pad, uninverted, and the chain
+# goes on from the other.
+set gate_driver [trace_driver [$scan_out_pin getNet] inversions]
+set gated 0
+if {$gate_driver ne "NULL" && [string match sg13g2_and2_* [[[$gate_driver getInst] getMaster] getName]]} {
+    set gate [$gate_driver getInst]
+    foreach {mode_input chain_input} {B A A B} {
+        set mode_inversions 0
+        set mode_driver [trace_driver [[$gate findITerm $mode_input] getNet] mode_inversions]
+        if {$mode_driver ne "NULL" && [$mode_driver getInst] eq $test_mode_pad && $mode_inversions % 2 == 0} {
+            set pin [$gate findITerm $chain_input]
+            set gated 1
+            break
+        }
+    }
+}
+if {!$gated} {
+    fault "scan_out is not gated by test_mode"
+}
 while {1} {
     set net [$pin getNet]
     if {$net eq "NULL"} {

@@ -69,7 +69,7 @@ PAD_CELLS = re.compile(r"^(sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler\d|bondpad)")
 BOND_PADS = re.compile(r"^bondpad_")
 FILL_CELLS = re.compile(r"^sg13g2_(fill_\d+|decap_\d+|antennanp)$")
 MACRO_CELLS = re.compile(r"^RM_IHPSG13")
-SCAN_NAMES = re.compile(r"^(scan_lockup_|scan_lockup_tie_|scan_out_buffer$)")
+SCAN_NAMES = re.compile(r"^(scan_lockup_|scan_lockup_tie_|scan_out_gate$)")
 SPARE_NAMES = re.compile(r"^spare_")
 
 # Parts of named instances
@@ -84,7 +84,7 @@ RULE = """\
 Attribution rule (scripts/power_units.py):
 - By name: core.<unit>.* goes to its unit (its clock gates and clock muxes
   excepted), pad cells to Pads, fill, decap and antenna cells to Core fill,
-  scan_lockup_* and scan_out_buffer to Scan chain. The SRAM parts of the
+  scan_lockup_* and scan_out_gate to Scan chain. The SRAM parts of the
   receiver and the queue hold the macros alone. A spare cell that the
   metal-only change wired in goes by the name of the net it drives
   (core.<unit>.*); a spare cell that drives nothing is unused.

@@ -119,6 +119,7 @@ sources_and_layout() {
   check scan-chain make scan check-scan
   check scan-chain-fails-on-cut make check-scan-cut
   check scan-chain-fails-on-closed-gate make check-scan-gate
+  check scan-chain-fails-on-ungated-output make check-scan-output
   check scan-shift make scan-sim
   check scan-shift-fails-on-cut make scan-sim-cut
   check reset-xcheck make xcheck

@@ -18,6 +18,7 @@ set second [$block findInst [lindex $positions [expr {$middle + 100}]]]
 # Cut: the flop shifts its own output again, as before stitching
 # Swap: two flops trade their scan inputs, which closes a loop off the chain
 # Gate: a clock gate of synthesis gets its test pin tied low again
+# Output: scan_out's gate takes a tie-high cell in place of test_mode
 set mode cut
 if {[info exists ::env(SCAN_BREAK)]} {
     set mode $::env(SCAN_BREAK)
@@ -42,6 +43,18 @@ if {$mode eq "gate"} {
     $test_pin disconnect
     $test_pin connect $tie_net
     puts "scan_cut_link: tied the test pin of [$gate getName] low"
+} elseif {$mode eq "output"} {
+    set gate [$block findInst scan_out_gate]
+    if {$gate eq "NULL"} {
+        error "scan_cut_link: no scan_out_gate in the design"
+    }
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] scan_break_tie]
+    set tie_net [odb::dbNet_create $block scan_break_tie_net]
+    [$tie findITerm L_HI] connect $tie_net
+    set mode_pin [$gate findITerm B]
+    $mode_pin disconnect
+    $mode_pin connect $tie_net
+    puts "scan_cut_link: tied the test_mode input of scan_out_gate high"
 } elseif {$mode eq "swap"} {
     set first_net [$first_input getNet]
     set second_net [$second_input getNet]
