@@ -1,6 +1,7 @@
 # Clock tree synthesis
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. scripts scan_procs.tcl]
 if {[info exists ::env(CTS_INPUT)]} {
     set cts_input $::env(CTS_INPUT)
 } else {
@@ -195,8 +196,28 @@ check_placement
 puts "cts: $spare_count spare cells in $group groups on a $columns by $rows grid"
 
 # Build the trees
+# The layout tool's own script may add options of its tree builder.
+set tree_options {}
+if {[info exists ::env(TREE_OPTIONS_TCL)] && $::env(TREE_OPTIONS_TCL) ne ""} {
+    source $::env(TREE_OPTIONS_TCL)
+}
+# Where the level copies clock gates, the gate cell is free while the tree
+# is built, so that the design's own wide gates can be copied near their
+# sinks, and it is kept out of repair again after it. Synthesis's gates each
+# drive a few registers beside them and stay single: copying those too
+# raised the clock power by half.
+set single_gates [get_cells -filter "ref_name == $clock_gate_master" $::inferred_clock_gate]
+if {$copy_clock_gates} {
+    set_dont_touch $single_gates
+    unset_dont_use $clock_gate_master
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_size $clock_leaf_size -max_slew $clock_max_slew -max_skew $clock_max_skew
+    -sink_clustering_size $clock_leaf_size -max_slew $clock_max_slew -max_skew $clock_max_skew {*}$tree_options
+if {$copy_clock_gates} {
+    set_dont_use $clock_gate_master
+    unset_dont_touch $single_gates
+    puts "cts: [llength $single_gates] gates of synthesis kept single"
+}
 report_cts -out_file $layout_dir/cts_tree.rpt
 
 # Let the layout tool take its extraction rules for the estimates of the
@@ -393,6 +414,135 @@ balance_clock_tree $clock_net $clock_skew_aim $clock_buffers $clock_balance_step
 detailed_placement
 estimate_parasitics -placement
 report_register_spread "tree balanced with the memory branches"
+
+# Give late synchroniser first stages a branch of their own
+# A first stage that is clocked late leaves its bit less time to settle
+# before the second stage takes it. The first stages of each synchroniser
+# that arrive after the median register leave their leaf for a branch
+# buffer on a tree net within first_stage_reach, chosen as for the
+# memories, that lands them at least first_stage_lead before the median but
+# no earlier than the earliest register, so that the skew does not grow.
+set arrivals {}
+foreach pin [dict keys [clock_register_paths $clock_net]] {
+    lappend arrivals [get_property [sta::find_pin $pin] arrival_max_rise]
+}
+set arrivals [lsort -real $arrivals]
+set register_median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set register_earliest [lindex $arrivals 0]
+set stage_aim [expr {$register_median - $first_stage_lead}]
+set tree [tree_nets $clock_net]
+set tree_net_ids [dict create]
+foreach entry $tree {
+    dict set tree_net_ids [[lindex $entry 0] getId] 1
+}
+
+# Group the late first stages on the ungated tree by synchroniser
+set stage_groups [dict create]
+foreach inst [$block getInsts] {
+    if {![string match $::synchroniser_first_stage [$inst getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    set arrival [get_property [sta::find_pin [$inst getName]/CLK] arrival_max_rise]
+    if {$net eq "NULL" || ![dict exists $tree_net_ids [$net getId]] || ![string is double -strict $arrival]
+        || $arrival <= $stage_aim} {
+        continue
+    }
+    regsub {\.first_stage.*$} [$inst getName] {} synchroniser
+    dict lappend stage_groups $synchroniser $inst
+}
+
+# Try each tree net near a group with each branch buffer, and keep the best
+set stage_branches 0
+dict for {synchroniser members} $stage_groups {
+    for {set first 0} {$first < [llength $members]} {incr first $clock_max_fanout} {
+        set group [lrange $members $first [expr {$first + $clock_max_fanout - 1}]]
+        set old_nets {}
+        set x 0
+        set y 0
+        foreach inst $group {
+            lappend old_nets [[$inst findITerm CLK] getNet]
+            lassign [$inst getLocation] inst_x inst_y
+            set x [expr {$x + $inst_x / [llength $group]}]
+            set y [expr {$y + $inst_y / [llength $group]}]
+        }
+        set candidates {}
+        foreach entry $tree {
+            lassign $entry net driver arrival loads
+            if {[string match memory_clock_branch_* [$driver getName]] || ![string is double -strict $arrival]
+                || $loads >= $clock_max_fanout || $arrival > $stage_aim} {
+                continue
+            }
+            lassign [$driver getLocation] driver_x driver_y
+            set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+            if {$distance <= $first_stage_reach} {
+                lappend candidates [list $distance $net $driver_x $driver_y]
+            }
+        }
+        set best ""
+        set best_error Inf
+        foreach candidate [lrange [lsort -real -index 0 $candidates] 0 11] {
+            lassign $candidate distance net driver_x driver_y
+            foreach branch_master $first_stage_branch_buffers {
+                set buffer [odb::dbInst_create $block [$db findMaster $branch_master] first_stage_branch_trial]
+                $buffer setLocation $driver_x $driver_y
+                $buffer setPlacementStatus PLACED
+                set branch_net [odb::dbNet_create $block first_stage_clock_trial]
+                $branch_net setSigType CLOCK
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm X] connect $branch_net
+                foreach inst $group {
+                    [$inst findITerm CLK] disconnect
+                    [$inst findITerm CLK] connect $branch_net
+                }
+                estimate_parasitics -placement
+                set group_arrivals [lsort -real [lmap inst $group \
+                    {get_property [sta::find_pin [$inst getName]/CLK] arrival_max_rise}]]
+                set latest_stage [lindex $group_arrivals end]
+                if {[lindex $group_arrivals 0] >= $register_earliest && $latest_stage <= $stage_aim
+                    && $stage_aim - $latest_stage < $best_error} {
+                    set best_error [expr {$stage_aim - $latest_stage}]
+                    set best [list $net $driver_x $driver_y $branch_master $distance]
+                }
+                foreach inst $group old_net $old_nets {
+                    [$inst findITerm CLK] disconnect
+                    [$inst findITerm CLK] connect $old_net
+                }
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $branch_net
+            }
+        }
+        if {$best eq ""} {
+            puts "cts: no branch of [llength $candidates] tree nets tried lands the first stages of $synchroniser\
+                between [format %.3f $register_earliest] and [format %.3f $stage_aim] ns"
+            continue
+        }
+        lassign $best net driver_x driver_y branch_master distance
+        incr stage_branches
+        set buffer [odb::dbInst_create $block [$db findMaster $branch_master] first_stage_branch_$stage_branches]
+        $buffer setLocation $driver_x $driver_y
+        $buffer setPlacementStatus PLACED
+        set branch_net [odb::dbNet_create $block first_stage_clock_$stage_branches]
+        $branch_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch_net
+        foreach inst $group {
+            [$inst findITerm CLK] disconnect
+            [$inst findITerm CLK] connect $branch_net
+        }
+        estimate_parasitics -placement
+        set_dont_touch [get_cells [$buffer getName]]
+        set group_arrivals [lsort -real [lmap inst $group {get_property [sta::find_pin [$inst getName]/CLK] arrival_max_rise}]]
+        puts [format "cts: %d first stages of %s on a %s branch of %s, %.0f um away, at %.3f to %.3f ns" \
+            [llength $group] $synchroniser $branch_master [$net getName] $distance \
+            [lindex $group_arrivals 0] [lindex $group_arrivals end]]
+    }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+report_register_spread "first stages branched"
 
 # Go back to the flow's estimate for the repairs, which were set on it
 set_flow_wire_rc

@@ -12,17 +12,18 @@ PYTHON_EXE ?= python3
 # The clock tree starts from the stitched scan chain once that stage exists
 CTS_INPUT ?= $(LAYOUT_DIR)/$(if $(wildcard flow/scan.tcl),scan,place).odb
 
-# A script of the layout tool's own may set how the stages after placement
-# estimate wires
+# Scripts of the layout tool's own may set how the stages after placement
+# estimate wires, and options of its tree builder
 FLOW_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) CTS_INPUT=$(CTS_INPUT) \
-    WIRE_ESTIMATE_TCL=$(WIRE_ESTIMATE_TCL)
+    WIRE_ESTIMATE_TCL=$(WIRE_ESTIMATE_TCL) TREE_OPTIONS_TCL=$(TREE_OPTIONS_TCL)
 
 # Inputs of each stage
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/settings.tcl $(NETLIST)
 MACROS_INPUTS = flow/macros.tcl flow/settings.tcl $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_DIR)/floorplan.plan
 PDN_INPUTS = flow/pdn.tcl flow/settings.tcl $(LAYOUT_DIR)/macros.odb $(LAYOUT_DIR)/floorplan.plan
 PLACE_INPUTS = flow/place.tcl flow/settings.tcl $(LAYOUT_DIR)/pdn.odb $(FUNC_SDC)
-CTS_INPUTS = flow/cts.tcl flow/clock_balance.tcl flow/settings.tcl $(CTS_INPUT) $(FUNC_SDC) $(WIRE_ESTIMATE_TCL)
+CTS_INPUTS = flow/cts.tcl flow/clock_balance.tcl flow/settings.tcl scripts/scan_procs.tcl $(CTS_INPUT) $(FUNC_SDC) $(WIRE_ESTIMATE_TCL) \
+    $(TREE_OPTIONS_TCL)
 ROUTE_INPUTS = flow/route.tcl flow/clock_balance.tcl flow/modes.tcl $(WIRE_ESTIMATE_TCL) flow/settings.tcl $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/floorplan.plan $(FUNC_SDC) \
     constraints/shift.sdc constraints/capture.sdc
 FINISH_INPUTS = scripts/finish.py $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/floorplan.plan
