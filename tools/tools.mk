@@ -11,9 +11,6 @@ PNR ?= $(LAYPNR)
 # Its own setting of the wire estimates after placement
 WIRE_ESTIMATE_TCL ?= tools/estimate.tcl
 
-# Its own options of the tree builder
-TREE_OPTIONS_TCL ?= tools/tree_options.tcl
-
 # Kit views at the slow corner, with the level's memories
 # flow/levels.mk gives the level's design description, RTL, defines and
 # memories.
