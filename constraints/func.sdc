@@ -144,16 +144,15 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks host_clk]
 # port_gate, a copy of port_open, closes the host port from the core side
 # whether or not host_clk runs, so its fall reaches the pin asynchronously
 # to host_clk by design. It rises only while ready_register is 0, so
-# host_ready never rises through it. Its fall must reach the pin within one
-# clk period of port_gate's clock pin, which the interface specification's
-# 8 clk cycles from rst_n count on. The bound is measured from the clock pin
-# and adds back the pin's 2.0 ns output delay, which holds the path to
-# exactly one period, and it has no hold check, as host_clk does not sample
-# the fall. The copy drives host_ready alone: synthesis gates no clock whose
-# enable starts at a register with an exception.
-set_max_delay [expr {$clk_period + 2.0}] -ignore_clock_latency \
-    -from [get_cells core.receiver.port_gate*] -to [get_ports host_ready]
-set_false_path -hold -from [get_cells core.receiver.port_gate*] -to [get_ports host_ready]
+# host_ready never rises through it, and the path is not timed here. Its
+# fall must reach the pin within one clk period of port_gate's clock pin,
+# which the interface specification's 8 clk cycles from rst_n count on; a
+# bound of one period, less the pin's 2.0 ns output delay, leaves too little
+# for the pad, and none may be longer. constraints/layout.sdc holds the path
+# to one period for the layout's repairs, and scripts/check_port_gate.tcl
+# measures it. The copy drives host_ready alone: synthesis gates no clock
+# whose enable starts at a register with an exception.
+set_false_path -from [get_cells core.receiver.port_gate*] -to [get_ports host_ready]
 
 # SPI pins, oversampled in clk
 # spi_sclk, spi_cs_n and spi_mosi enter sync_2ff stages of equal depth, and the

@@ -196,28 +196,8 @@ check_placement
 puts "cts: $spare_count spare cells in $group groups on a $columns by $rows grid"
 
 # Build the trees
-# The layout tool's own script may add options of its tree builder.
-set tree_options {}
-if {[info exists ::env(TREE_OPTIONS_TCL)] && $::env(TREE_OPTIONS_TCL) ne ""} {
-    source $::env(TREE_OPTIONS_TCL)
-}
-# Where the level copies clock gates, the gate cell is free while the tree
-# is built, so that the design's own wide gates can be copied near their
-# sinks, and it is kept out of repair again after it. Synthesis's gates each
-# drive a few registers beside them and stay single: copying those too
-# raised the clock power by half.
-set single_gates [get_cells -filter "ref_name == $clock_gate_master" $::inferred_clock_gate]
-if {$copy_clock_gates} {
-    set_dont_touch $single_gates
-    unset_dont_use $clock_gate_master
-}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_size $clock_leaf_size -max_slew $clock_max_slew -max_skew $clock_max_skew {*}$tree_options
-if {$copy_clock_gates} {
-    set_dont_use $clock_gate_master
-    unset_dont_touch $single_gates
-    puts "cts: [llength $single_gates] gates of synthesis kept single"
-}
+    -sink_clustering_size $clock_leaf_size -max_slew $clock_max_slew -max_skew $clock_max_skew
 report_cts -out_file $layout_dir/cts_tree.rpt
 
 # Let the layout tool take its extraction rules for the estimates of the

@@ -5,29 +5,31 @@
 FLOW_THREADS ?= 8
 LAYOUT_DIR ?= $(LEVEL_BUILD)/layout
 NETLIST ?= $(LEVEL_BUILD)/synth/pipsissewa.v
-FUNC_SDC ?= constraints/func.sdc
+# The layout times func by constraints/layout.sdc, which reads func.sdc and
+# bounds the paths that func leaves false but the layout must still keep short
+FUNC_SDC ?= constraints/layout.sdc
+FUNC_SDC_FILES = $(FUNC_SDC) constraints/func.sdc
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 
 # The clock tree starts from the stitched scan chain once that stage exists
 CTS_INPUT ?= $(LAYOUT_DIR)/$(if $(wildcard flow/scan.tcl),scan,place).odb
 
-# Scripts of the layout tool's own may set how the stages after placement
-# estimate wires, and options of its tree builder
+# A script of the layout tool's own may set how the stages after placement
+# estimate wires
 FLOW_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) CTS_INPUT=$(CTS_INPUT) \
-    WIRE_ESTIMATE_TCL=$(WIRE_ESTIMATE_TCL) TREE_OPTIONS_TCL=$(TREE_OPTIONS_TCL)
+    WIRE_ESTIMATE_TCL=$(WIRE_ESTIMATE_TCL)
 
 # Inputs of each stage
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/settings.tcl $(NETLIST)
 MACROS_INPUTS = flow/macros.tcl flow/settings.tcl $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_DIR)/floorplan.plan
 PDN_INPUTS = flow/pdn.tcl flow/settings.tcl $(LAYOUT_DIR)/macros.odb $(LAYOUT_DIR)/floorplan.plan
-PLACE_INPUTS = flow/place.tcl flow/settings.tcl $(LAYOUT_DIR)/pdn.odb $(FUNC_SDC)
-CTS_INPUTS = flow/cts.tcl flow/clock_balance.tcl flow/settings.tcl scripts/scan_procs.tcl $(CTS_INPUT) $(FUNC_SDC) $(WIRE_ESTIMATE_TCL) \
-    $(TREE_OPTIONS_TCL)
-ROUTE_INPUTS = flow/route.tcl flow/clock_balance.tcl flow/modes.tcl $(WIRE_ESTIMATE_TCL) flow/settings.tcl $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/floorplan.plan $(FUNC_SDC) \
+PLACE_INPUTS = flow/place.tcl flow/settings.tcl $(LAYOUT_DIR)/pdn.odb $(FUNC_SDC_FILES)
+CTS_INPUTS = flow/cts.tcl flow/clock_balance.tcl flow/settings.tcl scripts/scan_procs.tcl $(CTS_INPUT) $(FUNC_SDC_FILES) $(WIRE_ESTIMATE_TCL)
+ROUTE_INPUTS = flow/route.tcl flow/clock_balance.tcl flow/modes.tcl $(WIRE_ESTIMATE_TCL) flow/settings.tcl $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/floorplan.plan $(FUNC_SDC_FILES) \
     constraints/shift.sdc constraints/capture.sdc
 FINISH_INPUTS = scripts/finish.py $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/floorplan.plan
-FLOW_CHECK_INPUTS = flow/flow_check.tcl flow/settings.tcl $(LAYOUT_DIR)/place.odb $(FUNC_SDC)
+FLOW_CHECK_INPUTS = flow/flow_check.tcl flow/settings.tcl $(LAYOUT_DIR)/place.odb $(FUNC_SDC_FILES)
 # The floorplan check reads CHECK_DESIGN where given, else the placed design
 FLOORPLAN_CHECK_INPUTS = scripts/check_floorplan.tcl flow/settings.tcl $(or $(CHECK_DESIGN),$(LAYOUT_DIR)/place.odb)
 
@@ -95,7 +97,7 @@ $(LAYOUT_DIR)/cts_func.odb: $(LAYOUT_DIR)/cts.sha
 
 # Repair every mode together, since func leaves the tester's inputs untimed
 REPAIR_MODES_INPUTS = flow/repair_modes.tcl flow/modes.tcl flow/settings.tcl $(LAYOUT_DIR)/cts_func.odb \
-    $(FUNC_SDC) constraints/shift.sdc constraints/capture.sdc
+    $(FUNC_SDC_FILES) constraints/shift.sdc constraints/capture.sdc
 
 $(LAYOUT_DIR)/repair_modes.sha: $(REPAIR_MODES_INPUTS) FORCE
 	$(call update_stamp,$(REPAIR_MODES_INPUTS))
@@ -111,7 +113,7 @@ $(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/route.sha
 
 # Repair what the extracted routes miss, from the routed checkpoint
 ECO_INPUTS = flow/eco.tcl flow/clock_balance.tcl flow/modes.tcl flow/settings.tcl $(LAYOUT_DIR)/route.odb \
-    $(FUNC_SDC) constraints/shift.sdc constraints/capture.sdc
+    $(FUNC_SDC_FILES) constraints/shift.sdc constraints/capture.sdc
 
 $(LAYOUT_DIR)/eco.sha: $(ECO_INPUTS) FORCE
 	$(call update_stamp,$(ECO_INPUTS))

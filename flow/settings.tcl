@@ -292,19 +292,18 @@ foreach master $sram_masters {
 # corner keeps the clock pins under 0.15 ns at the typical one.
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
-set clock_gate_master sg13g2_slgcp_1
-
-# Copies of the design's own wide clock gates
-# On the standard part the corrector's pipeline gate and the ordering
-# engine's window gate each drive hundreds of registers, and their branches
-# came last on the tree, and copies near their clusters bring the latest
-# registers in. On the large-field part the copies spread the root tree over
-# more levels and made every register later, so it keeps one gate each.
-set copy_clock_gates [dict get {pipsissewa 1 pipsissewa_lf 0} $level]
 set clock_leaf_size 8
 set clock_max_slew 0.2
-set clock_max_skew 0.15
+
+# The tree builder keeps about 0.22 ns of its skew limit back for what
+# cells, legalizing and routing add, and reports the share. A limit of
+# 0.15 ns left it no room of its own, and it padded every branch towards the
+# latest; with 0.29 ns, the share that it names, the registers arrive earlier
+# and closer together.
+set clock_max_skew 0.29
 set clock_max_fanout 8
+
+# Branches of late synchroniser first stages
 set first_stage_reach 200
 set first_stage_lead 0.05
 set first_stage_branch_buffers {sg13g2_buf_4 sg13g2_buf_8}
