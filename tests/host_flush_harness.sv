@@ -3,6 +3,7 @@
 // Signals of the receiver under proof
 // RELEASE names release 6.0's receiver and REQUEST_FLAGS the two repairs
 // that followed it, whose handshakes use flush_request and flush_release.
+// GRAY_RESET is what clears read_gray besides the handshake's own clear.
 `ifdef RELEASE
 `define PORT_OPEN      (~dut.flushing)
 `define PORT_GATE      (~dut.flushing)
@@ -13,6 +14,7 @@
 `define CORE_SETTLED   (!dut.flush_request && !dut.flush_release && !dut.flushing)
 `define PHASES_EQUAL   (1'b1)
 `define CORE_STATE     ({dut.flush_request, dut.flush_release, dut.flushing})
+`define GRAY_RESET     (1'b0)
 `elsif REQUEST_FLAGS
 `define PORT_OPEN      (dut.port_open)
 `define PORT_GATE      (dut.port_open)
@@ -23,6 +25,7 @@
 `define CORE_SETTLED   (!dut.flush_request && !dut.flush_release && dut.port_open)
 `define PHASES_EQUAL   (1'b1)
 `define CORE_STATE     ({dut.flush_request, dut.flush_release, dut.port_open})
+`define GRAY_RESET     (1'b0)
 `else
 `define PORT_OPEN      (dut.port_open)
 `define PORT_GATE      (dut.port_gate)
@@ -33,6 +36,7 @@
 `define CORE_SETTLED   (dut.port_open)
 `define PHASES_EQUAL   (dut.answer_phase == dut.flush_phase)
 `define CORE_STATE     ({dut.flush_phase, dut.port_open})
+`define GRAY_RESET     (core_reset)
 `endif
 
 module host_flush_harness (
@@ -109,6 +113,7 @@ module host_flush_harness (
   logic       read_hold_last;
   logic       write_clear_last;
   logic       gray_clear_last;
+  logic       gray_reset_last;
   logic       host_valid_last;
   logic       fifo_was_empty_last;
   logic [9:0] read_gray_last;
@@ -129,6 +134,7 @@ module host_flush_harness (
     read_hold_last <= dut.read_hold;
     write_clear_last <= `WRITE_CLEAR;
     gray_clear_last <= `GRAY_CLEAR;
+    gray_reset_last <= `GRAY_RESET;
     host_valid_last <= host_valid;
     fifo_was_empty_last <= dut.write_pointer == dut.read_pointer_host;
     read_gray_last <= dut.read_gray;
@@ -301,7 +307,7 @@ module host_flush_harness (
   assign write_cleared = checking & host_edge & write_clear_last;
 
   always @(posedge formal_step) begin
-    write_clear_pending <= write_cleared | (write_clear_pending & ~clk_edge);
+    write_clear_pending <= (write_cleared & ~host_reset_last) | (write_clear_pending & ~clk_edge);
     gray_clear_pending <= (checking & clk_edge & gray_clear_last) | (gray_clear_pending & ~host_edge);
   end
 
@@ -389,9 +395,11 @@ module host_flush_harness (
   end
 
   // Clear the write pointer only while the core side holds its copy
+  // A host_reset clears it at once, open or not, so its clears are left to
+  // stale_read, which bars reads on the cleared pointer instead.
   always_comb begin
 `ifdef CHECK_CLEARS
-    if (write_cleared) begin
+    if (write_cleared && !host_reset_last) begin
       clear_closed: assert (!port_open_last);
     end
     if (clk_edge && write_clear_pending) begin
@@ -401,11 +409,13 @@ module host_flush_harness (
   end
 
   // Make Gray jumps only where the other side holds its synchroniser
-  // The write side's hold after a clear is checked with the clears.
+  // The write side's hold after a clear is checked with the clears. The core
+  // reset clears read_gray whether or not the host side holds, so such a
+  // jump must go to 0, and stale_room bars room taken from it.
   always_comb begin
 `ifdef CHECK_GRAY_SOURCE
     if (read_jump) begin
-      read_jump_cleared: assert (gray_clear_last);
+      read_jump_cleared: assert (gray_clear_last || (gray_reset_last && dut.read_gray == 10'd0));
     end
     if (write_jump) begin
       write_jump_cleared: assert (write_clear_last);
@@ -414,6 +424,76 @@ module host_flush_harness (
 `ifdef CHECK_GRAY_CLEAR
     if (host_edge && gray_clear_pending) begin
       gray_clear_held: assert (host_hold_last);
+    end
+`endif
+  end
+
+  // Follow a Gray copy cleared by a reset of one side to the other side
+  // host_reset clears write_gray, and the core reset read_gray, whether or
+  // not the other side holds its synchroniser. A count of the other clock's
+  // edges starts at the change, and an edge in the step of the change still
+  // captures the old value. The first counted edge loads the synchroniser's
+  // first stage, where a near pairing can only keep the old value, and the
+  // second passes the new one on. The third gives it to write_pointer_core,
+  // and so to read_issue at once, or to read_pointer_host, whose occupancy
+  // ready_register takes at the fourth. The first edge that samples the
+  // synchroniser's hold stops the count, since it resets the synchroniser
+  // and the pointer behind it. The handshake's own clears are checked with
+  // clears, gray_clear, data and open_empty.
+  logic       write_drop;
+  logic       write_drop_live = 1'b0;
+  logic       write_drop_live_now;
+  logic [1:0] write_drop_edges = 2'd0;
+  logic [1:0] write_drop_edges_now;
+  logic       read_drop;
+  logic       read_drop_live = 1'b0;
+  logic       read_drop_live_now;
+  logic [2:0] read_drop_edges = 3'd0;
+  logic [2:0] read_drop_edges_now;
+
+  assign write_drop = checking & host_edge & host_reset_last & (write_gray_step != 10'd0);
+  assign read_drop = checking & clk_edge & gray_reset_last & (read_gray_step != 10'd0);
+
+  always_comb begin
+    if (clk_edge && read_hold_last) begin
+      write_drop_live_now = write_drop;
+      write_drop_edges_now = 2'd0;
+    end else if (write_drop_live) begin
+      write_drop_live_now = 1'b1;
+      write_drop_edges_now = (clk_edge && write_drop_edges != 2'd3) ? write_drop_edges + 2'd1 : write_drop_edges;
+    end else begin
+      write_drop_live_now = write_drop;
+      write_drop_edges_now = 2'd0;
+    end
+    if (host_edge && host_hold_last) begin
+      read_drop_live_now = read_drop;
+      read_drop_edges_now = 3'd0;
+    end else if (read_drop_live) begin
+      read_drop_live_now = 1'b1;
+      read_drop_edges_now = (host_edge && read_drop_edges != 3'd4) ? read_drop_edges + 3'd1 : read_drop_edges;
+    end else begin
+      read_drop_live_now = read_drop;
+      read_drop_edges_now = 3'd0;
+    end
+  end
+
+  always @(posedge formal_step) begin
+    write_drop_live <= write_drop_live_now;
+    write_drop_edges <= write_drop_edges_now;
+    read_drop_live <= read_drop_live_now;
+    read_drop_edges <= read_drop_edges_now;
+  end
+
+  // Read nothing and offer no room until the other side holds
+  always_comb begin
+`ifdef CHECK_STALE_READ
+    if (write_drop_live_now && write_drop_edges_now == 2'd3) begin
+      stale_read: assert (!dut.read_issue && dut.fifo_empty);
+    end
+`endif
+`ifdef CHECK_STALE_ROOM
+    if (read_drop_live_now && read_drop_edges_now == 3'd4) begin
+      stale_room: assert (!`READY_REGISTER);
     end
 `endif
   end

@@ -86,18 +86,20 @@ count_status() {
   echo $count
 }
 
-main_tasks="liveness offer ready gray_source data open_empty power_up_ready power_up_data"
+# Power-up has no host_reset, so stale_read has no power-up task
+main_tasks="liveness offer ready gray_source data open_empty power_up_ready power_up_data stale_read stale_room power_up_stale_room"
 
 # Known misses
 # These run with the rest and are listed, but never pass the check.
-# - clears: the host side can clear its write pointer while the core side
-#   is open or its write pointer synchroniser is free. After a host side
-#   reset whose want of a flush the core side misses (clk slow, both stages
-#   resolving late), the core side can take the reset's answer of 00 for its
-#   even phase and open while the host side answers a stale odd phase; after
-#   a core reset with host_clk stopped, the host side can answer from phases
-#   still in its synchroniser. The pointer is 0 then and no beat has been
-#   taken since the last flush, which data and open_empty hold.
+# - clears: the handshake can clear the host side's write pointer while the
+#   core side is open or its write pointer synchroniser is free. After a
+#   host side reset whose want of a flush the core side misses (clk slow,
+#   its samples resolving late), the core side can take the reset's answer
+#   of 00 for its even phase and open while the host side answers a stale
+#   odd phase; after a core reset with host_clk stopped, the host side can
+#   answer from phases still in its synchroniser. The pointer is 0 then and
+#   no beat has been taken since the last flush, which data and open_empty
+#   hold. The clear at a host_reset is checked by stale_read instead.
 # - gray_clear: the core reset sets the first odd phase, 01. With host_clk
 #   stopped through a core reset in the middle of a handshake, the host side
 #   can answer 01 from a phase still in its synchroniser from before the
@@ -119,6 +121,11 @@ if [ $bad = 0 ]; then
   echo "host-flush-proof: known misses: $known_misses"
   passed=$(count_status "$work/current" PASS $main_tasks)
   total=$(echo $main_tasks | wc -w)
+  listed_passes=$(count_status "$work/current" PASS $known_misses)
+  if [ "$listed_passes" != 0 ]; then
+    echo "host-flush-proof: FAIL, $listed_passes known misses pass and belong in main_tasks"
+    exit 1
+  fi
   if [ "$passed" = "$total" ]; then
     echo "host-flush-proof: PASS, all $total proofs hold"
     exit 0
@@ -142,9 +149,34 @@ for receiver in release:a3c61b4:RELEASE first_repair:f7ad9d6:REQUEST_FLAGS secon
   fi
 done
 
-if [ $caught = 3 ]; then
-  echo "host-flush-proof-bad: every earlier receiver failed the proof"
+# Take a guard out of the work tree's receiver
+# Each copy must fail the check of that guard. The proof does not reach
+# no_wants_guard's trace, 55 steps deep, within the time-out, so a bounded
+# search of 80 steps looks for the trace of each instead.
+for guard in no_wants_guard:stale_read no_room_guard:stale_room; do
+  IFS=: read -r name property <<< "$guard"
+  edit=$repo/tests/cases/host_flush/$name.sed
+  setup $name worktree "" || { echo "host-flush-proof-bad: FAIL, set-up of $name"; exit 1; }
+  sed -f "$edit" "$repo/rtl/host_receiver.sv" > "$work/$name/host_receiver.sv" || exit 1
+  changed=$(diff "$repo/rtl/host_receiver.sv" "$work/$name/host_receiver.sv" | grep -c '^>')
+  commands=$(grep -c '^s' "$edit")
+  if [ "$changed" != "$commands" ]; then
+    echo "host-flush-proof-bad: $name changes $changed lines of rtl/host_receiver.sv, not $commands"
+    continue
+  fi
+  prove $name ${property}_search
+  if [ "$(count_status "$work/$name" FAIL ${property}_search)" = 1 ] \
+      && grep -q "failed assertion host_flush_harness\.$property at" "$work/$name/host_flush_proof_${property}_search/logfile.txt"; then
+    echo "host-flush-proof-bad: $name fails $property, as it should"
+    caught=$((caught + 1))
+  else
+    echo "host-flush-proof-bad: $name does not fail $property"
+  fi
+done
+
+if [ $caught = 5 ]; then
+  echo "host-flush-proof-bad: every earlier receiver and every receiver without a guard failed the proof"
   exit 0
 fi
-echo "host-flush-proof-bad: FAIL, $caught of 3 earlier receivers caught"
+echo "host-flush-proof-bad: FAIL, $caught of 5 bad receivers caught"
 exit 1
