@@ -982,21 +982,23 @@ starts after a proper reset.
        are held.
      - high
      - The plan now states the rules that the RTL keeps: the host side
-       clears its write pointer only as it answers an odd flush phase, and
-       holds its read pointer synchroniser, capture and packing registers,
-       ``open_sync`` and ``ready_register`` until it has answered the even
-       phase after it; the core side holds both stages of its write
-       pointer synchroniser and its copy while the port is closed, and acts
-       only on an answer that names its own phase.
+       clears its write pointer only at its own reset and as it answers an
+       odd flush phase, and holds its read pointer synchroniser, capture
+       and packing registers, ``open_sync`` and ``ready_register`` until it
+       has answered the even phase after it; the core side holds both
+       stages of its write pointer synchroniser and its copy while the port
+       is closed, and acts only on an answer that names its own phase.
      - The startup run (random start state, host_clk stopped through the
        reset); the handshake proof from any start state.
    * - H2
      - host_ready's fall within 5 clk cycles of rst_n is false (the pad
        alone takes about 5 ns), and the false path left it unchecked.
      - medium
-     - The figure is 8 clk cycles, derived in the plan. A set_max_delay was
-       tried and is not allowed above the clk period, which leaves no room
-       for the pad, so an own check holds the path to one clk period.
+     - The figure is 8 clk cycles, derived in the plan. A set_max_delay is
+       not allowed above the clk period in the sign-off's constraints, which
+       leaves no room for the pad, so an own check holds the path to one
+       clk period, and the layout's constraints bound it to that for
+       placement and repair.
      - scripts/check_port_gate.tcl in make own-checks, and its bad case.
    * - H3
      - The rise time of host_ready after rst_n was left as a placeholder.
@@ -1010,10 +1012,16 @@ starts after a proper reset.
        value and the specification's "every register takes its reset
        value".
      - medium
-     - Kept: both take their reset value of 0 in the flush that follows
-       every reset, which is what keeps the other side's synchroniser from
-       seeing a jump. The plan and the interface specification say so.
-     - The reset x-check; the handshake proof.
+     - Repaired in the RTL: ``write_pointer`` and ``write_gray`` take 0 at
+       every host_clk edge that samples the host side's reset, and
+       ``read_gray`` at every clk edge that samples the core reset. The
+       core side issues no read and reports the FIFO empty while it sees
+       ``host_wants``, and the host side gives no room while it sees the
+       port closed, so neither side acts on a pointer that a reset of the
+       other side alone has cleared (the plan, Host FIFO flush).
+     - The handshake proof; the four-state reset test ``make
+       reset-state``, with each side reset alone and the other clock
+       stopped, and its bad case on release 7.0's receiver.
    * - H5
      - The plan's "reads 00 or 11 for one cycle at most" rests on a skew
        between the two answer bits that the constraints do not bound.

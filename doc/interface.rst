@@ -82,10 +82,8 @@ While the chip is in reset:
   the reset takes effect, whatever state the chip was in. The output
   registers run on clk while the output clock divider stands still in
   reset, so they clear even from an unknown state.
-- Every register takes its reset value at the next edge of its clock, but
-  for the Gray pointers of the host FIFO, which take it in the flush that
-  follows. The SRAMs keep their contents, which are undefined after
-  power-up.
+- Every register takes its reset value at the next edge of its clock. The
+  SRAMs keep their contents, which are undefined after power-up.
 
 After rst_n is released, the first SPI frame may start at once (its first
 spi_cs_n fall at least 4 clk cycles after the release), and the host may
@@ -113,13 +111,13 @@ host_clk is stopped)          from at most 8 clk cycles after rst_n falls. The
                               flush request is raised, so the host side is
                               flushed once host_clk runs, and the FIFO's
                               contents are dropped.
-Host side alone (its reset    The host side clears its beat counter and asks
-synchroniser asserted while   the core side for a flush. Once clk runs, the
-clk is stopped)               core side clears its read pointer and its copy
-                              of the write pointer, drops a primitive it has
-                              partly read, and flushes the FIFO. The host side
-                              keeps host_ready at 0 until the flush has
-                              completed, so it waits for clk.
+Host side alone (its reset    Every host_clk register is reset, and the host
+synchroniser asserted while   side asks the core side for a flush. Once clk
+clk is stopped)               runs, the core side clears its read pointer and
+                              its copy of the write pointer, drops a primitive
+                              it has partly read, and flushes the FIFO. The
+                              host side keeps host_ready at 0 until the flush
+                              has completed, so it waits for clk.
 datapath_reset                See Datapath reset.
 ============================  ==================================================
 
@@ -467,9 +465,9 @@ dropped if spi_cs_n rises before that. In a read, the host samples the
 register's bits 15 down to 0 on spi_miso at rising edges 9 to 24. The value
 read is the register as it stood when bit 24 (edge 7) was sampled. spi_miso
 is 0 at the other edges of a frame. A read frame may end at any edge. After
-one that ends before edge 24, spi_miso keeps its last bit until rising edge
-0 of the next frame has sampled it. Before the first rising edge of spi_sclk
-after a reset, spi_miso is undefined.
+one that ends before edge 24, spi_miso keeps its last bit until the next
+rising edge of spi_sclk, in a frame or not. Before the first rising edge of
+spi_sclk after a reset, spi_miso is undefined.
 
 A frame may have more than 32 rising edges. The port ignores every edge
 after edge 31, so such a frame acts as its first 32 edges would, and a

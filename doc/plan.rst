@@ -193,25 +193,43 @@ since a host side that missed a core reset may hold that odd answer from
 power-up and would otherwise never answer it.
 The core side holds its write pointer synchroniser and its copy outside the
 open port, and it leaves an odd phase only on the answer, so the write
-pointer's jump to 0 is never sampled. The core side keeps its Gray read
-pointer through a clear and sets it to 0 as the answer to an odd phase
-steps it on, while the host side holds its read pointer synchroniser. A
-reset of the host side alone sets ``host_wants`` and the answer to 00 and
-keeps the write pointer, since the core side may still be reading. The core
-side sees ``host_wants`` and asks for a flush from any state: an open port
-is closed, and a closed one steps to an odd phase instead of opening.
-These two Gray pointers therefore take their reset value of 0 in the flush
-that follows every reset, not at the reset's first edge, and they are the
-only registers that do.
+pointer's clear in a flush is never sampled. The core side keeps its Gray
+read pointer through a datapath_reset and sets it to 0 as the answer to an
+odd phase steps it on, while the host side holds its read pointer
+synchroniser.
+
+Each pointer also takes 0 at every edge of its own clock that samples its
+own side's reset. The other side may not be in reset then, and must not act
+on the jump:
+
+- A reset of the host side sets ``host_wants`` and the answer to 00 and
+  clears ``write_pointer`` and ``write_gray``, all at the same host_clk
+  edge. ``write_pointer_core`` is one register behind ``wants_synced``, so
+  the core side sees ``host_wants`` no later than the cleared pointer.
+  While it sees ``host_wants``, the core side issues no read and reports
+  the FIFO empty, and it asks for a flush from any state: an open port is
+  closed, and a closed one steps to an odd phase instead of opening.
+- The core reset clears ``read_gray`` at the clk edge that clears
+  ``port_open``. ``read_pointer_host`` is one register behind
+  ``open_synced``, so the host side sees the port closed no later than the
+  cleared pointer, and ``ready_register`` gives no room while it does.
+
+Neither side therefore acts on a pointer that a reset of the other side
+alone has cleared. The handshake proof holds both rules, and the
+four-state reset test (``make reset-state``) finds every pointer known
+after each side's reset alone with the other clock stopped.
 
 host_ready is ``ready_register & port_gate``. ``port_gate`` is a clk
 register that copies ``port_open``, so after rst_n falls the core
 synchroniser takes 2 or 3 edges, the stretch 1, the datapath clear 1 and
 ``port_gate`` 1, and ``port_gate`` falls at most 6 clk cycles later. Its
 path to the pin is a false path in func, since no bound of one clk period
-less the pin's 2.0 ns output delay leaves room for the pad, and
-``scripts/check_port_gate.tcl`` holds it to one clk period from the
-register's clock pin at every corner instead. The copy drives host_ready
+less the pin's 2.0 ns output delay leaves room for the pad and no longer
+bound is allowed. The layout's constraints (``constraints/layout.sdc``)
+bound it instead by one period plus that output delay, from the register
+without clock latency, so placement and repair keep it within one clk
+period of the register's clock pin, and ``scripts/check_port_gate.tcl``
+holds it to that at every corner on the sign-off parasitics. The copy drives host_ready
 alone, because synthesis gates no clock whose enable starts at a register
 with a timing exception: with ``port_open`` itself behind the false path,
 the 244 bits of ``assembly`` and ``primitive_data``, whose enables read
@@ -371,7 +389,9 @@ An early clk branch at the three first stages would cut the delay that the
 test modes need, but it would set their clock apart from the rest of the
 tree, against which the synchronisers' second stages and the core are
 timed. Since the joint repair fits the delay inside the bounds above, the
-stages stay on the common tree. rst_n is treated alike: in func it is
+stages stay on the common tree, and a branch of it that brings a late
+first stage in lands it no earlier than the earliest register (Clock
+trees). rst_n is treated alike: in func it is
 bounded only into the two reset synchronisers, and the test modes' delay on
 its paths stays in place because every repair sees all three modes.
 
@@ -651,6 +671,23 @@ large-field part's host FIFO branch ran 2.34 mm and broke both limits from
 sg13g2_buf_16 (run signoff-lf-10). A branch longer than 2,000 um, driver to
 pin, therefore gets a second sg13g2_buf_16 halfway along, after the
 sizing, which left that pin at 0.10 to 0.16 ns (run signoff-lf-11).
+
+The tree builder keeps about 0.22 ns of its skew limit back for what cells,
+legalizing and routing add to the tree, and says so. With the limit at
+0.15 ns it had no room of its own and padded every branch towards the
+latest, which was the corrector's coefficient registers behind
+pipeline_gate and an inferred gate below it. The limit is therefore
+0.29 ns, the share that the tree builder names, and the flow's own balance
+holds the skew. Copies of the two RTL gates near their clusters were
+tried too: the tree builder made them on one netlist of the standard part
+and not on the next, and on the large-field part they made every register
+later, so neither part copies them. Once the memory branches hang on the
+tree, the first stages of each synchroniser that arrive after the median
+register move to a branch buffer of their own, on a tree net within
+200 um, tried as for the memories, that lands them at least 0.05 ns before
+the median and no earlier than the earliest register, so that a late first
+stage does not cut the time that its bit has to settle and the skew does
+not grow.
 
 The fix reaches 0.20 ns on neither part: the trials give 0.357 ns on the
 standard part and 0.282 ns on the large-field part on their own

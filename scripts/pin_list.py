@@ -35,7 +35,7 @@ PORT_TABLE = [
     ("spi_cs_n", "Any", "Any", "Pattern", "25 ns before the first spi_sclk rise", None),
     ("spi_mosi", "Any", "Any", "Pattern", "Stable from 20 ns after spi_sclk falls", None),
     ("spi_miso", "0 once spi_sclk rises", "Chain data", "Response",
-     "Holds its last bit after a read frame cut before edge 24",
+     "Holds its last bit after a read frame cut before edge 24, until the next spi_sclk rise",
      "core.registers.spi_miso$"),
     ("dac_clk", "0", "Chain data", "Response", "", "core.dac_port.dac_clk$"),
     ("dac_valid", "0", "Chain data", "Response", "", "core.dac_port.dac_valid$"),
