@@ -122,11 +122,10 @@ set_output_delay {*}$core_clock -max 1.5 [get_ports scan_out]
 set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out]
 
 # Scan ports, unused in func
-# scan_in reaches only the scan data pins, which scan_en = 0 deselects, and
-# scan_out is held low by test_mode = 0. Both ports are timed in shift and
-# capture.
+# scan_in reaches only the scan data pins, which scan_en = 0 deselects. Both
+# ports are timed in shift and capture; in func test_mode = 0 holds scan_out
+# low, so no path reaches it.
 set_false_path -from [get_ports scan_in]
-set_false_path -to [get_ports scan_out]
 
 # Host FIFO pointers and flush answer, host_clk to clk
 # Each bit enters a sync_2ff, and the write pointer is Gray-coded, so only the
