@@ -646,7 +646,8 @@ endef
 # fast corner, on registers that all count as spare flops, on a missing
 # database, on a release whose latest register came 1 ns earlier, on a
 # reference without one memory's lead, and on a skew missed that the pending
-# list does not name
+# list does not name. The early latest register and the skew are judged
+# against an empty pending list, so that a pending row cannot excuse them.
 clock-tree-report-bad:
 	@mkdir -p $(CLOCK_TREE_BAD)/spef $(CLOCK_TREE_BAD)/two_corners $(CLOCK_TREE_BAD)/branch_spef; \
 	bad=$(CLOCK_TREE_BAD); \
@@ -677,7 +678,7 @@ clock-tree-report-bad:
 	    --spare-pattern '*',no clk register apart from) \
 	$(call clock_tree_bad,no_database,--database $$bad/missing.odb --spef-dir $(CLOCK_TREE_SPEF),no database at) \
 	$(call clock_tree_bad,early_latest,--database $(CLOCK_TREE_DB) --spef-dir $(CLOCK_TREE_SPEF) \
-	    --reference $$bad/early_latest.json,MISS latest clk register at slow_1p08V_125C) \
+	    --reference $$bad/early_latest.json --pending $$bad/no_pending,MISS latest clk register at slow_1p08V_125C) \
 	$(call clock_tree_bad,no_memory_lead,--database $(CLOCK_TREE_DB) --spef-dir $(CLOCK_TREE_SPEF) \
 	    --reference $$bad/no_memory_lead.json,has no release figure for) \
 	$(call clock_tree_bad,unlisted_skew,--database $(CLOCK_TREE_DB) --spef-dir $(CLOCK_TREE_SPEF) \
