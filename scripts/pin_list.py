@@ -15,16 +15,16 @@ import openroad
 # Each row holds a port pattern, its state in reset, in shift and in capture,
 # a board rule from the interface specification, and, for an output, the
 # prefix of the register that must drive it, since that register's reset
-# value gives the state in reset. A tuple of prefixes names the registers
-# that an AND gate joins, each of which is 0 in reset. The first matching
-# row applies.
+# value gives the state in reset. A tuple of prefixes names the registers,
+# or the test_mode pad, that an AND gate joins, each of which is 0 in reset.
+# The first matching row applies.
 PORT_TABLE = [
     ("clk", "Running", "25 MHz", "25 MHz", "40 ns in test", None),
     ("rst_n", "0", "1", "Pattern", "Low for 32 clk and 32 host_clk cycles", None),
     ("test_mode", "0", "1", "1", "", None),
     ("scan_en", "0", "1", "0", "", None),
     ("scan_in", "Any", "Chain in", "Any", "", None),
-    ("scan_out", "0", "Chain out", "Response", "", "core.dac_port.dac_"),
+    ("scan_out", "0", "Chain out", "Response", "", ("core.dac_port.dac_", "pad_test_mode.")),
     ("host_clk", "Running", "Unused", "Unused", "", None),
     ("host_valid", "Any", "Any", "Pattern", "", None),
     ("host_data[*]", "Any", "Any", "Pattern", "", None),
@@ -326,6 +326,13 @@ def describe_pads(pads, constraints):
         _, reset, shift, capture, rule, register = port_row(pad["signal"])
         pad["reset"], pad["shift"], pad["capture"] = reset, shift, capture
         pad["budget"] = budget(pad["signal"], constraints) + (f". {rule}" if rule else "")
+        if isinstance(register, tuple) and "pad_test_mode." in register:
+            # An output gated by test_mode keeps its output delays for the
+            # test modes, but func holds test_mode at 0, so no path to it is
+            # timed there
+            if constraints["case"].get("test_mode") != "0":
+                raise PinListError(f"{pad['signal']} is gated by test_mode, which func does not hold at 0")
+            pad["budget"] = "Untimed" + (f". {rule}" if rule else "")
         if pad["direction"] == "Out":
             if register is None:
                 raise PinListError(f"output {pad['signal']} has no register in the state table")
@@ -350,7 +357,7 @@ def check_and_gate(signal, gate, inversions, prefixes):
     for pin in ("A", "B"):
         register, pin_inversions = driving_register(gate.findITerm(pin))
         if register is None or pin_inversions % 2:
-            raise PinListError(f"input {pin} of {signal}'s AND gate has no register behind it")
+            raise PinListError(f"input {pin} of {signal}'s AND gate has no register or pad behind it")
         found.append(plain(register.getName()))
     for prefix in prefixes:
         if sum(1 for name in found if name.startswith(prefix)) != 1:
