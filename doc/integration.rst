@@ -34,36 +34,33 @@ four I/O supply pads beside the notch (two on the north side and two on the
 east side) belong to the same IOVDD and IOVSS nets as the others. The
 design documents set no order in which the two supplies must come up.
 
-The power at the peak workload is 65.09 mW with clk at 7.5 ns and 57.59 mW
-at 8.5 ns, from the sign-off's power check of run signoff-19 (release 7.0
+The power at the peak workload is 62.67 mW with clk at 7.5 ns and 55.45 mW
+at 8.5 ns, from the sign-off's power check of run signoff-20 (release 7.0
 of the standard part) and its copy at 8.5 ns. It was computed at the
 typical corner (1.20 V, 3.3 V, 25 C) in mode func, with the activity of the
 testbench's workload run, which sends eight fields of 1,024 shots at the
 full rate of 66.7 Mshots/s (58.8 Mshots/s at 8.5 ns). The activity is taken
 over fields 2 and 3 of the run, and each memory is counted at its access
 rates (the plan, Peak workload). Release 2.0 drew 56.28 mW at 8.5 ns, and
-the large-field part draws 66.14 mW at 7.5 ns (run signoff-lf-11).
+the large-field part draws 65.41 mW at 7.5 ns (run signoff-lf-12).
 
 ======================================  ============  ============
 Share                                   7.5 ns (mW)   8.5 ns (mW)
 ======================================  ============  ============
 SRAMs, at their access rates            11.28         9.94
-Core logic                              21.85         19.37
-Clock trees, with 454 clock gates       9.91          8.78
-Pad cells, with their 10 pF loads       22.06         19.50
-Total                                   65.09         57.59
+Core logic                              21.77         19.31
+Clock trees, with 456 clock gates       10.39         9.20
+Pad cells, with their 10 pF loads       19.23         17.01
+Total                                   62.67         55.45
 ======================================  ============  ============
 
-In mode func scan_out follows the last register of the scan chain, which
-is dac_x[0] on the standard part of release 7.0 and dac_dwell[6] on the
-large-field part. Into 10 pF the first draws 2.81 mW of the pads' share at
-7.5 ns, and the second 0.25 mW. A
-board that leaves scan_out unloaded outside test saves most of that.
+In mode func scan_out is held at 0 by test_mode, so its pad does not switch
+outside test.
 
 The activity comes from a simulation without cell delays, so glitch power
 is left out. The report does not split the pad cells' share between VDD
-and IOVDD. The other 43.03 mW at 7.5 ns is drawn from VDD, which is about
-35.9 mA at 1.2 V. The workload reads the coefficient memories about once a
+and IOVDD. The other 43.44 mW at 7.5 ns is drawn from VDD, which is about
+36.2 mA at 1.2 V. The workload reads the coefficient memories about once a
 field. A stream that changes set from shot to shot, such as fields of one
 shot each on alternating sets, reads them up to once a shot, which adds up
 to 9.9 mW at 7.5 ns; the power grid is judged with that included.

@@ -659,3 +659,30 @@ routing, so they read "not run".
      - 0 router, 0 DRC
      - 657,715
      - signoff-lf-11
+   * - clock-tree-3
+     - the latest clk register and the late first stages of release 7.0: gate copies, skew limits and first-stage branches tried from 7d22601 on, judged at the tree stage and on the ECO stage's own extraction; the skew limit of 0.29 ns and the first-stage branches kept (commit 0213dc7)
+     - not run
+     - not run
+     - not run
+     - none
+     - not run
+     - not run
+     - clock-tree-3
+   * - signoff-20
+     - release 7.0 of the standard part, new layout with the pointers' reset values, scan_out gated by test_mode, the port gate bounded for the layout and the tree's new skew limit: make signoff with --record in a clean clone of 5f8a27e, SIGNOFF PASS with 29 checks; release-power and grade-power failed (62.67 and 55.45 mW); latest clk register 2.056 ns and every first stage met; clk register skew 0.255 ns (pending); later steps run by hand side by side in the same clone
+     - +0.288
+     - 0.00
+     - +0.141
+     - none
+     - 0 router, 0 DRC
+     - 617,224
+     - signoff-20
+   * - signoff-lf-12
+     - release 7.0 of the large-field part, the same commit and flow: make signoff-lf with --record in a clean clone of 5f8a27e, SIGNOFF PASS with 29 checks; release-power and grade-power passed (65.41 and 57.81 mW); the clock tree report failed on coeff_ram_0's memory lead (1.106 ns against 0.893 to 1.093); latest clk register 2.184 ns; port gate 5.280 ns; later steps run by hand side by side in the same clone
+     - +0.426
+     - 0.00
+     - +0.148
+     - none
+     - 0 router, 0 DRC
+     - 642,797
+     - signoff-lf-12
