@@ -104,6 +104,121 @@ proc repeat_memory_branches {length master} {
     puts "balance: $repeaters memory branches repeated, longer than [format %.0f $length] um"
 }
 
+# Put a buffer in front of each memory branch that stays ahead of its lead
+# A memory whose lead still exceeds its target by more than threshold after
+# sizing gets a buffer between its branch's tap and the branch's driver, of
+# the master in masters that lands it nearest its target, where the pin's
+# slew stays within max_slew, the registers' earliest and latest arrivals
+# move by 5 ps or less and the error falls by more than 5 ps. A branch may
+# feed another memory's branch, which the buffer then delays too: those
+# memories' branches are sized again within window, and the buffer stays only
+# if the worst lead error of the memories that it moves falls by more than
+# 5 ps; else the buffer goes and the sizes come back. The buffer takes the
+# driver's name with _delay, so the tree's walks stop at it as at a branch,
+# and it stays untouched by the repairs that follow.
+proc delay_memory_branches {root_net targets threshold masters sizes window max_slew} {
+    set block [ord::get_db_block]
+    set pins [lmap name [dict keys [clock_register_paths $root_net]] {sta::find_pin $name}]
+    set delayed 0
+    dict for {pin target} $targets {
+        lassign [clock_register_score $pins 0.0] - earliest latest - median
+        set sta_pin [sta::find_pin $pin]
+        set lead [expr {$median - [get_property $sta_pin arrival_max_rise]}]
+        if {$lead - $target <= $threshold} {
+            continue
+        }
+        set arrivals {}
+        dict for {other other_target} $targets {
+            dict set arrivals $other [get_property [sta::find_pin $other] arrival_max_rise]
+        }
+        set driver [[[$block findITerm $pin] getNet] getFirstDriverInst]
+        set input [$driver findITerm A]
+        set tap [$input getNet]
+        set box [$driver getBBox]
+        unset_dont_touch [get_cells [$driver getName]]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $masters 0]] \
+            [$driver getName]_delay]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        set delay_net [odb::dbNet_create $block [$tap getName]_delay]
+        $delay_net setSigType CLOCK
+        $input disconnect
+        [$buffer findITerm A] connect $tap
+        [$buffer findITerm X] connect $delay_net
+        $input connect $delay_net
+        set best ""
+        set best_error [expr {abs($lead - $target)}]
+        foreach master $masters {
+            replace_cell [get_cells [$buffer getName]] $master
+            lassign [clock_register_score $pins 0.0] - trial_earliest trial_latest - trial_median
+            set trial_lead [expr {$trial_median - [get_property $sta_pin arrival_max_rise]}]
+            set error [expr {abs($trial_lead - $target)}]
+            puts [format "balance: %s lead %.3f ns with %s %s in front" $pin $trial_lead [$buffer getName] $master]
+            if {$error < $best_error - 0.005 && [get_property $sta_pin slew_max_rise] <= $max_slew \
+                    && $trial_latest <= $latest + 0.005 && $trial_earliest >= $earliest - 0.005} {
+                set best $master
+                set best_error $error
+            }
+        }
+
+        # Size again the branches of the other memories that the buffer moves
+        set moved {}
+        set masters_before {}
+        set worst_before [expr {abs($lead - $target)}]
+        if {$best ne ""} {
+            replace_cell [get_cells [$buffer getName]] $best
+            dict for {other arrival} $arrivals {
+                set other_pin [sta::find_pin $other]
+                if {$other eq $pin || abs([get_property $other_pin arrival_max_rise] - $arrival) <= 0.005} {
+                    continue
+                }
+                dict set moved $other [dict get $targets $other]
+                set other_driver [[[$block findITerm $other] getNet] getFirstDriverInst]
+                dict set masters_before [$other_driver getName] [[$other_driver getMaster] getName]
+                set worst_before [expr {max($worst_before, abs($median - $arrival - [dict get $targets $other]))}]
+            }
+            if {[dict size $moved] > 0} {
+                size_memory_branches $root_net $moved $sizes $window $max_slew
+            }
+            lassign [clock_register_score $pins 0.0] - - - - median_after
+            set worst_after 0.0
+            foreach other [linsert [dict keys $moved] 0 $pin] {
+                set worst_after [expr {max($worst_after, abs($median_after \
+                    - [get_property [sta::find_pin $other] arrival_max_rise] - [dict get $targets $other]))}]
+            }
+            puts [format "balance: worst lead error of %d memories %.3f ns, against %.3f ns before" \
+                [expr {[dict size $moved] + 1}] $worst_after $worst_before]
+            if {$worst_after >= $worst_before - 0.005} {
+                set best ""
+            }
+        }
+        if {$best eq ""} {
+            dict for {name master} $masters_before {
+                unset_dont_touch [get_cells $name]
+                replace_cell [get_cells $name] $master
+                set_dont_touch [get_cells $name]
+            }
+            $input disconnect
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm X] disconnect
+            $input connect $tap
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $delay_net
+            set_dont_touch [get_cells [$driver getName]]
+            puts [format "balance: %s lead %.3f ns against %.3f ns, no buffer in front gains" $pin $lead $target]
+            continue
+        }
+        set_dont_touch [get_cells [$buffer getName]]
+        set_dont_touch [get_cells [$driver getName]]
+        incr delayed
+        lassign [clock_register_score $pins 0.0] - - - - median
+        puts [format "balance: %s lead %.3f ns against %.3f ns, %s %s in front of %s" $pin \
+            [expr {$median - [get_property $sta_pin arrival_max_rise]}] $target [$buffer getName] $best \
+            [$driver getName]]
+    }
+    puts "balance: $delayed memory branches delayed, more than [format %.3f $threshold] ns ahead of their leads"
+}
+
 # A branch tap is taken for its lead, so it can lie far across the die from
 # its memory. Branches of up to 1.88 mm met the memories' clock pin limits
 # at every corner in the sign-offs of release 7.0's first layouts (runs
@@ -114,8 +229,18 @@ proc repeat_memory_branches {length master} {
 set memory_branch_repeat_length 2000.0
 set memory_branch_repeater sg13g2_buf_16
 
+# The clock tree targets hold each memory lead within 0.10 ns of its release
+# at sign-off. On release 7.0's large-field layout the sign-off put
+# coeff_ram_0's lead 0.053 ns ahead of this stage's extraction (1.106 against
+# 1.053 ns, run signoff-lf-12), and the other branches within 0.053 ns either
+# way, so a branch that stays more than 0.05 ns ahead of its lead on these
+# wires gets a buffer in front of its driver.
+set memory_branch_delay_threshold 0.05
+set memory_branch_delay_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # Pull the late clk branches in on the extracted wires, size the memory
-# branches to their leads and repeat the long ones
+# branches to their leads, delay those still well ahead of them and repeat
+# the long ones
 # Sizes are judged on the wires as extracted, and the changed cells are then
 # legalized and their nets routed again.
 source [file join [file dirname [info script]] clock_balance.tcl]
@@ -125,6 +250,9 @@ balance_clock_tree [clock_root_net $block] $clock_eco_skew_aim $clock_buffers $c
     {} {} $clock_eco_median_shift 0
 size_memory_branches [clock_root_net $block] $memory_release_leads \
     [linsert $memory_branch_buffers end sg13g2_buf_16] [expr {2 * $memory_release_window}] $memory_branch_eco_max_slew
+delay_memory_branches [clock_root_net $block] $memory_release_leads $memory_branch_delay_threshold \
+    $memory_branch_delay_buffers [linsert $memory_branch_buffers end sg13g2_buf_16] \
+    [expr {2 * $memory_release_window}] $memory_branch_eco_max_slew
 repeat_memory_branches $memory_branch_repeat_length $memory_branch_repeater
 detailed_placement
 check_placement
