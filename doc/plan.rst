@@ -671,6 +671,16 @@ large-field part's host FIFO branch ran 2.34 mm and broke both limits from
 sg13g2_buf_16 (run signoff-lf-10). A branch longer than 2,000 um, driver to
 pin, therefore gets a second sg13g2_buf_16 halfway along, after the
 sizing, which left that pin at 0.10 to 0.16 ns (run signoff-lf-11).
+A branch whose tap holds it too early for any size, more than 0.05 ns
+ahead of its lead after the sizing, gets a buffer between its tap and its
+driver, sized to land it nearest its lead. The sign-off read the
+large-field part's coeff_ram_0 0.053 ns ahead of the ECO's extraction
+(1.106 against 1.053 ns, run signoff-lf-12, where sg13g2_buf_4 overshot to
+0.922 ns), so a branch more than 0.05 ns ahead on the ECO's wires can
+leave the clock tree targets' window of 0.10 ns at sign-off.
+Where that branch feeds another memory's branch, as coeff_ram_0's feeds the
+host FIFO's, the moved memory's branch is sized again, and the buffer stays
+only if the worst lead error of the memories that it moves falls.
 
 The tree builder keeps about 0.22 ns of its skew limit back for what cells,
 legalizing and routing add to the tree, and says so. With the limit at

@@ -236,6 +236,16 @@ set memory_branch_repeater sg13g2_buf_16
 # way, so a branch that stays more than 0.05 ns ahead of its lead on these
 # wires gets a buffer in front of its driver.
 set memory_branch_delay_threshold 0.05
+
+# Parts whose excess hold padding is taken out, and the guard for the wire
+# routed again
+# The standard part of release 7.0 drew 62.67 mW against make
+# release-power's 62.38 mW (run signoff-20), and the trial of this step on
+# its routed database took 0.56 mW off the peak workload (run power-2).
+# The large-field part meets its bounds with its padding (65.41 mW against
+# 66.20 mW, run signoff-lf-12) and keeps it.
+set eco_unpad_excess_hold {pipsissewa 1 pipsissewa_lf 0}
+set eco_unpad_guard 0.05
 set memory_branch_delay_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Pull the late clk branches in on the extracted wires, size the memory
@@ -366,6 +376,74 @@ while {($setup_slack < $eco_setup_margin || $hold_slack < 0.0) && $round < $eco_
     lassign [worst_slacks] setup_slack hold_slack
     puts [format "eco: round %d, %d cells added, worst setup %.3f ns, worst hold %.3f ns" \
         $round [expr {[llength [$block getInsts]] - $cells_before}] $setup_slack $hold_slack]
+}
+
+# Take out the hold buffers that the routed wires leave in excess
+# The test modes' hold repair keeps 0.25 ns on placement estimates, for
+# what routing may take, and on the standard part of release 7.0 (run
+# signoff-20) 5,552 of its 10,012 hold buffers lay on paths with 0.2 to
+# 0.3 ns of hold slack on the extracted wires, where the ECO holds 0.1 ns.
+# In func they follow the scan flops' outputs and drew 0.61 mW on the peak
+# workload. A hold buffer goes where the least hold slack through it over
+# every scene, less its own delay, stays above the hold margin plus guard,
+# which covers the wire that is routed again. One buffer goes at a time and
+# the next is judged on the timing that its removal leaves. The changed
+# nets are then routed and extracted, and where an end falls under the hold
+# margin on the new wires, hold is repaired once more.
+proc unpad_excess_hold {hold_margin guard} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match hold* [$inst getName]] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    set removed 0
+    foreach name $names {
+        set output [sta::find_pin $name/X]
+        set input [sta::find_pin $name/A]
+        set slack [get_property $output slack_min]
+        if {![string is double -strict $slack]} {
+            continue
+        }
+        set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise], \
+            [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+        if {$slack - $delay > $hold_margin + $guard} {
+            remove_buffers [get_cells $name]
+            incr removed
+        }
+    }
+    puts "eco: $removed of [llength $names] hold buffers taken out, their hold slack in excess"
+    return $removed
+}
+if {[dict get $eco_unpad_excess_hold $level]} {
+    remove_fill_cells
+    global_route -start_incremental
+    unpad_excess_hold $eco_hold_margin $eco_unpad_guard
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $layout_dir/eco_drc.rpt -verbose 1
+    global_connect
+    extract_wires $layout_dir/eco.spef
+    lassign [worst_slacks] setup_slack hold_slack
+    puts [format "eco: excess hold taken out, worst setup %.3f ns, worst hold %.3f ns" $setup_slack $hold_slack]
+    if {$hold_slack < $eco_hold_margin} {
+        remove_fill_cells
+        global_route -start_incremental
+        repair_timing -hold -hold_margin $eco_hold_margin
+        detailed_placement
+        check_placement
+        global_route -end_incremental
+        filler_placement $fill_cells
+        global_connect
+        detailed_route -output_drc $layout_dir/eco_drc.rpt -verbose 1
+        global_connect
+        extract_wires $layout_dir/eco.spef
+        lassign [worst_slacks] setup_slack hold_slack
+        puts [format "eco: hold repaired again, worst setup %.3f ns, worst hold %.3f ns" $setup_slack $hold_slack]
+    }
 }
 
 # Repair antennas with a margin
