@@ -236,6 +236,7 @@ set memory_branch_repeater sg13g2_buf_16
 # way, so a branch that stays more than 0.05 ns ahead of its lead on these
 # wires gets a buffer in front of its driver.
 set memory_branch_delay_threshold 0.05
+set memory_branch_delay_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Parts whose excess hold padding is taken out, and the guard for the wire
 # routed again
@@ -246,7 +247,6 @@ set memory_branch_delay_threshold 0.05
 # 66.20 mW, run signoff-lf-12) and keeps it.
 set eco_unpad_excess_hold {pipsissewa 1 pipsissewa_lf 0}
 set eco_unpad_guard 0.05
-set memory_branch_delay_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Pull the late clk branches in on the extracted wires, size the memory
 # branches to their leads, delay those still well ahead of them and repeat
@@ -386,10 +386,13 @@ while {($setup_slack < $eco_setup_margin || $hold_slack < 0.0) && $round < $eco_
 # In func they follow the scan flops' outputs and drew 0.61 mW on the peak
 # workload. A hold buffer goes where the least hold slack through it over
 # every scene, less its own delay, stays above the hold margin plus guard,
-# which covers the wire that is routed again. One buffer goes at a time and
-# the next is judged on the timing that its removal leaves. The changed
-# nets are then routed and extracted, and where an end falls under the hold
-# margin on the new wires, hold is repaired once more.
+# which covers the wire that is routed again. A buffer that drives a memory
+# pin stays: without that rule 11 memory inputs ended beyond their slew
+# limit of 0.595 ns, up to 1.36 ns at coeff_ram_2's A_DIN[2] (sign-off of
+# commit 6b18db1, run signoff-21). One buffer goes at a time and the next is
+# judged on the timing that its removal leaves. The changed nets are then
+# routed and extracted, and where an end falls under the hold margin on the
+# new wires, hold is repaired once more.
 proc unpad_excess_hold {hold_margin guard} {
     set names {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -398,7 +401,19 @@ proc unpad_excess_hold {hold_margin guard} {
         }
     }
     set removed 0
+    set kept_for_macros 0
     foreach name $names {
+        set inst [[ord::get_db_block] findInst $name]
+        set drives_macro 0
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set drives_macro 1
+            }
+        }
+        if {$drives_macro} {
+            incr kept_for_macros
+            continue
+        }
         set output [sta::find_pin $name/X]
         set input [sta::find_pin $name/A]
         set slack [get_property $output slack_min]
@@ -412,7 +427,8 @@ proc unpad_excess_hold {hold_margin guard} {
             incr removed
         }
     }
-    puts "eco: $removed of [llength $names] hold buffers taken out, their hold slack in excess"
+    puts "eco: $removed of [llength $names] hold buffers taken out, their hold slack in excess;\
+        $kept_for_macros kept since they drive a memory pin"
     return $removed
 }
 if {[dict get $eco_unpad_excess_hold $level]} {
