@@ -50,6 +50,8 @@ A      ``repair_timing -recover_power 100`` at the      56.994 mW    +0.234 / +0
        setup margin of 0.2 ns, after the repairs
 B      hold buffers with excess slack taken out, the    56.501 mW    +0.266 / +0.149 ns
        changed nets routed, hold repaired again
+C      B, keeping the hold buffers that drive memory    56.505 mW    +0.266 / +0.149 ns
+       pins
 =====  ===============================================  ===========  =========================
 
 - A sized 3,091 cells down and 162 up and added 6 buffers, for 0.07 mW.
@@ -64,6 +66,18 @@ B      hold buffers with excess slack taken out, the    56.501 mW    +0.266 / +0
   would take signoff-20's figures to about 62.11 mW at 7.5 ns and
   54.95 mW at 8.5 ns if the sign-off moves as the estimate does.
 
+- B's layout failed the sign-off's electrical check in run signoff-21: the
+  buffers that it took out in front of the memories left 12 memory inputs
+  beyond their slew limit of 0.595 ns (coeff_ram_2's A_DIN[2] at 1.359 ns).
+  The ECO's own limit report had named 11 of them, and B's judgement had
+  not read it. The sign-off's power check gave 62.119 mW at 7.5 ns there,
+  as the estimate had it.
+- C, as committed in 0efc41d: a hold buffer that drives a memory pin
+  stays. 7,429 of 10,012 went and 298 stayed for the memories; hold repair
+  put 691 back for one end, which left 3,274 hold buffers. The ECO's limit
+  report names no pin but the pads' board side, which the sign-off does
+  not judge. The estimate fell by 0.56 mW, as with B.
+
 The large-field part meets its bounds with its padding (65.41 mW against
 66.20 mW, run signoff-lf-12) and keeps it, so its ECO leaves its hold
 buffers in place and its final DEF is unchanged.
@@ -71,6 +85,8 @@ buffers in place and its final DEF is unchanged.
 Not done
 --------
 
-No trial was signed off here; the record run of commit 6b18db1 signs off
-the layout of trial B. Trial A's and B's estimates rest on signoff-20's
-activity, which does not hold the pins of the 579 new hold buffers.
+The trials were judged here by the estimate alone. Trial B's layout was
+signed off in run signoff-21 and failed there; trial C's is the layout of
+the record run of commit 0efc41d. The estimates rest on signoff-20's
+activity, which does not hold the pins of the hold buffers that repair put
+back.
