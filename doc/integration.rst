@@ -34,24 +34,24 @@ four I/O supply pads beside the notch (two on the north side and two on the
 east side) belong to the same IOVDD and IOVSS nets as the others. The
 design documents set no order in which the two supplies must come up.
 
-The power at the peak workload is 62.67 mW with clk at 7.5 ns and 55.45 mW
-at 8.5 ns, from the sign-off's power check of run signoff-20 (release 7.0
+The power at the peak workload is 62.12 mW with clk at 7.5 ns and 54.97 mW
+at 8.5 ns, from the sign-off's power check of run signoff-22 (release 7.0
 of the standard part) and its copy at 8.5 ns. It was computed at the
 typical corner (1.20 V, 3.3 V, 25 C) in mode func, with the activity of the
 testbench's workload run, which sends eight fields of 1,024 shots at the
 full rate of 66.7 Mshots/s (58.8 Mshots/s at 8.5 ns). The activity is taken
 over fields 2 and 3 of the run, and each memory is counted at its access
 rates (the plan, Peak workload). Release 2.0 drew 56.28 mW at 8.5 ns, and
-the large-field part draws 65.41 mW at 7.5 ns (run signoff-lf-12).
+the large-field part draws 65.43 mW at 7.5 ns (run signoff-lf-13).
 
 ======================================  ============  ============
 Share                                   7.5 ns (mW)   8.5 ns (mW)
 ======================================  ============  ============
 SRAMs, at their access rates            11.28         9.94
-Core logic                              21.77         19.31
+Core logic                              21.22         18.82
 Clock trees, with 456 clock gates       10.39         9.20
 Pad cells, with their 10 pF loads       19.23         17.01
-Total                                   62.67         55.45
+Total                                   62.12         54.97
 ======================================  ============  ============
 
 In mode func scan_out is held at 0 by test_mode, so its pad does not switch
@@ -59,8 +59,8 @@ outside test.
 
 The activity comes from a simulation without cell delays, so glitch power
 is left out. The report does not split the pad cells' share between VDD
-and IOVDD. The other 43.44 mW at 7.5 ns is drawn from VDD, which is about
-36.2 mA at 1.2 V. The workload reads the coefficient memories about once a
+and IOVDD. The other 42.89 mW at 7.5 ns is drawn from VDD, which is about
+35.7 mA at 1.2 V. The workload reads the coefficient memories about once a
 field. A stream that changes set from shot to shot, such as fields of one
 shot each on alternating sets, reads them up to once a shot, which adds up
 to 9.9 mW at 7.5 ns; the power grid is judged with that included.

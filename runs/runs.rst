@@ -686,3 +686,39 @@ routing, so they read "not run".
      - 0 router, 0 DRC
      - 642,797
      - signoff-lf-12
+   * - signoff-lf-13
+     - release 7.0 of the large-field part with coeff_ram_0's branch delayed by a buffer in front of its driver and host_fifo_ram's branch sized again: make signoff-lf with --record in a fresh clone of 28f014c, SIGNOFF PASS with 29 checks; every own step passed; memory leads 8 of 8 (coeff_ram_0 0.998 ns against 0.993), latest clk register 2.184 ns, clk register skew 0.279 ns (pending), 65.43 and 57.83 mW; later steps run by hand side by side in the same clone
+     - +0.369
+     - 0.00
+     - +0.148
+     - none
+     - 0 router, 0 DRC
+     - 642,842
+     - signoff-lf-13
+   * - power-2
+     - the standard part's power of release 7.0 judged at the ECO stage on signoff-20's routed database: power recovery by sizing (0.07 mW, dropped) and the excess hold padding taken out (0.56 mW on the workload's activity), kept in 6b18db1 and, keeping the buffers that drive memory pins, in 0efc41d
+     - +0.266
+     - not kept
+     - +0.149
+     - none
+     - 0 router
+     - not kept
+     - power-2
+   * - signoff-21
+     - release 7.0 of the standard part with the excess hold padding taken out: make signoff with --record in a fresh clone of 6b18db1, SIGNOFF FAIL on the electrical check, 12 memory inputs beyond their slew limit (coeff_ram_2's A_DIN[2] at 1.359 ns) where the hold buffers that drove them were taken out; power 62.119 mW; no later step counts
+     - +0.287
+     - 0.00
+     - +0.136
+     - none
+     - 0 router, 0 DRC
+     - 562,380
+     - signoff-21
+   * - signoff-22
+     - release 7.0 of the standard part, the hold buffers that drive memory pins kept: make signoff with --record in signoff-21's clone reset to 0efc41d, laid out again from the ECO, SIGNOFF PASS with 29 checks; every own step passed; release-power and grade-power met (62.12 and 54.97 mW); latest clk register 2.055 ns and every first stage met; clk register skew 0.254 ns (pending); later steps run by hand side by side in the same clone
+     - +0.287
+     - 0.00
+     - +0.150
+     - none
+     - 0 router, 0 DRC
+     - 563,921
+     - signoff-22
