@@ -63,5 +63,7 @@ standard-cell instances, so the decap and spare shares rose.
 
 ``make handoff``, ``make picture-final``, ``make clock-picture`` and ``make
 check-release-2.0`` then ran in the same clone, and the tapeout checklist
-doc/tapeout_checklist.rst was generated from this run. No run with the
+doc/tapeout_checklist.rst was generated from this run, after ``make clock-tree-report`` had run again in
+the clone with tb/pending as committed with this record, so that the
+sheet quotes its rows. No run with the
 release bars was made.

@@ -65,5 +65,7 @@ skew pending) and its bad case, and antenna-deck (worst metal ratio 169.1, 84.6%
 
 ``make handoff-lf``, ``make picture-final`` and ``make clock-picture`` then
 ran in the same clone, and the tapeout checklist
-doc/tapeout_checklist_lf.rst was generated from this run. No run with the
+doc/tapeout_checklist_lf.rst was generated from this run, after ``make clock-tree-report LEVEL=pipsissewa_lf`` had run again in
+the clone with tb/pending as committed with this record, so that the
+sheet quotes its rows. No run with the
 release bars was made.
