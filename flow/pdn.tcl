@@ -35,6 +35,9 @@ proc supply_wire {block net_name layer_name x0 y0 x1 y1} {
 # runs straight to the ring. A VDD pad leaves on its TopMetal2 tab, across the
 # VSS bus, and changes to TopMetal1 where it must cross a TopMetal2 ring wire.
 set pad_row_edge [expr {$sealring_offset + $bondpad_size + $pad_depth}]
+# Each strap's centre lies this far either side of the pad's middle
+set strap_offsets [list [expr {-($pad_strap_width + $pad_strap_gap) / 2.0}] \
+    [expr {($pad_strap_width + $pad_strap_gap) / 2.0}]]
 set strap_half [expr {$pad_strap_width / 2.0}]
 set fed 0
 foreach inst [$block getInsts] {
@@ -85,16 +88,20 @@ foreach inst [$block getInsts] {
     } else {
         set pieces [list TopMetal2 -$tab_depth $pad_via_depth TopMetal1 0 $reach]
     }
-    foreach {layer_name from to} $pieces {
-        switch $side {
-            south {supply_wire $block $net_name $layer_name [expr {$x_mid - $strap_half}] \
-                [expr {$edge + $from}] [expr {$x_mid + $strap_half}] [expr {$edge + $to}]}
-            north {supply_wire $block $net_name $layer_name [expr {$x_mid - $strap_half}] \
-                [expr {$edge - $to}] [expr {$x_mid + $strap_half}] [expr {$edge - $from}]}
-            west {supply_wire $block $net_name $layer_name [expr {$edge + $from}] \
-                [expr {$y_mid - $strap_half}] [expr {$edge + $to}] [expr {$y_mid + $strap_half}]}
-            east {supply_wire $block $net_name $layer_name [expr {$edge - $to}] \
-                [expr {$y_mid - $strap_half}] [expr {$edge - $from}] [expr {$y_mid + $strap_half}]}
+    foreach offset $strap_offsets {
+        set x_strap [expr {$x_mid + $offset}]
+        set y_strap [expr {$y_mid + $offset}]
+        foreach {layer_name from to} $pieces {
+            switch $side {
+                south {supply_wire $block $net_name $layer_name [expr {$x_strap - $strap_half}] \
+                    [expr {$edge + $from}] [expr {$x_strap + $strap_half}] [expr {$edge + $to}]}
+                north {supply_wire $block $net_name $layer_name [expr {$x_strap - $strap_half}] \
+                    [expr {$edge - $to}] [expr {$x_strap + $strap_half}] [expr {$edge - $from}]}
+                west {supply_wire $block $net_name $layer_name [expr {$edge + $from}] \
+                    [expr {$y_strap - $strap_half}] [expr {$edge + $to}] [expr {$y_strap + $strap_half}]}
+                east {supply_wire $block $net_name $layer_name [expr {$edge - $to}] \
+                    [expr {$y_strap - $strap_half}] [expr {$edge - $from}] [expr {$y_strap + $strap_half}]}
+            }
         }
     }
     incr fed
@@ -195,6 +202,38 @@ foreach net_name {VDD VSS} {
     }
 }
 puts "pdn: $trimmed wires cut back to the notch, $removed shapes removed from it"
+
+# Take the grid's vias out of the pad ring's cells
+# The grid joins every supply shape that it finds, the pins of the pads and
+# bond pads too, but these cells draw their own vias between their layers,
+# and vias laid over them break the top vias' width and space (TV1.a, TV1.b,
+# TV2.a, TV2.b). The straps meet the pads' tabs on the tabs' own layers, so
+# no via is needed inside a pad.
+set pad_cells {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(sg13g2_(IOPad|Corner|Filler)|bondpad_)} [[$inst getMaster] getName]]} {
+        lappend pad_cells [$inst getBBox]
+    }
+}
+set pad_vias 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} {
+                continue
+            }
+            foreach box $pad_cells {
+                if {[$sbox xMin] < [$box xMax] && [$sbox xMax] > [$box xMin] &&
+                    [$sbox yMin] < [$box yMax] && [$sbox yMax] > [$box yMin]} {
+                    odb::dbSBox_destroy $sbox
+                    incr pad_vias
+                    break
+                }
+            }
+        }
+    }
+}
+puts "pdn: $pad_vias vias taken out of the pad ring's cells"
 
 # Make each supply net a pin on its pads' bond pads
 foreach net_name {VDD VSS} {

@@ -207,10 +207,15 @@ set top1_pitch 100.0
 set top2_width 6.0
 set top2_pitch 100.0
 
+# Each supply pad feeds the ring through two straps of 18 um with 4 um
+# between them, since a top metal wire over 30 um wide needs slits
+# (Slt.c.TM1, Slt.c.TM2), and slits would have to be drawn into the GDS
+# alone.
+set pad_strap_width 18.0
+set pad_strap_gap 4.0
 # A pad's supply tab lies this far behind its core edge: the VSS bus on
 # TopMetal1 and the VDD tab on TopMetal2. A VDD strap changes layer just
 # outside the pad, ahead of the ring.
-set pad_strap_width 40.0
 set vss_tab_depth 20.0
 set vdd_tab_depth 38.5
 set pad_via_depth 7.0
