@@ -61,7 +61,8 @@ test:
 # in the output clock
 # select leaves the pins alone, the proof of the host FIFO's flush
 # handshake, the own measurements, the clock tree report
-# of clk and the kit's antenna deck on the whole GDS. The sign-off command
+# of clk, the kit's antenna deck on the whole GDS, and the kit's main deck
+# and extra rules around the core supply pads. The sign-off command
 # runs first, since the IR drop and port checks read its parasitics and
 # currents. Each step reads the layout that the flow built once. Every step
 # runs, and the target fails at the end if any failed. SIGNOFF_ARGS=--record
@@ -93,7 +94,7 @@ signoff: layout $(SYNTH_NETLIST)
 	step check-floorplan env CHECK_DESIGN=$(LAYOUT_DIR)/final.def $(STEP_MAKE) check-floorplan; \
 	for target in dropped-timing reset-state reset-state-bad bench-117 check-macro-power release-power release-power-bad grid-basis grid-basis-bad $(LEVEL_SIGNOFF_STEPS) \
 	    test-mode-proof test-mode-proof-bad host-flush-proof host-flush-proof-bad own-checks clock-tree-report \
-	    clock-tree-report-bad antenna-deck; do \
+	    clock-tree-report-bad antenna-deck pad-ring-deck pad-ring-deck-bad; do \
 	    step $$target $(STEP_MAKE) $$target; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
