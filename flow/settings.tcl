@@ -207,12 +207,13 @@ set top1_pitch 100.0
 set top2_width 6.0
 set top2_pitch 100.0
 
-# Each supply pad feeds the ring through two straps of 18 um with 4 um
+# Each supply pad feeds the ring through two straps of 18 um with 6 um
 # between them, since a top metal wire over 30 um wide needs slits
 # (Slt.c.TM1, Slt.c.TM2), and slits would have to be drawn into the GDS
-# alone.
+# alone. The gap keeps the TopMetal2 straps of a pad over the 5 um that
+# wide TopMetal2 lines keep where they run side by side for over 50 um.
 set pad_strap_width 18.0
-set pad_strap_gap 4.0
+set pad_strap_gap 6.0
 # A pad's supply tab lies this far behind its core edge: the VSS bus on
 # TopMetal1 and the VDD tab on TopMetal2. A VDD strap changes layer just
 # outside the pad, ahead of the ring.
