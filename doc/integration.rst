@@ -23,8 +23,8 @@ Supplies and power
 ==========  ============  =======  ============  ==============================
 Supply      Nets          Level    Pads          Feeds
 ==========  ============  =======  ============  ==============================
-Core        VDD, VSS      1.2 V    5 and 5       The core grid, each pad with a
-                                                 strap to the core ring
+Core        VDD, VSS      1.2 V    5 and 5       The core grid, each pad with
+                                                 two straps to the core ring
 I/O         IOVDD, IOVSS  3.3 V    4 and 4       The drivers and receivers of
                                                  the signal pads
 ==========  ============  =======  ============  ==============================

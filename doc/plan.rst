@@ -465,8 +465,15 @@ notch
 ==========================  ======================  =============  ===========
 
 clk and host_clk sit between core supply pads, away from switching output
-pads. Only the ten core supply pads feed the grid, each with a strap to the
-core ring.
+pads. Only the ten core supply pads feed the grid, each with two straps of
+18 um, 6 um apart, to the core ring: a top metal wire over 30 um wide would
+need slits (Slt.c.TM1, Slt.c.TM2), and the gap keeps the wide TopMetal2
+straps 5 um apart (Power grid). The straps meet the pads' supply tabs on
+the tabs' own layers, and the grid lays no via inside a pad, a bond pad or
+a pad filler, since those cells draw their own (TV1.a, TV1.b, TV2.a, TV2.b).
+``make pad-ring-deck`` runs the kit's main deck and its extra rules on
+windows around the core supply pads, since the sign-off's deck run takes
+the pads as black boxes and leaves the extra rules out at this size.
 
 Each segment is centred on the stretch of core that it faces. From release
 2.0 on, that stretch is a fixed frame, the core rectangle (360.00, 627.48)

@@ -722,3 +722,12 @@ routing, so they read "not run".
      - 0 router, 0 DRC
      - 563,921
      - signoff-22
+   * - pad-ring-1
+     - both parts laid out again with the grid repaired at the core supply pads (no grid via inside the pad ring's cells, two 18 um straps a pad), at 35ca6bb (straps 4 um apart, which failed the floorplan check's TopMetal2 spacing) and at 97c47e3 (6 um, passed), to the chip GDS; make pad-ring-deck found the old grid's TV1.a, TV1.b, TV2.a, TV2.b, Slt.c.TM1 and Slt.c.TM2 markers and passes on all four new layouts; not signed off (signoff-23 on the 4 um layout stopped with no verdict); figures of the standard part, ECO stage (large-field part +0.297 / +0.138 ns)
+     - +0.381
+     - not kept
+     - +0.108
+     - not kept
+     - 0 in the pad ring's windows (own check)
+     - not kept
+     - pad-ring-1
