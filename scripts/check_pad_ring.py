@@ -156,7 +156,10 @@ def main():
     top = layout.cell(TOP)
     if top is None:
         fail(f"{args.gds} has no cell {TOP}")
+    print(f"check_pad_ring: {os.path.abspath(args.gds)}, top cell {TOP}, {args.threads} thread(s)", flush=True)
     listed = windows(top, plan, args.reach, args.side_margin)
+    if not listed:
+        fail(f"{args.gds} has no core supply pad")
     for name, box in listed:
         print(f"check_pad_ring: pad {name} {box}", flush=True)
     # Join windows that overlap, so that no window's cut edge lies inside another
