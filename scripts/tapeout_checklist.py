@@ -1193,7 +1193,7 @@ def main():
     parser.add_argument("--power-run", default=None, help="name of the run in POWER_DIR (default RUN)")
     parser.add_argument("--layout-dir", default=LAYOUT_DIR)
     parser.add_argument("--checks-dir", default=None, help="own checks' logs (default LAYOUT_DIR/own_checks)")
-    parser.add_argument("--mask-checks-dir", default=MASK_CHECK_DIR, help="logs of antenna-deck")
+    parser.add_argument("--mask-checks-dir", default=MASK_CHECK_DIR, help="logs of antenna-deck and pad-ring-deck")
     parser.add_argument("--grid-dir", default=GRID_DIR,
                         help="grid.toml and ir.log of grid-basis, in a folder banks_A_B for each pairing of banks")
     parser.add_argument("--grid-signoff-dir", default=GRID_SIGNOFF_DIR,
@@ -1645,18 +1645,44 @@ def write_sheet(arguments, checks_dir):
             deck_measured += f", not the signed-off {gds}"
         deck_met = (deck_passed and deck_markers == 0 and deck_gds == gds and deck_share == ANTENNA_SHARE_PCT
                     and all(value <= ANTENNA_SHARE_PCT for value in shares))
+        # The kit's main deck and extra rules on windows around the core supply
+        # pads, which the sign-off's deck run sees only as black boxes
+        ring = after_run(Log(os.path.join(arguments.mask_checks_dir, "pad_ring", "check.log")))
+        ring_gds = local(ring.match(", top cell ", r"^check_pad_ring: (\S+), top cell \S+, \d+ thread\(s\)$").group(1))
+        ring_pads = ring.starting("check_pad_ring: pad ", r"^check_pad_ring: pad (sg13g2_IOPadV(dd|ss)) \(\S+\)$")
+        ring_windows = ring.match("windows; ", r"^check_pad_ring: (\d+) windows; (\d+) markers at a window's edge"
+                                               r" and (\d+) the kit's own, not counted$")
+        need(int(ring_windows.group(1)) == len(ring.starting("check_pad_ring: window ",
+                                                             r"^check_pad_ring: window \(\S+\)$")),
+             f"{ring.path} counts {ring_windows.group(1)} windows but lists another number")
+        ring_rules = ring.matches("check_pad_ring: marker ", r"^check_pad_ring: marker (\S+): (\d+), at ") \
+            if any(line.startswith("check_pad_ring: marker ") for line in ring.lines) else []
+        ring_passed = ring.passed("check_pad_ring")
+        need(not (ring_passed and ring_rules), f"{ring.path} passes with marker lines")
+        ring_markers = sum(int(match.group(2)) for match in ring_rules)
+        ring_measured = (f"pad ring {'PASS' if ring_passed else 'FAIL'}, {ring_markers} markers of the kit's main deck"
+                         f" and extra rules in {ring_windows.group(1)} windows around {len(ring_pads)} core supply"
+                         f" pads ({int(ring_windows.group(2)):,} at a window's edge and"
+                         f" {int(ring_windows.group(3)):,} the kit's own not counted)")
+        if ring_rules:
+            ring_measured += ", " + ", ".join(f"{match.group(1)} {int(match.group(2)):,}" for match in ring_rules)
+        if not ring_passed and not ring_rules:
+            ring_measured += ", " + [line for line in ring.lines if line.startswith("check_pad_ring: FAIL")][-1][16:]
+        if ring_gds != gds:
+            ring_measured += f", on {ring_gds}, not the signed-off {gds}"
+        ring_met = ring_passed and ring_markers == 0 and ring_gds == gds and len(ring_pads) > 0
         measured = f"DRC {markers} markers ({deck.group(1)} rules{' with density' if deck.group(3) else ''}"
         if any("extra rules were not run" in text for text in drc_notes):
             measured += ", the kit's extra rules not run"
         if uncounted:
             measured += f", {int(uncounted[0].group(1)):,} markers inside black boxes not counted"
-        measured += (f"); LVS {lvs_passed} of {len(lvs_items)} items, {int(compared_top.group(1)):,} instances compared;"
-                     f" antenna {antenna} nets")
+        measured += (f"); {ring_measured}; LVS {lvs_passed} of {len(lvs_items)} items,"
+                     f" {int(compared_top.group(1)):,} instances compared; antenna {antenna} nets")
         if unchecked:
             measured += (f", with {' and '.join(unchecked)} not checked for want of ANTENNAGATEAREA in the LEF, for"
                          " which the antenna deck row stands in")
         block.add("DRC, LVS, antenna", measured,
-            markers == 0 and antenna == 0 and lvs_passed == len(lvs_items)
+            markers == 0 and ring_met and antenna == 0 and lvs_passed == len(lvs_items)
             and all(report.status(name) == "pass" for name in ("drc", "lvs", "antenna"))
             and (deck_met or not unchecked))
         block.add("Antenna on the GDS", deck_measured, deck_met)
