@@ -2182,7 +2182,9 @@ def write_sheet(arguments, checks_dir):
     unmet = [row for row in rows if row[3] is not True and row[3] != PENDING]
     not_run = [row for row in rows if row[3] == NOT_RUN]
     pending = [row for row in rows if row[3] == PENDING]
-    summary = (f"{SUBJECT} is {'ready for tapeout' if not unmet else 'not ready for tapeout'}: "
+    # A row on the pending list is a target not met, so it keeps the part
+    # from being ready as an unmet row does
+    summary = (f"{SUBJECT} is {'ready for tapeout' if not unmet and not pending else 'not ready for tapeout'}: "
                f"{len(rows) - len(unmet) - len(pending)} of {len(rows)} rows are met")
     if pending:
         summary += f", and {'; '.join(row[0] for row in pending)} stands open on the pending list"
@@ -2264,7 +2266,7 @@ def write_sheet(arguments, checks_dir):
             progress(f"{met if met in (NOT_RUN, PENDING) else 'not met'}: {item}: {measured}")
     progress(f"wrote {local(arguments.out)}: {len(rows) - len(unmet) - len(pending)} of {len(rows)} rows met,"
              f" {len(pending)} pending")
-    return not unmet
+    return not unmet and not pending
 
 
 if __name__ == "__main__":
