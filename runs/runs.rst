@@ -731,3 +731,21 @@ routing, so they read "not run".
      - 0 in the pad ring's windows (own check)
      - not kept
      - pad-ring-1
+   * - signoff-24
+     - release 7.0 of the standard part with the pad ring's grid repaired (no grid via inside the pad ring's cells, two 18 um straps 6 um apart a core supply pad): make signoff with --record in a fresh clone of fac1c6d, SIGNOFF PASS with 29 checks; every own step passed in the make, pad-ring-deck with 0 markers; hold +0.055 ns (capture, fast), +0.003 ns with the fill; 62.12 and 54.96 mW; clk register skew 0.253 ns (pending)
+     - +0.427
+     - 0.00
+     - +0.055
+     - none
+     - 0 router, 0 DRC
+     - 559,367
+     - signoff-24
+   * - signoff-lf-14
+     - release 7.0 of the large-field part with the pad ring's grid repaired: make signoff-lf with --record in a fresh clone of fac1c6d, SIGNOFF PASS with 29 checks; later steps by hand side by side in the same clone; every own step passed but clock-tree-report, which fails on seven synchroniser first stages late by up to 0.031 ns; clk register skew 0.289 ns (pending); pad-ring-deck 0 markers; 65.56 and 57.95 mW
+     - +0.358
+     - 0.00
+     - +0.155
+     - none
+     - 0 router, 0 DRC
+     - 643,635
+     - signoff-lf-14
