@@ -34,24 +34,24 @@ four I/O supply pads beside the notch (two on the north side and two on the
 east side) belong to the same IOVDD and IOVSS nets as the others. The
 design documents set no order in which the two supplies must come up.
 
-The power at the peak workload is 62.12 mW with clk at 7.5 ns and 54.97 mW
-at 8.5 ns, from the sign-off's power check of run signoff-22 (release 7.0
+The power at the peak workload is 62.12 mW with clk at 7.5 ns and 54.96 mW
+at 8.5 ns, from the sign-off's power check of run signoff-24 (release 7.0
 of the standard part) and its copy at 8.5 ns. It was computed at the
 typical corner (1.20 V, 3.3 V, 25 C) in mode func, with the activity of the
 testbench's workload run, which sends eight fields of 1,024 shots at the
 full rate of 66.7 Mshots/s (58.8 Mshots/s at 8.5 ns). The activity is taken
 over fields 2 and 3 of the run, and each memory is counted at its access
 rates (the plan, Peak workload). Release 2.0 drew 56.28 mW at 8.5 ns, and
-the large-field part draws 65.43 mW at 7.5 ns (run signoff-lf-13).
+the large-field part draws 65.56 mW at 7.5 ns (run signoff-lf-14).
 
 ======================================  ============  ============
 Share                                   7.5 ns (mW)   8.5 ns (mW)
 ======================================  ============  ============
 SRAMs, at their access rates            11.28         9.94
-Core logic                              21.22         18.82
-Clock trees, with 456 clock gates       10.39         9.20
+Core logic                              21.24         18.84
+Clock trees, with 456 clock gates       10.36         9.18
 Pad cells, with their 10 pF loads       19.23         17.01
-Total                                   62.12         54.97
+Total                                   62.12         54.96
 ======================================  ============  ============
 
 In mode func scan_out is held at 0 by test_mode, so its pad does not switch

@@ -754,10 +754,11 @@ less its own delay, stays above 0.15 ns (the hold margin of 0.1 ns and
 0.05 ns for the wire routed again) goes, one at a time, unless it drives a
 memory pin, whose slew limit of 0.595 ns the flop before it would break
 (run signoff-21). The changed nets are routed and extracted, and hold is
-repaired again where an end falls under 0.1 ns. On release 7.0's layout
-this took 7,429 of 10,012 hold buffers out, kept 298, put 691 back and
-took 0.55 mW off the peak workload (62.67 to 62.12 mW, runs signoff-20
-and signoff-22). The large-field part meets its power bounds with
+repaired again where an end falls under 0.1 ns. On release 7.0's first
+layout with it this took 7,429 of 10,012 hold buffers out, kept 298, put
+691 back and took 0.55 mW off the peak workload (62.67 to 62.12 mW, runs
+signoff-20 and signoff-22); on the layout of signoff-24 it took 7,529 of
+10,099 out, kept 298 and put none back. The large-field part meets its power bounds with
 its padding and keeps it. Last, it repairs antennas with a margin of 15% below each limit, since the
 router cures them only up to the limit, and routes the changed nets again,
 so that the kit's deck finds every ratio on the GDS within 90% of its
